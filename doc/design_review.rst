@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed before any design work by engineers who had no part
+in it and were given only the requirements and the plan. They worked
+concrete cases through it by hand and reported only faults they could show.
+A second review of the plan added the cases from row 9 on. Each fault below
+is fixed in the specification and has a test or run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - Pedestal 200 on both gains and ratio 16: a saturated pulse of 10,000
+       counts is stored as 13,000, because the low-gain pedestal is scaled
+       by the ratio and only the high-gain one is subtracted. An unsigned
+       stitched value also wraps after baseline subtraction.
+     - high
+     - A running mean for each gain, stitching on pedestal-free samples, a
+       signed 16-bit saturating result, and a stated ratio format with its
+       clipping range.
+     - bench run ``pedestals`` at ratios below and above 8; model tests
+   * - 2
+     - SPI at 20 MHz with ``spi_cs_n`` rising 10 or 25 ns after the last
+       clock edge: a reset of the whole SPI domain clears the command before
+       the core has taken it, and reads have no time to fetch data.
+     - high
+     - ``spi_cs_n`` clears only the bit counter and shift register, finished
+       commands wait in a holding register with a request toggle, and reads
+       have a dummy octet.
+     - bench run ``spi``
+   * - 3
+     - ``link_ready`` falls in mid-frame while ``link_clk`` runs on: the
+       board keeps sampling, neither a held nibble nor a flag is legal inside
+       a frame, and the frame is lost. A frame started before its last hit
+       runs dry the same way.
+     - high
+     - Pause at an octet boundary by stopping ``link_clk``, with a stated
+       bound on the nibbles after the fall; a frame starts only once its
+       header is written.
+     - bench run ``link_pause``
+   * - 4
+     - ``link_data`` and ``link_clk`` into 10 pF break the output pads'
+       Liberty limits of 2.1 pF and the default slew limit.
+     - high
+     - 30 mA pads on the link, each output pad's outside pin held to its
+       tables' range in the sign-off configuration, 10 pF kept in the
+       constraints.
+     - sign-off timing, electrical items of the output pads
+   * - 5
+     - ``link_data`` against the forwarded ``link_clk``: timing analysis
+       checks hold against the ``clk`` edge at the same instant, which never
+       launches data, with about -2.6 ns of slack at the fast corner.
+     - high
+     - A hold multicycle from ``clk`` to ``link_data``, because data changes
+       only at the edge at which ``link_clk`` falls.
+     - bench assertion in every run; sign-off output hold in ``func``
+   * - 6
+     - The first pipeline table counted the lane multiplier once and had no
+       cycle for the ring advance; with two-stage multipliers an update took
+       13 or 14 cycles against the bound of 12.
+     - medium
+     - Every cycle of both passes counted, the running sum as one more
+       adder operand, the advance folded into the last ring write: 2G + 5
+       cycles planned.
+     - bench run ``workload``: ``FIGURE update_cycles`` and
+       ``window_cycles`` against the locked goals
+   * - 7
+     - A kernel set reloaded while windows that name it are queued: taps
+       are copied per window but reciprocals read per update, so the window
+       mixes old taps with new reciprocals.
+     - medium
+     - A set is rewritten only while no stored or active window names it;
+       a status register shows the sets in use.
+     - bench run ``kernel_reload``
+   * - 8
+     - The 12 low-gain bits and ``adc_clk`` do not fit in the west half of
+       the south side.
+     - medium
+     - The 13 signal pads take the 13 westmost slots with ``adc_clk`` in the
+       middle; the bus crosses the SRAM row on Metal5 and TopMetal1.
+     - floorplan check in CI; ADC input timing in sign-off
+   * - 9
+     - Pedestal 200, threshold 30, mean 0 after reset: every sample is over
+       the threshold, so the mean never updates and the store fills with
+       pedestal windows. A pedestal step of more than the threshold does
+       the same later.
+     - high
+     - The mean seeds from the first 64 samples after reset with the
+       trigger off, and follows again once the signal has stayed over the
+       threshold for ``BASELINE_STUCK`` samples.
+     - bench run ``baseline``; model tests
+   * - 10
+     - The board's receive FIFO derives ``link_ready`` from its write clock,
+       which is ``link_clk``. Once ``link_clk`` stops, ``link_ready`` can
+       never rise again and the link deadlocks.
+     - medium
+     - The specification requires the board to raise ``link_ready``
+       without ``link_clk`` edges. Keeping ``link_clk`` running would bring
+       back fault 3.
+     - specification (Pause); bench run ``link_pause`` drives
+       ``link_ready`` from its own clock
+   * - 11
+     - A pulse over the threshold in the last pre-trigger samples after a
+       window's end falls in neither that window nor a new one, and is not
+       counted as dropped.
+     - medium
+     - Such a sample opens a window directly behind the current one, with
+       the ``continued`` flag.
+     - bench run ``baseline``; model tests
+   * - 12
+     - Scan capture between the ``adc_clk`` or SPI domain and ``clk`` is
+       timed in neither mode: ``func`` treats it as asynchronous, and
+       ``shift`` with ``scan_en`` held at 1 disables the functional paths.
+     - medium
+     - The ``shift`` constraints leave ``scan_en`` free, so capture paths
+       between the multiplexed domains get setup and hold checks at 25 MHz.
+     - sign-off timing in ``shift``
+   * - 13
+     - ``rst_n`` asserts near a ``clk`` edge while the solver reads a table:
+       the SRAM's address and enable change inside its setup and hold
+       window, which can disturb stored words without any error.
+     - medium
+     - The specification declares all SRAM contents undefined after
+       ``rst_n``, and the host reloads both tables before enabling the
+       trigger.
+     - bench run ``resets`` reloads the tables after every reset
+   * - 14
+     - A read starts while ``rst_n`` is low and ``rst_n`` rises after its
+       first bit. The bit counter takes the rest as a new command, and the
+       dummy bits can decode as a write to a wrong register.
+     - medium
+     - A transfer counts only if it begins after the core has left reset
+       and has seen ``spi_cs_n`` high; otherwise it is ignored whole.
+     - bench run ``spi``

@@ -1,0 +1,285 @@
+Interface
+=========
+
+This is what the board and the host see of ``unfolder_chip``: its pins, its
+registers, and what happens when two requests meet on one address or
+resource. Formats and behaviour are defined in the specification
+(doc/specification.rst).
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Direction
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 
+     - core clock, 120 MHz; 25 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - async
+     - reset, active low, at least 16 ``clk`` and 8 ``adc_clk`` cycles
+   * - ``adc_clk``
+     - in
+     - 
+     - ADC data clock, 60 MHz, exactly half of ``clk`` in frequency
+   * - ``adc_hg[11:0]``
+     - in
+     - ``adc_clk``
+     - high-gain sample, unsigned
+   * - ``adc_lg[11:0]``
+     - in
+     - ``adc_clk``
+     - low-gain sample, unsigned
+   * - ``ts_sync``
+     - in
+     - async
+     - a rising edge restarts the timestamp
+   * - ``veto``
+     - in
+     - async
+     - high: no new window opens
+   * - ``busy``
+     - out
+     - ``clk``
+     - high while all 32 window slots are full
+   * - ``link_data[3:0]``
+     - out
+     - ``link_clk``
+     - frame nibbles; scan outputs when ``test_mode`` is high
+   * - ``link_clk``
+     - out
+     - 
+     - ``clk`` divided by 2, stopped during a pause
+   * - ``link_ready``
+     - in
+     - async
+     - low: pause the link at the next octet boundary
+   * - ``spi_sclk``
+     - in
+     - 
+     - SPI clock, mode 0, up to 20 MHz
+   * - ``spi_cs_n``
+     - in
+     - ``spi_sclk``
+     - SPI select, active low
+   * - ``spi_mosi``
+     - in
+     - ``spi_sclk``
+     - SPI data in
+   * - ``spi_miso``
+     - out
+     - ``spi_sclk``
+     - SPI data out, low outside read data
+   * - ``test_mode``
+     - in
+     - static
+     - scan test; changes only while ``rst_n`` is low
+   * - ``scan_en``
+     - in
+     - ``clk``
+     - scan shift enable
+   * - ``scan_in[3:0]``
+     - in
+     - ``clk``
+     - scan chain inputs
+
+Registers
+---------
+
+Registers are 16 bits wide. Unused bits read as 0 and ignore writes.
+Addresses not listed read as 0 and ignore writes. RW registers return what
+was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x5A31
+     - chip identifier
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0x0000
+     - [0] ``trigger_enable``, [3:1] ``set_select``
+   * - 0x02
+     - ``CHIP_ADDRESS``
+     - RW
+     - 0x0003
+     - [7:0] HDLC address octet
+   * - 0x03
+     - ``THRESHOLD``
+     - RW
+     - 0x0064
+     - [15:0] signed threshold on the stitched sample
+   * - 0x04
+     - ``SATURATION_LEVEL``
+     - RW
+     - 0x0FA0
+     - [11:0] raw high-gain code from which the low gain is used
+   * - 0x05
+     - ``GAIN_RATIO``
+     - RW
+     - 0x0100
+     - [11:0] unsigned, 8 fraction bits
+   * - 0x06
+     - ``PRETRIGGER``
+     - RW
+     - 0x0008
+     - [3:0] samples before the first sample over the threshold
+   * - 0x07
+     - ``BASELINE_SHIFT``
+     - RW
+     - 0x0006
+     - [3:0] k of the mean's time constant 2^k samples, values over 12 act
+       as 12
+   * - 0x08
+     - ``BASELINE_HOLDOFF``
+     - RW
+     - 0x0010
+     - [7:0] quiet samples before the mean follows again
+   * - 0x09
+     - ``BASELINE_STUCK``
+     - RW
+     - 0x0400
+     - [15:0] samples over the threshold after which the mean follows
+   * - 0x0A
+     - ``TABLE_ADDRESS``
+     - RW
+     - 0x0000
+     - [8] table (0 kernel library, 1 reciprocal table), [7:0] word
+   * - 0x0B
+     - ``TABLE_DATA``
+     - RW
+     - 
+     - [15:0] the word at ``TABLE_ADDRESS``; each access increments
+       ``TABLE_ADDRESS[7:0]``, wrapping within the table
+   * - 0x0C
+     - ``CLEAR``
+     - W
+     - 
+     - writing bit 0 as 1 clears ``DROPPED_WINDOWS``, ``SOLVED_WINDOWS``,
+       ``SENT_FRAMES``, ``UPDATE_CYCLES`` and ``WINDOW_CYCLES``; reads 0
+   * - 0x0D
+     - ``STATUS``
+     - R
+     - 0x0000
+     - [0] ``busy``, [1] ``settled``, [2] ``fifo_overflow`` (sticky),
+       [15:8] ``sets_in_use``
+   * - 0x0E
+     - ``STORED_WINDOWS``
+     - R
+     - 0
+     - [5:0] windows stored and not yet read by the solver, 0 to 32
+   * - 0x0F
+     - ``DROPPED_WINDOWS``
+     - R
+     - 0
+     - [15:0] windows dropped, saturating
+   * - 0x10
+     - ``SOLVED_WINDOWS``
+     - R
+     - 0
+     - [15:0] windows unfolded, wrapping
+   * - 0x11
+     - ``SENT_FRAMES``
+     - R
+     - 0
+     - [15:0] frames sent, wrapping
+   * - 0x12
+     - ``UPDATE_CYCLES``
+     - R
+     - 0
+     - [7:0] longest interval between consecutive updates, in ``clk``
+       cycles
+   * - 0x13
+     - ``WINDOW_CYCLES``
+     - R
+     - 0
+     - [15:0] longest window from load to last hit, saturating
+   * - 0x14
+     - ``MEAN_HG``
+     - R
+     - 0
+     - [11:0] high-gain pedestal
+   * - 0x15
+     - ``MEAN_LG``
+     - R
+     - 0
+     - [11:0] low-gain pedestal
+   * - 0x16
+     - ``SCRATCH``
+     - RW
+     - 0x0000
+     - [15:0] free for the host
+   * - 0x17
+     - ``LANES``
+     - R
+     - LANES
+     - [4:0] number of solver multiply lanes
+
+Shared resources
+----------------
+
+Where two requests meet, the outcome is fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - waveform bank
+     - trigger write and solver read in the same cycle
+     - The trigger's write always proceeds, because samples cannot wait.
+       The solver reads all four banks together and retries in the next
+       cycle. The trigger writes at most every second cycle, so a read
+       waits at most one cycle.
+   * - waveform slot
+     - trigger writing a slot that the solver reads
+     - Cannot happen. A slot is written only while it is free, and freed
+       only after the solver has read it.
+   * - coefficient SRAM
+     - solver access and descriptor write in the same cycle
+     - The solver wins. The descriptor write waits, and the window is
+       offered to the solver only after its descriptor is written.
+   * - kernel library, reciprocal table
+     - solver read and SPI access in the same cycle
+     - The solver wins, and the SPI access waits. It waits at most a few
+       cycles, well within the dummy octet of a read. A write to a word that
+       the solver is reading is applied after the read, so the solver sees
+       the old word. Which window first uses the new word is free, so a set
+       in use must not be written.
+   * - output buffer
+     - hit writer write and framer read in the same cycle
+     - The framer's read wins, and the write waits one cycle. The framer
+       reads only words of windows whose header is written, so the two
+       never touch one word.
+   * - counter registers
+     - ``CLEAR`` in the cycle of a counted event
+     - The clear acts first and the event is counted after it, so the
+       counter reads 1.
+   * - ``UPDATE_CYCLES``, ``WINDOW_CYCLES``
+     - ``CLEAR`` in the cycle a new maximum is recorded
+     - The register holds the new value.
+   * - ``TABLE_ADDRESS``
+     - SPI write of ``TABLE_ADDRESS`` and increment by a ``TABLE_DATA``
+       access
+     - Cannot meet: SPI commands are handled one at a time, in order.
+   * - settings
+     - SPI write while the core uses the setting
+     - The new value is used from the next cycle. ``set_select`` is taken
+       when a window opens, ``CHIP_ADDRESS`` when a frame starts, and the
+       baseline and trigger settings at each sample.

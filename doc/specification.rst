@@ -1,0 +1,706 @@
+Photomultiplier waveform unfolder: specification
+=================================================
+
+The chip sits on the base of a large-area photomultiplier. It reads a dual
+12-bit ADC at 60 MS/s, merges the high-gain and low-gain samples into one
+signed trace, cuts a 64-sample window around every pulse, and unfolds each
+window into single-photon hits by nonnegative least squares. The hits leave
+in HDLC frames over a 4-bit source-synchronous link. Settings and the two
+solver tables are loaded over SPI.
+
+The chip is built in IHP SG13G2 as one flat level, ``unfolder_chip``, with a
+120 MHz core clock, eight SRAM macros, about 31,000 standard cells and a ring
+of 64 pads. Ports, registers and the outcome of colliding requests are listed
+in the interface document (doc/interface.rst). This document gives the
+function, the number formats, the timing and the physical plan that they
+follow from.
+
+Data path
+---------
+
+Samples flow through the units below, all on the core clock ``clk`` except
+the ADC capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``adc_capture``
+     - ``adc_clk``
+     - registers both samples on the rising edge of ``adc_clk`` and passes
+       them, with the timestamp sync mark, through an 8-entry FIFO with Gray
+       pointers into the ``clk`` domain
+   * - ``baseline``
+     - ``clk``
+     - keeps a running mean of each gain between pulses and subtracts it
+   * - ``stitcher``
+     - ``clk``
+     - selects the high-gain sample, or the scaled low-gain sample where the
+       high gain saturates
+   * - ``trigger``
+     - ``clk``
+     - compares with the threshold, delays by the pre-trigger, writes
+       64-sample windows and their descriptors
+   * - ``waveform_store``
+     - ``clk``
+     - four 512x16 SRAMs holding 32 windows
+   * - ``solver``
+     - ``clk``
+     - unfolds each window by projected coordinate descent
+   * - ``hit_writer``
+     - ``clk``
+     - writes a header and the nonzero coefficients of each window into the
+       output buffer
+   * - ``link_framer``
+     - ``clk``
+     - sends each window as one HDLC frame on ``link_data`` and ``link_clk``
+   * - ``spi_slave``
+     - ``spi_sclk``
+     - receives commands and returns read data
+   * - ``register_file``
+     - ``clk``
+     - settings, status, counters and the write port into the two tables
+
+ADC capture
+~~~~~~~~~~~
+
+Both 12-bit samples are unsigned ADC codes, captured on the rising edge of
+``adc_clk`` by registers next to the pads. Each ``adc_clk`` cycle writes one
+FIFO entry of {high gain, low gain, sync mark}. The ``clk`` side reads at most
+one entry every second cycle, so ``adc_clk`` must be exactly half of ``clk``
+in frequency (both come from the board's reference), while its phase is
+free. If the FIFO is full when a sample arrives, the sample is lost and the
+sticky overflow bit in ``STATUS`` is set until the next reset. In normal
+operation the FIFO holds two to four entries.
+
+``ts_sync`` passes a two-flop synchronizer on ``adc_clk``. If ``ts_sync`` is
+first seen high at the edge that captures sample n, sample n + 2 carries the
+sync mark. The marked sample has timestamp 0, and the timestamp of each later
+sample is one more, wrapping at 2^32. Before the first mark after reset, the
+first sample after reset has timestamp 0.
+
+Baseline
+~~~~~~~~
+
+For each gain the baseline keeps an unsigned 24-bit accumulator ``acc`` with
+12 integer and 12 fraction bits. Its integer part ``mean = acc >> 12`` is the
+pedestal. The pedestal-free sample is ``x - mean``, a signed 13-bit value.
+
+After reset the tracker seeds itself. The first sample after reset loads
+``acc = x << 12`` for each gain, and the next 63 samples update the mean
+whatever their level. The trigger stays off during these 64 samples, and the
+``settled`` status bit rises after them.
+
+After the seed, the mean is updated only between pulses. For every sample
+the stitched value (below) is compared with the threshold, and two counters
+are updated with that result: ``quiet`` counts consecutive samples at or
+below the threshold (saturating at 255), and ``above`` counts consecutive
+samples over it (saturating at 65,535). A sample updates both means when
+
+* it is in the seed, or
+* ``quiet >= BASELINE_HOLDOFF``, or
+* ``above >= BASELINE_STUCK``.
+
+The last rule lets the tracker follow a pedestal step that is larger than
+the threshold: a signal that stays over the threshold for longer than any
+pulse is taken as a new pedestal. The update is
+``acc = acc + (((x << 12) - acc) >>> k)``, with ``k = min(BASELINE_SHIFT, 12)``
+and an arithmetic shift that rounds towards minus infinity. The counters and
+the update use the means from before this sample's update.
+
+Stitcher
+~~~~~~~~
+
+Let ``hg`` and ``lg`` be the raw codes and ``dh``, ``dl`` their
+pedestal-free values. The stitched sample is a signed 16-bit value:
+
+* ``dh`` where ``hg < SATURATION_LEVEL``;
+* otherwise ``((dl * GAIN_RATIO) >>> 8)``, saturated to -32,768 to 32,767.
+
+``GAIN_RATIO`` is unsigned with 4 integer and 8 fraction bits (0 to 15.996).
+A low-gain excursion of at most 4,095 codes times a ratio of at most 8 fits
+the signed range. At larger ratios, excursions above ``32,767 / ratio`` codes
+clip at 32,767. Pulses are taken as positive-going.
+
+Trigger and windows
+~~~~~~~~~~~~~~~~~~~
+
+Samples are numbered n = 0, 1, ... from reset. A sample is over the threshold
+when its stitched value is greater than ``THRESHOLD`` (signed). The trigger
+is armed when ``CONTROL.trigger_enable`` is 1, the baseline has settled and
+the synchronized ``veto`` is low. ``veto`` passes a two-flop synchronizer on
+``clk``, so it takes effect within four ``clk`` cycles.
+
+Let E be the index of the last sample of the most recent window, stored or
+dropped (minus infinity after reset), and P the pre-trigger setting
+(``PRETRIGGER``, 0 to 15). An armed sample n over the threshold with n > E
+opens a window whose first sample is F = max(n - P, E + 1), and E becomes
+F + 63. A sample over the threshold inside the current window opens nothing.
+So a pulse that rises in the last P samples of a window, after its end, gets
+a window that starts directly behind it. Such a window has the ``continued``
+flag.
+
+A window is written into the next slot of a circular queue of 32. The slot
+is checked when the window's first sample is written: if all 32 slots hold
+stored windows, the window is dropped, ``DROPPED_WINDOWS`` counts it, and the
+next stored window carries the ``dropped`` flag. ``busy`` is high while all
+32 slots are full. Slots are used in order 0, 1, ... 31, 0, and a dropped
+window uses none.
+
+Each stored window gets a 64-bit descriptor in word 32 + slot of the
+coefficient SRAM, written before the window is offered to the solver.
+
+.. list-table:: Descriptor
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - timestamp of the window's first sample
+   * - 34:32
+     - kernel set, ``CONTROL.set_select`` when the window opened
+   * - 35
+     - ``saturated``: some sample of the window had ``hg >= SATURATION_LEVEL``
+   * - 36
+     - ``continued``: F = E + 1 of the previous window
+   * - 37
+     - ``dropped``: a window was dropped since the previous stored window
+   * - 63:38
+     - zero
+
+The waveform store holds sample s of slot w in bank s mod 4 at address
+16w + s/4. The solver frees a slot once it has read the window.
+
+Solver
+~~~~~~
+
+The solver unfolds one window at a time, oldest first. It models the window
+y (64 samples) as a sum of single-photon responses
+
+   y[i] = sum over j, p of x[j, p] h_p[i - j],
+
+where h_p is the 16-tap response at sub-sample phase p (0 or 1) and x[j, p]
+is the nonnegative amplitude of a photon at sample j and phase p. There are
+128 coefficients. The solver minimizes the squared residual by projected
+coordinate descent, in four sweeps. Each sweep updates the columns in the
+order j = 0 to 63, and for each j phase 0 then phase 1.
+
+Kernel set s occupies words 32s to 32s + 31 of the kernel library, with
+tap k of phase p at word 32s + 16p + k. At the start of a window its 32 taps
+are copied into flip-flops.
+
+Column (j, p) touches samples j to j + 15. For j > 48 some of them lie past
+sample 63. Those taps are masked: the 16 residual positions 64 to 79 are
+guard positions that hold zero and are never written. Its Gram diagonal is
+then the sum of the squares of the taps k <= 63 - j. The reciprocal table
+holds, for set s and phase p, the reciprocal of the interior column's
+diagonal at word 32s + 16p and those of the 15 edge columns j = 49 to 63 at
+word 32s + 16p + (j - 48).
+
+.. list-table:: Solver number formats
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - kernel tap h
+     - signed 16-bit, 15 fraction bits
+   * - reciprocal d
+     - unsigned 16-bit, 12 fraction bits (0 to 15.9998), the host's
+       ``min(65535, round(4096 / sum of h^2))`` with h as real values
+   * - residual r
+     - signed 18-bit, 2 fraction bits (quarter ADC codes)
+   * - coefficient x
+     - unsigned 16-bit, 2 fraction bits
+   * - dot product g
+     - signed 38-bit, 17 fraction bits, exact
+
+A window is loaded as ``r[i] = sample[i] << 2`` for i < 64 and ``r[i] = 0``
+for i >= 64, with every x at zero. One update of column (j, p) is, in
+integer arithmetic with ``>>>`` as an arithmetic shift towards minus
+infinity:
+
+#. ``g = sum over k of h_p[k] * r[j + k]`` (exact, 38 bits).
+#. ``gs = g >>> 10``, saturated to signed 24 bits.
+#. ``step = (gs * d + 2^16) >>> 17``, with d the reciprocal of column
+   (j, p).
+#. ``x' = min(65535, max(0, x + step))`` and ``delta = x' - x``.
+#. For each k with j + k <= 63:
+   ``r[j + k] = sat18(r[j + k] - ((delta * h_p[k] + 2^14) >>> 15))``.
+
+After the fourth sweep every nonzero x becomes a hit. Coefficients are held
+in words 0 to 31 of the coefficient SRAM between sweeps: word w holds, from
+bit 0 upwards, x[2w, 0], x[2w, 1], x[2w + 1, 0] and x[2w + 1, 1].
+
+Update pipeline
+~~~~~~~~~~~~~~~
+
+The residual is an 80-position ring of 18-bit registers that rotates so that
+positions j to j + 15 of the current column always sit at the 16 head
+registers. The ``LANES`` multipliers (18 x 16 bits) take the 16 taps in
+G = 16 / LANES groups. For eight lanes, G = 2, and an update takes
+2G + 5 = 9 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0 to G - 1
+     - dot pass: head registers through the lane multiplexers into the lane
+       multipliers, one group a cycle, products registered
+   * - 1 to G
+     - adder tree over the lanes with the running sum as one more operand
+   * - G + 1
+     - scaling of g and first stage of the reciprocal multiply
+   * - G + 2
+     - second stage of the reciprocal multiply and rounding
+   * - G + 3
+     - clamp, delta and coefficient register
+   * - G + 4 to 2G + 3
+     - residual pass: delta times the taps, one group a cycle, registered
+   * - G + 5 to 2G + 4
+     - subtract and write of each group into the ring; the last write of
+       phase 1 also advances the ring by one position
+
+The next update reads the ring in the cycle after the last write, so there is
+no bypass. The reciprocal of the next column is read one update ahead, and
+coefficient words are read ahead and written back once per four updates.
+After column 63 the ring has advanced 64 positions, and 16 more advances
+bring position 0 back to the head before the next sweep.
+
+The update bound of the architecture is 8 + 32 / LANES cycles, 12 at eight
+lanes, against the 9 planned. A window takes 4 x (128 x 9 + 16) = 4,672
+cycles of sweeps, plus the window load (16 reads of four banks, overlapped
+with the 32-word kernel copy) and the pipeline drain, about 4,750 cycles in
+all against the bound of 6,400. At 120 MHz that is about 25,000 windows a
+second.
+
+The ``UPDATE_CYCLES`` register holds the longest interval, in ``clk``
+cycles, between the starts of two consecutive updates of one window since
+the last clear. ``WINDOW_CYCLES`` holds the longest time from a window's
+load to its last hit. The solver stalls while the output buffer is full and
+never drops a hit, so both grow when the link is paused.
+
+Hit words and the output buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each window the hit writer writes two header words and then one word
+for every nonzero coefficient, in the solver's order, into the 256-word
+circular output buffer. The header is written last, once the hit count is
+known, and only then is the window handed to the framer.
+
+.. list-table:: Output buffer words
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - header 0
+     - 31:29
+     - kernel set
+   * -
+     - 28:24
+     - slot
+   * -
+     - 18:16
+     - flags {dropped, continued, saturated}
+   * -
+     - 7:0
+     - number of hits, 0 to 128
+   * - header 1
+     - 31:0
+     - timestamp of the window's first sample
+   * - hit
+     - 31:16
+     - amplitude x (2 fraction bits)
+   * -
+     - 6:1
+     - sample j
+   * -
+     - 0
+     - phase p
+
+All other bits are zero. A window of 128 hits takes 130 words, so one
+largest window always fits, and the solver waits for space otherwise.
+
+Link frames
+~~~~~~~~~~~
+
+Each window leaves as one HDLC I-frame, following the frame format of the
+HDLC family (The HDLC Family of Protocols, frame format and I-frame control
+field):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Octets
+     - Content
+   * - opening flag
+     - 1
+     - 0x7E
+   * - address
+     - 1
+     - ``CHIP_ADDRESS``
+   * - control
+     - 1
+     - I-frame: ``N(S) << 1``, with P/F and N(R) zero. N(S) counts frames
+       modulo 8 from 0 after reset
+   * - information
+     - 8 + 4 x hits
+     - header 0, header 1, then the hits, each word most significant octet
+       first
+   * - FCS
+     - 2
+     - FCS-16, low octet first
+   * - closing flag
+     - 1
+     - 0x7E
+
+The FCS is the HDLC frame check sequence over address, control and
+information: polynomial x^16 + x^12 + x^5 + 1, initial value 0xFFFF, octets
+taken least significant bit first (the reflected form), and the ones'
+complement of the remainder sent. Over the nine ASCII octets "123456789" it
+is 0x906E, sent as 0x6E then 0x90. A receiver that runs the same CRC over
+address to FCS is left with 0xF0B8.
+
+The link is four bits wide, so it uses octet escaping in place of bit
+stuffing. Between the flags, every octet 0x7E or 0x7D is sent as 0x7D
+followed by the octet XOR 0x20. Frames follow each other with at least the
+closing flag and the next opening flag between them, and idle time is
+filled with flags.
+
+Each octet is sent as two nibbles on ``link_data[3:0]``, bits 3:0 first.
+``link_clk`` is ``clk`` divided by 2, high for one ``clk`` cycle and low for
+one. ``link_data`` changes only at falling edges of ``link_clk``, and the
+board samples it at rising edges. A frame starts only once its window's
+header is in the buffer, so it never runs dry.
+
+Pause
+^^^^^
+
+``link_ready`` passes a two-flop synchronizer on ``clk``. When the
+synchronized value is low at an octet boundary, the framer holds
+``link_clk`` low and ``link_data`` steady until it is high again, and then
+goes on with the next octet. Inside a frame or an escape pair, and in flag
+fill, it pauses the same way. At most four rising edges of ``link_clk``
+follow the falling edge of ``link_ready`` at the pad, and the link resumes
+within six ``clk`` cycles of its rising edge. Because ``link_clk`` stops,
+the board must be able to raise ``link_ready`` without ``link_clk`` edges:
+its receive FIFO must compute its level on the side that it reads, not from
+the write clock. A board that cannot do so deadlocks the link.
+
+During reset ``link_clk`` and ``link_data`` are low.
+
+SPI and registers
+~~~~~~~~~~~~~~~~~
+
+The SPI port is a mode 0 slave (clock idle low, data sampled on rising and
+changed on falling edges), most significant bit first, one command for each
+low period of ``spi_cs_n``. The first octet is {R/W, address[6:0]}, with
+R/W = 1 for a read.
+
+* Write: the octet, then 16 data bits; 24 clocks.
+* Read: the octet, 8 dummy clocks, then 16 data bits on ``spi_miso``; 32
+  clocks. The first data bit is on ``spi_miso`` after the falling edge that
+  follows the 16th rising edge.
+
+``spi_miso`` is low outside the data bits of a read. Clocks past the end of
+a command are ignored until ``spi_cs_n`` rises. A transfer cut short by
+``spi_cs_n`` makes no command.
+
+The board keeps ``spi_sclk`` at 20 MHz or less with high and low times of at
+least 20 ns, ``spi_cs_n`` low at least 25 ns before the first rising edge and
+at least 10 ns after the last, and high for at least 100 ns between
+transfers. Each finished command is copied into a holding register in the
+SPI domain and flips a request toggle. The core takes it within eight
+``clk`` cycles. A read fetches its data during the dummy octet, and the
+data is stable well before the first data bit leaves.
+
+A transfer counts only if its falling edge of ``spi_cs_n`` comes after the
+core has left reset and has seen ``spi_cs_n`` high. A transfer that begins
+while ``rst_n`` is low, or is already running when reset ends, is ignored
+whole, so a reset released in mid-transfer cannot turn the rest of it into
+a command.
+
+Tables are loaded through ``TABLE_ADDRESS`` and ``TABLE_DATA``. A write of
+``TABLE_DATA`` stores the word at ``TABLE_ADDRESS`` and increments it; a
+read returns the word there and increments it. Bit 8 of the address selects
+the reciprocal table.
+
+Kernel sets in use
+^^^^^^^^^^^^^^^^^^
+
+Taps are copied once per window but reciprocals are read at every update,
+so a set must not change while a window that names it is stored or being
+solved. ``STATUS.sets_in_use`` has a bit for every set named by a stored
+window, by the window in the solver, or by ``CONTROL.set_select``. To load
+new tables under traffic, software writes a set whose bit is clear, then
+switches ``CONTROL.set_select`` to it. The chip does not block a write to a
+set in use, and the windows that name it are then unfolded with mixed
+tables.
+
+Resets
+------
+
+``rst_n`` asserts asynchronously everywhere. It is released by a two-flop
+synchronizer in each of the ``clk`` and ``adc_clk`` domains, and the SPI
+shift logic is held in reset while ``rst_n`` is low or ``spi_cs_n`` is high.
+``rst_n`` must be low for at least 16 ``clk`` cycles and 8 ``adc_clk``
+cycles with both clocks running (134 ns), which flushes the reset
+synchronizers, the FIFO pointers and their synchronizers, and the SPI
+request toggles. ``test_mode`` changes only while ``rst_n`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does
+   * - ``rst_n``
+     - Every register of every domain returns to its reset value: settings
+       to their defaults, counters to zero, the window queue, the solver, the
+       output buffer and the FIFO empty, N(S) to 0, the baseline reseeds.
+       The contents of all eight SRAMs are undefined afterwards, the kernel
+       library and reciprocal table included, because reset can assert
+       while an access is under way. The host reloads both tables before it
+       sets ``CONTROL.trigger_enable``.
+   * - ``clk`` domain alone
+     - cannot be reset without the others: every domain shares ``rst_n``
+   * - ``adc_clk`` domain alone
+     - the same. If ``adc_clk`` stops, its domain keeps its state, and the
+       core sees no new samples
+   * - ``spi_cs_n`` high (SPI shift logic alone)
+     - the bit counter and shift register clear. A command already handed
+       to the core stands, and a partial one is discarded. Settings and
+       tables are untouched
+
+No port accepts a transfer while the logic behind it is in reset: samples
+that arrive while the ``adc_clk`` domain is in reset are not written into
+the FIFO, SPI transfers follow the rule above, and the link stays low. The
+first sample captured after the ``adc_clk`` domain leaves reset is sample 0.
+
+Test mode
+---------
+
+With ``test_mode`` high, clock multiplexers put the ``adc_clk`` and SPI
+domains on ``clk``, and the reset synchronizers are bypassed, so that
+``rst_n`` drives every asynchronous reset from the tester. Scan flip-flops
+form four chains of equal length, from ``scan_in[i]`` to ``link_data[i]``,
+and shift at 25 MHz on the ``clk`` pad while ``scan_en`` is high. Clock
+gates are forced on by ``scan_en``. With ``test_mode`` low, ``scan_en`` and
+``scan_in`` have no effect.
+
+Pads
+----
+
+The 64 pads are 46 signal and 18 supply pads, five core pairs and four I/O
+pairs, 16 on each side. Buses keep their bit order, and supply pads sit
+between groups of signals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Slots in order
+   * - west, south to north
+     - ``adc_hg[0:3]``, VDD, VSS, ``adc_hg[4:7]``, IOVDD, IOVSS,
+       ``adc_hg[8:11]``
+   * - south, west to east
+     - ``adc_lg[0:5]``, ``adc_clk``, ``adc_lg[6:11]``, VDD, VSS, IOVDD
+   * - east, south to north
+     - ``ts_sync``, ``rst_n``, VDD, VSS, ``spi_miso``, ``spi_mosi``,
+       ``spi_cs_n``, ``spi_sclk``, ``link_ready``, IOVDD, ``link_data[0:1]``,
+       ``link_clk``, ``link_data[2:3]``, IOVSS
+   * - north, west to east
+     - ``veto``, ``busy``, VDD, VSS, IOVDD, IOVSS, ``test_mode``,
+       ``scan_en``, ``scan_in[0:3]``, IOVSS, VDD, VSS, ``clk``
+
+Inputs use ``sg13g2_IOPadIn``, ``link_data`` and ``link_clk`` use
+``sg13g2_IOPadOut30mA``, and the other outputs ``sg13g2_IOPadOut16mA``. The
+low-gain bus takes the 13 westmost south slots with ``adc_clk`` in its middle,
+since the south row of SRAMs leaves no room for it in the west half.
+
+Clocks and board timing
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Sinks
+   * - ``clk``
+     - north pad
+     - 8.333 ns, 40 ns in scan shift
+     - every core register and all eight SRAMs
+   * - ``adc_clk``
+     - south pad
+     - 16.667 ns
+     - ADC capture and the FIFO's write side
+   * - ``spi_sclk``
+     - east pad
+     - 50 ns or longer
+     - SPI shift logic
+   * - ``link_clk``
+     - east pad, ``clk`` divided by 2
+     - 16.667 ns
+     - forwarded with ``link_data``
+
+The three input clocks are asynchronous to each other. Every crossing passes
+a two-flop synchronizer, a Gray-coded FIFO pointer, or a holding register
+qualified by a synchronized toggle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget at the pads
+   * - ``adc_hg``, ``adc_lg``
+     - change 0 to 1.5 ns after the falling edge of ``adc_clk``, captured
+       on the rising edge
+   * - ``link_data`` (functional)
+     - setup 2.0 ns and hold 2.0 ns at the board around the rising edge of
+       ``link_clk``, into 10 pF
+   * - ``link_data`` (scan shift)
+     - valid 12 ns after the rising edge of ``clk`` at its pad, into 10 pF
+   * - ``veto``, ``ts_sync``, ``link_ready``, ``rst_n``
+     - asynchronous, synchronized on chip, bounded by one core period
+   * - ``spi_mosi``, ``spi_cs_n``, ``spi_miso``
+     - 2.0 ns against ``spi_sclk``
+   * - other outputs
+     - 2.0 ns against ``clk``, into 10 pF
+
+The board's 10 pF is above every output pad's Liberty capacitance limit
+(2.1 pF at the slow corner), though the pads' delay tables reach 30 pF. The
+sign-off configuration therefore holds each output pad's outside pin to its
+tables' range, and the constraints keep the full 10 pF in both modes.
+
+``link_data`` changes only on the ``clk`` edge at which ``link_clk`` falls,
+so each side of the board's window has half a ``link_clk`` period, 8.3 ns,
+less the mismatch of the two pad paths. Timing analysis would pair each
+rising edge of ``link_clk`` with the ``clk`` edge at the same instant for
+hold, an edge that never launches data. A hold multicycle moves that check
+to the previous edge, and the testbench asserts that ``link_data`` changes
+only at falling edges of ``link_clk``.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - core clock
+     - 120 MHz at slow, 1.08 V, 125 C with 5% OCV; hold also at fast
+   * - uncertainty
+     - 250 ps setup, 50 ps hold
+   * - scan shift
+     - 25 MHz on the ``clk`` pad, four chains
+   * - insertion delay
+     - at most 3.5 ns from the ``clk`` pad
+   * - skew
+     - at most 0.6 ns across flip-flops and SRAM clock pins
+   * - hold buffers
+     - under 8% of standard-cell area
+   * - utilization
+     - 54% of the core at the start
+   * - layers
+     - signals on Metal1 to Metal5 and TopMetal1, TopMetal2 for power only
+   * - static IR drop
+     - at most 3% of each rail
+   * - electromigration
+     - DC current density within the technology LEF
+   * - update bound
+     - 8 + 32 / LANES cycles; 6,400 cycles a window at eight lanes
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+     - Clock to DOUT, slow / fast
+   * - 4 x waveform
+     - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - 32 window slots, sample-interleaved
+     - 6.25 / 2.29 ns
+   * - kernel library
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 8 sets of 2 x 16 taps
+     - 4.99 / 1.83 ns
+   * - reciprocal table
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 8 sets of 2 x 16 reciprocals
+     - 4.99 / 1.83 ns
+   * - coefficients
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - coefficients of the current window, and 32 descriptors
+     - 5.15 / 1.88 ns
+   * - output buffer
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - circular buffer of headers and hits
+     - 5.13 / 1.88 ns
+
+Every SRAM sits behind a wrapper that registers all its inputs next to the
+macro and captures DOUT in a register next to it. A request thus returns
+data three cycles later. The slow corner's 6.25 ns, about 6.6 ns with 5% OCV
+and real slews, leaves about 1.0 ns of the 8.333 ns period for the clock
+skew, the register's setup time and the 250 ps of uncertainty, so no logic
+may sit between DOUT and its register. The macros' inputs need up to 1.0 ns
+of hold at the slow corner and 0.42 ns at the fast one, which the hold
+repair supplies next to the macro. The BIST pins are tied inactive, A_DLY to
+1 and the bit masks to ones.
+
+Floorplan
+---------
+
+Data flows from the southwest to the centre and out to the east, and the
+floorplan follows it. The south row holds, from the west, the four waveform
+SRAMs and the kernel library, mirrored (MX) so that their pins face north.
+The north row holds, from the west, the coefficient SRAM and the reciprocal
+table in R0, pins facing south, and leaves the northeast corner free for the
+clock entry. The output buffer sits in the middle of the east edge, between
+the hit writer and the link pads. SRAMs stay in R0 or MX so that their
+Metal4 supply pins run upright under the Metal5 straps of the macro grid.
+
+ADC capture and its FIFO sit in the southwest corner above the first
+waveform SRAM. The low-gain bits and ``adc_clk`` reach it over the SRAM row
+on Metal5 and TopMetal1, which the SRAMs leave free. The front end lies above
+the west half of the south row, the solver in the centre, and the hit
+writer, framer, SPI and register file along the east edge. The residual ring
+and the lanes form one group in the centre with its own placement region and
+a lower target density, because the ring's fanout to the lanes is the
+densest wiring of the chip.
+
+The core is sized from the synthesized area at 54% utilization, macros
+included, which gives about 1,300 um on a side. With 180 um I/O cells, bond
+pads and the seal ring the die is about 2,000 um square, which fits 16 pad
+slots of 80 um on each side.
+
+Clock tree
+----------
+
+The clock enters at the northeast corner, while most sinks (ADC capture,
+waveform SRAMs, front end and ring) lie to the west and south. A trunk of
+large buffers on a non-default rule runs from the clock pad to the centroid
+of the sinks, and the tree below it is balanced under a skew bound. SRAM
+clock pins are balanced with the flip-flops. The estimated insertion delay
+is about 2.6 ns against the 3.5 ns target. The ring, the pre-trigger line and
+the scan chains are shift registers whose neighbours share leaf buffers, to
+keep hold repair small.
+
+Power
+-----
+
+Each core supply pad feeds a core ring on TopMetal1 and TopMetal2. The grid
+has Metal1 rails, vertical TopMetal1 straps and horizontal TopMetal2 straps,
+with Metal5 straps across each SRAM's Metal4 supply pins. TopMetal2 lines
+wider than 5 um keep 5 um apart where they run side by side for over 50 um.
+Static IR drop is held to 3% of each rail at the sustained workload's power.
