@@ -1,0 +1,48 @@
+module sram_port #(
+  parameter int ADDRESS_BITS = 8,
+  parameter int DATA_BITS = 16
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    enable,
+  input  logic                    write,
+  input  logic [ADDRESS_BITS-1:0] address,
+  input  logic [DATA_BITS-1:0]    write_data,
+  output logic [DATA_BITS-1:0]    read_data,
+  output logic                    macro_enable,
+  output logic                    macro_write,
+  output logic                    macro_read,
+  output logic [ADDRESS_BITS-1:0] macro_address,
+  output logic [DATA_BITS-1:0]    macro_write_data,
+  input  logic [DATA_BITS-1:0]    macro_read_data
+);
+
+  // Registers at the macro pins
+  logic enable_q;
+  logic write_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_q <= 1'b0;
+      write_q <= 1'b0;
+    end else begin
+      enable_q <= enable;
+      write_q <= write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    macro_address <= address;
+    macro_write_data <= write_data;
+  end
+
+  assign macro_enable = enable_q;
+  assign macro_write = enable_q & write_q;
+  assign macro_read = enable_q & ~write_q;
+
+  // Output register next to the macro
+  always_ff @(posedge clk) begin
+    read_data <= macro_read_data;
+  end
+
+endmodule
