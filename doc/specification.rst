@@ -105,7 +105,10 @@ samples over it (saturating at 65,535). A sample updates both means when
 
 The last rule lets the tracker follow a pedestal step that is larger than
 the threshold: a signal that stays over the threshold for longer than any
-pulse is taken as a new pedestal. The update is
+pulse is taken as a new pedestal. Both counters take the current sample before the test, so a sample over
+the threshold never updates the means by the holdoff rule, and with
+``BASELINE_STUCK`` at 1,024 the 1,024th sample over it is the first that
+does. The counters also run during the seed. The update is
 ``acc = acc + (((x << 12) - acc) >>> k)``, with ``k = min(BASELINE_SHIFT, 12)``
 and an arithmetic shift that rounds towards minus infinity. The counters and
 the update use the means from before this sample's update.
@@ -139,8 +142,11 @@ dropped (minus infinity after reset), and P the pre-trigger setting
 opens a window whose first sample is F = max(n - P, E + 1), and E becomes
 F + 63. A sample over the threshold inside the current window opens nothing.
 So a pulse that rises in the last P samples of a window, after its end, gets
-a window that starts directly behind it. Such a window has the ``continued``
-flag.
+a window that starts directly behind it. A window whose first sample is
+E + 1 has the ``continued`` flag, whether it got there by this rule or by
+n - P alone. ``PRETRIGGER`` and ``CONTROL.set_select`` are taken at the
+sample that opens the window, and each sample keeps the stitched value and
+saturation test of the settings in force when it arrived.
 
 A window is written into the next slot of a circular queue of 32. The slot
 is checked when the window's first sample is written: if all 32 slots hold
@@ -208,7 +214,8 @@ word 32s + 16p + (j - 48).
      - signed 16-bit, 15 fraction bits
    * - reciprocal d
      - unsigned 16-bit, 12 fraction bits (0 to 15.9998), the host's
-       ``min(65535, round(4096 / sum of h^2))`` with h as real values
+       ``min(65535, 4096 / sum of h^2)`` rounded half up, with h the stored
+       taps as real values, and 65535 where every tap is zero
    * - residual r
      - signed 18-bit, 2 fraction bits (quarter ADC codes)
    * - coefficient x
