@@ -73,7 +73,7 @@ one entry every second cycle, so ``adc_clk`` must be exactly half of ``clk``
 in frequency (both come from the board's reference), while its phase is
 free. If the FIFO is full when a sample arrives, the sample is lost and the
 sticky overflow bit in ``STATUS`` is set until the next reset. In normal
-operation the FIFO holds two to four entries.
+operation the FIFO holds up to two entries.
 
 ``ts_sync`` passes a two-flop synchronizer on ``adc_clk``. If ``ts_sync`` is
 first seen high at the edge that captures sample n, sample n + 2 carries the
@@ -148,11 +148,13 @@ n - P alone. ``PRETRIGGER`` and ``CONTROL.set_select`` are taken at the
 sample that opens the window, and each sample keeps the stitched value and
 saturation test of the settings in force when it arrived.
 
-A window is written into the next slot of a circular queue of 32. The slot
-is checked when the window's first sample is written: if all 32 slots hold
-stored windows, the window is dropped, ``DROPPED_WINDOWS`` counts it, and the
+A window is written into the next slot of a circular queue of 32. A slot is
+held from the window's first sample until the solver has read it. The slot
+is checked when the window's first sample is written: if all 32 slots are
+held, the window is dropped (a slot freed in that same cycle comes too
+late), ``DROPPED_WINDOWS`` counts it, and the
 next stored window carries the ``dropped`` flag. ``busy`` is high while all
-32 slots are full. Slots are used in order 0, 1, ... 31, 0, and a dropped
+32 slots are held. Slots are used in order 0, 1, ... 31, 0, and a dropped
 window uses none.
 
 Each stored window gets a 64-bit descriptor in word 32 + slot of the

@@ -1,0 +1,82 @@
+// Four sample-interleaved banks of 32 windows. The trigger writes one bank at a
+// time and always wins. The solver reads the same word of all four banks and is
+// granted only in a cycle without a trigger write.
+module waveform_store (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        write,
+  input  logic [4:0]  write_slot,
+  input  logic [5:0]  write_index,
+  input  logic [15:0] write_data,
+  input  logic        read_request,
+  input  logic [4:0]  read_slot,
+  input  logic [3:0]  read_quad,
+  output logic        read_grant,
+  output logic [63:0] read_data,
+  output logic        read_valid
+);
+
+  logic [8:0] address;
+  logic [3:0] enable;
+  logic [2:0] read_pending;
+
+  assign read_grant = read_request & ~write;
+  assign address = write ? {write_slot, write_index[5:2]} : {read_slot, read_quad};
+
+  for (genvar bank = 0; bank < 4; bank++) begin : gen_enable
+    assign enable[bank] = read_grant | (write & (write_index[1:0] == 2'(bank)));
+  end
+
+  // Banks
+  sram_512x16 u_bank0 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(enable[0]),
+    .write(write),
+    .address(address),
+    .write_data(write_data),
+    .read_data(read_data[15:0])
+  );
+
+  sram_512x16 u_bank1 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(enable[1]),
+    .write(write),
+    .address(address),
+    .write_data(write_data),
+    .read_data(read_data[31:16])
+  );
+
+  sram_512x16 u_bank2 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(enable[2]),
+    .write(write),
+    .address(address),
+    .write_data(write_data),
+    .read_data(read_data[47:32])
+  );
+
+  sram_512x16 u_bank3 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(enable[3]),
+    .write(write),
+    .address(address),
+    .write_data(write_data),
+    .read_data(read_data[63:48])
+  );
+
+  // Read data three cycles after the grant
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 3'd0;
+    end else begin
+      read_pending <= {read_pending[1:0], read_grant};
+    end
+  end
+
+  assign read_valid = read_pending[2];
+
+endmodule

@@ -1,0 +1,91 @@
+// Circular queue of the 32 waveform slots. A slot is allocated when a window's
+// first sample is written, counts as stored once its descriptor is written, and
+// is freed when the solver releases the oldest stored window. The kernel set of
+// every allocated slot is kept for the sets-in-use status.
+module window_queue (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       allocate,
+  input  logic [2:0] allocate_set,
+  output logic [4:0] allocate_slot,
+  output logic       full,
+  input  logic       store,
+  input  logic       release_oldest,
+  input  logic [2:0] set_select,
+  output logic       window_available,
+  output logic [4:0] window_slot,
+  output logic [5:0] stored_windows,
+  output logic [7:0] sets_stored
+);
+
+  logic [5:0]  allocated;
+  logic [31:0] occupied;
+  logic [2:0]  slot_set [32];
+
+  // Counts and pointers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      allocated <= 6'd0;
+      stored_windows <= 6'd0;
+      allocate_slot <= 5'd0;
+      window_slot <= 5'd0;
+    end else begin
+      if (allocate && !release_oldest) begin
+        allocated <= allocated + 6'd1;
+      end else if (release_oldest && !allocate) begin
+        allocated <= allocated - 6'd1;
+      end
+      if (store && !release_oldest) begin
+        stored_windows <= stored_windows + 6'd1;
+      end else if (release_oldest && !store) begin
+        stored_windows <= stored_windows - 6'd1;
+      end
+      if (allocate) begin
+        allocate_slot <= allocate_slot + 5'd1;
+      end
+      if (release_oldest) begin
+        window_slot <= window_slot + 5'd1;
+      end
+    end
+  end
+
+  // The count never passes 32, so its top bit alone means full.
+  assign full = allocated[5];
+  assign window_available = stored_windows != 6'd0;
+
+  // Sets of the allocated slots
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      occupied <= 32'd0;
+    end else begin
+      for (int slot = 0; slot < 32; slot++) begin
+        if (allocate && allocate_slot == 5'(slot)) begin
+          occupied[slot] <= 1'b1;
+        end else if (release_oldest && window_slot == 5'(slot)) begin
+          occupied[slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      slot_set[allocate_slot] <= allocate_set;
+    end
+  end
+
+  always_comb begin
+    for (int set = 0; set < 8; set++) begin
+      sets_stored[set] = set_select == 3'(set);
+      for (int slot = 0; slot < 32; slot++) begin
+        sets_stored[set] = sets_stored[set] | (occupied[slot] & (slot_set[slot] == 3'(set)));
+      end
+    end
+  end
+
+  // Queue discipline
+  assert property (@(posedge clk) !release_oldest || window_available);
+  assert property (@(posedge clk) !allocate || !full);
+  assert property (@(posedge clk) !store || stored_windows < allocated);
+
+endmodule
