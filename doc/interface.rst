@@ -202,13 +202,13 @@ was written.
      - ``UPDATE_CYCLES``
      - R
      - 0
-     - [7:0] longest interval between consecutive updates, in ``clk``
-       cycles
+     - [7:0] longest interval between consecutive updates of one sweep,
+       in ``clk`` cycles
    * - 0x13
      - ``WINDOW_CYCLES``
      - R
      - 0
-     - [15:0] longest window from load to last hit, saturating
+     - [15:0] longest window in the solver, in ``clk`` cycles, saturating
    * - 0x14
      - ``MEAN_HG``
      - R

@@ -287,9 +287,10 @@ all against the bound of 6,400. At 120 MHz that is about 25,000 windows a
 second.
 
 The ``UPDATE_CYCLES`` register holds the longest interval, in ``clk``
-cycles, between the starts of two consecutive updates of one window since
-the last clear. ``WINDOW_CYCLES`` holds the longest time from a window's
-load to its last hit. The solver stalls while the output buffer is full and
+cycles, between the starts of two consecutive updates of one sweep since
+the last clear, so the realignment between sweeps is not counted.
+``WINDOW_CYCLES`` holds the longest time from the cycle the solver takes a
+window to the cycle its last item enters the hit writer. The solver stalls while the output buffer is full and
 never drops a hit, so both grow when the link is paused.
 
 Hit words and the output buffer
