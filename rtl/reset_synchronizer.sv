@@ -19,7 +19,14 @@ module reset_synchronizer (
     end
   end
 
-  // The tester drives every asynchronous reset straight from the pad in test mode
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // The tester drives every asynchronous reset straight from the pad in test
+  // mode. The bypass is a kept cell, so that synthesis cannot merge the raw
+  // reset into the gates after it and let it reach registers in functional mode.
+  clock_mux u_bypass (
+    .clock0(stage2),
+    .clock1(rst_in_n),
+    .select(test_mode),
+    .clock_out(rst_out_n)
+  );
 
 endmodule
