@@ -68,7 +68,8 @@ is fixed in the specification and has a test or run that shows it.
      - medium
      - Every cycle of both passes counted, the running sum as one more
        adder operand, the advance folded into the last ring write: 2G + 5
-       cycles planned.
+       cycles planned, 2G + 7 built after placed timing asked for operand
+       registers in the lanes (11 against the bound of 12).
      - bench run ``workload``: ``FIGURE update_cycles`` and
        ``window_cycles`` against the locked goals
    * - 7

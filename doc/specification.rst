@@ -248,8 +248,10 @@ Update pipeline
 The residual is an 80-position ring of 18-bit registers that rotates so that
 positions j to j + 15 of the current column always sit at the 16 head
 registers. The ``LANES`` multipliers (18 x 16 bits) take the 16 taps in
-G = 16 / LANES groups. For eight lanes, G = 2, and an update takes
-2G + 5 = 9 cycles:
+G = 16 / LANES groups. Each lane registers its operands a cycle before it
+multiplies, because the head multiplexers and the multiplier together do not
+fit one cycle at the slow corner. For eight lanes, G = 2, and an update
+takes 2G + 7 = 11 cycles:
 
 .. list-table::
    :header-rows: 1
@@ -257,34 +259,43 @@ G = 16 / LANES groups. For eight lanes, G = 2, and an update takes
    * - Cycle
      - Step
    * - 0 to G - 1
-     - dot pass: head registers through the lane multiplexers into the lane
-       multipliers, one group a cycle, products registered
+     - dot pass: head registers and taps through the lane multiplexers into
+       the operand registers, one group a cycle
    * - 1 to G
+     - lane multiply, products registered
+   * - 2 to G + 1
      - adder tree over the lanes with the running sum as one more operand
-   * - G + 1
-     - scaling of g and first stage of the reciprocal multiply
    * - G + 2
-     - second stage of the reciprocal multiply and rounding
+     - scaling of g and first stage of the reciprocal multiply
    * - G + 3
+     - second stage of the reciprocal multiply and rounding
+   * - G + 4
      - clamp, delta and coefficient register
-   * - G + 4 to 2G + 3
-     - residual pass: delta times the taps, one group a cycle, registered
    * - G + 5 to 2G + 4
-     - subtract and write of each group into the ring; the last write of
-       phase 1 also advances the ring by one position
+     - residual pass: delta and the taps into the operand registers, one
+       group a cycle, with the group's head values taken along
+   * - G + 6 to 2G + 5
+     - lane multiply, products registered
+   * - G + 7 to 2G + 6
+     - rounding, subtraction and write of each group into the ring; the
+       last write of phase 1 also advances the ring by one position
 
-The next update reads the ring in the cycle after the last write, so there is
-no bypass. The reciprocal of the next column is read one update ahead, and
-coefficient words are read ahead and written back once per four updates.
-After column 63 the ring has advanced 64 positions, and 16 more advances
-bring position 0 back to the head before the next sweep.
+A group's head values can travel with its product because no position of
+that group is written before the group's own write. The next update reads
+the ring in the cycle after the last write, so there is no bypass. The
+reciprocal of the next column is read one update ahead, and coefficient
+words are read ahead and written back once per four updates. After column
+63 the ring has advanced 64 positions, and 16 more advances bring position 0
+back to the head before the next sweep. The last sweep skips them.
 
 The update bound of the architecture is 8 + 32 / LANES cycles, 12 at eight
-lanes, against the 9 planned. A window takes 4 x (128 x 9 + 16) = 4,672
-cycles of sweeps, plus the window load (16 reads of four banks, overlapped
-with the 32-word kernel copy) and the pipeline drain, about 4,750 cycles in
-all against the bound of 6,400. At 120 MHz that is about 25,000 windows a
-second.
+lanes, against the 11 used. The first plan of 2G + 5 cycles failed placed
+timing by 1.5 ns in the lane multiply (runs/ has the record). A window takes
+4 x 128 x 11 + 3 x 16 = 5,680 cycles of sweeps, plus the window load (80
+ring shifts, overlapped with the 32-word kernel copy) and the pipeline
+drain, about 5,770 cycles in all against the bound of 6,400. At 120 MHz
+that is about 20,800 windows a second. At four lanes an update takes 15
+cycles and at sixteen 9.
 
 The ``UPDATE_CYCLES`` register holds the longest interval, in ``clk``
 cycles, between the starts of two consecutive updates of one sweep since
@@ -402,7 +413,10 @@ the board must be able to raise ``link_ready`` without ``link_clk`` edges:
 its receive FIFO must compute its level on the side that it reads, not from
 the write clock. A board that cannot do so deadlocks the link.
 
-During reset ``link_clk`` and ``link_data`` are low.
+During reset ``link_clk`` and ``link_data`` are low. Because ``link_data``
+changes only at falling edges of ``link_clk``, the first octet after reset
+is 0x00, sent as two zero nibbles, and flag fill starts with the second. A
+receiver hunts for the first flag as usual.
 
 SPI and registers
 ~~~~~~~~~~~~~~~~~

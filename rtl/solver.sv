@@ -49,10 +49,10 @@ module solver (
   logic load_zero;
   logic advance;
   logic write;
-  logic [1:0] tap_group;
+  logic [1:0] lane_group;
+  logic lane_residual;
+  logic lane_phase;
   logic [1:0] head_group;
-  logic residual;
-  logic phase;
   logic [5:0] column;
   logic accumulate;
   logic first;
@@ -99,10 +99,10 @@ module solver (
     .load_zero(load_zero),
     .advance(advance),
     .write(write),
-    .tap_group(tap_group),
     .head_group(head_group),
-    .residual(residual),
-    .phase(phase),
+    .lane_group(lane_group),
+    .lane_residual(lane_residual),
+    .lane_phase(lane_phase),
     .column(column),
     .accumulate(accumulate),
     .first(first),
@@ -165,10 +165,10 @@ module solver (
       .clk(clk),
       .head_values(head_values),
       .taps(lane_taps),
-      .phase(phase),
-      .tap_group(tap_group),
-      .head_group(head_group),
-      .residual(residual),
+      .rst_n(rst_n),
+      .phase_next(lane_phase),
+      .group_next(lane_group),
+      .residual_next(lane_residual),
       .delta(delta),
       .column(column),
       .product(products[l]),

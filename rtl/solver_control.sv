@@ -2,7 +2,7 @@
 // A window is loaded first: its descriptor, its kernel set and the reciprocal
 // of the first column are read while the samples are shifted into the ring.
 // Four sweeps of 128 updates follow, each update a fixed schedule of
-// 2 x GROUPS + 5 steps, with 16 ring advances between sweeps. Hits of the
+// 2 x GROUPS + 7 steps, with 16 ring advances between sweeps. Hits of the
 // last sweep, and the begin and end of the window, leave through one item
 // register, and an update of the last sweep starts only when that register
 // is free, so a full output buffer stalls the solver between updates.
@@ -35,10 +35,10 @@ module solver_control (
   output logic load_zero,
   output logic advance,
   output logic write,
-  output logic [1:0] tap_group,
   output logic [1:0] head_group,
-  output logic residual,
-  output logic phase,
+  output logic [1:0] lane_group,
+  output logic lane_residual,
+  output logic lane_phase,
   output logic [5:0] column,
   output logic accumulate,
   output logic first,
@@ -63,7 +63,7 @@ module solver_control (
 
   import unfolder_pkg::*;
 
-  localparam int Steps = 2 * GROUPS + 5;
+  localparam int Steps = 2 * GROUPS + 7;
   localparam int LastStep = Steps - 1;
   localparam logic [1:0] KindBegin = 2'd0;
   localparam logic [1:0] KindHit = 2'd1;
@@ -122,23 +122,25 @@ module solver_control (
   assign last_sweep = sweep == 2'd3;
   assign next_update = update + 7'd1;
 
+  logic phase;
+
   assign phase = update[0];
   assign column = update[6:1];
   assign field = update[1:0];
   assign first_sweep = sweep == 2'd0;
 
-  assign accumulate = running && step >= 4'd1 && step <= 4'(GROUPS);
-  assign first = step == 4'd1;
-  assign scale = running && step == 4'(GROUPS + 1);
-  assign round = running && step == 4'(GROUPS + 2);
-  assign clamp = running && step == 4'(GROUPS + 3);
+  assign accumulate = running && step >= 4'd2 && step <= 4'(GROUPS + 1);
+  assign first = step == 4'd2;
+  assign scale = running && step == 4'(GROUPS + 2);
+  assign round = running && step == 4'(GROUPS + 3);
+  assign clamp = running && step == 4'(GROUPS + 4);
 
   // Coefficient words: write back after the fourth update of a word, then
   // read the next one unless the next update belongs to the first sweep or
   // there is none.
   assign next_word_needed = update == 7'd127 ? !last_sweep : !first_sweep;
-  assign write_back = running && step == 4'(GROUPS + 4) && field == 2'd3 && !last_sweep;
-  assign read_ahead = running && step == 4'(GROUPS + 5) && field == 2'd3 && next_word_needed;
+  assign write_back = running && step == 4'(GROUPS + 5) && field == 2'd3 && !last_sweep;
+  assign read_ahead = running && step == 4'(GROUPS + 6) && field == 2'd3 && next_word_needed;
   assign descriptor_read = state == Load && !descriptor_requested;
 
   assign coef_request = descriptor_read || write_back || read_ahead;
@@ -171,7 +173,7 @@ module solver_control (
   assign next_column = next_update[6:1];
   assign next_edge = next_column[5:4] == 2'b11 ? next_column[3:0] : 4'd0;
   assign load_reciprocal_read = state == Load && descriptor_received && !reciprocal_requested;
-  assign sweep_reciprocal_read = running && step == 4'(GROUPS + 1) && !(last_sweep && update == 7'd127);
+  assign sweep_reciprocal_read = running && step == 4'(GROUPS + 2) && !(last_sweep && update == 7'd127);
   assign recip_read_request = load_reciprocal_read || sweep_reciprocal_read;
   assign recip_read_address = load_reciprocal_read ? {active_set, 5'd0} : {active_set, next_update[0], next_edge};
 
@@ -338,20 +340,22 @@ module solver_control (
   logic residual_pass_next;
 
   assign dot_pass_next = running_next && step_next < 4'(GROUPS);
-  assign residual_pass_next = running_next && step_next >= 4'(GROUPS + 4) && step_next <= 4'(2 * GROUPS + 3);
+  assign residual_pass_next = running_next && step_next >= 4'(GROUPS + 5) && step_next <= 4'(2 * GROUPS + 4);
+
+  // Each lane registers its own copy of these, so that no shared select
+  // drives the operand multiplexers of all lanes
+  assign lane_group = dot_pass_next ? step_next[1:0] : 2'(step_next - 4'(GROUPS + 5));
+  assign lane_residual = residual_pass_next;
+  assign lane_phase = update_next[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tap_group <= 2'd0;
       head_group <= 2'd0;
-      residual <= 1'b0;
       write <= 1'b0;
       advance <= 1'b0;
     end else begin
-      tap_group <= dot_pass_next ? step_next[1:0] : 2'(step_next - 4'(GROUPS + 4));
-      head_group <= dot_pass_next ? step_next[1:0] : 2'(step_next - 4'(GROUPS + 5));
-      residual <= residual_pass_next;
-      write <= running_next && step_next >= 4'(GROUPS + 5);
+      head_group <= 2'(step_next - 4'(GROUPS + 7));
+      write <= running_next && step_next >= 4'(GROUPS + 7);
       advance <= (running_next && step_next == 4'(LastStep) && update_next[0]) || state_next == Realign;
     end
   end
@@ -362,7 +366,7 @@ module solver_control (
   logic item_clk;
 
   assign begin_load = state == Load && coef_read_valid;
-  assign hit_load = running && step == 4'(GROUPS + 4) && last_sweep && coefficient != 16'd0;
+  assign hit_load = running && step == 4'(GROUPS + 5) && last_sweep && coefficient != 16'd0;
   assign end_load = state == Finish && item_free;
   assign item_load = begin_load || hit_load || end_load;
 
@@ -473,8 +477,8 @@ module solver_control (
   end
 
   // Invariants
-  assert property (@(posedge clk) !item_load || item_free);
-  assert property (@(posedge clk) !wave_read_valid || {quads_returned, 2'b00} <= shifted + 7'd1);
-  assert property (@(posedge clk) !coef_read_valid || (state != Idle && state != Finish));
+  assert property (@(posedge clk) disable iff (!rst_n) !item_load || item_free);
+  assert property (@(posedge clk) disable iff (!rst_n) !wave_read_valid || {quads_returned, 2'b00} <= shifted + 7'd1);
+  assert property (@(posedge clk) disable iff (!rst_n) !coef_read_valid || (state != Idle && state != Finish));
 
 endmodule

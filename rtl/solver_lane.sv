@@ -1,18 +1,20 @@
 // One multiply lane of the solver.
 // The lane serves head positions LANE, LANE + LANES and so on. In the dot pass
 // it multiplies a head register by its tap, in the residual pass the delta of
-// the coefficient by the tap, and in the following cycle it subtracts the
-// rounded correction from the same head register for the ring to write back.
+// the coefficient by the tap. Operands are registered a cycle ahead of the
+// multiply. The head value of the residual pass travels with its product,
+// which is safe because no position of a group is written before the group's
+// own write, and the rounded correction is subtracted from it for the ring.
 module solver_lane #(
   parameter int LANE = 0
 ) (
   input  logic clk,
+  input  logic rst_n,
   input  logic [unfolder_pkg::GROUPS-1:0][17:0] head_values,
   input  logic [1:0][unfolder_pkg::GROUPS-1:0][15:0] taps,
-  input  logic phase,
-  input  logic [1:0] tap_group,
-  input  logic [1:0] head_group,
-  input  logic residual,
+  input  logic phase_next,
+  input  logic [1:0] group_next,
+  input  logic residual_next,
   input  logic [16:0] delta,
   input  logic [5:0] column,
   output logic [33:0] product,
@@ -21,46 +23,76 @@ module solver_lane #(
 
   import unfolder_pkg::*;
 
+  // Own selects, one-hot, so that the operand multiplexers start at a register
+  logic [GROUPS-1:0] head_select;
+  logic [1:0][GROUPS-1:0] tap_select;
+  logic [1:0] tap_group;
+  logic residual;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_select <= GROUPS'(1);
+      tap_select <= (2 * GROUPS)'(1);
+      tap_group <= 2'd0;
+      residual <= 1'b0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        head_select[g] <= group_next == 2'(g);
+        tap_select[0][g] <= !phase_next && group_next == 2'(g);
+        tap_select[1][g] <= phase_next && group_next == 2'(g);
+      end
+      tap_group <= group_next;
+      residual <= residual_next;
+    end
+  end
+
   // Operand selection
   logic signed [17:0] head_selected;
   logic signed [17:0] multiplicand;
   logic signed [15:0] tap;
 
   always_comb begin
-    head_selected = head_values[0];
-    tap = taps[phase][0];
-    for (int g = 1; g < GROUPS; g++) begin
-      if (head_group == 2'(g)) begin
-        head_selected = head_values[g];
-      end
-      if (tap_group == 2'(g)) begin
-        tap = taps[phase][g];
-      end
+    head_selected = '0;
+    tap = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      head_selected = head_selected | (head_values[g] & {18{head_select[g]}});
+      tap = tap | (taps[0][g] & {16{tap_select[0][g]}}) | (taps[1][g] & {16{tap_select[1][g]}});
     end
   end
 
   assign multiplicand = residual ? {delta[16], delta} : head_selected;
 
-  // Product and edge mask
+  // Operand and product registers. A tap past sample 63 is zeroed at the
+  // operand, which masks its correction and changes no dot product, since
+  // the guard positions hold zero. The rounding constant of the correction
+  // enters the multiply as one more addend.
+  logic signed [17:0] multiplicand_q;
+  logic signed [15:0] tap_q;
   logic signed [33:0] product_q;
-  logic masked;
+  logic signed [17:0] head_operand;
+  logic signed [17:0] head_product;
   logic [6:0] position;
 
   assign position = {1'b0, column} + 7'(tap_group) * 7'(LANES) + 7'(LANE);
 
   always_ff @(posedge clk) begin
-    product_q <= multiplicand * tap;
-    masked <= position > 7'd63;
+    multiplicand_q <= multiplicand;
+    tap_q <= position > 7'd63 ? 16'sd0 : tap;
+    head_operand <= head_selected;
+    product_q <= multiplicand_q * tap_q;
+    head_product <= head_operand;
   end
 
   assign product = product_q;
 
-  // Rounded correction, zero past sample 63
-  logic signed [18:0] correction;
+  // Corrected head value. The correction rounds to (product + 2^14) >>> 15,
+  // which is the product's bits from 15 up plus bit 14, so the rounding and
+  // the subtraction share one adder: head + ~upper + ~bit 14.
+  logic signed [19:0] upper_inverted;
   logic signed [19:0] difference;
 
-  assign correction = masked ? 19'sd0 : 19'((product_q + 34'sd16384) >>> 15);
-  assign difference = 20'(head_selected) - 20'(correction);
+  assign upper_inverted = ~20'(signed'(product_q[33:15]));
+  assign difference = 20'(head_product) + upper_inverted + 20'(!product_q[14]);
 
   always_comb begin
     if (difference > 20'sd131071) begin
