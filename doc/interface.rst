@@ -175,14 +175,17 @@ was written.
    * - 0x0D
      - ``STATUS``
      - R
-     - 0x0000
+     - 0x0100
      - [0] ``busy``, [1] ``settled``, [2] ``fifo_overflow`` (sticky),
        [15:8] ``sets_in_use``
    * - 0x0E
      - ``STORED_WINDOWS``
      - R
      - 0
-     - [5:0] windows stored and not yet read by the solver, 0 to 32
+     - [5:0] windows stored and not yet taken by the solver, 0 to 32.
+       ``busy`` counts every held slot, including the window being written
+       and the one the solver is reading, so it can be high while this
+       reads 31
    * - 0x0F
      - ``DROPPED_WINDOWS``
      - R

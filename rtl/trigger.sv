@@ -277,7 +277,7 @@ module trigger (
 
   // Samples are at least two cycles apart, so the shift, the decision and the
   // tail never meet, and a descriptor is granted long before the next is due.
-  assert property (@(posedge clk) !stitched_valid || !decide);
-  assert property (@(posedge clk) !finishing || !desc_write_request);
+  assert property (@(posedge clk) disable iff (!rst_n) !stitched_valid || !decide);
+  assert property (@(posedge clk) disable iff (!rst_n) !finishing || !desc_write_request);
 
 endmodule

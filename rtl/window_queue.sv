@@ -84,8 +84,8 @@ module window_queue (
   end
 
   // Queue discipline
-  assert property (@(posedge clk) !release_oldest || window_available);
-  assert property (@(posedge clk) !allocate || !full);
-  assert property (@(posedge clk) !store || stored_windows < allocated);
+  assert property (@(posedge clk) disable iff (!rst_n) !release_oldest || window_available);
+  assert property (@(posedge clk) disable iff (!rst_n) !allocate || !full);
+  assert property (@(posedge clk) disable iff (!rst_n) !store || stored_windows < allocated);
 
 endmodule
