@@ -1,0 +1,117 @@
+# Synthesis with gatesyn, floorplan and placement with laypnr under OpenROAD-flow-scripts
+
+FLOW_BUILD := build/flow
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+THREADS := 8
+GATESYN ?= gatesyn
+LAYPNR ?= $(shell command -v laypnr)
+OPENROAD ?= $(shell command -v openroad)
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+PYTHON ?= python3
+
+# Kit views and ORFS settings, shared with the layout
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+include flow/config.mk
+
+# RTL sources: the list in design.json, else the rtl folder with the package first
+ifneq ($(wildcard design.json),)
+SYNTH_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+SYNTH_FILES ?= rtl/unfolder_pkg.sv $(filter-out rtl/unfolder_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+FLOW_SDC ?= constraints/func.sdc
+
+# Slow views for synthesis, macros last
+SYNTH_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+SYNTH_DIR = $(FLOW_BUILD)/synth
+NETLIST = $(SYNTH_DIR)/unfolder_chip.v
+
+ORFS_WORK = $(FLOW_BUILD)/orfs
+RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+REPORTS = $(ORFS_WORK)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+LOGS = $(ORFS_WORK)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+DEF_DIR = $(FLOW_BUILD)/def
+HASH_DIR = $(FLOW_BUILD)/hash
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(ORFS_WORK) FLOW_BUILD=$(FLOW_BUILD) SDC_FILE=$(FLOW_SDC) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+
+# A stage runs again only when the content of its inputs changes: its stamp holds
+# their hash, taken when make reads this file, and is rewritten only when that moves.
+# Outputs get a stamp of their own in the same way, after the recipe that writes them.
+TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | tail -1; $(LAYPNR) -version 2>&1 | tail -1)
+define stamp
+$(shell mkdir -p $(HASH_DIR) && { echo '$(2)'; cat $(3) 2>&1; } | sha256sum > $(HASH_DIR)/$(1).new && \
+  if cmp -s $(HASH_DIR)/$(1).new $(HASH_DIR)/$(1); then rm $(HASH_DIR)/$(1).new; else mv $(HASH_DIR)/$(1).new $(HASH_DIR)/$(1); fi)
+endef
+write_if_changed = if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+FLOORPLAN_INPUTS = flow/config.mk flow/core_size.tcl flow/tracks.tcl flow/routing_layers.tcl flow/pad_ring.tcl \
+  flow/scan_swap.tcl flow/macro_placement.tcl flow/rows.tcl flow/regions.tcl flow/pdn.tcl flow/check_supplies.tcl
+PLACE_INPUTS = flow/config.mk flow/check_constraints.tcl flow/release_density_cap.tcl
+
+$(call stamp,synth,$(TOOL_VERSIONS) $(SYNTH_FILES) $(SYNTH_LIBS) $(FLOW_SDC),tools/synth.tcl tools/unit_counts.tcl tools/check_sdc.tcl $(SYNTH_FILES) $(FLOW_SDC))
+$(call stamp,floorplan,$(TOOL_VERSIONS),$(FLOORPLAN_INPUTS))
+$(call stamp,place,$(TOOL_VERSIONS),$(PLACE_INPUTS))
+
+.PHONY: synth floorplan place picture check-floorplan check-floorplan-bad
+
+synth: $(DEF_DIR)/1_synth.def
+floorplan: $(DEF_DIR)/2_floorplan.def
+place: $(DEF_DIR)/3_place.def
+
+# synthesis, then the netlist read into the layout database
+$(NETLIST): $(HASH_DIR)/synth
+	@test -f $(FLOW_SDC) || { echo "Synthesis: constraints $(FLOW_SDC) missing"; exit 1; }
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  SYNTH_FILES="$(SYNTH_FILES)" SYNTH_SDC=$(FLOW_SDC) $(GATESYN) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+$(HASH_DIR)/synth.out: $(NETLIST)
+	cat $(NETLIST) $(FLOW_SDC) | sha256sum > $@.new; $(call write_if_changed,$@)
+
+# Under --no-guess laypnr stops at a constraint that matches nothing. The kit's pad
+# and bond pad LEFs lack END LIBRARY and a pin direction, which it would stop at too.
+$(DEF_DIR)/1_synth.def: $(HASH_DIR)/synth.out
+	TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  SYNTH_LIBS="$(SYNTH_LIBS)" NETLIST=$(NETLIST) SDC_FILE=$(FLOW_SDC) \
+	  $(LAYPNR) --no-guess --allow ODB-9700,ODB-9709 -exit tools/check_sdc.tcl 2>&1 | tee $(SYNTH_DIR)/check_sdc.log
+	rm -rf $(ORFS_WORK)
+	$(ORFS) do-yosys do-1_synth
+	$(ORFS) 1_synth.odb.def
+	mkdir -p $(DEF_DIR)
+	cp $(RESULTS)/1_synth.odb.def $@
+	$(GATESYN) tools/unit_counts.tcl $(NETLIST) $(SYNTH_LIBS) 2>$(SYNTH_DIR)/unit_counts.log | tee $(SYNTH_DIR)/unit_counts.txt
+
+# floorplan: core size, pad ring, scan swap, macros, rows, regions, power grid
+$(DEF_DIR)/2_floorplan.def: $(HASH_DIR)/floorplan $(DEF_DIR)/1_synth.def
+	$(ORFS) do-floorplan
+	$(ORFS) 2_floorplan.odb.def
+	cp $(RESULTS)/2_floorplan.odb.def $@
+
+# global placement, resizing, detailed placement
+$(DEF_DIR)/3_place.def: $(HASH_DIR)/place $(DEF_DIR)/2_floorplan.def
+	$(ORFS) do-place
+	$(ORFS) 3_place.odb.def
+	cp $(RESULTS)/3_place.odb.def $@
+	grep -H "Elapsed time" $(LOGS)/3_*.log | tee $(FLOW_BUILD)/place_time.txt
+
+# picture of the placed design
+picture: runs/placed.png
+runs/placed.png: $(DEF_DIR)/3_place.def flow/picture.tcl
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
+	  DEF_FILE=$< IMAGE_FILE=$@ $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl
+
+# floorplan and scan targets
+CHECK_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+check-floorplan: $(DEF_DIR)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --synth $(DEF_DIR)/1_synth.def \
+	  --placed $(DEF_DIR)/3_place.def --lef $(CHECK_LEFS)
+
+check-floorplan-bad:
+	! $(PYTHON) scripts/check_floorplan.py --config tests/cases/floorplan_bad.mk \
+	  --synth tests/cases/floorplan_bad_synth.def --placed tests/cases/floorplan_bad_placed.def --lef $(CHECK_LEFS)
