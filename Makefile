@@ -1,0 +1,5 @@
+# unfolder_chip: synthesis and layout through placement (tools/README.rst names the tools)
+
+.DEFAULT_GOAL := place
+
+include tools/flow.mk

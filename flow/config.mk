@@ -1,0 +1,69 @@
+# OpenROAD-flow-scripts settings for unfolder_chip
+
+export DESIGN_NAME = unfolder_chip
+export DESIGN_NICKNAME = unfolder_chip
+export PLATFORM = ihp-sg13g2
+
+FLOW_BUILD ?= build/flow
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/unfolder_chip.v
+export SDC_FILE ?= constraints/func.sdc
+
+# Pad and SRAM views come from the kit's own folders. The platform's copy of the pad
+# LEF has no corner site and gives each filler an obstruction as wide as a pad.
+KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MACROS = RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist \
+              RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export LOAD_ADDITIONAL_FILES = 0
+export ADDITIONAL_LEFS = $(KIT_DIR)/sg13g2_io/lef/sg13g2_io.lef \
+                         $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+                         $(foreach m,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS = $(KIT_DIR)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                              $(foreach m,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(KIT_DIR)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                              $(foreach m,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(KIT_DIR)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                             $(foreach m,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS = $(KIT_DIR)/sg13g2_io/gds/sg13g2_io.gds \
+                        $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+                        $(foreach m,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/gds/$(m).gds)
+export CORNERS = slow fast
+
+# Pads must never serve as buffers, and the ports sit on pads, so they get no buffers.
+export DONT_USE_CELLS = sg13g2_IOPad*
+export DONT_BUFFER_PORTS = 1
+
+# floorplan
+export CORE_UTILIZATION_START = 54
+export IO_SEALRING_OFFSET = 70
+export IO_BONDPAD_SIZE = 70
+export IO_LENGTH = 180
+export CORE_TO_PADS = 40
+# south SRAM row: five macros of 236.8 um and four channels of 8 um
+export CORE_MIN_WIDTH = 1216
+export PRE_FLOORPLAN_TCL = flow/core_size.tcl
+export MAKE_TRACKS = flow/tracks.tcl
+export FASTROUTE_TCL = flow/routing_layers.tcl
+export FOOTPRINT_TCL = flow/pad_ring.tcl
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+
+# macros, rows, regions, power
+export MACRO_CHANNEL = 8
+export MACRO_HALO = 10
+export MACRO_PLACEMENT_TCL = flow/macro_placement.tcl
+export TAPCELL_TCL = flow/rows.tcl
+export POST_TAPCELL_TCL = flow/regions.tcl
+export PDN_TCL = flow/pdn.tcl
+export POST_PDN_TCL = flow/check_supplies.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# placement
+export PLACE_DENSITY = 0.65
+export SOLVER_RING_DENSITY = 0.63
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/check_constraints.tcl
+export POST_GLOBAL_PLACE_TCL = flow/release_density_cap.tcl

@@ -1,0 +1,42 @@
+# Core and die from the synthesized area
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# cells and macros, pads left out
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match PAD* [$master getType]]} {
+    continue
+  }
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findSite $::env(PLACE_SITE)] ne "NULL"} {
+    set site [$lib findSite $::env(PLACE_SITE)]
+  }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+# The south SRAM row sets a least width, which lowers the utilization if the logic is small.
+set side [expr {max(sqrt($area / ($::env(CORE_UTILIZATION_START) / 100.0)), $::env(CORE_MIN_WIDTH))}]
+set core_width [expr {ceil($side / $site_width) * $site_width}]
+set core_height [expr {ceil($side / $row_height) * $row_height}]
+
+# Each side holds 16 pads of 80 um between the corner cells, with at least 2 um
+# between neighbours for fillers, so a small core still gets a full pad ring.
+set pad_ring [expr {$::env(IO_SEALRING_OFFSET) + $::env(IO_BONDPAD_SIZE) + $::env(IO_LENGTH)}]
+set margin [expr {$pad_ring + $::env(CORE_TO_PADS)}]
+set die [expr {ceil(max($core_width, $core_height) + 2 * $margin)}]
+set die [expr {max($die, 2 * $pad_ring + 16 * 80 + 17 * 2)}]
+
+set core_x [expr {round(($die - $core_width) / 2 / $site_width) * $site_width}]
+set core_y [expr {round(($die - $core_height) / 2 / $row_height) * $row_height}]
+set ::env(DIE_AREA) [list 0 0 $die $die]
+set ::env(CORE_AREA) [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+
+puts [format "Core sizing: %.0f um2 of cells and macros, core %.2f x %.2f um (%.1f%%), die %.0f um" \
+  $area $core_width $core_height [expr {100 * $area / ($core_width * $core_height)}] $die]
