@@ -1,13 +1,9 @@
 module pad_input (
-  inout  wire  pad,
+  input  wire  pad,
   output logic core
 );
 
   sg13g2_IOPadIn u_cell (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss(),
     .pad(pad),
     .p2c(core)
   );

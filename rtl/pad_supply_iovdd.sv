@@ -3,11 +3,6 @@ module pad_supply_iovdd ();
 
   // Supply pins are joined by the power grid, not by nets of the netlist
   (* keep *)
-  sg13g2_IOPadIOVdd u_cell (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadIOVdd u_cell ();
 
 endmodule

@@ -3,11 +3,6 @@ module pad_supply_iovss ();
 
   // Supply pins are joined by the power grid, not by nets of the netlist
   (* keep *)
-  sg13g2_IOPadIOVss u_cell (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadIOVss u_cell ();
 
 endmodule

@@ -3,11 +3,6 @@ module pad_supply_vss ();
 
   // Supply pins are joined by the power grid, not by nets of the netlist
   (* keep *)
-  sg13g2_IOPadVss u_cell (
-    .iovdd(),
-    .iovss(),
-    .vdd(),
-    .vss()
-  );
+  sg13g2_IOPadVss u_cell ();
 
 endmodule
