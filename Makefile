@@ -3,3 +3,4 @@
 .DEFAULT_GOAL := place
 
 include tools/flow.mk
+include scripts/ci.mk

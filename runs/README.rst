@@ -1,0 +1,90 @@
+Runs
+====
+
+One line for each run that decided something. Timing is the slow corner
+(1.08 V, 125 C) with 5% derates and 250 ps of setup uncertainty, from the
+flow's own report. Before the clock tree the clocks are ideal, so hold figures
+there are only a guide. Cell area is standard cells without pads and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL or flow change
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - P1
+     - first full-size netlist, update in 2G + 5
+     - placement
+     - -1.53
+     - -200.9
+     - -0.74
+     - not routed
+     - not routed
+     - 471,988
+   * - P2
+     - each lane registers its own group selects
+     - placement
+     - -3.18
+     - -281.0
+     - -0.74
+     - not routed
+     - not routed
+     - not recorded
+   * - P3
+     - operand registers in the lanes, update in 2G + 7
+     - floorplan (ring region did not fit)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - P4
+     - ring region at density 0.60
+     - placement
+     - -2.15
+     - -376.0
+     - -0.66
+     - not routed
+     - not routed
+     - not recorded
+   * - P5
+     - head value carried with the residual product
+     - placement
+     - -0.53
+     - -14.4
+     - -0.71
+     - not routed
+     - not routed
+     - not recorded
+   * - P6
+     - rounding and subtraction in one adder
+     - placement
+     - -0.49
+     - -4.98
+     - -0.71
+     - not routed
+     - not routed
+     - not recorded
+   * - P7
+     - SRAM pin registers in strips at the pin edges, ring at 0.63
+     - placement
+     - -0.06
+     - -0.25
+     - -0.66
+     - not routed
+     - not routed
+     - 500,626 (synthesis)
+
+Records
+-------
+
+* ``first_synthesis.rst``: cell count by unit and the choice of ``LANES``.
+* ``placed_timing.rst``: runs P1 to P7, from a 1.5 ns miss to placed timing
+  within the target.

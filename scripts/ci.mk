@@ -1,0 +1,45 @@
+# Checks of every landing: function, flow through placement, equivalence,
+# early sign-off and the floorplan targets. Each step's outcome is counted, and
+# the last line gives the totals.
+
+CI_BUILD := build/ci
+CI_THREADS := 8
+PLACED_DB = $(RESULTS)/3_place.odb
+
+.PHONY: ci ci-model ci-function ci-equivalence ci-early ci-floorplan
+
+ci:
+	@rm -rf $(CI_BUILD) && mkdir -p $(CI_BUILD)
+	@passed=0; failed=0; \
+	for step in ci-model ci-function place ci-equivalence ci-early ci-floorplan; do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step > $(CI_BUILD)/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "pass $$step"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step"; tail -30 $(CI_BUILD)/$$step.log; \
+	  fi; \
+	  grep -h "^SIGNOFF\|Verdict\|^PASS\|^FAIL\|^OPEN\|misses\|Ran \|^OK" $(CI_BUILD)/$$step.log | tail -20; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# reference model
+ci-model:
+	python3 -m unittest discover -s tests/model -v
+
+# design, bench and mutants by the sign-off command
+ci-function:
+	signoff run signoff/unfolder_chip.toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_BUILD)/function
+
+# the placed netlist against the RTL
+ci-equivalence: place
+	tools/equivalence.sh $(PLACED_DB) $(CI_BUILD)/equivalence
+
+# constraints and taps on the placed layout, in every mode and corner
+ci-early: place
+	signoff run signoff/unfolder_chip.toml --early $(DEF_DIR)/3_place.def -j $(CI_THREADS) --out $(CI_BUILD)/early
+
+# floorplan and scan targets, and the check's own failure on a bad input
+ci-floorplan: place
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan-bad
