@@ -682,6 +682,41 @@ of hold at the slow corner and 0.42 ns at the fast one, which the hold
 repair supplies next to the macro. The BIST pins are tied inactive, A_DLY to
 1 and the bit masks to ones.
 
+Size
+----
+
+``LANES`` is set to 8 after the first full-size synthesis at the slow
+corner, which counted the cells below (runs/first_synthesis.rst). About
+1,280 cells go with each lane, so four lanes would give about 24,900 cells
+and sixteen about 40,300, and eight is the value nearest the planned 31,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - solver: lanes, ring, adder tree, projection, kernel flops, control
+     - 20,276
+   * - front end: baseline, stitcher, trigger
+     - 4,836
+   * - ADC capture and FIFO
+     - 1,070
+   * - register file and SPI
+     - 1,504
+   * - link framer
+     - 772
+   * - hit writer
+     - 496
+   * - SRAM wrappers and arbiters
+     - 600
+   * - clock, reset and test logic
+     - 515
+   * - total
+     - 30,069
+
+The operand registers added to the lanes for timing bring the count to
+30,425.
+
 Floorplan
 ---------
 
