@@ -707,9 +707,9 @@ and sixteen about 40,300, and eight is the value nearest the planned 31,000.
      - 772
    * - hit writer
      - 496
-   * - SRAM wrappers and arbiters
+   * - coefficient and waveform stores
      - 600
-   * - clock, reset and test logic
+   * - tables, output buffer, clock, reset and test logic
      - 515
    * - total
      - 30,069
