@@ -516,6 +516,11 @@ and shift at 25 MHz on the ``clk`` pad while ``scan_en`` is high. Clock
 gates are forced on by ``scan_en``. With ``test_mode`` low, ``scan_en`` and
 ``scan_in`` have no effect.
 
+Only scan shift and capture are defined with ``test_mode`` high. The
+functional ports are then not used: the SPI logic, for example, is reset by
+``rst_n`` alone and the ADC FIFO is written on every ``clk`` edge, so neither
+works as in operation.
+
 Pads
 ----
 
