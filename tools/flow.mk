@@ -51,17 +51,25 @@ write_if_changed = if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $
 
 FLOORPLAN_INPUTS = flow/config.mk flow/core_size.tcl flow/tracks.tcl flow/routing_layers.tcl flow/pad_ring.tcl \
   flow/scan_swap.tcl flow/macro_placement.tcl flow/rows.tcl flow/regions.tcl flow/pdn.tcl flow/check_supplies.tcl
-PLACE_INPUTS = flow/config.mk flow/check_constraints.tcl flow/release_density_cap.tcl
+PLACE_INPUTS = flow/config.mk flow/check_constraints.tcl flow/release_density_cap.tcl flow/scan_stitch.tcl
+CTS_INPUTS = flow/config.mk flow/clock_trunk.tcl flow/cts_repair.tcl flow/timing_modes.tcl constraints/shift.sdc
+ROUTE_INPUTS = flow/config.mk flow/timing_modes.tcl flow/routing_layers.tcl constraints/shift.sdc
 
 $(call stamp,synth,$(TOOL_VERSIONS) $(SYNTH_FILES) $(SYNTH_LIBS) $(FLOW_SDC),tools/synth.tcl tools/unit_counts.tcl tools/check_sdc.tcl $(SYNTH_FILES) $(FLOW_SDC))
 $(call stamp,floorplan,$(TOOL_VERSIONS),$(FLOORPLAN_INPUTS))
 $(call stamp,place,$(TOOL_VERSIONS),$(PLACE_INPUTS))
+$(call stamp,cts,$(TOOL_VERSIONS),$(CTS_INPUTS))
+$(call stamp,route,$(TOOL_VERSIONS),$(ROUTE_INPUTS))
 
-.PHONY: synth floorplan place picture check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place scan cts grt route finish picture layout-picture check-floorplan check-floorplan-bad
 
 synth: $(DEF_DIR)/1_synth.def
 floorplan: $(DEF_DIR)/2_floorplan.def
 place: $(DEF_DIR)/3_place.def
+cts: $(DEF_DIR)/4_cts.def
+grt: $(DEF_DIR)/5_1_grt.def
+route: $(DEF_DIR)/5_route.def
+finish: $(FLOW_BUILD)/gds/unfolder_chip.gds
 
 # synthesis, then the netlist read into the layout database
 $(NETLIST): $(HASH_DIR)/synth
@@ -99,12 +107,64 @@ $(DEF_DIR)/3_place.def: $(HASH_DIR)/place $(DEF_DIR)/2_floorplan.def
 	cp $(RESULTS)/3_place.odb.def $@
 	grep -H "Elapsed time" $(LOGS)/3_*.log | tee $(FLOW_BUILD)/place_time.txt
 
+# scan chains are stitched inside placement
+scan: $(DEF_DIR)/3_place.def
+	grep -h "Scan stitch" $(LOGS)/3_4_place_resized.log
+	@echo "Chain order: $(FLOW_BUILD)/scan/chains.txt"
+
+# clock trunk and tree, SRAM clocks on the register tree, setup and hold repair in both modes
+$(DEF_DIR)/4_cts.def: $(HASH_DIR)/cts $(DEF_DIR)/3_place.def
+	$(ORFS) do-cts
+	$(ORFS) 4_cts.odb.def
+	cp $(RESULTS)/4_cts.odb.def $@
+	grep -H "Elapsed time" $(LOGS)/4_*.log | tee $(FLOW_BUILD)/cts_time.txt
+
+# global route with repair and antennas; detailed routing waits for it to be judged
+$(DEF_DIR)/5_1_grt.def: $(HASH_DIR)/route $(DEF_DIR)/4_cts.def
+	$(ORFS) do-5_1_grt
+	$(ORFS) 5_1_grt.odb.def
+	cp $(RESULTS)/5_1_grt.odb.def $@
+
+# detailed routing and fill cells
+$(DEF_DIR)/5_route.def: $(DEF_DIR)/5_1_grt.def
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) 5_route.odb.def
+	cp $(RESULTS)/5_route.odb.def $@
+	grep -H "Elapsed time" $(LOGS)/5_*.log | tee $(FLOW_BUILD)/route_time.txt
+
+# final database and DEF (written before extraction), GDS merged with the pads, bond
+# pads and SRAMs, then the kit's seal ring and density fill in the top cell
+KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+$(DEF_DIR)/6_final.def: $(DEF_DIR)/5_route.def
+	$(ORFS) do-finish
+	cp $(RESULTS)/6_final.def $@
+	mkdir -p $(FLOW_BUILD)/db && cp $(RESULTS)/6_final.odb $(FLOW_BUILD)/db/6_final.odb
+
+$(FLOW_BUILD)/gds/unfolder_chip.gds: $(DEF_DIR)/6_final.def flow/flatten_seal_ring.py
+	$(ORFS) do-gds
+	mkdir -p $(FLOW_BUILD)/gds
+	die=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000.0; exit}' $(DEF_DIR)/6_final.def); \
+	  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die \
+	  -rd input=$(RESULTS)/6_final.gds -rd output=$(FLOW_BUILD)/gds/sealed.gds
+	$(KIT_KLAYOUT) -r flow/flatten_seal_ring.py -rd input=$(FLOW_BUILD)/gds/sealed.gds -rd output=$(FLOW_BUILD)/gds/sealed_flat.gds
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@.new $(FLOW_BUILD)/gds/sealed_flat.gds \
+	  2>&1 | tee $(FLOW_BUILD)/gds/fill.log
+	mv $@.new $@
+
 # picture of the placed design
 picture: runs/placed.png
 runs/placed.png: $(DEF_DIR)/3_place.def flow/picture.tcl
 	mkdir -p runs
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
 	  DEF_FILE=$< IMAGE_FILE=$@ $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl
+
+# picture of the final layout
+layout-picture: runs/layout.png
+runs/layout.png: $(DEF_DIR)/6_final.def flow/picture.tcl
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
+	  DEF_FILE=$< IMAGE_FILE=$@ $(OPENROAD) -threads $(THREADS) -exit -no_init -no_splash flow/picture.tcl
 
 # floorplan and scan targets
 CHECK_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
