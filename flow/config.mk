@@ -67,3 +67,27 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/check_constraints.tcl
 export POST_GLOBAL_PLACE_TCL = flow/release_density_cap.tcl
+
+# scan chains, stitched after global placement
+export PRE_RESIZE_TCL = flow/scan_stitch.tcl
+export SCAN_DIR = $(FLOW_BUILD)/scan
+
+# clock tree: a trunk from the pad, then the tree builder under a skew bound
+export PRE_CTS_TCL = flow/clock_trunk.tcl
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW = 0.3
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/cts_repair.tcl
+export FUNC_SDC = $(SDC_FILE)
+export SHIFT_SDC = constraints/shift.sdc
+
+# IHP's SRAM inputs need the wider hold margin
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing: both modes in the repair at global route, antennas after global and detailed routing
+export PRE_GLOBAL_ROUTE_TCL = flow/timing_modes.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# IHP's decap cells break M1.b, so the rows get plain fill cells alone
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -5,11 +5,12 @@ design = "design.json"
 
 # The layout to judge; -D layout=... names another stage's DEF
 [vars]
-layout = "build/flow/def/3_place.def"
+layout = "build/flow/def/6_final.def"
 
 [files]
 synth = "build/flow/synth/unfolder_chip.v"
 def = "$layout"
+gds = "build/flow/gds/unfolder_chip.gds"
 
 # Kit views as the layout reads them: the pads' LEF, GDS and netlist come from the kit's I/O library
 [platform]
