@@ -13,6 +13,7 @@
     "rtl/hit_writer.sv",
     "rtl/link_framer.sv",
     "rtl/output_buffer.sv",
+    "rtl/output_register.sv",
     "rtl/pad_input.sv",
     "rtl/pad_output_16ma.sv",
     "rtl/pad_output_30ma.sv",

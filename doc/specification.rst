@@ -543,10 +543,13 @@ between groups of signals.
        ``spi_cs_n``, ``spi_sclk``, ``link_ready``, IOVDD, ``link_data[0:1]``,
        ``link_clk``, ``link_data[2:3]``, IOVSS
    * - north, west to east
-     - ``veto``, ``busy``, VDD, VSS, IOVDD, IOVSS, ``test_mode``,
-       ``scan_en``, ``scan_in[0:3]``, IOVSS, VDD, VSS, ``clk``
+     - ``veto``, VDD, VSS, IOVDD, IOVSS, ``test_mode``, ``scan_en``,
+       ``scan_in[0:3]``, IOVSS, VDD, VSS, ``busy``, ``clk``
 
-Inputs use ``sg13g2_IOPadIn``, ``link_data`` and ``link_clk`` use
+``busy`` sits next to ``clk`` because it is the one output timed against
+``clk`` with the board's 2.0 ns budget: its pad takes 4.5 ns into 10 pF at
+the slow corner, so its output register is clocked from the clock pad ahead
+of the tree, a few tens of microns away. Inputs use ``sg13g2_IOPadIn``, ``link_data`` and ``link_clk`` use
 ``sg13g2_IOPadOut30mA``, and the other outputs ``sg13g2_IOPadOut16mA``. The
 low-gain bus takes the 13 westmost south slots with ``adc_clk`` in its middle,
 since the south row of SRAMs leaves no room for it in the west half.

@@ -13,6 +13,33 @@ foreach inst [$block getInsts] {
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 
+# The floorplan adds area that the netlist does not yet show: every flop becomes its
+# scan twin, and each load of a tie cell gets a tie cell of its own.
+set db [ord::get_db]
+set scan_flop [$db findMaster sg13g2_sdfrbpq_1]
+set scan_area [expr {double([$scan_flop getWidth]) * [$scan_flop getHeight] / ($dbu * $dbu)}]
+set swapped 0
+set tie_loads 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  set cell_area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[string match sg13g2_dfrbpq_* $name]} {
+    set area [expr {$area + $scan_area - $cell_area}]
+    incr swapped
+  }
+  if {[string match sg13g2_tie* $name]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+        set area [expr {$area + ($loads - 1) * $cell_area}]
+        incr tie_loads $loads
+      }
+    }
+  }
+}
+puts [format "Core sizing: %d flops to scan flops, %d tie loads" $swapped $tie_loads]
+
 foreach lib [[ord::get_db] getLibs] {
   if {[$lib findSite $::env(PLACE_SITE)] ne "NULL"} {
     set site [$lib findSite $::env(PLACE_SITE)]
@@ -38,5 +65,5 @@ set core_y [expr {round(($die - $core_height) / 2 / $row_height) * $row_height}]
 set ::env(DIE_AREA) [list 0 0 $die $die]
 set ::env(CORE_AREA) [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
 
-puts [format "Core sizing: %.0f um2 of cells and macros, core %.2f x %.2f um (%.1f%%), die %.0f um" \
+puts [format "Core sizing: %.0f um2 of cells, scan flops, tie cells and macros, core %.2f x %.2f um (%.1f%%), die %.0f um" \
   $area $core_width $core_height [expr {100 * $area / ($core_width * $core_height)}] $die]

@@ -14,8 +14,8 @@ set pad_east {
   link_ready iovdd_e link_data_0 link_data_1 link_clk link_data_2 link_data_3 iovss_e
 }
 set pad_north {
-  veto busy vdd_n0 vss_n0 iovdd_n iovss_n0 test_mode scan_en
-  scan_in_0 scan_in_1 scan_in_2 scan_in_3 iovss_n1 vdd_n1 vss_n1 clk
+  veto vdd_n0 vss_n0 iovdd_n iovss_n0 test_mode scan_en scan_in_0
+  scan_in_1 scan_in_2 scan_in_3 iovss_n1 vdd_n1 vss_n1 busy clk
 }
 
 # pad supplies

@@ -65,6 +65,7 @@ module unfolder_core (
   logic [7:0]  baseline_holdoff;
   logic [15:0] baseline_stuck;
   logic        clear_counters;
+  logic        store_full;
   logic        fifo_overflow;
   logic        baseline_settled;
   logic [11:0] mean_hg;
@@ -142,13 +143,22 @@ module unfolder_core (
     .window_available(window_available),
     .window_slot(window_slot),
     .window_release(window_release),
-    .busy(busy),
+    .busy(store_full),
     .stored_windows(stored_windows),
     .dropped_windows(dropped_windows),
     .sets_stored(sets_stored),
     .baseline_settled(baseline_settled),
     .mean_hg(mean_hg),
     .mean_lg(mean_lg)
+  );
+
+  // The busy pad's register is clocked from the clock pad ahead of the tree,
+  // since the pad's delay into the board's load leaves no room for insertion
+  output_register u_busy_register (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .data_in(store_full),
+    .data_out(busy)
   );
 
   // Waveform store
@@ -413,7 +423,7 @@ module unfolder_core (
     .baseline_holdoff(baseline_holdoff),
     .baseline_stuck(baseline_stuck),
     .clear_counters(clear_counters),
-    .busy(busy),
+    .busy(store_full),
     .baseline_settled(baseline_settled),
     .fifo_overflow(fifo_overflow),
     .sets_stored(sets_stored),

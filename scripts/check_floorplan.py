@@ -12,8 +12,8 @@ PAD_SIDES = {
              "adc_lg_7 adc_lg_8 adc_lg_9 adc_lg_10 adc_lg_11 vdd_s vss_s iovdd_s",
     "east": "ts_sync rst_n vdd_e vss_e spi_miso spi_mosi spi_cs_n spi_sclk "
             "link_ready iovdd_e link_data_0 link_data_1 link_clk link_data_2 link_data_3 iovss_e",
-    "north": "veto busy vdd_n0 vss_n0 iovdd_n iovss_n0 test_mode scan_en "
-             "scan_in_0 scan_in_1 scan_in_2 scan_in_3 iovss_n1 vdd_n1 vss_n1 clk",
+    "north": "veto vdd_n0 vss_n0 iovdd_n iovss_n0 test_mode scan_en scan_in_0 "
+             "scan_in_1 scan_in_2 scan_in_3 iovss_n1 vdd_n1 vss_n1 busy clk",
 }
 
 # south row west to east, north row west to east, then the east edge
