@@ -3,4 +3,5 @@
 .DEFAULT_GOAL := place
 
 include tools/flow.mk
+include scripts/checks.mk
 include scripts/ci.mk

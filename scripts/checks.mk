@@ -1,0 +1,142 @@
+# Project checks of targets that the sign-off command does not measure (make checks, make checks-bad)
+
+CHECKS_DIR := build/checks
+CHECKS_PYTHON ?= python3
+CHECKS_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CHECKS_OPENROAD ?= openroad
+CHECKS_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECKS_KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECKS_SRAMS = RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist \
+               RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+CHECKS_TECH_LEF = $(CHECKS_PLATFORM)/lef/sg13g2_tech.lef
+CHECKS_LEFS = $(CHECKS_TECH_LEF) $(CHECKS_PLATFORM)/lef/sg13g2_stdcell.lef $(CHECKS_KIT)/sg13g2_io/lef/sg13g2_io.lef \
+              $(CHECKS_PLATFORM)/lef/bondpad_70x70.lef $(foreach m,$(CHECKS_SRAMS),$(CHECKS_KIT)/sg13g2_sram/lef/$(m).lef)
+CHECKS_MODELS = $(foreach m,$(CHECKS_SRAMS),$(CHECKS_KIT)/sg13g2_sram/verilog/$(m).v) \
+                $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(CHECKS_KIT)/sg13g2_io/verilog/sg13g2_io.v $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# Layouts: the floorplan, and the latest stage that the flow has written
+CHECKS_FLOW := build/flow
+CHECKS_RESULTS = $(CHECKS_FLOW)/orfs/results/ihp-sg13g2/unfolder_chip/base
+FLOORPLAN_DEF ?= $(CHECKS_FLOW)/def/2_floorplan.def
+FINAL_DEF ?= $(lastword $(sort $(wildcard $(CHECKS_FLOW)/def/[0-9]_*.def)))
+FINAL_GDS ?= $(wildcard $(CHECKS_RESULTS)/6_final.gds)
+SCAN_NETLIST ?= $(or $(wildcard $(CHECKS_RESULTS)/6_final.v),$(CHECKS_DIR)/scan/unfolder_chip.v)
+SCAN_CHAINS ?= $(CHECKS_FLOW)/scan/chains.txt
+SIGNOFF_RUN ?= unfolder_chip
+SIGNOFF_RUN_DIR = build/signoff/$(SIGNOFF_RUN)
+
+CHECK_TARGETS = check-clock check-hold-area check-utilization check-topmetal2 check-current-density \
+                check-clock-slew check-reset-x check-scan-shift check-pad-list
+
+.PHONY: checks checks-bad $(CHECK_TARGETS) $(addsuffix -bad,$(CHECK_TARGETS))
+
+# Every check runs, whatever the others give; the table at the end has each one's verdict.
+checks:
+	@mkdir -p $(CHECKS_DIR); failed=0; \
+	for target in $(CHECK_TARGETS); do \
+	  echo "=== $$target"; \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target 2>&1 | tee $(CHECKS_DIR)/$$target.log || failed=1; \
+	done; \
+	echo; echo "Check                   Result"; \
+	for target in $(CHECK_TARGETS); do \
+	  printf '%-24s%s\n' $$target "$$(grep -E '^[a-zA-Z0-9 -]+: ' $(CHECKS_DIR)/$$target.log | tail -1)"; \
+	done; \
+	exit $$failed
+
+check-clock:
+	@test -n "$(FINAL_DEF)" || { echo "clock report: cannot run: no layout in $(CHECKS_FLOW)/def"; exit 1; }
+	$(CHECKS_PYTHON) scripts/clock_report.py --def $(FINAL_DEF) --sdc constraints/func.sdc \
+	  --signoff-dir $(SIGNOFF_RUN_DIR) --platform-dir $(CHECKS_PLATFORM) --kit-dir $(CHECKS_KIT) \
+	  --openroad $(CHECKS_OPENROAD) --threads 2 --work $(CHECKS_DIR)/clock --doc doc/clock_report.rst
+
+check-hold-area:
+	@test -n "$(FINAL_DEF)" || { echo "hold area: cannot run: no layout in $(CHECKS_FLOW)/def"; exit 1; }
+	$(CHECKS_PYTHON) scripts/check_hold_area.py --def $(FINAL_DEF) --lef $(CHECKS_LEFS)
+
+check-utilization:
+	@test -n "$(FINAL_DEF)" || { echo "utilization: cannot run: no layout in $(CHECKS_FLOW)/def"; exit 1; }
+	$(CHECKS_PYTHON) scripts/check_utilization.py --start $(FLOORPLAN_DEF) --final $(FINAL_DEF) \
+	  --synth $(CHECKS_FLOW)/def/1_synth.def --lef $(CHECKS_LEFS)
+
+# The final GDS where there is one, else the special wires of the latest DEF
+check-topmetal2:
+	@test -n "$(FINAL_GDS)$(FINAL_DEF)" || { echo "TopMetal2 spacing: cannot run: no layout"; exit 1; }
+	$(CHECKS_KLAYOUT_PYTHON) scripts/check_topmetal2.py $(if $(FINAL_GDS),--gds $(FINAL_GDS),--def $(FINAL_DEF)) \
+	  --lef $(CHECKS_TECH_LEF)
+
+# The grid analysis of the sign-off run, on the layout that run read
+check-current-density:
+	@currents="$(wildcard $(SIGNOFF_RUN_DIR)/ir/*.current.csv)"; \
+	test -n "$$currents" || { echo "current density: cannot run: no $(SIGNOFF_RUN_DIR)/ir/NET.current.csv"; exit 1; }; \
+	$(CHECKS_PYTHON) scripts/check_current_density.py --currents $$currents --def $(FINAL_DEF) --lef $(CHECKS_LEFS)
+
+check-clock-slew:
+	$(CHECKS_PYTHON) scripts/check_clock_slew.py constraints/func.sdc constraints/shift.sdc
+
+check-reset-x:
+	$(CHECKS_PYTHON) scripts/check_reset_x.py --kit $(CHECKS_KIT) --work $(CHECKS_DIR)/reset_x
+
+# Without the flow's final netlist, one is written from the latest DEF.
+$(CHECKS_DIR)/scan/unfolder_chip.v: $(FINAL_DEF) scripts/write_netlist.tcl
+	mkdir -p $(dir $@)
+	LEF_FILES="$(CHECKS_LEFS)" DEF_FILE=$(FINAL_DEF) NETLIST_FILE=$@ \
+	  $(CHECKS_OPENROAD) -exit -no_init -threads 1 scripts/write_netlist.tcl > $(CHECKS_DIR)/scan/netlist.log 2>&1
+
+check-scan-shift: $(SCAN_NETLIST)
+	$(CHECKS_PYTHON) scripts/check_scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --models $(CHECKS_MODELS) --work $(CHECKS_DIR)/scan/run
+
+check-pad-list:
+	$(CHECKS_PYTHON) scripts/pad_list.py --check && echo "pad list: doc/pad_list.rst is up to date: pass"
+
+# Each check on its bad input from tests/cases, which it must fail
+checks-bad:
+	@mkdir -p $(CHECKS_DIR)/bad; missed=0; \
+	for target in $(addsuffix -bad,$(CHECK_TARGETS)); do \
+	  log=$(CHECKS_DIR)/bad/$$target.log; \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target > $$log 2>&1; then \
+	    printf '%-28s%s\n' $$target "passed, though it must fail"; missed=1; \
+	  elif grep -qE ': FAIL$$|is not up to date$$' $$log; then \
+	    printf '%-28s%s\n' $$target "failed as it must: $$(grep -E ': FAIL$$|is not up to date$$' $$log | tail -1)"; \
+	  else \
+	    printf '%-28s%s\n' $$target "did not run to a verdict, see $$log"; missed=1; \
+	  fi; \
+	done; \
+	exit $$missed
+
+check-clock-bad:
+	$(CHECKS_PYTHON) scripts/clock_report.py --def none --signoff-dir none --platform-dir none --kit-dir none \
+	  --work $(CHECKS_DIR)/bad/clock --sinks tests/cases/clock_sinks
+
+check-hold-area-bad:
+	$(CHECKS_PYTHON) scripts/check_hold_area.py --def tests/cases/hold_heavy.def --lef $(CHECKS_LEFS)
+
+check-utilization-bad:
+	$(CHECKS_PYTHON) scripts/check_utilization.py --start tests/cases/utilization_sparse.def \
+	  --final tests/cases/utilization_sparse.def --lef $(CHECKS_LEFS)
+
+check-topmetal2-bad:
+	$(CHECKS_KLAYOUT_PYTHON) scripts/check_topmetal2.py --def tests/cases/topmetal2_close.def --lef $(CHECKS_TECH_LEF)
+
+check-current-density-bad:
+	$(CHECKS_PYTHON) scripts/check_current_density.py --currents tests/cases/current_density/VDD.current.csv \
+	  --def tests/cases/current_density/grid.def --lef $(CHECKS_TECH_LEF)
+
+check-clock-slew-bad:
+	$(CHECKS_PYTHON) scripts/check_clock_slew.py tests/cases/clock_path_slew.sdc
+
+check-reset-x-bad:
+	$(CHECKS_PYTHON) scripts/check_reset_x.py --kit $(CHECKS_KIT) --work $(CHECKS_DIR)/bad/reset_x \
+	  --rtl tests/cases/reset_x_chip.sv
+
+check-scan-shift-bad:
+	mkdir -p $(CHECKS_DIR)/bad/scan_cut
+	$(CHECKS_PYTHON) tests/cases/scan_sample.py $(CHECKS_DIR)/bad/scan_cut cut
+	$(CHECKS_PYTHON) scripts/check_scan_shift.py --netlist $(CHECKS_DIR)/bad/scan_cut/unfolder_chip.v \
+	  --chains $(CHECKS_DIR)/bad/scan_cut/chains.txt --models $(CHECKS_MODELS) --work $(CHECKS_DIR)/bad/scan_cut/run
+
+check-pad-list-bad:
+	$(CHECKS_PYTHON) scripts/pad_list.py --check --out tests/cases/pad_list_stale.rst && \
+	  echo "pad list: tests/cases/pad_list_stale.rst is up to date: pass"
