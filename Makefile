@@ -3,5 +3,6 @@
 .DEFAULT_GOAL := place
 
 include tools/flow.mk
+include tools/handoff.mk
 include scripts/checks.mk
 include scripts/ci.mk

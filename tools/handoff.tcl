@@ -1,0 +1,28 @@
+# Hand-off views of one corner, in a session of its own so that no other corner's
+# delays leak into its timing model: parasitics, timing model, and at the slow
+# corner also the netlist and the abstract.
+
+set corner $::env(HANDOFF_CORNER)
+set out $::env(HANDOFF_DIR)
+
+foreach lib $::env(HANDOFF_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(HANDOFF_DB)
+
+# parasitics of the final layout
+source $::env(PLATFORM_DIR)/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out/unfolder_chip_$corner.spef
+read_spef $out/unfolder_chip_$corner.spef
+
+# timing model against the functional constraints, with the clock tree built
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+write_timing_model -library_name unfolder_chip_$corner $out/unfolder_chip_$corner.lib
+
+if {$corner eq "slow"} {
+  write_verilog $out/unfolder_chip.v
+  write_abstract_lef $out/unfolder_chip.lef
+}
