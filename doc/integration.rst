@@ -1,0 +1,94 @@
+Integration notes
+=================
+
+``unfolder_chip`` is a complete die with its own pad ring, so integration
+means the package, the board and the host software. This note collects what
+those need from the chip. The pins and registers are in the interface
+document, and the pad order with board timing in the generated pad list
+(doc/pad_list.rst).
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views below into ``build/handoff/``. They are
+built from the committed sources and never committed themselves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Use
+   * - layout
+     - ``unfolder_chip.gds``
+     - sealed and filled GDS for the mask shop
+   * - abstract
+     - ``unfolder_chip.lef``
+     - outline, bond pads and obstructions for package planning
+   * - timing
+     - ``unfolder_chip_<corner>.lib``
+     - pin timing at the slow, typical and fast corners
+   * - netlist
+     - ``unfolder_chip.v``
+     - final netlist with scan, for gate-level simulation and test
+   * - parasitics
+     - ``unfolder_chip_<corner>.spef``
+     - extracted parasitics of the final layout
+   * - constraints
+     - ``func.sdc``, ``shift.sdc``
+     - the two modes, as signed off
+
+Supplies
+--------
+
+The core runs at 1.2 V (1.08 V at the slow corner) from five VDD/VSS pad
+pairs, and the pads at 3.3 V from four IOVDD/IOVSS pairs. Every supply pad
+should be bonded, since the static drop budget of 3% per rail assumes all of
+them. The output pads of ``link_data`` and ``link_clk`` are 30 mA drivers that
+switch 10 pF together, and an IOVDD and an IOVSS pad sit on either side of
+them for that reason.
+
+Board
+-----
+
+``adc_clk`` must come from the same reference as ``clk`` at exactly half its
+frequency. The phase between them is free, but a frequency error fills the
+ADC FIFO, which then drops samples and sets ``STATUS.fifo_overflow``.
+
+``rst_n`` must stay low for at least 16 ``clk`` and 8 ``adc_clk`` cycles
+with both clocks running. ``test_mode`` and ``scan_en`` are tied low in
+operation, and ``scan_in`` may be left to a weak pull-down.
+
+The link receiver samples ``link_data`` on rising edges of ``link_clk``,
+which stops, low, while ``link_ready`` is low. Its ``link_ready`` must
+therefore be able to rise without ``link_clk`` edges: a receive FIFO must
+compute its level on the side that it reads. It must also hunt for the
+first flag, since the first octet after reset is 0x00.
+
+Host software
+-------------
+
+After reset the host
+
+#. loads the kernel library and reciprocal table through ``TABLE_ADDRESS``
+   and ``TABLE_DATA``, because their contents are undefined after reset,
+#. sets ``CHIP_ADDRESS``, ``THRESHOLD``, ``SATURATION_LEVEL``,
+   ``GAIN_RATIO``, ``PRETRIGGER`` and the baseline settings,
+#. waits for ``STATUS.settled`` and sets ``CONTROL.trigger_enable``.
+
+Each frame carries its window's timestamp, kernel set and flags. N(S) counts
+frames modulo 8 and shows a lost frame. ``DROPPED_WINDOWS`` counts windows
+lost to a full store, and the next stored window has its ``dropped`` flag.
+
+To change kernels under traffic, the host writes a set whose bit in
+``STATUS.sets_in_use`` is clear, then switches ``CONTROL.set_select`` to it.
+
+Test
+----
+
+For scan test, ``test_mode`` is raised while ``rst_n`` is low and kept high.
+The four chains run from ``scan_in[i]`` to ``link_data[i]`` and shift at
+25 MHz on the ``clk`` pad while ``scan_en`` is high. Scan outputs are valid
+12 ns after the rising edge of ``clk`` at its pad. The ``adc_clk`` and SPI
+domains run on ``clk`` in test mode, and ``rst_n`` drives every asynchronous
+reset directly.
