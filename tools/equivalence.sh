@@ -10,14 +10,31 @@ out=$(realpath -m "${2:-build/equivalence}")
 root=$(pwd)
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 platform=$FLOW_HOME/platforms/ihp-sg13g2
-mkdir -p "$out/ref" "$out/net"
+mkdir -p "$out/ref" "$out/net" "$out/lib"
 out=$(realpath "$out")
 
 # libraries
-libs=("$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib" "$kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib")
+libs=("$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
 for macro in 512x16 256x16 64x64 256x32; do
   libs+=("$kit/sg13g2_sram/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_slow_1p08V_125C.lib")
 done
+
+# The checker takes pad cells from their Liberty as boxes, which would stop the
+# held inputs (scan_en, test_mode) at the pads. These models pass them through.
+{
+  echo "module sg13g2_IOPadIn (output p2c, input pad);"
+  echo "  assign p2c = pad;"
+  echo "endmodule"
+  for drive in 16mA 30mA; do
+    echo "module sg13g2_IOPadOut$drive (output pad, input c2p);"
+    echo "  assign pad = c2p;"
+    echo "endmodule"
+  done
+  for supply in Vdd Vss IOVdd IOVss; do
+    echo "module sg13g2_IOPad$supply ();"
+    echo "endmodule"
+  done
+} > "$out/lib/pads.v"
 
 # reference from the RTL
 mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
@@ -25,14 +42,15 @@ lib_flags=()
 for lib in "${libs[@]}"; do
   lib_flags+=(--lib "$lib")
 done
-gatesyn ref --top unfolder_chip "${lib_flags[@]}" -o "$out/ref/ref.v" --findings "$out/ref/findings.txt" "${files[@]/#/$root/}" \
+gatesyn ref --top unfolder_chip "${lib_flags[@]}" --lib "$kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib" -o "$out/ref/ref.v" --findings "$out/ref/findings.txt" "${files[@]/#/$root/}" \
   > "$out/ref.log" 2>&1
 
-# netlist of the database; bond pads have no function and no Liberty
+# netlist of the database; bond pads, pad corners and pad fillers have no function
 cat > "$out/write_netlist.tcl" <<TCL
 read_db $database
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match bondpad* [[\$inst getMaster] getName]]} {
+  set master [[\$inst getMaster] getName]
+  if {[string match bondpad* \$master] || [string match sg13g2_Corner \$master] || [string match sg13g2_Filler* \$master]} {
     odb::dbInst_destroy \$inst
   }
 }
@@ -42,14 +60,14 @@ laypnr -exit -no_splash -threads 4 "$out/write_netlist.tcl" > "$out/write_netlis
 
 # a deliberate fault, when asked for, to show that the check fails
 if [[ -n "${EQUIVALENCE_FAULT:-}" ]]; then
-  sed -i "0,/sg13g2_and2_1 /s//sg13g2_or2_1 /" "$out/net/netlist.v"
+  perl -0pi -e 's/(gen_scan_out\[0\]\.u_mux\.u_cell\s*\(\.A0)/$1_swapped/; s/(gen_scan_out\[0\]\.u_mux\.u_cell[^;]*?\.)A1\(/$1A0(/; s/A0_swapped\(/A1(/' "$out/net/netlist.v"
 fi
 
 # job: functional mode, every clock listed, glitches not checked with several clocks
 {
   echo "input_paths:"
-  echo "  - ['ref/ref.v', 'ref/ref.v.boxes']"
-  echo "  - ['net/netlist.v', 'ref/ref.v.boxes']"
+  echo "  - ['ref/ref.v', 'ref/ref.v.boxes', 'lib/pads.v']"
+  echo "  - ['net/netlist.v', 'ref/ref.v.boxes', 'lib/pads.v']"
   echo "verilog_design1_top: 'unfolder_chip'"
   echo "verilog_design2_top: 'unfolder_chip'"
   printf "liberty_files: ["
