@@ -51,7 +51,7 @@ write_if_changed = if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $
 
 FLOORPLAN_INPUTS = flow/config.mk flow/core_size.tcl flow/tracks.tcl flow/routing_layers.tcl flow/pad_ring.tcl \
   flow/scan_swap.tcl flow/macro_placement.tcl flow/rows.tcl flow/regions.tcl flow/pdn.tcl flow/check_supplies.tcl
-PLACE_INPUTS = flow/config.mk flow/check_constraints.tcl flow/release_density_cap.tcl flow/scan_stitch.tcl
+PLACE_INPUTS = flow/config.mk flow/check_constraints.tcl flow/release_density_cap.tcl flow/scan_stitch.tcl flow/scan_relink.tcl
 CTS_INPUTS = flow/config.mk flow/clock_trunk.tcl flow/cts_repair.tcl flow/timing_modes.tcl constraints/shift.sdc
 ROUTE_INPUTS = flow/config.mk flow/timing_modes.tcl flow/routing_layers.tcl constraints/shift.sdc
 
@@ -125,32 +125,50 @@ $(DEF_DIR)/5_1_grt.def: $(HASH_DIR)/route $(DEF_DIR)/4_cts.def
 	$(ORFS) 5_1_grt.odb.def
 	cp $(RESULTS)/5_1_grt.odb.def $@
 
-# detailed routing and fill cells
-$(DEF_DIR)/5_route.def: $(DEF_DIR)/5_1_grt.def
+# detailed routing and fill cells, then the ECO on the routed design, which takes the
+# place of the routed database
+$(DEF_DIR)/5_route.def: $(DEF_DIR)/5_1_grt.def tools/eco.tcl
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) run RUN_SCRIPT=tools/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	$(ORFS) 5_route.odb.def
 	cp $(RESULTS)/5_route.odb.def $@
 	grep -H "Elapsed time" $(LOGS)/5_*.log | tee $(FLOW_BUILD)/route_time.txt
 
-# final database and DEF (written before extraction), GDS merged with the pads, bond
-# pads and SRAMs, then the kit's seal ring and density fill in the top cell
-KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
-KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+# final database and DEF (written before extraction)
 $(DEF_DIR)/6_final.def: $(DEF_DIR)/5_route.def
 	$(ORFS) do-finish
 	cp $(RESULTS)/6_final.def $@
 	mkdir -p $(FLOW_BUILD)/db && cp $(RESULTS)/6_final.odb $(FLOW_BUILD)/db/6_final.odb
 
-$(FLOW_BUILD)/gds/unfolder_chip.gds: $(DEF_DIR)/6_final.def flow/flatten_seal_ring.py
-	$(ORFS) do-gds
-	mkdir -p $(FLOW_BUILD)/gds
-	die=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000.0; exit}' $(DEF_DIR)/6_final.def); \
+# GDS from that DEF, merged with the cells, pads, bond pads and SRAMs, then the kit's
+# seal ring and the density fill in the top cell. The .lyt names its LEFs relative
+# to the DEF's folder: from any other, the GDS loses its vias with a warning only.
+GDS_DIR = $(FLOW_BUILD)/gds
+KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+MERGE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+MERGE_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
+SRAM_EMPTY_CELLS = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(GDS_DIR)/unfolder_chip.gds: $(DEF_DIR)/6_final.def flow/flatten_seal_ring.py flow/fill.py
+	mkdir -p $(GDS_DIR)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(GDS_DIR)/klayout.lyt --lef-files $(MERGE_LEFS) --reference-dir $(DEF_DIR) \
+	  --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$< \
+	  -rd in_files="$(MERGE_GDS)" -rd seal_file= -rd out_file=$(GDS_DIR)/merged.gds \
+	  -rd tech_file=$(GDS_DIR)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(GDS_DIR)/merge.log
+	die=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000.0; exit}' $<); \
 	  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die \
-	  -rd input=$(RESULTS)/6_final.gds -rd output=$(FLOW_BUILD)/gds/sealed.gds
-	$(KIT_KLAYOUT) -r flow/flatten_seal_ring.py -rd input=$(FLOW_BUILD)/gds/sealed.gds -rd output=$(FLOW_BUILD)/gds/sealed_flat.gds
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@.new $(FLOW_BUILD)/gds/sealed_flat.gds \
-	  2>&1 | tee $(FLOW_BUILD)/gds/fill.log
-	mv $@.new $@
+	  -rd input=$(GDS_DIR)/merged.gds -rd output=$(GDS_DIR)/sealed.gds
+	klayout -zz -r flow/flatten_seal_ring.py -rd top_cell=$(DESIGN_NAME) \
+	  -rd input=$(GDS_DIR)/sealed.gds -rd output=$(GDS_DIR)/sealed_flat.gds
+	klayout -zz -r flow/fill.py -rd top_cell=$(DESIGN_NAME) \
+	  -rd input=$(GDS_DIR)/sealed_flat.gds -rd output=$(GDS_DIR)/filled.gds 2>&1 | tee $(GDS_DIR)/fill.log
+	rm $(GDS_DIR)/merged.gds $(GDS_DIR)/sealed.gds $(GDS_DIR)/sealed_flat.gds
+	mv $(GDS_DIR)/filled.gds $@
 
 # picture of the placed design
 picture: runs/placed.png
