@@ -70,6 +70,7 @@ export POST_GLOBAL_PLACE_TCL = flow/release_density_cap.tcl
 
 # scan chains, stitched after global placement
 export PRE_RESIZE_TCL = flow/scan_stitch.tcl
+export POST_RESIZE_TCL = flow/scan_relink.tcl
 export SCAN_DIR = $(FLOW_BUILD)/scan
 
 # clock tree: a trunk from the pad, then the tree builder under a skew bound

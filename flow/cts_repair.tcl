@@ -70,9 +70,118 @@ foreach inst [$block getInsts] {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# The busy pad's register takes the clock from the pad's own net, ahead of the trunk,
+# because the pad's 4.5 ns into the board's load leaves too little of the 2.0 ns budget
+# behind a clock tree. Sign-off lists it as a register clocked apart.
+set busy_register [$block findInst {u_core.u_busy_register.data_out$_DFF_PN0_}]
+if {$busy_register eq "NULL"} {
+  error "Clock tree: no busy register"
+}
+set pad_clock [[[$block findInst pad_clk.u_cell] findITerm p2c] getNet]
+set busy_clock [$busy_register findITerm CLK]
+$busy_clock disconnect
+$busy_clock connect $pad_clock
+puts "Clock tree: [$busy_register getName] clocked from [$pad_clock getName]"
+
 source flow/timing_modes.tcl
 estimate_parasitics -placement
 report_modes "after the tree"
+
+# Leaf nets of the tree: buffers that drive register or SRAM clock pins
+proc clock_leaf_nets {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    # only nets whose every load is a register or an SRAM clock pin, not a gate or buffer
+    set sinks {}
+    set pure 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[[$iterm getMTerm] getName] in {CLK A_CLK} && ([$master getType] eq "BLOCK" \
+          || [$master isSequential] && ![string match *lgcp* [$master getName]])} {
+        lappend sinks [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      } else {
+        set pure 0
+      }
+    }
+    if {$pure && [llength $sinks] > 0} {
+      dict set leaves [$net getName] $sinks
+    }
+  }
+  return $leaves
+}
+
+proc leaf_arrivals {sinks} {
+  set arrivals {}
+  foreach pin $sinks {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return [lsort -real $arrivals]
+}
+
+# The tree builder leaves gated branches late and the leaves near the trunk's end and
+# the SRAMs early, by about 1 ns in all. Each leaf that arrives more than the window
+# before the latest one gets a buffer behind its driver, for a few rounds.
+set window 0.45
+set delay_cell sg13g2_buf_2
+set delay_count 0
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set leaves [clock_leaf_nets]
+  set latest 0.0
+  dict for {net sinks} $leaves {
+    set latest [expr {max($latest, [lindex [leaf_arrivals $sinks] end])}]
+  }
+  set added 0
+  dict for {net sinks} $leaves {
+    if {[lindex [leaf_arrivals $sinks] end] < $latest - $window} {
+      insert_buffer -net $net -buffer_cell $delay_cell -buffer_name clock_delay -net_name clock_delay
+      incr added
+    }
+  }
+  incr delay_count $added
+  puts [format "Clock tree: round %d, latest leaf at %.3f ns, %d leaves delayed" $round $latest $added]
+  if {$added == 0} {
+    break
+  }
+}
+
+# Leaf drivers one size up where the slew at the registers is high; the sign-off limit
+# of 150 ps holds at the typical corner, about 0.19 ns at the slow one here.
+set leaf_slew 0.19
+set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set resized 0
+  dict for {net sinks} [clock_leaf_nets] {
+    set slew 0.0
+    foreach pin $sinks {
+      set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+    }
+    set driver [[$block findNet $net] getFirstOutput]
+    set index [lsearch $sizes [[[$driver getInst] getMaster] getName]]
+    if {$slew > $leaf_slew && $index >= 0 && $index < [llength $sizes] - 1} {
+      [$driver getInst] swapMaster [[ord::get_db] findMaster [lindex $sizes $index+1]]
+      incr resized
+    }
+  }
+  puts "Clock tree: round $round, $resized leaf drivers sized up"
+  if {$resized == 0} {
+    break
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+report_modes "after balancing $delay_count leaves"
 
 # setup first, then hold, so that the hold cells can be counted
 set area_before [std_cell_area]

@@ -119,8 +119,11 @@ make_region east_edge $east $east_x0 $band_y0 $core_x1 $band_y1
 
 # The residual ring and the lanes are the congestion point, so they get a lower
 # density than the rest of the core: a square where it fits, centred in the band above
-# the strip and west of the output buffer, and wider where the band is low.
-set ring [unit_cells {u_core.u_solver.u_ring.* u_core.u_solver.*u_lane*}]
+# the strip and west of the output buffer, and wider where the band is low. The solver's
+# control and adder tree go in with them, since the control's state selects the ring's
+# head and the adder tree sums the lanes' products across the whole region.
+set ring [unit_cells {u_core.u_solver.u_ring.* u_core.u_solver.*u_lane* u_core.u_solver.u_control.*
+  u_core.u_solver.u_adder_tree.* u_core.u_solver._*}]
 set ring_density $::env(SOLVER_RING_DENSITY)
 set ring_area [expr {[cell_area $ring] / $ring_density}]
 set height [expr {min(sqrt($ring_area), $band_y1 - $strip_top)}]

@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set chain_count 4
 set bin_width 15.0
+set max_fanout 8
 
 proc flop_center {inst} {
   set box [$inst getBBox]
@@ -29,6 +30,7 @@ foreach inst [$block getInsts] {
     lappend flops $inst
   }
 }
+set total [expr {[llength $flops] + [llength $falling]}]
 
 # Synchronizer first stages, each followed in its chain by the stage it feeds
 set first_stages {}
@@ -44,89 +46,96 @@ foreach inst [concat $flops $falling] {
   }
 }
 
-# Chains must be equal, so the count left over stays out of them: first stages of
-# reset synchronizers, whose data input is a constant and whose reset the tester drives.
-set total [expr {[llength $flops] + [llength $falling]}]
-set spare [expr {$total % $chain_count}]
-set excluded {}
-foreach inst $first_stages {
-  if {[llength $excluded] == $spare} {
-    break
-  }
-  set driver [[pin_net $inst D] getFirstOutput]
-  if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
-    lappend excluded $inst
-    dict unset next_stage $inst
-  }
+# Chain lengths differ by one flop at most, the longer chains first
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend lengths [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
 }
-if {[llength $excluded] != $spare} {
-  error "Scan stitch: $spare flops must stay out of the chains, but only [llength $excluded] have a constant input"
-}
-set length [expr {($total - $spare) / $chain_count}]
 
 # The chains take bands of a quarter ring around the northeast corner of the core,
-# where the scan_in and link pads are, the first chain the innermost. Each chain starts
-# at the core's north edge, sweeps round the corner in a serpentine across its band,
-# and ends at the east edge.
+# where the scan_in and link pads are, the first chain the innermost. Every flop
+# is ordered by its distance from the corner, and a first stage carries its second
+# stage along as one unit of two.
 set core [$block getCoreArea]
 set east [expr {[$core xMax] / $dbu}]
 set north [expr {[$core yMax] / $dbu}]
 set next_flops [dict values $next_stage]
-set placed {}
+set units {}
 foreach inst $flops {
-  if {$inst in $excluded || $inst in $next_flops} {
+  if {$inst in $next_flops} {
     continue
   }
   lassign [flop_center $inst] x y
   set u [expr {$east - $x}]
   set v [expr {$north - $y}]
-  lappend placed [list $inst [expr {atan2($v, $u)}] [expr {hypot($u, $v)}]]
+  set size [expr {[dict exists $next_stage $inst] ? 2 : 1}]
+  lappend units [list $inst [expr {atan2($v, $u)}] [expr {hypot($u, $v)}] $size]
 }
-set placed [lsort -real -index 2 $placed]
+set units [lsort -real -index 2 $units]
 
-# falling-edge flops head the chain of their band
+# Falling-edge flops head the chain whose band holds them, so that no lockup latch
+# is needed. The band edges are the radii at the cumulative chain lengths.
+set radii {}
+foreach inst [concat $flops $falling] {
+  lassign [flop_center $inst] x y
+  lappend radii [expr {hypot($east - $x, $north - $y)}]
+}
+set radii [lsort -real $radii]
+set edges {}
+set filled 0
+foreach length [lrange $lengths 0 end-1] {
+  incr filled $length
+  lappend edges [lindex $radii [expr {$filled - 1}]]
+}
+set heads [lrepeat $chain_count {}]
 set falling_order {}
 foreach inst $falling {
   lassign [flop_center $inst] x y
   lappend falling_order [list $inst [expr {hypot($east - $x, $north - $y)}]]
 }
-set falling_order [lsort -real -index 1 $falling_order]
+foreach entry [lsort -real -index 1 $falling_order] {
+  lassign $entry inst r
+  set chain 0
+  while {$chain < $chain_count - 1 && $r > [lindex $edges $chain]} {
+    incr chain
+  }
+  lset heads $chain [concat [lindex $heads $chain] [list $inst]]
+}
 
+# Each band is filled in order of distance. Where a unit of two would overfill it,
+# the next single flop goes in instead.
 set chains {}
-set outers {}
-set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  # band members, where a first stage brings its second stage along
-  set room $length
+  set room [expr {[lindex $lengths $chain] - [llength [lindex $heads $chain]]}]
   set band {}
-  while {$room > 0 && $start < [llength $placed]} {
-    set entry [lindex $placed $start]
-    incr start
-    lappend band $entry
-    incr room -1
-    if {[dict exists $next_stage [lindex $entry 0]]} {
-      incr room -1
+  while {$room > 0 && [llength $units] > 0} {
+    set index 0
+    if {[lindex $units 0 3] > $room} {
+      set index [lsearch -exact -integer -index 3 $units 1]
+      if {$index < 0} {
+        error "Scan stitch: no single flop left to fill chain $chain"
+      }
     }
+    set entry [lindex $units $index]
+    set units [lreplace $units $index $index]
+    lappend band $entry
+    incr room -[lindex $entry 3]
   }
-  if {$chain == $chain_count - 1} {
-    set band [concat $band [lrange $placed $start end]]
+  if {$room != 0} {
+    error "Scan stitch: chain $chain is $room flops short"
   }
-  set inner [lindex $band 0 2]
-  set outer [lindex $band end 2]
-  lappend outers $outer
-  set middle [expr {($inner + $outer) / 2}]
 
   # position along the band's middle, then a serpentine across it in bins
+  set middle [expr {([lindex $band 0 2] + [lindex $band end 2]) / 2}]
   set keyed {}
   foreach entry $band {
     lassign $entry inst angle r
     set bin [expr {int(floor($angle * $middle / $bin_width))}]
-    set across [expr {$bin % 2 ? -$r : $r}]
-    lappend keyed [list $inst $bin $across]
+    lappend keyed [list $inst $bin [expr {$bin % 2 ? -$r : $r}]]
   }
   set keyed [lsort -real -index 2 $keyed]
   set keyed [lsort -integer -index 1 $keyed]
-  set order {}
+  set order [lindex $heads $chain]
   foreach entry $keyed {
     set inst [lindex $entry 0]
     lappend order $inst
@@ -136,29 +145,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   lappend chains $order
 }
-
-# Falling-edge flops go to the start of the chain whose band holds them, so that no
-# lockup latch is needed. The flops they displace from the end of one chain close
-# the next one, whose end lies on the same band edge.
-set heads [lrepeat $chain_count {}]
-foreach entry $falling_order {
-  lassign $entry inst r
-  set chain 0
-  while {$chain < $chain_count - 1 && $r > [lindex $outers $chain]} {
-    incr chain
-  }
-  lset heads $chain [concat [lindex $heads $chain] [list $inst]]
-}
-set carry {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set order [concat [lindex $heads $chain] [lindex $chains $chain]]
-  set keep [expr {$length - [llength $carry]}]
-  set next_carry [lrange $order $keep end]
-  lset chains $chain [concat [lrange $order 0 [expr {$keep - 1}]] $carry]
-  set carry $next_carry
-}
-if {[llength $carry] > 0} {
-  error "Scan stitch: [llength $carry] flops left over"
+if {[llength $units] > 0} {
+  error "Scan stitch: [llength $units] flops left over"
 }
 
 # A chain must not end on a first stage, nor split one from its second stage
@@ -173,17 +161,51 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       error "Scan stitch: [$inst getName] is split from its second stage in chain $chain"
     }
   }
+  if {[llength $order] != [lindex $lengths $chain]} {
+    error "Scan stitch: chain $chain has [llength $order] flops, not [lindex $lengths $chain]"
+  }
   lset chains $chain $order
 }
 
 # stitching: scan_in pad, flops, the A1 input of the scan output mux
+set split_cell [[ord::get_db] findMaster sg13g2_buf_2]
+set split 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set previous [[[$block findInst pad_scan_in_${chain}.u_cell] findITerm p2c] getNet]
+  set previous_flop ""
   foreach inst [lindex $chains $chain] {
     set scan_input [$inst findITerm SCD]
     $scan_input disconnect
     $scan_input connect $previous
+
+    # A scan input that takes a flop's output past the fanout limit would be moved
+    # behind a buffer by the repair, which breaks the chain as the floorplan check
+    # traces it. The functional loads get that buffer here instead.
+    if {$previous_flop ne "" && [llength [$previous getITerms]] - 1 > $max_fanout} {
+      set buffer [odb::dbInst_create $block $split_cell scan_split_$split]
+      set functional [odb::dbNet_create $block scan_split_$split]
+      set sum_x 0
+      set sum_y 0
+      set loads 0
+      foreach iterm [$previous getITerms] {
+        if {![$iterm isOutputSignal] && $iterm ne $scan_input} {
+          set box [[$iterm getInst] getBBox]
+          incr sum_x [$box xMin]
+          incr sum_y [$box yMin]
+          incr loads
+          $iterm disconnect
+          $iterm connect $functional
+        }
+      }
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm X] connect $functional
+      $buffer setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+      $buffer setPlacementStatus PLACED
+      incr split
+    }
+
     set previous [pin_net $inst Q]
+    set previous_flop $inst
     if {$previous eq "NULL"} {
       set previous [odb::dbNet_create $block "[$inst getName]_scan"]
       [$inst findITerm Q] connect $previous
@@ -197,6 +219,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $mux_input disconnect
   $mux_input connect $previous
 }
+global_connect
 
 # chain order for the shift simulation
 file mkdir $::env(SCAN_DIR)
@@ -224,7 +247,4 @@ foreach order $chains {
   lappend wires [format %.0f $wire]
 }
 puts "Scan stitch: $total scan flops, chains of $lengths, [llength $falling] falling-edge flops at chain starts"
-puts "Scan stitch: flop-to-flop wire of $wires um"
-foreach inst $excluded {
-  puts "Scan stitch: [$inst getName] stays out of the chains"
-}
+puts "Scan stitch: flop-to-flop wire of $wires um, $split flop outputs split at the fanout limit"
