@@ -119,16 +119,16 @@ def box(component, lefs):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", required=True)
-    parser.add_argument("--synth", required=True)
+    parser.add_argument("--start", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
 
     settings = read_config(args.config)
     lefs = read_lefs(args.lef)
-    synth = read_def(args.synth)
+    start = read_def(args.start)
     placed = read_def(args.placed)
-    if not placed["rows"] or not placed["components"] or not synth["components"]:
+    if not placed["rows"] or not placed["components"] or not start["components"]:
         report(False, "inputs: no rows or components in the DEF files")
         return
 
@@ -143,14 +143,15 @@ def main():
     die = placed["die"]
     report(abs((die[2] - die[0]) - (die[3] - die[1])) < 0.01, "die is square: %.0f x %.0f um" % (die[2], die[3]))
 
-    # utilization at the start: synthesized cells and macros over the core
+    # utilization at the start: the floorplan's cells, scan flops and ties
+    # included, and the macros, over the core
     area = 0.0
-    for component in synth["components"].values():
+    for component in start["components"].values():
         lef = lefs.get(component["master"])
         if lef is None:
             report(False, "utilization: no LEF for %s" % component["master"])
             return
-        if not lef["class"].startswith("PAD") and lef["size"]:
+        if (lef["class"].startswith("CORE") or component["master"].startswith("RM_IHPSG13")) and lef["size"]:
             area += lef["size"][0] * lef["size"][1]
     target = float(settings["CORE_UTILIZATION_START"])
     utilization = 100.0 * area / core_area
