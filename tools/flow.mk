@@ -187,9 +187,9 @@ runs/layout.png: $(DEF_DIR)/6_final.def flow/picture.tcl
 # floorplan and scan targets
 CHECK_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 check-floorplan: $(DEF_DIR)/3_place.def
-	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --synth $(DEF_DIR)/1_synth.def \
+	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --start $(DEF_DIR)/2_floorplan.def \
 	  --placed $(DEF_DIR)/3_place.def --lef $(CHECK_LEFS)
 
 check-floorplan-bad:
 	! $(PYTHON) scripts/check_floorplan.py --config tests/cases/floorplan_bad.mk \
-	  --synth tests/cases/floorplan_bad_synth.def --placed tests/cases/floorplan_bad_placed.def --lef $(CHECK_LEFS)
+	  --start tests/cases/floorplan_bad_synth.def --placed tests/cases/floorplan_bad_placed.def --lef $(CHECK_LEFS)
