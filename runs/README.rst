@@ -82,9 +82,32 @@ there are only a guide. Cell area is standard cells without pads and macros.
      - not routed
      - 500,626 (synthesis)
 
+   * - L1
+     - first routed layout: scan, trunk and tree, both modes repaired
+     - routed, timing sign-off
+     - -1.697
+     - not recorded
+     - 0.011
+     - 0
+     - 0 (router)
+     - 647,354
+   * - C1
+     - equal chains, leaf balancing, busy clocked from the pad
+     - routed, timing sign-off
+     - 0.501
+     - 0
+     - -0.004
+     - 0
+     - 0 (router)
+     - not recorded
+
+From L1 on the figures are the sign-off command's (worst over both modes
+and all corners); before it they are the flow's at the slow corner.
+
 Records
 -------
 
 * ``first_synthesis.rst``: cell count by unit and the choice of ``LANES``.
 * ``placed_timing.rst``: runs P1 to P7, from a 1.5 ns miss to placed timing
   within the target.
+* ``routed_layout.rst``: runs L1 and C1, the first routed layouts.

@@ -3,14 +3,14 @@
 include = "signoff/unfolder_chip.limits.toml"
 design = "design.json"
 
-# The layout to judge; -D layout=... names another stage's DEF
+# The build to judge; -D build=... names a saved copy of the flow's outputs
 [vars]
-layout = "build/flow/def/6_final.def"
+build = "build/flow"
 
 [files]
-synth = "build/flow/synth/unfolder_chip.v"
-def = "$layout"
-gds = "build/flow/gds/unfolder_chip.gds"
+synth = "$build/synth/unfolder_chip.v"
+def = "$build/def/6_final.def"
+gds = "$build/gds/unfolder_chip.gds"
 
 # Kit views as the layout reads them: the pads' LEF, GDS and netlist come from the kit's I/O library
 [platform]
