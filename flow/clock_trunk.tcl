@@ -35,6 +35,51 @@ proc clock_nets_behind {net} {
 # after this script, so that the nets listed for the tree builder stay.
 repair_clock_inverters
 
+# The tree builder keeps its buffers out of the placement fences, so registers inside
+# them hung on long leaf nets from the fence edges. The cells are placed by now, so the
+# groups and regions are dissolved; the ring's density blockage stays.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# Clock gates and the ADC clock mux go to the middle of the registers that they drive,
+# so that the tree below each one starts next to its sinks rather than at the end of a
+# long net. The SPI clock mux stays where placement put it, because moved it spread the
+# SPI registers' arrivals further (0.64 ns against 0.58 at the slow corner).
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match *lgcp* [[$inst getMaster] getName]] && [$inst getName] ne "u_core.u_adc_clock_mux.u_cell"} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [iterm_center $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+  }
+  if {$count > 0} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($sum_x / $count - [$master getWidth] / 2)}] \
+      [expr {round($sum_y / $count - [$master getHeight] / 2)}]
+    incr moved
+  }
+}
+detailed_placement
+puts "Clock trunk: $moved clock gates and muxes moved to the centroid of their sinks"
+
 set pad_output [[$block findInst pad_clk.u_cell] findITerm p2c]
 set clock_net [$pad_output getNet]
 
@@ -94,14 +139,10 @@ set net $clock_net
 puts [format "Clock trunk: %d x %s over %.0f um from the pad to the centroid of %d sinks at (%.0f, %.0f)" \
   $steps $trunk_cell $distance $count $target_x $target_y]
 
-# The tree starts at the trunk's end. Listed alone, it would leave the nets behind
-# clock gates and muxes without trees, so they are listed too. The inverters' nets
-# each hold one register, and the flow copies the inverters once more before the tree.
+# The tree builder starts from the clock ports, keeps the trunk and builds below its
+# end, and below each clock gate and mux, with the gated branches balanced against
+# the rest. The inverters' nets each hold one register.
 set ::clock_tree_root [$net getName]
-set tree_nets {}
-foreach tree_net [clock_nets_behind $net] {
-  if {![string match sg13g2_inv_* [[[[$tree_net getFirstOutput] getInst] getMaster] getName]]} {
-    lappend tree_nets [$tree_net getName]
-  }
-}
-set ::env(CTS_ARGS) [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)]
+
+# Buffers only, so that every path from the pad to a register passes the same kinds of cell
+set ::env(CTS_ARGS) [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) -no_inverters]

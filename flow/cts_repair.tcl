@@ -120,41 +120,6 @@ proc clock_leaf_nets {} {
   return $leaves
 }
 
-proc leaf_arrivals {sinks} {
-  set arrivals {}
-  foreach pin $sinks {
-    lappend arrivals [get_property $pin arrival_max_rise]
-  }
-  return [lsort -real $arrivals]
-}
-
-# The tree builder leaves gated branches late and the leaves near the trunk's end and
-# the SRAMs early, by about 1 ns in all. Each leaf that arrives more than the window
-# before the latest one gets a buffer behind its driver, for a few rounds.
-set window 0.45
-set delay_cell sg13g2_buf_2
-set delay_count 0
-for {set round 0} {$round < 3} {incr round} {
-  estimate_parasitics -placement
-  set leaves [clock_leaf_nets]
-  set latest 0.0
-  dict for {net sinks} $leaves {
-    set latest [expr {max($latest, [lindex [leaf_arrivals $sinks] end])}]
-  }
-  set added 0
-  dict for {net sinks} $leaves {
-    if {[lindex [leaf_arrivals $sinks] end] < $latest - $window} {
-      insert_buffer -net $net -buffer_cell $delay_cell -buffer_name clock_delay -net_name clock_delay
-      incr added
-    }
-  }
-  incr delay_count $added
-  puts [format "Clock tree: round %d, latest leaf at %.3f ns, %d leaves delayed" $round $latest $added]
-  if {$added == 0} {
-    break
-  }
-}
-
 # Leaf drivers one size up where the slew at the registers is high; the sign-off limit
 # of 150 ps holds at the typical corner, about 0.19 ns at the slow one here.
 set leaf_slew 0.19
@@ -181,7 +146,7 @@ for {set round 0} {$round < 3} {incr round} {
 }
 detailed_placement
 estimate_parasitics -placement
-report_modes "after balancing $delay_count leaves"
+report_modes "after sizing the leaves"
 
 # setup first, then hold, so that the hold cells can be counted
 set area_before [std_cell_area]

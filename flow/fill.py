@@ -93,8 +93,21 @@ def tiles(region, passes, layers):
 
 
 # Between routes a fixed grid of tiles finds little room, so there the free area
-# itself is cut by a 5 um grid of 1 um slots into pieces of at most 4 um, and pieces
-# under 1.1 um wide are dropped (MFil.a2 5 um widest, M1Fil.a1 1 um narrowest).
+# itself is cut by a 5 um grid of 1 um slots into pieces of at most 4 um, and each
+# piece gives the largest rectangle of its horizontal or vertical slabs that is 1.1 um
+# wide at least (MFil.a2 5 um widest, M1Fil.a1 1 um narrowest). Whole pieces are not
+# kept: trimmed outlines leave slivers and notches under the fill rules.
+def largest_rectangle(polygon, narrowest):
+    best = None
+    for mode in (db.Polygon.TD_simple, db.Polygon.TD_htrapezoids, db.Polygon.TD_vtrapezoids):
+        for part in polygon.decompose_trapezoids(mode):
+            box = part.bbox()
+            if part.area() == box.area() and min(box.width(), box.height()) >= narrowest:
+                if best is None or box.area() > best.area():
+                    best = box
+    return best
+
+
 def conformal(region, size=4.0, gap=1.0, narrowest=1.1):
     pitch = um(size + gap)
     box = region.bbox()
@@ -103,14 +116,25 @@ def conformal(region, size=4.0, gap=1.0, narrowest=1.1):
         cuts.insert(db.Box(x - um(gap), box.bottom, x, box.top))
     for y in range(box.bottom // pitch * pitch, box.top + pitch, pitch):
         cuts.insert(db.Box(box.left, y - um(gap), box.right, y))
-    pieces = region - cuts
-    half = um(narrowest) // 2
-    pieces = pieces.sized(-half).sized(half) & pieces
-    skewed = pieces.non_rectilinear()
-    if not skewed.is_empty():
-        log(f"{skewed.count()} pieces with skewed edges dropped")
-        pieces -= skewed
-    return pieces
+    rectangles = db.Region()
+    for piece in (region - cuts).each():
+        bbox = piece.bbox()
+        if min(bbox.width(), bbox.height()) < um(narrowest):
+            continue
+        rectangle = bbox if piece.is_box() else largest_rectangle(db.Polygon(piece), um(narrowest))
+        if rectangle is not None:
+            rectangles.insert(rectangle)
+    return rectangles
+
+
+# Fill that breaks a fill rule after all (pieces meeting at a corner) is dropped whole
+def drop_faults(shapes, width, space):
+    faults = shapes.width_check(um(width)).polygons(5) + shapes.space_check(um(space)).polygons(5)
+    if faults.is_empty():
+        return shapes
+    bad = shapes.interacting(faults)
+    log(f"{bad.count()} fill shapes dropped at {faults.count()} width or space faults")
+    return shapes - bad
 
 
 # Activ and GatPoly: a 4.2 um GatPoly square over a 3.8 um Activ square, 5 um pitch
@@ -141,6 +165,7 @@ for layer, name, passes in [(8, "Metal1", "large small"), (10, "Metal2", "large 
     shapes = tiles(free - core.sized(um(0.6)), chosen, [(layer, 22)])[(layer, 22)]
     if layer != 8:
         shapes += conformal(free & core)
+    shapes = drop_faults(shapes, 1.0, 0.42)
     top.shapes(layout.layer(layer, 22)).insert(shapes)
     log(f"{name}: drawn {mm2(metal):.4f} mm2 read, fill {shapes.count()} shapes, "
         f"{mm2(shapes):.4f} mm2, {100.0 * shapes.area() / die_area:.2f} % of the die, "

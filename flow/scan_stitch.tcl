@@ -182,8 +182,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     # behind a buffer by the repair, which breaks the chain as the floorplan check
     # traces it. The functional loads get that buffer here instead.
     if {$previous_flop ne "" && [llength [$previous getITerms]] - 1 > $max_fanout} {
-      set buffer [odb::dbInst_create $block $split_cell scan_split_$split]
-      set functional [odb::dbNet_create $block scan_split_$split]
+      set buffer [odb::dbInst_create $block $split_cell scan_split_buffer_$split]
+      set functional [odb::dbNet_create $block scan_split_net_$split]
       set sum_x 0
       set sum_y 0
       set loads 0
