@@ -20,10 +20,14 @@ def shapes_from_gds(path):
     tops = layout.top_cells()
     if len(tops) != 1:
         raise ReadError(f"{path}: {len(tops)} top cells")
-    layer = layout.find_layer(*TOPMETAL2)
-    if layer is None:
+    # the merge can leave several layer entries of one number, named and unnamed
+    layers = [index for index in layout.layer_indexes()
+              if (layout.get_info(index).layer, layout.get_info(index).datatype) == TOPMETAL2]
+    if not layers:
         raise ReadError(f"{path}: no TopMetal2 layer {TOPMETAL2[0]}/{TOPMETAL2[1]}")
-    region = db.Region(tops[0].begin_shapes_rec(layer))
+    region = db.Region()
+    for layer in layers:
+        region.insert(tops[0].begin_shapes_rec(layer))
     return region, layout.dbu
 
 
