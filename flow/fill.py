@@ -149,7 +149,7 @@ for (layer, datatype), shapes in added.items():
 # Metal1 to Metal5, 0.5 um from any drawn metal (MFil.c 0.42 um). Outside the core:
 # 4.4 um squares at 5 um, then 1.4 um squares at 2 um in what is left; Metal3 to
 # Metal5, dense already, get the small squares alone to stay under the 60 % global
-# limit. Inside the core, the free area between routes (Metal2 to Metal5); Metal1
+# limit. Inside the core, the free area between routes and around the SRAMs; Metal1
 # stays off the standard cells, whose own Metal1 leaves no room.
 no_metal_fill = shapes_of(160, [0])
 for layer, name, passes in [(8, "Metal1", "large small"), (10, "Metal2", "large small"),
@@ -163,8 +163,7 @@ for layer, name, passes in [(8, "Metal1", "large small"), (10, "Metal2", "large 
     chosen = [(large, 5.0, 0.6)] if "large" in passes else []
     chosen += [(small, 2.0, 0.6)]
     shapes = tiles(free - core.sized(um(0.6)), chosen, [(layer, 22)])[(layer, 22)]
-    if layer != 8:
-        shapes += conformal(free & core)
+    shapes += conformal(free & core)
     shapes = drop_faults(shapes, 1.0, 0.42)
     top.shapes(layout.layer(layer, 22)).insert(shapes)
     log(f"{name}: drawn {mm2(metal):.4f} mm2 read, fill {shapes.count()} shapes, "
