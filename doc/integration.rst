@@ -33,7 +33,8 @@ built from the committed sources and never committed themselves.
      - final netlist with scan, for gate-level simulation and test
    * - parasitics
      - ``unfolder_chip_<corner>.spef``
-     - extracted parasitics of the final layout
+     - extracted parasitics of the final layout, from the flow's nominal
+       extraction rules, so the three files hold the same values
    * - constraints
      - ``func.sdc``, ``shift.sdc``
      - the two modes, as signed off

@@ -101,6 +101,26 @@ there are only a guide. Cell area is standard cells without pads and macros.
      - 0 (router)
      - not recorded
 
+   * - F2
+     - clock gates at their registers, scan buffer names, first full run
+       that read the netlist
+     - full sign-off
+     - 0.376
+     - 0
+     - 0.049
+     - 0
+     - 1 (M1Fil.h)
+     - 628,234
+   * - F3
+     - Metal1 fill in the core
+     - full sign-off, recorded
+     - 0.376
+     - 0
+     - 0.049
+     - 0
+     - 0
+     - 628,234
+
 From L1 on the figures are the sign-off command's (worst over both modes
 and all corners); before it they are the flow's at the slow corner.
 
@@ -111,3 +131,7 @@ Records
 * ``placed_timing.rst``: runs P1 to P7, from a 1.5 ns miss to placed timing
   within the target.
 * ``routed_layout.rst``: runs L1 and C1, the first routed layouts.
+* ``full_signoff.rst``: the full sign-off runs full1 to full3 (F2, F3).
+* ``rtl_freeze.rst``: the RTL at freeze, with its areas and sizes.
+* ``signoff.csv``: the main figures of full3, written by the sign-off
+  command's ``--record``.
