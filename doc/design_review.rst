@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before any design work by engineers who had no part
 in it and were given only the requirements and the plan. They worked
 concrete cases through it by hand and reported only faults they could show.
-A second review of the plan added the cases from row 9 on. Each fault below
-is fixed in the specification and has a test or run that shows it.
+A second review of the plan added the cases in rows 9 to 14, and the first
+layouts the faults from row 15 on. Each fault has a fix or the reason for
+none, and a test or run that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +141,21 @@ is fixed in the specification and has a test or run that shows it.
      - A transfer counts only if it begins after the core has left reset
        and has seen ``spi_cs_n`` high; otherwise it is ignored whole.
      - bench run ``spi``
+   * - 15
+     - Found in the first routed layout: ``busy`` leaves through a 16 mA pad
+       that takes 4.5 ns into the board's 10 pF, and its 2.0 ns budget counts
+       from the clock pad. With 2.5 ns of clock insertion it misses by
+       1.7 ns.
+     - high
+     - The pad moves next to ``clk``, and its own output register is
+       clocked from the clock pad's net ahead of the tree. That register
+       lies outside the tree's 0.6 ns skew, which stays an open item.
+     - sign-off timing (full3: setup and hold met); clock report
+   * - 16
+     - Found in the first sign-off run: every signal pad's net reaches its
+       bond pad, which the kit draws on TopMetal2, while the signal layers
+       end at TopMetal1.
+     - low
+     - None in the design: the rule on layers is for routing. Listed as an
+       open item of the sign-off.
+     - sign-off routing, top layer
