@@ -89,3 +89,15 @@ The ring region needed density 0.63 to fit the narrower band.
 Not yet checked at P7: the clock tree, routing and extracted parasitics. The
 hold figure (-0.66 ns into the coefficient SRAM's inputs) has ideal clocks
 and no hold repair yet.
+
+After P7
+--------
+
+The core was then sized with the area that the floorplan adds (scan flops
+and tie cells), which made it 1,328 um wide instead of 1,246, and the
+solver's control and adder tree joined the ring's region because the
+control's state registers had been placed 850 um from the ring. Placed
+timing at that floorplan (commit 9c9adf4 on) is -0.53 ns, TNS -2.74 ns,
+worst inside lane 0, and was not brought back within -0.42 ns. Repair after
+the clock tree closes it: the routed layout meets setup with +0.376 ns
+(full3).
