@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before any design work by engineers who had no part
-in it and were given only the requirements and the plan. They worked
-concrete cases through it by hand and reported only faults they could show.
-A second review of the plan added the cases in rows 9 to 14, and the first
-layouts the faults from row 15 on. Each fault has a fix or the reason for
+The design was reviewed before any design work from its requirements and
+its first specification alone, by working concrete cases through it by hand
+and reporting only faults that could be shown. A second review of that
+specification added the cases in rows 9 to 14, and the first layouts the
+faults from row 15 on. Each fault has a fix or the reason for
 none, and a test or run that shows it.
 
 .. list-table::

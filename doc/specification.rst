@@ -288,7 +288,7 @@ words are read ahead and written back once per four updates. After column
 63 the ring has advanced 64 positions, and 16 more advances bring position 0
 back to the head before the next sweep. The last sweep skips them.
 
-The update bound of the architecture is 8 + 32 / LANES cycles, 12 at eight
+The update bound is 8 + 32 / LANES cycles, 12 at eight
 lanes, against the 11 used. The first plan of 2G + 5 cycles failed placed
 timing by 1.5 ns in the lane multiply (runs/ has the record). A window takes
 4 x 128 x 11 + 3 x 16 = 5,680 cycles of sweeps, plus the window load (80
