@@ -289,7 +289,7 @@ words are read ahead and written back once per four updates. After column
 back to the head before the next sweep. The last sweep skips them.
 
 The update bound is 8 + 32 / LANES cycles, 12 at eight
-lanes, against the 11 used. The first plan of 2G + 5 cycles failed placed
+lanes, against the 11 used. The first schedule of 2G + 5 cycles failed placed
 timing by 1.5 ns in the lane multiply (runs/ has the record). A window takes
 4 x 128 x 11 + 3 x 16 = 5,680 cycles of sweeps, plus the window load (80
 ring shifts, overlapped with the 32-word kernel copy) and the pipeline
