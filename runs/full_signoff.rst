@@ -88,3 +88,15 @@ layout is the same.
 
 Not run: the extra DRC rules (left out as at a release), and no whole run
 with the shortened pending list.
+
+clean1
+------
+
+``make signoff`` in a fresh clone of commit 387a726, with an empty build
+folder: synthesis to the sealed, filled GDS, the whole sign-off command and
+the project's own checks. The command ended SIGNOFF OPEN: 28 checks passed,
+the record among them (every main figure within 2% of full3's), and the
+routing top-layer item stayed open on the pending list. The lock check was
+not applicable in the clone, which has no locked files beside it. The own
+checks gave full3's figures to the digit (hold buffers 8,524 um2), with the
+clock skew as the only miss, so the flow repeats exactly.

@@ -11,8 +11,8 @@ cells, eight SRAMs and a ring of 64 pads.
 ![final layout](runs/layout.png)
 
 The chip is **not signed off**. It has been taken from RTL to a sealed,
-filled GDS, and the last full sign-off run (full3) passes 27 checks, among
-them timing in both modes at all three corners, DRC, LVS, gate-level
+filled GDS, and the last whole sign-off run (clean1, `make signoff` from a
+clean clone) ends SIGNOFF OPEN with 28 checks passed, among them timing in both modes at all three corners, DRC, LVS, gate-level
 simulation, equivalence, power and IR drop. One item of the sign-off command
 stays open: the pad nets touch TopMetal2 at the kit's bond pads, where the
 locked top layer is TopMetal1. One target of the project's own checks is
@@ -45,11 +45,11 @@ checks on that layout (`make checks`), unless a row names another run.
 | window | <= 6,400 cycles | 5,768 cycles | sign-off bench |
 | cells at `LANES` = 8 | about 31,000 | 30,524 synthesized | sign-off size |
 
-full3 ended SIGNOFF FAIL only because two rows of the pending list named
-items that it found passing (the density window and the run record). Those
-rows are removed, so every failure of full3 is now on the list; no whole run
-has been made with the shortened list. runs/ holds the records of every run
-that decided something.
+`make signoff` from a fresh clone of commit 387a726 (run clean1) rebuilt the
+chip from the sources and ended SIGNOFF OPEN with 28 checks passed and the
+routing top-layer item open; its figures match full3's and the own checks
+repeat them exactly. runs/ holds the records of every run that decided
+something.
 
 ## Layout of the repository
 
