@@ -12,8 +12,9 @@ cells, eight SRAMs and a ring of 64 pads.
 
 The chip is **not signed off**. It has been taken from RTL to a sealed,
 filled GDS, and the last whole sign-off run (clean1, `make signoff` from a
-clean clone) ends SIGNOFF OPEN with 28 checks passed, among them timing in both modes at all three corners, DRC, LVS, gate-level
-simulation, equivalence, power and IR drop. One item of the sign-off command
+clean clone) ends SIGNOFF OPEN with 28 checks passed, among them timing in
+both modes at all three corners, DRC, LVS, gate-level simulation,
+equivalence, power and IR drop. One item of the sign-off command
 stays open: the pad nets touch TopMetal2 at the kit's bond pads, where the
 locked top layer is TopMetal1. One target of the project's own checks is
 missed: clock skew, because the busy output register is clocked at the pad
