@@ -11,9 +11,9 @@
     "rtl/crc16.sv",
     "rtl/front_end.sv",
     "rtl/hit_writer.sv",
+    "rtl/level_stretcher.sv",
     "rtl/link_framer.sv",
     "rtl/output_buffer.sv",
-    "rtl/output_register.sv",
     "rtl/pad_input.sv",
     "rtl/pad_output_16ma.sv",
     "rtl/pad_output_30ma.sv",

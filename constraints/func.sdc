@@ -47,8 +47,6 @@ set_output_delay -clock spi_sclk -max 2.0 [get_ports spi_miso]
 # Core clock ports
 set_input_delay -clock clk -min 0.0 [get_ports {scan_in[*]}]
 set_input_delay -clock clk -max 2.0 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -min 0.0 [get_ports busy]
-set_output_delay -clock clk -max 2.0 [get_ports busy]
 
 # The forwarded clock is also timed as data from clk, which bounds its pad path
 # and leaves no endpoint unconstrained.
@@ -75,6 +73,13 @@ set_input_delay -clock clk -min 0.0 $async_inputs
 set_input_delay -clock clk -max 2.0 $async_inputs
 set_max_delay -ignore_clock_latency 8.333 -from $async_inputs
 set_false_path -hold -from $async_inputs
+
+# busy
+# The board synchronizes busy, which holds each level for at least 8 clk
+# cycles, so the pad is not timed against a clock edge. One core period from
+# its register bounds the path instead, with no hold check.
+set_max_delay -ignore_clock_latency 8.333 -to [get_ports busy]
+set_false_path -hold -to [get_ports busy]
 
 # Clock domain crossings
 # clk, adc_clk and spi_sclk are asynchronous. Every path between them ends in

@@ -5,8 +5,10 @@ The design was reviewed before any design work from its requirements and
 its first specification alone, by working concrete cases through it by hand
 and reporting only faults that could be shown. A second review of that
 specification added the cases in rows 9 to 14, and the first layouts the
-faults from row 15 on. Each fault has a fix or the reason for
-none, and a test or run that shows it.
+faults in rows 15 and 16. Making ``busy`` an asynchronous output after the
+RTL freeze was reviewed in the same way, from the requirements and the
+changed sections alone (rows 17 to 22). Each fault has a fix or the reason
+for none, and a test or run that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -145,12 +147,16 @@ none, and a test or run that shows it.
      - Found in the first routed layout: ``busy`` leaves through a 16 mA pad
        that takes 4.5 ns into the board's 10 pF, and its 2.0 ns budget counts
        from the clock pad. With 2.5 ns of clock insertion it misses by
-       1.7 ns.
+       1.7 ns. Clocking its register from the clock pad ahead of the tree
+       met the budget but put that register 2.2 ns ahead of the tree's
+       sinks, against the 0.6 ns skew target (clock report of full3).
      - high
-     - The pad moves next to ``clk``, and its own output register is
-       clocked from the clock pad's net ahead of the tree. That register
-       lies outside the tree's 0.6 ns skew, which stays an open item.
-     - sign-off timing (full3: setup and hold met); clock report
+     - ``busy`` becomes an asynchronous status output after the RTL freeze.
+       Its register is back on the tree, each level lasts at least 8
+       ``clk`` cycles, and the board synchronizes it. The pad path is
+       bounded by one core period from the register, with no hold check.
+     - sign-off timing and the clock report on the closed layout; bench
+       monitor of the least level time
    * - 16
      - Found in the first sign-off run: every signal pad's net reaches its
        bond pad, which the kit draws on TopMetal2, while the signal layers
@@ -159,3 +165,47 @@ none, and a test or run that shows it.
      - None in the design: the rule on layers is for routing. Listed as an
        open item of the sign-off.
      - sign-off routing, top layer
+   * - 17
+     - The requirements time board pins against a clock at the pads or
+       synchronize them on chip, and give ``busy`` no class of its own. A
+       board that samples ``busy`` on ``clk`` would now see it change about
+       7.7 ns after the clock pad's edge, inside its setup window.
+     - medium
+     - None in the design: met from a register on the tree, ``busy`` misses
+       by 1.7 ns, and clocked ahead of the tree it breaks the skew target.
+       The specification, the pin table, the pad list and the integration
+       notes state that the board synchronizes ``busy``. The pinout is kept.
+     - integration notes, Board
+   * - 18
+     - Nothing checked the new behaviour: every check of ``busy`` in the
+       bench passed with the plain output register, so a mutant of the hold
+       count would survive.
+     - medium
+     - The bench measures every high and low level of ``busy`` in every run
+       against the 8-cycle minimum.
+     - every bench run
+   * - 19
+     - Queue full for one cycle: ``busy`` is high for 8 cycles, 8 of them
+       while the queue is no longer full, where the text said up to 7.
+     - low
+     - The text gives up to 8 cycles, the cycle of lag included.
+     - specification, window queue
+   * - 20
+     - ``rst_n`` falls 10 ns after ``busy`` rose: the level lasts 10 ns. In
+       scan shift the pin's register is part of a chain.
+     - low
+     - The rule is stated for operation, with both exceptions.
+     - specification, window queue
+   * - 21
+     - The README, the open items and the freeze record still named the
+       register clocked at the pad.
+     - low
+     - Brought up to date with the closed layout.
+     - runs/rtl_freeze.rst
+   * - 22
+     - ``level_stretcher`` with ``CYCLES`` = 1 declares a counter of width
+       0, and at 8 its load value 7 came from a 3-bit wrap.
+     - low
+     - The load is computed at full width, and the module states that
+       ``CYCLES`` is 2 or more.
+     - lint of the module

@@ -60,6 +60,10 @@ ADC FIFO, which then drops samples and sets ``STATUS.fifo_overflow``.
 with both clocks running. ``test_mode`` and ``scan_en`` are tied low in
 operation, and ``scan_in`` may be left to a weak pull-down.
 
+``busy`` is not timed against a clock at the pins, so the board must pass it
+through a synchronizer of its own. Each level lasts at least 8 ``clk``
+cycles (66.7 ns), so a board clock of 20 MHz or more sees every change.
+
 The link receiver samples ``link_data`` on rising edges of ``link_clk``,
 which stops, low, while ``link_ready`` is low. Its ``link_ready`` must
 therefore be able to rise without ``link_clk`` edges: a receive FIFO must

@@ -46,8 +46,9 @@ Pins
      - high: no new window opens
    * - ``busy``
      - out
-     - ``clk``
-     - high while all 32 window slots are full
+     - async
+     - high while all 32 window slots are full, each level held for at
+       least 8 ``clk`` cycles; the board synchronizes it
    * - ``link_data[3:0]``
      - out
      - ``link_clk``

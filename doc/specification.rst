@@ -153,9 +153,21 @@ held from the window's first sample until the solver has read it. The slot
 is checked when the window's first sample is written: if all 32 slots are
 held, the window is dropped (a slot freed in that same cycle comes too
 late), ``DROPPED_WINDOWS`` counts it, and the
-next stored window carries the ``dropped`` flag. ``busy`` is high while all
-32 slots are held. Slots are used in order 0, 1, ... 31, 0, and a dropped
-window uses none.
+next stored window carries the ``dropped`` flag. Slots are used in order
+0, 1, ... 31, 0, and a dropped window uses none.
+
+The queue is full while all 32 slots are held, which ``STATUS.busy`` shows
+directly. The ``busy`` pin follows it one ``clk`` cycle later, and in
+operation holds each level for at least 8 ``clk`` cycles (66.7 ns), because
+the board samples it on a clock of its own. The pin takes the queue's state
+again when the 8 cycles have passed. So it can stay high for up to 8 cycles
+after the queue has stopped being full, or low for up to 8 cycles while it
+is full, the cycle of lag included. For example, if the queue is full for
+one cycle only, ``busy`` is high for 8 cycles and low for at least the next
+8. The queue fills only when a window opens, and windows open at least 128
+cycles apart, so no state of the queue is shorter than the hold and none is
+lost. ``busy`` is low while ``rst_n`` is low, which can cut a level short,
+and in scan shift the pin's register is part of a chain.
 
 Each stored window gets a 64-bit descriptor in word 32 + slot of the
 coefficient SRAM, written before the window is offered to the solver.
@@ -546,10 +558,8 @@ between groups of signals.
      - ``veto``, VDD, VSS, IOVDD, IOVSS, ``test_mode``, ``scan_en``,
        ``scan_in[0:3]``, IOVSS, VDD, VSS, ``busy``, ``clk``
 
-``busy`` sits next to ``clk`` because it is the one output timed against
-``clk`` with the board's 2.0 ns budget: its pad takes 4.5 ns into 10 pF at
-the slow corner, so its output register is clocked from the clock pad ahead
-of the tree, a few tens of microns away. Inputs use ``sg13g2_IOPadIn``, ``link_data`` and ``link_clk`` use
+``busy`` keeps its slot next to ``clk`` from the first pad plan. Inputs use
+``sg13g2_IOPadIn``, ``link_data`` and ``link_clk`` use
 ``sg13g2_IOPadOut30mA``, and the other outputs ``sg13g2_IOPadOut16mA``. The
 low-gain bus takes the 13 westmost south slots with ``adc_clk`` in its middle,
 since the south row of SRAMs leaves no room for it in the west half.
@@ -600,15 +610,29 @@ qualified by a synchronized toggle.
      - valid 12 ns after the rising edge of ``clk`` at its pad, into 10 pF
    * - ``veto``, ``ts_sync``, ``link_ready``, ``rst_n``
      - asynchronous, synchronized on chip, bounded by one core period
+   * - ``busy`` (functional)
+     - asynchronous, synchronized by the board, each level held for at
+       least 8 ``clk`` cycles; its pad path is bounded by one core period
+       from its register, into 10 pF
    * - ``spi_mosi``, ``spi_cs_n``, ``spi_miso``
      - 2.0 ns against ``spi_sclk``
-   * - other outputs
+   * - ``busy``, ``link_clk``, ``spi_miso`` (scan shift)
      - 2.0 ns against ``clk``, into 10 pF
 
 The board's 10 pF is above every output pad's Liberty capacitance limit
 (2.1 pF at the slow corner), though the pads' delay tables reach 30 pF. The
 sign-off configuration therefore holds each output pad's outside pin to its
 tables' range, and the constraints keep the full 10 pF in both modes.
+
+``busy`` has no board budget against a clock. Timed against the ``clk``
+pad with a 2.0 ns setup at the board, it could not be met from a register
+on the tree: the clock's insertion delay of about 2.7 ns, the register and
+the 16 mA pad into 10 pF (4.5 ns at the slow corner) come to about 7.8 ns,
+while 6.1 ns of the period is left after the board's setup and the
+uncertainty. A register clocked ahead of the tree would break the skew
+target instead. The board therefore synchronizes
+``busy`` as the chip synchronizes ``veto``, and the minimum level time makes
+every change visible to a board clock of 20 MHz or more.
 
 ``link_data`` changes only on the ``clk`` edge at which ``link_clk`` falls,
 so each side of the board's window has half a ``link_clk`` period, 8.3 ns,

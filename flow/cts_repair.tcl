@@ -70,19 +70,6 @@ foreach inst [$block getInsts] {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
-# The busy pad's register takes the clock from the pad's own net, ahead of the trunk,
-# because the pad's 4.5 ns into the board's load leaves too little of the 2.0 ns budget
-# behind a clock tree. Sign-off lists it as a register clocked apart.
-set busy_register [$block findInst {u_core.u_busy_register.data_out$_DFF_PN0_}]
-if {$busy_register eq "NULL"} {
-  error "Clock tree: no busy register"
-}
-set pad_clock [[[$block findInst pad_clk.u_cell] findITerm p2c] getNet]
-set busy_clock [$busy_register findITerm CLK]
-$busy_clock disconnect
-$busy_clock connect $pad_clock
-puts "Clock tree: [$busy_register getName] clocked from [$pad_clock getName]"
-
 source flow/timing_modes.tcl
 estimate_parasitics -placement
 report_modes "after the tree"

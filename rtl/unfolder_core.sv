@@ -152,13 +152,14 @@ module unfolder_core (
     .mean_lg(mean_lg)
   );
 
-  // The busy pad's register is clocked from the clock pad ahead of the tree,
-  // since the pad's delay into the board's load leaves no room for insertion
-  output_register u_busy_register (
+  // busy pad, each level held for at least 8 cycles for the board's synchronizer
+  level_stretcher #(
+    .CYCLES(8)
+  ) u_busy_stretcher (
     .clk(clk),
     .rst_n(core_rst_n),
-    .data_in(store_full),
-    .data_out(busy)
+    .level_in(store_full),
+    .level_out(busy)
   );
 
   // Waveform store

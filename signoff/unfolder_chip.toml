@@ -134,11 +134,6 @@ ports = ["scan_in*"]
 stage = "layout"
 reason = "scan flops replace the functional ones after the floorplan and are stitched after placement, so the netlists are compared in mission mode, where the last flop of each chain does not reach link_data"
 
-# Registers clocked apart
-[[timing.offset]]
-name = ["u_core.u_busy_register.data_out*"]
-reason = "the busy pad's register is clocked from the clock pad's own net ahead of the clock tree, because the output pad takes 4.5 ns into the board's 10 pF at the slow corner and the busy budget of 2.0 ns counts from the clock pad's edge"
-
 # The extra rules run on one core for most of an hour on this die, and a
 # release of over 10,000 cells leaves them out as well
 [decks]
