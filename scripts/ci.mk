@@ -27,9 +27,9 @@ ci:
 ci-model:
 	python3 -m unittest discover -s tests/model -v
 
-# design, bench and mutants by the sign-off command
+# design, bench, coverage and mutants by the sign-off command
 ci-function:
-	signoff run signoff/unfolder_chip.toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_BUILD)/function
+	signoff run signoff/unfolder_chip.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_BUILD)/function
 
 # the placed netlist against the RTL
 ci-equivalence: place
