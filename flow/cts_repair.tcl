@@ -70,7 +70,196 @@ foreach inst [$block getInsts] {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# Falling-edge registers
+# An input pad passes a falling edge about 0.57 ns later than a rising one at the
+# slow corner, which put the SPI shift-out registers 0.61 ns behind the rest of
+# their domain. They leave their leaves for inverters fed straight from the root
+# net of their domain (the clock mux's output), which skips the tree's buffers.
+proc root_net {net} {
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+set falling {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [string match *lgcp* [$master getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
+    set root [root_net [[[$driver getInst] findITerm A] getNet]]
+    dict lappend falling [$root getName] $clock_pin
+  }
+}
+
+set inverter_master [[ord::get_db] findMaster sg13g2_inv_4]
+set branch 0
+dict for {root_name clock_pins} $falling {
+  set root [$block findNet $root_name]
+  set old_drivers {}
+  foreach pin $clock_pins {
+    lappend old_drivers [[[$pin getNet] getFirstOutput] getInst]
+  }
+
+  # up to 8 registers an inverter, in order along the row
+  set clock_pins [lsort -command {apply {{a b} {
+    expr {[[[$a getInst] getBBox] xMin] - [[[$b getInst] getBBox] xMin]}
+  }}} $clock_pins]
+  for {set first 0} {$first < [llength $clock_pins]} {incr first 8} {
+    set group [lrange $clock_pins $first [expr {$first + 7}]]
+    set sum_x 0
+    set sum_y 0
+    foreach pin $group {
+      set box [[$pin getInst] getBBox]
+      incr sum_x [$box xMin]
+      incr sum_y [$box yMin]
+    }
+    set inverter [odb::dbInst_create $block $inverter_master falling_edge_inverter_$branch]
+    set net [odb::dbNet_create $block falling_edge_clock_$branch]
+    $net setSigType CLOCK
+    [$inverter findITerm A] connect $root
+    [$inverter findITerm Y] connect $net
+    foreach pin $group {
+      $pin disconnect
+      $pin connect $net
+    }
+    $inverter setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $inverter setPlacementStatus PLACED
+    incr branch
+  }
+  global_connect
+
+  # the old inverters, and tree buffers left without loads
+  set removed 0
+  set pending [lsort -unique $old_drivers]
+  while {[llength $pending] > 0} {
+    set inst [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set output_net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output_net [$iterm getNet]
+      }
+    }
+    if {$output_net ne "NULL" && [llength [$output_net getITerms]] > 1} {
+      continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    if {$output_net ne "NULL"} {
+      odb::dbNet_destroy $output_net
+    }
+    incr removed
+    if {$input_net ne "NULL" && $input_net ne $root && [llength [$input_net getITerms]] == 1} {
+      lappend pending [[$input_net getFirstOutput] getInst]
+    }
+  }
+  puts [format "Clock tree: %d falling-edge registers on %s through %d inverters, %d old cells removed" \
+    [llength $clock_pins] $root_name [expr {([llength $clock_pins] + 7) / 8}] $removed]
+}
+detailed_placement
+
+# Clock muxes
+# In scan shift the clock muxes pass clk to the ADC and SPI registers, whose branch
+# then hangs below the trunk with a mux and a tree of its own. Each mux's clk input
+# takes the trunk net at which its registers' arrivals best overlap those of the
+# main tree, judged by the timer on placement parasitics (the latest arrival of
+# a muxed register is the shift mode's). The muxes get back the drive of their
+# cell in the RTL, which repair had lowered.
 source flow/timing_modes.tcl
+proc registers_behind {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![string match *lgcp* [$master getName]]} {
+      lappend found $inst
+    } elseif {[$master getType] eq "CORE"} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[registers_behind [$output getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc arrival_range {registers} {
+  set times {}
+  foreach inst $registers {
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {[string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lappend times [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  }
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+set trunk_nets [list [[[$block findInst pad_clk.u_cell] findITerm p2c] getNet]]
+set trunk_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clock_trunk_* [$inst getName]]} {
+    lappend trunk_buffers [$inst getName]
+  }
+}
+foreach name [lsort -dictionary $trunk_buffers] {
+  lappend trunk_nets [[[$block findInst $name] findITerm X] getNet]
+}
+set muxed {}
+set muxes {}
+foreach inst [$block getInsts] {
+  if {[string match *clock_mux.u_cell [$inst getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_mux2_2]
+    lappend muxes $inst
+    lappend muxed {*}[registers_behind [[$inst findITerm X] getNet]]
+  }
+}
+set main {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![string match *lgcp* [$master getName]] && [$inst findITerm CLK] ne "NULL" \
+      && [[$inst findITerm CLK] getNet] ne "NULL" && $inst ni $muxed} {
+    lappend main $inst
+  }
+}
+estimate_parasitics -placement
+lassign [arrival_range $main] main_first main_last
+foreach mux $muxes {
+  set test_clock [$mux findITerm A1]
+  set registers [registers_behind [[$mux findITerm X] getNet]]
+  set best {}
+  foreach net [concat $trunk_nets [list [$test_clock getNet]]] {
+    $test_clock disconnect
+    $test_clock connect $net
+    estimate_parasitics -placement
+    lassign [arrival_range $registers] first last
+    set spread [expr {max($last, $main_last) - min($first, $main_first)}]
+    if {$best eq "" || $spread < [lindex $best 1]} {
+      set best [list $net $spread $first $last]
+    }
+  }
+  $test_clock disconnect
+  $test_clock connect [lindex $best 0]
+  set_dont_touch [get_cells [$mux getName]]
+  puts [format "Clock tree: %s test clock from %s, registers %.3f to %.3f ns, main tree %.3f to %.3f ns" \
+    [$mux getName] [[lindex $best 0] getName] [lindex $best 2] [lindex $best 3] $main_first $main_last]
+}
+
 estimate_parasitics -placement
 report_modes "after the tree"
 

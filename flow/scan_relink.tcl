@@ -45,3 +45,6 @@ while {[gets $chains line] >= 0} {
 }
 close $chains
 puts "Scan relink: $relinked scan inputs moved back onto flop outputs"
+
+# spare cells
+source flow/spare_cells.tcl
