@@ -48,8 +48,10 @@ set_output_delay -clock spi_sclk -max 2.0 [get_ports spi_miso]
 set_input_delay -clock clk -min 0.0 [get_ports {scan_in[*]}]
 set_input_delay -clock clk -max 2.0 [get_ports {scan_in[*]}]
 
-# The forwarded clock is also timed as data from clk, which bounds its pad path
-# and leaves no endpoint unconstrained.
+# The output delay keeps the forwarded clock's port from being listed as an
+# unconstrained endpoint. Sign-off times no data path to a clock's own source,
+# and the pad path of link_clk is part of the link_data checks, which count
+# from the link_clk port.
 set_output_delay -clock clk -min 0.0 [get_ports link_clk]
 set_output_delay -clock clk -max 2.0 [get_ports link_clk]
 
