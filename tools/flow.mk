@@ -51,7 +51,8 @@ write_if_changed = if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $
 
 FLOORPLAN_INPUTS = flow/config.mk flow/core_size.tcl flow/tracks.tcl flow/routing_layers.tcl flow/pad_ring.tcl \
   flow/scan_swap.tcl flow/macro_placement.tcl flow/rows.tcl flow/regions.tcl flow/pdn.tcl flow/check_supplies.tcl
-PLACE_INPUTS = flow/config.mk flow/check_constraints.tcl flow/release_density_cap.tcl flow/scan_stitch.tcl flow/scan_relink.tcl
+PLACE_INPUTS = flow/config.mk flow/check_constraints.tcl flow/release_density_cap.tcl flow/scan_stitch.tcl flow/scan_relink.tcl \
+  flow/spare_cells.tcl
 CTS_INPUTS = flow/config.mk flow/clock_trunk.tcl flow/cts_repair.tcl flow/timing_modes.tcl constraints/shift.sdc
 ROUTE_INPUTS = flow/config.mk flow/timing_modes.tcl flow/routing_layers.tcl constraints/shift.sdc
 
@@ -61,7 +62,8 @@ $(call stamp,place,$(TOOL_VERSIONS),$(PLACE_INPUTS))
 $(call stamp,cts,$(TOOL_VERSIONS),$(CTS_INPUTS))
 $(call stamp,route,$(TOOL_VERSIONS),$(ROUTE_INPUTS))
 
-.PHONY: synth floorplan place scan cts grt route finish picture layout-picture check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place scan cts grt route finish picture layout-picture check-floorplan check-floorplan-bad \
+  final-timing check-final-timing check-final-timing-bad
 
 synth: $(DEF_DIR)/1_synth.def
 floorplan: $(DEF_DIR)/2_floorplan.def
@@ -69,7 +71,7 @@ place: $(DEF_DIR)/3_place.def
 cts: $(DEF_DIR)/4_cts.def
 grt: $(DEF_DIR)/5_1_grt.def
 route: $(DEF_DIR)/5_route.def
-finish: $(FLOW_BUILD)/gds/unfolder_chip.gds
+finish: $(FLOW_BUILD)/gds/unfolder_chip.gds $(FLOW_BUILD)/final_timing/summary.txt
 
 # synthesis, then the netlist read into the layout database
 $(NETLIST): $(HASH_DIR)/synth
@@ -140,6 +142,70 @@ $(DEF_DIR)/6_final.def: $(DEF_DIR)/5_route.def
 	$(ORFS) do-finish
 	cp $(RESULTS)/6_final.def $@
 	mkdir -p $(FLOW_BUILD)/db && cp $(RESULTS)/6_final.odb $(FLOW_BUILD)/db/6_final.odb
+
+# Final timing: each mode at each corner in a laypnr session of its own, on the final
+# DEF, with the corner's views and parasitics. Sign-off times the chip so, and scales
+# the platform's extraction rules by capacitance alone: 1.12 at the slow corner
+# (maximum RC) and 0.88 at the fast one (minimum RC). OpenROAD extracts them, since
+# laypnr's extraction read 17% more capacitance on the clock trunk than sign-off's
+# on the same rules (runs/flow_timing.rst); OpenROAD's equals sign-off's.
+FINAL_TIMING_DIR = $(FLOW_BUILD)/final_timing
+FINAL_TIMING_DEF ?= $(DEF_DIR)/6_final.def
+FINAL_TIMING_MODES = func shift
+FINAL_TIMING_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+TIMING_SDC_func ?= $(FLOW_SDC)
+TIMING_SDC_shift ?= $(SHIFT_SDC)
+TIMING_LIBS_slow_1p08V_125C = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+TIMING_LIBS_typ_1p20V_25C = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+TIMING_LIBS_fast_1p32V_m40C = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+CAP_SCALE_slow_1p08V_125C = 1.12
+CAP_SCALE_typ_1p20V_25C = 1
+CAP_SCALE_fast_1p32V_m40C = 0.88
+TIMING_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+TIMING_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+FINAL_TIMING_SCENES = $(foreach mode,$(FINAL_TIMING_MODES),$(foreach corner,$(FINAL_TIMING_CORNERS),$(mode)/$(corner)))
+
+$(call stamp,final_timing,$(TOOL_VERSIONS) $(FINAL_TIMING_SCENES) $(TIMING_LEFS) $(TIMING_RCX_RULES) \
+  $(foreach corner,$(FINAL_TIMING_CORNERS),$(TIMING_LIBS_$(corner)) $(CAP_SCALE_$(corner))),\
+  tools/final_timing.tcl flow/extraction.tcl $(foreach mode,$(FINAL_TIMING_MODES),$(TIMING_SDC_$(mode))))
+
+final-timing: $(FINAL_TIMING_DIR)/summary.txt
+
+$(FINAL_TIMING_CORNERS:%=$(FINAL_TIMING_DIR)/%.spef): $(FINAL_TIMING_DIR)/%.spef: $(HASH_DIR)/final_timing $(FINAL_TIMING_DEF)
+	@echo "Extraction: $*"
+	@mkdir -p $(FINAL_TIMING_DIR)
+	@LEF_FILES="$(TIMING_LEFS)" DEF_FILE=$(FINAL_TIMING_DEF) RCX_RULES=$(TIMING_RCX_RULES) CAP_SCALE=$(CAP_SCALE_$*) \
+	  SPEF_FILE=$@ $(OPENROAD) -exit -no_init -threads $(THREADS) flow/extraction.tcl > $(FINAL_TIMING_DIR)/$*.log 2>&1 || \
+	  { rm -f $@; tail -20 $(FINAL_TIMING_DIR)/$*.log; exit 1; }
+
+$(FINAL_TIMING_SCENES:%=$(FINAL_TIMING_DIR)/%/summary.txt): $(FINAL_TIMING_DIR)/%/summary.txt: $(HASH_DIR)/final_timing \
+  $(FINAL_TIMING_DEF) $(FINAL_TIMING_CORNERS:%=$(FINAL_TIMING_DIR)/%.spef)
+	@echo "Final timing: $*"
+	@rm -rf $(@D) $(FINAL_TIMING_DIR)/summary.txt && mkdir -p $(@D)
+	@TIMING_MODE=$(firstword $(subst /, ,$*)) TIMING_CORNER=$(lastword $(subst /, ,$*)) TIMING_DIR=$(@D) \
+	  LEF_FILES="$(TIMING_LEFS)" LIB_FILES="$(TIMING_LIBS_$(lastword $(subst /, ,$*)))" DEF_FILE=$(FINAL_TIMING_DEF) \
+	  SDC_FILE=$(TIMING_SDC_$(firstword $(subst /, ,$*))) RCX_RULES=$(TIMING_RCX_RULES) \
+	  SPEF_FILE=$(FINAL_TIMING_DIR)/$(lastword $(subst /, ,$*)).spef \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) tools/final_timing.tcl > $(@D)/timing.log 2>&1 || \
+	  { tail -20 $(@D)/timing.log; exit 1; }
+
+# One line a scene, headed by the layout and constraints that were read
+$(FINAL_TIMING_DIR)/summary.txt: $(FINAL_TIMING_SCENES:%=$(FINAL_TIMING_DIR)/%/summary.txt)
+	{ echo "# layout $(FINAL_TIMING_DEF) sha256 $$(sha256sum < $(FINAL_TIMING_DEF) | cut -d' ' -f1)"; \
+	  $(foreach mode,$(FINAL_TIMING_MODES),echo "# sdc $(mode) $(TIMING_SDC_$(mode)) sha256 $$(sha256sum < $(TIMING_SDC_$(mode)) | cut -d' ' -f1)";) \
+	  printf '%-6s %-16s %9s %10s %9s %10s  %s\n' mode corner setup_ns setup_tns hold_ns hold_tns "setup endpoint / hold endpoint"; \
+	  cat $^ | while read mode corner setup setup_tns hold hold_tns setup_end hold_end; do \
+	    printf '%-6s %-16s %9s %10s %9s %10s  %s / %s\n' $$mode $$corner $$setup $$setup_tns $$hold $$hold_tns $$setup_end $$hold_end; \
+	  done; } > $@
+	cat $@
+
+# The final timing against a sign-off run of the same layout and constraints
+SIGNOFF_REPORT ?= build/signoff/unfolder_chip/report.json
+check-final-timing:
+	$(PYTHON) scripts/compare_timing.py --flow $(FINAL_TIMING_DIR)/summary.txt --signoff $(SIGNOFF_REPORT)
+
+check-final-timing-bad:
+	$(PYTHON) scripts/compare_timing.py --flow tests/cases/final_timing_off.txt --signoff tests/cases/final_timing_signoff.json
 
 # GDS from that DEF, merged with the cells, pads, bond pads and SRAMs, then the kit's
 # seal ring and the density fill in the top cell. The .lyt names its LEFs relative
