@@ -158,13 +158,16 @@ for none, and a test or run that shows it.
      - sign-off timing and the clock report on the closed layout; bench
        monitor of the least level time
    * - 16
-     - Found in the first sign-off run: every signal pad's net reaches its
-       bond pad, which the kit draws on TopMetal2, while the signal layers
-       end at TopMetal1.
+     - Found in the first sign-off run: every signal pad's net reaches
+       TopMetal2, while the signal layers end at TopMetal1. The shape that
+       counted was the chip's port, which the floorplan's bond pad command
+       draws on the bond pad's highest layer, TopMetal2. No wire or via of a
+       signal net was on TopMetal2.
      - low
-     - None in the design: the rule on layers is for routing. Listed as an
-       open item of the sign-off.
-     - sign-off routing, top layer
+     - Each signal port is drawn on the bond pad's TopMetal1 instead, in the
+       same place. What remains on TopMetal2 is the kit's bond pad and the
+       pad cell's pin, which wire bonding needs on the top metal.
+     - sign-off routing, top layer; ``make check-signal-topmetal2``
    * - 17
      - The requirements time board pins against a clock at the pads or
        synchronize them on chip, and give ``busy`` no class of its own. A

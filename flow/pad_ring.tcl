@@ -62,4 +62,36 @@ foreach pad [concat $pad_west $pad_south $pad_east $pad_north] {
 }
 place_bondpad -bond bondpad_70x70 $io_cells -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]]
 
+# Signal ports on TopMetal1
+# place_bondpad draws each port on the bond pad's highest pin layer, TopMetal2. Signal
+# ports move to the bond pad's TopMetal1 in the same place and size, and supply ports stay.
+set tech [ord::get_db_tech]
+set top_metal1 [$tech findLayer TopMetal1]
+set top_metal2 [$tech findLayer TopMetal2]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set status [$bpin getPlacementStatus]
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer == $top_metal2} {
+        set layer $top_metal1
+        incr moved
+      }
+      lappend boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $bpin {*}$box
+    }
+    $bpin setPlacementStatus $status
+  }
+}
+puts "Pad ring: $moved signal port shapes moved from TopMetal2 to TopMetal1"
+
 remove_io_rows
