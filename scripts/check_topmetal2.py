@@ -6,20 +6,13 @@ import sys
 
 import klayout.db as db
 
-from layout_files import ReadError, def_sections, read_def_vias, read_lef, read_special_wires
+from layout_files import ReadError, def_sections, read_def_vias, read_gds, read_lef, read_special_wires
 
 TOPMETAL2 = (134, 0)
 
 
 def shapes_from_gds(path):
-    layout = db.Layout()
-    try:
-        layout.read(path)
-    except RuntimeError as error:
-        raise ReadError(f"cannot read GDS {path}: {error}")
-    tops = layout.top_cells()
-    if len(tops) != 1:
-        raise ReadError(f"{path}: {len(tops)} top cells")
+    layout, top = read_gds(path)
     # the merge can leave several layer entries of one number, named and unnamed
     layers = [index for index in layout.layer_indexes()
               if (layout.get_info(index).layer, layout.get_info(index).datatype) == TOPMETAL2]
@@ -27,7 +20,7 @@ def shapes_from_gds(path):
         raise ReadError(f"{path}: no TopMetal2 layer {TOPMETAL2[0]}/{TOPMETAL2[1]}")
     region = db.Region()
     for layer in layers:
-        region.insert(tops[0].begin_shapes_rec(layer))
+        region.insert(top.begin_shapes_rec(layer))
     return region, layout.dbu
 
 

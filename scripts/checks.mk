@@ -28,7 +28,7 @@ SIGNOFF_RUN ?= unfolder_chip
 SIGNOFF_RUN_DIR = build/signoff/$(SIGNOFF_RUN)
 
 CHECK_TARGETS = check-clock check-hold-area check-utilization check-topmetal2 check-current-density \
-                check-clock-slew check-reset-x check-scan-shift check-pad-list
+                check-clock-slew check-reset-x check-scan-shift check-pad-list check-signal-topmetal2
 
 .PHONY: checks checks-bad $(CHECK_TARGETS) $(addsuffix -bad,$(CHECK_TARGETS))
 
@@ -47,9 +47,10 @@ checks:
 
 check-clock:
 	@test -n "$(FINAL_DEF)" || { echo "clock report: cannot run: no layout in $(CHECKS_FLOW)/def"; exit 1; }
-	$(CHECKS_PYTHON) scripts/clock_report.py --def $(FINAL_DEF) --sdc constraints/func.sdc \
+	$(CHECKS_PYTHON) scripts/clock_report.py --def $(FINAL_DEF) \
+	  --func-sdc constraints/func.sdc --shift-sdc constraints/shift.sdc \
 	  --signoff-dir $(SIGNOFF_RUN_DIR) --platform-dir $(CHECKS_PLATFORM) --kit-dir $(CHECKS_KIT) \
-	  --openroad $(CHECKS_OPENROAD) --threads 2 --work $(CHECKS_DIR)/clock --doc doc/clock_report.rst
+	  --openroad $(CHECKS_OPENROAD) --jobs 2 --threads 2 --work $(CHECKS_DIR)/clock --doc doc/clock_report.rst
 
 check-hold-area:
 	@test -n "$(FINAL_DEF)" || { echo "hold area: cannot run: no layout in $(CHECKS_FLOW)/def"; exit 1; }
@@ -65,6 +66,11 @@ check-topmetal2:
 	@test -n "$(FINAL_GDS)$(FINAL_DEF)" || { echo "TopMetal2 spacing: cannot run: no layout"; exit 1; }
 	$(CHECKS_KLAYOUT_PYTHON) scripts/check_topmetal2.py $(if $(FINAL_GDS),--gds $(FINAL_GDS),--def $(FINAL_DEF)) \
 	  --lef $(CHECKS_TECH_LEF)
+
+# The final DEF and the GDS streamed from it
+check-signal-topmetal2:
+	@test -n "$(FINAL_DEF)" -a -n "$(FINAL_GDS)" || { echo "signal TopMetal2: cannot run: no final DEF and GDS in $(CHECKS_FLOW)"; exit 1; }
+	$(CHECKS_KLAYOUT_PYTHON) scripts/check_signal_topmetal2.py --def $(FINAL_DEF) --gds $(FINAL_GDS) --lef $(CHECKS_LEFS)
 
 # The grid analysis of the sign-off run, on the layout that run read
 check-current-density:
@@ -88,13 +94,15 @@ check-scan-shift: $(SCAN_NETLIST)
 	$(CHECKS_PYTHON) scripts/check_scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
 	  --models $(CHECKS_MODELS) --work $(CHECKS_DIR)/scan/run
 
+# Measured on the final layout with the sign-off run's parasitics, then compared
 check-pad-list:
-	$(CHECKS_PYTHON) scripts/pad_list.py --check && echo "pad list: doc/pad_list.rst is up to date: pass"
+	$(CHECKS_PYTHON) scripts/pad_list.py --measure --check --layout $(CHECKS_FLOW) --signoff $(SIGNOFF_RUN_DIR) && \
+	  echo "pad list: doc/pad_list.rst is up to date: pass"
 
 # Each check on its bad input from tests/cases, which it must fail
 checks-bad:
 	@mkdir -p $(CHECKS_DIR)/bad; missed=0; \
-	for target in $(addsuffix -bad,$(CHECK_TARGETS)); do \
+	for target in $(addsuffix -bad,$(CHECK_TARGETS) $(LONG_CHECK_TARGETS)); do \
 	  log=$(CHECKS_DIR)/bad/$$target.log; \
 	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target > $$log 2>&1; then \
 	    printf '%-28s%s\n' $$target "passed, though it must fail"; missed=1; \
@@ -108,7 +116,7 @@ checks-bad:
 
 check-clock-bad:
 	$(CHECKS_PYTHON) scripts/clock_report.py --def none --signoff-dir none --platform-dir none --kit-dir none \
-	  --work $(CHECKS_DIR)/bad/clock --sinks tests/cases/clock_sinks
+	  --work $(CHECKS_DIR)/bad/clock --sinks tests/cases/clock_sinks --doc $(CHECKS_DIR)/bad/clock/clock_report.rst
 
 check-hold-area-bad:
 	$(CHECKS_PYTHON) scripts/check_hold_area.py --def tests/cases/hold_heavy.def --lef $(CHECKS_LEFS)
@@ -137,6 +145,43 @@ check-scan-shift-bad:
 	$(CHECKS_PYTHON) scripts/check_scan_shift.py --netlist $(CHECKS_DIR)/bad/scan_cut/unfolder_chip.v \
 	  --chains $(CHECKS_DIR)/bad/scan_cut/chains.txt --models $(CHECKS_MODELS) --work $(CHECKS_DIR)/bad/scan_cut/run
 
+# A stale copy, and the measurements with one pad's hold figure taken out; each must fail for its own reason.
+# The committed tables name the layout and run that they were measured on, which these cases need not hold.
+PAD_CASE_SOURCES = --layout build/snap4 --signoff build/signoff/full4
 check-pad-list-bad:
-	$(CHECKS_PYTHON) scripts/pad_list.py --check --out tests/cases/pad_list_stale.rst && \
-	  echo "pad list: tests/cases/pad_list_stale.rst is up to date: pass"
+	mkdir -p $(CHECKS_DIR)/bad/pad_timing_gap
+	cp tests/cases/pad_timing/*.tsv $(CHECKS_DIR)/bad/pad_timing_gap/
+	sed -i 's/^path\tlink_data\[2\]\tmin\t.*/none\tlink_data[2]\tmin/' $(CHECKS_DIR)/bad/pad_timing_gap/func_fast_1p32V_m40C.tsv
+	$(CHECKS_PYTHON) scripts/pad_list.py --check $(PAD_CASE_SOURCES) --timing tests/cases/pad_timing --out tests/cases/pad_list_stale.rst \
+	  2> $(CHECKS_DIR)/bad/pad_list_stale.log; cat $(CHECKS_DIR)/bad/pad_list_stale.log
+	$(CHECKS_PYTHON) scripts/pad_list.py --check $(PAD_CASE_SOURCES) --timing $(CHECKS_DIR)/bad/pad_timing_gap \
+	  2> $(CHECKS_DIR)/bad/pad_list_gap.log; cat $(CHECKS_DIR)/bad/pad_list_gap.log
+	grep -q "pad_list_stale.rst is not up to date$$" $(CHECKS_DIR)/bad/pad_list_stale.log && \
+	  grep -q "link_data\[2\]: no hold figure .*: FAIL$$" $(CHECKS_DIR)/bad/pad_list_gap.log || \
+	  { echo "pad list: a bad case passed or failed for another reason: pass"; exit 0; }; exit 1
+
+check-signal-topmetal2-bad:
+	mkdir -p $(CHECKS_DIR)/bad
+	$(CHECKS_KLAYOUT_PYTHON) tests/cases/signal_topmetal2_gds.py $(CHECKS_DIR)/bad/signal_topmetal2.gds
+	$(CHECKS_KLAYOUT_PYTHON) scripts/check_signal_topmetal2.py --def tests/cases/signal_topmetal2.def \
+	  --gds $(CHECKS_DIR)/bad/signal_topmetal2.gds --lef $(CHECKS_LEFS)
+
+# Strict antenna ratios take over half an hour on the chip, so make checks leaves them out and the release runs them.
+LONG_CHECK_TARGETS = check-antenna-strict
+ANTENNA_WORK ?= build/antenna_work
+ANTENNA_TOP ?= unfolder_chip
+ANTENNA_THREADS ?= 1
+ANTENNA_TIMEOUT ?= 10800
+
+.PHONY: $(LONG_CHECK_TARGETS) $(addsuffix -bad,$(LONG_CHECK_TARGETS))
+
+check-antenna-strict:
+	@test -n "$(FINAL_GDS)" || { echo "strict antenna: cannot run: no GDS in $(CHECKS_FLOW)/gds"; exit 1; }
+	$(CHECKS_PYTHON) scripts/check_antenna_strict.py --gds $(FINAL_GDS) --top $(ANTENNA_TOP) \
+	  --work $(ANTENNA_WORK)/chip --threads $(ANTENNA_THREADS) --timeout $(ANTENNA_TIMEOUT)
+
+check-antenna-strict-bad:
+	mkdir -p $(ANTENNA_WORK)/bad
+	$(CHECKS_KLAYOUT_PYTHON) tests/cases/antenna_bad_gds.py $(ANTENNA_WORK)/bad/antenna_long.gds --variant long
+	$(CHECKS_PYTHON) scripts/check_antenna_strict.py --gds $(ANTENNA_WORK)/bad/antenna_long.gds --top antenna_case \
+	  --work $(ANTENNA_WORK)/bad --timeout 600

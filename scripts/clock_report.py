@@ -1,23 +1,27 @@
 #!/usr/bin/env python3
-"""Clock insertion delay and skew by sink group at the slow and fast corners, and the clock report."""
+"""Clock insertion delay and skew by sink group, in the functional and scan shift modes at the slow and fast corners."""
 
 import argparse
 import fnmatch
+import math
 import os
 import re
 import subprocess
 import sys
+import textwrap
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 SRAMS = ["RM_IHPSG13_1P_512x16_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist",
          "RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
+SRAM_COUNT = 8
 CORNERS = {
     "slow": {"signoff": "slow_1p08V_125C", "cells": "sg13g2_stdcell_slow_1p08V_125C.lib",
              "pads": "sg13g2_io_slow_1p08V_3p0V_125C.lib", "srams": "slow_1p08V_125C"},
     "fast": {"signoff": "fast_1p32V_m40C", "cells": "sg13g2_stdcell_fast_1p32V_m40C.lib",
              "pads": "sg13g2_io_fast_1p32V_3p6V_m40C.lib", "srams": "fast_1p32V_m55C"},
 }
+MODES = {"func": "functional mode", "shift": "scan shift mode"}
 
 # Flip-flops of the core clock by unit, first match wins
 GROUPS = [
@@ -27,8 +31,12 @@ GROUPS = [
     ("rest of solver", ["u_core.u_solver.*"]),
     ("east edge", ["u_core.u_hit_writer.*", "u_core.u_link_framer.*", "u_core.u_spi_slave.*",
                    "u_core.u_register_file.*", "u_core.u_output_buffer.u_sram.u_port.*"]),
+    ("memory units", ["u_core.u_waveform_store.*", "u_core.u_kernel_library.*", "u_core.u_coefficient_store.*",
+                      "u_core.u_reciprocal_table.*", "u_core.u_output_buffer.*"]),
     ("other units", ["*"]),
 ]
+
+HEADER = ["clock", "pin", "kind", "late_rise", "late_fall", "early_rise", "early_fall", "rise_edge", "fall_edge", "slew"]
 
 
 class ReportError(Exception):
@@ -49,33 +57,37 @@ def routed(path):
     return False
 
 
-def run_corner(corner, args, parasitics, spef):
+def run_session(mode, corner, args, parasitics, spef):
     settings = CORNERS[corner]
     platform, kit = Path(args.platform_dir), Path(args.kit_dir)
     libs = [platform / "lib" / settings["cells"], kit / "sg13g2_io/lib" / settings["pads"]]
     libs += [kit / "sg13g2_sram/lib" / f"{macro}_{settings['srams']}.lib" for macro in SRAMS]
     lefs = [platform / "lef/sg13g2_tech.lef", platform / "lef/sg13g2_stdcell.lef", kit / "sg13g2_io/lef/sg13g2_io.lef",
             platform / "lef/bondpad_70x70.lef"] + [kit / "sg13g2_sram/lef" / f"{macro}.lef" for macro in SRAMS]
-    for path in libs + lefs:
+    sdc = args.func_sdc if mode == "func" else args.shift_sdc
+    for path in libs + lefs + [Path(sdc)]:
         if not path.exists():
-            raise ReportError(f"{corner}: missing {path}")
+            raise ReportError(f"missing {path}")
     work = Path(args.work)
-    out = work / f"{corner}.tsv"
+    out = work / f"{mode}_{corner}.tsv"
     if out.exists():
         out.unlink()
     environment = dict(os.environ, LEF_FILES=" ".join(map(str, lefs)), LIB_FILES=" ".join(map(str, libs)),
-                       DEF_FILE=args.layout, SDC_FILE=args.sdc, SET_RC=str(platform / "setRC.tcl"),
+                       DEF_FILE=args.layout, SDC_FILE=sdc, SET_RC=str(platform / "setRC.tcl"),
                        EXT_RULES=str(platform / "rcx_patterns.rules"), PARASITICS=parasitics,
                        SPEF_FILE=str(spef or ""), OUT_FILE=str(out))
-    log = work / f"{corner}.log"
+    log = work / f"{mode}_{corner}.log"
     command = [args.openroad, "-exit", "-no_init", "-threads", str(args.threads), str(Path(__file__).parent / "clock_sinks.tcl")]
     try:
         with open(log, "w") as stream:
             result = subprocess.run(command, env=environment, stdout=stream, stderr=subprocess.STDOUT, timeout=args.timeout)
     except subprocess.TimeoutExpired:
-        raise ReportError(f"{corner}: timing session ran over {args.timeout} s (log {log})")
+        raise ReportError(f"timing session ran over {args.timeout} s (log {log})")
     if result.returncode != 0 or not out.exists():
-        raise ReportError(f"{corner}: timing session failed with exit {result.returncode} (log {log})")
+        raise ReportError(f"timing session failed with exit {result.returncode} (log {log})")
+    errors = [line.strip() for line in log.read_text(errors="replace").splitlines() if re.search(r"\bERROR\b|\[WARNING (STA|ORD|PAR|RCX)-", line)]
+    if errors:
+        raise ReportError(f"timing session reported {len(errors)} errors or warnings, first '{errors[0]}' (log {log})")
     return read_sinks(out)
 
 
@@ -83,25 +95,37 @@ def read_sinks(path):
     """Sinks with their arrivals counted from the edge that clocks them.
 
     A clock path through an odd number of inverters clocks the register on the
-    source's falling edge, so its rising arrival at the pin comes after its falling
-    one, and the falling edge's time (half a period) is taken off."""
-    sinks = []
+    source's falling edge. Its rising arrival at the pin then comes from that
+    edge and lies about half a period after its falling arrival, so the falling
+    edge's time is taken off. Every other sink has the rising edge's time taken
+    off, which is zero for the project's clocks."""
+    if not path.exists():
+        raise ReportError(f"no sink table {path}")
+    sinks, seen = [], set()
     lines = path.read_text().splitlines()
-    header = ["clock", "pin", "kind", "late_rise", "late_fall", "early_rise", "early_fall", "half_period", "slew"]
-    if not lines or lines[0].split("\t") != header:
+    if not lines or lines[0].split("\t") != HEADER:
         raise ReportError(f"{path}: no header")
     for number, line in enumerate(lines[1:], start=2):
         words = line.split("\t")
         try:
+            if len(words) != len(HEADER):
+                raise ValueError
             clock, pin, kind = words[:3]
-            late_rise, late_fall, early_rise, early_fall, half, slew = (float(value) for value in words[3:9])
+            late_rise, late_fall, early_rise, early_fall, rise_edge, fall_edge, slew = (float(value) for value in words[3:])
         except ValueError:
             raise ReportError(f"{path}:{number}: unread line '{line}'")
-        if not all(abs(value) < 1e6 for value in (late_rise, late_fall, early_rise, early_fall)):
+        if kind not in ("flop", "sram"):
+            raise ReportError(f"{path}:{number}: unknown sink kind '{kind}'")
+        if pin in seen:
+            raise ReportError(f"{path}:{number}: {pin} listed twice")
+        seen.add(pin)
+        if not all(math.isfinite(value) and abs(value) < 1e6 for value in (late_rise, late_fall, early_rise, early_fall)):
             raise ReportError(f"{path}:{number}: no arrival at {pin}")
         inverted = late_rise > late_fall
-        offset = half if inverted else 0.0
-        sinks.append({"clock": clock, "pin": pin, "kind": kind, "late": late_rise - offset, "early": early_rise - offset,
+        if inverted != (early_rise > early_fall):
+            raise ReportError(f"{path}:{number}: {pin} has its late and early arrivals from different edges")
+        edge = fall_edge if inverted else rise_edge
+        sinks.append({"clock": clock, "pin": pin, "kind": kind, "late": late_rise - edge, "early": early_rise - edge,
                       "slew": slew, "inverted": inverted, "instance": pin.rsplit("/", 1)[0]})
     return sinks
 
@@ -113,161 +137,285 @@ def group_of(instance):
     return None
 
 
-def summarize(sinks, clock):
+def make_row(label, members, targets=()):
+    """A table row. Rows with targets are domain rows and are judged."""
+    row = {"label": label, "count": len(members), "targets": targets, "misses": []}
+    if members:
+        late = [sink["late"] for sink in members]
+        row.update(falling=sum(sink["inverted"] for sink in members), least=min(late), most=max(late),
+                   skew=max(late) - min(late), ocv=max(late) - min(sink["early"] for sink in members),
+                   slew=max(sink["slew"] for sink in members),
+                   earliest=min(members, key=lambda sink: sink["late"]),
+                   latest=max(members, key=lambda sink: sink["late"]))
+    return row
+
+
+def summarize(mode, sinks, home, args):
+    """Rows of one mode and corner. home maps each pin to its clock in the functional mode."""
     rows = []
-
-    def row(label, members):
-        if members:
-            late = [sink["late"] for sink in members]
-            early = [sink["early"] for sink in members]
-            rows.append((label, len(members), min(late), max(late), max(late) - min(late), max(late) - min(early),
-                         max(sink["slew"] for sink in members)))
-        else:
-            rows.append((label, 0, None, None, None, None, None))
-
-    flops = [sink for sink in sinks if sink["clock"] == clock and sink["kind"] == "flop"]
+    core = [sink for sink in sinks if sink["clock"] == args.clock]
+    core_flops = [sink for sink in core if sink["kind"] == "flop" and home.get(sink["pin"]) == args.clock]
     for name, _ in GROUPS:
-        row(f"{name}", [sink for sink in flops if group_of(sink["instance"]) == name])
-    row("SRAM clock pins", [sink for sink in sinks if sink["clock"] == clock and sink["kind"] == "sram"])
-    row(f"all of {clock}", [sink for sink in sinks if sink["clock"] == clock])
-    for other in sorted({sink["clock"] for sink in sinks} - {clock, "none", "several"}):
-        row(f"{other} domain", [sink for sink in sinks if sink["clock"] == other])
+        rows.append(make_row(name, [sink for sink in core_flops if group_of(sink["instance"]) == name]))
+    if mode == "shift":
+        for domain in args.domains:
+            rows.append(make_row(f"{domain} flops on {args.clock}",
+                                 [sink for sink in core if home.get(sink["pin"]) == domain]))
+    rows.append(make_row("SRAM clock pins", [sink for sink in core if sink["kind"] == "sram"]))
+    rows.append(make_row(f"all of {args.clock}", core, ("insertion", "skew")))
+    if mode == "func":
+        others = sorted({sink["clock"] for sink in sinks} - {args.clock, "none", "several"} | set(args.domains))
+        for domain in others:
+            rows.append(make_row(f"{domain} domain", [sink for sink in sinks if sink["clock"] == domain], ("skew",)))
     return rows
 
 
+def judge(mode, sinks, func_sinks, args):
+    """Rows and the reasons that the section fails, if any."""
+    home = {sink["pin"]: sink["clock"] for sink in func_sinks}
+    rows = summarize(mode, sinks, home, args)
+    problems = []
+    core = [sink for sink in sinks if sink["clock"] == args.clock]
+    srams = [sink for sink in core if sink["kind"] == "sram"]
+    unclocked = [sink for sink in sinks if sink["clock"] in ("none", "several")]
+    if len(srams) != SRAM_COUNT:
+        problems.append(f"{len(srams)} of {SRAM_COUNT} SRAM clock pins on {args.clock}")
+    if unclocked:
+        problems.append(f"{len(unclocked)} sinks with no clock or several, such as {unclocked[0]['pin']}")
+    if mode == "shift":
+        strays = [sink for sink in sinks if sink["clock"] not in (args.clock, "none", "several")]
+        if strays:
+            problems.append(f"{len(strays)} sinks on a clock other than {args.clock}, such as {strays[0]['pin']}")
+        pins, func_pins = {sink["pin"] for sink in sinks}, set(home)
+        if pins != func_pins:
+            problems.append(f"{len(pins - func_pins)} sinks not in the functional mode and {len(func_pins - pins)} "
+                            "of it missing")
+    for row in rows:
+        if not row["targets"]:
+            continue
+        if not row["count"]:
+            problems.append(f"no sinks in {row['label']}")
+            continue
+        if "insertion" in row["targets"] and row["most"] > args.insertion:
+            row["misses"].append(f"insertion delay {row['most']:.3f} ns over {args.insertion:g} ns")
+        if "skew" in row["targets"] and row["skew"] > args.skew:
+            row["misses"].append(f"skew {row['skew']:.3f} ns over {args.skew:g} ns")
+    return rows, problems
+
+
+def sink_text(sink):
+    edge = ", falling edge" if sink["inverted"] else ""
+    return f"``{sink['instance']}`` at {sink['late']:.3f} ns{edge}"
+
+
+def result_of(row):
+    if not row["targets"]:
+        return ""
+    if not row["count"]:
+        return "no sinks"
+    return "missed" if row["misses"] else "met"
+
+
 def table(rows):
-    lines = [f"{'Sinks':<24}{'count':>7}{'min ns':>9}{'max ns':>9}{'skew ns':>9}{'OCV skew':>10}{'slew ns':>9}"]
-    for label, count, low, high, skew, ocv, slew in rows:
-        if count:
-            lines.append(f"{label:<24}{count:>7}{low:>9.3f}{high:>9.3f}{skew:>9.3f}{ocv:>10.3f}{slew:>9.3f}")
+    lines = [f"{'Sinks':<26}{'count':>7}{'fall':>6}{'min ns':>9}{'max ns':>9}{'skew ns':>9}{'OCV skew':>10}"
+             f"{'slew ns':>9}  result"]
+    for row in rows:
+        if row["count"]:
+            lines.append(f"{row['label']:<26}{row['count']:>7}{row['falling']:>6}{row['least']:>9.3f}{row['most']:>9.3f}"
+                         f"{row['skew']:>9.3f}{row['ocv']:>10.3f}{row['slew']:>9.3f}  {result_of(row)}")
         else:
-            lines.append(f"{label:<24}{count:>7}{'-':>9}{'-':>9}{'-':>9}{'-':>10}{'-':>9}")
+            lines.append(f"{row['label']:<26}{0:>7}{'-':>6}{'-':>9}{'-':>9}{'-':>9}{'-':>10}{'-':>9}  {result_of(row)}")
     return lines
 
 
 def rst_table(rows):
-    lines = [".. list-table::", "   :header-rows: 1", ""]
-    header = ["Sinks", "Count", "Least (ns)", "Most (ns)", "Skew (ns)", "With OCV (ns)", "Worst slew (ns)"]
-    lines.append("   * - " + header[0])
-    lines += [f"     - {word}" for word in header[1:]]
-    for label, count, low, high, skew, ocv, slew in rows:
-        values = [str(count)] + ([f"{value:.3f}" for value in (low, high, skew, ocv, slew)] if count else ["-"] * 5)
-        lines.append(f"   * - {label}")
-        lines += [f"     - {value}" for value in values]
-    return lines
+    header = ["Sinks", "Count", "Falling edge", "Least (ns)", "Most (ns)", "Skew (ns)", "With OCV (ns)",
+              "Worst slew (ns)", "Result"]
+    cells = []
+    for row in rows:
+        if row["count"]:
+            values = [str(row["count"]), str(row["falling"])]
+            values += [f"{row[key]:.3f}" for key in ("least", "most", "skew", "ocv", "slew")]
+        else:
+            values = ["0"] + ["-"] * 6
+        cells.append([row["label"]] + values + [result_of(row) or "-"])
+    widths = [max(len(line[column]) for line in [header] + cells) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(words):
+        return "  ".join(word.ljust(width) if column in (0, len(words) - 1) else word.rjust(width)
+                         for column, (word, width) in enumerate(zip(words, widths))).rstrip()
+
+    return [rule, line(header), rule] + [line(words) for words in cells] + [rule]
 
 
-def write_doc(path, args, parasitics_text, results, verdicts):
+def fill(text):
+    return textwrap.fill(text, width=100, break_long_words=False, break_on_hyphens=False)
+
+
+def title_of(mode, corner):
+    return f"{MODES[mode].capitalize()}, {corner} corner ({CORNERS[corner]['signoff']})"
+
+
+def verdict_of(mode, corner, rows, problems):
+    if problems:
+        return f"The {MODES[mode]} at the {corner} corner cannot be judged: {'; '.join(problems)}."
+    judged = [row for row in rows if row["targets"]]
+    missed = [row for row in judged if row["misses"]]
+    if not missed:
+        return f"Every domain meets its targets in the {MODES[mode]} at the {corner} corner."
+    parts = [f"{row['label']} misses with {' and '.join(row['misses'])} (earliest {sink_text(row['earliest'])}, "
+             f"latest {sink_text(row['latest'])})" for row in missed]
+    return f"In the {MODES[mode]} at the {corner} corner, " + "; ".join(parts) + "."
+
+
+def write_doc(path, args, parasitics_text, sections):
+    paragraphs = [
+        "The core clock ``clk`` enters at its pad in the northeast corner and reaches every core flip-flop and "
+        "the clock pins of all eight SRAMs. In the functional mode the clock multiplexers pass ``adc_clk`` and "
+        "``spi_sclk`` from their own pads to the ADC capture and SPI registers. In the scan shift mode "
+        "``test_mode`` is high and the multiplexers put those registers on ``clk`` as well.",
+        "The figures below are clock arrival times from each clock's input port, so they include the board "
+        "driver that the constraints set and the pad's own delay. They were measured on "
+        f"``{args.layout}`` with ``{args.func_sdc}`` and ``{args.shift_sdc}`` and propagated clocks, "
+        f"{parasitics_text}.",
+        f"The targets are an insertion delay of at most {args.insertion:g} ns from the ``clk`` pad and a skew of "
+        f"at most {args.skew:g} ns. The skew target applies within every clock domain in both modes: across all "
+        "of ``clk`` in each mode, and within the ``adc_clk`` and ``spi_sclk`` domains in the functional mode, "
+        "from their own pads. The insertion target applies to ``clk``. Skew is the spread of the late arrivals, "
+        "which carry the constraints' 5% derate. The column with OCV gives the latest late arrival less the "
+        "earliest early one, for comparison.",
+        "A register whose clock path inverts is clocked on the falling edge at the pad. Its arrival is counted "
+        "from that edge, and the column \"Falling edge\" gives the number of such sinks. In the scan shift "
+        "mode the rows named after ``adc_clk`` and ``spi_sclk`` hold the registers of those domains, "
+        "clocked through the multiplexers.",
+    ]
     lines = [
-        ".. Generated by scripts/clock_report.py (make check-clock) from the layout and the functional",
-        "   constraints. Run it again after a layout change; do not edit this file.",
+        ".. Generated by scripts/clock_report.py (make check-clock) from the layout, the functional",
+        "   and the scan shift constraints. Run it again after a layout change; do not edit this file.",
         "",
         "Clock report",
         "============",
         "",
-        f"The core clock ``clk`` enters at its pad in the northeast corner and reaches every core",
-        f"flip-flop and the clock pins of all eight SRAMs. The figures below are clock arrival times",
-        f"from the ``clk`` pad, with the pad's own delay, at the rising edge. They were measured on",
-        f"``{args.layout}`` with ``{args.sdc}`` and propagated clocks, {parasitics_text}.",
-        "",
-        f"The targets are an insertion delay of at most {args.insertion:g} ns and a skew of at most",
-        f"{args.skew:g} ns across all flip-flops and SRAM clock pins of ``clk``. Skew is the spread of the",
-        "late arrivals, which carry the constraints' 5% derate. The column with OCV gives the latest",
-        "late arrival less the earliest early one, for comparison. In mission mode the clock",
-        "multiplexers pass ``adc_clk`` and ``spi_sclk``, so those domains are listed with their own",
-        "pads as the source and are not held to the targets.",
-        "",
     ]
-    for corner, rows in results.items():
-        title = f"{corner.capitalize()} corner ({CORNERS[corner]['signoff']})"
-        lines += [title, "-" * len(title), ""] + rst_table(rows) + ["", verdicts[corner], ""]
+    for paragraph in paragraphs:
+        lines += [fill(paragraph), ""]
+    for (mode, corner), section in sections.items():
+        title = title_of(mode, corner)
+        lines += [title, "-" * len(title), ""] + rst_table(section["rows"]) + ["", fill(section["verdict"]), ""]
     Path(path).write_text("\n".join(lines))
 
+    # read back, so that a missing section fails the check
+    text = Path(path).read_text()
+    missing = [title_of(mode, corner) for mode, corner in sections if f"\n{title_of(mode, corner)}\n" not in text]
+    if missing:
+        raise ReportError(f"{path} lacks the sections {', '.join(missing)}")
 
-def time_corners(args):
-    """Both corners timed side by side, with the best parasitics at hand."""
+
+def parasitics_source(args):
+    """The best parasitics at hand for both corners."""
     spefs = {corner: Path(args.signoff_dir) / "parasitics" / f"{CORNERS[corner]['signoff']}.spef" for corner in CORNERS}
     layout_time = Path(args.layout).stat().st_mtime
     if all(path.exists() and path.stat().st_mtime >= layout_time for path in spefs.values()):
-        parasitics = "spef"
-        text = f"parasitics from the sign-off run's extraction ({Path(args.signoff_dir) / 'parasitics'})"
-    elif routed(args.layout):
-        parasitics, spefs = "extract", {corner: None for corner in CORNERS}
-        text = ("parasitics extracted here with the flow's rules at nominal RC, because the sign-off run "
-                "has no SPEF newer than this layout")
-    else:
-        parasitics, spefs = "estimate", {corner: None for corner in CORNERS}
-        text = ("wire parasitics estimated from placement with the flow's layer RC, because the layout "
-                "is not routed")
-    with ThreadPoolExecutor(max_workers=2) as pool:
-        jobs = {corner: pool.submit(run_corner, corner, args, parasitics, spefs[corner]) for corner in CORNERS}
-        sinks = {corner: job.result() for corner, job in jobs.items()}
-    return text, sinks
+        return "spef", spefs, f"parasitics from the sign-off run's extraction ({Path(args.signoff_dir) / 'parasitics'})"
+    if routed(args.layout):
+        return "extract", {corner: None for corner in CORNERS}, (
+            "parasitics extracted here with the flow's rules at nominal RC, because the sign-off run "
+            "has no SPEF newer than this layout")
+    return "estimate", {corner: None for corner in CORNERS}, (
+        "wire parasitics estimated from placement with the flow's layer RC, because the layout is not routed")
+
+
+def collect(args):
+    """Sink tables of every mode and corner, or the reason that one is missing."""
+    keys = [(mode, corner) for mode in MODES for corner in CORNERS]
+    results = {}
+    if args.sinks:
+        for key in keys:
+            try:
+                results[key] = read_sinks(Path(args.sinks) / f"{key[0]}_{key[1]}.tsv")
+            except ReportError as error:
+                results[key] = error
+        return f"sink tables read from {args.sinks}", results
+    if not Path(args.layout).exists():
+        raise ReportError(f"no layout {args.layout}")
+    parasitics, spefs, text = parasitics_source(args)
+    text += ", each mode and corner in a timing session of its own"
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        jobs = {key: pool.submit(run_session, key[0], key[1], args, parasitics, spefs[key[1]]) for key in keys}
+        for key, job in jobs.items():
+            try:
+                results[key] = job.result()
+            except (ReportError, OSError) as error:
+                results[key] = error
+    return text, results
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True)
-    parser.add_argument("--sdc", default="constraints/func.sdc")
+    parser.add_argument("--func-sdc", default="constraints/func.sdc")
+    parser.add_argument("--shift-sdc", default="constraints/shift.sdc")
     parser.add_argument("--signoff-dir", required=True, help="the sign-off run's folder, for its parasitics")
     parser.add_argument("--platform-dir", required=True)
     parser.add_argument("--kit-dir", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--doc", help="clock report to write")
     parser.add_argument("--openroad", default="openroad")
-    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--jobs", type=int, default=2, help="timing sessions at a time")
+    parser.add_argument("--threads", type=int, default=2, help="threads of each timing session")
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--clock", default="clk")
+    parser.add_argument("--domains", nargs="+", default=["adc_clk", "spi_sclk"],
+                        help="clocks that the multiplexers replace with the core clock in scan shift")
     parser.add_argument("--insertion", type=float, default=3.5)
     parser.add_argument("--skew", type=float, default=0.6)
-    parser.add_argument("--sinks", help="judge the sink tables in this folder (slow.tsv, fast.tsv) without a timing run")
+    parser.add_argument("--sinks", help="judge the sink tables in this folder (MODE_CORNER.tsv) without a timing run")
     args = parser.parse_args()
 
     Path(args.work).mkdir(parents=True, exist_ok=True)
     try:
-        if args.sinks:
-            text = f"sink tables read from {args.sinks}"
-            sinks = {corner: read_sinks(Path(args.sinks) / f"{corner}.tsv") for corner in CORNERS}
-        elif not Path(args.layout).exists():
-            raise ReportError(f"no layout {args.layout}")
-        else:
-            text, sinks = time_corners(args)
+        text, results = collect(args)
     except (ReportError, OSError) as error:
         print(f"clock report: cannot run: {error}")
         return 1
 
-    print(f"Layout {args.layout}, constraints {args.sdc}, propagated clocks, {text}.")
-    print("Arrival at the rising edge from each clock's pad; skew over late arrivals, OCV skew is latest late less earliest early.")
-    failed = False
-    results, verdicts = {}, {}
-    for corner in CORNERS:
-        found = sinks[corner]
-        unclocked = [sink for sink in found if sink["clock"] in ("none", "several")]
-        core = [sink for sink in found if sink["clock"] == args.clock]
-        srams = [sink for sink in core if sink["kind"] == "sram"]
-        rows = summarize(found, args.clock)
-        results[corner] = rows
-        print(f"\n{corner} corner ({CORNERS[corner]['signoff']})")
+    print(f"Layout {args.layout}, constraints {args.func_sdc} and {args.shift_sdc}, propagated clocks, {text}.")
+    print("Arrival from each clock's pad at the edge that clocks the sink (fall: sinks on the falling edge).")
+    print("Skew over late arrivals, OCV skew is latest late less earliest early.")
+    failures, sections = [], {}
+    for (mode, corner), found in results.items():
+        print(f"\n{title_of(mode, corner)}")
+        if isinstance(found, Exception):
+            failures.append(f"{mode} {corner}: no result, {found}")
+            print(f"cannot be judged: {found}")
+            continue
+        func_found = results[("func", corner)]
+        if isinstance(func_found, Exception):
+            func_found = []
+        rows, problems = judge(mode, found, func_found, args)
         print("\n".join(table(rows)))
-        if not core or len(srams) != 8 or unclocked:
-            failed = True
-            verdict = (f"The {corner} corner cannot be judged: {len(core)} sinks of {args.clock}, {len(srams)} of 8 "
-                       f"SRAM clock pins, {len(unclocked)} sinks with no clock or several.")
-        else:
-            late = [sink["late"] for sink in core]
-            insertion, skew = max(late), max(late) - min(late)
-            miss = insertion > args.insertion or skew > args.skew
-            failed |= miss
-            verdict = (f"At the {corner} corner the insertion delay is {insertion:.3f} ns (target {args.insertion:g}) and "
-                       f"the skew {skew:.3f} ns (target {args.skew:g}), so the targets are "
-                       f"{'missed' if miss else 'met'}.")
-        verdicts[corner] = verdict
-        print(verdict)
+        verdict = verdict_of(mode, corner, rows, problems)
+        print(verdict.replace("``", ""))
+        sections[(mode, corner)] = {"rows": rows, "verdict": verdict}
+        failures += [f"{mode} {corner}: cannot be judged, {problem}" for problem in problems]
+        failures += [f"{mode} {corner} {row['label']}: {miss}" for row in rows for miss in row["misses"]]
+
     if args.doc:
-        write_doc(args.doc, args, text, results, verdicts)
-        print(f"\nwrote {args.doc}")
-    print(f"clock report: {'FAIL' if failed else 'pass'}")
-    return 1 if failed else 0
+        if len(sections) == len(results):
+            try:
+                write_doc(args.doc, args, text, sections)
+                print(f"\nwrote {args.doc}")
+            except (ReportError, OSError) as error:
+                failures.append(f"report: {error}")
+        else:
+            failures.append(f"report: {args.doc} not written, a mode or corner has no result")
+
+    if failures:
+        print("\nMissed or not judged:")
+        print("\n".join(f"  {failure}" for failure in failures))
+    print(f"clock report: {'FAIL' if failures else 'pass'}")
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":

@@ -1,4 +1,4 @@
-# Clock arrival at every register and SRAM clock pin, one corner
+# Clock arrival at every register and SRAM clock pin, one corner and mode
 
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
@@ -30,15 +30,13 @@ switch $::env(PARASITICS) {
   }
 }
 
-set out [open $::env(OUT_FILE) w]
-puts $out "clock\tpin\tkind\tlate_rise\tlate_fall\tearly_rise\tearly_fall\thalf_period\tslew"
-proc write_pin {out clock pin kind} {
-  set half [expr {$clock in {none several} ? 0.0 : [get_property [get_clocks $clock] period] / 2.0}]
-  set values {}
-  foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
-    lappend values [get_property $pin $property]
+# The clock's edge times in ns, for the pins that it clocks on its falling edge
+proc edges_of {clock} {
+  if {$clock in {none several}} {
+    return {0.0 0.0}
   }
-  puts $out "$clock\t[get_full_name $pin]\t$kind\t[join $values \t]\t$half\t[get_property $pin slew_max_rise]"
+  set object [get_clocks $clock]
+  return [list [sta::time_sta_ui [$object time rise]] [sta::time_sta_ui [$object time fall]]]
 }
 
 proc clock_of {pin} {
@@ -51,12 +49,34 @@ proc clock_of {pin} {
   return [get_name [lindex $clocks 0]]
 }
 
-# flip-flops, then SRAM clock pins, each with the clock that reaches it
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  write_pin $out [clock_of $pin] $pin flop
+proc write_pin {out pin kind} {
+  set clock [clock_of $pin]
+  set values {}
+  foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+    lappend values [get_property $pin $property]
+  }
+  set edges [edges_of $clock]
+  puts $out "$clock\t[get_full_name $pin]\t$kind\t[join $values \t]\t[join $edges \t]\t[get_property $pin slew_max_rise]"
 }
+
+# The table is renamed into place at the end, so a session that stops early leaves none
+set part $::env(OUT_FILE).part
+set out [open $part w]
+puts $out "clock\tpin\tkind\tlate_rise\tlate_fall\tearly_rise\tearly_fall\trise_edge\tfall_edge\tslew"
+
+# SRAM clock pins, then flip-flops
+# The SRAMs' A_CLK is also a register clock pin in their Liberty, so it is
+# left out of the flip-flops to count it once.
+set sram_pins {}
 foreach pin [get_pins -hierarchical */A_CLK] {
-  write_pin $out [clock_of $pin] $pin sram
+  write_pin $out $pin sram
+  dict set sram_pins [get_full_name $pin] 1
+}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![dict exists $sram_pins [get_full_name $pin]]} {
+    write_pin $out $pin flop
+  }
 }
 close $out
+file rename -force $part $::env(OUT_FILE)
 puts "Clock sinks: written to $::env(OUT_FILE)"

@@ -7,6 +7,20 @@ class ReadError(Exception):
     pass
 
 
+def read_gds(path):
+    """The layout of a GDS file and its one top cell."""
+    import klayout.db as db
+    layout = db.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        raise ReadError(f"cannot read GDS {path}: {error}")
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise ReadError(f"{path}: {len(tops)} top cells")
+    return layout, tops[0]
+
+
 def tokens_of(text):
     return text.replace("(", " ( ").replace(")", " ) ").replace(";", " ; ").split()
 

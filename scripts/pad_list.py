@@ -1,10 +1,15 @@
 #!/usr/bin/env python3
-"""Writes doc/pad_list.rst, the pad ring with each pin's board timing, from the pad order of
-the floorplan, the pad instances of the chip's RTL and the constraints of both modes."""
+"""Writes doc/pad_list.rst, the pad ring with each pin's board timing and its margins on the final layout."""
 
 import argparse
+import hashlib
+import json
+import os
 import re
+import subprocess
 import sys
+import textwrap
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -12,7 +17,16 @@ SIDES = [("west", "south to north"), ("south", "west to east"), ("east", "south 
 CELLS = {"pad_input": "sg13g2_IOPadIn", "pad_output_16ma": "sg13g2_IOPadOut16mA", "pad_output_30ma": "sg13g2_IOPadOut30mA",
          "pad_supply_vdd": "sg13g2_IOPadVdd", "pad_supply_vss": "sg13g2_IOPadVss",
          "pad_supply_iovdd": "sg13g2_IOPadIOVdd", "pad_supply_iovss": "sg13g2_IOPadIOVss"}
-MODES = [("func", "Mission mode"), ("shift", "Scan mode")]
+SUPPLIES = {"pad_supply_vdd": "VDD", "pad_supply_vss": "VSS", "pad_supply_iovdd": "IOVDD", "pad_supply_iovss": "IOVSS"}
+MODES = [("func", "mission"), ("shift", "scan")]
+CORNERS = {
+    "slow_1p08V_125C": {"title": "Slow", "cells": "sg13g2_stdcell_slow_1p08V_125C.lib",
+                        "pads": "sg13g2_io_slow_1p08V_3p0V_125C.lib", "srams": "slow_1p08V_125C"},
+    "fast_1p32V_m40C": {"title": "Fast", "cells": "sg13g2_stdcell_fast_1p32V_m40C.lib",
+                        "pads": "sg13g2_io_fast_1p32V_3p6V_m40C.lib", "srams": "fast_1p32V_m55C"},
+}
+DEFAULT_LAYOUT = "build/flow"
+DEFAULT_SIGNOFF = "build/signoff/unfolder_chip"
 
 
 class PadListError(Exception):
@@ -82,7 +96,7 @@ def tcl_words(line):
 
 
 def read_sdc(path, ports):
-    """{port bit: [timing words]} of one mode, with the mode's clocks."""
+    """{port bit: {what the mode's constraints say of it}} and the mode's clock periods."""
     text = re.sub(r"\\\n", " ", path.read_text())
     variables, clocks, timing = {}, {}, {port: {} for port in ports}
     directions = {"input": [p for p, d in ports.items() if d == "input"], "output": [p for p, d in ports.items() if d == "output"]}
@@ -113,11 +127,12 @@ def read_sdc(path, ports):
             name, period = words[words.index("-name") + 1], float(words[words.index("-period") + 1])
             clocks[name] = period
             for port in targets(words):
-                timing[port]["clock"] = f"clock {name}, {period:g} ns"
+                timing[port]["clock"] = (name, f"clock {name}, {period:g} ns")
         elif command == "create_generated_clock":
             name = words[words.index("-name") + 1]
+            source = words[words.index("-source") + 1].split()[-1].strip("]")
             for port in targets(words):
-                timing[port]["clock"] = f"clock {name}, {words[words.index('-source') + 1].split()[-1].strip(']')} divided by {words[words.index('-divide_by') + 1]}"
+                timing[port]["clock"] = (name, f"{name}, {source} divided by {words[words.index('-divide_by') + 1]}")
         elif command in ("set_input_delay", "set_output_delay"):
             clock = words[words.index("-clock") + 1]
             side = "min" if "-min" in words else "max"
@@ -125,10 +140,11 @@ def read_sdc(path, ports):
             edge = "falling" if "-clock_fall" in words else "rising"
             for port in targets(words):
                 timing[port].setdefault("delay", {})[side] = (value, clock, edge)
-        elif command == "set_max_delay" and "-from" in words and "get_clocks" not in words[words.index("-from") + 1]:
+        elif command == "set_max_delay" and "get_clocks" not in line:
             value = float(next(word for word in words[1:] if re.fullmatch(r"[\d.]+", word)))
-            for port in targets(words[:words.index("-from") + 2]):
-                timing[port]["bound"] = f"asynchronous, {value:g} ns to the first register"
+            end = "-from" if "-from" in words else "-to"
+            for port in targets(words[:words.index(end) + 2]):
+                timing[port]["bound"] = value
         elif command == "set_case_analysis":
             for port in targets(words):
                 timing[port]["held"] = f"held at {words[1]}"
@@ -141,25 +157,233 @@ def read_sdc(path, ports):
     return clocks, timing
 
 
-def describe(entry, direction, mode, clock_elsewhere):
-    """One table cell for a pin in one mode."""
-    if not entry.keys() & {"held", "clock", "bound", "delay"} and clock_elsewhere:
-        return "unused, the clock muxes select clk"
-    if "held" in entry:
-        return entry["held"]
-    if "clock" in entry:
-        return entry["clock"]
-    if "bound" in entry:
-        return entry["bound"]
-    delay = entry.get("delay")
-    if not delay:
-        raise PadListError(f"no timing in mode {mode}")
-    if delay.keys() != {"min", "max"} or delay["min"][1:] != delay["max"][1:]:
-        raise PadListError(f"the minimum and maximum delays of mode {mode} differ in clock or edge")
-    low, high, clock, edge = delay["min"][0], delay["max"][0], *delay["min"][1:]
-    if direction == "input":
-        return f"changes {low:g} to {high:g} ns after {clock} {edge}"
-    return f"setup {high:g} ns, hold {(-low) or 0.0:g} ns at {clock} {edge}"
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def shown(path):
+    """A path as the project names it, from the repository's root where it lies inside."""
+    path = Path(os.path.normpath(ROOT / path))
+    try:
+        return str(path.relative_to(ROOT))
+    except ValueError:
+        return str(path)
+
+
+class Sources:
+    """The layout, the parasitics of its sign-off run and the constraints that the figures come from."""
+
+    def __init__(self, args):
+        self.layout = shown(Path(args.layout) / "def/6_final.def")
+        self.signoff = shown(args.signoff)
+        self.spef = {corner: shown(Path(args.signoff) / "parasitics" / f"{corner}.spef") for corner in CORNERS}
+        self.sdc = {mode: shown(getattr(args, mode)) for mode, _ in MODES}
+        self.timing = Path(args.timing) if args.timing else ROOT / "build/pad_list" / Path(self.signoff).name
+
+    def file(self, mode, corner):
+        return self.timing / f"{mode}_{corner}.tsv"
+
+    def inputs(self, mode, corner):
+        return {"layout": self.layout, "parasitics": self.spef[corner], "constraints": self.sdc[mode]}
+
+
+def verify_sources(sources, measured):
+    """The measurements were made on the files named, as they stand, and the sign-off run judged that layout."""
+    digests = {}
+    for (mode, corner), entry in measured.items():
+        for key, path in sources.inputs(mode, corner).items():
+            if not (ROOT / path).exists():
+                raise PadListError(f"{path} is missing, so the {mode} figures at {corner} cannot be traced to it")
+            if path not in digests:
+                digests[path] = sha256(ROOT / path)
+            if entry["sha256"][key] != digests[path]:
+                raise PadListError(f"{path} has changed since {sources.file(mode, corner)} was measured")
+    report = ROOT / sources.signoff / "report.json"
+    if not report.exists():
+        raise PadListError(f"{report} is missing, so the sign-off run {sources.signoff} has not finished")
+    judged = json.loads(report.read_text()).get("inputs", {})
+    if judged.get(sources.layout) != digests[sources.layout]:
+        raise PadListError(f"the sign-off run {sources.signoff} did not judge {sources.layout} as it stands")
+
+
+def measure_session(sources, mode, corner, args):
+    """One timing session, which writes the measurement file of a mode at a corner."""
+    settings = CORNERS[corner]
+    platform, kit = Path(args.platform_dir), Path(args.kit_dir)
+    srams = re.search(r"^SRAM_MACROS\s*=\s*((?:.*\\\n)*.*)$", (ROOT / "flow/config.mk").read_text(), re.M)
+    if not srams:
+        raise PadListError("flow/config.mk lists no SRAM_MACROS")
+    srams = srams[1].replace("\\", " ").split()
+    lefs = [platform / "lef/sg13g2_tech.lef", platform / "lef/sg13g2_stdcell.lef", kit / "sg13g2_io/lef/sg13g2_io.lef",
+            platform / "lef/bondpad_70x70.lef"] + [kit / "sg13g2_sram/lef" / f"{macro}.lef" for macro in srams]
+    libs = [platform / "lib" / settings["cells"], kit / "sg13g2_io/lib" / settings["pads"]]
+    libs += [kit / "sg13g2_sram/lib" / f"{macro}_{settings['srams']}.lib" for macro in srams]
+    inputs = sources.inputs(mode, corner)
+    for path in lefs + libs + [ROOT / path for path in inputs.values()]:
+        if not path.exists():
+            raise PadListError(f"cannot measure {mode} at {corner}: {path} is missing")
+
+    out = sources.file(mode, corner)
+    out.parent.mkdir(parents=True, exist_ok=True)
+    out.unlink(missing_ok=True)
+    environment = dict(os.environ, PAD_TIMING_MODE=mode, PAD_TIMING_CORNER=corner, PAD_TIMING_OUT=str(out.resolve()),
+                       PAD_TIMING_LEFS=" ".join(map(str, lefs)), PAD_TIMING_LIBS=" ".join(map(str, libs)),
+                       PAD_TIMING_DEF=inputs["layout"], PAD_TIMING_SPEF=inputs["parasitics"],
+                       PAD_TIMING_SDC=inputs["constraints"],
+                       PAD_TIMING_SHA256=" ".join(sha256(ROOT / inputs[key]) for key in ("layout", "parasitics", "constraints")))
+    log = out.with_suffix(".log")
+    command = [args.openroad, "-no_splash", "-no_init", "-threads", "1", "-exit", str(ROOT / "scripts/pad_timing.tcl")]
+    try:
+        with open(log, "w") as stream:
+            result = subprocess.run(command, cwd=ROOT, env=environment, stdout=stream, stderr=subprocess.STDOUT,
+                                    timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        raise PadListError(f"the {mode} session at {corner} ran over {args.timeout} s (log {log})") from None
+    if result.returncode != 0 or not out.exists():
+        raise PadListError(f"the {mode} session at {corner} failed with exit {result.returncode} (log {log})")
+    problems = [line.strip() for line in log.read_text(errors="replace").splitlines() if re.match(r"\[(ERROR|WARNING) ", line)]
+    if problems:
+        raise PadListError(f"the {mode} session at {corner} reported '{problems[0]}' and {len(problems) - 1} more (log {log})")
+
+
+def read_measurement(path, mode, corner, ports):
+    """{'sha256', 'paths', 'none', 'clocks'} of one measurement file, which must hold every port."""
+    if not path.exists():
+        raise PadListError(f"no measurement {path}")
+    entry = {"sha256": {}, "inputs": {}, "paths": {}, "none": set(), "clocks": {}}
+    lines = path.read_text().split("\n")
+    if lines[-1] == "":
+        lines.pop()
+    if not lines or lines[-1] != "end":
+        raise PadListError(f"{path} ends before its last line")
+    for number, line in enumerate(lines[:-1], 1):
+        fields = line.split("\t")
+        kind = fields[0]
+        try:
+            if kind in ("mode", "corner") and len(fields) == 2:
+                entry[kind] = fields[1]
+            elif kind in ("layout", "parasitics", "constraints") and len(fields) == 3:
+                entry["inputs"][kind], entry["sha256"][kind] = fields[1], fields[2]
+            elif kind == "path" and len(fields) == 13 and fields[2] in ("max", "min"):
+                port, side, check = fields[1:4]
+                entry["paths"].setdefault((port, side), {})[check] = {
+                    "slack": float(fields[4]), "arrival": float(fields[5]), "clock": fields[6], "start": fields[7],
+                    "end": fields[8], "count": int(fields[9]), "roles": fields[10].split(","), "clocks": fields[11].split(","),
+                    "launch": fields[12]}
+            elif kind == "none" and len(fields) == 3 and fields[2] in ("max", "min"):
+                entry["none"].add((fields[1], fields[2]))
+            elif kind == "clock" and len(fields) == 5:
+                entry["clocks"][fields[1]] = {"clock": fields[2], "rise": float(fields[3]), "fall": float(fields[4])}
+            else:
+                raise ValueError
+        except ValueError:
+            raise PadListError(f"{path}:{number}: cannot read '{line}'") from None
+    if (entry.get("mode"), entry.get("corner")) != (mode, corner):
+        raise PadListError(f"{path} holds {entry.get('mode')} at {entry.get('corner')}, not {mode} at {corner}")
+    if entry["inputs"].keys() != {"layout", "parasitics", "constraints"}:
+        raise PadListError(f"{path} does not name its layout, parasitics and constraints")
+    for port in ports:
+        for side in ("max", "min"):
+            if port not in entry["clocks"] and ((port, side) in entry["paths"]) == ((port, side) in entry["none"]):
+                raise PadListError(f"{path} has no {side} entry for {port}")
+    return entry
+
+
+def figure(value):
+    return f"{value:.2f}"
+
+
+def worst(paths, kinds):
+    """The worst of the paths of the given kinds, with the label of its check."""
+    found = [path for kind, path in paths.items() if kinds(kind)]
+    if not found:
+        return None
+    path = min(found, key=lambda path: path["slack"])
+    roles = {role.replace("output ", "") for role in path["roles"]}
+    label = next((role for role in ("setup", "hold") if role in roles), sorted(roles)[0])
+    return label, path
+
+
+class Row:
+    """One pin in one mode: its clock or synchronizer, its budget and the checks that its figures come from."""
+
+    def __init__(self, port, direction, mode, entry, clocks, clock_elsewhere):
+        self.port, self.direction, self.mode = port, direction, mode
+        self.entry, self.clocks = entry, clocks
+        self.clock_elsewhere = clock_elsewhere
+
+    def describe(self):
+        """(clock or synchronizer, budget, kind of figure) from the constraints."""
+        entry = self.entry
+        delay = entry.get("delay")
+        if "held" in entry:
+            return "", entry["held"], None
+        if "clock" in entry and self.direction == "input":
+            return entry["clock"][1], "clock", "pad"
+        if "clock" in entry:
+            return entry["clock"][1], "forwarded clock", "pad"
+        if "bound" in entry and not delay:
+            return "none, synchronized on the board", f"{entry['bound']:g} ns from its register", "bound"
+        if "bound" in entry:
+            return None, f"{entry['bound']:g} ns to the first register", "bound"
+        if not delay:
+            if self.clock_elsewhere:
+                return "", "unused, the clock muxes select clk", None
+            raise PadListError(f"no timing in mode {self.mode}")
+        if delay.keys() != {"min", "max"} or delay["min"][1:] != delay["max"][1:]:
+            raise PadListError(f"the minimum and maximum delays of mode {self.mode} differ in clock or edge")
+        low, high, clock, edge = delay["min"][0], delay["max"][0], *delay["min"][1:]
+        if self.direction == "input":
+            return f"{clock} {edge}", f"changes {low:g} to {high:g} ns after the edge", "clocked"
+        period = self.clocks.get(clock)
+        if period and high > period / 2:
+            return f"{clock} {edge}", f"valid {period - high:g} ns after the edge", "clocked"
+        return f"{clock} {edge}", f"board setup {high:g} ns, hold {(-low) or 0.0:g} ns", "clocked"
+
+    def synchronizer(self, measured):
+        """What an asynchronous input reaches, from its bounded paths at the first corner."""
+        path = measured["paths"].get((self.port, "max"), {}).get("bound")
+        if not path:
+            raise PadListError(f"no bounded path from {self.port} in {self.mode} at {measured['corner']}")
+        clocks = ", ".join(sorted(clock for clock in path["clocks"] if clock != "-"))
+        if {"recovery", "removal"} & set(path["roles"]):
+            return f"register resets ({clocks})"
+        return f"synchronizer ({clocks})"
+
+    def figures(self, measured, kind):
+        """The text of the figures at one corner."""
+        where = f"in {self.mode} at {measured['corner']}"
+        if kind is None:
+            return ""
+        if kind == "pad":
+            pad = measured["clocks"].get(self.port)
+            if not pad:
+                raise PadListError(f"no pad delay {where}")
+            return f"pad {figure(pad['rise'])} rise, {figure(pad['fall'])} fall"
+        late = measured["paths"].get((self.port, "max"), {})
+        early = measured["paths"].get((self.port, "min"), {})
+        if kind == "bound":
+            path = late.get("bound")
+            if not path:
+                raise PadListError(f"no bounded path {where}")
+            return f"delay {figure(self.entry['bound'] - path['slack'])}, margin {figure(path['slack'])}"
+        setup = worst(late, lambda check: check != "bound")
+        crossing = late.get("bound")
+        if not setup and not crossing:
+            raise PadListError(f"no setup figure {where}")
+        parts = []
+        if setup:
+            hold = worst(early, lambda check: check != "bound")
+            if not hold:
+                raise PadListError(f"no hold figure {where}")
+            parts = [f"{setup[0]} {figure(setup[1]['slack'])}, {hold[0]} {figure(hold[1]['slack'])}"]
+        if crossing:
+            parts.append(f"crossing {figure(crossing['slack'])}" + ("" if setup else ", no hold check"))
+        return "; ".join(parts)
 
 
 def board(modes, ports, key, direction):
@@ -170,49 +394,98 @@ def board(modes, ports, key, direction):
     return found.pop()
 
 
-def render(order, pads, ports, modes):
-    def clock_elsewhere(port):
-        return any("clock" in timing[port] for _, timing in modes.values())
-
+def render(order, pads, ports, modes, measured, sources):
     sizes = {len(names) for names in order.values()}
     if len(sizes) != 1:
         raise PadListError(f"the sides hold different numbers of pads: {sorted(sizes)}")
     per_side = sizes.pop()
     signals = sum(port is not None for _, port in pads.values())
+    first, second = CORNERS
+    digest = measured[(MODES[0][0], first)]["sha256"]["layout"][:12]
+    bounds = {entry["bound"] for _, timing in modes.values() for entry in timing.values() if "bound" in entry}
+    allowances = {entry["delay"]["max"][0] for _, timing in modes.values() for entry in timing.values()
+                  if "bound" in entry and "delay" in entry}
+    unclocked = sorted({port for _, timing in modes.values() for port, entry in timing.items()
+                        if "bound" in entry and "delay" not in entry})
+    untimed = sorted({(port, mode) for mode, (_, timing) in modes.items() for port, entry in timing.items()
+                      if {"clock", "delay"} <= entry.keys() and ports[port] == "output"
+                      and all((port, side) in measured[(mode, corner)]["none"] for corner in CORNERS for side in ("max", "min"))})
+    titles = dict(MODES)
+    paragraphs = [
+        f"The pad ring of ``unfolder_chip`` holds {len(pads)} pads, {per_side} on each side, of which {signals} carry "
+        f"signals and {len(pads) - signals} supplies. The table below lists them by side. Slots are counted from "
+        "south to north on the west and east sides and from west to east on the south and north sides. Each signal "
+        "pad has a row for mission mode and one for scan mode, with the clock or synchronizer that the pin belongs "
+        "to, the budget that the constraints give the board, and the margins measured on the final layout at the "
+        f"slow and the fast corner. In both modes every input is driven by an "
+        f"{board(modes, ports, 'driver', 'input')}, and every output drives {board(modes, ports, 'load', 'output')}.",
+        f"The figures were measured on layout {Path(sources.layout).parent.parent} ({Path(sources.layout).name}, "
+        f"sha256 {digest}) with the parasitics that sign-off run {sources.signoff} extracted from it, at "
+        f"{first} ({CORNERS[first]['title']}) and {second} ({CORNERS[second]['title']}). Each mode and corner "
+        "had a timing session of its own, with the constraints of that mode and propagated clocks.",
+        "All figures are in ns, and a positive margin means that the budget is met. For a clocked input, setup "
+        "and hold are the worst slacks at the registers that capture the pin while it changes anywhere in its "
+        "window after the clock edge at its pad. For a clocked output they are the board's setup and hold margins "
+        "at the pin. A crossing is a path from the pin into another clock domain, which is bounded by one core "
+        f"period ({' or '.join(f'{bound:g}' for bound in sorted(bounds))} ns) and has no hold check. An asynchronous "
+        f"input has the same bound, which must hold its {' or '.join(f'{value:g}' for value in sorted(allowances))} ns "
+        "input delay, the path to the first register and that register's setup or recovery time. Its delay is the "
+        "sum of these, and its margin is what is left of the period."
+        + (f" For {', '.join(unclocked)} the delay runs from the clock edge at its register to the pin."
+           if unclocked else "")
+        + " A clock pin gives the delay through its own pad, for a rising and a falling edge.",
+    ]
+    for port, mode in untimed:
+        paragraphs.append(
+            f"In {titles[mode]} mode the constraints also give {port} an output delay, but the timer takes the pad "
+            "path as the clock's own network and finds no data path there. The row gives the pad's delay alone.")
     lines = [
-        ".. Generated by scripts/pad_list.py from the pad ring of the floorplan, the chip's RTL and",
-        "   the constraints of both modes. Edit those and run it again; do not edit this file.",
+        f".. Generated by scripts/pad_list.py --measure --layout {Path(sources.layout).parent.parent}"
+        f" --signoff {sources.signoff}",
+        "   from the pad ring of the floorplan, the chip's RTL, the constraints of both modes and the timing",
+        "   sessions that it runs on that layout. Edit those and run it again; do not edit this file.",
         "",
         "Pad list",
         "========",
         "",
-        f"The pad ring of ``unfolder_chip`` holds {len(pads)} pads, {per_side} on each side, of which {signals} carry",
-        f"signals and {len(pads) - signals} supplies. The tables give each slot in order, its pad cell and the timing that the",
-        "constraints assume at the board, in mission mode and in scan mode. Input delays count",
-        "from the named clock edge at its pad, and output windows are the board's setup and hold",
-        f"around that edge. In both modes every input is driven by an {board(modes, ports, 'driver', 'input')}, and every",
-        f"output drives {board(modes, ports, 'load', 'output')}.",
     ]
-    for side, direction_words in SIDES:
-        lines += ["", side.capitalize(), "-" * len(side), "", f"Slots run from {direction_words}.", "",
-                  ".. list-table::", "   :header-rows: 1", "", "   * - Slot", "     - Pad", "     - Cell", "     - Pin",
-                  "     - Direction"] + [f"     - {title}" for _, title in MODES]
+    for paragraph in paragraphs:
+        lines += textwrap.wrap(paragraph, width=100) + [""]
+    lines += [
+        ".. list-table::",
+        "   :header-rows: 1",
+        "   :widths: 6 4 13 10 15 7 7 18 18 16 16",
+        "",
+    ]
+    header = ["Side", "Slot", "Pad", "Pin", "Cell", "Direction", "Mode", "Clock or synchronizer", "Budget",
+              CORNERS[first]["title"], CORNERS[second]["title"]]
+    rows = [header]
+    for side, _ in SIDES:
         for slot, name in enumerate(order[side]):
             instance = f"pad_{name}"
             if instance not in pads:
                 raise PadListError(f"the floorplan places {instance}, which the RTL does not have")
             wrapper, port = pads[instance]
-            row = [str(slot), f"``{instance}``", CELLS[wrapper]]
+            pad = [side, str(slot), f"``{instance}``"]
             if port is None:
-                row += ["", "supply"] + ["" for _ in MODES]
-            else:
-                direction = ports[port]
+                rows.append(pad + [SUPPLIES[wrapper], CELLS[wrapper], "supply"] + [""] * 5)
+                continue
+            direction = ports[port]
+            clock_elsewhere = any("clock" in timing[port] for _, timing in modes.values())
+            for mode, title in MODES:
+                clocks, timing = modes[mode]
+                row = Row(port, direction, mode, timing[port], clocks, clock_elsewhere)
                 try:
-                    row += [f"``{port}``", direction] + [describe(timing[port], direction, mode, clock_elsewhere(port))
-                                                       for mode, (_, timing) in modes.items()]
+                    source, budget, kind = row.describe()
+                    if source is None:
+                        source = row.synchronizer(measured[(mode, first)])
+                    figures = [row.figures(measured[(mode, corner)], kind) for corner in CORNERS]
                 except PadListError as error:
                     raise PadListError(f"{port}: {error}") from None
-            lines += [f"   * - {row[0]}"] + [f"     - {cell}".rstrip() for cell in row[1:]]
+                lead = pad + [f"``{port}``", CELLS[wrapper], direction] if mode == MODES[0][0] else [""] * 6
+                rows.append(lead + [title, source, budget] + figures)
+    for row in rows:
+        lines += [f"   * - {row[0]}".rstrip()] + [f"     - {cell}".rstrip() for cell in row[1:]]
     placed = {f"pad_{name}" for names in order.values() for name in names}
     if placed != pads.keys():
         raise PadListError(f"pads in the RTL but not in the ring: {', '.join(sorted(pads.keys() - placed))}")
@@ -225,25 +498,46 @@ def main():
     parser.add_argument("--rtl", type=Path, default=ROOT / "rtl/unfolder_chip.sv")
     parser.add_argument("--func", type=Path, default=ROOT / "constraints/func.sdc")
     parser.add_argument("--shift", type=Path, default=ROOT / "constraints/shift.sdc")
+    parser.add_argument("--layout", default=DEFAULT_LAYOUT, help="layout folder, with def/6_final.def")
+    parser.add_argument("--signoff", default=DEFAULT_SIGNOFF, help="sign-off run of that layout, with parasitics/*.spef")
+    parser.add_argument("--timing", help="folder of the measurement files (default build/pad_list/RUN)")
+    parser.add_argument("--measure", action="store_true", help="run the timing sessions first")
+    parser.add_argument("--openroad", default="openroad")
+    parser.add_argument("--jobs", type=int, default=4, help="sessions at a time, one thread each")
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds a session may take")
+    parser.add_argument("--platform-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2"))
+    parser.add_argument("--kit-dir", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref"))
     parser.add_argument("--out", type=Path, default=ROOT / "doc/pad_list.rst")
-    parser.add_argument("--check", action="store_true", help="fail if the file differs from what would be written")
+    parser.add_argument("--check", action="store_true", help="fail if the file differs from what would be written, and write nothing")
     args = parser.parse_args()
 
     try:
+        sources = Sources(args)
+        if args.measure:
+            with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+                jobs = [pool.submit(measure_session, sources, mode, corner, args) for mode, _ in MODES for corner in CORNERS]
+                for job in jobs:
+                    job.result()
         rtl = args.rtl.read_text()
         ports = chip_ports(rtl)
         modes = {mode: read_sdc(getattr(args, mode), ports) for mode, _ in MODES}
-        text = render(ring_order(args.ring), pad_instances(rtl), ports, modes)
+        measured = {(mode, corner): read_measurement(sources.file(mode, corner), mode, corner, ports)
+                    for mode, _ in MODES for corner in CORNERS}
+        for (mode, corner), entry in measured.items():
+            if entry["inputs"] != sources.inputs(mode, corner):
+                raise PadListError(f"{sources.file(mode, corner)} was measured on {entry['inputs']}, "
+                                   f"not on {sources.inputs(mode, corner)}")
+        text = render(ring_order(args.ring), pad_instances(rtl), ports, modes, measured, sources)
+        if args.check and (not args.out.exists() or args.out.read_text() != text):
+            print(f"pad list: {shown(args.out)} is not up to date", file=sys.stderr)
+            return 1
+        verify_sources(sources, measured)
     except (PadListError, OSError, KeyError, ValueError) as error:
-        print(f"pad_list: {error}", file=sys.stderr)
+        print(f"pad list: {error}: FAIL", file=sys.stderr)
         return 1
 
-    if args.check:
-        if not args.out.exists() or args.out.read_text() != text:
-            print(f"pad_list: {args.out} is not up to date", file=sys.stderr)
-            return 1
-        return 0
-    args.out.write_text(text)
+    if not args.check:
+        args.out.write_text(text)
     return 0
 
 
