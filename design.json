@@ -94,7 +94,8 @@
       "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=resets_spi +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=baseline +seed=9",
-      "+test=trigger +seed=10"
+      "+test=trigger +seed=10",
+      "+test=busy +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -35,6 +35,7 @@ OP_EVENT_TABLE = 0x6
 OP_END = 0xF
 
 # Sample word flags
+FLAG_REPEAT = 1 << 27
 FLAG_SYNC = 1 << 28
 FLAG_VETO = 1 << 29
 FLAG_EVENT = 1 << 30
@@ -74,6 +75,7 @@ class Case:
         self.length = 0
         self.noise = 1.0
         self.absolute = False
+        self.repeat = False
 
     # stimulus
 
@@ -157,6 +159,8 @@ class Case:
         for n, name, value in self.events:
             flags[n - EVENT_LEAD] |= FLAG_EVENT
         sample_words = [flags[n] | hg << 12 | lg for n, (hg, lg) in enumerate(samples)]
+        if self.repeat:
+            sample_words = repeat_runs(sample_words)
         sample_words.append(FLAG_END)
 
         window_words = [len(windows)]
@@ -189,6 +193,23 @@ def table_block(op, tables, number):
         words.append(op << 28 | address << 16 | 32)
         words += content[32 * number:32 * number + 32]
     return words
+
+
+def repeat_runs(words, shortest=16):
+    # A run of equal words without flags becomes its first word and a repeat
+    # word that holds the bus for the rest of the run.
+    out = []
+    n = 0
+    while n < len(words):
+        end = n + 1
+        while end < len(words) and words[end] == words[n] and not words[n] >> 27:
+            end += 1
+        if end - n >= shortest:
+            out += [words[n], FLAG_REPEAT | (end - n - 1)]
+        else:
+            out += words[n:end]
+        n = end
+    return out
 
 
 def check_quiet_events(case, trace):
@@ -358,10 +379,58 @@ def trigger():
     return case
 
 
+# The solver releases a window's slot once it has read it. On the RTL the
+# first release comes 194 clk cycles after the first window's first sample is
+# written, and the next ones 5,768 cycles apart while windows wait. These
+# figures place the busy case's sweep, and the bench fails if the sweep no
+# longer reaches the short phases.
+FIRST_RELEASE = 194
+SOLVE_CYCLES = 5768
+
+
+def busy():
+    # 32 windows fill the queue to 31 held slots behind the solver. Then one
+    # window arrives per solver period, 2 cycles earlier against the release
+    # each time, so the queue ends up full for 2, 4, 6 and 8 cycles. A window
+    # between two releases then makes it full for good, and the sweep runs
+    # back with a second window in every period: the first one, if it comes
+    # after the release, leaves the queue short of full for a few cycles,
+    # and the second one refills the queue if the first was dropped.
+    settings = Settings(trigger_enable=True, threshold=40, pretrigger=2)
+    case = Case("busy", settings, kernel_sets()[:1], (200, 200), 0x400, seed=111)
+    case.noise = 0.0
+    case.repeat = True
+    first = PREFIX + 100
+    for n in range(32):
+        case.photons.append((first + 70 * n, 300.0))
+
+    def release(k):
+        # the k-th release after the first one, as the sample that arrives then
+        return first + (FIRST_RELEASE + k * SOLVE_CYCLES) // 2
+
+    half_period = SOLVE_CYCLES // 4
+    early = [(k, 6 - 2 * (k - 1)) for k in range(1, 9)]
+    late = [(k, -4 + 2 * (k - 9)) for k in range(9, 16)]
+    for k, cycles in early + late:
+        case.photons.append((release(k) + cycles // 2, 300.0))
+
+    # the second windows, and a last one that is always stored
+    for k in list(range(8, 15)) + [16]:
+        case.photons.append((release(k) + half_period, 300.0))
+    case.length = release(16) + half_period + 400
+
+    # every window must start where the sweep puts it
+    _, windows, _ = case.solve()
+    starts = [w.first_sample - windows[0].first_sample for w in windows]
+    wanted = sorted(t - first for t, _ in case.photons)
+    assert starts == wanted, f"busy: windows start at {starts}"
+    return case
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     cases = [workload(), stitch("stitch_low", 0x380, 21), stitch("stitch_high", 0xC40, 22),
-             link_pause(), reload(), full_store(), resets(), baseline(), trigger()]
+             link_pause(), reload(), full_store(), resets(), baseline(), trigger(), busy()]
     for case in cases:
         case.write()
     return 0
