@@ -13,9 +13,16 @@ handoff: $(foreach corner,slow typ fast,$(HANDOFF_DIR)/unfolder_chip_$(corner).l
 	cp $(FLOW_BUILD)/gds/unfolder_chip.gds constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
 
+# Parasitics of each corner from that corner's own extraction in the final timing
+# stage: maximum RC at slow, minimum at fast
+HANDOFF_SPEF_slow = $(FINAL_TIMING_DIR)/slow_1p08V_125C.spef
+HANDOFF_SPEF_typ = $(FINAL_TIMING_DIR)/typ_1p20V_25C.spef
+HANDOFF_SPEF_fast = $(FINAL_TIMING_DIR)/fast_1p32V_m40C.spef
+
 # one session a corner
-$(HANDOFF_DIR)/unfolder_chip_%.lib: $(DEF_DIR)/6_final.def tools/handoff.tcl constraints/func.sdc
+$(HANDOFF_DIR)/unfolder_chip_%.lib: $(DEF_DIR)/6_final.def tools/handoff.tcl constraints/func.sdc $(FINAL_TIMING_DIR)/summary.txt
 	mkdir -p $(HANDOFF_DIR)
+	cp $(HANDOFF_SPEF_$*) $(HANDOFF_DIR)/unfolder_chip_$*.spef
 	HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(FLOW_BUILD)/db/6_final.odb HANDOFF_SDC=constraints/func.sdc \
-	  HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SPEF=$(HANDOFF_DIR)/unfolder_chip_$*.spef \
 	  $(LAYPNR) -exit -no_splash -threads 4 tools/handoff.tcl > $(HANDOFF_DIR)/$*.log 2>&1

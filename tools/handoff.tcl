@@ -1,6 +1,6 @@
 # Hand-off views of one corner, in a session of its own so that no other corner's
-# delays leak into its timing model: parasitics, timing model, and at the slow
-# corner also the netlist and the abstract.
+# delays leak into its timing model: timing model, and at the slow corner also
+# the netlist and the abstract.
 
 set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_DIR)
@@ -10,12 +10,8 @@ foreach lib $::env(HANDOFF_LIBS) {
 }
 read_db $::env(HANDOFF_DB)
 
-# parasitics of the final layout
-source $::env(PLATFORM_DIR)/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/unfolder_chip_$corner.spef
-read_spef $out/unfolder_chip_$corner.spef
+# the corner's own parasitics
+read_spef $::env(HANDOFF_SPEF)
 
 # timing model against the functional constraints, with the clock tree built
 set ::clock_tree_built 1
