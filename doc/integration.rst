@@ -10,8 +10,9 @@ document, and the pad order with board timing in the generated pad list
 Hand-off views
 --------------
 
-``make handoff`` writes the views below into ``build/handoff/``. They are
-built from the committed sources and never committed themselves.
+``make handoff`` writes the views below into ``build/handoff/`` from the
+final layout. They are built from the committed sources and never committed
+themselves.
 
 .. list-table::
    :header-rows: 1
@@ -27,27 +28,59 @@ built from the committed sources and never committed themselves.
      - outline, bond pads and obstructions for package planning
    * - timing
      - ``unfolder_chip_<corner>.lib``
-     - pin timing at the slow, typical and fast corners
+     - pin timing against the functional constraints at the slow
+       (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C)
+       corners, each written in a session of its own
    * - netlist
      - ``unfolder_chip.v``
-     - final netlist with scan, for gate-level simulation and test
+     - final netlist with scan and spare cells, for gate-level simulation
+       and test
    * - parasitics
      - ``unfolder_chip_<corner>.spef``
-     - extracted parasitics of the final layout, from the flow's nominal
-       extraction rules, so the three files hold the same values
+     - extracted from the final layout for each corner: capacitance 12%
+       over nominal at slow and 12% under at fast, as the sign-off timing
+       reads it
    * - constraints
      - ``func.sdc``, ``shift.sdc``
      - the two modes, as signed off
+
+The pad list (doc/pad_list.rst) gives every pad with its budget and the
+margins measured on the final layout, and the clock report
+(doc/clock_report.rst) the insertion delay and skew of each group of sinks,
+both generated from the same layout as the views.
+
+Package and board
+-----------------
+
+The chip keeps the 64-pin QFN and the pinout of the part that it replaces.
+Each of the 64 pads has a 70 um bond pad on TopMetal2, and the pad list gives
+their order on each side.
 
 Supplies
 --------
 
 The core runs at 1.2 V (1.08 V at the slow corner) from five VDD/VSS pad
 pairs, and the pads at 3.3 V from four IOVDD/IOVSS pairs. Every supply pad
-should be bonded, since the static drop budget of 3% per rail assumes all of
-them. The output pads of ``link_data`` and ``link_clk`` are 30 mA drivers that
+should be bonded, since the static drop figures below assume all of them.
+The output pads of ``link_data`` and ``link_clk`` are 30 mA drivers that
 switch 10 pF together, and an IOVDD and an IOVSS pad sit on either side of
 them for that reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - power at the sustained workload, typical corner
+     - 48.3 mW, of which 18.8 mW in the pads and 6.6 mW in the clock tree
+   * - static drop, worst of VDD and VSS, each fed at its five pads
+     - 2.17 mV, 0.18% of 1.2 V (limit 3%)
+   * - DC current density in the power grid
+     - at most 23.1% of the technology LEF's limit
+
+The power comes from the activity of the testbench's workload run, without
+cell delays, so glitch power is left out. The drop leaves out the pads' own
+current, and IOVDD and IOVSS are not analysed, since they feed no core cell.
 
 Board
 -----
@@ -57,8 +90,11 @@ frequency. The phase between them is free, but a frequency error fills the
 ADC FIFO, which then drops samples and sets ``STATUS.fifo_overflow``.
 
 ``rst_n`` must stay low for at least 16 ``clk`` and 8 ``adc_clk`` cycles
-with both clocks running. ``test_mode`` and ``scan_en`` are tied low in
-operation, and ``scan_in`` may be left to a weak pull-down.
+with both clocks running. No order between the core and I/O supplies was
+analysed here, so the board should hold ``rst_n`` low until both supplies
+and both clocks are stable, and count the reset from then. ``test_mode``
+and ``scan_en`` are tied low in operation, and ``scan_in`` may be left to a
+weak pull-down.
 
 ``busy`` is not timed against a clock at the pins, so the board must pass it
 through a synchronizer of its own. Each level lasts at least 8 ``clk``
@@ -97,3 +133,25 @@ The four chains run from ``scan_in[i]`` to ``link_data[i]`` and shift at
 12 ns after the rising edge of ``clk`` at its pad. The ``adc_clk`` and SPI
 domains run on ``clk`` in test mode, and ``rst_n`` drives every asynchronous
 reset directly.
+
+What is signed off
+------------------
+
+The closed layout passed the whole sign-off command (run closure: timing in
+both modes at the slow, typical and fast corners with extracted parasitics
+and 5% OCV, DRC with the density rules, LVS, gate-level simulation,
+equivalence, crossings, power and IR drop, and the sustained workload), and
+every check of the project's own (runs/closure.rst). Nothing stays open in
+``signoff/pending``. The release run and its record are in
+runs/release.rst.
+
+Some figures rest on views that are less than a full model:
+
+* The SRAMs are the kit's macros. DRC and LVS treat them and the pad cells
+  as black boxes, and their timing comes from the kit's Liberty at the slow,
+  typical and fast corners. The SRAMs' fast view is at -55 C, the cells' at
+  -40 C.
+* The power figure is an estimate from a zero-delay simulation of the
+  workload at the typical corner.
+* The figures of the pad list and the clock report are at the slow and fast
+  corners only.

@@ -10,47 +10,41 @@ cells, eight SRAMs and a ring of 64 pads.
 
 ![final layout](runs/layout.png)
 
-The chip is **not signed off**. It has been taken from RTL to a sealed,
-filled GDS, and the last whole sign-off run (clean1, `make signoff` from a
-clean clone) ends SIGNOFF OPEN with 28 checks passed, among them timing in
-both modes at all three corners, DRC, LVS, gate-level simulation,
-equivalence, power and IR drop. One item of the sign-off command
-stays open: the pad nets touch TopMetal2 at the kit's bond pads, where the
-locked top layer is TopMetal1. One target of the project's own checks is
-missed: clock skew, because the busy output register is clocked at the pad
-on purpose. Both are listed in `signoff/pending`. The RTL is frozen
-(runs/rtl_freeze.rst).
+The closed layout passes the whole sign-off: run closure, the sign-off
+command with `--record` on the layout that `make finish` builds from the
+sources, ended SIGNOFF PASS with 29 checks passed, among them timing in both
+modes at all three corners, DRC, LVS, gate-level simulation, equivalence,
+power and IR drop, and the sustained workload within the update bound. The
+project's own checks on the same layout (`make checks`) all pass, and
+`signoff/pending` is empty. Figures in the table are from that run and those
+checks (runs/closure.rst), on the layout of commit c9863ef. The RTL is frozen,
+with one recorded change since (runs/rtl_freeze.rst).
 
 ## Targets and results
 
-Figures are from the full sign-off run full3 (layout of commit 1b7ced5 with
-the fill of commit dca3612) and the project's own
-checks on that layout (`make checks`), unless a row names another run.
-
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV | 120 MHz, setup slack >= 0 | +0.376 ns func slow; +2.79 ns shift slow | sign-off slack |
-| hold, slow, typical and fast | >= 0 | +0.049 ns worst (fast, both modes) | sign-off slack |
+| core clock, slow corner, 5% OCV | 120 MHz, setup slack >= 0 | +0.494 ns func slow; +2.806 ns shift slow | sign-off slack |
+| hold, slow, typical and fast | >= 0 | +0.062 ns worst (fast, both modes) | sign-off slack |
 | uncertainty | 250 ps setup, 50 ps hold | as required | sign-off sdc |
-| scan shift | 25 MHz, four chains | 1,373, 1,373, 1,372, 1,372 flops; 5,751 of 5,751 bits shifted through | `make check-scan-shift` |
-| insertion delay | <= 3.5 ns | 2.66 ns slow, 1.14 ns fast | `make check-clock` |
-| skew | <= 0.6 ns | **2.20 ns** with the busy register clocked at the pad on purpose; 0.43 ns across the tree's flops and SRAM clock pins | `make check-clock` |
-| hold buffers | < 8% of cell area | 1.36% | `make check-hold-area` |
-| start utilization | 54% | 53.8% (core 1328 x 1331 um, die 2051 um) | `make check-utilization` |
-| layers | signals Metal1 to TopMetal1, TopMetal2 power | core routing on Metal2 to TopMetal1; **46 pad nets touch TopMetal2 at their bond pads** | sign-off routing |
+| scan shift | 25 MHz, four chains | 5,756 of 5,756 bits shifted through the four chains | `make check-scan-shift` |
+| insertion delay | <= 3.5 ns | 2.54 ns func slow, 2.67 ns shift slow, 1.13 ns fast | `make check-clock` |
+| skew | <= 0.6 ns | 0.417 ns func slow, 0.555 ns shift slow, 0.165 and 0.213 ns fast; `adc_clk` and `spi_sclk` domains 0.076 and 0.178 ns | `make check-clock` |
+| hold buffers | < 8% of cell area | 1.29% | `make check-hold-area` |
+| start utilization | 54% | 53.8% (core 1328 x 1331 um, die 2051 um square) | `make check-utilization` |
+| layers | signals Metal1 to TopMetal1, TopMetal2 power | routing on Metal2 to TopMetal1; no signal wire, via or port on TopMetal2 (only the kit's bond pads and pad pins) | sign-off routing; `make check-signal-topmetal2` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | 0 violations | `make check-topmetal2` |
-| static IR drop | <= 3% per rail | 0.19% (2.2 mV) at 48.2 mW | sign-off ir |
-| DC current density | within the technology LEF | worst 21.2% of the limit | `make check-current-density` |
-| DRC and LVS | clean | clean (kit deck with density, extra rules left out as at a release) | sign-off drc, lvs |
+| static IR drop | <= 3% per rail | 0.18% (2.17 mV) at 48.3 mW | sign-off ir |
+| DC current density | within the technology LEF | worst 23.1% of the limit | `make check-current-density` |
+| DRC and LVS | clean | clean (kit deck with density; the extra rules ran on their own, runs/release.rst) | sign-off drc, lvs |
 | update bound | <= 8 + 32/8 = 12 cycles | 11 cycles | sign-off bench |
 | window | <= 6,400 cycles | 5,768 cycles | sign-off bench |
-| cells at `LANES` = 8 | about 31,000 | 30,524 synthesized | sign-off size |
+| cells at `LANES` = 8 | about 31,000 | 30,480 synthesized | sign-off size |
 
-`make signoff` from a fresh clone of commit 387a726 (run clean1) rebuilt the
-chip from the sources and ended SIGNOFF OPEN with 28 checks passed and the
-routing top-layer item open; its figures match full3's and the own checks
-repeat them exactly. runs/ holds the records of every run that decided
-something.
+`busy` is an asynchronous output that the board synchronizes: each level
+lasts at least 8 `clk` cycles, and its pad path is bounded by one core
+period (doc/specification.rst, Clocks and board timing). runs/ holds the
+records of every run that decided something.
 
 ## Layout of the repository
 
@@ -60,10 +54,10 @@ something.
 | `tb/`, `tests/` | the top-level testbench, its vector generator and vectors, the model's tests |
 | `model/` | bit-exact reference model of the data path (Python) |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | floorplan, pad ring, macro placement, regions, power grid and placement scripts |
+| `flow/` | floorplan, pad ring, macro placement, regions, power grid, placement, spare cells, clock tree and extraction scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configuration, locked limits and the open items |
-| `doc/` | specification, interface, design review |
+| `signoff/` | sign-off configurations, locked limits and the open items |
+| `doc/` | specification, interface, design review, verification, integration notes, pad list, clock report |
 | `runs/` | the table of runs and the records of those that decided something |
 
 ## Building and testing
@@ -72,8 +66,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's tests, the sign-off command's design, bench and mutant
-checks, the flow through placement (which stops on an unconstrained endpoint,
+It runs the model's tests, the sign-off command's design, bench, coverage and
+mutant checks, the flow through placement (which stops on an unconstrained endpoint,
 a constraint that matches nothing, an illegal macro or an unconnected supply),
 the equivalence of the placed netlist with the RTL, the early sign-off of the
 placed layout, and the floorplan check with its failing case. `make place`
