@@ -120,6 +120,34 @@ there are only a guide. Cell area is standard cells without pads and macros.
      - 0
      - 0
      - 628,234
+   * - F4
+     - ``busy`` on the tree and stretched, falling-edge SPI registers
+       off the mux, spare cells, ports on TopMetal1
+     - full sign-off (routing: stale pending row; record)
+     - 0.521
+     - 0
+     - 0.057
+     - 0
+     - 0
+     - 633,937
+   * - F5
+     - clock muxes back at their RTL drive and tapped by timing
+     - full sign-off (bench in mid-edit; record)
+     - 0.494
+     - 0
+     - 0.062
+     - 0
+     - 0
+     - 633,734
+   * - closure
+     - F5's layout, rebuilt by ``make finish``, final testbench
+     - full sign-off, recorded, SIGNOFF PASS
+     - 0.494
+     - 0
+     - 0.062
+     - 0
+     - 0
+     - 633,734
 
 From L1 on the figures are the sign-off command's (worst over both modes
 and all corners); before it they are the flow's at the slow corner.
@@ -133,5 +161,7 @@ Records
 * ``routed_layout.rst``: runs L1 and C1, the first routed layouts.
 * ``full_signoff.rst``: the full sign-off runs full1 to full3 (F2, F3).
 * ``rtl_freeze.rst``: the RTL at freeze, with its areas and sizes.
-* ``signoff.csv``: the main figures of full3, written by the sign-off
-  command's ``--record``.
+* ``flow_timing.rst``: the flow's final timing against sign-off's.
+* ``closure.rst``: the closure run (F4, F5 and closure), SIGNOFF PASS.
+* ``signoff.csv``: the main figures of the closure run, written by the
+  sign-off command's ``--record``.
