@@ -241,8 +241,13 @@ def main():
     report(set(supply_tm2) <= {"VDD", "VSS"} and "VDD" in supply_tm2 and "VSS" in supply_tm2,
            "TopMetal2 carries VDD and VSS only (%s)" % " ".join(sorted(supply_tm2)))
 
-    # scan: every flop a scan flop, enabled from the scan_en pad
-    flops = {name: component for name, component in placed["components"].items() if FLOPS.match(component["master"])}
+    # scan: every flop a scan flop, enabled from the scan_en pad. Spare flops serve no
+    # function until an ECO wires them, so they stay out of the chains with their inputs tied.
+    flops = {name: component for name, component in placed["components"].items()
+             if FLOPS.match(component["master"]) and not name.startswith("spare_")}
+    spares = sum(1 for name, component in placed["components"].items()
+                 if FLOPS.match(component["master"]) and name.startswith("spare_"))
+    print("NOT CHECKED scan: %d spare flops, outside the chains" % spares)
     plain = [name for name, component in flops.items() if component["master"] not in SCAN_FLOPS]
     report(flops and not plain, "every flop a scan flop (%d flops, %d plain)" % (len(flops), len(plain)))
     pins = {}
