@@ -787,6 +787,27 @@ is about 2.6 ns against the 3.5 ns target. The ring, the pre-trigger line and
 the scan chains are shift registers whose neighbours share leaf buffers, to
 keep hold repair small.
 
+The input pads pass a falling edge about 0.57 ns later than a rising one at
+the slow corner. The SPI shift-out registers, which take the falling edge of
+``spi_sclk`` (or of ``clk`` in test mode), therefore hang on inverters fed
+straight from the SPI clock multiplexer's output, skipping the tree's
+buffers, which puts them within the skew target of their domain. In scan
+shift both clock multiplexers pass ``clk``, and their branches must then
+overlap the main tree. Each multiplexer keeps the drive of its cell in the
+RTL and takes its ``clk`` input from the trunk net that gives the best
+overlap.
+
+Spare cells
+-----------
+
+About 1% of the standard-cell area is left as spare gates for metal-only
+changes: groups of two NAND, two NOR and two inverters, a multiplexer, a scan
+flip-flop and a clock buffer, with their inputs tied low. Each unit of 100
+cells or more gets groups in proportion to its cells, placed at the middle of
+equal parts of its area, so that a change in any unit finds spares within
+about 200 um. The spare flip-flops hang on the core clock and stay out of the
+scan chains.
+
 Power
 -----
 
