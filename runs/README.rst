@@ -148,6 +148,15 @@ there are only a guide. Cell area is standard cells without pads and macros.
      - 0
      - 0
      - 633,734
+   * - R1.0
+     - ``make signoff`` from a clean clone of 2033edb, then ``--release``
+     - full sign-off and release, SIGNOFF PASS
+     - 0.494
+     - 0
+     - 0.062
+     - 0
+     - 0
+     - 633,734
 
 From L1 on the figures are the sign-off command's (worst over both modes
 and all corners); before it they are the flow's at the slow corner.
@@ -163,5 +172,7 @@ Records
 * ``rtl_freeze.rst``: the RTL at freeze, with its areas and sizes.
 * ``flow_timing.rst``: the flow's final timing against sign-off's.
 * ``closure.rst``: the closure run (F4, F5 and closure), SIGNOFF PASS.
+* ``release.rst``: release 1.0, ``make signoff`` from a clean clone, the
+  release run, the extra DRC rules and the strict antenna deck.
 * ``signoff.csv``: the main figures of the closure run, written by the
   sign-off command's ``--record``.

@@ -10,15 +10,16 @@ cells, eight SRAMs and a ring of 64 pads.
 
 ![final layout](runs/layout.png)
 
-The closed layout passes the whole sign-off: run closure, the sign-off
-command with `--record` on the layout that `make finish` builds from the
-sources, ended SIGNOFF PASS with 29 checks passed, among them timing in both
-modes at all three corners, DRC, LVS, gate-level simulation, equivalence,
-power and IR drop, and the sustained workload within the update bound. The
-project's own checks on the same layout (`make checks`) all pass, and
-`signoff/pending` is empty. Figures in the table are from that run and those
-checks (runs/closure.rst), on the layout of commit c9863ef. The RTL is frozen,
-with one recorded change since (runs/rtl_freeze.rst).
+The chip is signed off. `make signoff` from a clean clone of commit 2033edb
+rebuilt it from the sources to the sealed, filled GDS and ended SIGNOFF PASS
+with 30 checks passed, among them timing in both modes at all three corners,
+DRC, LVS, gate-level simulation, equivalence, power and IR drop, and the
+sustained workload within the update bound. Every one of the project's own
+checks passed, and `signoff run --release` on the same result passed too.
+Nothing is open: `signoff/pending` is empty. The table gives the figures of
+the closure run on the same layout (runs/closure.rst), which the clean clone
+repeated within 2%. The RTL is frozen, with one recorded change since
+(runs/rtl_freeze.rst).
 
 ## Targets and results
 
@@ -45,6 +46,20 @@ with one recorded change since (runs/rtl_freeze.rst).
 lasts at least 8 `clk` cycles, and its pad path is bounded by one core
 period (doc/specification.rst, Clocks and board timing). runs/ holds the
 records of every run that decided something.
+
+## Release
+
+Release 1.0 is the layout of commit 2033edb (runs/release.rst): `make
+signoff` from a clean clone and `signoff run --release` on its result both
+ended SIGNOFF PASS. The kit's extra DRC rules, which a release of this size
+leaves out, ran once on their own on that layout, and so did the strict
+antenna deck. `make handoff` writes the hand-off views from the final layout
+into `build/handoff/`: the GDS, the LEF abstract, Liberty and SPEF at the
+slow, typical and fast corners (each corner's timing model in a session of
+its own, each corner's SPEF from its own extraction), the netlist, and the
+SDC of each mode. The pad list with board timing is doc/pad_list.rst and the
+clock report by sink group doc/clock_report.rst, and doc/integration.rst
+collects what chip integration needs.
 
 ## Layout of the repository
 
