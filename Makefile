@@ -3,6 +3,9 @@
 .DEFAULT_GOAL := place
 
 include tools/flow.mk
+include flow/base.mk
+include eco/eco.mk
+include tools/eco.mk
 include tools/handoff.mk
 include scripts/checks.mk
 include scripts/ci.mk

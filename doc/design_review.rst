@@ -7,8 +7,9 @@ and reporting only faults that could be shown. A second review of that
 specification added the cases in rows 9 to 14, and the first layouts the
 faults in rows 15 and 16. Making ``busy`` an asynchronous output after the
 RTL freeze was reviewed in the same way, from the requirements and the
-changed sections alone (rows 17 to 22). Each fault has a fix or the reason
-for none, and a test or run that shows it.
+changed sections alone (rows 17 to 22), and so was the change of release
+1.1, ``STATUS.link_paused`` (rows 23 to 34). Each fault has a fix or the
+reason for none, and a test or run that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +213,95 @@ for none, and a test or run that shows it.
      - The load is computed at full width, and the module states that
        ``CYCLES`` is 2 or more.
      - lint of the module
+   * - 23
+     - CLEAR 0x0002 written during a pause that goes on: the row of
+       requests that meet said the bit stays set, then that the clear is
+       undone in the next cycle, which reads as a cycle at 0.
+     - medium
+     - The row says that a clear in a pause cycle has no effect, so a
+       clear anywhere inside a pause leaves the bit at 1.
+     - interface, requests that meet; bench
+   * - 24
+     - The pause cycle was defined by the synchronized ``link_ready``,
+       which no pin shows, and the text left open whether the first
+       cycle at the boundary counts.
+     - medium
+     - A pause cycle is defined at the pins: after the first rising edge
+       of ``link_clk``, a cycle in which ``link_clk`` is low and stays
+       low in the next cycle.
+     - specification, Pause
+   * - 25
+     - A clear or a read of ``STATUS`` sent while a pause starts or
+       ends: the core takes the command within eight cycles, so either
+       outcome is possible, and the interface did not say so.
+     - low
+     - The interface states that the order is free within that window.
+     - interface, requests that meet
+   * - 26
+     - Reset released with ``link_ready`` low and kept low: the link
+       never starts and the bit stays 0, which looks like a quiet
+       detector.
+     - low
+     - None in the bit: a bit for a link that never started costs logic
+       that the spares near the register file cannot give. The
+       integration notes say that such a link shows only as
+       ``SENT_FRAMES`` at 0, and the text says "at least two cycles".
+     - integration notes, Host software
+   * - 27
+     - A low of ``link_ready`` of one to three cycles reaches an octet
+       boundary only in some phases, so the bit may stay 0.
+     - low
+     - The specification and the integration notes give five ``clk``
+       cycles at the pad as the shortest low that always sets the bit.
+     - specification, Pause
+   * - 28
+     - A host that reads 0, then writes ``CLEAR`` 0x0002, loses a pause
+       between the two.
+     - low
+     - The integration notes tell the host to clear bit 1 only after
+       reading it as 1, and what the bit does and does not tell.
+     - integration notes, Host software
+   * - 29
+     - ``CLEAR`` 0x0003: bit 1 acts at the end of the write cycle, bit 0
+       through the registered counter clear one cycle later.
+     - low
+     - The interface gives both timings. The offset is not visible at
+       the pins.
+     - interface, register map
+   * - 30
+     - Two sticky bits in ``STATUS`` with different clear rules, and
+       only "sticky" written for ``fifo_overflow``.
+     - low
+     - The register map says "sticky until reset" for ``fifo_overflow``.
+     - interface, register map
+   * - 31
+     - Release 1.0 and 1.1 read the same ``ID``, so software on a mixed
+       system reads "never paused" from a 1.0 part.
+     - low
+     - None in the chip: ``ID`` is a constant that a metal-only change
+       on these spares cannot change. The integration notes give a test
+       sequence that tells the releases apart.
+     - integration notes, Host software
+   * - 32
+     - The integration notes did not mention the bit or the shortest low
+       of ``link_ready``.
+     - low
+     - Added to Board and Host software.
+     - integration notes
+   * - 33
+     - Nothing tested the bit, so mutants of the new logic would
+       survive.
+     - medium
+     - Bench checks of the bit in a frame and in flag fill, across
+       reads, cleared by bit 1 and not by bit 0, a pause in the cycle of
+       the clearing write, and after reset.
+     - bench, release 1.1 patch; mutants
+   * - 34
+     - The change edited the frozen RTL, and its spare registers lie
+       outside the scan chains with no document saying so.
+     - medium
+     - The RTL and the frozen scripts stay as released; the change is a
+       patch in ``eco/`` applied to a copy, with its own sign-off
+       configuration. The specification states that scan test does not
+       cover the bit.
+     - runs/release_1_1.rst

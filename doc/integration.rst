@@ -106,6 +106,10 @@ therefore be able to rise without ``link_clk`` edges: a receive FIFO must
 compute its level on the side that it reads. It must also hunt for the
 first flag, since the first octet after reset is 0x00.
 
+A pause of the link is seen in ``STATUS.link_paused`` (release 1.1) only if
+``link_ready`` stays low at the pad for five ``clk`` cycles or more. A
+shorter low may pass without a pause.
+
 Host software
 -------------
 
@@ -123,6 +127,19 @@ lost to a full store, and the next stored window has its ``dropped`` flag.
 
 To change kernels under traffic, the host writes a set whose bit in
 ``STATUS.sets_in_use`` is clear, then switches ``CONTROL.set_select`` to it.
+
+From release 1.1, ``STATUS.link_paused`` tells the host that the board has
+held the link since the bit was last cleared, in a frame or in flag fill.
+It does not tell whether the link is held now, how often or for how long.
+The host should write ``CLEAR`` with bit 1 only after it has read the bit
+as 1, so that a pause between the read and the write is at worst merged
+with the one already seen, and should clear the counters with bit 0 alone.
+The bit stays 0 while a board holds ``link_ready`` low from reset and the
+link has never run, so a link that never starts shows only as
+``SENT_FRAMES`` staying at 0. ``ID`` reads 0x5A31 in both releases. A host
+that must tell them apart holds ``link_ready`` low for a few microseconds
+once the link runs and then reads ``STATUS``: bit 3 reads 1 only in release
+1.1.
 
 Test
 ----

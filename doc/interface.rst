@@ -172,12 +172,17 @@ was written.
      - W
      - 
      - writing bit 0 as 1 clears ``DROPPED_WINDOWS``, ``SOLVED_WINDOWS``,
-       ``SENT_FRAMES``, ``UPDATE_CYCLES`` and ``WINDOW_CYCLES``; reads 0
+       ``SENT_FRAMES``, ``UPDATE_CYCLES`` and ``WINDOW_CYCLES`` one cycle
+       after the write strobe; writing bit 1 as 1 (from release 1.1)
+       clears ``STATUS.link_paused`` at the end of the strobe's cycle;
+       each bit acts alone; reads 0
    * - 0x0D
      - ``STATUS``
      - R
      - 0x0100
-     - [0] ``busy``, [1] ``settled``, [2] ``fifo_overflow`` (sticky),
+     - [0] ``busy``, [1] ``settled``, [2] ``fifo_overflow`` (sticky
+       until reset), [3] ``link_paused`` (from release 1.1; sticky until
+       reset or ``CLEAR`` bit 1; reads 0 in release 1.0),
        [15:8] ``sets_in_use``
    * - 0x0E
      - ``STORED_WINDOWS``
@@ -278,6 +283,19 @@ Where two requests meet, the outcome is fixed as follows.
    * - ``UPDATE_CYCLES``, ``WINDOW_CYCLES``
      - ``CLEAR`` in the cycle a new maximum is recorded
      - The register holds the new value.
+   * - ``STATUS.link_paused``
+     - ``CLEAR`` with bit 1 set, and a pause cycle
+     - A clear in a pause cycle leaves the bit at 1, so a clear anywhere
+       inside a pause has no effect. Only a clear in a cycle without a
+       pause takes the bit to 0. Seen from the pins, the order of the
+       write and a pause that starts or ends within the eight ``clk``
+       cycles in which the core takes the SPI command is free.
+   * - ``STATUS.link_paused``
+     - ``STATUS`` read and a pause
+     - The bit is taken when the core handles the read, within the eight
+       ``clk`` cycles after the command's last bit, and the order of that
+       and a pause starting in the same window is free. A read never
+       clears the bit.
    * - ``TABLE_ADDRESS``
      - SPI write of ``TABLE_ADDRESS`` and increment by a ``TABLE_DATA``
        access

@@ -425,6 +425,28 @@ the board must be able to raise ``link_ready`` without ``link_clk`` edges:
 its receive FIFO must compute its level on the side that it reads, not from
 the write clock. A board that cannot do so deadlocks the link.
 
+From release 1.1, ``STATUS.link_paused`` (bit 3) records that the link has
+paused. A pause cycle is a ``clk`` cycle, after the first rising edge of
+``link_clk`` since reset, in which ``link_clk`` is low and stays low in the
+next cycle. That happens only at an octet boundary with the synchronized
+``link_ready`` low, whether the octet lies inside a frame, in an escape
+pair or in flag fill. The bit is set at the end of every pause cycle and
+stays set, through any number of reads, until a reset or a write of
+``CLEAR`` with bit 1 set. A write of ``CLEAR`` with bit 0 alone leaves it,
+and one with bit 1 alone leaves the counters. A pause cycle that is also
+the cycle of the clearing write wins, so the bit stays set and no pause is
+lost. ``STATUS`` still resets to 0x0100.
+
+The wait from reset to the first rising edge of ``link_clk`` is no pause.
+The synchronizer resets low, so the framer waits at least two cycles after
+every reset, and these must not set the bit. A board that holds
+``link_ready`` low from reset on therefore leaves the bit at 0 until the
+link has run and then paused. A low of ``link_ready`` at the pad that lasts
+five ``clk`` cycles or more always reaches an octet boundary, pauses the
+link and sets the bit. A shorter low may do neither. The bit was added to
+the released layout in metal only, on spare cells, and its two registers
+lie outside the scan chains, so scan test does not cover its logic.
+
 During reset ``link_clk`` and ``link_data`` are low. Because ``link_data``
 changes only at falling edges of ``link_clk``, the first octet after reset
 is 0x00, sent as two zero nibbles, and flag fill starts with the second. A

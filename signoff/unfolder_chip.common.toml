@@ -1,12 +1,7 @@
 # Settings that every sign-off configuration of unfolder_chip shares: files,
 # modes, views and the listed cases
 
-design = "design.json"
-
-# The build to judge; -D build=... names a saved copy of the flow's outputs
-[vars]
-build = "build/flow"
-
+# Files of the build that the including configuration names in $build
 [files]
 synth = "$build/synth/unfolder_chip.v"
 def = "$build/def/6_final.def"

@@ -1,6 +1,11 @@
 # The kit's extra DRC rules on the release candidate, run once with --only drc
 
 include = ["signoff/unfolder_chip.limits.toml", "signoff/unfolder_chip.common.toml"]
+design = "design.json"
+
+# The build to judge; -D build=... names a saved copy of the flow's outputs
+[vars]
+build = "build/flow"
 
 [decks]
 extra_rules = true

@@ -1,0 +1,66 @@
+# Release 1.1: STATUS.link_paused as a metal-only change of release 1.0
+#
+# The RTL and bench changes are a patch, applied to a copy of the sources in
+# build/eco/source. Synthesis of that copy is the reference for equivalence.
+# The layout change is a script on release 1.0's final database, which the
+# flow rebuilds from this checkout (flow/base.mk). The result is laid out as a
+# flow build folder in build/eco/flow, so that the GDS, final timing, hand-off
+# and the project's checks run on it with FLOW_BUILD or CHECKS_FLOW pointed there.
+
+ECO_PATCH := eco/link_paused.patch
+ECO_SCRIPT := eco/link_paused.tcl
+ECO_BUILD := build/eco
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_COPIED := rtl tb tests/cases design.json
+ECO_SIGNOFF := unfolder_chip_eco
+
+.PHONY: eco eco-source eco-synth eco-layout eco-gds eco-final-timing signoff-1.1 checks-1.1
+
+$(call stamp,eco_source,$(ECO_COPIED),$(ECO_PATCH) eco/relocate_design.py $(shell find $(ECO_COPIED) -type f 2> /dev/null | sort))
+
+eco-source: $(ECO_SOURCE)/design.json
+
+$(ECO_SOURCE)/design.json: $(HASH_DIR)/eco_source
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/tests
+	cp -r rtl tb design.json $(ECO_SOURCE)/
+	cp -r tests/cases $(ECO_SOURCE)/tests/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH)
+	$(PYTHON) eco/relocate_design.py $(ECO_SOURCE)/design.json $(ECO_SOURCE)/design.json.new $(ECO_SOURCE)
+	mv $(ECO_SOURCE)/design.json.new $@
+
+ECO_SYNTH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' | \
+  sed 's|[^ ]*|$(ECO_SOURCE)/&|g')
+
+eco-synth: $(ECO_FLOW)/synth/unfolder_chip.v
+eco-gds: $(ECO_FLOW)/gds/unfolder_chip.gds
+eco-final-timing: $(ECO_FLOW)/final_timing/summary.txt
+
+# These call the flow's own recipes with FLOW_BUILD pointed at the changed
+# layout, where the flow's rules take over.
+ifneq ($(FLOW_BUILD),$(ECO_FLOW))
+
+# synthesis of the patched RTL, the reference of the equivalence check
+$(ECO_FLOW)/synth/unfolder_chip.v: $(ECO_SOURCE)/design.json
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) SYNTH_FILES="$(ECO_SYNTH_FILES)" $@
+
+# GDS and final timing of the changed layout, by the base's own recipes
+$(ECO_FLOW)/gds/unfolder_chip.gds: $(ECO_FLOW)/def/6_final.def flow/fill.py flow/flatten_seal_ring.py
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) -o $(ECO_FLOW)/def/6_final.def $@
+
+$(ECO_FLOW)/final_timing/summary.txt: $(ECO_FLOW)/def/6_final.def
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) -o $(ECO_FLOW)/def/6_final.def final-timing
+
+endif
+
+eco: eco-synth eco-gds eco-final-timing
+
+# Sign-off of release 1.1 and the project's checks on its layout
+signoff-1.1: eco
+	@status=0; \
+	signoff run signoff/$(ECO_SIGNOFF).toml -j 8 || status=1; \
+	$(MAKE) --no-print-directory checks-1.1 || status=1; \
+	exit $$status
+
+checks-1.1:
+	$(MAKE) --no-print-directory checks CHECKS_FLOW=$(ECO_FLOW) SIGNOFF_RUN=$(ECO_SIGNOFF)
