@@ -10,13 +10,15 @@ build = "build/eco/flow"
 [decks]
 extra_rules = false
 
-# Release 1.0's final layout, which the flow rebuilds from this checkout
+# Release 1.0's final layout, which the flow rebuilds from this checkout.
+# The change may touch the wiring, vias and fill from Metal1 to TopMetal1, so
+# only the supply layers above them are listed as held; below Metal1 the
+# masks are held by base_layers.
 [frozen]
 start = "build/flow/def/6_final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1",
-          "TopVia2", "TopMetal2"]
-reason = "a metal-only change: the spare cells are wired by the wiring and vias from Metal1 up, with the metal fill redone over them, so the masks below Metal1 stay those of release 1.0"
+layers = ["TopVia2", "TopMetal2"]
+reason = "a metal-only change: spare cells are wired on Metal1 to TopMetal1 and their vias, with the metal fill redone over them, while the cells, the layers below Metal1 with their fill, and the TopMetal2 supply grid stay those of release 1.0"
 
 # A metal-only change adds, removes, resizes and moves no cell
 [[goal]]
