@@ -55,6 +55,20 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 4 > $out/hold.rpt
 
+# Paths through the nets of a metal-only change, where make names them
+if {[info exists ::env(TIMING_NETS)] && $::env(TIMING_NETS) ne ""} {
+  set change_nets [get_nets $::env(TIMING_NETS)]
+  if {[llength $change_nets] == 0} {
+    error "Final timing: no net matches $::env(TIMING_NETS)"
+  }
+  foreach side {max min} {
+    report_checks -path_delay $side -through $change_nets -group_path_count 40 -endpoint_path_count 1 \
+      -format end -digits 4 > $out/change_$side.rpt
+    report_checks -path_delay $side -through $change_nets -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 4 >> $out/change_$side.rpt
+  }
+}
+
 set slacks {}
 set ends {}
 foreach side {max min} {

@@ -165,7 +165,7 @@ TIMING_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_std
 TIMING_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 FINAL_TIMING_SCENES = $(foreach mode,$(FINAL_TIMING_MODES),$(foreach corner,$(FINAL_TIMING_CORNERS),$(mode)/$(corner)))
 
-$(call stamp,final_timing,$(TOOL_VERSIONS) $(FINAL_TIMING_SCENES) $(TIMING_LEFS) $(TIMING_RCX_RULES) \
+$(call stamp,final_timing,$(TOOL_VERSIONS) $(FINAL_TIMING_SCENES) $(TIMING_LEFS) $(TIMING_RCX_RULES) $(TIMING_NETS) \
   $(foreach corner,$(FINAL_TIMING_CORNERS),$(TIMING_LIBS_$(corner)) $(CAP_SCALE_$(corner))),\
   tools/final_timing.tcl flow/extraction.tcl $(foreach mode,$(FINAL_TIMING_MODES),$(TIMING_SDC_$(mode))))
 
@@ -185,7 +185,7 @@ $(FINAL_TIMING_SCENES:%=$(FINAL_TIMING_DIR)/%/summary.txt): $(FINAL_TIMING_DIR)/
 	@TIMING_MODE=$(firstword $(subst /, ,$*)) TIMING_CORNER=$(lastword $(subst /, ,$*)) TIMING_DIR=$(@D) \
 	  LEF_FILES="$(TIMING_LEFS)" LIB_FILES="$(TIMING_LIBS_$(lastword $(subst /, ,$*)))" DEF_FILE=$(FINAL_TIMING_DEF) \
 	  SDC_FILE=$(TIMING_SDC_$(firstword $(subst /, ,$*))) RCX_RULES=$(TIMING_RCX_RULES) \
-	  SPEF_FILE=$(FINAL_TIMING_DIR)/$(lastword $(subst /, ,$*)).spef \
+	  SPEF_FILE=$(FINAL_TIMING_DIR)/$(lastword $(subst /, ,$*)).spef TIMING_NETS="$(TIMING_NETS)" \
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) tools/final_timing.tcl > $(@D)/timing.log 2>&1 || \
 	  { tail -20 $(@D)/timing.log; exit 1; }
 
