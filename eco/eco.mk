@@ -33,8 +33,6 @@ ECO_SYNTH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(op
   sed 's|[^ ]*|$(ECO_SOURCE)/&|g')
 
 eco-synth: $(ECO_FLOW)/synth/unfolder_chip.v
-eco-gds: $(ECO_FLOW)/gds/unfolder_chip.gds
-eco-final-timing: $(ECO_FLOW)/final_timing/summary.txt
 
 # These call the flow's own recipes with FLOW_BUILD pointed at the changed
 # layout, where the flow's rules take over.
@@ -44,12 +42,13 @@ ifneq ($(FLOW_BUILD),$(ECO_FLOW))
 $(ECO_FLOW)/synth/unfolder_chip.v: $(ECO_SOURCE)/design.json
 	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) SYNTH_FILES="$(ECO_SYNTH_FILES)" $@
 
-# GDS and final timing of the changed layout, by the base's own recipes
-$(ECO_FLOW)/gds/unfolder_chip.gds: $(ECO_FLOW)/def/6_final.def flow/fill.py flow/flatten_seal_ring.py
-	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) -o $(ECO_FLOW)/def/6_final.def $@
+# GDS and final timing of the changed layout, by the base's own recipes, which
+# decide by their stamps what to run again
+eco-gds: eco-layout
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) -o $(ECO_FLOW)/def/6_final.def $(ECO_FLOW)/gds/unfolder_chip.gds
 
-$(ECO_FLOW)/final_timing/summary.txt: $(ECO_FLOW)/def/6_final.def
-	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) -o $(ECO_FLOW)/def/6_final.def final-timing
+eco-final-timing: eco-layout
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) -o $(ECO_FLOW)/def/6_final.def TIMING_NETS='eco_*' final-timing
 
 endif
 
