@@ -251,4 +251,15 @@ foreach net $nets {
 
 write_db $::env(ECO_DIR)/db/6_final.odb
 write_def $::env(ECO_DIR)/def/6_final.def
-write_verilog $::env(ECO_DIR)/orfs/results/ihp-sg13g2/unfolder_chip/base/6_final.v
+# The netlist leaves out the physical-only cells, as the flow's final one does:
+# bond pads, pad-ring corners and fillers, fill cells and antenna diodes
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {[string match bondpad_* $name] || [regexp {^sg13g2_(Corner|Filler[0-9]+|fill_[0-9]+|antennanp)$} $name]} {
+      lappend physical_only $name
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $::env(ECO_DIR)/orfs/results/ihp-sg13g2/unfolder_chip/base/6_final.v
