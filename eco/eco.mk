@@ -1,31 +1,31 @@
 # Release 1.1: STATUS.link_paused as a metal-only change of release 1.0
 #
-# The RTL and bench changes are a patch, applied to a copy of the sources in
+# The RTL and bench changes are patches, applied to a copy of the sources in
 # build/eco/source. Synthesis of that copy is the reference for equivalence.
 # The layout change is a script on release 1.0's final database, which the
 # flow rebuilds from this checkout (flow/base.mk). The result is laid out as a
 # flow build folder in build/eco/flow, so that the GDS, final timing, hand-off
 # and the project's checks run on it with FLOW_BUILD or CHECKS_FLOW pointed there.
 
-ECO_PATCH := eco/link_paused.patch
+ECO_PATCHES := eco/link_paused.patch eco/link_paused_bench.patch
 ECO_SCRIPT := eco/link_paused.tcl
 ECO_BUILD := build/eco
 ECO_SOURCE := $(ECO_BUILD)/source
 ECO_FLOW := $(ECO_BUILD)/flow
-ECO_COPIED := rtl tb tests/cases design.json
+ECO_COPIED := rtl tb tests/cases tests/gen_cases.py design.json
 ECO_SIGNOFF := unfolder_chip_eco
 
 .PHONY: eco eco-source eco-synth eco-layout eco-gds eco-final-timing signoff-1.1 checks-1.1
 
-$(call stamp,eco_source,$(ECO_COPIED),$(ECO_PATCH) eco/relocate_design.py $(shell find $(ECO_COPIED) -type f 2> /dev/null | sort))
+$(call stamp,eco_source,$(ECO_COPIED),$(ECO_PATCHES) eco/relocate_design.py $(shell find $(ECO_COPIED) -type f 2> /dev/null | sort))
 
 eco-source: $(ECO_SOURCE)/design.json
 
 $(ECO_SOURCE)/design.json: $(HASH_DIR)/eco_source
 	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/tests
 	cp -r rtl tb design.json $(ECO_SOURCE)/
-	cp -r tests/cases $(ECO_SOURCE)/tests/
-	patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH)
+	cp -r tests/cases tests/gen_cases.py $(ECO_SOURCE)/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
 	$(PYTHON) eco/relocate_design.py $(ECO_SOURCE)/design.json $(ECO_SOURCE)/design.json.new $(ECO_SOURCE)
 	mv $(ECO_SOURCE)/design.json.new $@
 
