@@ -10,12 +10,10 @@ include tools/handoff.mk
 include scripts/checks.mk
 include scripts/ci.mk
 
-# Whole sign-off: the chip from the sources to the sealed, filled GDS, the
-# sign-off command on it, then the project's own checks on the same layout.
+# Whole sign-off of the current release, 1.1: release 1.0's layout rebuilt and
+# checked against the released DEF, the metal-only change on it, the sign-off
+# command on the result, then the project's own checks on the same layout.
 # Both always run; the target fails if either does (SIGNOFF OPEN passes).
+# `make base` builds release 1.0 alone.
 .PHONY: signoff
-signoff: finish
-	@status=0; \
-	signoff run signoff/unfolder_chip.toml -j 8 || status=1; \
-	$(MAKE) --no-print-directory checks SIGNOFF_RUN=unfolder_chip || status=1; \
-	exit $$status
+signoff: signoff-1.1

@@ -5,9 +5,10 @@ The chip is verified at its pins by one self-checking testbench,
 ``unfolder_tb``, which holds ``unfolder_chip`` once as ``dut`` and drives it
 as the board would. An ADC source streams a case's samples at 60 MS/s a
 little after each falling edge of ``adc_clk``, an SPI master loads settings
-and tables at 20 MHz, and a link receiver decodes the HDLC frames, checks
-their FCS, address and N(S), and compares every header and hit word with the
-windows of the reference model. Nothing inside the chip is read.
+and tables at 20 MHz (1 MHz in part of the ``spi`` run), and a link receiver
+decodes the HDLC frames, checks their FCS, address and N(S), and compares
+every header and hit word with the windows of the reference model. Nothing
+inside the chip is read.
 
 Each case is three vector files in ``tests/cases/``: the samples, the
 register script, and the windows that the model expects. ``tests/gen_cases.py``
@@ -16,7 +17,17 @@ and ``+seed``. The seed draws the phase of ``adc_clk`` against ``clk``, the
 ADC data delay, the start jitter of SPI transfers and the phases of resets.
 A run prints ``BENCH PASS`` as its last line only if no check failed, and a
 watchdog ends it otherwise (1.5 ms of simulated time, 3 ms for
-``full_store`` and 4 ms for ``busy``).
+``full_store``, ``spi``, ``link_pause`` and ``resets``, and 4 ms for
+``busy``).
+
+This document describes the bench of release 1.1. Release 1.0's RTL and
+bench stay in ``rtl/`` and ``tb/`` as they were released, and sign off the
+base layout. The 1.1 bench, with the checks of ``STATUS.link_paused``, the
+ADC FIFO overflow, SPI at 1 MHz and the ``status`` case, is the patch
+``eco/link_paused_bench.patch``, which ``make eco-source`` applies together
+with the RTL patch to a copy in ``build/eco/source``. The sign-off of release
+1.1 (``signoff/unfolder_chip_eco.toml``) runs it on that copy's RTL and on
+the changed layout's netlist.
 
 Checks in every run
 -------------------
@@ -45,6 +56,12 @@ Checks in every run
      - Low in reset and in the first ``clk`` cycle after it. Every high and
        every low level lasts at least 8 ``clk`` cycles, and rises are timed
        against the samples (below).
+   * - ``STATUS``
+     - Every read is compared in all 16 bits: ``busy``, ``settled``,
+       ``fifo_overflow`` and ``sets_in_use`` with what the run has done,
+       ``link_paused`` with its prediction from the pins (below). In
+       ``reload``, where windows of both sets are pending, ``sets_in_use`` is
+       checked against the sets that may be in use instead.
 
 The ``busy`` levels are counted in rising edges of ``clk``, with the pin
 sampled before each edge acts, from the first edge in reset onwards. A high
@@ -78,13 +95,16 @@ Runs
    * - ``spi``
      - Every writable register at both ``spi_cs_n`` hold times over the
        phase of ``clk``, writes elsewhere between write and read, read-only
-       and unused addresses, table words across the wrap of each table, and
-       transfers begun in reset or running across one.
+       and unused addresses, table words across the wrap of each table, then
+       every writable register, three table words and ``STATUS`` at 1 MHz,
+       and transfers begun in reset or running across one.
      - Every read value. A transfer touched by reset is ignored whole.
    * - ``link_pause``
-     - ``link_ready`` pulsed low at random, with chip address 0x7E and
+     - The directed tests of ``STATUS.link_paused`` (below), then
+       ``link_ready`` pulsed low at random, with chip address 0x7E and
        timestamps that need escape pairs.
-     - Pauses reached in flag fill, in frames and inside escape pairs.
+     - ``link_paused`` as below. Pauses reached in flag fill, in frames and
+       inside escape pairs.
    * - ``reload``
      - Set 1 loaded under traffic, then ``set_select`` switched to it.
      - ``STATUS.sets_in_use`` against the sets of the pending windows, before
@@ -92,14 +112,17 @@ Runs
    * - ``full_store``
      - ``link_ready`` low from the start and dense photon trains that fill
        the output buffer and all 32 slots, then the link released.
-     - The pin, ``STATUS.busy`` and 32 ``STORED_WINDOWS`` seen together, the
-       solver stalled, no frame while paused, drops counted and flagged, and
-       ``busy`` rising and falling.
+     - The pin, ``STATUS`` (0x0103, since a link that has not run since
+       reset sets no ``link_paused``) and 32 ``STORED_WINDOWS`` seen
+       together, the solver stalled, no frame while paused, drops counted and
+       flagged, and ``busy`` rising and falling.
    * - ``resets``
      - A random start state, then resets in mid-traffic stepped over four
-       ``clk`` cycles of the FIFO's transfer.
+       ``clk`` cycles of the FIFO's transfer, then an overflow of the ADC
+       FIFO (below) and the ``status`` case behind it.
      - Defaults at power-up and after the last reset, the first SPI access
        four cycles after each reset, and the frames of each stream.
+       ``fifo_overflow`` set until the next reset.
    * - ``resets_spi``
      - A random start state, reset stepped over the SPI command handshake,
        transfers cut by ``spi_cs_n`` and clocks past the end of a command.
@@ -119,8 +142,9 @@ Runs
 
 Every run but ``spi`` ends its last case by draining the queue and
 reading ``STORED_WINDOWS`` (0), ``SOLVED_WINDOWS``, ``SENT_FRAMES`` and
-``DROPPED_WINDOWS`` against the frames that arrived, ``STATUS``, and the
-counters after a ``CLEAR``.
+``DROPPED_WINDOWS`` against the frames that arrived, ``STATUS``, the
+counters and ``STATUS`` after a ``CLEAR`` of bit 0, and ``STATUS`` after one
+of bit 1.
 
 Sustained workload
 ------------------
@@ -133,8 +157,8 @@ time to the next frame's start is one window of the solver. The longest of
 these intervals is printed as ``FIGURE window_cycles`` and must stay within
 6,400 cycles (scaled by 8 + 32 / ``LANES`` over 12), and at least four such
 intervals are needed. ``UPDATE_CYCLES`` must be nonzero and at most
-8 + 32 / ``LANES``. In run tb_final the figures were 8 lanes, 11 cycles an
-update and 5,768 cycles a window.
+8 + 32 / ``LANES``. In run bench_final (below) the figures were 8 lanes, 11
+cycles an update and 5,768 cycles a window.
 
 The busy sweep
 --------------
@@ -154,7 +178,7 @@ queue 2, 4, 6 and 8 cycles after the release once it comes late enough, and
 the second refills it where the first was dropped. The same probe saw
 exactly these phases in both seeds.
 
-In run tb_final the ``busy`` run reported 13 rises and 13 falls, the pin
+In run bench_final the ``busy`` run reported 13 rises and 13 falls, the pin
 held for exactly 8 cycles four times high and four times low, and 9 rises
 all 41.41 cycles after the first sample of their window. ``full_store``
 reported 4 rises and 4 falls, none held, all 41.02 cycles after their
@@ -165,14 +189,120 @@ changes, the ``busy`` run fails on its count of held levels rather than
 passing without short phases, and the two figures in the generator must
 be measured again.
 
+Link pause status
+-----------------
+
+The bench predicts ``STATUS.link_paused`` from the pins. The link monitor
+keeps a copy of the chip's two-flop ``link_ready`` synchronizer, and the
+copy takes the same ``clk`` edges as the chip's because the bench changes
+``link_ready`` at least an eighth of a period away from every ``clk`` edge. A pause cycle is then a
+``clk`` cycle, after the first rising edge of ``link_clk`` since reset, in
+which ``link_clk`` is low at an octet boundary and the copy is low. The
+monitor counts these cycles. A reset or a write of ``CLEAR`` with bit 1
+makes the prediction 0, and any later pause cycle makes it 1. The chip takes
+a command up to eight cycles after its last SPI clock and fetches read data
+somewhere inside the read, so a pause cycle during a clearing write leaves
+the prediction open until the next pause, and bit 3 of a read during which a
+clear bit may have been set is not compared. Only the random stimulus of
+``link_pause`` and the sweep of ``CLEAR`` against a pause (below) meet these
+cases. The directed tests state their own expected value as well, and the
+bench fails where the prediction is not open and disagrees.
+
+The directed tests run at the start of ``link_pause``, mostly in flag fill
+with the trigger off. Their frames come from the ``status`` case, six
+windows under chip address 0x7E, so that every frame starts with an escape
+pair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Stimulus
+     - Check
+   * - first access four cycles after power-up, after a reset with the bit
+       set, and after a reset with ``link_ready`` low
+     - ``STATUS`` reads exactly 0x0100. The read fetches its data within
+       0.9 µs of the release, and ``settled`` cannot rise within 1.1 µs
+       (sample 0 comes with the third ``adc_clk`` edge, and 64 samples
+       follow), so the two cycles in which the framer waits for the
+       synchronizer after reset are judged too.
+   * - one cycle of low synchronized ``link_ready`` in each of the four
+       cycles of an octet, timed from the ``link_clk`` edge of its high
+       nibble
+     - Only the cycle at the octet boundary, with ``link_clk`` low, is a
+       pause. It holds ``link_clk`` low for exactly one more cycle and sets
+       the bit. The other three change neither.
+   * - reads, and writes of 0xFFFF to ``SCRATCH``, ``STATUS`` and the
+       unused addresses 0x1C, 0x2C and 0x4C
+     - The bit stays set.
+   * - ``CLEAR`` with 0x0001, 0x0002 and 0xFFFE
+     - Bit 0 alone leaves the bit, bit 1 clears it.
+   * - ``link_ready`` low at the pad for five cycles, from each of the four
+       phases of an octet
+     - The bit is set each time.
+   * - a clearing write against a one-cycle pause (below)
+     - 0 for a pause before the write's cycle, 1 for one in it or later.
+   * - the ``status`` case, with one pause in each of four frames, two
+       aimed at escape pairs and two at frame octets
+     - The bit is cleared before and reads 1 three times after. At least
+       one pause of each kind must land (two and two in bench_final).
+   * - the same, after the last frame
+     - ``CLEAR`` bit 1 leaves ``SOLVED_WINDOWS``, ``SENT_FRAMES``,
+       ``UPDATE_CYCLES`` and ``WINDOW_CYCLES``. The final checks then see
+       bit 0 leave ``link_paused`` set.
+   * - ``link_ready`` low from reset for 1,000 cycles, then high
+     - ``link_clk`` does not rise and the bit stays 0, also once the link
+       runs. The first pause after that sets it.
+
+The order of a clearing write and a pause in the same ``clk`` cycle is fixed
+inside the chip, but seen from the pins the cycle of the write is only
+known to within eight cycles. The bench therefore starts the write a
+quarter period after a ``clk`` edge S with no jitter, so that every edge of
+the transfer keeps clear of ``clk``'s edges and the last rising
+``spi_sclk`` edge falls between S + 141 and S + 142. It sets the bit with a
+pause, then puts a one-cycle pause 3 cycles before to 10 cycles after edge
+S + 142, at an octet boundary, and reads ``STATUS`` after the write. On the
+RTL the register file's write strobe lies in the cycle that begins 2 cycles
+after S + 142. We measured this with a probe on the strobe in a scratch copy
+of the bench, which reaches inside the chip as the committed bench may not.
+The same probe saw the framer's pause in exactly the cycle that the bench
+aimed at, for every offset. So the bit must read 0 for offsets -3 to 1,
+where the clear comes after the pause, and 1 from offset 2 on, where the
+pause wins or comes after the clear. A chip in which the clear won would
+read 0 at offset 2. A change of the SPI path that moves the strobe fails the
+sweep too, and the offset must then be measured again, since the
+specification bounds it only by the eight cycles.
+
+Until release 1.1 the bench compared only some bits of ``STATUS``. The one
+expected value that now differs from release 1.0, where the bit read 0, is
+``link_paused`` after a pause: in ``link_pause`` every read after one
+expects it set.
+
+ADC FIFO overflow
+-----------------
+
+At the end of ``resets``, ``adc_clk`` runs at the frequency of ``clk`` for
+100 cycles while the ADC bus holds the ``status`` case's constant first
+sample, and then at half again. The core drains one sample every second
+cycle, so about half of these samples find the FIFO full.
+``fifo_overflow`` must then read 1 through two reads and a write of
+``CLEAR`` with every bit set. The ``status`` case that follows must arrive
+whole, its frames compared with the model as in every run. Its timestamps
+count from the case's own sync mark, which comes after the loss, so a sample
+lost from a window or between the mark and a window fails the run. The number of samples lost and which they
+are depend on the pointer synchronizers, which the specification does not
+fix, so they are not checked. After the next reset ``STATUS`` reads 0x0100
+again.
+
 Mutants
 -------
 
-In run tb_final the mutant check caught 26 of 30 mutants drawn over all
-modules, where 26 are needed, and 20 of 20 in control logic, with 3 more
-proved equivalent.
-The four survivors cannot be seen at any port or register with the behaviour
-that the specification defines.
+In run mutants_final (below) the mutant check caught 26 of 30 mutants drawn
+over all modules, where 26 are needed, and 20 of 20 in control logic, with 3
+more proved equivalent. The draw is that of release 1.0, and none of its
+mutants lies in the logic of ``link_paused`` (see the faults planted by
+hand, below). The four survivors cannot be seen at any port or register with
+the behaviour that the specification defines.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +329,11 @@ that the specification defines.
        fills.
        With ``adc_clk`` exactly half of ``clk`` it holds at most two
        entries, and the specification does not define the fill level at
-       which samples are lost.
+       which samples are lost. The overflow in ``resets`` fills the FIFO and
+       does not catch it: a probe on the FIFO's write side in a scratch
+       build counted 46 samples lost in that run both on the RTL and with
+       the mutant, which moves only which of the constant samples are
+       lost.
    * - 23
      - the ADC domain gets no clock in test mode
      - With ``test_mode`` high only scan shift and capture are defined (the
@@ -230,6 +364,53 @@ another set and ``SCRATCH`` written by reads, are not in this draw. Scratch
 copies of the RTL with these changes fail ``reload`` and ``spi``
 respectively.
 
+A second draw for review, run mutants_seed2 (``signoff run
+signoff/unfolder_chip.toml --only mutants -j 4 --seed 2``), caught 27 of 30
+over all modules and 19 of 20 in control logic. It put one mutant on the
+decode of ``CLEAR`` (caught) and none on ``link_paused``. Its four
+survivors, a tap bit in a solver lane, the framer's clear of the CRC, the
+reset of one ADC FIFO pointer synchronizer and a bit of the solver's window
+count, were not examined.
+
+Faults planted in ``link_paused``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since the draw does not reach the new logic, we planted faults in it by hand,
+in a scratch copy of the RTL where a plusarg selects each, and ran
+``link_pause`` and ``resets`` with the bench of bench_final on every one.
+The copy is not kept. The table gives the first failing check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault
+     - First failure
+   * - a clear wins over a pause in the same cycle
+     - ``link_pause``: "link_paused reads 0 after a clear with a pause 2 clk cycles after the write"
+   * - ``CLEAR`` bit 0 clears the bit in place of bit 1
+     - ``link_pause``: "CLEAR bit 0 alone: STATUS reads 0102, expected 010a"
+   * - a write to any address with bit 1 set clears the bit
+     - ``link_pause``: "write of FFFF to 16: STATUS reads 0102, expected 010a"
+   * - the bit follows the pause and holds nothing
+     - ``link_pause``: "one cycle of low link_ready 5 cycles after an octet: STATUS reads 0102, expected 010a"
+   * - the bit resets to 1
+     - both runs, ``link_pause``: "first access after power-up: STATUS reads 0108, expected 0100"
+   * - the bit read as ``STATUS[4]``
+     - ``link_pause``: "one cycle of low link_ready 5 cycles after an octet: STATUS reads 0112, expected 010a"
+   * - the wait before the first rising edge of ``link_clk`` counts as a pause
+     - both runs, ``link_pause``: "first access after power-up: STATUS reads 0108, expected 0100"
+   * - the framer's record of the first ``link_clk`` edge is never reset
+     - both runs, ``link_pause``: "first access after a reset with link_paused set: STATUS reads 0108, expected 0100"
+   * - a pause between the two nibbles of an octet counts
+     - ``link_pause``: "one cycle of low link_ready 3 cycles after an octet: STATUS reads 010a, expected 0102"
+   * - a low ``link_ready`` counts while ``link_clk`` is high
+     - ``link_pause``: "one cycle of low link_ready 2 cycles after an octet: STATUS reads 010a, expected 0102"
+   * - ``fifo_overflow`` never reaches ``STATUS``
+     - ``resets``: "after adc_clk ran at the rate of clk: STATUS reads 0102, expected 0106"
+   * - mutant 22, for comparison
+     - none, both runs pass
+
 Weaknesses
 ----------
 
@@ -243,9 +424,18 @@ Weaknesses
 * The ``busy`` sweep is placed by release times measured on the RTL, not
   taken from the specification, which gives the window time as about 5,770
   cycles.
-* ``STATUS.fifo_overflow`` is only checked low. No run breaks the ratio of
-  ``adc_clk`` to ``clk`` or stops ``adc_clk``.
-* SPI runs at 20 MHz only, with hold times of 10 and 25 ns.
+* The overflow is made only by an ``adc_clk`` at the rate of ``clk``. No
+  run stops ``clk`` or ``adc_clk``, and the number and place of the lost
+  samples are not checked, since the specification does not fix them.
+* At 1 MHz the ``spi`` run covers register and table accesses and
+  ``STATUS`` at a hold time of 10 ns. Cut transfers and transfers across a
+  reset run at 20 MHz only.
+* The cycle in which the chip takes a write is measured on the RTL, not
+  taken from the specification, so the exact check of ``CLEAR`` against a
+  pause in the same cycle rests on that measurement.
+* In the random stimulus of ``link_pause`` a read or a clearing write during
+  which a pause fell leaves ``link_paused`` unjudged for that read.
+* The bench was not run on a netlist for release 1.1 (gate-level runs).
 * Setting a set's tables while windows that name it are pending (mixed
   tables) is not checked, since the specification leaves which window sees
   the new words free.
@@ -253,11 +443,38 @@ Weaknesses
 What was run
 ------------
 
-Run tb_final (``signoff run signoff/unfolder_chip.toml --only
-design,bench,coverage,mutants -j 4 --out build/signoff/tb_final``) passed
-all four groups. The 11 runs took 9.6 s of simulation together, coverage
-reached 99.45% of lines (908 of 913) and 98.41% of branches (433 of 440),
-and the mutants gave the counts above.
+The figures of release 1.1 below come from three runs made while the
+patched RTL and bench stood in place of ``rtl/`` and ``tb/``, with the same
+content that the two patches give, each with its own ``--out`` folder named
+after the run, and each passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Run
+     - Command
+     - Result
+   * - bench_final
+     - ``signoff run signoff/unfolder_chip.toml --only design,bench -j 4``
+     - design 14 of 14 items, all 11 runs pass, 12.1 s of simulation
+       together
+   * - coverage_final
+     - ``signoff run signoff/unfolder_chip.toml --only coverage -j 4``
+     - 99.68% of lines (922 of 925), 98.66% of branches (441 of 447)
+   * - mutants_final
+     - ``signoff run signoff/unfolder_chip.toml --only mutants -j 4``
+     - 26 of 30 over all modules, 20 of 20 in control logic, 3 more
+       proved equivalent
+
+The same 11 runs, on the same RTL and bench, also passed in the four-state
+simulator, where the random start state of ``resets`` and ``resets_spi``
+is left to the simulator's unknown values.
+
+Release 1.0's run tb_final (``signoff run signoff/unfolder_chip.toml --only
+design,bench,coverage,mutants -j 4 --out build/signoff/tb_final``) gave 9.6 s
+of simulation, 99.45% of lines (908 of 913), 98.41% of branches (433 of 440)
+and the same mutant counts.
 
 The checks on ``busy`` were seen to fail in scratch copies that are not kept.
 With the bench's minimum raised to 9 cycles, the ``busy`` run failed with

@@ -66,3 +66,34 @@ solver came out 102 cells smaller and the front end 43 larger, with smaller
 moves elsewhere: synthesis reran with the changed constraints, where
 ``busy`` no longer has an output delay against ``clk`` (unit counts of the
 netlists of full3 and full5). The core and die stay as frozen.
+
+``STATUS.link_paused`` for release 1.1. The specification changed after
+release 1.0: ``STATUS[3]`` records that the board has paused the link since
+the bit was last cleared, and ``CLEAR`` bit 1 clears it (specification,
+Pause; design review rows 23 to 34). The RTL change adds two registers, the
+framer's record of the first rising edge of ``link_clk`` since reset and the
+sticky bit in the register file, and a term of the ``STATUS`` read. Because
+release 1.0 had taped out, the frozen RTL in ``rtl/`` is left as released
+and the change is the patch ``eco/link_paused.patch``, built in metal on
+spare cells (runs/release_1_1.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Patched RTL
+   * - registers
+     - 5,493
+     - 5,495
+   * - synthesized cells
+     - 30,480
+     - 30,522
+   * - cells in the layout
+     - 35,777
+     - 35,777, 12 spare cells now in use
+
+The synthesized count is that of the patched RTL on its own, the reference
+of the equivalence check (sign-off figures ``registers`` and
+``synth_cells``). The layout keeps every cell of release 1.0.
+
