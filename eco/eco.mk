@@ -15,7 +15,7 @@ ECO_FLOW := $(ECO_BUILD)/flow
 ECO_COPIED := rtl tb tests/cases tests/gen_cases.py design.json
 ECO_SIGNOFF := unfolder_chip_eco
 
-.PHONY: eco eco-source eco-synth eco-layout eco-gds eco-final-timing signoff-1.1 checks-1.1
+.PHONY: eco eco-source eco-synth eco-layout eco-gds eco-final-timing eco-picture signoff-1.1 checks-1.1
 
 $(call stamp,eco_source,$(ECO_COPIED),$(ECO_PATCHES) eco/relocate_design.py $(shell find $(ECO_COPIED) -type f 2> /dev/null | sort))
 
@@ -63,3 +63,11 @@ signoff-1.1: eco
 
 checks-1.1:
 	$(MAKE) --no-print-directory checks CHECKS_FLOW=$(ECO_FLOW) SIGNOFF_RUN=$(ECO_SIGNOFF)
+
+# Picture of the change's nets around the spares, for the record
+eco-picture: runs/eco_change.png
+runs/eco_change.png: $(ECO_FLOW)/def/6_final.def eco/picture.tcl
+	printf 'source eco/picture.tcl\nexit\n' > $(ECO_BUILD)/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
+	  DEF_FILE=$< IMAGE_FILE=$@ $(OPENROAD) -gui -no_splash -threads 4 $(ECO_BUILD)/picture.tcl > $(ECO_BUILD)/picture.log 2>&1
+	convert $@ -colors 32 PNG8:$@
