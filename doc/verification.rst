@@ -23,9 +23,11 @@ watchdog ends it otherwise (1.5 ms of simulated time, 3 ms for
 This document describes the bench of release 1.1. Release 1.0's RTL and
 bench stay in ``rtl/`` and ``tb/`` as they were released, and sign off the
 base layout. The 1.1 bench, with the checks of ``STATUS.link_paused``, the
-ADC FIFO overflow, SPI at 1 MHz and the ``status`` case, is the patch
+ADC FIFO overflow and SPI at 1 MHz, is the patch
 ``eco/link_paused_bench.patch``, which ``make eco-source`` applies together
-with the RTL patch to a copy in ``build/eco/source``. The sign-off of release
+with the RTL patch to a copy in ``build/eco/source``. Its new ``status``
+case stands with the others in ``tests/cases/``, where the simulations read
+them, and release 1.0's bench does not use it. The sign-off of release
 1.1 (``signoff/unfolder_chip_eco.toml``) runs it on that copy's RTL and on
 the changed layout's netlist.
 

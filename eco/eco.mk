@@ -12,7 +12,7 @@ ECO_SCRIPT := eco/link_paused.tcl
 ECO_BUILD := build/eco
 ECO_SOURCE := $(ECO_BUILD)/source
 ECO_FLOW := $(ECO_BUILD)/flow
-ECO_COPIED := rtl tb tests/cases tests/gen_cases.py design.json
+ECO_COPIED := rtl tb design.json
 ECO_SIGNOFF := unfolder_chip_eco
 
 .PHONY: eco eco-source eco-synth eco-layout eco-gds eco-final-timing eco-picture signoff-1.1 checks-1.1
@@ -22,9 +22,8 @@ $(call stamp,eco_source,$(ECO_COPIED),$(ECO_PATCHES) eco/relocate_design.py $(sh
 eco-source: $(ECO_SOURCE)/design.json
 
 $(ECO_SOURCE)/design.json: $(HASH_DIR)/eco_source
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/tests
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
 	cp -r rtl tb design.json $(ECO_SOURCE)/
-	cp -r tests/cases tests/gen_cases.py $(ECO_SOURCE)/tests/
 	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
 	$(PYTHON) eco/relocate_design.py $(ECO_SOURCE)/design.json $(ECO_SOURCE)/design.json.new $(ECO_SOURCE)
 	mv $(ECO_SOURCE)/design.json.new $@
@@ -53,6 +52,12 @@ eco-final-timing: eco-layout
 endif
 
 eco: eco-synth eco-gds eco-final-timing
+
+# Hand-off views of release 1.1, written by the flow's own recipes
+.PHONY: handoff
+handoff: eco
+	rm -rf $(HANDOFF_DIR)
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) -o $(ECO_FLOW)/def/6_final.def handoff-views
 
 # Sign-off of release 1.1 and the project's checks on its layout
 signoff-1.1: eco

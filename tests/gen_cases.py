@@ -278,6 +278,20 @@ def link_pause():
     return case
 
 
+def status():
+    # Address 0x7E puts an escape pair at the start of every frame. Six
+    # windows in a row keep the solver busy, so the frames come one solver
+    # window apart and the bench has time for its reads between them.
+    settings = Settings(trigger_enable=True, threshold=40, chip_address=0x7E)
+    case = Case("status", settings, kernel_sets()[:1], (170, 160), 0x400, seed=121)
+    at = PREFIX + 100
+    for _ in range(6):
+        case.pulse(at, photons=case.rng.randint(1, 3))
+        at += 150
+    case.length = at + 200
+    return case
+
+
 def reload():
     case = Case("reload", Settings(trigger_enable=True, threshold=40), kernel_sets(),
                 (200, 200), 0x400, seed=55)
@@ -430,7 +444,7 @@ def busy():
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     cases = [workload(), stitch("stitch_low", 0x380, 21), stitch("stitch_high", 0xC40, 22),
-             link_pause(), reload(), full_store(), resets(), baseline(), trigger(), busy()]
+             link_pause(), status(), reload(), full_store(), resets(), baseline(), trigger(), busy()]
     for case in cases:
         case.write()
     return 0
