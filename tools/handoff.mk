@@ -7,9 +7,10 @@ HANDOFF_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADD
 HANDOFF_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 HANDOFF_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 
-.PHONY: handoff
+.PHONY: handoff-views
 
-handoff: $(foreach corner,slow typ fast,$(HANDOFF_DIR)/unfolder_chip_$(corner).lib) $(FLOW_BUILD)/gds/unfolder_chip.gds
+# the views of the layout in FLOW_BUILD; make handoff gives those of the current release
+handoff-views: $(foreach corner,slow typ fast,$(HANDOFF_DIR)/unfolder_chip_$(corner).lib) $(FLOW_BUILD)/gds/unfolder_chip.gds
 	cp $(FLOW_BUILD)/gds/unfolder_chip.gds constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
 
