@@ -437,7 +437,6 @@ Weaknesses
   pause in the same cycle rests on that measurement.
 * In the random stimulus of ``link_pause`` a read or a clearing write during
   which a pause fell leaves ``link_paused`` unjudged for that read.
-* The bench was not run on a netlist for release 1.1 (gate-level runs).
 * Setting a set's tables while windows that name it are pending (mixed
   tables) is not checked, since the specification leaves which window sees
   the new words free.
@@ -468,6 +467,13 @@ after the run, and each passed.
      - ``signoff run signoff/unfolder_chip.toml --only mutants -j 4``
      - 26 of 30 over all modules, 20 of 20 in control logic, 3 more
        proved equivalent
+
+The sign-off of release 1.1, run eco_record (``signoff run
+signoff/unfolder_chip_eco.toml --record -j 8``), repeated them on the
+patched copy with the same outcome (bench 16 of 16 items, coverage 99.68%
+of lines and 98.66% of branches, mutants 26 of 30 and 20 of 20), and ran the
+bench on the changed layout's netlist in its gate-level runs (22 of 22
+items).
 
 The same 11 runs, on the same RTL and bench, also passed in the four-state
 simulator, where the random start state of ``resets`` and ``resets_spi``

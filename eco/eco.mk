@@ -60,7 +60,7 @@ handoff: eco
 	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) -o $(ECO_FLOW)/def/6_final.def handoff-views
 
 # Sign-off of release 1.1 and the project's checks on its layout
-signoff-1.1: eco
+signoff-1.1: base eco
 	@status=0; \
 	signoff run signoff/$(ECO_SIGNOFF).toml -j 8 || status=1; \
 	$(MAKE) --no-print-directory checks-1.1 || status=1; \
