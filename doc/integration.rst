@@ -72,14 +72,15 @@ them for that reason.
    * - Figure
      - Value
    * - power at the sustained workload, typical corner
-     - 48.3 mW, of which 18.8 mW in the pads and 6.6 mW in the clock tree
+     - 48.2 mW, of which 18.8 mW in the pads and 6.6 mW in the clock tree
    * - static drop, worst of VDD and VSS, each fed at its five pads
      - 2.17 mV, 0.18% of 1.2 V (limit 3%)
    * - DC current density in the power grid
-     - at most 23.1% of the technology LEF's limit
+     - at most 23.0% of the technology LEF's limit
 
-The power comes from the activity of the testbench's workload run, without
-cell delays, so glitch power is left out. The drop leaves out the pads' own
+The figures are release 1.1's (runs/release_1_1.rst), within 0.1 mW and
+0.1 point of release 1.0's. The power comes from the activity of the
+testbench's workload run, without cell delays, so glitch power is left out. The drop leaves out the pads' own
 current, and IOVDD and IOVSS are not analysed, since they feed no core cell.
 
 Board
@@ -154,13 +155,16 @@ reset directly.
 What is signed off
 ------------------
 
-The closed layout passed the whole sign-off command (run closure: timing in
+Release 1.1, release 1.0's layout with ``STATUS.link_paused`` added in
+metal only, passed the whole sign-off command from a clean clone (timing in
 both modes at the slow, typical and fast corners with extracted parasitics
 and 5% OCV, DRC with the density rules, LVS, gate-level simulation,
-equivalence, crossings, power and IR drop, and the sustained workload), and
-every check of the project's own (runs/closure.rst). Nothing stays open in
-``signoff/pending``. The release run and its record are in
-runs/release.rst.
+equivalence with the changed RTL, a comparison with release 1.0 that finds
+no cell added, removed, resized or moved, crossings, power and IR drop, and
+the sustained workload), its release bars, and every check of the project's
+own (runs/release_1_1.rst). Nothing stays open in ``signoff/pending``.
+Release 1.0's own sign-off and release are in runs/closure.rst and
+runs/release.rst. The hand-off views are those of release 1.1.
 
 Some figures rest on views that are less than a full model:
 

@@ -157,6 +157,34 @@ there are only a guide. Cell area is standard cells without pads and macros.
      - 0
      - 0
      - 633,734
+   * - eco1
+     - release 1.1: ``STATUS.link_paused`` on spare cells, metal only
+     - full sign-off, frozen failed on ``layers`` (Metal1 to TopMetal1
+       listed as held); record had no row
+     - 0.494
+     - 0
+     - 0.062
+     - 0
+     - 0
+     - 633,734
+   * - eco_record
+     - ``[frozen]`` holds TopVia2 and TopMetal2 only; bench of release 1.1
+     - full sign-off with ``--record``, SIGNOFF PASS
+     - 0.494
+     - 0
+     - 0.062
+     - 0
+     - 0
+     - 633,734
+   * - R1.1
+     - ``make signoff`` from a clean clone of 79a64be, then ``--release``
+     - full sign-off and release, SIGNOFF PASS
+     - 0.494
+     - 0
+     - 0.062
+     - 0
+     - 0
+     - 633,734
 
 From L1 on the figures are the sign-off command's (worst over both modes
 and all corners); before it they are the flow's at the slow corner.
@@ -174,5 +202,10 @@ Records
 * ``closure.rst``: the closure run (F4, F5 and closure), SIGNOFF PASS.
 * ``release.rst``: release 1.0, ``make signoff`` from a clean clone, the
   release run, the extra DRC rules and the strict antenna deck.
-* ``signoff.csv``: the main figures of the closure run, written by the
-  sign-off command's ``--record``.
+* ``release_1_1.rst``: release 1.1, the metal-only change on spare cells,
+  its sign-off, figures before and after, and the checks run once on it.
+* ``signoff.csv``: the main figures of the closure run (``unfolder_chip``)
+  and of eco_record (``unfolder_chip_eco``), written by the sign-off
+  command's ``--record``.
+* ``layout.png`` and ``eco_change.png``: release 1.1's layout, and the
+  change's nets over the cells around the spares.
