@@ -82,7 +82,12 @@ proc new_net {name} {
   return [odb::dbNet_create $::block $name]
 }
 
-# Spares used
+# Spares used. The framer's group lies 230 um from the link_clk register and
+# takes the pause and link_started; the register file's group lies 100 um from
+# the address decode and takes the clearing write and the sticky bit. A group
+# has two NANDs and one mux, so the third NAND and the STATUS mux come from
+# the SPI slave's group, 60 um below the register file's. The pause crosses
+# 440 um between the groups as one net. The stage prints each pin's distance.
 set started_flop spare_link_framer_0_flop_7
 set started_mux spare_link_framer_0_mux2_6
 set hold_nor spare_link_framer_0_nor2_2
