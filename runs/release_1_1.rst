@@ -202,9 +202,12 @@ bench, and the 1.1 bench reads ``STATUS`` more often, which moves it by
    * - ``clk`` skew shift, slow / fast (ns)
      - 0.555 / 0.213
      - 0.555 / 0.213
-   * - ``adc_clk`` and ``spi_sclk`` domain skew, slow (ns)
-     - 0.076 / 0.178
-     - 0.076 / 0.178
+   * - ``adc_clk`` and ``spi_sclk`` domain skew, slow / fast (ns)
+     - 0.076 / 0.178; 0.038 / 0.073
+     - 0.076 / 0.178; 0.038 / 0.073
+   * - ``adc_clk`` and ``spi_sclk`` domain insertion delay, slow / fast (ns)
+     - 1.719 / 1.879; 0.676 / 0.758
+     - 1.719 / 1.879; 0.676 / 0.758
    * - static IR drop, VDD / VSS
      - 0.181% / 0.150%
      - 0.181% / 0.150%
