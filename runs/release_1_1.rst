@@ -145,8 +145,8 @@ one changed item for each of them. Below Metal1, base_layers holds the
 cells in their places and the fill.
 
 Run eco_record (``signoff run signoff/unfolder_chip_eco.toml --record -j 8``
-on the layout that ``make eco`` built from commit 81ece91 and the bench
-fix after it) ended::
+on the layout that ``make eco`` built from commit 1bb1b43, with the bench
+of that commit) ended::
 
    SIGNOFF PASS unfolder_chip_eco: 30 passed; not applicable: rebuilt, levels, faults, record
    PASS  frozen       9 of 9 items passed
