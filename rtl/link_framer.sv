@@ -18,7 +18,8 @@ module link_framer (
   output logic [3:0]  link_data,
   output logic        link_clk,
   input  logic        clear_counters,
-  output logic [15:0] sent_frames
+  output logic [15:0] sent_frames,
+  output logic        link_pause
 );
 
   localparam logic [7:0] FLAG = 8'h7E;
@@ -71,6 +72,7 @@ module link_framer (
   logic        second_nibble;
   logic [3:0]  high_nibble;
   logic        take;
+  logic        link_started;
 
   // Prefetch, up to two words queued or in flight
   assign read_issued = buffer_read_request & buffer_read_grant;
@@ -258,6 +260,21 @@ module link_framer (
       link_clk <= 1'b1;
     end
   end
+
+  // The link is paused in a cycle in which link_clk is low at an octet
+  // boundary and stays low for a low synchronized link_ready, wherever the
+  // octet lies: in a frame, in an escape pair or in flag fill. The wait from
+  // reset to the first rising edge of link_clk is no pause, so that the
+  // synchronizer's reset value does not count as one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_started <= 1'b0;
+    end else if (link_clk) begin
+      link_started <= 1'b1;
+    end
+  end
+
+  assign link_pause = link_started & ~link_clk & ~second_nibble & ~ready;
 
   // A frame counts as sent when its closing flag goes out, a clear in the
   // same cycle acts first

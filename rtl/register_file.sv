@@ -24,6 +24,7 @@ module register_file (
   input  logic        busy,
   input  logic        baseline_settled,
   input  logic        fifo_overflow,
+  input  logic        link_pause,
   input  logic [7:0]  sets_stored,
   input  logic        solver_active,
   input  logic [2:0]  active_set,
@@ -88,6 +89,7 @@ module register_file (
   logic        table_access;
   logic [7:0]  sets_in_use;
   logic [15:0] read_value;
+  logic        link_paused;
 
   // Settings
   always_ff @(posedge clk or negedge rst_n) begin
@@ -130,6 +132,18 @@ module register_file (
       clear_counters <= 1'b0;
     end else begin
       clear_counters <= reg_write & (reg_address == CLEAR) & reg_write_data[0];
+    end
+  end
+
+  // STATUS.link_paused: set by every cycle of a link pause, cleared by a
+  // write of CLEAR with bit 1 set; a pause in the cycle of that write wins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_paused <= 1'b0;
+    end else if (link_pause) begin
+      link_paused <= 1'b1;
+    end else if (reg_write & (reg_address == CLEAR) & reg_write_data[1]) begin
+      link_paused <= 1'b0;
     end
   end
 
@@ -185,7 +199,7 @@ module register_file (
       BASELINE_HOLDOFF: read_value = {8'd0, baseline_holdoff};
       BASELINE_STUCK: read_value = baseline_stuck;
       TABLE_ADDRESS: read_value = {7'd0, table_address};
-      STATUS: read_value = {sets_in_use, 5'd0, fifo_overflow, baseline_settled, busy};
+      STATUS: read_value = {sets_in_use, 4'd0, link_paused, fifo_overflow, baseline_settled, busy};
       STORED_WINDOWS: read_value = {10'd0, stored_windows};
       DROPPED_WINDOWS: read_value = dropped_windows;
       SOLVED_WINDOWS: read_value = solved_windows;

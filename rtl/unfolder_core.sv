@@ -353,6 +353,7 @@ module unfolder_core (
 
   // Link framer
   logic [3:0] link_data_functional;
+  logic       link_pause;
 
   link_framer u_link_framer (
     .clk(clk),
@@ -369,7 +370,8 @@ module unfolder_core (
     .link_data(link_data_functional),
     .link_clk(link_clk),
     .clear_counters(clear_counters),
-    .sent_frames(sent_frames)
+    .sent_frames(sent_frames),
+    .link_pause(link_pause)
   );
 
   // Scan outputs share the link data pads
@@ -427,6 +429,7 @@ module unfolder_core (
     .busy(store_full),
     .baseline_settled(baseline_settled),
     .fifo_overflow(fifo_overflow),
+    .link_pause(link_pause),
     .sets_stored(sets_stored),
     .solver_active(solver_active),
     .active_set(active_set),
