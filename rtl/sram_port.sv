@@ -31,18 +31,36 @@ module sram_port #(
     end
   end
 
+  // The pins change only for an access, so that an idle macro sees no toggles
   always_ff @(posedge clk) begin
-    macro_address <= address;
-    macro_write_data <= write_data;
+    if (enable) begin
+      macro_address <= address;
+    end
+    if (enable && write) begin
+      macro_write_data <= write_data;
+    end
   end
 
   assign macro_enable = enable_q;
   assign macro_write = enable_q & write_q;
   assign macro_read = enable_q & ~write_q;
 
-  // Output register next to the macro
+  // Output register next to the macro. It loads only in the cycle after a
+  // read, and holds that word until the next read.
+  logic read_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= macro_read;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    read_data <= macro_read_data;
+    if (read_q) begin
+      read_data <= macro_read_data;
+    end
   end
 
 endmodule
