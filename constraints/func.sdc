@@ -73,8 +73,20 @@ set_multicycle_path -hold -start 1 -from [get_clocks clk] -to $link_data
 set async_inputs [get_ports {rst_n ts_sync veto link_ready}]
 set_input_delay -clock clk -min 0.0 $async_inputs
 set_input_delay -clock clk -max 2.0 $async_inputs
-set_max_delay -ignore_clock_latency 8.333 -from $async_inputs
-set_false_path -hold -from $async_inputs
+set_max_delay -ignore_clock_latency 8.333 -from [get_ports {ts_sync veto link_ready}]
+set_false_path -hold -from [get_ports {ts_sync veto link_ready}]
+
+# Synthesis turns register enables into clock gates only behind a reset that
+# it can time, and it keeps the logic of a port under case analysis. So it
+# reads rst_n as a plain input, and test_mode and scan_en with an input delay.
+# The layout and sign-off read the exceptions.
+if {[info exists ::synthesis] && $::synthesis} {
+  set_input_delay -clock clk -min 0.0 [get_ports {test_mode scan_en}]
+  set_input_delay -clock clk -max 2.0 [get_ports {test_mode scan_en}]
+} else {
+  set_max_delay -ignore_clock_latency 8.333 -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
+}
 
 # busy
 # The board synchronizes busy, which holds each level for at least 8 clk

@@ -30,3 +30,67 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "Scan swap: $swapped flops now sg13g2_sdfrbpq_1"
+
+# Clock gates that synthesis made from register enables come with their test
+# enable tied low, at times through buffers. Joined to scan_en, they open in
+# scan shift, so that every chain shifts through the registers behind them.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set joined 0
+set constants {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set test_enable [$inst findITerm SCE]
+  set net [$test_enable getNet]
+  if {$net eq "NULL" || $net eq $scan_enable} {
+    continue
+  }
+  set driver [net_driver $net]
+  while {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    dict set constants [$driver getName] $driver
+    set driver [net_driver [[$driver findITerm A] getNet]]
+  }
+  if {$driver eq "" || [[$driver getMaster] getName] ne "sg13g2_tielo"} {
+    puts "Error: clock gate [$inst getName] has its test enable on [$net getName], neither scan_en nor tied low"
+    exit 1
+  }
+  dict set constants [$driver getName] $driver
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr joined
+}
+
+# Ties and buffers that now drive nothing go, with their nets
+set removed 0
+set changed 1
+while {$changed} {
+  set changed 0
+  dict for {name cell} $constants {
+    set output ""
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      dict unset constants $name
+      odb::dbInst_destroy $cell
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set changed 1
+    }
+  }
+}
+puts "Scan swap: $joined clock gates joined to scan_en, $removed tie cells and buffers removed"
