@@ -24,8 +24,13 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# constraints
+# constraints, read as synthesis sees them (see the functional SDC)
+set ::synthesis 1
 read_sdc $env(SYNTH_SDC)
+
+# Register enables become clock gates with a test enable. The gate cell's SCE
+# comes out tied low, and the floorplan joins it to scan_en.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 6 -max_bits 32
 
 synthesize
 
