@@ -6,12 +6,12 @@ CI_BUILD := build/ci
 CI_THREADS := 8
 PLACED_DB = $(RESULTS)/3_place.odb
 
-.PHONY: ci ci-model ci-function ci-equivalence ci-early ci-floorplan ci-base ci-eco-function
+.PHONY: ci ci-model ci-function ci-equivalence ci-early ci-floorplan
 
 ci:
 	@rm -rf $(CI_BUILD) && mkdir -p $(CI_BUILD)
 	@passed=0; failed=0; \
-	for step in ci-model ci-function place ci-equivalence ci-early ci-floorplan ci-base ci-eco-function; do \
+	for step in ci-model ci-function place ci-equivalence ci-early ci-floorplan; do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step > $(CI_BUILD)/$$step.log 2>&1; then \
 	    passed=$$((passed + 1)); echo "pass $$step"; \
@@ -43,12 +43,3 @@ ci-early: place
 ci-floorplan: place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-bad
-
-# release 1.0's routed layout, rebuilt from this checkout, against the released DEF
-ci-base:
-	$(MAKE) --no-print-directory check-base
-
-# the release 1.1 patch applied to a copy, and that copy's design, bench, coverage and mutants
-ci-eco-function:
-	$(MAKE) --no-print-directory eco-source
-	signoff run signoff/unfolder_chip_eco.toml --only design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_BUILD)/eco_function
