@@ -11,3 +11,9 @@ build = "build/flow"
 # release of over 10,000 cells leaves them out as well
 [decks]
 extra_rules = false
+
+# Release 2.0 draws at least 10% less than release 1.1's 48.22 mW in the
+# sustained workload
+[[goal]]
+figure = "power_mw"
+max = 43.4
