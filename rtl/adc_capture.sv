@@ -3,6 +3,7 @@
 // at most one entry every second cycle, which matches the ADC rate exactly, so
 // the FIFO level stays where the clock phase put it after reset.
 module adc_capture (
+  input  logic        scan_en,
   input  logic        adc_clk,
   input  logic        adc_rst_n,
   input  logic [11:0] adc_hg,
@@ -65,6 +66,7 @@ module adc_capture (
   async_fifo #(
     .WIDTH(25)
   ) u_fifo (
+    .scan_en(scan_en),
     .write_clk(adc_clk),
     .write_rst_n(adc_rst_n),
     .write_enable(captured_valid),

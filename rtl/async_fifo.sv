@@ -5,6 +5,7 @@
 module async_fifo #(
   parameter int WIDTH = 25
 ) (
+  input  logic             scan_en,
   input  logic             write_clk,
   input  logic             write_rst_n,
   input  logic             write_enable,
@@ -45,9 +46,19 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (push) begin
-      entries[write_pointer[2:0]] <= write_data;
+  // Each entry is clocked only when it is written, once in eight pushes
+  for (genvar entry = 0; entry < 8; entry++) begin : gen_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk(write_clk),
+      .enable(push && write_pointer[2:0] == 3'(entry)),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[entry] <= write_data;
     end
   end
 

@@ -1,6 +1,7 @@
 module front_end (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        sample_valid,
   input  logic [11:0] sample_hg,
   input  logic [11:0] sample_lg,
@@ -86,6 +87,7 @@ module front_end (
   trigger u_trigger (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .stitched_valid(stitched_valid),
     .stitched(stitched),
     .stitched_saturated(stitched_saturated),

@@ -7,6 +7,7 @@
 module trigger (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               stitched_valid,
   input  logic signed [15:0] stitched,
   input  logic               stitched_saturated,
@@ -260,6 +261,7 @@ module trigger (
   window_queue u_window_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .allocate(opening),
     .allocate_set(pending_set),
     .allocate_slot(allocate_slot),

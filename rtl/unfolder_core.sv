@@ -87,6 +87,7 @@ module unfolder_core (
   logic        sample_sync;
 
   adc_capture u_adc_capture (
+    .scan_en(scan_en),
     .adc_clk(adc_clock),
     .adc_rst_n(adc_rst_n),
     .adc_hg(adc_hg),
@@ -117,6 +118,7 @@ module unfolder_core (
   front_end u_front_end (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .sample_valid(sample_valid),
     .sample_hg(sample_hg),
     .sample_lg(sample_lg),

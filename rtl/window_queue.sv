@@ -5,6 +5,7 @@
 module window_queue (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       allocate,
   input  logic [2:0] allocate_set,
   output logic [4:0] allocate_slot,
@@ -53,25 +54,41 @@ module window_queue (
   assign full = allocated[5];
   assign window_available = stored_windows != 6'd0;
 
-  // Sets of the allocated slots
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      occupied <= 32'd0;
-    end else begin
-      for (int slot = 0; slot < 32; slot++) begin
-        if (allocate && allocate_slot == 5'(slot)) begin
-          occupied[slot] <= 1'b1;
-        end else if (release_oldest && window_slot == 5'(slot)) begin
-          occupied[slot] <= 1'b0;
-        end
-      end
+  // Sets of the allocated slots. Their clock runs only in a cycle that
+  // allocates or releases a slot, since no other cycle changes them.
+  logic        slot_clk;
+  logic [31:0] occupied_next;
+  logic [2:0]  slot_set_next [32];
+
+  clock_gate u_slot_gate (
+    .clk(clk),
+    .enable(allocate | release_oldest),
+    .scan_en(scan_en),
+    .gated_clk(slot_clk)
+  );
+
+  always_comb begin
+    occupied_next = occupied;
+    slot_set_next = slot_set;
+    if (release_oldest) begin
+      occupied_next[window_slot] = 1'b0;
+    end
+    if (allocate) begin
+      occupied_next[allocate_slot] = 1'b1;
+      slot_set_next[allocate_slot] = allocate_set;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (allocate) begin
-      slot_set[allocate_slot] <= allocate_set;
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      occupied <= 32'd0;
+    end else begin
+      occupied <= occupied_next;
     end
+  end
+
+  always_ff @(posedge slot_clk) begin
+    slot_set <= slot_set_next;
   end
 
   always_comb begin
