@@ -53,12 +53,32 @@ set side [expr {max(sqrt($area / ($::env(CORE_UTILIZATION_START) / 100.0)), $::e
 set core_width [expr {ceil($side / $site_width) * $site_width}]
 set core_height [expr {ceil($side / $row_height) * $row_height}]
 
+# A released core outline stays while the start utilization is within a point
+# of the target, so that the die and the pad ring stay as released too.
+if {[info exists ::env(CORE_KEPT)]} {
+  lassign $::env(CORE_KEPT) kept_width kept_height
+  set kept_utilization [expr {100 * $area / ($kept_width * $kept_height)}]
+  if {abs($kept_utilization - $::env(CORE_UTILIZATION_START)) <= 1.0} {
+    set core_width $kept_width
+    set core_height $kept_height
+  }
+  puts [format "Core sizing: released core %.2f x %.2f um at %.1f%% %s" $kept_width $kept_height \
+    $kept_utilization [expr {$core_width == $kept_width ? "kept" : "resized"}]]
+}
+
 # Each side holds 16 pads of 80 um between the corner cells, with at least 2 um
 # between neighbours for fillers, so a small core still gets a full pad ring.
 set pad_ring [expr {$::env(IO_SEALRING_OFFSET) + $::env(IO_BONDPAD_SIZE) + $::env(IO_LENGTH)}]
 set margin [expr {$pad_ring + $::env(CORE_TO_PADS)}]
 set die [expr {ceil(max($core_width, $core_height) + 2 * $margin)}]
 set die [expr {max($die, 2 * $pad_ring + 16 * 80 + 17 * 2)}]
+if {[info exists ::env(DIE_KEPT)]} {
+  if {$die > $::env(DIE_KEPT)} {
+    puts "Error: the core needs a die of $die um, over the released $::env(DIE_KEPT) um"
+    exit 1
+  }
+  set die $::env(DIE_KEPT)
+}
 
 set core_x [expr {round(($die - $core_width) / 2 / $site_width) * $site_width}]
 set core_y [expr {round(($die - $core_height) / 2 / $row_height) * $row_height}]

@@ -155,8 +155,8 @@ def main():
             area += lef["size"][0] * lef["size"][1]
     target = float(settings["CORE_UTILIZATION_START"])
     utilization = 100.0 * area / core_area
-    report(abs(utilization - target) <= 0.5,
-           "utilization at the start %.1f%% (target %.0f%% within 0.5), core %.1f x %.1f um"
+    report(abs(utilization - target) <= 1.0,
+           "utilization at the start %.1f%% (target %.0f%% within a point), core %.1f x %.1f um"
            % (utilization, target, core[2] - core[0], core[3] - core[1]))
 
     # macros: orientation, rows, order and keep-outs
