@@ -52,6 +52,8 @@ module solver (
   logic [1:0] lane_group;
   logic lane_residual;
   logic lane_phase;
+  logic lane_issue;
+  logic lane_prepare;
   logic [1:0] head_group;
   logic [5:0] column;
   logic accumulate;
@@ -103,6 +105,8 @@ module solver (
     .lane_group(lane_group),
     .lane_residual(lane_residual),
     .lane_phase(lane_phase),
+    .lane_issue(lane_issue),
+    .lane_prepare(lane_prepare),
     .column(column),
     .accumulate(accumulate),
     .first(first),
@@ -169,6 +173,8 @@ module solver (
       .phase_next(lane_phase),
       .group_next(lane_group),
       .residual_next(lane_residual),
+      .issue_next(lane_issue),
+      .prepare_next(lane_prepare),
       .delta(delta),
       .column(column),
       .product(products[l]),

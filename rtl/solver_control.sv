@@ -39,6 +39,8 @@ module solver_control (
   output logic [1:0] lane_group,
   output logic lane_residual,
   output logic lane_phase,
+  output logic lane_issue,
+  output logic lane_prepare,
   output logic [5:0] column,
   output logic accumulate,
   output logic first,
@@ -347,6 +349,18 @@ module solver_control (
   assign lane_group = dot_pass_next ? step_next[1:0] : 2'(step_next - 4'(GROUPS + 5));
   assign lane_residual = residual_pass_next;
   assign lane_phase = update_next[0];
+  assign lane_issue = dot_pass_next || residual_pass_next;
+
+  // Lane load enables, each registered in the lane. The operands load in the
+  // cycles of the two passes, and the selects in the cycle before each. Whether
+  // an update follows the window load or a stall is not known that early, so
+  // the selects load through every cycle of both.
+  logic issue_follows;
+
+  assign issue_follows = step_next == 4'(LastStep) || step_next < 4'(GROUPS - 1)
+      || (step_next >= 4'(GROUPS + 4) && step_next <= 4'(2 * GROUPS + 3));
+  assign lane_prepare = (running_next && issue_follows) || state_next == Load
+      || (state_next == Sweep && !running_next) || (state_next == Realign && realign_next == 4'd15);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -5,6 +5,8 @@
 // multiply. The head value of the residual pass travels with its product,
 // which is safe because no position of a group is written before the group's
 // own write, and the rounded correction is subtracted from it for the ring.
+// Every register bank loads only in the cycles whose value is used, so the
+// lane holds still between issues and while the solver is idle.
 module solver_lane #(
   parameter int LANE = 0
 ) (
@@ -15,6 +17,8 @@ module solver_lane #(
   input  logic phase_next,
   input  logic [1:0] group_next,
   input  logic residual_next,
+  input  logic issue_next,
+  input  logic prepare_next,
   input  logic [16:0] delta,
   input  logic [5:0] column,
   output logic [33:0] product,
@@ -29,13 +33,36 @@ module solver_lane #(
   logic [1:0] tap_group;
   logic residual;
 
+  // Load enables, registered so that they settle early for the clock gates
+  logic prepare;
+  logic issue;
+  logic product_load;
+  logic head_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prepare <= 1'b0;
+      issue <= 1'b0;
+      product_load <= 1'b0;
+      head_load <= 1'b0;
+    end else begin
+      prepare <= prepare_next;
+      issue <= issue_next;
+      product_load <= issue;
+      head_load <= issue && residual;
+    end
+  end
+
+  // The selects load only in the cycle before an issue and keep their last
+  // decode in between, so residual is qualified by issue wherever it gates a
+  // load.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_select <= GROUPS'(1);
       tap_select <= (2 * GROUPS)'(1);
       tap_group <= 2'd0;
       residual <= 1'b0;
-    end else begin
+    end else if (prepare) begin
       for (int g = 0; g < GROUPS; g++) begin
         head_select[g] <= group_next == 2'(g);
         tap_select[0][g] <= !phase_next && group_next == 2'(g);
@@ -76,11 +103,28 @@ module solver_lane #(
   assign position = {1'b0, column} + 7'(tap_group) * 7'(LANES) + 7'(LANE);
 
   always_ff @(posedge clk) begin
-    multiplicand_q <= multiplicand;
-    tap_q <= position > 7'd63 ? 16'sd0 : tap;
-    head_operand <= head_selected;
-    product_q <= multiplicand_q * tap_q;
-    head_product <= head_operand;
+    if (issue) begin
+      multiplicand_q <= multiplicand;
+      tap_q <= position > 7'd63 ? 16'sd0 : tap;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue && residual) begin
+      head_operand <= head_selected;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_load) begin
+      product_q <= multiplicand_q * tap_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_product <= head_operand;
+    end
   end
 
   assign product = product_q;
