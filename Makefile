@@ -4,6 +4,7 @@
 
 include tools/flow.mk
 include tools/handoff.mk
+include tools/power.mk
 include scripts/checks.mk
 include scripts/ci.mk
 

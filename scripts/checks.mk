@@ -28,7 +28,8 @@ SIGNOFF_RUN ?= unfolder_chip
 SIGNOFF_RUN_DIR = build/signoff/$(SIGNOFF_RUN)
 
 CHECK_TARGETS = check-clock check-hold-area check-utilization check-topmetal2 check-current-density \
-                check-clock-slew check-reset-x check-scan-shift check-pad-list check-signal-topmetal2
+                check-clock-slew check-reset-x check-scan-shift check-pad-list check-signal-topmetal2 \
+                check-power-lowrate
 
 .PHONY: checks checks-bad $(CHECK_TARGETS) $(addsuffix -bad,$(CHECK_TARGETS))
 
@@ -99,6 +100,18 @@ check-pad-list:
 	$(CHECKS_PYTHON) scripts/pad_list.py --measure --check --layout $(CHECKS_FLOW) --signoff $(SIGNOFF_RUN_DIR) && \
 	  echo "pad list: doc/pad_list.rst is up to date: pass"
 
+# Low-rate power of the final layout, at least 25% below release 1.1's 45.292 mW
+# from the same bench and script on release 1.1's layout (runs/power.rst)
+LOWRATE_REFERENCE_MW = 45.2917
+LOWRATE_CUT_PCT = 25
+CHECKS_POWER = $(CHECKS_DIR)/power
+check-power-lowrate:
+	@test -n "$(FINAL_DEF)" || { echo "low-rate power: cannot run: no layout in $(CHECKS_FLOW)/def"; exit 1; }
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory power-lowrate POWER_BUILD=$(CHECKS_POWER) \
+	  POWER_DEF=$(CHECKS_FLOW)/def/6_final.def POWER_SPEF=$(CHECKS_FLOW)/final_timing/typ_1p20V_25C.spef
+	$(CHECKS_PYTHON) scripts/check_power.py --total $(CHECKS_POWER)/lowrate/power/total.txt \
+	  --reference $(LOWRATE_REFERENCE_MW) --cut $(LOWRATE_CUT_PCT) --label "low-rate power"
+
 # Each check on its bad input from tests/cases, which it must fail
 checks-bad:
 	@mkdir -p $(CHECKS_DIR)/bad; missed=0; \
@@ -113,6 +126,10 @@ checks-bad:
 	  fi; \
 	done; \
 	exit $$missed
+
+check-power-lowrate-bad:
+	$(CHECKS_PYTHON) scripts/check_power.py --total tests/cases/power_lowrate_release_1_1.txt \
+	  --reference $(LOWRATE_REFERENCE_MW) --cut $(LOWRATE_CUT_PCT) --label "low-rate power"
 
 check-clock-bad:
 	$(CHECKS_PYTHON) scripts/clock_report.py --def none --signoff-dir none --platform-dir none --kit-dir none \

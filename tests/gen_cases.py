@@ -35,6 +35,7 @@ OP_EVENT_TABLE = 0x6
 OP_END = 0xF
 
 # Sample word flags
+FLAG_LOOP = 1 << 26
 FLAG_REPEAT = 1 << 27
 FLAG_SYNC = 1 << 28
 FLAG_VETO = 1 << 29
@@ -73,6 +74,7 @@ class Case:
         self.veto_spans = []
         self.sync_marks = [PREFIX]
         self.length = 0
+        self.period = 0
         self.noise = 1.0
         self.absolute = False
         self.repeat = False
@@ -87,9 +89,12 @@ class Case:
     def samples(self):
         body_length = self.length - PREFIX
         photons = [(t - PREFIX, a) for t, a in self.photons]
-        body = pulse_samples(body_length, photons, pedestal_hg=self.pedestal[0],
+        body = pulse_samples(self.period or body_length, photons, pedestal_hg=self.pedestal[0],
                              pedestal_lg=self.pedestal[1], gain_ratio=self.gain_ratio,
                              noise=self.noise, seed=self.seed)
+        if self.period:
+            assert body_length % self.period == 0, f"{self.name}: length is not whole periods"
+            body *= body_length // self.period
         out = [self.pedestal] * PREFIX + body
         for start, offset_hg, offset_lg in self.steps:
             for n in range(start, self.length):
@@ -161,6 +166,8 @@ class Case:
         sample_words = [flags[n] | hg << 12 | lg for n, (hg, lg) in enumerate(samples)]
         if self.repeat:
             sample_words = repeat_runs(sample_words)
+        if self.period:
+            sample_words = loop_period(self, sample_words)
         sample_words.append(FLAG_END)
 
         window_words = [len(windows)]
@@ -210,6 +217,18 @@ def repeat_runs(words, shortest=16):
             out += words[n:end]
         n = end
     return out
+
+
+def loop_period(case, words):
+    # The file holds the prefix and one period, then a loop word that sends
+    # the player back to the period's first word (bits 15 to 0) for the
+    # passes left (bits 23 to 16). A player that knows no loop stops there,
+    # as at an end word.
+    passes = (len(words) - PREFIX) // case.period
+    period = words[PREFIX:PREFIX + case.period]
+    assert words[PREFIX:] == period * passes, f"{case.name}: the periods differ, flags inside them?"
+    assert passes < 256 and PREFIX < 1 << 16
+    return words[:PREFIX + case.period] + [FLAG_END | FLAG_LOOP | (passes - 1) << 16 | PREFIX]
 
 
 def check_quiet_events(case, trace):
@@ -441,10 +460,25 @@ def busy():
     return case
 
 
+def lowrate():
+    # Single photons at 5 kHz, one every 12,000 samples, on the workload's
+    # pedestal and noise, for the power bench. Noise and pulse repeat with
+    # the period, so every window is the same but for its timestamp. The
+    # sync mark sits in the prefix, so that no period carries a flag.
+    case = Case("lowrate", Settings(trigger_enable=True, threshold=40), kernel_sets()[:1],
+                (200, 200), 0x400, seed=131)
+    case.period = 12000
+    case.sync_marks = [PREFIX - 8]
+    case.pulse(PREFIX + 1000, photons=1)
+    case.length = PREFIX + 8 * case.period
+    return case
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     cases = [workload(), stitch("stitch_low", 0x380, 21), stitch("stitch_high", 0xC40, 22),
-             link_pause(), status(), reload(), full_store(), resets(), baseline(), trigger(), busy()]
+             link_pause(), status(), reload(), full_store(), resets(), baseline(), trigger(), busy(),
+             lowrate()]
     for case in cases:
         case.write()
     return 0
