@@ -69,7 +69,7 @@ power-tb-workload: $(POWER_BUILD)/tb_workload/breakdown.rst
 $(POWER_BUILD)/models/cells.v: $(POWER_STAMP)
 	mkdir -p $(dir $@)
 	$(POWER_YOSYS) -q -l $(POWER_BUILD)/models/yosys.log \
-	  -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.new"
+	  -p "$(foreach lib,$(POWER_CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.new"
 	mv $@.new $@
 
 # OpenSTA takes no activity on the SRAMs' read data, nor on the nets after it,
