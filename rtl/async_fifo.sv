@@ -57,9 +57,13 @@ module async_fifo #(
       .gated_clk(entry_clk)
     );
 
+    logic [WIDTH-1:0] value;
+
     always_ff @(posedge entry_clk) begin
-      entries[entry] <= write_data;
+      value <= write_data;
     end
+
+    assign entries[entry] = value;
   end
 
   // Read side

@@ -21,7 +21,7 @@ module window_queue (
 
   logic [5:0]  allocated;
   logic [31:0] occupied;
-  logic [2:0]  slot_set [32];
+  logic [31:0][2:0] slot_set;
 
   // Counts and pointers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -58,7 +58,7 @@ module window_queue (
   // allocates or releases a slot, since no other cycle changes them.
   logic        slot_clk;
   logic [31:0] occupied_next;
-  logic [2:0]  slot_set_next [32];
+  logic [31:0][2:0] slot_set_next;
 
   clock_gate u_slot_gate (
     .clk(clk),

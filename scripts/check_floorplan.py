@@ -276,6 +276,11 @@ def main():
     off = [name for name, component in flops.items()
            if component["master"] in SCAN_FLOPS and not from_scan_enable(pins.get((name, "SCE")))]
     report(scan_enable is not None and not off, "scan enables driven from the scan_en pad (%d not)" % len(off))
+    # every clock gate opens in scan shift, so that the chains shift through the registers behind it
+    gates = [name for name, component in placed["components"].items() if component["master"] == "sg13g2_slgcp_1"]
+    closed = [name for name in gates if not from_scan_enable(pins.get((name, "SCE")))]
+    report(gates and not closed, "clock gates' test enables driven from the scan_en pad (%d gates, %d not)"
+           % (len(gates), len(closed)))
     scan_in = pins.get(("pad_scan_in_0.u_cell", "p2c"))
     stitched = scan_in in placed["nets"] and any(pin == "SCD" for inst, pin in placed["nets"][scan_in]["pins"])
     if not stitched:

@@ -63,7 +63,7 @@ reason = "Gray-coded FIFO pointers, each into a two-flop synchronizer on the oth
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_adc_capture.u_fifo.entries*"]
+from = ["u_core.u_adc_capture.u_fifo.gen_entry*"]
 reason = "FIFO words, read only once the synchronized write pointer shows them written"
 
 [[crossing]]
