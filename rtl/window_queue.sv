@@ -55,14 +55,17 @@ module window_queue (
   assign window_available = stored_windows != 6'd0;
 
   // Sets of the allocated slots. Their clock runs only in a cycle that
-  // allocates or releases a slot, since no other cycle changes them.
+  // allocates or releases a slot, since no other cycle changes them, and
+  // through reset, so that a simulator that starts the reset low with no
+  // falling edge still clears them at a clock edge, as it does every other
+  // register with a reset.
   logic        slot_clk;
   logic [31:0] occupied_next;
   logic [31:0][2:0] slot_set_next;
 
   clock_gate u_slot_gate (
     .clk(clk),
-    .enable(allocate | release_oldest),
+    .enable(allocate | release_oldest | !rst_n),
     .scan_en(scan_en),
     .gated_clk(slot_clk)
   );
