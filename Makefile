@@ -7,6 +7,7 @@ include tools/handoff.mk
 include tools/power.mk
 include scripts/checks.mk
 include scripts/ci.mk
+include scripts/unit.mk
 
 # Whole sign-off of the current release: the layout from RTL to a sealed,
 # filled GDS, the sign-off command on it, then the project's own checks on the

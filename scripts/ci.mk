@@ -6,12 +6,12 @@ CI_BUILD := build/ci
 CI_THREADS := 8
 PLACED_DB = $(RESULTS)/3_place.odb
 
-.PHONY: ci ci-model ci-function ci-equivalence ci-early ci-floorplan
+.PHONY: ci ci-model ci-function ci-unit ci-equivalence ci-early ci-floorplan
 
 ci:
 	@rm -rf $(CI_BUILD) && mkdir -p $(CI_BUILD)
 	@passed=0; failed=0; \
-	for step in ci-model ci-function place ci-equivalence ci-early ci-floorplan; do \
+	for step in ci-model ci-function ci-unit place ci-equivalence ci-early ci-floorplan; do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step > $(CI_BUILD)/$$step.log 2>&1; then \
 	    passed=$$((passed + 1)); echo "pass $$step"; \
@@ -30,6 +30,11 @@ ci-model:
 # design, bench, coverage and mutants by the sign-off command
 ci-function:
 	signoff run signoff/unfolder_chip.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_BUILD)/function
+
+# unit tests of the clock-gated logic, and the FIFO test's failure on a planted fault
+ci-unit:
+	$(MAKE) --no-print-directory unit-tests UNIT_BUILD=$(CI_BUILD)/unit
+	$(MAKE) --no-print-directory unit-tests-bad UNIT_BUILD=$(CI_BUILD)/unit
 
 # the placed netlist against the RTL
 ci-equivalence: place

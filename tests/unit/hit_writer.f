@@ -1,0 +1,2 @@
+rtl/hit_writer.sv
+tests/unit/hit_writer_tb.sv

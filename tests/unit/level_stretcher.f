@@ -1,0 +1,2 @@
+rtl/level_stretcher.sv
+tests/unit/level_stretcher_tb.sv

@@ -1,0 +1,6 @@
+-DFUNCTIONAL
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+rtl/sram_port.sv
+rtl/sram_64x64.sv
+tests/unit/sram_port_tb.sv

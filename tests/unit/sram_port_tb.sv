@@ -1,0 +1,231 @@
+// Coefficient SRAM wrapper (sram_64x64 with its sram_port) against a memory model, macro pins included
+`timescale 1ns / 1ps
+module sram_port_tb;
+
+  localparam realtime HALF = 4.1665ns;
+  localparam int CYCLES = 20000;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        enable = 1'b0;
+  logic        write = 1'b0;
+  logic [5:0]  address = '0;
+  logic [63:0] write_data = '0;
+  logic [63:0] read_data;
+
+  sram_64x64 dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(enable),
+    .write(write),
+    .address(address),
+    .write_data(write_data),
+    .read_data(read_data)
+  );
+
+  always #(HALF) clk = ~clk;
+
+  // Macro pins
+  wire        macro_men = dut.u_sram.A_MEN;
+  wire        macro_wen = dut.u_sram.A_WEN;
+  wire        macro_ren = dut.u_sram.A_REN;
+  wire [5:0]  macro_address = dut.u_sram.A_ADDR;
+  wire [63:0] macro_din = dut.u_sram.A_DIN;
+
+  // Model. A request taken at an edge reaches the macro at the next edge, and
+  // a read's word reaches read_data at the edge after that.
+  logic [63:0] memory[64];
+  bit          known[64];
+  bit          request_pending = 1'b0;
+  bit          request_write;
+  logic [5:0]  request_address;
+  logic [63:0] request_data;
+  bit          read_pending = 1'b0;
+  bit          read_pending_known;
+  logic [63:0] read_pending_word;
+  bit          expected_known = 1'b0;
+  logic [63:0] expected_word;
+  logic [5:0]  pin_address;
+  bit          pin_address_known = 1'b0;
+  logic [63:0] pin_data;
+  bit          pin_data_known = 1'b0;
+
+  int errors = 0;
+  int reads = 0;
+  int writes = 0;
+  int idles = 0;
+  int read_after_write = 0;
+  int checked_reads = 0;
+  int resets_in_write = 0;
+  int resets_in_read = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20) begin
+      $error("sram_port: %s at %0t", message, $realtime);
+    end
+  endtask
+
+  // Reset cuts every access under way. A write that has not reached the macro
+  // leaves its word unknown, since the specification leaves the contents open.
+  always @(negedge rst_n) begin
+    if (request_pending && request_write) begin
+      known[request_address] = 1'b0;
+      resets_in_write++;
+    end
+    if ((request_pending && !request_write) || read_pending) begin
+      expected_known = 1'b0;
+      resets_in_read++;
+    end
+    request_pending = 1'b0;
+    read_pending = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (read_pending) begin
+        expected_known = read_pending_known;
+        expected_word = read_pending_word;
+        checked_reads += read_pending_known;
+      end
+      read_pending = 1'b0;
+      if (request_pending && request_write) begin
+        memory[request_address] = request_data;
+        known[request_address] = 1'b1;
+      end else if (request_pending) begin
+        read_pending = 1'b1;
+        read_pending_known = known[request_address];
+        read_pending_word = memory[request_address];
+      end
+      request_pending = enable;
+      if (enable) begin
+        request_write = write;
+        request_address = address;
+        request_data = write_data;
+      end
+    end
+    // the pin registers have no reset and load in reset too
+    if (enable) begin
+      pin_address = address;
+      pin_address_known = 1'b1;
+      if (write) begin
+        pin_data = write_data;
+        pin_data_known = 1'b1;
+      end
+    end
+  end
+
+  // Pins and read data in the middle of each cycle
+  always @(negedge clk) begin
+    if (macro_men !== request_pending) begin
+      fail($sformatf("A_MEN %b, %s", macro_men, request_pending ? "request taken" : "no request"));
+    end
+    if (macro_wen !== (request_pending && request_write)) begin
+      fail($sformatf("A_WEN %b", macro_wen));
+    end
+    if (macro_ren !== (request_pending && !request_write)) begin
+      fail($sformatf("A_REN %b", macro_ren));
+    end
+    if (pin_address_known && macro_address !== pin_address) begin
+      fail($sformatf("A_ADDR %h, last request %h", macro_address, pin_address));
+    end
+    if (pin_data_known && macro_din !== pin_data) begin
+      fail($sformatf("A_DIN %h, last write %h", macro_din, pin_data));
+    end
+    // the output register's enable, which holds it between reads
+    if (dut.u_port.read_q !== read_pending) begin
+      fail($sformatf("read_q %b, %s", dut.u_port.read_q, read_pending ? "after a read" : "no read"));
+    end
+    if (expected_known && read_data !== expected_word) begin
+      fail($sformatf("read_data %h, %h expected", read_data, expected_word));
+    end
+  end
+
+  // Stimulus
+  typedef enum {Idle, Read, Write} kind_t;
+
+  kind_t previous = Idle;
+  logic [5:0] previous_address;
+
+  task automatic drive(input kind_t kind, input logic [5:0] where);
+    @(negedge clk);
+    enable <= kind != Idle;
+    write <= kind == Write ? 1'b1 : ($urandom_range(1) == 1 && kind == Idle);
+    address <= where;
+    write_data <= {$urandom, $urandom};
+    case (kind)
+      Idle: idles++;
+      Read: reads++;
+      default: writes++;
+    endcase
+    if (kind == Read && previous == Write && where == previous_address) begin
+      read_after_write++;
+    end
+    previous = kind;
+    previous_address = where;
+  endtask
+
+  task automatic random_access();
+    kind_t kind;
+    logic [5:0] where;
+    int choice = $urandom_range(99);
+    kind = choice < 35 ? Idle : (choice < 70 ? Read : Write);
+    // a few addresses take most accesses, so reads often follow writes of the same word
+    where = $urandom_range(3) == 0 ? 6'($urandom) : 6'($urandom_range(3));
+    if (previous == Write && $urandom_range(3) == 0) begin
+      kind = Read;
+      where = previous_address;
+    end
+    drive(kind, where);
+  endtask
+
+  // Reset from a random point of the cycle, with requests still driven
+  task automatic reset_pulse();
+    #($urandom_range(1000, 7000) * 1ps);
+    rst_n = 1'b0;
+    repeat ($urandom_range(1, 3)) random_access();
+    #($urandom_range(1000, 3000) * 1ps);
+    rst_n = 1'b1;
+  endtask
+
+  initial begin
+    repeat (3) @(posedge clk);
+    #(1ns) rst_n = 1'b1;
+
+    // every word written once, then read back
+    for (int word = 0; word < 64; word++) drive(Write, 6'(word));
+    for (int word = 0; word < 64; word++) drive(Read, 6'(word));
+    drive(Idle, '0);
+    drive(Write, 6'd9);
+    drive(Read, 6'd9);
+    drive(Idle, '0);
+    drive(Idle, '0);
+    drive(Idle, '0);
+
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      if ($urandom_range(299) == 0) begin
+        drive($urandom_range(1) ? Write : Read, 6'($urandom_range(3)));
+        reset_pulse();
+      end else begin
+        random_access();
+      end
+    end
+    drive(Idle, '0);
+    repeat (4) drive(Idle, '0);
+
+    if (read_after_write < 100 || resets_in_write == 0 || resets_in_read == 0 || checked_reads < 1000) begin
+      fail($sformatf("too little covered: %0d reads of a word just written, %0d resets in a write, %0d in a read, %0d reads checked",
+                     read_after_write, resets_in_write, resets_in_read, checked_reads));
+    end
+    $display("sram_port: %0d reads (%0d checked, %0d right after a write of the word), %0d writes, %0d idle cycles, %s",
+             reads, checked_reads, read_after_write, writes, idles,
+             $sformatf("resets in %0d writes and %0d reads", resets_in_write, resets_in_read));
+    if (errors == 0) begin
+      $display("sram_port: PASS");
+    end else begin
+      $error("sram_port: FAIL, %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule

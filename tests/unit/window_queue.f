@@ -1,0 +1,4 @@
+tests/power/cells.sv
+rtl/clock_gate.sv
+rtl/window_queue.sv
+tests/unit/window_queue_tb.sv
