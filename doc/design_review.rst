@@ -8,8 +8,13 @@ specification added the cases in rows 9 to 14, and the first layouts the
 faults in rows 15 and 16. Making ``busy`` an asynchronous output after the
 RTL freeze was reviewed in the same way, from the requirements and the
 changed sections alone (rows 17 to 22), and so was the change of release
-1.1, ``STATUS.link_paused`` (rows 23 to 34). Each fault has a fix or the
-reason for none, and a test or run that shows it.
+1.1, ``STATUS.link_paused`` (rows 23 to 34). The clock gating of release
+2.0 was reviewed from the RTL changes, the specification and the
+testbench, by working cases through in lockstep simulations against
+release 1.1's RTL at 4, 8 and 16 lanes and by planting faults (rows 35 to
+43); the review found no register that misses a load whose value is used,
+and rows 44 and 45 came from the first sign-off runs. Each fault has a fix
+or the reason for none, and a test or run that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -305,3 +310,97 @@ reason for none, and a test or run that shows it.
        configuration. The specification states that scan test does not
        cover the bit.
      - runs/release_1_1.rst
+   * - 35
+     - The SRAM port's output register loads only after a read. The
+       specification wants no logic between the macro's output and that
+       register, which now holds only because synthesis makes the load
+       enable a clock gate rather than a multiplexer.
+     - low
+     - None in the RTL. In the first full layout the read register took D
+       straight from the macro's output (192 flops), with 1.29 ns of setup
+       slack from the macro at the slow corner. Nothing checks the
+       structure automatically.
+     - unit test ``sram_port``; sign-off slack
+   * - 36
+     - FIFO entry gates: a planted fault that clocks every entry on every
+       push passes 9 of the 11 bench runs, since with a steady fill level
+       the whole stream, sync mark included, moves by one sample.
+     - medium
+     - A FIFO unit test against a queue model through every pointer phase
+       and overflow, which fails on that fault.
+     - unit test ``async_fifo``, ``make unit-tests-bad``
+   * - 37
+     - The FIFO entries take their clock through the test-mode clock
+       multiplexer and their gate, while their data comes from registers
+       right behind the multiplexer, and synthesis warns of a race in
+       zero-delay simulation. Hold on the entries' data pins is 0.13 ns
+       at the fast corner.
+     - low
+     - None. Event-driven simulation with non-blocking assignments is
+       race-free here, and the gate-level runs pass; hold is met at every
+       sign-off.
+     - sign-off gatesim and slack
+   * - 38
+     - Window queue: the bench allocates and releases in the same cycle
+       once, and releases while full 17 times.
+     - low
+     - A unit test against a model with both in one cycle at every fill
+       level, full with a refused allocate, and empty.
+     - unit test ``window_queue``
+   * - 39
+     - Lane enables: only ``full_store`` stalls the solver between updates,
+       and only it catches a missing stall term in the select enable.
+     - low
+     - The bench keeps that run; a lane unit test checks every product and
+       ring write against a reference and that the registers hold while
+       idle.
+     - bench ``full_store``; unit test ``solver_lane``
+   * - 40
+     - The floorplan check held only the scan flops' test enables to
+       ``scan_en``, not those of the clock gates that synthesis makes.
+     - medium
+     - The check now holds every clock gate's test enable to the
+       ``scan_en`` pad (437 gates in the first full layout, none off).
+     - ``make check-floorplan``; CI
+   * - 41
+     - The specification said that ``scan_en`` has no effect with
+       ``test_mode`` low, but it reaches every scan flop and clock gate
+       whatever ``test_mode`` is (true since release 1.0). Release 2.0
+       adds the FIFO entries to what a high ``scan_en`` upsets in
+       operation.
+     - medium
+     - The specification now says that the board must hold ``scan_en`` and
+       ``test_mode`` low in operation, as the integration notes did.
+     - specification, Test mode; unit test ``test_mode``
+   * - 42
+     - Registers without a reset now keep their power-up value until their
+       first load, and X could reach an output.
+     - low
+     - None needed. Four-state lockstep runs show no X where release 1.1
+       had none, and the reset check passes.
+     - ``make check-reset-x``
+   * - 43
+     - The clock tree of small buffers could change skew and latency.
+     - low
+     - No functional effect; skew and insertion delay are measured at
+       sign-off and in the clock report.
+     - sign-off clocks; ``make check-clock``
+   * - 44
+     - The FIFO's entry array, written from eight gated processes, and the
+       window queue's slot records, an unpacked array loaded whole, came out
+       of the RTL reader of the sign-off command as a memory that no cell
+       maps, so the final netlist could not be compared with the RTL.
+     - medium
+     - Each entry is a register of its own generate block, and the slot
+       records a packed array. The crossing rule of the FIFO names
+       ``gen_entry``.
+     - sign-off rtl
+   * - 45
+     - With the reset low from the start and no falling edge, the window
+       queue's slot records were never cleared in the mutant check's
+       reading of the RTL, since their gated clock did not run in reset,
+       and ``STATUS`` read 0xff02 after power-up.
+     - medium
+     - The gate also opens while the reset is low, as synthesis does for
+       the gates it makes.
+     - sign-off mutants (``resets``, seed 7); unit test ``window_queue``

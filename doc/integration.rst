@@ -72,14 +72,16 @@ them for that reason.
    * - Figure
      - Value
    * - power at the sustained workload, typical corner
-     - 48.2 mW, of which 18.8 mW in the pads and 6.6 mW in the clock tree
+     - 32.5 mW, of which 18.8 mW in the pads and 5.5 mW in the clock tree
+   * - power at a low rate (single photons at 5 kHz), typical corner
+     - 30.0 mW, of which 19.0 mW in the pads
    * - static drop, worst of VDD and VSS, each fed at its five pads
-     - 2.17 mV, 0.18% of 1.2 V (limit 3%)
+     - 1.13 mV, 0.09% of 1.2 V (limit 3%)
    * - DC current density in the power grid
-     - at most 23.0% of the technology LEF's limit
+     - at most 13.2% of the technology LEF's limit
 
-The figures are release 1.1's (runs/release_1_1.rst), within 0.1 mW and
-0.1 point of release 1.0's. The power comes from the activity of the
+The figures are release 2.0's (runs/release_2_0.rst, runs/power.rst).
+Release 1.1 drew 48.2 mW and 45.3 mW. The power comes from the activity of the
 testbench's workload run, without cell delays, so glitch power is left out. The drop leaves out the pads' own
 current, and IOVDD and IOVSS are not analysed, since they feed no core cell.
 
@@ -155,16 +157,17 @@ reset directly.
 What is signed off
 ------------------
 
-Release 1.1, release 1.0's layout with ``STATUS.link_paused`` added in
-metal only, passed the whole sign-off command from a clean clone (timing in
-both modes at the slow, typical and fast corners with extracted parasitics
-and 5% OCV, DRC with the density rules, LVS, gate-level simulation,
-equivalence with the changed RTL, a comparison with release 1.0 that finds
-no cell added, removed, resized or moved, crossings, power and IR drop, and
-the sustained workload), its release bars, and every check of the project's
-own (runs/release_1_1.rst). Nothing stays open in ``signoff/pending``.
-Release 1.0's own sign-off and release are in runs/closure.rst and
-runs/release.rst. The hand-off views are those of release 1.1.
+Release 2.0, laid out afresh from RTL with release 1.1's function, passed
+the whole sign-off command from a clean clone with the locked testbench
+(timing in both modes at the slow, typical and fast corners with extracted
+parasitics and 5% OCV, clock-gating checks, DRC with the density rules,
+LVS, gate-level simulation, equivalence with the RTL, crossings, power with
+its goal of 43.4 mW and IR drop, and the sustained workload) and every
+check of the project's own, the low-rate power among them
+(runs/release_2_0.rst). Nothing stays open in ``signoff/pending``. Releases
+1.0 and 1.1 are in runs/release.rst and runs/release_1_1.rst. The hand-off
+views are those of release 2.0. Software tells release 1.1 and 2.0 from 1.0
+as described under Host software; 1.1 and 2.0 behave alike at the pins.
 
 Some figures rest on views that are less than a full model:
 

@@ -547,8 +547,10 @@ domains on ``clk``, and the reset synchronizers are bypassed, so that
 ``rst_n`` drives every asynchronous reset from the tester. Scan flip-flops
 form four chains of equal length, from ``scan_in[i]`` to ``link_data[i]``,
 and shift at 25 MHz on the ``clk`` pad while ``scan_en`` is high. Clock
-gates are forced on by ``scan_en``. With ``test_mode`` low, ``scan_en`` and
-``scan_in`` have no effect.
+gates are forced on by ``scan_en``. ``scan_en`` reaches every scan
+flip-flop and clock gate whatever the level of ``test_mode``, so the board
+must hold both low in operation. With ``scan_en`` low, ``scan_in`` has no
+effect.
 
 Only scan shift and capture are defined with ``test_mode`` high. The
 functional ports are then not used: the SPI logic, for example, is reset by
@@ -797,13 +799,47 @@ included, which gives about 1,300 um on a side. With 180 um I/O cells, bond
 pads and the seal ring the die is about 2,000 um square, which fits 16 pad
 slots of 80 um on each side.
 
+Clock gating
+------------
+
+Most registers take their clock through a latch-based gate
+(``sg13g2_slgcp_1``) that opens only in the cycles in which they load.
+Synthesis turns every register enable of six bits or more into such a gate,
+with at most 32 bits behind one, and the RTL gives enables to banks that
+load in only some cycles:
+
+* the SRAM ports load the address only with a request and the write data
+  only with a write, so an idle macro sees no toggles, and the output
+  register loads only in the cycle after a read and holds that word until
+  the next one;
+* the solver's lanes load their operands in the issue cycles of an update
+  (4 of its 11 cycles), their products one cycle later, the head values of
+  the residual pass only in that pass, and the selects in the cycle before
+  each issue and through a window load or a stall, so a lane holds still
+  between windows.
+
+Where an enable is too narrow for synthesis, the RTL places the gate: one
+for the window queue's slot records, which change only when a slot is
+allocated or released, and one for each ADC FIFO entry, written once in
+eight pushes. The solver's ring, kernel taps and projection fields had
+their gates already.
+
+Every gate takes ``scan_en`` as its test enable, so all gates are open in
+scan shift and the chains shift through every register. A gate's enable is
+timed as a clock-gating check against the clock at the gate. Of the 5,572
+registers of release 2.0, spare flops included, 5,165 are behind a gate
+(runs/power.rst).
+
 Clock tree
 ----------
 
 The clock enters at the northeast corner, while most sinks (ADC capture,
 waveform SRAMs, front end and ring) lie to the west and south. A trunk of
 large buffers on a non-default rule runs from the clock pad to the centroid
-of the sinks, and the tree below it is balanced under a skew bound. SRAM
+of the sinks, and the tree below it is balanced under a skew bound. The
+tree is built of the two smallest buffers that drive a cluster of eight
+sinks (``sg13g2_buf_2`` and ``sg13g2_buf_4``), which keeps its power low,
+and each clock gate is placed at the centroid of its registers. SRAM
 clock pins are balanced with the flip-flops. The estimated insertion delay
 is about 2.6 ns against the 3.5 ns target. The ring, the pre-trigger line and
 the scan chains are shift registers whose neighbours share leaf buffers, to
@@ -838,3 +874,10 @@ has Metal1 rails, vertical TopMetal1 straps and horizontal TopMetal2 straps,
 with Metal5 straps across each SRAM's Metal4 supply pins. TopMetal2 lines
 wider than 5 um keep 5 um apart where they run side by side for over 50 um.
 Static IR drop is held to 3% of each rail at the sustained workload's power.
+
+At the typical corner the chip draws at most 43.4 mW in the sustained
+workload, and in a low-rate workload (single photons at 5 kHz on the same
+pedestal and noise) at least 25% less than release 1.1's 45.3 mW. The link
+pads take about 19 mW of either, since ``link_clk`` and the flag fill
+toggle at 60 MHz whatever the hit rate. The figures of each release are in
+runs/power.rst.

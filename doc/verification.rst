@@ -20,16 +20,12 @@ watchdog ends it otherwise (1.5 ms of simulated time, 3 ms for
 ``full_store``, ``spi``, ``link_pause`` and ``resets``, and 4 ms for
 ``busy``).
 
-This document describes the bench of release 1.1. Release 1.0's RTL and
-bench stay in ``rtl/`` and ``tb/`` as they were released, and sign off the
-base layout. The 1.1 bench, with the checks of ``STATUS.link_paused``, the
-ADC FIFO overflow and SPI at 1 MHz, is the patch
-``eco/link_paused_bench.patch``, which ``make eco-source`` applies together
-with the RTL patch to a copy in ``build/eco/source``. Its new ``status``
-case stands with the others in ``tests/cases/``, where the simulations read
-them, and release 1.0's bench does not use it. The sign-off of release
-1.1 (``signoff/unfolder_chip_eco.toml``) runs it on that copy's RTL and on
-the changed layout's netlist.
+This document describes the bench of releases 1.1 and 2.0, which is also
+the locked copy that the sign-off command compares: release 1.1 added the
+checks of ``STATUS.link_paused``, the ADC FIFO overflow and SPI at 1 MHz,
+and release 2.0 changed no line of it. Two benches of their own stand beside
+it under ``tests/``: the power bench (Power, below) and the unit tests of
+the logic that release 2.0 added for its clock gates (Unit tests, below).
 
 Checks in every run
 -------------------
@@ -299,12 +295,14 @@ again.
 Mutants
 -------
 
-In run mutants_final (below) the mutant check caught 26 of 30 mutants drawn
-over all modules, where 26 are needed, and 20 of 20 in control logic, with 3
-more proved equivalent. The draw is that of release 1.0, and none of its
-mutants lies in the logic of ``link_paused`` (see the faults planted by
-hand, below). The four survivors cannot be seen at any port or register with
-the behaviour that the specification defines.
+In run record20 (below) the mutant check caught 27 of 30 mutants drawn over
+all modules, where 26 are needed, and 20 of 20 in control logic. The RTL
+changes of release 2.0 moved the draw. Five more mutants were proved
+equivalent and replaced (a lane's ``issue`` forced on in two lanes, the
+framer's escape clear, the control's ``accumulate`` strobe held longer
+than it is read, the hit writer's state match), and one was set aside as a change of an idle SRAM's pins (the
+coefficient store's ``A_MEN`` held high). The three survivors are not seen at
+any port with the behaviour that the specification defines.
 
 .. list-table::
    :header-rows: 1
@@ -319,65 +317,107 @@ the behaviour that the specification defines.
        takes the reset first stage at the next ``clk`` edge, so it differs
        at most until the first edge after reset. No window can open then,
        since ``trigger_enable`` is cleared by the same reset and the
-       baseline needs 64 samples to settle. A scratch run of ``trigger``
-       with ``veto`` high across the reset passed on the RTL and on both
-       readings of the mutant.
-   * - 22
-     - the ADC FIFO's read pointer moves one ``clk`` cycle after the sample
-       is taken instead of with it
-     - The read side takes the same entries in the same cycles, and only the
-       write side's view of the read pointer lags one cycle more. That keeps
-       the full flag up one cycle longer, which matters only when the FIFO
-       fills.
-       With ``adc_clk`` exactly half of ``clk`` it holds at most two
-       entries, and the specification does not define the fill level at
-       which samples are lost. The overflow in ``resets`` fills the FIFO and
-       does not catch it: a probe on the FIFO's write side in a scratch
-       build counted 46 samples lost in that run both on the RTL and with
-       the mutant, which moves only which of the constant samples are
-       lost.
-   * - 23
-     - the ADC domain gets no clock in test mode
-     - With ``test_mode`` high only scan shift and capture are defined (the
-       specification, section Test mode), and the RTL has no scan chains.
-       A functional run in test mode would check behaviour that is
-       undefined, and would not hold on the netlist with chains. The flow's
-       chain list puts the ADC capture flops on the chains, so the scan
-       shift check of the routed netlist is where a dead ADC clock in test
-       mode shows. That check was not run here.
-   * - 29
-     - the ``busy`` stretcher, when idle, looks at the queue state only
-       every second ``clk`` edge
-     - Every change of the pin is then on time or one cycle late, the same
-       for a whole reset period, because the edges it looks at keep their
-       parity. The pin's delay is specified only against the internal queue
-       state, and the delay from the ADC pads to a window's first write is
-       not specified, so a constant extra cycle looks like a longer pipeline
-       and passes the rise timing check (a scratch copy of the mutant gave
-       42.41 cycles in place of 41.41 for every rise). It would drop the
-       pulse of a queue that is full for exactly one cycle, but releases and
-       openings fall an even number of cycles apart on this RTL, so no
-       specified stimulus reaches that case.
+       baseline needs 64 samples to settle.
+   * - 28
+     - bit 0 of the ``busy`` stretcher's count, in the multiplexer after
+       its decrement, stuck at 1
+     - Read as the count sticking at an odd value, ``busy`` would stop
+       following the queue, which the bench's level checks see, so the
+       multiplexer as the check's reader builds it must act otherwise. The
+       unit test ``level_stretcher`` fails on the change as we read it; the
+       check's own mutant was not reproduced.
+   * - 31
+     - the ADC domain gets no clock in test mode (the clock multiplexer's
+       test input stuck at 0)
+     - With ``test_mode`` high only scan shift and capture are defined
+       (specification, Test mode), and the bench holds ``test_mode`` low.
+       The scan shift check of the routed netlist shifts through the ADC
+       capture's flops, where a dead clock would show.
 
-The sign-off's bounded proof found no difference for 21, 22 and 29 within
-7 cycles from reset and could not close them. Two survivors of an earlier
-draw, ``STATUS.sets_in_use`` seeing set 0 in use while the solver works on
-another set and ``SCRATCH`` written by reads, are not in this draw. Scratch
-copies of the RTL with these changes fail ``reload`` and ``spi``
-respectively.
+The mutants in the new logic and near it were also applied by hand to
+copies of the RTL and run against the unit tests (Unit tests, below): the
+lane's ``issue`` forced on (7) fails ``solver_lane`` ("multiplicand_q loaded
+outside an issue"), the idle SRAM enable held high (29) fails
+``sram_port`` ("A_MEN 1, no request"), and the escape clear, the
+``accumulate`` strobe and the hit writer's state match fail
+``link_framer``, ``solver_control`` and ``hit_writer``. No bench run is
+changed by them, except as the specification allows.
 
-A second draw for review, run mutants_seed2 (``signoff run
-signoff/unfolder_chip.toml --only mutants -j 4 --seed 2``), caught 27 of 30
-over all modules and 19 of 20 in control logic. It put one mutant on the
-decode of ``CLEAR`` (caught) and none on ``link_paused``. Its four
-survivors, a tap bit in a solver lane, the framer's clear of the CRC, the
-reset of one ADC FIFO pointer synchronizer and a bit of the solver's window
-count, were not examined.
+Release 1.1's draw (runs mutants_final and eco_record) caught 26 of 30 and
+20 of 20, with survivors 21, a lag of the FIFO's read pointer by one
+cycle, 31 and a parity of the ``busy`` stretcher's idle check; a second
+draw (``--seed 2``) caught 27 of 30 and 19 of 20, and its survivors were
+not examined.
+
+Unit tests
+----------
+
+Nine self-checking benches under ``tests/unit`` (``make unit-tests``, about
+a second in all, four-state) test the logic that release 2.0 gates, each
+against a model of its own, and the neighbours of the mutants above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Test
+     - What it checks
+   * - ``async_fifo``
+     - every word's order and content against a queue model, writes at
+       60 MHz and reads at 120 MHz with a drifting phase, every pointer
+       value and fill level, full at every entry (8,684 words, 4,165 pushes
+       refused)
+   * - ``sram_port``
+     - reads, writes and idle cycles on the 64 x 64 SRAM against a memory
+       model, the output register holding until the next read, a write then
+       a read of the same word, resets in an access, and ``A_MEN`` low in
+       every cycle without a request
+   * - ``window_queue``
+     - every output in every cycle against a model, allocate and release in
+       one cycle at every fill level, allocates refused while full, and a
+       reset low from the start with no falling edge
+   * - ``solver_lane``
+     - all eight lanes: every product and ring write against a reference,
+       taps masked past sample 63, and every register held while the lane is
+       idle
+   * - ``test_mode``
+     - the core in test mode: each of its 53 RTL clock gates passes every
+       edge with its enable low while ``scan_en`` is high, and blocks with
+       ``scan_en`` low
+   * - ``level_stretcher``, ``link_framer``, ``hit_writer``, ``solver_control``
+     - the ``busy`` stretcher's held levels, frames decoded from the
+       framer's pins with FCS and escapes, windows committed by the hit
+       writer while the buffer is full, and the solver's strobes step by
+       step against the update schedule
+
+``make unit-tests-bad`` plants a FIFO whose entries are all clocked on every
+push, which passes 9 of the 11 bench runs; ``async_fifo`` fails it ("word 0
+reads 1937d36, 0552327 written").
+
+Power
+-----
+
+The power bench (``tests/power``) runs the sustained workload or the
+low-rate case on the final netlist and marks the window after setup. The
+low-rate case (``lowrate``) has single photons at 5 kHz, one every 12,000
+ADC samples, on the workload's pedestal and noise, with eight periods after
+setup; its sample file holds one period and a loop word that plays it eight
+times. A pass needs every expected frame. The toggles over the window,
+read as activity on every pin, go into a power step at the typical corner
+with the final layout's parasitics and the functional SDC's loads.
+``make power-tb-workload`` runs the testbench's own workload run over its
+whole length, as the sign-off command does, and gave 48.2236 mW on release
+1.1's layout against sign-off's 48.2234 mW. The power step stops when more
+than 0.1% of pins get no activity or a net driver has no parasitics, and
+``make power-bad`` shows it stopping on the activity of another netlist and
+on the parasitics of another layout. ``make checks`` holds the low-rate
+figure to 25% below release 1.1's 45.292 mW and fails on release 1.1's own
+figure (``make check-power-lowrate-bad``).
 
 Faults planted in ``link_paused``
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+---------------------------------
 
-Since the draw does not reach the new logic, we planted faults in it by hand,
+For release 1.1, whose draw did not reach the new logic, we planted faults in it by hand,
 in a scratch copy of the RTL where a plusarg selects each, and ran
 ``link_pause`` and ``resets`` with the bench of bench_final on every one.
 The copy is not kept. The table gives the first failing check.
@@ -416,9 +456,22 @@ The copy is not kept. The table gives the first failing check.
 Weaknesses
 ----------
 
-* The four surviving mutants above.
-* Test mode and scan are not exercised: ``test_mode``, ``scan_en`` and
-  ``scan_in`` are tied low.
+* The three surviving mutants above; survivor 28 was not reproduced as
+  the check builds it.
+* Test mode and scan are not exercised by the testbench: ``test_mode``,
+  ``scan_en`` and ``scan_in`` are tied low. The unit test ``test_mode``
+  checks only that every RTL clock gate opens under ``scan_en``; the scan
+  shift check of the routed netlist shifts the chains but captures nothing.
+* A fault that makes a register load an unchanged value more often only
+  costs power, and neither bench sees it, except for the lanes' four
+  enables and the SRAM port's ``A_MEN`` and read flag, which the unit tests
+  check directly. The power figures are where such faults show.
+* The unit tests run one seed each, with their coverage goals asserted, and
+  reach some internal names (the lane registers, ``read_q``, ``A_MEN``), so a
+  rename stops their build. Only the 64 x 64 SRAM wrapper is tested.
+* The power bench's noise repeats with each 12,000-sample period, and its
+  activity comes from a run without cell delays, so glitch power is left
+  out, as in the sign-off's figure.
 * The delay of the ``busy`` pin is checked only for being the same from
   rise to rise within a stream. Its relation to ``STATUS.busy`` is checked
   only once, in ``full_store``, where the queue stays full for thousands of
@@ -444,10 +497,21 @@ Weaknesses
 What was run
 ------------
 
-The figures of release 1.1 below come from three runs made while the
-patched RTL and bench stood in place of ``rtl/`` and ``tb/``, with the same
-content that the two patches give, each with its own ``--out`` folder named
-after the run, and each passed.
+Release 2.0's figures come from run record20, the sign-off of the release
+layout (runs/release_2_0.rst): design 14 of 14 items, bench 16 of 16 items
+(all 11 runs, 12.5 s of simulation together), coverage 99.69% of lines
+(950 of 953) and 98.70% of branches (457 of 463), mutants 27 of 30 and 20
+of 20, and the gate-level runs 22 of 22 items, each run from three random
+starts and from all ones, on the synthesized and the final netlist. The
+unit tests passed in ``make unit-tests``. The review ran the 11 bench runs
+four-state, and in lockstep against release 1.1's RTL with no mismatch at
+4, 8 and 16 lanes, on the RTL before the last two fixes (design review rows
+44 and 45); they were not repeated four-state after those.
+
+The figures of release 1.1 below come from three runs made while its
+patched RTL and bench stood in place of ``rtl/`` and ``tb/`` (commit
+79a64be), each with its own ``--out`` folder named after the run, and each
+passed.
 
 .. list-table::
    :header-rows: 1
@@ -469,7 +533,7 @@ after the run, and each passed.
        proved equivalent
 
 The sign-off of release 1.1, run eco_record (``signoff run
-signoff/unfolder_chip_eco.toml --record -j 8``), repeated them on the
+signoff/unfolder_chip_eco.toml --record -j 8`` at that commit), repeated them on the
 patched copy with the same outcome (bench 16 of 16 items, coverage 99.68%
 of lines and 98.66% of branches, mutants 26 of 30 and 20 of 20), and ran the
 bench on the changed layout's netlist in its gate-level runs (22 of 22

@@ -186,8 +186,79 @@ there are only a guide. Cell area is standard cells without pads and macros.
      - 0
      - 633,734
 
+   * - r20a
+     - release 2.0: clock gates from register enables, SRAM ports load
+       only for an access
+     - routed GDS, power check only: 40.62 mW
+     - 0.878
+     - 0
+     - 0.040
+     - 0
+     - not run
+     - not measured
+   * - r20b
+     - clock tree of ``buf_2`` and ``buf_4``
+     - routed GDS, power check only: 39.71 mW
+     - 0.733
+     - 0
+     - 0.074
+     - 0
+     - not run
+     - not measured
+   * - r20d
+     - RTL gates for the window queue and the FIFO entries; release 1.1's
+       die and core kept
+     - routed GDS, power check only: 38.50 mW
+     - 0.804
+     - 0
+     - 0.064
+     - 0
+     - not run
+     - not measured
+   * - r20c_full
+     - enables on the solver lanes' banks
+     - full sign-off: rtl could not read two arrays; 32.08 mW
+     - 0.788
+     - 0
+     - 0.052
+     - 0
+     - 0
+     - 627,325
+   * - r20e
+     - FIFO entries and slot records as plain registers
+     - ``make signoff``: mutants failed with no mutant on (reset of the
+       slot records)
+     - 0.985
+     - 0
+     - 0.049
+     - 0
+     - 0
+     - 627,407
+   * - release20
+     - slot records' gate open in reset; clean clone of b6e9844
+     - ``make signoff``: failed on record alone (runs/signoff.csv held
+       release 1.0's figures)
+     - 0.764
+     - 0
+     - 0.077
+     - 0
+     - 0
+     - 630,348
+   * - record20
+     - release20's layout, ``--record``
+     - full sign-off, SIGNOFF PASS; 32.54 mW
+     - 0.764
+     - 0
+     - 0.077
+     - 0
+     - 0
+     - 630,348
+
 From L1 on the figures are the sign-off command's (worst over both modes
 and all corners); before it they are the flow's at the slow corner.
+For r20a, r20b and r20d the timing is the flow's final timing (setup at
+the slow corner, hold the worst of both modes and all corners), since only
+the power check of sign-off ran on them.
 
 Records
 -------
@@ -204,8 +275,11 @@ Records
   release run, the extra DRC rules and the strict antenna deck.
 * ``release_1_1.rst``: release 1.1, the metal-only change on spare cells,
   its sign-off, figures before and after, and the checks run once on it.
-* ``signoff.csv``: the main figures of the closure run (``unfolder_chip``)
-  and of eco_record (``unfolder_chip_eco``), written by the sign-off
-  command's ``--record``.
-* ``layout.png`` and ``eco_change.png``: release 1.1's layout, and the
-  change's nets over the cells around the spares.
+* ``release_2_0.rst``: release 2.0, power recovery by clock gating, its
+  runs, figures before and after, and the checks run once on it.
+* ``power.rst``: power of releases 1.1 and 2.0 by kind and unit at the
+  sustained and the low-rate workload, and each change tried.
+* ``signoff.csv``: the main figures of record20 (``unfolder_chip``),
+  written by the sign-off command's ``--record``.
+* ``layout.png``: release 2.0's layout. ``eco_change.png``: release 1.1's
+  change, its nets over the cells around the spares.

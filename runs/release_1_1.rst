@@ -1,6 +1,10 @@
 Release 1.1
 ===========
 
+This record describes commit 79a64be and later records up to 36e180c,
+where the files that it names stand; release 2.0 took them out of the main
+line (runs/release_2_0.rst).
+
 Release 1.1 adds ``STATUS.link_paused`` (bit 3) and the clear bit 1 of
 ``CLEAR`` to release 1.0, as a change in metal only on the released layout.
 The specification (Pause, under the link) and the interface give the

@@ -97,3 +97,59 @@ The synthesized count is that of the patched RTL on its own, the reference
 of the equivalence check (sign-off figures ``registers`` and
 ``synth_cells``). The layout keeps every cell of release 1.0.
 
+
+Power recovery for release 2.0. Release 2.0 is laid out afresh from RTL with
+release 1.1's function, pinout, pad ring and die, to cut power by at least
+10% in the sustained workload and by at least 25% in a low-rate workload
+(runs/power.rst). Release 1.1's RTL patch and testbench patch were first
+applied to ``rtl/`` and ``tb/``, so that ``tb/`` equals the locked testbench.
+The breakdown of release 1.1 put 18.3 of its 48.2 mW in register clock pins
+and 6.6 mW in the clock tree, with 4,562 of the 5,530 flops changing in
+fewer than one cycle in twenty, and the pads at 18.8 mW, which no change of
+the core can touch. The RTL changes follow from that (design review rows
+35 to 45):
+
+* SRAM ports load their pin registers only for an access and their output
+  register only after a read;
+* the window queue's slot records and each ADC FIFO entry get an RTL clock
+  gate with ``scan_en`` as its test enable, and the slot records' gate also
+  opens in reset;
+* the solver's lanes load each register bank only in the cycles whose value
+  is used, from issue and prepare enables that the control decodes a cycle
+  ahead;
+* the FIFO entries and slot records are written as plain registers, so that
+  the RTL reader of the sign-off command finds no memory in them.
+
+Synthesis turns every register enable of six bits or more into a clock gate
+(tools/README.rst), which needs the reset timed and the test pins delayed in
+the synthesis view of the functional SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 2.0
+   * - registers
+     - 5,495
+     - 5,535
+   * - synthesized cells
+     - 30,522
+     - 28,000
+   * - clock gates
+     - 44
+     - 437
+   * - cells in the layout, fill and taps left out
+     - 35,777
+     - 34,367
+   * - standard-cell area
+     - 633,734 um2
+     - 630,348 um2
+   * - start utilization (core 1,328.16 x 1,330.56 um kept)
+     - 53.9%
+     - 53.3%
+
+The release 2.0 figures are those of the sign-off run record20
+(runs/release_2_0.rst). The 40 new registers are the lanes' enables (32)
+and the SRAM ports' read flags (8). The start utilization moved by 0.6 point,
+less than one, so the core outline and the die stay as released.

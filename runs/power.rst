@@ -1,0 +1,282 @@
+Power
+=====
+
+Power of releases 1.1 and 2.0 at two workloads, at the typical corner
+(1.2 V, 25 C) in the functional mode, with each layout's extracted typical
+parasitics and the functional SDC's 10 pF board loads. Activity comes from
+a gate-level run of the final netlist without cell delays, so glitch power
+is left out. The SRAM figures rest on the kit's typical Liberty views and
+are estimates.
+
+* Sustained workload: the testbench's own ``workload`` run (``+test=workload
+  +seed=1``) over its whole length, as the sign-off command measures it.
+  ``make power-tb-workload`` runs it through the project's power step; on
+  release 1.1's layout that gave 48.2236 mW against sign-off's 48.2234 mW.
+* Low-rate workload: the power bench's ``lowrate`` case, single photons at
+  5 kHz (one every 12,000 ADC samples) on the workload's pedestal and noise,
+  measured over the eight periods after setup (``make power-lowrate``).
+
+The runs: release 1.1 is the layout of commit 79a64be (release build of
+runs/release_1_1.rst), measured with the project's power step once it was
+written; release 2.0 is the layout of runs/release_2_0.rst, measured by
+``make power-tb-workload`` and by ``make checks`` (check-power-lowrate) on
+it. Sign-off's own figure for release 2.0 is 32.54 mW (run record20).
+
+By kind
+-------
+
+The clock network holds the buffers, clock gates and muxes from the clock
+pads to the registers and SRAMs and the switching of their nets; a
+register's own clock pin counts with the registers. Each cell gives the
+total, then internal / switching / leakage, in mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - 1.1 sustained
+     - 2.0 sustained
+     - 1.1 low-rate
+     - 2.0 low-rate
+   * - clock network
+     - 6.636 (3.044 / 3.592 / 0.000)
+     - 5.520 (3.165 / 2.355 / 0.001)
+     - 6.512 (2.980 / 3.532 / 0.000)
+     - 5.016 (2.868 / 2.148 / 0.001)
+   * - registers
+     - 18.339 (17.839 / 0.496 / 0.004)
+     - 6.070 (5.770 / 0.296 / 0.004)
+     - 17.363 (17.035 / 0.324 / 0.004)
+     - 4.928 (4.683 / 0.241 / 0.004)
+   * - combinational
+     - 4.409 (1.340 / 3.065 / 0.003)
+     - 2.098 (0.646 / 1.449 / 0.003)
+     - 2.427 (0.738 / 1.685 / 0.003)
+     - 1.114 (0.363 / 0.748 / 0.003)
+   * - SRAMs (estimate)
+     - 0.027
+     - 0.021
+     - 0.058
+     - 0.005
+   * - pads
+     - 18.811 (5.862 / 12.949 / 0)
+     - 18.830 (5.880 / 12.949 / 0)
+     - 18.931 (5.904 / 13.027 / 0)
+     - 18.950 (5.922 / 13.028 / 0)
+   * - total
+     - 48.224 (28.112 / 20.103 / 0.008)
+     - 32.537 (15.481 / 17.048 / 0.008)
+     - 45.292 (26.714 / 18.569 / 0.008)
+     - 30.013 (13.840 / 16.165 / 0.008)
+
+Release 2.0 is 32.5% below release 1.1 in the sustained workload (target
+10%, 43.4 mW) and 33.7% below in the low-rate workload (target 25%,
+33.97 mW). The pads are 18.8 to 19.0 mW in every column: ``link_clk`` alone
+is 9.5 mW and ``link_data[0]`` and ``link_data[3]`` about 4.7 mW each, since
+the clock and the flag fill toggle at 60 MHz into 10 pF whatever the hit
+rate. The specification fixes both, so no change of the core reaches them.
+
+By unit
+-------
+
+Total power in mW. The clock tree row holds the clock network above;
+repair and hold buffers, scan buffers and spare cells belong to no unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - 1.1 sustained
+     - 2.0 sustained
+     - 1.1 low-rate
+     - 2.0 low-rate
+   * - front end and ADC capture with its FIFO
+     - 4.471
+     - 1.891
+     - 5.031
+     - 2.627
+   * - waveform store
+     - 0.842
+     - 0.087
+     - 0.972
+     - 0.134
+   * - window queue
+     - 0.750
+     - 0.046
+     - 0.767
+     - 0.047
+   * - solver control
+     - 0.708
+     - 0.381
+     - 0.698
+     - 0.308
+   * - solver residual ring
+     - 1.221
+     - 0.860
+     - 0.418
+     - 0.307
+   * - solver kernel registers
+     - 0.009
+     - 0.008
+     - 0.003
+     - 0.003
+   * - solver lanes, eight together
+     - 8.292
+     - 3.120
+     - 5.871
+     - 1.211
+   * - solver adder tree
+     - 0.483
+     - 0.194
+     - 0.285
+     - 0.067
+   * - solver projection
+     - 0.709
+     - 0.119
+     - 0.712
+     - 0.043
+   * - solver, its own level
+     - 0.028
+     - 0.030
+     - 0.009
+     - 0.010
+   * - solver tables: coefficient store, kernel library, reciprocal table
+     - 1.191
+     - 0.173
+     - 1.191
+     - 0.140
+   * - output buffer and hit writer
+     - 0.933
+     - 0.057
+     - 0.944
+     - 0.053
+   * - link framer
+     - 0.812
+     - 0.418
+     - 0.832
+     - 0.431
+   * - register file and SPI
+     - 0.905
+     - 0.161
+     - 0.925
+     - 0.151
+   * - core level: resets, ``busy``, scan outputs
+     - 0.047
+     - 0.047
+     - 0.048
+     - 0.044
+   * - clock tree: buffers, gates, muxes and nets
+     - 6.636
+     - 5.520
+     - 6.512
+     - 5.016
+   * - pads
+     - 18.811
+     - 18.830
+     - 18.931
+     - 18.950
+   * - repair, hold and scan buffers, spare cells
+     - 1.376
+     - 0.593
+     - 1.141
+     - 0.470
+
+Clock gating
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 sustained
+     - 2.0 sustained
+     - 1.1 low-rate
+     - 2.0 low-rate
+   * - registers behind a clock gate (spare flops included)
+     - 2,123 of 5,530 (38.4%)
+     - 5,165 of 5,572 (92.7%)
+     - 2,123 of 5,530
+     - 5,165 of 5,572
+   * - their power
+     - 0.917
+     - 4.369
+     - 0.321
+     - 3.260
+   * - registers on an ungated clock, their power
+     - 3,407, 17.423
+     - 407, 1.701
+     - 3,407, 17.042
+     - 407, 1.667
+   * - clock power above the gates (trunk and buffers to the gates, the
+       ungated registers and the SRAMs)
+     - 6.379 (96.1%)
+     - 3.089 (56.0%)
+     - 6.372 (97.8%)
+     - 3.083 (61.5%)
+   * - in the clock gates
+     - 0.084 (44 gates)
+     - 1.409 (437 gates)
+     - 0.080
+     - 1.255
+   * - below the gates
+     - 0.174
+     - 1.022
+     - 0.060
+     - 0.679
+
+The 407 ungated registers of release 2.0 are the ADC pad registers and
+FIFO pointers, the SPI shift logic, synchronizers, the spare flops, and
+enables and state that change in most cycles.
+
+Changes tried
+-------------
+
+Each change was judged on a scratch layout of its own, taken to the routed
+GDS (the flow runs in minutes here), with the sign-off command's power check
+(``--only power``) on the sustained workload. The die of the first two
+layouts came out at 2,040 um before the floorplan kept release 1.1's die and
+core, which moves the figure by little.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Change
+     - Sustained power (mW)
+     - Kept
+   * - release 1.1
+     - none
+     - 48.22
+     - n/a
+   * - r20a
+     - clock gates from every register enable (240 gates), SRAM pins and
+       output register loading only for an access
+     - 40.62 (sequential 18.34 to 11.44)
+     - yes
+   * - r20b
+     - clock tree of ``buf_2`` and ``buf_4`` in place of the builder's
+       choice, mostly ``buf_8``
+     - 39.71 (clock 6.52 to 5.62)
+     - yes
+   * - r20d
+     - RTL gates for the window queue's slot records and each ADC FIFO
+       entry; release 1.1's die and core kept
+     - 38.50
+     - yes
+   * - r20c
+     - enables on the solver lanes' register banks
+     - 32.08 (sequential 10.32 to 6.08, combinational 3.69 to 2.08)
+     - yes
+   * - release 2.0
+     - RTL reader fixes and the slot records' gate open in reset
+       (design review rows 44 and 45)
+     - 32.54
+     - yes
+
+r20c's low-rate figure, from the power bench on its layout, was 29.58 mW.
+Not tried, as the targets were met with margin: a gate at the root of the
+solver and of the output buffer and hit writer, which would stop the clock
+tree above their bank gates while they idle (3.1 mW of clock power lies
+above the gates in release 2.0); one RTL gate for each lane bank in place of
+the 18 small gates a lane gets from synthesis (the gates draw 1.4 mW); and
+non-default rules or buffer sizes below the gates.
