@@ -472,6 +472,12 @@ Weaknesses
 * The power bench's noise repeats with each 12,000-sample period, and its
   activity comes from a run without cell delays, so glitch power is left
   out, as in the sign-off's figure.
+* The power step matches sign-off only on the testbench's own workload run
+  over its whole length. The power bench's sustained window, after setup,
+  read 50.70 mW on release 1.1, 5.1% above sign-off's 48.22 mW, since the
+  solver works through its backlog there and setup and the closing reads
+  are left out. Registers start at zero as in sign-off's run; a random
+  start moved release 1.1's figure by 1%.
 * The delay of the ``busy`` pin is checked only for being the same from
   rise to rise within a stream. Its relation to ``STATUS.busy`` is checked
   only once, in ``full_store``, where the queue stays full for thousands of
