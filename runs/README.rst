@@ -253,6 +253,15 @@ there are only a guide. Cell area is standard cells without pads and macros.
      - 0
      - 0
      - 630,348
+   * - R2.0
+     - ``make signoff`` from a clean clone of 8d4caa2, then ``--release``
+     - full sign-off and release, SIGNOFF PASS
+     - 0.764
+     - 0
+     - 0.077
+     - 0
+     - 0
+     - 630,348
 
 From L1 on the figures are the sign-off command's (worst over both modes
 and all corners); before it they are the flow's at the slow corner.

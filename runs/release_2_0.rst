@@ -58,14 +58,30 @@ Runs
      - ``signoff run signoff/unfolder_chip.toml --record -j 8`` on
        release20's layout
      - SIGNOFF PASS, 29 checks passed; runs/signoff.csv renewed from it
+   * - final20
+     - ``make signoff`` from a clean clone of commit 8d4caa2 (the records of
+       record20 committed), empty build folder, empty HOME
+     - SIGNOFF PASS, 30 checks passed, lock and record among them; all 11
+       own checks passed, the pad list and clock report unchanged; 29 min
+       30 s
+   * - release20_release
+     - ``signoff run signoff/unfolder_chip.toml --release -j 8`` on
+       final20's layout
+     - SIGNOFF PASS, 30 checks passed; 14 min 55 s
+   * - handoff
+     - ``make handoff`` on final20's layout
+     - GDS, LEF abstract, Liberty and SPEF at three corners, netlist and
+       both SDCs in ``build/handoff/``
    * - extra DRC, strict antenna
      - the kit's extra DRC rules (``signoff/unfolder_chip_extra.toml --only
        drc``) and ``make check-antenna-strict`` on release20's GDS
      - see below
 
 Every layout of the same commit is the same here: the flow runs with eight
-threads pinned, and release20's final DEF has sha256 14788ae20b2c... and its
-GDS 728283e7a773...
+threads pinned. Release20's and final20's final DEFs have the same sha256,
+14788ae20b2c..., and their GDS files, which differ only in their time
+stamps, compare equal in ``strmcmp``. Commits after 8d4caa2 change only
+records and documents.
 
 Before and after
 ----------------
@@ -154,6 +170,12 @@ and of ``make checks`` on release20::
 
 Checks run once on the GDS
 --------------------------
+
+Extra DRC rules. ``signoff run signoff/unfolder_chip_extra.toml --only drc``
+on release20's GDS passed in 4,022 s: 863 rules with density, no marker
+counted. As on the earlier releases, 773 markers of the recommended rule
+Pad.fR lie inside the kit's cells where each bond pad meets its I/O cell,
+and the check counts none of them (runs/release.rst).
 
 Strict antenna deck. ``make check-antenna-strict`` on release20's GDS:
 0 markers, in 11.9 min on one thread.
