@@ -771,7 +771,8 @@ and sixteen about 40,300, and eight is the value nearest the planned 31,000.
      - 30,069
 
 The operand registers added to the lanes for timing bring the count to
-30,425.
+30,425. In release 2.0 clock gates take the place of most enable
+multiplexers, and the chip synthesizes to 28,000 cells (runs/rtl_freeze.rst).
 
 Floorplan
 ---------
