@@ -51,13 +51,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.333,
-      "target_ns": 8.333
+      "period_ns": 6.25,
+      "target_ns": 6.25
     },
     {
       "port": "adc_clk",
-      "period_ns": 16.667,
-      "target_ns": 16.667
+      "period_ns": 12.5,
+      "target_ns": 12.5
     },
     {
       "port": "spi_sclk",

@@ -1,8 +1,8 @@
 # unfolder_chip, functional mode
 
 # Clocks
-create_clock -name clk -period 8.333 [get_ports clk]
-create_clock -name adc_clk -period 16.667 [get_ports adc_clk]
+create_clock -name clk -period 6.25 [get_ports clk]
+create_clock -name adc_clk -period 12.5 [get_ports adc_clk]
 create_clock -name spi_sclk -period 50.0 [get_ports spi_sclk]
 
 # Forwarded link clock, clk divided by 2 in the framer's output register
@@ -73,7 +73,7 @@ set_multicycle_path -hold -start 1 -from [get_clocks clk] -to $link_data
 set async_inputs [get_ports {rst_n ts_sync veto link_ready}]
 set_input_delay -clock clk -min 0.0 $async_inputs
 set_input_delay -clock clk -max 2.0 $async_inputs
-set_max_delay -ignore_clock_latency 8.333 -from [get_ports {ts_sync veto link_ready}]
+set_max_delay -ignore_clock_latency 6.25 -from [get_ports {ts_sync veto link_ready}]
 set_false_path -hold -from [get_ports {ts_sync veto link_ready}]
 
 # Synthesis turns register enables into clock gates only behind a reset that
@@ -84,7 +84,7 @@ if {[info exists ::synthesis] && $::synthesis} {
   set_input_delay -clock clk -min 0.0 [get_ports {test_mode scan_en}]
   set_input_delay -clock clk -max 2.0 [get_ports {test_mode scan_en}]
 } else {
-  set_max_delay -ignore_clock_latency 8.333 -from [get_ports rst_n]
+  set_max_delay -ignore_clock_latency 6.25 -from [get_ports rst_n]
   set_false_path -hold -from [get_ports rst_n]
 }
 
@@ -92,7 +92,7 @@ if {[info exists ::synthesis] && $::synthesis} {
 # The board synchronizes busy, which holds each level for at least 8 clk
 # cycles, so the pad is not timed against a clock edge. One core period from
 # its register bounds the path instead, with no hold check.
-set_max_delay -ignore_clock_latency 8.333 -to [get_ports busy]
+set_max_delay -ignore_clock_latency 6.25 -to [get_ports busy]
 set_false_path -hold -to [get_ports busy]
 
 # Clock domain crossings
@@ -100,11 +100,11 @@ set_false_path -hold -to [get_ports busy]
 # a synchronizer, or starts at a Gray-coded FIFO pointer or a holding register
 # that stays stable while the other side samples it. Each is bounded by one
 # core period, with no hold check.
-set_max_delay -ignore_clock_latency 8.333 -from [get_clocks adc_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 6.25 -from [get_clocks adc_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk] -to [get_clocks adc_clk]
+set_max_delay -ignore_clock_latency 6.25 -from [get_clocks clk] -to [get_clocks adc_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks adc_clk]
-set_max_delay -ignore_clock_latency 8.333 -from [get_clocks spi_sclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 6.25 -from [get_clocks spi_sclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk] -to [get_clocks spi_sclk]
+set_max_delay -ignore_clock_latency 6.25 -from [get_clocks clk] -to [get_clocks spi_sclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]

@@ -45,10 +45,10 @@ set_output_delay -clock clk -max 28.0 $link_data
 # Asynchronous inputs
 # veto, ts_sync and link_ready pass two-flop synchronizers, and rst_n drives
 # every asynchronous reset straight from the pad. The input delay gives their
-# first stages a clocked arrival. A maximum delay of one core period then
+# first stages a clocked arrival. A maximum delay of one functional core period then
 # replaces the setup check, and the hold check is dropped.
 set async_inputs [get_ports {rst_n ts_sync veto link_ready}]
 set_input_delay -clock clk -min 0.0 $async_inputs
 set_input_delay -clock clk -max 2.0 $async_inputs
-set_max_delay -ignore_clock_latency 8.333 -from $async_inputs
+set_max_delay -ignore_clock_latency 6.25 -from $async_inputs
 set_false_path -hold -from $async_inputs

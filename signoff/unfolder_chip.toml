@@ -12,8 +12,18 @@ build = "build/flow"
 [decks]
 extra_rules = false
 
-# Release 2.0 draws at least 10% less than release 1.1's 48.22 mW in the
-# sustained workload
+# Release 3.0, the 160 MHz grade: the core clock at 6.25 ns, a window of the
+# sustained workload in 40 us, and release 2.0's energy a sample at the faster
+# clock plus 5% (32.54 mW at 120 MHz is 43.39 mW at 160 MHz)
+[[goal]]
+figure = "period_ns"
+max = 6.25
+
+[[goal]]
+figure = "window_time_ns"
+value = "bench_window_cycles * period_ns"
+max = 40000
+
 [[goal]]
 figure = "power_mw"
-max = 43.4
+max = 45.6
