@@ -54,13 +54,32 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL" || $net eq $scan_enable} {
     continue
   }
+  # The repair at the floorplan may already have buffered scan_en on its way to
+  # the RTL's own gates, with buffers or inverter pairs
+  set buffers {}
+  set inverted 0
+  set input ""
   set driver [net_driver $net]
-  while {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-    dict set constants [$driver getName] $driver
-    set driver [net_driver [[$driver findITerm A] getNet]]
+  while {$driver ne "" && [string match {sg13g2_[bi][un][fv]_*} [[$driver getMaster] getName]]} {
+    lappend buffers $driver
+    if {[string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set input [[$driver findITerm A] getNet]
+    if {$input eq $scan_enable} {
+      break
+    }
+    set driver [net_driver $input]
   }
-  if {$driver eq "" || [[$driver getMaster] getName] ne "sg13g2_tielo"} {
-    puts "Error: clock gate [$inst getName] has its test enable on [$net getName], neither scan_en nor tied low"
+  if {$input eq $scan_enable && !$inverted} {
+    continue
+  }
+  foreach buffer $buffers {
+    dict set constants [$buffer getName] $buffer
+  }
+  if {$driver eq "" || [[$driver getMaster] getName] ne "sg13g2_tielo" || $inverted} {
+    set source [expr {$driver eq "" ? "no driver" : "[$driver getName] ([[$driver getMaster] getName])"}]
+    puts "Error: clock gate [$inst getName] has its test enable on [$net getName] from $source, neither scan_en nor tied low"
     exit 1
   }
   dict set constants [$driver getName] $driver
