@@ -200,11 +200,15 @@ def main():
         print(f"{'all':32s} {min(path[0] for path in paths):9.3f} {sum(path[0] for path in failing):9.2f} {len(failing):7d}")
         if full:
             print()
-            print(f"{'slack':>7s} {'launch':>7s} {'capture':>7s} {'crpr':>6s} {'macro':>6s} {'stages':>6s}  startpoint -> endpoint")
+            # The late clock path carries a derate of 1.05 and the early one 0.95. What
+            # remains after the pessimism credit falls on the divergent part.
+            print(f"{'slack':>7s} {'launch':>7s} {'capture':>7s} {'crpr':>6s} {'derate':>6s} {'macro':>6s} {'stages':>6s}"
+                  "  startpoint -> endpoint")
             for row in clock_parts(full.read_text()):
                 macro = f"{row['macro']:6.3f}" if row["macro"] is not None else f"{'-':>6s}"
-                print(f"{row['slack']:7.3f} {row['launch']:7.3f} {row['capture']:7.3f} {row['pessimism']:6.3f} {macro} "
-                      f"{row['stages']:6d}  {row['start']} -> {row['end']}")
+                derate = row["launch"] * 0.05 / 1.05 + row["capture"] * 0.05 / 0.95 - row["pessimism"]
+                print(f"{row['slack']:7.3f} {row['launch']:7.3f} {row['capture']:7.3f} {row['pessimism']:6.3f} {derate:6.3f} "
+                      f"{macro} {row['stages']:6d}  {row['start']} -> {row['end']}")
     except BreakdownError as error:
         print(f"timing breakdown: cannot run: {error}", file=sys.stderr)
         return 1
