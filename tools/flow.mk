@@ -207,6 +207,24 @@ check-final-timing:
 check-final-timing-bad:
 	$(PYTHON) scripts/compare_timing.py --flow tests/cases/final_timing_off.txt --signoff tests/cases/final_timing_signoff.json
 
+# Setup slack by unit, with the worst paths and their clock parts: on the final layout
+# with the slow corner's parasitics, or on the placed one with ideal clocks
+BREAKDOWN_DIR = $(FLOW_BUILD)/timing_breakdown
+BREAKDOWN = $(PYTHON) scripts/timing_breakdown.py --sdc $(FLOW_SDC) --platform-dir $(PLATFORM_DIR) \
+  --kit-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref --openroad $(OPENROAD) --threads $(THREADS)
+.PHONY: timing-breakdown timing-breakdown-placed
+timing-breakdown: $(FINAL_TIMING_DIR)/summary.txt
+	mkdir -p $(BREAKDOWN_DIR)/final
+	$(BREAKDOWN) --layout $(FINAL_TIMING_DEF) --spef $(FINAL_TIMING_DIR)/slow_1p08V_125C.spef \
+	  --work $(BREAKDOWN_DIR)/final > $(BREAKDOWN_DIR)/final/breakdown.txt
+	cat $(BREAKDOWN_DIR)/final/breakdown.txt
+
+timing-breakdown-placed: $(DEF_DIR)/3_place.def
+	mkdir -p $(BREAKDOWN_DIR)/placed
+	$(BREAKDOWN) --ideal-clocks --layout $(DEF_DIR)/3_place.def --work $(BREAKDOWN_DIR)/placed \
+	  > $(BREAKDOWN_DIR)/placed/breakdown.txt
+	cat $(BREAKDOWN_DIR)/placed/breakdown.txt
+
 # GDS from that DEF, merged with the cells, pads, bond pads and SRAMs, then the kit's
 # seal ring and the density fill in the top cell. The .lyt names its LEFs relative
 # to the DEF's folder: from any other, the GDS loses its vias with a warning only.
