@@ -17,6 +17,12 @@ POWER_YOSYS ?= yosys
 POWER_OPENROAD ?= openroad
 POWER_PYTHON ?= python3
 
+# Core clock period of the runs, design.json's first clock unless given
+# (POWER_PERIOD_NS=8.333 for the 120 MHz grade). adc_clk runs at half the rate.
+ifeq ($(origin POWER_PERIOD_NS),undefined)
+POWER_PERIOD_NS := $(shell $(POWER_PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+endif
+
 POWER_PLATFORM ?= $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/ihp-sg13g2)
 POWER_KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 POWER_SRAMS = RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist \
@@ -53,7 +59,10 @@ POWER_INPUTS = $(POWER_DEF) $(POWER_SPEF) $(POWER_SDC) $(filter-out $(POWER_BUIL
   scripts/power_breakdown.py tools/power.mk
 POWER_STAMP = $(POWER_BUILD)/inputs.sha256
 ifneq ($(filter power-% check-power%,$(MAKECMDGOALS)),)
-$(shell mkdir -p $(POWER_BUILD) && { echo '$(POWER_INPUTS) $(POWER_THREADS) $(POWER_LIMIT)'; cat $(POWER_INPUTS) 2>&1; } | \
+ifeq ($(strip $(POWER_PERIOD_NS)),)
+$(error power: no clock period, neither POWER_PERIOD_NS nor the first clock of design.json)
+endif
+$(shell mkdir -p $(POWER_BUILD) && { echo '$(POWER_INPUTS) $(POWER_THREADS) $(POWER_LIMIT) $(POWER_PERIOD_NS)'; cat $(POWER_INPUTS) 2>&1; } | \
   sha256sum > $(POWER_STAMP).new && { cmp -s $(POWER_STAMP).new $(POWER_STAMP) && rm $(POWER_STAMP).new || mv $(POWER_STAMP).new $(POWER_STAMP); })
 endif
 
@@ -108,9 +117,10 @@ $(POWER_BUILD)/tb_bench/Vbench: $(POWER_BUILD)/models/cells.v $(POWER_BUILD)/net
 	  > $(POWER_BUILD)/tb_bench.log 2>&1 || { tail -30 $(POWER_BUILD)/tb_bench.log; exit 1; }
 
 # Runs: the bench reads its cases from tests/cases, so it runs from the top of the checkout
-POWER_RUN_workload = $(POWER_BUILD)/bench/Vbench +test=workload
-POWER_RUN_lowrate = $(POWER_BUILD)/bench/Vbench +test=lowrate
-POWER_RUN_tb_workload = $(POWER_BUILD)/tb_bench/Vbench +power_whole +verilator+seed+1 +test=workload +seed=1 +period_ns=8.333
+POWER_RUN_workload = $(POWER_BUILD)/bench/Vbench +test=workload +period_ns=$(POWER_PERIOD_NS)
+POWER_RUN_lowrate = $(POWER_BUILD)/bench/Vbench +test=lowrate +period_ns=$(POWER_PERIOD_NS)
+POWER_RUN_tb_workload = $(POWER_BUILD)/tb_bench/Vbench +power_whole +verilator+seed+1 +test=workload +seed=1 \
+  +period_ns=$(POWER_PERIOD_NS)
 POWER_PASS_workload = POWER BENCH PASS
 POWER_PASS_lowrate = POWER BENCH PASS
 POWER_PASS_tb_workload = BENCH PASS
@@ -149,7 +159,7 @@ $(POWER_BUILD)/%/power/total.txt: $(POWER_BUILD)/%/activity.tsv $(POWER_BUILD)/l
 
 $(POWER_BUILD)/%/breakdown.rst: $(POWER_BUILD)/%/power/total.txt
 	$(POWER_PYTHON) scripts/power_breakdown.py --instances $(dir $@)power/instances.tsv \
-	  --netlist $(POWER_BUILD)/netlist/sim.v --title "$* on $(POWER_DEF)" --out $@
+	  --netlist $(POWER_BUILD)/netlist/sim.v --title "$* at $(POWER_PERIOD_NS) ns on $(POWER_DEF)" --out $@
 
 # The power step on the inputs of another layout, made from release 1.1's: an
 # activity file and a SPEF in which the solver's lanes carry other names, as
