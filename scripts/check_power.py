@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a measured total power to a cut below a reference figure."""
+"""Holds a measured total power to an upper bound."""
 
 import argparse
 import re
@@ -9,11 +9,13 @@ import sys
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--total", required=True, help="total.txt of the power step")
-    parser.add_argument("--reference", type=float, required=True, help="reference figure in mW")
-    parser.add_argument("--cut", type=float, required=True, help="least cut below the reference, in percent")
+    parser.add_argument("--max", type=float, required=True, help="largest total allowed, in mW")
     parser.add_argument("--label", default="power")
     args = parser.parse_args()
 
+    if not args.max > 0:
+        print(f"{args.label}: cannot run: bound of {args.max} mW: FAIL")
+        return 1
     try:
         text = open(args.total).read()
     except OSError as error:
@@ -25,11 +27,10 @@ def main():
         return 1
 
     total = float(match.group(1))
-    bound = args.reference * (1 - args.cut / 100)
-    cut = 100 * (1 - total / args.reference)
-    verdict = "pass" if total <= bound else "FAIL"
-    print(f"{args.label}: {total:.3f} mW, {cut:.1f}% below {args.reference:.3f} mW "
-          f"(at most {bound:.3f} mW, {args.cut:.0f}% below): {verdict}")
+    margin = 100 * (total / args.max - 1)
+    verdict = "pass" if total <= args.max else "FAIL"
+    side = "above" if margin > 0 else "below"
+    print(f"{args.label}: {total:.3f} mW, {abs(margin):.1f}% {side} the bound of {args.max:.3f} mW: {verdict}")
     return 0 if verdict == "pass" else 1
 
 

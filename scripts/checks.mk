@@ -100,17 +100,18 @@ check-pad-list:
 	$(CHECKS_PYTHON) scripts/pad_list.py --measure --check --layout $(CHECKS_FLOW) --signoff $(SIGNOFF_RUN_DIR) && \
 	  echo "pad list: doc/pad_list.rst is up to date: pass"
 
-# Low-rate power of the final layout, at least 25% below release 1.1's 45.292 mW
-# from the same bench and script on release 1.1's layout (runs/power.rst)
-LOWRATE_REFERENCE_MW = 45.2917
-LOWRATE_CUT_PCT = 25
+# Low-rate power of the final layout, run at 160 MHz whatever POWER_PERIOD_NS says
+# Bound: release 2.0's 30.01 mW at 120 MHz (runs/power.rst) times 160/120, plus 5%
+LOWRATE_MAX_MW = 42.0
+LOWRATE_PERIOD_NS = 6.25
 CHECKS_POWER = $(CHECKS_DIR)/power
 check-power-lowrate:
 	@test -n "$(FINAL_DEF)" || { echo "low-rate power: cannot run: no layout in $(CHECKS_FLOW)/def"; exit 1; }
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory power-lowrate POWER_BUILD=$(CHECKS_POWER) \
-	  POWER_DEF=$(CHECKS_FLOW)/def/6_final.def POWER_SPEF=$(CHECKS_FLOW)/final_timing/typ_1p20V_25C.spef
+	  POWER_DEF=$(CHECKS_FLOW)/def/6_final.def POWER_SPEF=$(CHECKS_FLOW)/final_timing/typ_1p20V_25C.spef \
+	  POWER_PERIOD_NS=$(LOWRATE_PERIOD_NS)
 	$(CHECKS_PYTHON) scripts/check_power.py --total $(CHECKS_POWER)/lowrate/power/total.txt \
-	  --reference $(LOWRATE_REFERENCE_MW) --cut $(LOWRATE_CUT_PCT) --label "low-rate power"
+	  --max $(LOWRATE_MAX_MW) --label "low-rate power at $(LOWRATE_PERIOD_NS) ns"
 
 # Each check on its bad input from tests/cases, which it must fail
 checks-bad:
@@ -127,9 +128,10 @@ checks-bad:
 	done; \
 	exit $$missed
 
+# Release 1.1's measured low-rate figure, 45.29 mW, is above the bound even at 120 MHz
 check-power-lowrate-bad:
 	$(CHECKS_PYTHON) scripts/check_power.py --total tests/cases/power_lowrate_release_1_1.txt \
-	  --reference $(LOWRATE_REFERENCE_MW) --cut $(LOWRATE_CUT_PCT) --label "low-rate power"
+	  --max $(LOWRATE_MAX_MW) --label "low-rate power, release 1.1 at 120 MHz"
 
 check-clock-bad:
 	$(CHECKS_PYTHON) scripts/clock_report.py --def none --signoff-dir none --platform-dir none --kit-dir none \

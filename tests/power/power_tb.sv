@@ -4,8 +4,8 @@ module power_tb;
   import unfolder_tb_pkg::*;
   import "DPI-C" function void power_window(input int open);
 
-  real   period_ns = 8.333;
-  real   half_ns = 4.167;
+  real   period_ns = 0.0;
+  real   half_ns = 0.0;
   real   adc_phase_ns = 2.9;
   string test = "workload";
   int    errors = 0;
@@ -72,8 +72,16 @@ module power_tb;
   // Clocks
   // adc_clk toggles a fixed delay after every rising edge of clk, so it runs
   // at exactly half the core rate, as the board's shared reference gives.
+  // The period has no default here. The power step passes it, so that the
+  // grade of a run is always the one its stamp names.
   initial begin
     void'($value$plusargs("test=%s", test));
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= adc_phase_ns) begin
+      $display("ERROR power_tb: +period_ns=%0.3f missing or not above the adc_clk delay of %0.3f ns", period_ns,
+               adc_phase_ns);
+      $display("POWER BENCH FAIL");
+      $fatal(1, "power bench: no usable clock period");
+    end
     half_ns = real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
     period_ns = 2.0 * half_ns;
     link.period_ns = period_ns;
@@ -215,6 +223,7 @@ module power_tb;
   endtask
 
   initial begin
+    wait (half_ns > 0.0);
     $display("power bench: test %s, clk %0.3f ns, adc_clk %0.3f ns after the rising edge of clk", test,
              2.0 * real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0, adc_phase_ns);
     if (test != "workload" && test != "lowrate")
