@@ -193,6 +193,16 @@ coefficient SRAM, written before the window is offered to the solver.
 The waveform store holds sample s of slot w in bank s mod 4 at address
 16w + s/4. The solver frees a slot once it has read the window.
 
+A read of the waveform SRAMs takes two cycles, because their access time at
+the slow corner is as long as the 6.25 ns period. A solver request is
+granted in a cycle without a trigger write and without a grant in the
+cycle before, so grants are at least two cycles apart. The banks are read at
+the edge after the grant, are not read at the next edge (a trigger write may
+take it), and their output registers take DOUT at the second edge after the
+read. The four samples are valid four cycles after the grant. The solver
+asks for the next four samples in the cycle the previous ones arrive, so a
+window still loads at four samples every four cycles.
+
 Solver
 ~~~~~~
 
@@ -263,7 +273,7 @@ registers. The ``LANES`` multipliers (18 x 16 bits) take the 16 taps in
 G = 16 / LANES groups. Each lane registers its operands a cycle before it
 multiplies, because the head multiplexers and the multiplier together do not
 fit one cycle at the slow corner. For eight lanes, G = 2, and an update
-takes 2G + 7 = 11 cycles:
+takes 2G + 8 = 12 cycles:
 
 .. list-table::
    :header-rows: 1
@@ -278,36 +288,58 @@ takes 2G + 7 = 11 cycles:
    * - 2 to G + 1
      - adder tree over the lanes with the running sum as one more operand
    * - G + 2
-     - scaling of g and first stage of the reciprocal multiply
+     - both halves of the reciprocal multiply on the low 24 bits of g >>> 10,
+       with its saturation decided beside them
    * - G + 3
-     - second stage of the reciprocal multiply and rounding
+     - sum of the two halves, split at bit 17 into the upper part and a
+       carry of 0 to 2, and the previous coefficient selected
    * - G + 4
+     - carry added and the step registered, or +64d or -64d if g >>> 10
+       saturated
+   * - G + 5
      - clamp, delta and coefficient register
-   * - G + 5 to 2G + 4
-     - residual pass: delta and the taps into the operand registers, one
-       group a cycle, with the group's head values taken along
    * - G + 6 to 2G + 5
-     - lane multiply, products registered
+     - residual pass: delta and the taps into the operand registers, one
+       group a cycle, with the group's head values taken along; in cycle
+       G + 6 the new coefficient is also stored into the coefficient word
    * - G + 7 to 2G + 6
+     - lane multiply, products registered
+   * - G + 8 to 2G + 7
      - rounding, subtraction and write of each group into the ring; the
        last write of phase 1 also advances the ring by one position
+
+A saturated g >>> 10 of 2^23 - 1 or -2^23 gives a step of exactly 64d or
+-64d for every 16-bit reciprocal d, so the multiply needs no saturated
+operand. For example, with d = 4096, a saturated positive g gives
+((2^23 - 1) x 4096 + 2^16) >>> 17 = 262,144 = 64 x 4096.
 
 A group's head values can travel with its product because no position of
 that group is written before the group's own write. The next update reads
 the ring in the cycle after the last write, so there is no bypass. The
-reciprocal of the next column is read one update ahead, and coefficient
-words are read ahead and written back once per four updates. After column
-63 the ring has advanced 64 positions, and 16 more advances bring position 0
-back to the head before the next sweep. The last sweep skips them.
+reciprocal of the next column is read in cycle G + 2 and arrives at the end
+of cycle G + 5, after its last use in cycle G + 4. Coefficient words are
+read ahead and written back once per four updates: the word is written in
+cycle G + 7 of the fourth update, and the next one read in cycle G + 8.
+After column 63 the ring has advanced 64 positions, and 16 more advances
+bring position 0 back to the head before the next sweep. The last sweep
+skips them.
 
-The update bound is 8 + 32 / LANES cycles, 12 at eight
-lanes, against the 11 used. The first schedule of 2G + 5 cycles failed placed
-timing by 1.5 ns in the lane multiply (runs/ has the record). A window takes
-4 x 128 x 11 + 3 x 16 = 5,680 cycles of sweeps, plus the window load (80
-ring shifts, overlapped with the 32-word kernel copy) and the pipeline
-drain, about 5,770 cycles in all against the bound of 6,400. At 120 MHz
-that is about 20,800 windows a second. At four lanes an update takes 15
-cycles and at sixteen 9.
+All controls of the adder tree, the projection, the coefficient memory and
+the ring come from registers that are loaded a cycle ahead. The ring's
+shift and write commands have one register for each head position and
+head group, and one for each body bank, so that every multiplexer select
+and clock gate enable starts at a register of its own.
+
+The update bound is 8 + 32 / LANES cycles, 12 at eight lanes, 16 at four
+and 10 at sixteen, and the schedule uses exactly that. The first schedule of
+2G + 5 cycles failed placed timing by 1.5 ns in the lane multiply, and the
+2G + 7 of release 2.0 misses 160 MHz in the projection (runs/ has the
+records). A window takes 4 x 128 x 12 + 3 x 16 = 6,192 cycles of sweeps,
+plus the window load (80 ring shifts, overlapped with the 32-word kernel
+copy) and the pipeline drain, 6,284 cycles in all in the testbench's
+workload against the bound of 6,400. At 160 MHz that is 39.3 us, about
+25,500 windows a second, and at 120 MHz 52.4 us, about 19,100 windows a
+second. At four lanes an update takes 16 cycles and at sixteen 10.
 
 The ``UPDATE_CYCLES`` register holds the longest interval, in ``clk``
 cycles, between the starts of two consecutive updates of one sweep since

@@ -47,20 +47,23 @@ module solver (
   logic [4:0] kernel_write_index;
   logic load_shift;
   logic load_zero;
-  logic advance;
-  logic write;
+  logic [TAPS-1:0] head_shift;
+  logic [TAPS-1:0] head_write;
+  logic [GROUPS-1:0] head_enable;
+  logic [3:0] bank_shift;
   logic [1:0] lane_group;
   logic lane_residual;
   logic lane_phase;
   logic lane_issue;
   logic lane_prepare;
-  logic [1:0] head_group;
   logic [5:0] column;
   logic accumulate;
   logic first;
   logic scale;
+  logic combine;
   logic round;
   logic clamp;
+  logic store;
   logic [1:0] field;
   logic first_sweep;
   logic word_load;
@@ -99,9 +102,10 @@ module solver (
     .recip_read_valid(recip_read_valid),
     .load_shift(load_shift),
     .load_zero(load_zero),
-    .advance(advance),
-    .write(write),
-    .head_group(head_group),
+    .head_shift(head_shift),
+    .head_write(head_write),
+    .head_enable(head_enable),
+    .bank_shift(bank_shift),
     .lane_group(lane_group),
     .lane_residual(lane_residual),
     .lane_phase(lane_phase),
@@ -111,8 +115,10 @@ module solver (
     .accumulate(accumulate),
     .first(first),
     .scale(scale),
+    .combine(combine),
     .round(round),
     .clamp(clamp),
+    .store(store),
     .field(field),
     .first_sweep(first_sweep),
     .word_load(word_load),
@@ -145,9 +151,10 @@ module solver (
     .quad_data(wave_read_data),
     .load_shift(load_shift),
     .load_zero(load_zero),
-    .advance(advance),
-    .write(write),
-    .write_group(head_group),
+    .head_shift(head_shift),
+    .head_write(head_write),
+    .head_enable(head_enable),
+    .bank_shift(bank_shift),
     .write_data(write_data),
     .head(head)
   );
@@ -197,8 +204,10 @@ module solver (
     .reciprocal_data(recip_read_data),
     .dot_shifted(dot_shifted),
     .scale(scale),
+    .combine(combine),
     .round(round),
     .clamp(clamp),
+    .store(store),
     .field(field),
     .first_sweep(first_sweep),
     .word_load(word_load),

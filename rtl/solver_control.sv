@@ -2,7 +2,7 @@
 // A window is loaded first: its descriptor, its kernel set and the reciprocal
 // of the first column are read while the samples are shifted into the ring.
 // Four sweeps of 128 updates follow, each update a fixed schedule of
-// 2 x GROUPS + 7 steps, with 16 ring advances between sweeps. Hits of the
+// 2 x GROUPS + 8 steps, with 16 ring advances between sweeps. Hits of the
 // last sweep, and the begin and end of the window, leave through one item
 // register, and an update of the last sweep starts only when that register
 // is free, so a full output buffer stalls the solver between updates.
@@ -33,9 +33,10 @@ module solver_control (
   input  logic recip_read_valid,
   output logic load_shift,
   output logic load_zero,
-  output logic advance,
-  output logic write,
-  output logic [1:0] head_group,
+  output logic [unfolder_pkg::TAPS-1:0] head_shift,
+  output logic [unfolder_pkg::TAPS-1:0] head_write,
+  output logic [unfolder_pkg::GROUPS-1:0] head_enable,
+  output logic [3:0] bank_shift,
   output logic [1:0] lane_group,
   output logic lane_residual,
   output logic lane_phase,
@@ -45,8 +46,10 @@ module solver_control (
   output logic accumulate,
   output logic first,
   output logic scale,
+  output logic combine,
   output logic round,
   output logic clamp,
+  output logic store,
   output logic [1:0] field,
   output logic first_sweep,
   output logic word_load,
@@ -65,7 +68,7 @@ module solver_control (
 
   import unfolder_pkg::*;
 
-  localparam int Steps = 2 * GROUPS + 7;
+  localparam int Steps = 2 * GROUPS + 8;
   localparam int LastStep = Steps - 1;
   localparam logic [1:0] KindBegin = 2'd0;
   localparam logic [1:0] KindHit = 2'd1;
@@ -98,6 +101,8 @@ module solver_control (
   logic [4:0] quads_requested;
   logic [4:0] quads_returned;
   logic [6:0] shifted;
+  logic [6:0] shifted_next;
+  logic [4:0] quads_returned_next;
   logic load_complete;
 
   // Item handshake
@@ -115,7 +120,6 @@ module solver_control (
   logic window_start;
   logic last_sweep;
   logic [6:0] next_update;
-  logic next_word_needed;
   logic write_back;
   logic read_ahead;
   logic descriptor_read;
@@ -131,18 +135,9 @@ module solver_control (
   assign field = update[1:0];
   assign first_sweep = sweep == 2'd0;
 
-  assign accumulate = running && step >= 4'd2 && step <= 4'(GROUPS + 1);
-  assign first = step == 4'd2;
-  assign scale = running && step == 4'(GROUPS + 2);
-  assign round = running && step == 4'(GROUPS + 3);
-  assign clamp = running && step == 4'(GROUPS + 4);
-
   // Coefficient words: write back after the fourth update of a word, then
   // read the next one unless the next update belongs to the first sweep or
   // there is none.
-  assign next_word_needed = update == 7'd127 ? !last_sweep : !first_sweep;
-  assign write_back = running && step == 4'(GROUPS + 5) && field == 2'd3 && !last_sweep;
-  assign read_ahead = running && step == 4'(GROUPS + 6) && field == 2'd3 && next_word_needed;
   assign descriptor_read = state == Load && !descriptor_requested;
 
   assign coef_request = descriptor_read || write_back || read_ahead;
@@ -175,18 +170,19 @@ module solver_control (
   assign next_column = next_update[6:1];
   assign next_edge = next_column[5:4] == 2'b11 ? next_column[3:0] : 4'd0;
   assign load_reciprocal_read = state == Load && descriptor_received && !reciprocal_requested;
-  assign sweep_reciprocal_read = running && step == 4'(GROUPS + 2) && !(last_sweep && update == 7'd127);
+  assign sweep_reciprocal_read = scale && !(last_sweep && update == 7'd127);
   assign recip_read_request = load_reciprocal_read || sweep_reciprocal_read;
   assign recip_read_address = load_reciprocal_read ? {active_set, 5'd0} : {active_set, next_update[0], next_edge};
 
-  // Waveform reads: the next quad is requested once the previous one has
-  // arrived, so it lands as the buffer runs empty.
-  assign wave_read_request = state == Load && quad_pending && !quads_requested[4];
+  // Waveform reads: the next quad is requested in the cycle the previous one
+  // arrives, so it lands as the buffer runs empty.
+  assign wave_read_request = state == Load && (quad_pending || wave_read_valid) && !quads_requested[4];
   assign wave_read_slot = slot;
   assign wave_read_quad = quads_requested[3:0];
 
-  assign load_shift = state == Load && shifted != 7'd80 && (shifted[6] || shifted < {quads_returned, 2'b00});
   assign load_zero = shifted[6];
+  assign shifted_next = window_start ? 7'd0 : shifted + 7'(load_shift);
+  assign quads_returned_next = window_start ? 5'd0 : quads_returned + 5'(wave_read_valid);
   assign load_complete = shifted == 7'd80 && kernel_returned[5] && reciprocal_received;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -213,8 +209,6 @@ module solver_control (
         reciprocal_received <= 1'b0;
         quad_pending <= 1'b1;
         quads_requested <= 5'd0;
-        quads_returned <= 5'd0;
-        shifted <= 7'd0;
       end else begin
         if (descriptor_read) begin
           descriptor_requested <= 1'b1;
@@ -240,13 +234,9 @@ module solver_control (
         end else if (wave_read_valid) begin
           quad_pending <= 1'b1;
         end
-        if (wave_read_valid) begin
-          quads_returned <= quads_returned + 5'd1;
-        end
-        if (load_shift) begin
-          shifted <= shifted + 7'd1;
-        end
       end
+      quads_returned <= quads_returned_next;
+      shifted <= shifted_next;
     end
   end
 
@@ -342,11 +332,11 @@ module solver_control (
   logic residual_pass_next;
 
   assign dot_pass_next = running_next && step_next < 4'(GROUPS);
-  assign residual_pass_next = running_next && step_next >= 4'(GROUPS + 5) && step_next <= 4'(2 * GROUPS + 4);
+  assign residual_pass_next = running_next && step_next >= 4'(GROUPS + 6) && step_next <= 4'(2 * GROUPS + 5);
 
   // Each lane registers its own copy of these, so that no shared select
   // drives the operand multiplexers of all lanes
-  assign lane_group = dot_pass_next ? step_next[1:0] : 2'(step_next - 4'(GROUPS + 5));
+  assign lane_group = dot_pass_next ? step_next[1:0] : 2'(step_next - 4'(GROUPS + 6));
   assign lane_residual = residual_pass_next;
   assign lane_phase = update_next[0];
   assign lane_issue = dot_pass_next || residual_pass_next;
@@ -358,19 +348,76 @@ module solver_control (
   logic issue_follows;
 
   assign issue_follows = step_next == 4'(LastStep) || step_next < 4'(GROUPS - 1)
-      || (step_next >= 4'(GROUPS + 4) && step_next <= 4'(2 * GROUPS + 3));
+      || (step_next >= 4'(GROUPS + 5) && step_next <= 4'(2 * GROUPS + 4));
   assign lane_prepare = (running_next && issue_follows) || state_next == Load
       || (state_next == Sweep && !running_next) || (state_next == Realign && realign_next == 4'd15);
 
+  // Ring commands, registered here once for every head position, head group
+  // and bank, so that each copy sits by the multiplexers or the clock gate it
+  // drives
+  logic load_shift_next;
+  logic shift_next;
+  logic write_next;
+  logic [1:0] write_group_next;
+
+  // The advance and the writes are decoded from the current step, not from
+  // the next one, to keep the item handshake of a stall out of their path.
+  assign load_shift_next = state_next == Load && shifted_next != 7'd80
+      && (shifted_next[6] || shifted_next < {quads_returned_next, 2'b00});
+  assign shift_next = load_shift_next || (state == Realign && realign_count != 4'd15)
+      || (running && step == 4'(LastStep) && update == 7'd127 && !last_sweep)
+      || (running && step == 4'(LastStep - 1) && update[0]);
+  assign write_next = running && step >= 4'(GROUPS + 7) && step != 4'(LastStep);
+  assign write_group_next = 2'(step - 4'(GROUPS + 7));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_group <= 2'd0;
-      write <= 1'b0;
-      advance <= 1'b0;
+      load_shift <= 1'b0;
+      head_shift <= '0;
+      head_write <= '0;
+      head_enable <= '0;
+      bank_shift <= '0;
     end else begin
-      head_group <= 2'(step_next - 4'(GROUPS + 7));
-      write <= running_next && step_next >= 4'(GROUPS + 7);
-      advance <= (running_next && step_next == 4'(LastStep) && update_next[0]) || state_next == Realign;
+      load_shift <= load_shift_next;
+      for (int k = 0; k < TAPS; k++) begin
+        head_shift[k] <= shift_next;
+        head_write[k] <= write_next && write_group_next == 2'(k / LANES);
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        head_enable[g] <= shift_next || (write_next && write_group_next == 2'(g));
+      end
+      bank_shift <= {4{shift_next}};
+    end
+  end
+
+  // Adder tree and projection steps, and the coefficient words. A word is
+  // written back after the fourth update of it, and the next one is read
+  // unless the next update belongs to the first sweep or there is none.
+  logic next_word_needed;
+
+  assign next_word_needed = update_next == 7'd127 ? sweep_next != 2'd3 : sweep_next != 2'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulate <= 1'b0;
+      first <= 1'b0;
+      scale <= 1'b0;
+      combine <= 1'b0;
+      round <= 1'b0;
+      clamp <= 1'b0;
+      store <= 1'b0;
+      write_back <= 1'b0;
+      read_ahead <= 1'b0;
+    end else begin
+      accumulate <= running_next && step_next >= 4'd2 && step_next <= 4'(GROUPS + 1);
+      first <= running_next && step_next == 4'd2;
+      scale <= running_next && step_next == 4'(GROUPS + 2);
+      combine <= running_next && step_next == 4'(GROUPS + 3);
+      round <= running_next && step_next == 4'(GROUPS + 4);
+      clamp <= running_next && step_next == 4'(GROUPS + 5);
+      store <= running_next && step_next == 4'(GROUPS + 6);
+      write_back <= running_next && step_next == 4'(GROUPS + 7) && update_next[1:0] == 2'd3 && sweep_next != 2'd3;
+      read_ahead <= running_next && step_next == 4'(GROUPS + 8) && update_next[1:0] == 2'd3 && next_word_needed;
     end
   end
 
@@ -380,7 +427,7 @@ module solver_control (
   logic item_clk;
 
   assign begin_load = state == Load && coef_read_valid;
-  assign hit_load = running && step == 4'(GROUPS + 5) && last_sweep && coefficient != 16'd0;
+  assign hit_load = store && last_sweep && coefficient != 16'd0;
   assign end_load = state == Finish && item_free;
   assign item_load = begin_load || hit_load || end_load;
 

@@ -3,7 +3,9 @@
 // registers always hold the positions of the current column. The lanes write
 // one group of head registers a cycle, and an advance in the same cycle moves
 // the written values one place on. A window is loaded one sample a cycle
-// through the tail from a four-sample buffer.
+// through the tail from a four-sample buffer. Every head position, head group
+// and bank takes its shift and write from its own copy of the command
+// register.
 module solver_ring (
   input  logic clk,
   input  logic scan_en,
@@ -11,9 +13,10 @@ module solver_ring (
   input  logic [63:0] quad_data,
   input  logic load_shift,
   input  logic load_zero,
-  input  logic advance,
-  input  logic write,
-  input  logic [1:0] write_group,
+  input  logic [unfolder_pkg::TAPS-1:0] head_shift,
+  input  logic [unfolder_pkg::TAPS-1:0] head_write,
+  input  logic [unfolder_pkg::GROUPS-1:0] head_enable,
+  input  logic [3:0] bank_shift,
   input  logic [unfolder_pkg::LANES-1:0][17:0] write_data,
   output logic [15:0][17:0] head
 );
@@ -25,11 +28,8 @@ module solver_ring (
   localparam int Banks = Positions / BankSize;
 
   logic [Positions-1:0][17:0] ring;
-  logic shift;
   logic [TAPS-1:0][17:0] updated;
   logic [17:0] tail_in;
-
-  assign shift = advance | load_shift;
 
   // Load buffer
   logic [3:0][15:0] quad;
@@ -52,7 +52,7 @@ module solver_ring (
 
   // Head values after this cycle's group write
   for (genvar k = 0; k < TAPS; k++) begin : gen_updated
-    assign updated[k] = (write && write_group == 2'(k / LANES)) ? write_data[k % LANES] : ring[k];
+    assign updated[k] = head_write[k] ? write_data[k % LANES] : ring[k];
   end
 
   always_comb begin
@@ -69,7 +69,7 @@ module solver_ring (
 
     clock_gate u_gate (
       .clk(clk),
-      .enable(shift | (write && write_group == 2'(g))),
+      .enable(head_enable[g]),
       .scan_en(scan_en),
       .gated_clk(head_clk)
     );
@@ -88,7 +88,7 @@ module solver_ring (
       logic [17:0] value;
 
       always_ff @(posedge head_clk) begin
-        if (shift) begin
+        if (head_shift[K]) begin
           value <= shifted;
         end else begin
           value <= write_data[l];
@@ -105,7 +105,7 @@ module solver_ring (
 
     clock_gate u_gate (
       .clk(clk),
-      .enable(shift),
+      .enable(bank_shift[b - 1]),
       .scan_en(scan_en),
       .gated_clk(bank_clk)
     );

@@ -17,7 +17,8 @@ module sram_512x16 (
 
   sram_port #(
     .ADDRESS_BITS(9),
-    .DATA_BITS(16)
+    .DATA_BITS(16),
+    .READ_CYCLES(2)
   ) u_port (
     .clk(clk),
     .rst_n(rst_n),

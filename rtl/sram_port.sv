@@ -1,6 +1,7 @@
 module sram_port #(
   parameter int ADDRESS_BITS = 8,
-  parameter int DATA_BITS = 16
+  parameter int DATA_BITS = 16,
+  parameter int READ_CYCLES = 1
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -45,9 +46,11 @@ module sram_port #(
   assign macro_write = enable_q & write_q;
   assign macro_read = enable_q & ~write_q;
 
-  // Output register next to the macro. It loads only in the cycle after a
-  // read, and holds that word until the next read.
+  // Output register next to the macro. It loads only at the end of the
+  // macro's access, one or two cycles after the read edge, and holds that word
+  // until the next read.
   logic read_q;
+  logic read_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -57,8 +60,29 @@ module sram_port #(
     end
   end
 
+  if (READ_CYCLES == 2) begin : gen_two_cycle
+    // The access outlasts a period, so DOUT is taken at the second edge after
+    // the read, a multicycle path in the constraints. The user must never read
+    // in two consecutive cycles. A write in between leaves DOUT as it is.
+    logic read_wait;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_wait <= 1'b0;
+      end else begin
+        read_wait <= read_q;
+      end
+    end
+
+    assign read_done = read_wait;
+
+    assert property (@(posedge clk) disable iff (!rst_n) !(macro_read && read_q));
+  end else begin : gen_one_cycle
+    assign read_done = read_q;
+  end
+
   always_ff @(posedge clk) begin
-    if (read_q) begin
+    if (read_done) begin
       read_data <= macro_read_data;
     end
   end

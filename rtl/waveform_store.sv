@@ -1,6 +1,7 @@
 // Four sample-interleaved banks of 32 windows. The trigger writes one bank at a
 // time and always wins. The solver reads the same word of all four banks and is
-// granted only in a cycle without a trigger write.
+// granted only in a cycle without a trigger write. A read of the banks takes two
+// cycles, so a grant never follows another in the next cycle.
 module waveform_store (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,9 +19,9 @@ module waveform_store (
 
   logic [8:0] address;
   logic [3:0] enable;
-  logic [2:0] read_pending;
+  logic [3:0] read_pending;
 
-  assign read_grant = read_request & ~write;
+  assign read_grant = read_request & ~write & ~read_pending[0];
   assign address = write ? {write_slot, write_index[5:2]} : {read_slot, read_quad};
 
   for (genvar bank = 0; bank < 4; bank++) begin : gen_enable
@@ -68,15 +69,15 @@ module waveform_store (
     .read_data(read_data[63:48])
   );
 
-  // Read data three cycles after the grant
+  // Read data four cycles after the grant
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pending <= 3'd0;
+      read_pending <= 4'd0;
     end else begin
-      read_pending <= {read_pending[1:0], read_grant};
+      read_pending <= {read_pending[2:0], read_grant};
     end
   end
 
-  assign read_valid = read_pending[2];
+  assign read_valid = read_pending[3];
 
 endmodule

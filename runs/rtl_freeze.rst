@@ -153,3 +153,94 @@ The release 2.0 figures are those of the sign-off run record20
 (runs/release_2_0.rst). The 40 new registers are the lanes' enables (32)
 and the SRAM ports' read flags (8). The start utilization moved by 0.6 point,
 less than one, so the core outline and the die stay as released.
+
+Solver and waveform store for the 160 MHz grade (release 3.0). At 6.25 ns
+release 2.0's routed layout misses setup in the projection (previous and
+step into the coefficient word, -0.95 ns), the lane multiply (-0.82 ns),
+the step decode into the adder tree (-0.80 ns), the scale and first
+reciprocal multiply (-0.74 ns), the lanes' writes into the ring (-0.65 ns,
+244 endpoints) and the coefficient store's write data (-0.79 ns). The same
+RTL synthesized at 6.25 ns and placed is worst in the ring (-2.24 ns), where
+a decode of the control state selects all 80 x 18 ring multiplexers. The
+waveform SRAMs' access of 6.25 ns at the slow corner is longer than the
+period. The changes:
+
+* a waveform read takes two cycles: a grant never follows a grant, the
+  output register takes DOUT at the second edge after the read, and the
+  data is valid four cycles after the grant (a parameter of ``sram_port``,
+  two for the 512x16 wrapper only). The solver asks for the next four
+  samples in the cycle the previous ones arrive, so the load keeps its pace;
+* an update takes 2G + 8 cycles, the bound of 8 + 32 / LANES. The new stage
+  is in the projection: the reciprocal multiply takes the low 24 bits of
+  g >>> 10 while its saturation is decided beside it, the two halves are
+  summed split at bit 17, the carry is added in a stage of its own, and a
+  saturated value gives +64d or -64d there;
+* the clamp finds its bounds from the carry out of the low 16 bits and the
+  step's upper bits, and the coefficient word takes the new coefficient
+  from its register a cycle after the clamp;
+* the adder tree, projection and coefficient memory controls are registers
+  loaded a cycle ahead, and so are the ring's commands, with a copy for
+  each head position, head group and body bank. The advance and the writes
+  are decoded from the current step, which keeps the stall handshake out of
+  their path.
+
+The figures are placement estimates with ideal clocks at the slow corner,
+from ``make place`` and scripts/timing_breakdown.py, before (the frozen RTL)
+and after (the changed RTL). The waveform reads are timed here as single
+cycle paths, since the constraints do not yet carry their multicycle
+exception.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, worst setup slack
+     - Before
+     - After
+   * - residual ring
+     - -2.240 ns
+     - +0.316 ns
+   * - projection
+     - -0.359 ns
+     - +0.436 ns
+   * - lanes (multiply)
+     - -0.003 ns
+     - +0.028 ns
+   * - adder tree
+     - +0.190 ns
+     - +0.542 ns
+   * - solver control
+     - +0.915 ns
+     - -0.149 ns (reset), -0.009 ns (ring command copies)
+   * - update, eight lanes
+     - 11 cycles
+     - 12 cycles
+   * - window in the testbench's workload, eight lanes
+     - 5,768 cycles
+     - 6,284 cycles
+   * - registers
+     - 5,535
+     - 5,611
+   * - synthesized cells, standard-cell area
+     - 28,502, 493,550 um2
+     - 28,536, 497,643 um2
+   * - start utilization (core 1,328.16 x 1,330.56 um kept)
+     - 53.5%
+     - 53.8%
+
+Several solver paths stay short of the 0.8 ns of margin that the clock
+tree and routing need: the lane multiply, the lanes' writes into the ring,
+the ring command copies, whose next value still depends on the load
+counters, and the lanes' issue enables, which wait for the item handshake of
+a stall (-0.01 ns to +0.44 ns). A lane that forms its two byte products in
+the operand cycle, leaving one add for the multiply cycle, was synthesized
+but grew the solver by about 27,800 um2, which puts the start utilization
+at 55.3% and the core outside the released outline. It was not placed or
+timed, and is not in. The placement run after the
+change also shows the reset from the core's reset synchronizer reaching
+lane and control flops up to 0.66 ns late, which the reset tree of the
+layout must cover. The locked testbench passes at eight, four and sixteen
+lanes except for its reload test, which fails on the frozen RTL too, and
+its busy test and, at eight and four lanes, its full_store test, whose
+cases are placed against release 2.0's window time of 5,768 cycles. The
+solver's unit test still names the old ports and schedule and fails to
+build.
