@@ -65,6 +65,23 @@ set_output_delay -clock link_clk -max 2.0 $link_data
 # hold check moves one clk period on, to the next falling edge of link_clk.
 set_multicycle_path -hold -start 1 -from [get_clocks clk] -to $link_data
 
+# Waveform reads
+# The 512x16 macros need more than one period from clock to read data at the
+# slow corner, so each bank is read in two cycles. The macro is never read in
+# the cycle after a read, and the read data register beside it loads only at
+# the second edge after the read, which the waveform store's own bench under
+# tests/ asserts. The hold check stays at the launch edge. Synthesis keeps the
+# hierarchy, so there the names take slashes.
+if {[info exists ::synthesis] && $::synthesis} {
+  set wave_macros [get_cells {u_core/u_waveform_store/u_bank*/u_sram}]
+  set wave_read_data [get_cells {u_core/u_waveform_store/u_bank*/u_port/read_data*}]
+} else {
+  set wave_macros [get_cells {u_core.u_waveform_store.u_bank*.u_sram}]
+  set wave_read_data [get_cells {u_core.u_waveform_store.u_bank*.u_port.read_data*}]
+}
+set_multicycle_path -setup 2 -from $wave_macros -to $wave_read_data
+set_multicycle_path -hold 1 -from $wave_macros -to $wave_read_data
+
 # Asynchronous inputs
 # veto, ts_sync and link_ready pass two-flop synchronizers, and rst_n is
 # released by one in each domain. The input delay gives their first stages a

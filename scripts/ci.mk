@@ -31,10 +31,12 @@ ci-model:
 ci-function:
 	signoff run signoff/unfolder_chip.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_BUILD)/function
 
-# unit tests of the clock-gated logic, and the FIFO test's failure on a planted fault
+# unit tests and the waveform store's proof, and their failure on planted faults
 ci-unit:
 	$(MAKE) --no-print-directory unit-tests UNIT_BUILD=$(CI_BUILD)/unit
 	$(MAKE) --no-print-directory unit-tests-bad UNIT_BUILD=$(CI_BUILD)/unit
+	$(MAKE) --no-print-directory formal-tests FORMAL_BUILD=$(CI_BUILD)/formal
+	$(MAKE) --no-print-directory formal-tests-bad FORMAL_BUILD=$(CI_BUILD)/formal
 
 # the placed netlist against the RTL
 ci-equivalence: place

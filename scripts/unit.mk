@@ -1,4 +1,5 @@
-# Unit testbenches of tests/unit, four-state in the simulator (make unit-tests, make unit-tests-bad)
+# Unit testbenches of tests/unit, four-state in the simulator (make unit-tests, make unit-tests-bad),
+# and the waveform store's proof of tests/formal (make formal-tests, make formal-tests-bad)
 
 UNIT_BUILD ?= build/unit
 UNIT_TIMEOUT ?= 300
@@ -9,7 +10,7 @@ UNIT_THREADS ?= 4
 UNIT_CPUS = $(shell python3 -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[:$(UNIT_THREADS)])))')
 UNIT_SIMULATE = taskset -c $(UNIT_CPUS) tools/simulate.sh
 UNIT_TESTS = async_fifo sram_port window_queue solver_lane test_mode level_stretcher link_framer hit_writer \
-             solver_control
+             solver_control waveform_store
 
 .PHONY: unit-tests unit-tests-bad
 
@@ -38,9 +39,12 @@ unit-tests:
 
 # The FIFO test on a copy of the FIFO whose entries are all clocked on every
 # push. The test must fail on a word read back wrong, not for another reason.
+# The waveform store's faults below run first.
 UNIT_BAD = $(UNIT_BUILD)/bad
+WAVEFORM_FAULTS = early-load back-to-back early-valid
+EARLY_LOAD_EDIT = s/assign read_done = read_wait;/assign read_done = read_q;/
 
-unit-tests-bad:
+unit-tests-bad: $(addprefix waveform-fault-,$(WAVEFORM_FAULTS))
 	@mkdir -p $(UNIT_BAD)
 	@sed 's/\.enable(push && write_pointer\[2:0\] == 3'"'"'(entry)),/.enable(push),/' rtl/async_fifo.sv > $(UNIT_BAD)/async_fifo.sv; \
 	changed=$$(diff rtl/async_fifo.sv $(UNIT_BAD)/async_fifo.sv | grep -c '^>'); \
@@ -56,5 +60,83 @@ unit-tests-bad:
 	  echo "unit-tests-bad: pass"; \
 	else \
 	  echo "unit-tests-bad: async_fifo with every entry clocked on every push was not caught (exit status $$status), see $(UNIT_BAD)/async_fifo.log: FAIL"; \
+	  exit 1; \
+	fi
+
+# Waveform store faults, each a one-line edit of a copy of one RTL file, and
+# the check that must report it. The early load is seen by the register check
+# alone, because the macro model's output is already settled one edge early.
+
+waveform-fault-early-load: FAULT_FILE = sram_port.sv
+waveform-fault-early-load: FAULT_EDIT = $(EARLY_LOAD_EDIT)
+waveform-fault-early-load: FAULT_NAME = the read-data register loading at the first edge after the read
+waveform-fault-early-load: FAULT_CAUGHT = read-data register loaded at an edge that is not the second after a read
+
+waveform-fault-back-to-back: FAULT_FILE = waveform_store.sv
+waveform-fault-back-to-back: FAULT_EDIT = s/read_request & ~write & ~read_pending\[0\];/read_request \& ~write;/
+waveform-fault-back-to-back: FAULT_NAME = grants in consecutive cycles
+waveform-fault-back-to-back: FAULT_CAUGHT = macro read at two consecutive edges
+
+waveform-fault-early-valid: FAULT_FILE = waveform_store.sv
+waveform-fault-early-valid: FAULT_EDIT = s/assign read_valid = read_pending\[3\];/assign read_valid = read_pending[2];/
+waveform-fault-early-valid: FAULT_NAME = read_valid three cycles after the grant
+waveform-fault-early-valid: FAULT_CAUGHT = no grant 4 cycles ago
+
+.PHONY: $(addprefix waveform-fault-,$(WAVEFORM_FAULTS))
+
+$(addprefix waveform-fault-,$(WAVEFORM_FAULTS)):
+	@test -n "$(PDK_ROOT)" || { echo "unit-tests-bad: cannot run: PDK_ROOT is not set"; exit 1; }
+	@fault=$(UNIT_BAD)/$(@:waveform-fault-%=%); mkdir -p $$fault; \
+	sed '$(FAULT_EDIT)' rtl/$(FAULT_FILE) > $$fault/$(FAULT_FILE); \
+	changed=$$(diff rtl/$(FAULT_FILE) $$fault/$(FAULT_FILE) | grep -c '^>'); \
+	test "$$changed" -eq 1 || { echo "unit-tests-bad: $(FAULT_NAME) could not be planted ($$changed lines changed): FAIL"; exit 1; }; \
+	sed -e "s|^rtl/$(FAULT_FILE)$$|$$fault/$(FAULT_FILE)|" -e 's|\$$PDK_ROOT|$(PDK_ROOT)|g' tests/unit/waveform_store.f > $$fault/waveform_store.f; \
+	grep -qx "$$fault/$(FAULT_FILE)" $$fault/waveform_store.f || { echo "unit-tests-bad: file list names no patched $(FAULT_FILE): FAIL"; exit 1; }; \
+	$(UNIT_SIMULATE) $$fault/waveform_store.f waveform_store_tb $$fault/waveform_store.log $(UNIT_TIMEOUT); status=$$?; \
+	if [ $$status -eq 1 ] && grep -qF "$(FAULT_CAUGHT)" $$fault/waveform_store.log \
+	    && grep -q "waveform_store: FAIL" $$fault/waveform_store.log; then \
+	  echo "unit-tests-bad: waveform_store with $(FAULT_NAME) failed as it must:"; \
+	  grep -m1 -F "$(FAULT_CAUGHT)" $$fault/waveform_store.log; grep -m1 "waveform_store: FAIL" $$fault/waveform_store.log; \
+	else \
+	  echo "unit-tests-bad: waveform_store with $(FAULT_NAME) was not caught (exit status $$status), see $$fault/waveform_store.log: FAIL"; \
+	  exit 1; \
+	fi
+
+# The waveform store's two-cycle reads at the macro pins, proven for any inputs
+# with the macros replaced by a free model. The same proof on the early load
+# above must fail on the proof's own assertions, not on the port's.
+FORMAL_BUILD ?= build/formal
+FORMAL_TIMEOUT ?= 600
+
+.PHONY: formal-tests formal-tests-bad
+
+formal-tests:
+	@mkdir -p $(FORMAL_BUILD)
+	@timeout $(FORMAL_TIMEOUT) sby -f tests/formal/waveform_store.sby --prefix $(FORMAL_BUILD)/waveform_store \
+	  > $(FORMAL_BUILD)/waveform_store.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && [ -f $(FORMAL_BUILD)/waveform_store_prove/PASS ] && [ -f $(FORMAL_BUILD)/waveform_store_cover/PASS ]; then \
+	  covers=$$(grep -c "reached cover statement" $(FORMAL_BUILD)/waveform_store_cover/PASS); \
+	  echo "formal-tests: waveform_store proven by k-induction, $$covers covers reached: pass"; \
+	else \
+	  grep -h "DONE\|failed assertion\|unreached\|ERROR" $(FORMAL_BUILD)/waveform_store.log | head -20; \
+	  echo "formal-tests: waveform_store not proven (exit status $$status), see $(FORMAL_BUILD)/waveform_store.log: FAIL"; \
+	  exit 1; \
+	fi
+
+formal-tests-bad:
+	@fault=$(FORMAL_BUILD)/bad/early-load; mkdir -p $$fault; \
+	sed '$(EARLY_LOAD_EDIT)' rtl/sram_port.sv > $$fault/sram_port.sv; \
+	changed=$$(diff rtl/sram_port.sv $$fault/sram_port.sv | grep -c '^>'); \
+	test "$$changed" -eq 1 || { echo "formal-tests-bad: the early load could not be planted ($$changed lines changed): FAIL"; exit 1; }; \
+	sed "s|^rtl/sram_port.sv$$|$$fault/sram_port.sv|" tests/formal/waveform_store.sby > $$fault/waveform_store.sby; \
+	grep -qx "$$fault/sram_port.sv" $$fault/waveform_store.sby || { echo "formal-tests-bad: proof names no patched port: FAIL"; exit 1; }; \
+	timeout $(FORMAL_TIMEOUT) sby -f $$fault/waveform_store.sby prove --prefix $$fault/waveform_store > $$fault/waveform_store.log 2>&1; status=$$?; \
+	if [ $$status -eq 2 ] && grep -q "DONE (FAIL" $$fault/waveform_store.log \
+	    && grep -q "failed assertion .* at waveform_store_formal.sv:" $$fault/waveform_store.log; then \
+	  echo "formal-tests-bad: waveform_store with the read-data register loading at the first edge after the read failed as it must:"; \
+	  grep -m1 "failed assertion" $$fault/waveform_store.log | sed 's/^SBY [0-9:]* //'; \
+	  echo "formal-tests-bad: pass"; \
+	else \
+	  echo "formal-tests-bad: the early load was not caught (exit status $$status), see $$fault/waveform_store.log: FAIL"; \
 	  exit 1; \
 	fi
