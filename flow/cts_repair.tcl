@@ -342,6 +342,53 @@ foreach inst [$block getInsts] {
     incr hold_cells
   }
 }
+# Select synchronizer
+# spi_cs_n feeds the SPI shift logic and the select synchronizer on clk. Hold
+# cells for the shift logic in scan shift can land on the pad's shared wire
+# and take the synchronizer's one-period bound in operation, so its first
+# stage takes a buffer of its own on the pad's net. The scan shift constraints
+# drop its hold check, as for the other asynchronous inputs.
+proc driven_from_pad {net} {
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match {sg13g2_[bd][ul][fy]*} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+set flop [lindex [lsearch -inline -all -glob [lmap inst [$block getInsts] {$inst getName}] \
+  {u_core.u_spi_slave.u_select_sync.stage1$*}] 0]
+if {$flop eq ""} {
+  error "Select synchronizer: not found"
+}
+set flop_inst [$block findInst $flop]
+set data [$flop_inst findITerm D]
+set pad [driven_from_pad [$data getNet]]
+if {![string match pad_spi_cs_n* [[[$pad getFirstOutput] getInst] getName]]} {
+  error "Select synchronizer: $flop is not fed from the spi_cs_n pad through buffers and delay cells"
+}
+
+# the old branch, as far as it serves the synchronizer alone
+set old [$data getNet]
+$data disconnect
+while {$old ne $pad && [llength [$old getITerms]] == 1} {
+  set driver [[$old getFirstOutput] getInst]
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $old
+  set old $input
+}
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] select_sync_branch]
+set branch [odb::dbNet_create $block select_sync_branch_net]
+[$buffer findITerm A] connect $pad
+[$buffer findITerm X] connect $branch
+$data connect $branch
+set box [$flop_inst getBBox]
+$buffer setLocation [$box xMin] [$box yMin]
+$buffer setPlacementStatus PLACED
+puts "Select synchronizer: $flop on a buffer of its own from [$pad getName]"
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

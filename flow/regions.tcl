@@ -105,7 +105,7 @@ set band_y1 [expr {$north_bottom - $halo - $strip_depth}]
 
 # ADC capture and front end, side by side above the west half of the south row, at the global density
 set adc [unit_cells {u_core.u_adc_capture.*}]
-set front_end [unit_cells {u_core.*u_baseline.* u_core.*u_stitcher.* u_core.*u_trigger.*}]
+set front_end [unit_cells {u_core.u_front_end.*}]
 set strip_width [expr {($south_x1 - $core_x0) / 2}]
 set strip_top [expr {$band_y0 + ([cell_area $adc] + [cell_area $front_end]) / $density / $strip_width}]
 set adc_x1 [expr {$core_x0 + $strip_width * [cell_area $adc] / ([cell_area $adc] + [cell_area $front_end])}]
