@@ -316,11 +316,18 @@ def reload():
                 (200, 200), 0x400, seed=55)
     case.deferred_sets = [1]
     at = PREFIX + 100
-    for _ in range(4):
+    for _ in range(6):
         case.pulse(at, photons=2)
         at += 150
+    # The bench loads set 1 over SPI at 20 MHz, which takes about 7,800
+    # samples at 80 MS/s and 5,900 at 60 MS/s from the load's marker, so the
+    # switch comes 10,000 samples after it. The solver takes about 3,140
+    # samples a window, so three windows of set 0 are still pending at the
+    # switch. Note that the status read and the write that the bench makes
+    # at the switch's own marker take 243 of the 250 samples of EVENT_LEAD
+    # at 80 MS/s.
     case.events.append((at + 50, "table", 1))
-    switch = at + 50 + 7500
+    switch = at + 50 + 10000
     case.events.append((switch, "set_select", 1))
     at = switch + 100
     for _ in range(4):
@@ -343,8 +350,12 @@ def full_store():
     for _ in range(60):
         case.pulse(at, photons=1, spread=0)
         at += 70
-    # after the link is released, for the dropped flag
-    at += 9000
+    # After the link is released, for the dropped flag. The bench releases
+    # the link about 3,600 to 3,800 samples after the last single photon,
+    # and the solver then frees a slot about every 3,140 samples. The three
+    # windows come after four slots have been freed, so none is dropped and
+    # the first carries the flag.
+    at += 16000
     for _ in range(3):
         case.pulse(at, photons=2)
         at += 150
@@ -413,22 +424,35 @@ def trigger():
 
 
 # The solver releases a window's slot once it has read it. On the RTL the
-# first release comes 194 clk cycles after the first window's first sample is
-# written, and the next ones 5,768 cycles apart while windows wait. These
-# figures place the busy case's sweep, and the bench fails if the sweep no
-# longer reaches the short phases.
-FIRST_RELEASE = 194
-SOLVE_CYCLES = 5768
+# first release comes 195 clk cycles after the first window's first sample is
+# written (counted from the cycle that allocates its slot), and the next ones
+# 6,281 cycles apart while windows wait. Both were measured on the window
+# queue's allocations and releases in the testbench's busy run at 6.25 ns and
+# 8.333 ns, eight lanes. These figures place the busy case's sweep, and the
+# bench fails if the sweep no longer reaches the short phases.
+FIRST_RELEASE = 195
+SOLVE_CYCLES = 6281
+
+# The trigger's writes take precedence over the solver's reads of the
+# store. The sweep's seventh and eighth windows arrive 6 and 9 cycles ahead
+# of the releases that the figures above give, during the solver's load, and
+# each delays its release and every later one by a cycle (measured in the
+# same runs). The second half of the sweep is placed that much later.
+LATE_RELEASE_DELAY = 2
 
 
 def busy():
     # 32 windows fill the queue to 31 held slots behind the solver. Then one
-    # window arrives per solver period, 2 cycles earlier against the release
-    # each time, so the queue ends up full for 2, 4, 6 and 8 cycles. A window
-    # between two releases then makes it full for good, and the sweep runs
-    # back with a second window in every period: the first one, if it comes
-    # after the release, leaves the queue short of full for a few cycles,
-    # and the second one refills the queue if the first was dropped.
+    # window arrives per solver period, about 2 cycles earlier against the
+    # release each time, so the queue ends up full for 1, 2, 5, 7 and 11
+    # cycles. The steps are uneven because the period is odd, so every second
+    # release falls between two samples and its window comes a cycle earlier
+    # than the nominal step. A window between two releases then makes the
+    # queue full for good, and the sweep runs back with a second window in
+    # every period: the first one, if it comes after the release, leaves the
+    # queue short of full for a few cycles (1, 4, 5 and 8), one comes in the
+    # cycle of the release and is dropped, and the second one refills the
+    # queue if the first was dropped.
     settings = Settings(trigger_enable=True, threshold=40, pretrigger=2)
     case = Case("busy", settings, kernel_sets()[:1], (200, 200), 0x400, seed=111)
     case.noise = 0.0
@@ -443,7 +467,7 @@ def busy():
 
     half_period = SOLVE_CYCLES // 4
     early = [(k, 6 - 2 * (k - 1)) for k in range(1, 9)]
-    late = [(k, -4 + 2 * (k - 9)) for k in range(9, 16)]
+    late = [(k, -4 + 2 * (k - 9) + LATE_RELEASE_DELAY) for k in range(9, 16)]
     for k, cycles in early + late:
         case.photons.append((release(k) + cycles // 2, 300.0))
 
