@@ -56,5 +56,8 @@ set_false_path -hold -from $async_inputs
 # spi_cs_n also feeds the SPI select synchronizer, whose first stage samples it
 # asynchronously in operation. Scan patterns hold spi_cs_n steady, as the other
 # asynchronous inputs above, and the scan shift simulation ties it high, so that
-# stage's hold check is dropped. The SPI shift logic keeps its hold check.
-set_false_path -hold -from [get_ports spi_cs_n] -to [get_pins {u_core.u_spi_slave.u_select_sync.stage1*/D}]
+# path is timed as theirs: one core period in place of setup, and no hold check.
+# The SPI shift logic keeps both checks.
+set select_sync [get_pins {u_core.u_spi_slave.u_select_sync.stage1*/D}]
+set_max_delay -ignore_clock_latency 6.25 -from [get_ports spi_cs_n] -to $select_sync
+set_false_path -hold -from [get_ports spi_cs_n] -to $select_sync
