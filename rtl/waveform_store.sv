@@ -1,7 +1,9 @@
 // Four sample-interleaved banks of 32 windows. The trigger writes one bank at a
 // time and always wins. The solver reads the same word of all four banks and is
 // granted only in a cycle without a trigger write. A read of the banks takes two
-// cycles, so a grant never follows another in the next cycle.
+// cycles, and no access may start in its second, so a grant never follows
+// another in the next cycle, and a trigger write in the cycle after a grant
+// waits one cycle in a holding register.
 module waveform_store (
   input  logic        clk,
   input  logic        rst_n,
@@ -21,11 +23,47 @@ module waveform_store (
   logic [3:0] enable;
   logic [3:0] read_pending;
 
-  assign read_grant = read_request & ~write & ~read_pending[0];
-  assign address = write ? {write_slot, write_index[5:2]} : {read_slot, read_quad};
+  // Held write
+  // The trigger writes at most every second cycle, so the holding register is
+  // empty again before its next write.
+  logic        hold_write;
+  logic        held;
+  logic [4:0]  held_slot;
+  logic [5:0]  held_index;
+  logic [15:0] held_data;
+  logic        bank_write;
+  logic [4:0]  bank_slot;
+  logic [5:0]  bank_index;
+  logic [15:0] bank_data;
+
+  assign hold_write = write & read_pending[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+    end else begin
+      held <= hold_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_write) begin
+      held_slot <= write_slot;
+      held_index <= write_index;
+      held_data <= write_data;
+    end
+  end
+
+  assign bank_write = held | (write & ~read_pending[0]);
+  assign bank_slot = held ? held_slot : write_slot;
+  assign bank_index = held ? held_index : write_index;
+  assign bank_data = held ? held_data : write_data;
+
+  assign read_grant = read_request & ~write & ~held & ~read_pending[0];
+  assign address = bank_write ? {bank_slot, bank_index[5:2]} : {read_slot, read_quad};
 
   for (genvar bank = 0; bank < 4; bank++) begin : gen_enable
-    assign enable[bank] = read_grant | (write & (write_index[1:0] == 2'(bank)));
+    assign enable[bank] = read_grant | (bank_write & (bank_index[1:0] == 2'(bank)));
   end
 
   // Banks
@@ -33,9 +71,9 @@ module waveform_store (
     .clk(clk),
     .rst_n(rst_n),
     .enable(enable[0]),
-    .write(write),
+    .write(bank_write),
     .address(address),
-    .write_data(write_data),
+    .write_data(bank_data),
     .read_data(read_data[15:0])
   );
 
@@ -43,9 +81,9 @@ module waveform_store (
     .clk(clk),
     .rst_n(rst_n),
     .enable(enable[1]),
-    .write(write),
+    .write(bank_write),
     .address(address),
-    .write_data(write_data),
+    .write_data(bank_data),
     .read_data(read_data[31:16])
   );
 
@@ -53,9 +91,9 @@ module waveform_store (
     .clk(clk),
     .rst_n(rst_n),
     .enable(enable[2]),
-    .write(write),
+    .write(bank_write),
     .address(address),
-    .write_data(write_data),
+    .write_data(bank_data),
     .read_data(read_data[47:32])
   );
 
@@ -63,9 +101,9 @@ module waveform_store (
     .clk(clk),
     .rst_n(rst_n),
     .enable(enable[3]),
-    .write(write),
+    .write(bank_write),
     .address(address),
-    .write_data(write_data),
+    .write_data(bank_data),
     .read_data(read_data[63:48])
   );
 
@@ -79,5 +117,8 @@ module waveform_store (
   end
 
   assign read_valid = read_pending[3];
+
+  // The trigger never writes in two consecutive cycles
+  assert property (@(posedge clk) disable iff (!rst_n) !(write && held));
 
 endmodule
