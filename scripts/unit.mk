@@ -41,8 +41,10 @@ unit-tests:
 # push. The test must fail on a word read back wrong, not for another reason.
 # The waveform store's faults below run first.
 UNIT_BAD = $(UNIT_BUILD)/bad
-WAVEFORM_FAULTS = early-load back-to-back early-valid
+WAVEFORM_FAULTS = early-load back-to-back early-valid held-write
 EARLY_LOAD_EDIT = s/assign read_done = read_wait;/assign read_done = read_q;/
+BACK_TO_BACK_EDIT = s/read_request & ~write & ~held & ~read_pending\[0\];/read_request \& ~write \& ~held;/
+HELD_WRITE_EDIT = s/assign bank_write = held | (write & ~read_pending\[0\]);/assign bank_write = write;/
 
 unit-tests-bad: $(addprefix waveform-fault-,$(WAVEFORM_FAULTS))
 	@mkdir -p $(UNIT_BAD)
@@ -66,6 +68,8 @@ unit-tests-bad: $(addprefix waveform-fault-,$(WAVEFORM_FAULTS))
 # Waveform store faults, each a one-line edit of a copy of one RTL file, and
 # the check that must report it. The early load is seen by the register check
 # alone, because the macro model's output is already settled one edge early.
+# Without the held write, a write in the cycle after a grant reaches its
+# macro at the edge after the read edge.
 
 waveform-fault-early-load: FAULT_FILE = sram_port.sv
 waveform-fault-early-load: FAULT_EDIT = $(EARLY_LOAD_EDIT)
@@ -73,14 +77,19 @@ waveform-fault-early-load: FAULT_NAME = the read-data register loading at the fi
 waveform-fault-early-load: FAULT_CAUGHT = read-data register loaded at an edge that is not the second after a read
 
 waveform-fault-back-to-back: FAULT_FILE = waveform_store.sv
-waveform-fault-back-to-back: FAULT_EDIT = s/read_request & ~write & ~read_pending\[0\];/read_request \& ~write;/
+waveform-fault-back-to-back: FAULT_EDIT = $(BACK_TO_BACK_EDIT)
 waveform-fault-back-to-back: FAULT_NAME = grants in consecutive cycles
-waveform-fault-back-to-back: FAULT_CAUGHT = macro read at two consecutive edges
+waveform-fault-back-to-back: FAULT_CAUGHT = macro accessed at the edge after its read
 
 waveform-fault-early-valid: FAULT_FILE = waveform_store.sv
 waveform-fault-early-valid: FAULT_EDIT = s/assign read_valid = read_pending\[3\];/assign read_valid = read_pending[2];/
 waveform-fault-early-valid: FAULT_NAME = read_valid three cycles after the grant
 waveform-fault-early-valid: FAULT_CAUGHT = no grant 4 cycles ago
+
+waveform-fault-held-write: FAULT_FILE = waveform_store.sv
+waveform-fault-held-write: FAULT_EDIT = $(HELD_WRITE_EDIT)
+waveform-fault-held-write: FAULT_NAME = a write in the cycle after a grant sent straight to its bank
+waveform-fault-held-write: FAULT_CAUGHT = macro accessed at the edge after its read
 
 .PHONY: $(addprefix waveform-fault-,$(WAVEFORM_FAULTS))
 
@@ -102,9 +111,9 @@ $(addprefix waveform-fault-,$(WAVEFORM_FAULTS)):
 	  exit 1; \
 	fi
 
-# The waveform store's two-cycle reads at the macro pins, proven for any inputs
-# with the macros replaced by a free model. The same proof on the early load
-# above must fail on the proof's own assertions, not on the port's.
+# The waveform store's bank accesses and two-cycle reads at the macro pins,
+# proven for any trigger that writes at most every second cycle, with the
+# macros replaced by a free model.
 FORMAL_BUILD ?= build/formal
 FORMAL_TIMEOUT ?= 600
 
@@ -123,20 +132,46 @@ formal-tests:
 	  exit 1; \
 	fi
 
-formal-tests-bad:
-	@fault=$(FORMAL_BUILD)/bad/early-load; mkdir -p $$fault; \
-	sed '$(EARLY_LOAD_EDIT)' rtl/sram_port.sv > $$fault/sram_port.sv; \
-	changed=$$(diff rtl/sram_port.sv $$fault/sram_port.sv | grep -c '^>'); \
-	test "$$changed" -eq 1 || { echo "formal-tests-bad: the early load could not be planted ($$changed lines changed): FAIL"; exit 1; }; \
-	sed "s|^rtl/sram_port.sv$$|$$fault/sram_port.sv|" tests/formal/waveform_store.sby > $$fault/waveform_store.sby; \
-	grep -qx "$$fault/sram_port.sv" $$fault/waveform_store.sby || { echo "formal-tests-bad: proof names no patched port: FAIL"; exit 1; }; \
+# The same proof on faults of the unit tests above must fail on the named
+# assertion of the proof, not on an assertion of the RTL.
+FORMAL_FAULTS = early-load back-to-back held-write
+
+formal-fault-early-load: FAULT_FILE = sram_port.sv
+formal-fault-early-load: FAULT_EDIT = $(EARLY_LOAD_EDIT)
+formal-fault-early-load: FAULT_NAME = the read-data register loading at the first edge after the read
+formal-fault-early-load: FAULT_ASSERTION = load_only_after_read
+
+formal-fault-back-to-back: FAULT_FILE = waveform_store.sv
+formal-fault-back-to-back: FAULT_EDIT = $(BACK_TO_BACK_EDIT)
+formal-fault-back-to-back: FAULT_NAME = grants in consecutive cycles
+formal-fault-back-to-back: FAULT_ASSERTION = access_after_read
+
+formal-fault-held-write: FAULT_FILE = waveform_store.sv
+formal-fault-held-write: FAULT_EDIT = $(HELD_WRITE_EDIT)
+formal-fault-held-write: FAULT_NAME = a write in the cycle after a grant sent straight to its bank
+formal-fault-held-write: FAULT_ASSERTION = access_after_read
+
+.PHONY: $(addprefix formal-fault-,$(FORMAL_FAULTS))
+
+formal-tests-bad: $(addprefix formal-fault-,$(FORMAL_FAULTS))
+	@echo "formal-tests-bad: pass"
+
+$(addprefix formal-fault-,$(FORMAL_FAULTS)):
+	@fault=$(FORMAL_BUILD)/bad/$(@:formal-fault-%=%); mkdir -p $$fault; \
+	sed '$(FAULT_EDIT)' rtl/$(FAULT_FILE) > $$fault/$(FAULT_FILE); \
+	changed=$$(diff rtl/$(FAULT_FILE) $$fault/$(FAULT_FILE) | grep -c '^>'); \
+	test "$$changed" -eq 1 || { echo "formal-tests-bad: $(FAULT_NAME) could not be planted ($$changed lines changed): FAIL"; exit 1; }; \
+	sed "s|^rtl/$(FAULT_FILE)$$|$$fault/$(FAULT_FILE)|" tests/formal/waveform_store.sby > $$fault/waveform_store.sby; \
+	grep -qx "$$fault/$(FAULT_FILE)" $$fault/waveform_store.sby || { echo "formal-tests-bad: proof names no patched $(FAULT_FILE): FAIL"; exit 1; }; \
+	line=$$(grep -n "$(FAULT_ASSERTION): assert" tests/formal/waveform_store_formal.sv | cut -d: -f1); \
+	test -n "$$line" || { echo "formal-tests-bad: the proof has no assertion $(FAULT_ASSERTION): FAIL"; exit 1; }; \
 	timeout $(FORMAL_TIMEOUT) sby -f $$fault/waveform_store.sby prove --prefix $$fault/waveform_store > $$fault/waveform_store.log 2>&1; status=$$?; \
 	if [ $$status -eq 2 ] && grep -q "DONE (FAIL" $$fault/waveform_store.log \
-	    && grep -q "failed assertion .* at waveform_store_formal.sv:" $$fault/waveform_store.log; then \
-	  echo "formal-tests-bad: waveform_store with the read-data register loading at the first edge after the read failed as it must:"; \
-	  grep -m1 "failed assertion" $$fault/waveform_store.log | sed 's/^SBY [0-9:]* //'; \
-	  echo "formal-tests-bad: pass"; \
+	    && grep -q "failed assertion .* at waveform_store_formal.sv:$$line\." $$fault/waveform_store.log; then \
+	  echo "formal-tests-bad: waveform_store with $(FAULT_NAME) failed as it must, on $(FAULT_ASSERTION):"; \
+	  grep -m1 "failed assertion .* at waveform_store_formal.sv:$$line\." $$fault/waveform_store.log | sed 's/^SBY [0-9:]* //'; \
 	else \
-	  echo "formal-tests-bad: the early load was not caught (exit status $$status), see $$fault/waveform_store.log: FAIL"; \
+	  echo "formal-tests-bad: waveform_store with $(FAULT_NAME) was not caught by $(FAULT_ASSERTION) (exit status $$status), see $$fault/waveform_store.log: FAIL"; \
+	  grep -h "failed assertion" $$fault/waveform_store.log | head -5; \
 	  exit 1; \
 	fi

@@ -1,4 +1,4 @@
-// Two-cycle bank reads of the waveform store, proven for any inputs and any macro data
+// Bank accesses and two-cycle reads of the waveform store, proven for any trigger that writes at most every second cycle and any macro data
 module waveform_store_formal (
   input logic        clk,
   input logic        rst_n,
@@ -50,8 +50,15 @@ module waveform_store_formal (
   assign register_data[2] = dut.u_bank2.u_port.read_data;
   assign register_data[3] = dut.u_bank3.u_port.read_data;
 
+  logic [3:0] macro_access;
   logic [3:0] macro_write;
 
+  assign macro_access = {
+    dut.u_bank3.u_sram.A_MEN,
+    dut.u_bank2.u_sram.A_MEN,
+    dut.u_bank1.u_sram.A_MEN,
+    dut.u_bank0.u_sram.A_MEN
+  };
   assign macro_write = {
     dut.u_bank3.u_sram.A_MEN & dut.u_bank3.u_sram.A_WEN,
     dut.u_bank2.u_sram.A_MEN & dut.u_bank2.u_sram.A_WEN,
@@ -61,11 +68,11 @@ module waveform_store_formal (
 
   // History of the last three cycles
   logic [1:0]  history = 2'd0;
+  logic        write_1;
   logic [3:0]  read_1;
   logic [3:0]  read_2;
   logic [3:0]  read_3;
-  logic [3:0]  read_write_1;
-  logic [3:0]  read_write_2;
+  logic [3:0]  macro_write_1;
   logic        reset_1;
   logic        reset_2;
   logic [15:0] macro_data_1[4];
@@ -74,11 +81,11 @@ module waveform_store_formal (
 
   always_ff @(posedge clk) begin
     if (history != 2'd3) history <= history + 2'd1;
+    write_1 <= write;
     read_1 <= macro_read;
     read_2 <= read_1;
     read_3 <= read_2;
-    read_write_1 <= read_1 & macro_write;
-    read_write_2 <= read_write_1;
+    macro_write_1 <= macro_write;
     reset_1 <= !rst_n;
     reset_2 <= reset_1;
     macro_data_1 <= macro_data;
@@ -86,33 +93,42 @@ module waveform_store_formal (
     register_data_1 <= register_data;
   end
 
-  // The registers start from any state, so the first cycle is in reset
+  // The registers start from any state, so the first cycle is in reset. The
+  // trigger never writes in two consecutive cycles.
   always_comb begin
     if (history == 2'd0) assume (!rst_n);
+    if (history != 2'd0) assume (!(write && write_1));
   end
 
   // A read in cycle t-3 is taken by the macro at the edge ending that cycle,
-  // and its word reaches the register at the edge ending cycle t-1. A reset in
-  // between may cancel that load.
+  // and its word reaches the register at the edge ending cycle t-1. The macro
+  // must see no access at the edge between. A reset in between may cancel
+  // the load.
   for (genvar bank = 0; bank < 4; bank++) begin : gen_bank
     always_ff @(posedge clk) begin
       if (history != 2'd0) begin
-        assert (!(read_1[bank] && macro_read[bank]));
+        access_after_read: assert (!(read_1[bank] && macro_access[bank]));
       end
       if (history == 2'd3 && read_3[bank]) begin
-        assert (macro_data_1[bank] == macro_data_2[bank]);
+        dout_stable: assert (macro_data_1[bank] == macro_data_2[bank]);
       end
       if (history == 2'd3 && read_3[bank] && !reset_1 && !reset_2) begin
-        assert (register_data[bank] == macro_data_1[bank]);
+        load_at_second_edge: assert (register_data[bank] == macro_data_1[bank]);
       end
       if (history == 2'd3 && !read_3[bank]) begin
-        assert (register_data[bank] == register_data_1[bank]);
+        load_only_after_read: assert (register_data[bank] == register_data_1[bank]);
       end
 
-      // reachable loads, also with a write between the read and the load
+      // reachable loads, also with a held write or the next read at the load edge
       cover (history == 2'd3 && read_3[bank] && register_data[bank] != register_data_1[bank]);
-      cover (history == 2'd3 && read_write_2[bank] && register_data[bank] != register_data_1[bank]);
+      cover (history == 2'd3 && read_3[bank] && macro_write_1[bank] && register_data[bank] != register_data_1[bank]);
+      cover (history == 2'd3 && read_3[bank] && read_1[bank] && register_data[bank] != register_data_1[bank]);
     end
+  end
+
+  // a write held for a cycle
+  always_ff @(posedge clk) begin
+    cover (history == 2'd3 && rst_n && dut.held);
   end
 
 endmodule
