@@ -8,6 +8,7 @@ include tools/power.mk
 include scripts/checks.mk
 include scripts/ci.mk
 include scripts/unit.mk
+include tests/lockstep/lockstep.mk
 
 # Whole sign-off of the current release: the layout from RTL to a sealed,
 # filled GDS, the sign-off command on it, then the project's own checks on the
