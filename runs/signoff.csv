@@ -1,21 +1,22 @@
 name,figure,value
 unfolder_chip,bench_lanes,8
-unfolder_chip,bench_update_cycles,11
-unfolder_chip,bench_window_cycles,5768
-unfolder_chip,cell_area_um2,630348
+unfolder_chip,bench_update_cycles,12
+unfolder_chip,bench_window_cycles,6284
+unfolder_chip,cell_area_um2,649474
 unfolder_chip,core_area_um2,1.7672e+06
 unfolder_chip,die_area_um2,4.2066e+06
 unfolder_chip,die_squareness_um,0
-unfolder_chip,excepted_endpoints,2550
-unfolder_chip,exceptions,20
-unfolder_chip,hold_slack_ns,0.077303
-unfolder_chip,max_delays_ns,8.333
-unfolder_chip,multicycles,1
-unfolder_chip,period_ns,8.333
-unfolder_chip,power_mw,32.5371
-unfolder_chip,setup_slack_ns,0.763738
-unfolder_chip,synth_cells,28000
-unfolder_chip,timed_endpoints,31443
-unfolder_chip,update_cycles_over_bound,-1
-unfolder_chip,window_cycles_over_bound,-632
-unfolder_chip,wire_length_um,1.99716e+06
+unfolder_chip,excepted_endpoints,2766
+unfolder_chip,exceptions,24
+unfolder_chip,hold_slack_ns,0.07338
+unfolder_chip,max_delays_ns,6.25
+unfolder_chip,multicycles,3
+unfolder_chip,period_ns,6.25
+unfolder_chip,power_mw,43.1998
+unfolder_chip,setup_slack_ns,0.005136
+unfolder_chip,synth_cells,28920
+unfolder_chip,timed_endpoints,32063
+unfolder_chip,update_cycles_over_bound,0
+unfolder_chip,window_cycles_over_bound,-116
+unfolder_chip,window_time_ns,39275
+unfolder_chip,wire_length_um,2.12666e+06
