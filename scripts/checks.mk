@@ -111,7 +111,7 @@ check-power-lowrate:
 	  POWER_DEF=$(CHECKS_FLOW)/def/6_final.def POWER_SPEF=$(CHECKS_FLOW)/final_timing/typ_1p20V_25C.spef \
 	  POWER_PERIOD_NS=$(LOWRATE_PERIOD_NS)
 	$(CHECKS_PYTHON) scripts/check_power.py --total $(CHECKS_POWER)/lowrate/power/total.txt \
-	  --max $(LOWRATE_MAX_MW) --label "low-rate power at $(LOWRATE_PERIOD_NS) ns"
+	  --max $(LOWRATE_MAX_MW) --label "low-rate power at 160 MHz"
 
 # Each check on its bad input from tests/cases, which it must fail
 checks-bad:
