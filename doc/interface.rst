@@ -19,7 +19,8 @@ Pins
    * - ``clk``
      - in
      - 
-     - core clock, 120 MHz; 25 MHz in scan shift
+     - core clock, 160 MHz, or 120 MHz with the 60 MS/s ADC; 25 MHz in
+       scan shift
    * - ``rst_n``
      - in
      - async
@@ -27,7 +28,8 @@ Pins
    * - ``adc_clk``
      - in
      - 
-     - ADC data clock, 60 MHz, exactly half of ``clk`` in frequency
+     - ADC data clock, 80 MHz, or 60 MHz in the 120 MHz grade, exactly half
+       of ``clk`` in frequency
    * - ``adc_hg[11:0]``
      - in
      - ``adc_clk``
@@ -68,7 +70,7 @@ Pins
    * - ``spi_cs_n``
      - in
      - ``spi_sclk``
-     - SPI select, active low
+     - SPI select, active low; held steady in scan shift
    * - ``spi_mosi``
      - in
      - ``spi_sclk``
@@ -89,6 +91,56 @@ Pins
      - in
      - ``clk``
      - scan chain inputs
+
+Clocks and board timing
+-----------------------
+
+The two grades are one chip. The board sets the grade by the clocks it
+supplies, and every figure in ``clk`` cycles holds in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock or budget
+     - 160 MHz grade
+     - 120 MHz grade
+   * - ``clk``
+     - 6.25 ns
+     - 8.333 ns
+   * - ``adc_clk`` (ADC rate)
+     - 12.5 ns (80 MS/s)
+     - 16.667 ns (60 MS/s)
+   * - ``link_clk``
+     - 12.5 ns
+     - 16.667 ns
+   * - ``spi_sclk``
+     - 50 ns or longer
+     - 50 ns or longer
+   * - ``clk`` in scan shift
+     - 40 ns
+     - 40 ns
+   * - ``adc_hg``, ``adc_lg``
+     - change 0 to 1.5 ns after the falling edge of ``adc_clk``, captured
+       on the rising edge
+     - the same
+   * - ``link_data``
+     - setup 2.0 ns and hold 2.0 ns at the board around the rising edge of
+       ``link_clk``, into 10 pF, in a window of 6.25 ns on each side
+     - the same, in a window of 8.3 ns on each side
+   * - ``link_data`` in scan shift
+     - valid 12 ns after the rising edge of ``clk`` at its pad
+     - the same
+   * - ``spi_mosi``, ``spi_cs_n``, ``spi_miso``
+     - 2.0 ns against ``spi_sclk``
+     - the same
+   * - ``busy`` level, at least
+     - 50 ns (8 ``clk`` cycles), seen by a board clock faster than 20 MHz
+     - 66.7 ns, seen by a board clock of 20 MHz or more
+   * - ``rst_n`` low, at least
+     - 100 ns (16 ``clk`` and 8 ``adc_clk`` cycles)
+     - 134 ns
+
+The specification derives these budgets (Clocks and board timing).
 
 Registers
 ---------
@@ -212,12 +264,13 @@ was written.
      - R
      - 0
      - [7:0] longest interval between consecutive updates of one sweep,
-       in ``clk`` cycles
+       in ``clk`` cycles (below)
    * - 0x13
      - ``WINDOW_CYCLES``
      - R
      - 0
      - [15:0] longest window in the solver, in ``clk`` cycles, saturating
+       (below)
    * - 0x14
      - ``MEAN_HG``
      - R
@@ -239,6 +292,14 @@ was written.
      - LANES
      - [4:0] number of solver multiply lanes
 
+An update takes 2G + 8 ``clk`` cycles in release 3.0, with G = 16 /
+``LANES``, against 2G + 7 before. ``UPDATE_CYCLES`` therefore reads 12 at
+eight lanes (11 in release 2.0), 16 at four and 10 at sixteen. A window of
+the testbench's sustained workload takes 6,284 cycles at eight lanes from
+one frame's start to the next (5,768 in release 2.0), which is 39.3 us at
+160 MHz and 52.4 us at 120 MHz, so ``WINDOW_CYCLES`` reads correspondingly
+more than in release 2.0 for the same windows.
+
 Shared resources
 ----------------
 
@@ -254,8 +315,15 @@ Where two requests meet, the outcome is fixed as follows.
      - trigger write and solver read in the same cycle
      - The trigger's write always proceeds, because samples cannot wait.
        The solver reads all four banks together and retries in the next
-       cycle. The trigger writes at most every second cycle, so a read
-       waits at most one cycle.
+       cycle. A read of the banks takes two cycles, so a read is never
+       granted in the cycle after a grant. Its data is valid four cycles
+       after the grant (three in release 2.0). A trigger write in the
+       cycle after a grant waits one cycle in a holding register, and no
+       read is granted while it goes into its bank. The read returns the
+       words as they were at its grant. The trigger writes at most every
+       second cycle, so a read waits at most three cycles, and the solver,
+       which asks for the next four samples when the previous ones arrive,
+       loads a window at four samples every four cycles.
    * - waveform slot
      - trigger writing a slot that the solver reads
      - Cannot happen. A slot is written only while it is free, and freed

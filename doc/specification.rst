@@ -2,18 +2,20 @@ Photomultiplier waveform unfolder: specification
 =================================================
 
 The chip sits on the base of a large-area photomultiplier. It reads a dual
-12-bit ADC at 60 MS/s, merges the high-gain and low-gain samples into one
-signed trace, cuts a 64-sample window around every pulse, and unfolds each
-window into single-photon hits by nonnegative least squares. The hits leave
+12-bit ADC at 80 MS/s in its 160 MHz grade, or at 60 MS/s in its 120 MHz
+grade, merges the high-gain and low-gain samples into one signed trace, cuts
+a 64-sample window around every pulse, and unfolds each window into
+single-photon hits by nonnegative least squares. The hits leave
 in HDLC frames over a 4-bit source-synchronous link. Settings and the two
 solver tables are loaded over SPI.
 
 The chip is built in IHP SG13G2 as one flat level, ``unfolder_chip``, with a
-120 MHz core clock, eight SRAM macros, about 31,000 standard cells and a ring
-of 64 pads. Ports, registers and the outcome of colliding requests are listed
-in the interface document (doc/interface.rst). This document gives the
-function, the number formats, the timing and the physical plan that they
-follow from.
+160 MHz core clock, eight SRAM macros, about 28,900 standard
+cells and a ring of 64 pads. The same layout runs at 120 MHz with the
+60 MS/s ADC (Clocks and board timing, below). Ports, registers and the
+outcome of colliding requests are listed in the interface document
+(doc/interface.rst). This document gives the function, the number formats,
+the timing and the physical plan that they follow from.
 
 Data path
 ---------
@@ -158,16 +160,16 @@ next stored window carries the ``dropped`` flag. Slots are used in order
 
 The queue is full while all 32 slots are held, which ``STATUS.busy`` shows
 directly. The ``busy`` pin follows it one ``clk`` cycle later, and in
-operation holds each level for at least 8 ``clk`` cycles (66.7 ns), because
-the board samples it on a clock of its own. The pin takes the queue's state
-again when the 8 cycles have passed. So it can stay high for up to 8 cycles
-after the queue has stopped being full, or low for up to 8 cycles while it
-is full, the cycle of lag included. For example, if the queue is full for
-one cycle only, ``busy`` is high for 8 cycles and low for at least the next
-8. The queue fills only when a window opens, and windows open at least 128
-cycles apart, so no state of the queue is shorter than the hold and none is
-lost. ``busy`` is low while ``rst_n`` is low, which can cut a level short,
-and in scan shift the pin's register is part of a chain.
+operation holds each level for at least 8 ``clk`` cycles (50 ns at 160 MHz,
+66.7 ns at 120 MHz), because the board samples it on a clock of its own. The
+pin takes the queue's state again when the 8 cycles have passed. So it can
+stay high for up to 8 cycles after the queue has stopped being full, or low
+for up to 8 cycles while it is full, the cycle of lag included. For example,
+if the queue is full for one cycle only, ``busy`` is high for 8 cycles and low
+for at least the next 8. The queue fills only when a window opens, and windows
+open at least 128 cycles apart, so no state of the queue is shorter than the
+hold and none is lost. ``busy`` is low while ``rst_n`` is low, which can cut a
+level short, and in scan shift the pin's register is part of a chain.
 
 Each stored window gets a 64-bit descriptor in word 32 + slot of the
 coefficient SRAM, written before the window is offered to the solver.
@@ -194,14 +196,20 @@ The waveform store holds sample s of slot w in bank s mod 4 at address
 16w + s/4. The solver frees a slot once it has read the window.
 
 A read of the waveform SRAMs takes two cycles, because their access time at
-the slow corner is as long as the 6.25 ns period. A solver request is
-granted in a cycle without a trigger write and without a grant in the
-cycle before, so grants are at least two cycles apart. The banks are read at
-the edge after the grant, are not read at the next edge (a trigger write may
-take it), and their output registers take DOUT at the second edge after the
-read. The four samples are valid four cycles after the grant. The solver
-asks for the next four samples in the cycle the previous ones arrive, so a
-window still loads at four samples every four cycles.
+the slow corner is longer than the 6.25 ns period once the pins' slew and
+load are counted. A solver request is granted in a cycle without a trigger
+write and without a grant in the cycle before, so grants are at least two
+cycles apart. The banks take the read from their pin registers at the
+second edge after the grant, no bank is accessed at the next edge, and the
+output registers take DOUT at the edge after that. The four samples are
+valid four cycles after the grant. A trigger write that comes in the cycle
+after a grant would reach its bank at the edge after the read, so it waits
+one cycle in a holding register and no grant is given while it goes in. The
+trigger writes at most every second cycle, so the holding register is free
+again before its next write. While a window is being stored the solver is
+then granted every fourth cycle, and otherwise it asks for the next four
+samples in the cycle the previous ones arrive, so a window loads at four
+samples every four cycles either way.
 
 Solver
 ~~~~~~
@@ -536,12 +544,12 @@ Resets
 ------
 
 ``rst_n`` asserts asynchronously everywhere. It is released by a two-flop
-synchronizer in each of the ``clk`` and ``adc_clk`` domains, and the SPI
-shift logic is held in reset while ``rst_n`` is low or ``spi_cs_n`` is high.
-``rst_n`` must be low for at least 16 ``clk`` cycles and 8 ``adc_clk``
-cycles with both clocks running (134 ns), which flushes the reset
-synchronizers, the FIFO pointers and their synchronizers, and the SPI
-request toggles. ``test_mode`` changes only while ``rst_n`` is low.
+synchronizer in each of the ``clk`` and ``adc_clk`` domains, and the SPI shift
+logic is held in reset while ``rst_n`` is low or ``spi_cs_n`` is high.
+``rst_n`` must be low for at least 16 ``clk`` cycles and 8 ``adc_clk`` cycles
+with both clocks running (100 ns at 160 MHz, 134 ns at 120 MHz), which flushes
+the reset synchronizers, the FIFO pointers and their synchronizers, and the
+SPI request toggles. ``test_mode`` changes only while ``rst_n`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -589,6 +597,11 @@ functional ports are then not used: the SPI logic, for example, is reset by
 ``rst_n`` alone and the ADC FIFO is written on every ``clk`` edge, so neither
 works as in operation.
 
+In scan shift the tester holds ``spi_cs_n`` steady, as it holds ``veto``,
+``ts_sync``, ``link_ready`` and ``rst_n``. In operation the first stage of
+the SPI select synchronizer samples ``spi_cs_n`` asynchronously, and the
+scan shift constraints do not check hold on that path.
+
 Pads
 ----
 
@@ -623,27 +636,44 @@ since the south row of SRAMs leaves no room for it in the west half.
 Clocks and board timing
 -----------------------
 
+The chip comes in two grades that share one layout. The 160 MHz grade pairs
+with the dual ADC's 80 MS/s part and the 120 MHz grade with the 60 MS/s
+part, which the existing boards carry. The core clock is twice the sample
+rate in both. The layout is closed at 160 MHz, so the grade is set only by
+the clocks that the board supplies, and nothing on the chip needs to know
+it.
+
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Source
-     - Period
+     - Period, 160 MHz grade
+     - Period, 120 MHz grade
      - Sinks
    * - ``clk``
      - north pad
-     - 8.333 ns, 40 ns in scan shift
+     - 6.25 ns
+     - 8.333 ns
      - every core register and all eight SRAMs
+   * - ``clk`` in scan shift
+     - north pad
+     - 40 ns
+     - 40 ns
+     - every scan flip-flop, the ``adc_clk`` and SPI domains included
    * - ``adc_clk``
      - south pad
+     - 12.5 ns
      - 16.667 ns
      - ADC capture and the FIFO's write side
    * - ``spi_sclk``
      - east pad
      - 50 ns or longer
+     - 50 ns or longer
      - SPI shift logic
    * - ``link_clk``
      - east pad, ``clk`` divided by 2
+     - 12.5 ns
      - 16.667 ns
      - forwarded with ``link_data``
 
@@ -665,15 +695,19 @@ qualified by a synchronized toggle.
    * - ``link_data`` (scan shift)
      - valid 12 ns after the rising edge of ``clk`` at its pad, into 10 pF
    * - ``veto``, ``ts_sync``, ``link_ready``, ``rst_n``
-     - asynchronous, synchronized on chip, bounded by one core period
+     - asynchronous, synchronized on chip, bounded by one core period of
+       the 160 MHz grade (6.25 ns), which covers both grades
    * - ``busy`` (functional)
      - asynchronous, synchronized by the board, each level held for at
        least 8 ``clk`` cycles; its pad path is bounded by one core period
        from its register, into 10 pF
    * - ``spi_mosi``, ``spi_cs_n``, ``spi_miso``
-     - 2.0 ns against ``spi_sclk``
+     - 2.0 ns against ``spi_sclk``; ``spi_cs_n`` held steady in scan shift
    * - ``busy``, ``link_clk``, ``spi_miso`` (scan shift)
      - 2.0 ns against ``clk``, into 10 pF
+
+The budgets are the same in ns for both grades. Crossings between the
+clocks are bounded by 6.25 ns as well.
 
 The board's 10 pF is above every output pad's Liberty capacitance limit
 (2.1 pF at the slow corner), though the pads' delay tables reach 30 pF. The
@@ -682,21 +716,100 @@ tables' range, and the constraints keep the full 10 pF in both modes.
 
 ``busy`` has no board budget against a clock. Timed against the ``clk``
 pad with a 2.0 ns setup at the board, it could not be met from a register
-on the tree: the clock's insertion delay of about 2.7 ns, the register and
-the 16 mA pad into 10 pF (4.5 ns at the slow corner) come to about 7.8 ns,
-while 6.1 ns of the period is left after the board's setup and the
-uncertainty. A register clocked ahead of the tree would break the skew
-target instead. The board therefore synchronizes
-``busy`` as the chip synchronizes ``veto``, and the minimum level time makes
-every change visible to a board clock of 20 MHz or more.
+on the tree. The 16 mA pad into 10 pF alone takes 4.5 ns at the slow
+corner, while 4.0 ns of the 6.25 ns period is left after the board's setup
+and the uncertainty (6.1 ns of the 8.333 ns period), and the clock's
+insertion delay and the register come on top. A register clocked ahead of
+the tree would break the skew target instead. The board therefore
+synchronizes ``busy`` as the chip synchronizes ``veto``. The minimum level
+time of 8 ``clk`` cycles makes every change visible to a board clock whose
+period, with the setup and hold window of its synchronizer, fits within one
+level. At 120 MHz the level lasts 66.7 ns, so a board clock of 20 MHz or
+more sees every change. At 160 MHz it lasts 50 ns, exactly one period of a
+20 MHz clock, so the board clock must be faster than 20 MHz (25 MHz leaves
+10 ns).
 
 ``link_data`` changes only on the ``clk`` edge at which ``link_clk`` falls,
-so each side of the board's window has half a ``link_clk`` period, 8.3 ns,
-less the mismatch of the two pad paths. Timing analysis would pair each
+so each side of the board's window has half a ``link_clk`` period, 6.25 ns
+at 160 MHz and 8.3 ns at 120 MHz, less the mismatch of the two pad paths.
+With the board's 2.0 ns of setup and of hold, 4.25 ns (6.3 ns at 120 MHz)
+is left on each side for that mismatch. Timing analysis would pair each
 rising edge of ``link_clk`` with the ``clk`` edge at the same instant for
 hold, an edge that never launches data. A hold multicycle moves that check
 to the previous edge, and the testbench asserts that ``link_data`` changes
 only at falling edges of ``link_clk``.
+
+Which figures change with the clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything that this document states in ``clk`` cycles holds in both
+grades, so its length in time scales with the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Cycles
+     - 160 MHz
+     - 120 MHz
+   * - update, eight lanes
+     - 12 ``clk``
+     - 75 ns
+     - 100 ns
+   * - window of the testbench's sustained workload, eight lanes
+     - 6,284 ``clk``
+     - 39.3 us
+     - 52.4 us
+   * - window bound
+     - 6,400 ``clk``
+     - 40.0 us
+     - 53.3 us
+   * - throughput in the sustained workload
+     - one window per 6,284 ``clk``
+     - about 25,500 windows a second
+     - about 19,100 windows a second
+   * - ``busy``'s minimum level time
+     - 8 ``clk``
+     - 50 ns
+     - 66.7 ns
+   * - ``rst_n``'s minimum low time
+     - 16 ``clk`` and 8 ``adc_clk``
+     - 100 ns
+     - 134 ns
+   * - SPI command taken by the core, at most
+     - 8 ``clk``
+     - 50 ns
+     - 66.7 ns
+   * - ``veto`` in effect, at most
+     - 4 ``clk``
+     - 25 ns
+     - 33.3 ns
+   * - link resumes after ``link_ready`` rises, at most
+     - 6 ``clk``
+     - 37.5 ns
+     - 50 ns
+   * - ``link_ready`` low that always pauses the link
+     - 5 ``clk``
+     - 31.3 ns
+     - 41.7 ns
+   * - link rate, one nibble per ``link_clk`` period
+     - 2 ``clk`` a nibble
+     - 320 Mbit/s
+     - 240 Mbit/s
+
+The pause also lets at most four rising edges of ``link_clk`` through after
+``link_ready`` falls, which is a count of edges in both grades. What is
+given in ns does not change: the board budgets above, the SPI port at
+20 MHz or less with its setup, hold and gap times, and scan shift at
+25 MHz.
+
+Power scales with the clock, because the activity in each ``clk`` cycle is
+the same in both grades and leakage is negligible (0.008 mW of release
+2.0's 32.5 mW, runs/power.rst). The targets are set at 160 MHz (Targets,
+below). Release 3.0 draws
+43.2 mW in the sustained workload and 40.7 mW in the low-rate one at
+160 MHz, and 32.8 mW and 30.5 mW at 120 MHz (run s30g and the project's
+power step, runs/power.rst).
 
 Targets
 -------
@@ -707,7 +820,7 @@ Targets
    * - Target
      - Value
    * - core clock
-     - 120 MHz at slow, 1.08 V, 125 C with 5% OCV; hold also at fast
+     - 160 MHz at slow, 1.08 V, 125 C with 5% OCV; hold also at fast
    * - uncertainty
      - 250 ps setup, 50 ps hold
    * - scan shift
@@ -728,6 +841,12 @@ Targets
      - DC current density within the technology LEF
    * - update bound
      - 8 + 32 / LANES cycles; 6,400 cycles a window at eight lanes
+   * - window time
+     - at most 40 us a window in the sustained workload (6,400 cycles at
+       6.25 ns)
+   * - power at 160 MHz, typical corner
+     - at most 45.6 mW in the sustained workload and 42.0 mW in the
+       low-rate workload
 
 Memories
 --------
@@ -739,36 +858,56 @@ Memories
      - Macro
      - Use
      - Clock to DOUT, slow / fast
+     - Read path, DOUT to its register
    * - 4 x waveform
      - RM_IHPSG13_1P_512x16_c2_bm_bist
      - 32 window slots, sample-interleaved
      - 6.25 / 2.29 ns
+     - 2 cycles
    * - kernel library
      - RM_IHPSG13_1P_256x16_c2_bm_bist
      - 8 sets of 2 x 16 taps
      - 4.99 / 1.83 ns
+     - 1 cycle
    * - reciprocal table
      - RM_IHPSG13_1P_256x16_c2_bm_bist
      - 8 sets of 2 x 16 reciprocals
      - 4.99 / 1.83 ns
+     - 1 cycle
    * - coefficients
      - RM_IHPSG13_1P_64x64_c2_bm_bist
      - coefficients of the current window, and 32 descriptors
      - 5.15 / 1.88 ns
+     - 1 cycle
    * - output buffer
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - circular buffer of headers and hits
      - 5.13 / 1.88 ns
+     - 1 cycle
 
 Every SRAM sits behind a wrapper that registers all its inputs next to the
 macro and captures DOUT in a register next to it. A request thus returns
-data three cycles later. The slow corner's 6.25 ns, about 6.6 ns with 5% OCV
-and real slews, leaves about 1.0 ns of the 8.333 ns period for the clock
-skew, the register's setup time and the 250 ps of uncertainty, so no logic
-may sit between DOUT and its register. The macros' inputs need up to 1.0 ns
-of hold at the slow corner and 0.42 ns at the fast one, which the hold
-repair supplies next to the macro. The BIST pins are tied inactive, A_DLY to
-1 and the bit masks to ones.
+data three cycles later, or four for the waveform banks.
+
+The 512x16's clock to DOUT at the slow corner, 6.25 ns, equals the period
+of the 160 MHz grade, and with 5% OCV and real slews it is about 6.6 ns
+(runs/speed_grade.rst). Its read path is therefore a two-cycle path, timed
+against 12.5 ns by a multicycle exception, which leaves about 5.9 ns for the
+clock skew, the register's setup time and the uncertainty. The waveform
+store never reads a bank at two consecutive edges, and the register loads
+only at the second edge after the read (Trigger and windows, above). The
+other macros' 4.99 to 5.15 ns, 5.2 to 5.4 ns with 5% OCV, leave 0.8 to
+1.0 ns of the 6.25 ns period for the clock skew, the register's setup time,
+the 250 ps of uncertainty and the slews, so no logic may sit between DOUT
+and its register. Timed at 6.25 ns on release 2.0's layout, the coefficient
+and output buffer reads missed by 0.10 and 0.01 ns (runs/speed_grade.rst).
+On release 3.0's layout their worst slack is
++0.005 ns and +0.103 ns (run s30g). The coefficient SRAM takes its clock
+0.11 ns after its read register.
+
+The macros' inputs need up to 1.0 ns of hold at the slow corner and 0.42 ns
+at the fast one, which the hold repair supplies next to the macro. The
+BIST pins are tied inactive, A_DLY to 1 and the bit masks to ones.
 
 Size
 ----
@@ -805,6 +944,9 @@ and sixteen about 40,300, and eight is the value nearest the planned 31,000.
 The operand registers added to the lanes for timing bring the count to
 30,425. In release 2.0 clock gates take the place of most enable
 multiplexers, and the chip synthesizes to 28,000 cells (runs/rtl_freeze.rst).
+Release 3.0 adds the solver's extra pipeline stage, the copies of the ring
+commands, the waveform ports' second read flag and the held write, and
+synthesizes to 28,920 cells.
 
 Floorplan
 ---------
@@ -843,10 +985,11 @@ load in only some cycles:
 
 * the SRAM ports load the address only with a request and the write data
   only with a write, so an idle macro sees no toggles, and the output
-  register loads only in the cycle after a read and holds that word until
-  the next one;
+  register loads only at the end of a read's access (the edge after the
+  read, or the second edge after it for the waveform banks) and holds that
+  word until the next one;
 * the solver's lanes load their operands in the issue cycles of an update
-  (4 of its 11 cycles), their products one cycle later, the head values of
+  (4 of its 12 cycles), their products one cycle later, the head values of
   the residual pass only in that pass, and the selects in the cycle before
   each issue and through a window load or a stall, so a lane holds still
   between windows.
@@ -908,9 +1051,12 @@ with Metal5 straps across each SRAM's Metal4 supply pins. TopMetal2 lines
 wider than 5 um keep 5 um apart where they run side by side for over 50 um.
 Static IR drop is held to 3% of each rail at the sustained workload's power.
 
-At the typical corner the chip draws at most 43.4 mW in the sustained
-workload, and in a low-rate workload (single photons at 5 kHz on the same
-pedestal and noise) at least 25% less than release 1.1's 45.3 mW. The link
-pads take about 19 mW of either, since ``link_clk`` and the flag fill
-toggle at 60 MHz whatever the hit rate. The figures of each release are in
-runs/power.rst.
+At the typical corner and 160 MHz the chip draws at most 45.6 mW in the
+sustained workload, and at most 42.0 mW in a low-rate workload (single
+photons at 5 kHz on the same pedestal and noise). Both limits are release
+2.0's figures at 120 MHz (32.54 mW and 30.01 mW) scaled by the clock, plus
+5%. The link pads take about 19 mW of either at 120 MHz, since ``link_clk``
+and the flag fill toggle at 60 MHz whatever the hit rate. At 160 MHz they
+toggle at 80 MHz, and all pads take 25.1 mW of the sustained workload's
+43.2 mW (run s30g). The
+figures of each release are in runs/power.rst.
