@@ -16,6 +16,19 @@ release 1.1's RTL at 4, 8 and 16 lanes and by planting faults (rows 35 to
 and rows 44 and 45 came from the first sign-off runs. Each fault has a fix
 or the reason for none, and a test or run that shows it.
 
+The changes of release 3.0 for the 160 MHz grade (waveform reads in two
+cycles and the update in 2G + 8 cycles) were reviewed from the RTL changes,
+the specification and the benches by working cases through the changed
+units by hand, recomputing the update, window and throughput figures, and
+running the new RTL in four-state lockstep with release 2.0's RTL at 4, 8
+and 16 lanes on every case of tests/cases (``make lockstep``, rows 46 to
+52). A front-end change reviewed at the same time was not kept. Frames
+agree octet for octet wherever no window is dropped. In ``busy`` and
+``full_store`` the solver's speed decides which windows are dropped, and
+there the windows that both releases sent agree in every field that does
+not depend on the drops. A planted fault in a copy of the new RTL makes the
+lockstep fail (``make lockstep-bad``).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 22
@@ -404,3 +417,86 @@ or the reason for none, and a test or run that shows it.
      - The gate also opens while the reset is low, as synthesis does for
        the gates it makes.
      - sign-off mutants (``resets``, seed 7); unit test ``window_queue``
+   * - 46
+     - Grant in cycle 0 for a quad of the window being solved, and a
+       trigger write of the window being stored in cycle 1, which happens
+       after every grant while a window is written. The bank's macro took
+       the read at the end of cycle 1 and the write at the end of cycle 2,
+       6.25 ns later, while the Liberty gives 6.25 to 6.56 ns from the read
+       edge to DOUT at the slow corner. The kit gives no cycle time for the
+       macro, and only its simulation model keeps DOUT through a write, so
+       neither the unit test nor the proof could show the fault.
+     - medium
+     - A trigger write in the cycle after a grant waits one cycle in a
+       holding register, and no grant is given while it goes in, so no
+       bank is accessed at the edge after a read. The trigger writes at most
+       every second cycle, which the RTL asserts. The workload's window
+       stays at 6,284 cycles.
+     - unit test ``waveform_store`` and the proof, both with the rule that
+       no access reaches a macro at the edge after its read, and a planted
+       write sent straight to its bank that both catch
+   * - 47
+     - ``busy`` at 160 MHz: with the queue full for one cycle, ``busy`` is
+       high for 8 ``clk`` cycles, 50.0 ns, exactly one period of a 20 MHz
+       board clock, so a level that starts and ends inside the setup windows
+       of two board edges can be missed. The documents still promised that
+       a board clock of 20 MHz or more sees every change.
+     - medium
+     - The stretcher keeps its 8 cycles, which the locked testbench checks.
+       The specification and the integration notes give each grade's
+       figure: 50 ns at 160 MHz, seen by a board clock of 25 MHz or more,
+       and 66.7 ns at 120 MHz, seen at 20 MHz or more.
+     - specification, Which figures change with the clock; bench run
+       ``busy``
+   * - 48
+     - ``make unit-tests`` failed: the solver control's unit bench still
+       named the removed ports ``advance``, ``write`` and ``head_group``.
+       Only the chip bench and the lockstep checked the 2G + 8 schedule
+       and the ring command copies.
+     - medium
+     - The unit bench follows the new ports and schedule: every ring write
+       at steps G + 8 to 2G + 7 by group, every advance, the copies of the
+       shift command, the combine and store strobes and the coefficient
+       write-back and read-ahead.
+     - unit test ``solver_control``
+   * - 49
+     - With the front-end change, a ``veto`` edge one sample before a pulse
+       acted one sample earlier than in release 2.0 (window at timestamp
+       0x2020 against 0x2021 for a veto up to sample 1003), because the
+       trigger decided two cycles later.
+     - low
+     - The front-end change was not kept (runs/speed_grade.rst), and the
+       same directed cases agree with release 2.0 on the released RTL.
+     - lockstep on directed ``veto`` cases
+   * - 50
+     - ``busy`` and ``full_store`` fill the queue, so which windows are
+       dropped depends on how soon the solver frees a slot: at eight lanes
+       release 3.0 sent 49 windows of ``busy`` against release 2.0's 50.
+     - low
+     - None in the design. Solved and dropped windows add up alike, and
+       every window that both releases sent agrees in set, flags, hit
+       count, timestamp and hits. The three cases placed against release
+       2.0's window time were regenerated for the new grade.
+     - ``make lockstep``, matched by timestamp in these two cases; bench
+       runs ``busy``, ``full_store`` and ``reload``
+   * - 51
+     - The documents described the 120 MHz grade wherever a figure depends
+       on the period, said that the banks are read at the edge after the
+       grant (it is the second), and called the 512x16 access as long as
+       the period, where the Liberty gives 6.25 ns only at the least slew
+       and load. At 6.25 ns the 64x64 coefficient SRAM leaves
+       6.25 - 0.25 - 5.15 x 1.05 = 0.59 ns for the register's setup and
+       the skew.
+     - low
+     - Each period-dependent figure is given for both grades, and the
+       read paths in cycles.
+     - specification; sign-off timing of the release 3.0 layout
+   * - 52
+     - Registers added without a reset (the projection's new stage, the
+       ring command copies, the held write) keep X until their first load,
+       and X could reach an output.
+     - low
+     - None needed. In four-state lockstep at 4, 8 and 16 lanes on every
+       case, no control output of the new RTL is X after reset while
+       release 2.0's is known, and no nibble of a frame is X.
+     - ``make lockstep``

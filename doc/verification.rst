@@ -3,12 +3,14 @@ Verification
 
 The chip is verified at its pins by one self-checking testbench,
 ``unfolder_tb``, which holds ``unfolder_chip`` once as ``dut`` and drives it
-as the board would. An ADC source streams a case's samples at 60 MS/s a
-little after each falling edge of ``adc_clk``, an SPI master loads settings
-and tables at 20 MHz (1 MHz in part of the ``spi`` run), and a link receiver
-decodes the HDLC frames, checks their FCS, address and N(S), and compares
-every header and hit word with the windows of the reference model. Nothing
-inside the chip is read.
+as the board would. An ADC source streams a case's samples at half the core
+clock's rate a little after each falling edge of ``adc_clk``, which is 80 MS/s
+at the 6.25 ns that the sign-off command gives the bench (``+period_ns``, the
+first clock of design.json) and 60 MS/s at 8.333 ns, an SPI master loads
+settings and tables at 20 MHz (1 MHz in part of the ``spi`` run), and a link
+receiver decodes the HDLC frames, checks their FCS, address and N(S), and
+compares every header and hit word with the windows of the reference model.
+Nothing inside the chip is read.
 
 Each case is three vector files in ``tests/cases/``: the samples, the
 register script, and the windows that the model expects. ``tests/gen_cases.py``
@@ -20,12 +22,17 @@ watchdog ends it otherwise (1.5 ms of simulated time, 3 ms for
 ``full_store``, ``spi``, ``link_pause`` and ``resets``, and 4 ms for
 ``busy``).
 
-This document describes the bench of releases 1.1 and 2.0, which is also
+This document describes the bench of releases 1.1 to 3.0, which is also
 the locked copy that the sign-off command compares: release 1.1 added the
 checks of ``STATUS.link_paused``, the ADC FIFO overflow and SPI at 1 MHz,
-and release 2.0 changed no line of it. Two benches of their own stand beside
-it under ``tests/``: the power bench (Power, below) and the unit tests of
-the logic that release 2.0 added for its clock gates (Unit tests, below).
+and releases 2.0 and 3.0 changed no line of it. Release 3.0 runs it at
+6.25 ns and regenerated three of its cases (Cases of release 3.0, below).
+It passes 16 of 16 items at 6.25 ns, and at 8.333 ns in a copy whose
+design.json carries that period. Beside it under ``tests/`` stand the power
+bench (Power, below), the unit tests of the logic that release 2.0 added
+for its clock gates and of release 3.0's two-cycle waveform reads (Unit
+tests, below), and a proof of those reads (Proof of the waveform reads,
+below).
 
 Checks in every run
 -------------------
@@ -144,6 +151,35 @@ reading ``STORED_WINDOWS`` (0), ``SOLVED_WINDOWS``, ``SENT_FRAMES`` and
 counters and ``STATUS`` after a ``CLEAR`` of bit 0, and ``STATUS`` after one
 of bit 1.
 
+Cases of release 3.0
+~~~~~~~~~~~~~~~~~~~~
+
+Three cases were placed for release 2.0's sample rate and window time and
+failed at 6.25 ns. ``tests/gen_cases.py`` regenerated them, and every other
+case comes out unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Case
+     - Change
+   * - ``reload``
+     - The bench loads set 1 over SPI at 20 MHz, which takes about 7,800
+       samples at 80 MS/s and 5,900 at 60 MS/s from the load's marker.
+       The switch to set 1 now comes 10,000 samples after that marker
+       (7,500 before), and six windows of set 0 (four before) go ahead of
+       the load, so that three are still pending at the switch.
+   * - ``full_store``
+     - The three windows after the link is released come 16,000 samples
+       after the last single photon (9,000 before). The bench releases the
+       link 3,600 to 3,800 samples after that photon, and the solver frees a
+       slot about every 3,140 samples, so four slots are free when they
+       arrive. None is dropped, and the first carries the ``dropped`` flag.
+   * - ``busy``
+     - The sweep is placed by release 3.0's release times (The busy sweep,
+       below).
+
 Sustained workload
 ------------------
 
@@ -156,36 +192,57 @@ these intervals is printed as ``FIGURE window_cycles`` and must stay within
 6,400 cycles (scaled by 8 + 32 / ``LANES`` over 12), and at least four such
 intervals are needed. ``UPDATE_CYCLES`` must be nonzero and at most
 8 + 32 / ``LANES``. In run bench_final (below) the figures were 8 lanes, 11
-cycles an update and 5,768 cycles a window.
+cycles an update and 5,768 cycles a window. With release 3.0's RTL the
+bench reports 8 lanes, 12 cycles an update and 6,284 cycles a window, at
+6.25 ns and at 8.333 ns alike. The sign-off goal multiplies the window
+figure by the period, which must give at most 40,000 ns
+(39,275 ns in run s30g).
 
 The busy sweep
 --------------
 
 The queue is full only while all 32 slots are held, and the solver frees
-one slot each time it reads a window. On the RTL the first release came 194
-``clk`` cycles after the first window's first sample was written, and the
-later ones 5,768 cycles apart while windows were waiting (a probe on the
-queue's full flag in a scratch build, in runs ``full_store`` with seed 6 and
-``busy`` with seeds 11 and 5). The ``busy`` case fills 31 slots behind the
-solver with 32 windows of one photon. Then one window arrives in each solver
-period, 2 cycles earlier against the release each time, so the queue is full
-for 2, 4, 6 and 8 cycles in turn.
-One window between two releases makes the queue full for good, and the sweep
-then runs back with two windows in every period. The first refills the
-queue 2, 4, 6 and 8 cycles after the release once it comes late enough, and
-the second refills it where the first was dropped. The same probe saw
-exactly these phases in both seeds.
+one slot each time it reads a window. On release 3.0's RTL the first
+release comes 195 ``clk`` cycles after the first window's first sample is
+written, counted from the cycle that allocates its slot, and the later ones
+6,281 cycles apart while windows are waiting. Both were measured on the
+window queue's allocations and releases in the ``busy`` run at 6.25 ns and
+at 8.333 ns, eight lanes (on release 2.0's RTL they were 194 and 5,768).
+The ``busy`` case fills 31 slots behind the solver with 32 windows of one
+photon. Then one window arrives in each solver period, about 2 cycles
+earlier against the release each time, so the queue is full for 1, 2, 5, 7
+and 11 cycles in turn. The steps are uneven because the period is odd:
+every second release falls between two samples, and its window comes a
+cycle earlier than the nominal step. One window between two releases makes
+the queue full for good, and the sweep then runs back with two windows in
+every period. The first leaves the queue short of full for 1, 4, 5 and 8
+cycles once it comes after the release, one comes in the cycle of the
+release and is dropped, and the second refills the queue where the first
+was dropped.
 
-In run bench_final the ``busy`` run reported 13 rises and 13 falls, the pin
-held for exactly 8 cycles four times high and four times low, and 9 rises
-all 41.41 cycles after the first sample of their window. ``full_store``
-reported 4 rises and 4 falls, none held, all 41.02 cycles after their
-window's first sample. No other run fills the queue.
+The trigger's writes take precedence over the solver's reads of the store.
+The sweep's seventh and eighth windows arrive 6 and 9 cycles ahead of their
+releases, while the solver loads a window, and each delays its release and
+every later one by a cycle (measured in the same runs). The generator
+therefore places the second half of the sweep 2 cycles later.
+
+In release 3.0's bench run the ``busy`` run reported
+14 rises and 14 falls, the pin held for exactly 8 cycles four times high and
+four times low, and 10 rises all 41.33 cycles after the first sample of
+their window,
+and ``full_store``
+3 rises and 3 falls, none held, all 40.94 cycles after the first sample of
+their window (run s30g).
+In release 1.1's run bench_final the ``busy`` run reported 13 rises and 13
+falls, the pin held for exactly 8 cycles four times high and four times
+low, and 9 rises all 41.41 cycles after the first sample of their window,
+and ``full_store`` 4 rises and 4 falls, none held, all 41.02 cycles after
+their window's first sample. No other run fills the queue.
 
 The sweep depends on those two release times. If the solver's timing
 changes, the ``busy`` run fails on its count of held levels rather than
-passing without short phases, and the two figures in the generator must
-be measured again.
+passing without short phases, and the figures in the generator must be
+measured again.
 
 Link pause status
 -----------------
@@ -219,11 +276,13 @@ pair.
      - Check
    * - first access four cycles after power-up, after a reset with the bit
        set, and after a reset with ``link_ready`` low
-     - ``STATUS`` reads exactly 0x0100. The read fetches its data within
-       0.9 µs of the release, and ``settled`` cannot rise within 1.1 µs
-       (sample 0 comes with the third ``adc_clk`` edge, and 64 samples
-       follow), so the two cycles in which the framer waits for the
-       synchronizer after reset are judged too.
+     - ``STATUS`` reads exactly 0x0100. The read's command octet ends
+       0.4 µs after the release and the core takes it within eight ``clk``
+       cycles, so the read fetches its data within 0.5 µs. ``settled``
+       cannot rise within 0.8 µs at 6.25 ns, or 1.1 µs at 8.333 ns (sample
+       0 comes with the third ``adc_clk`` edge, and 64 samples follow), so
+       the two cycles in which the framer waits for the synchronizer after
+       reset are judged too.
    * - one cycle of low synchronized ``link_ready`` in each of the four
        cycles of an octet, timed from the ``link_clk`` edge of its high
        nibble
@@ -257,14 +316,19 @@ inside the chip, but seen from the pins the cycle of the write is only
 known to within eight cycles. The bench therefore starts the write a
 quarter period after a ``clk`` edge S with no jitter, so that every edge of
 the transfer keeps clear of ``clk``'s edges and the last rising
-``spi_sclk`` edge falls between S + 141 and S + 142. It sets the bit with a
-pause, then puts a one-cycle pause 3 cycles before to 10 cycles after edge
-S + 142, at an octet boundary, and reads ``STATUS`` after the write. On the
-RTL the register file's write strobe lies in the cycle that begins 2 cycles
-after S + 142. We measured this with a probe on the strobe in a scratch copy
+``spi_sclk`` edge falls between S + 188 and S + 189 at 6.25 ns (S + 141
+and S + 142 at 8.333 ns), since the transfer's length is fixed in ns. The
+bench computes that edge from the period. It sets the bit with a pause,
+then puts a one-cycle pause 3 cycles before to 10 cycles after the edge
+that follows the last ``spi_sclk`` rise (S + 189, or S + 142), at an octet
+boundary, and reads ``STATUS`` after the write. On the RTL the register
+file's write strobe lies in the cycle that begins 2 cycles after that edge.
+We measured this at 8.333 ns with a probe on the strobe in a scratch copy
 of the bench, which reaches inside the chip as the committed bench may not.
 The same probe saw the framer's pause in exactly the cycle that the bench
-aimed at, for every offset. So the bit must read 0 for offsets -3 to 1,
+aimed at, for every offset. At 6.25 ns the sweep reads 0 up to offset 1
+and 1 from offset 2, as at 8.333 ns, which places the strobe at the same
+offset. So the bit must read 0 for offsets -3 to 1,
 where the clear comes after the pause, and 1 from offset 2 on, where the
 pause wins or comes after the clear. A chip in which the clear won would
 read 0 at offset 2. A change of the SPI path that moves the strobe fails the
@@ -294,6 +358,26 @@ again.
 
 Mutants
 -------
+
+In run s30g, the sign-off of release 3.0's layout, the mutant check caught
+27 of 30 mutants drawn over all modules (one more proved equivalent and one
+set aside) and 18 of 20 in control logic (three more proved equivalent),
+against bars of 85% and 70%. Three survivors are release 2.0's (21, 28 and
+31, below). The two new ones are in control logic:
+
+* 101 inverts ``read_q`` in waveform bank 1's port, so its read register
+  loads at every edge but the second after a read. The kit's model settles
+  DOUT at the read edge and holds it, so the word is right by the time
+  ``read_valid`` rises and the testbench cannot see it. Both the
+  ``sram_port`` and the ``waveform_store`` unit tests fail on it when it is
+  applied by hand, the latter on the register check.
+* 106 leaves the solver control's count of ring shifts ``shifted`` out of
+  the reset. The count is cleared at the start of every window before it is
+  read, and the load cannot complete until the window's kernel and
+  reciprocal have arrived, whose flags are reset, so no output shows it.
+  Applied by hand, it passes the unit tests and the four-state reset check.
+
+The rest of this section is release 2.0's.
 
 In run record20 (below) the mutant check caught 27 of 30 mutants drawn over
 all modules, where 26 are needed, and 20 of 20 in control logic. The RTL
@@ -352,9 +436,14 @@ not examined.
 Unit tests
 ----------
 
-Nine self-checking benches under ``tests/unit`` (``make unit-tests``, about
-a second in all, four-state) test the logic that release 2.0 gates, each
-against a model of its own, and the neighbours of the mutants above:
+Ten self-checking benches under ``tests/unit`` (``make unit-tests``, about
+a second in all, four-state) test the logic that release 2.0 gates and the
+waveform store's two-cycle reads of release 3.0, each against a model of
+its own, and the neighbours of the mutants above. The waveform store's
+bench runs ``clk`` at 6.25 ns. The others keep the clocks they were
+written with, ``clk`` at 8.333 ns and the FIFO's write clock at
+16.667 ns, since in a simulation without cell delays the period does not
+change what they check.
 
 .. list-table::
    :header-rows: 1
@@ -388,11 +477,78 @@ against a model of its own, and the neighbours of the mutants above:
      - the ``busy`` stretcher's held levels, frames decoded from the
        framer's pins with FCS and escapes, windows committed by the hit
        writer while the buffer is full, and the solver's strobes step by
-       step against the update schedule
+       step against the update schedule of 2G + 8 cycles
+   * - ``waveform_store``
+     - the four banks with the kit's 512 x 16 model, over 30,000 random
+       cycles in which the trigger writes at most every second cycle,
+       partly as whole windows stored one sample every second cycle with a
+       request in every gap. Concurrent assertions check at each bank's
+       macro pins that no access reaches the macro at the edge after a
+       read, that DOUT does not change in the cycle before the load, and
+       that the read-data register beside it loads only at the second edge
+       after a read and then takes DOUT. A scoreboard of the four banks
+       checks every word returned four cycles after its grant against the
+       banks as they stood at the grant, that each write reaches its bank
+       once, at the next edge or one later if it came in the cycle after a
+       grant, and that a grant never comes with a write or a held write,
+       in the cycle after a grant or without a request. The stimulus
+       includes held writes to the word read and to others, reads of words
+       just written, and resets in mid-read and with a write held, each
+       with a coverage goal
 
-``make unit-tests-bad`` plants a FIFO whose entries are all clocked on every
-push, which passes 9 of the 11 bench runs; ``async_fifo`` fails it ("word 0
-reads 1937d36, 0552327 written").
+The counts in the table are those that the benches printed in
+``make unit-tests`` at the release 3.0 commit, where ``waveform_store``
+printed 7,883 grants, 28,706 words checked and 11,235 writes, 6,556 of
+them held.
+
+``make unit-tests-bad`` plants five faults, each as a one-line edit of a
+copy of one RTL file, and each bench must fail with the message named:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Fault
+     - Failure
+   * - the waveform read-data register loads at the first edge after the
+       read
+     - ``waveform_store``: "read-data register loaded at an edge that is
+       not the second after a read"
+   * - waveform reads granted in consecutive cycles
+     - ``waveform_store``: "macro accessed at the edge after its read"
+   * - ``read_valid`` three cycles after the grant
+     - ``waveform_store``: "read_valid 1, no grant 4 cycles ago"
+   * - a trigger write in the cycle after a grant sent straight to its
+       bank
+     - ``waveform_store``: "macro accessed at the edge after its read"
+   * - a FIFO whose entries are all clocked on every push, which passes 9
+       of the 11 bench runs
+     - ``async_fifo``: "word 0 reads 1937d36, 0552327 written"
+
+The early load and the write sent straight to its bank return the right
+words in simulation, because the kit's model settles DOUT at the read edge
+and keeps it through a write. Only the assertions see them.
+
+Proof of the waveform reads
+---------------------------
+
+``tests/formal`` proves the rules at the macro pins for any inputs by
+k-induction (``make formal-tests``), assuming only that the trigger never
+writes in two consecutive cycles, which the RTL also asserts. The waveform
+store is proven with each macro replaced by a free model, whose DOUT takes
+any word at a read and holds otherwise, and the registers start from any
+state with reset asserted in the first cycle. The assertions say that no
+access reaches a bank's macro at the edge after a read, that DOUT does not
+change in the cycle before the load, that the read-data register takes
+DOUT at the second edge after a read unless a reset comes between, and
+that it holds at every other edge. Cover statements show in each bank a
+load after a read, a held write landing at the load edge and a new read at
+the load edge, and a held write (13 covers). ``make formal-tests-bad``
+plants the early load, the consecutive grants and the write sent straight
+to its bank, and each must fail on its own named assertion of the proof.
+At the release 3.0 commit the proof passed with all 13 covers reached, and
+the three faults failed ``load_only_after_read``, ``access_after_read``
+and ``access_after_read``, at steps 5, 4 and 4.
 
 Power
 -----
@@ -410,9 +566,12 @@ whole length, as the sign-off command does, and gave 48.2236 mW on release
 1.1's layout against sign-off's 48.2234 mW. The power step stops when more
 than 0.1% of pins get no activity or a net driver has no parasitics, and
 ``make power-bad`` shows it stopping on the activity of another netlist and
-on the parasitics of another layout. ``make checks`` holds the low-rate
-figure to 25% below release 1.1's 45.292 mW and fails on release 1.1's own
-figure (``make check-power-lowrate-bad``).
+on the parasitics of another layout. The power step runs at the period of
+design.json's first clock unless it is given one, and the power bench takes
+its period from the step. ``make checks`` runs the low-rate case at 6.25 ns
+whatever that period is, and holds its figure to at most 42.0 mW, release
+2.0's 30.01 mW at 120 MHz times 160 / 120 plus 5%. It fails on release
+1.1's own figure of 45.29 mW at 120 MHz (``make check-power-lowrate-bad``).
 
 Faults planted in ``link_paused``
 ---------------------------------
@@ -467,8 +626,22 @@ Weaknesses
   enables and the SRAM port's ``A_MEN`` and read flag, which the unit tests
   check directly. The power figures are where such faults show.
 * The unit tests run one seed each, with their coverage goals asserted, and
-  reach some internal names (the lane registers, ``read_q``, ``A_MEN``), so a
-  rename stops their build. Only the 64 x 64 SRAM wrapper is tested.
+  reach some internal names (the lane registers, ``read_q``, ``A_MEN``, the
+  waveform banks' macro pins and read-data registers), so a rename stops
+  their build. Of the SRAM wrappers only the 64 x 64 and the 512 x 16 are
+  tested.
+* The kit's simulation model of the 512 x 16 SRAM settles DOUT at the read
+  edge, so no simulation shows a read-data register that loads one edge
+  early. Only the assertions of the waveform store's bench and the proof
+  see it. The proof covers the waveform store alone, with a free model in
+  place of the macro, and says nothing of the solver's requests.
+* The unit benches other than ``waveform_store`` run at 8.333 ns. Without
+  cell delays this does not change what they check, but none of them runs
+  at 6.25 ns.
+* In ``reload`` at 80 MS/s the status read and the write that the bench
+  makes at the switch's own marker take 243 of the 250 samples that the
+  bench allows ahead of an event, so a slower SPI sequence there would fail
+  the run.
 * The power bench's noise repeats with each 12,000-sample period, and its
   activity comes from a run without cell delays, so glitch power is left
   out, as in the sign-off's figure.
@@ -482,9 +655,11 @@ Weaknesses
   rise to rise within a stream. Its relation to ``STATUS.busy`` is checked
   only once, in ``full_store``, where the queue stays full for thousands of
   cycles.
-* The ``busy`` sweep is placed by release times measured on the RTL, not
-  taken from the specification, which gives the window time as about 5,770
-  cycles.
+* The ``busy`` sweep is placed by release times measured on the RTL (a
+  release every 6,281 cycles, the first after 195), not taken from the
+  specification, which gives the window time of the sustained workload as
+  6,284 cycles. Two of its windows delay their releases by a cycle each,
+  which the generator allows for by a measured figure as well.
 * The overflow is made only by an ``adc_clk`` at the rate of ``clk``. No
   run stops ``clk`` or ``adc_clk``, and the number and place of the lost
   samples are not checked, since the specification does not fix them.
@@ -502,6 +677,20 @@ Weaknesses
 
 What was run
 ------------
+
+Release 3.0's figures come from run s30g, the sign-off of the release
+layout (runs/speed_grade.rst): design 14 of 14 items, bench 16 of 16 items
+(all 11 runs, 12.2 s of simulation together), coverage 99.70% of lines
+(993 of 996) and 98.96% of branches (475 of 480), mutants 27 of 30 and 18
+of 20, and the gate-level runs 22 of 22 items, each run from three random
+starts and from all ones, on the synthesized and the final netlist. The
+uncovered lines are the projection's clamp of a coefficient at 65,535,
+which no case reaches. The unit tests, the waveform store's proof and both planted-fault
+targets passed, and ``make lockstep`` passed 36 of 36 runs (4, 8 and 16
+lanes, 12 cases each) with its planted fault caught by ``make
+lockstep-bad``. The bench also passed 16 of 16 at 8.333 ns in a scratch
+copy with design.json's periods changed.
+The rest of this section is release 2.0's and earlier.
 
 Release 2.0's figures come from run record20, the sign-off of the release
 layout (runs/release_2_0.rst): design 14 of 14 items, bench 16 of 16 items
