@@ -1,7 +1,7 @@
 Power
 =====
 
-Power of releases 1.1 and 2.0 at two workloads, at the typical corner
+Power of releases 1.1, 2.0 and 3.0 at two workloads, at the typical corner
 (1.2 V, 25 C) in the functional mode, with each layout's extracted typical
 parasitics and the functional SDC's 10 pF board loads. Activity comes from
 a gate-level run of the final netlist without cell delays, so glitch power
@@ -280,3 +280,84 @@ tree above their bank gates while they idle (3.1 mW of clock power lies
 above the gates in release 2.0); one RTL gate for each lane bank in place of
 the 18 small gates a lane gets from synthesis (the gates draw 1.4 mW); and
 non-default rules or buffer sizes below the gates.
+
+Release 3.0, the 160 MHz grade
+------------------------------
+
+Release 3.0's targets are at 160 MHz: at most 45.6 mW in the sustained
+workload (sign-off's power check, goal ``power_mw``) and at most 42.0 mW in
+the low-rate workload (``make check-power-lowrate``), release 2.0's 32.54
+and 30.01 mW scaled by 160/120, plus 5%. The power step takes the period
+from design.json's first clock, or from ``POWER_PERIOD_NS``, and the ADC
+clock stays half of it. The low-rate case is written in ADC samples, so at
+160 MHz its photons come every 150 us (6.67 kHz) in place of every 200 us,
+at the same energy a sample.
+
+Release 2.0's layout (runs power20) and release 3.0's (run s30g), mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload and clock
+     - Release 2.0
+     - Release 3.0
+   * - sustained, 160 MHz
+     - 42.80 (sign-off 42.796, the power step 42.7964)
+     - 43.20 (sign-off)
+   * - sustained, 120 MHz
+     - 32.54
+     - 32.80 (the power step)
+   * - low-rate, 160 MHz
+     - 40.02
+     - 40.73
+   * - low-rate, 120 MHz
+     - 30.01 (reproduced)
+     - 30.54
+
+By kind, release 3.0 (the power step, except the sign-off column):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Sustained 160 MHz (sign-off's split)
+     - Sustained 120 MHz
+     - Low-rate 160 MHz
+     - Low-rate 120 MHz
+   * - clock network
+     - 7.08
+     - 5.38
+     - 6.55
+     - 4.91
+   * - registers
+     - 8.44
+     - 6.53
+     - 7.39
+     - 5.54
+   * - combinational
+     - 2.53
+     - 2.05
+     - 1.53
+     - 1.15
+   * - SRAMs (estimate)
+     - 0.02
+     - 0.02
+     - 0.01
+     - 0.01
+   * - pads
+     - 25.13
+     - 18.82
+     - 25.25
+     - 18.94
+
+Sign-off counts the clock gates' own power with the registers, and the
+project's breakdown with the clock network, so their split differs by that.
+Release 3.0 draws 0.4 mW more than release 2.0 at 160 MHz in the sustained
+workload and 0.7 mW more at the low rate: repair at the shorter period
+sized cells up (placed cells 34,367 to 35,675) and the solver gained a
+stage. 5,148 of 5,677 registers (90.7%, spares included) take their clock
+through one of the 437 gates. The pads take 58 to 62% of every figure:
+``link_clk`` and the flag fill toggle at half the core clock whatever the
+hit rate, and ``link_clk`` alone drew 12.7 mW of release 2.0's 42.80 mW at
+160 MHz. Both targets are met, so nothing was tried for power in this
+release.

@@ -187,8 +187,7 @@ period. The changes:
 The figures are placement estimates with ideal clocks at the slow corner,
 from ``make place`` and scripts/timing_breakdown.py, before (the frozen RTL)
 and after (the changed RTL). The waveform reads are timed here as single
-cycle paths, since the constraints do not yet carry their multicycle
-exception.
+cycle paths, since these runs came before their multicycle exception.
 
 .. list-table::
    :header-rows: 1
@@ -227,20 +226,30 @@ exception.
      - 53.5%
      - 53.8%
 
-Several solver paths stay short of the 0.8 ns of margin that the clock
-tree and routing need: the lane multiply, the lanes' writes into the ring,
-the ring command copies, whose next value still depends on the load
-counters, and the lanes' issue enables, which wait for the item handshake of
-a stall (-0.01 ns to +0.44 ns). A lane that forms its two byte products in
-the operand cycle, leaving one add for the multiply cycle, was synthesized
-but grew the solver by about 27,800 um2, which puts the start utilization
-at 55.3% and the core outside the released outline. It was not placed or
-timed, and is not in. The placement run after the
-change also shows the reset from the core's reset synchronizer reaching
-lane and control flops up to 0.66 ns late, which the reset tree of the
-layout must cover. The locked testbench passes at eight, four and sixteen
-lanes except for its reload test, which fails on the frozen RTL too, and
-its busy test and, at eight and four lanes, its full_store test, whose
-cases are placed against release 2.0's window time of 5,768 cycles. The
-solver's unit test still names the old ports and schedule and fails to
-build.
+Several solver paths stayed short of the 0.8 ns of margin that the clock
+tree and routing were thought to need at placement: the lane multiply, the
+lanes' writes into the ring, the ring command copies, whose next value
+still depends on the load counters, and the lanes' issue enables, which
+wait for the item handshake of a stall (-0.01 ns to +0.44 ns). A lane that
+forms its two byte products in the operand cycle, leaving one add for the
+multiply cycle, was synthesized but grew the solver by about 27,800 um2,
+which puts the start utilization at 55.3% and the core outside the
+released outline. It was not placed or timed, and is not in. Routed and
+repaired at 6.25 ns the solver met with room to spare (run s30g: lanes
++0.184 ns, adder tree +0.436, ring +0.459, projection +0.538,
+runs/speed_grade.rst).
+
+A front-end re-timing (samples and settings registered on arrival, the
+stitcher's threshold test as a carry-save sum, carries looked ahead in the
+baseline) took the front end from -0.823 to -0.013 ns at placement, but
+added 1,138 cells and 21,800 um2, so the start utilization rose to 55.4% and
+the floorplan refused the released die. It is not in: a placement region
+that holds every front-end cell met the front end at +0.449 ns routed.
+
+The design review of these changes (doc/design_review.rst, row 46) found
+that a trigger write in the cycle after a grant reached its bank at the
+edge right after the read. Such a write now waits one cycle in a holding
+register of the waveform store (28 flip-flops), so that no bank
+is accessed in the second cycle of a read. The window of the sustained
+workload stays at 6,284 cycles. Release 3.0 synthesizes to 28,920 cells
+with 5,639 registers (run s30g).
