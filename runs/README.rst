@@ -262,6 +262,72 @@ there are only a guide. Cell area is standard cells without pads and macros.
      - 0
      - 0
      - 630,348
+   * - b20
+     - release 2.0's layout timed at 6.25 ns
+     - sign-off timing only, SIGNOFF FAIL on slack (567 endpoints)
+     - -1.319
+     - -199.8
+     - 0.077
+     - 0
+     - 0
+     - 630,348
+   * - s30a
+     - release 2.0's RTL synthesized and repaired at 6.25 ns
+     - routed; sign-off timing and power
+     - -0.844
+     - -51.1
+     - 0.044
+     - 0
+     - not run
+     - not recorded
+   * - s30c
+     - solver in 2G + 8, two-cycle waveform reads, front end re-timed
+     - floorplan refused: start utilization 55.4%, die of 2,070 um
+     -
+     -
+     -
+     -
+     -
+     - 521,175 synthesized
+   * - s30d
+     - s30c without the front-end change; front-end region takes every
+       front-end cell
+     - routed, flow's final timing
+     - -0.206
+     - -0.21
+     - 0.084
+     - 0
+     - not run
+     - not recorded
+   * - s30e
+     - select synchronizer: own branch, then delay chains, then the scan
+       shift exception
+     - routed; full sign-off, FAIL on bench (old cases) and constrained
+     - 0.102
+     - 0
+     - 0.075
+     - 0
+     - 0
+     - 650,328
+   * - s30g
+     - held waveform write (design review row 46), spi_cs_n bound in
+       scan shift, regenerated cases
+     - full sign-off with ``--record``, SIGNOFF PASS
+     - 0.005
+     - 0
+     - 0.073
+     - 0
+     - 0
+     - 649,474
+   * - release30
+     - ``make signoff`` from a clean clone of 9a07507, then ``--release``
+     - full sign-off and release; see runs/release_3_0.rst
+     - 0.005
+     - 0
+     - 0.073
+     - 0
+     - 0
+     - 649,474
 
 From L1 on the figures are the sign-off command's (worst over both modes
 and all corners); before it they are the flow's at the slow corner.
@@ -286,9 +352,13 @@ Records
   its sign-off, figures before and after, and the checks run once on it.
 * ``release_2_0.rst``: release 2.0, power recovery by clock gating, its
   runs, figures before and after, and the checks run once on it.
-* ``power.rst``: power of releases 1.1 and 2.0 by kind and unit at the
+* ``speed_grade.rst``: release 2.0's layout at 6.25 ns by unit, each change
+  of release 3.0 with its effect, and the figures before and after.
+* ``release_3_0.rst``: release 3.0, the 160 MHz grade, its release runs and
+  the checks run once on it.
+* ``power.rst``: power of releases 1.1, 2.0 and 3.0 by kind at the
   sustained and the low-rate workload, and each change tried.
-* ``signoff.csv``: the main figures of record20 (``unfolder_chip``),
-  written by the sign-off command's ``--record``.
-* ``layout.png``: release 2.0's layout. ``eco_change.png``: release 1.1's
+* ``signoff.csv``: the main figures of s30g (``unfolder_chip``), written by
+  the sign-off command's ``--record``.
+* ``layout.png``: release 3.0's layout. ``eco_change.png``: release 1.1's
   change, its nets over the cells around the spares.

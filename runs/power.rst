@@ -350,6 +350,8 @@ By kind, release 3.0 (the power step, except the sign-off column):
      - 25.25
      - 18.94
 
+The project's power step on the sustained workload at 160 MHz gave
+43.2004 mW against sign-off's 43.1998 mW on the same layout.
 Sign-off counts the clock gates' own power with the registers, and the
 project's breakdown with the clock network, so their split differs by that.
 Release 3.0 draws 0.4 mW more than release 2.0 at 160 MHz in the sustained
