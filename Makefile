@@ -11,14 +11,23 @@ include scripts/unit.mk
 include tests/lockstep/lockstep.mk
 
 # Whole sign-off of the current release: the layout from RTL to a sealed,
-# filled GDS, the sign-off command on it, then the project's own checks on the
-# same layout. Both always run; the target fails if either does.
-.PHONY: signoff handoff
+# filled GDS, the sign-off command on it in each speed grade (160 MHz, which
+# the layout is built for, and 120 MHz), then the project's own checks on the
+# same layout. Each always runs; the target fails if any does.
+SIGNOFF_GRADES = signoff/unfolder_chip.toml signoff/unfolder_chip_120.toml
+.PHONY: signoff handoff grades
 signoff: finish
 	@status=0; \
-	signoff run signoff/unfolder_chip.toml -j 8 || status=1; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  signoff run $$grade -j 8 || status=1; \
+	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
+
+# The 120 MHz grade's functional constraints and design description, written
+# from the 160 MHz grade's (make check-grades compares them)
+grades:
+	python3 scripts/grades.py
 
 # hand-off views of the current release
 handoff: finish

@@ -26,10 +26,12 @@ SCAN_NETLIST ?= $(or $(wildcard $(CHECKS_RESULTS)/6_final.v),$(CHECKS_DIR)/scan/
 SCAN_CHAINS ?= $(CHECKS_FLOW)/scan/chains.txt
 SIGNOFF_RUN ?= unfolder_chip
 SIGNOFF_RUN_DIR = build/signoff/$(SIGNOFF_RUN)
+SIGNOFF_RUN_120 ?= unfolder_chip-120
+SIGNOFF_RUN_DIR_120 = build/signoff/$(SIGNOFF_RUN_120)
 
 CHECK_TARGETS = check-clock check-hold-area check-utilization check-topmetal2 check-current-density \
                 check-clock-slew check-reset-x check-scan-shift check-pad-list check-signal-topmetal2 \
-                check-power-lowrate
+                check-power-lowrate check-power-lowrate-120 check-grades
 
 .PHONY: checks checks-bad $(CHECK_TARGETS) $(addsuffix -bad,$(CHECK_TARGETS))
 
@@ -97,7 +99,8 @@ check-scan-shift: $(SCAN_NETLIST)
 
 # Measured on the final layout with the sign-off run's parasitics, then compared
 check-pad-list:
-	$(CHECKS_PYTHON) scripts/pad_list.py --measure --check --layout $(CHECKS_FLOW) --signoff $(SIGNOFF_RUN_DIR) && \
+	$(CHECKS_PYTHON) scripts/pad_list.py --measure --check --layout $(CHECKS_FLOW) --signoff $(SIGNOFF_RUN_DIR) \
+	  --signoff-120 $(SIGNOFF_RUN_DIR_120) && \
 	  echo "pad list: doc/pad_list.rst is up to date: pass"
 
 # Low-rate power of the final layout, run at 160 MHz whatever POWER_PERIOD_NS says
@@ -112,6 +115,24 @@ check-power-lowrate:
 	  POWER_PERIOD_NS=$(LOWRATE_PERIOD_NS)
 	$(CHECKS_PYTHON) scripts/check_power.py --total $(CHECKS_POWER)/lowrate/power/total.txt \
 	  --max $(LOWRATE_MAX_MW) --label "low-rate power at 160 MHz"
+
+# The same at 120 MHz with that grade's constraints
+# Bound: release 2.0's 30.01 mW at 120 MHz (runs/power.rst) plus 5%
+LOWRATE_120_MAX_MW = 31.5
+LOWRATE_120_PERIOD_NS = 8.333
+CHECKS_POWER_120 = $(CHECKS_DIR)/power_120
+check-power-lowrate-120:
+	@test -n "$(FINAL_DEF)" || { echo "low-rate power: cannot run: no layout in $(CHECKS_FLOW)/def"; exit 1; }
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory power-lowrate POWER_BUILD=$(CHECKS_POWER_120) \
+	  POWER_DEF=$(CHECKS_FLOW)/def/6_final.def POWER_SPEF=$(CHECKS_FLOW)/final_timing/typ_1p20V_25C.spef \
+	  POWER_PERIOD_NS=$(LOWRATE_120_PERIOD_NS) POWER_SDC=constraints/func_120.sdc
+	$(CHECKS_PYTHON) scripts/check_power.py --total $(CHECKS_POWER_120)/lowrate/power/total.txt \
+	  --max $(LOWRATE_120_MAX_MW) --label "low-rate power at 120 MHz"
+
+# The 120 MHz grade's functional constraints and design description against what
+# scripts/grades.py writes from the 160 MHz grade's
+check-grades:
+	$(CHECKS_PYTHON) scripts/grades.py --check
 
 # Each check on its bad input from tests/cases, which it must fail
 checks-bad:
@@ -132,6 +153,22 @@ checks-bad:
 check-power-lowrate-bad:
 	$(CHECKS_PYTHON) scripts/check_power.py --total tests/cases/power_lowrate_release_1_1.txt \
 	  --max $(LOWRATE_MAX_MW) --label "low-rate power, release 1.1 at 120 MHz"
+
+check-power-lowrate-120-bad:
+	$(CHECKS_PYTHON) scripts/check_power.py --total tests/cases/power_lowrate_release_1_1.txt \
+	  --max $(LOWRATE_120_MAX_MW) --label "low-rate power, release 1.1 at 120 MHz"
+
+# A stale copy of the 120 MHz constraints, and a source that uses the period where no rule replaces it
+check-grades-bad:
+	@mkdir -p $(CHECKS_DIR)/bad/grades; missed=0; \
+	$(CHECKS_PYTHON) scripts/grades.py --check --sdc tests/cases/grades/func_120_stale.sdc \
+	  > $(CHECKS_DIR)/bad/grades/stale.log 2>&1 && missed=1; cat $(CHECKS_DIR)/bad/grades/stale.log; \
+	grep -q "func_120_stale.sdc is not what" $(CHECKS_DIR)/bad/grades/stale.log || missed=1; \
+	$(CHECKS_PYTHON) scripts/grades.py --check --source-sdc tests/cases/grades/func_period_unruled.sdc \
+	  > $(CHECKS_DIR)/bad/grades/unruled.log 2>&1 && missed=1; cat $(CHECKS_DIR)/bad/grades/unruled.log; \
+	grep -q "uses 6.25 ns, which no rule replaces" $(CHECKS_DIR)/bad/grades/unruled.log || missed=1; \
+	test $$missed -eq 0 || { echo "grades: a bad case passed or failed for another reason: pass"; exit 0; }; \
+	echo "grades: both bad cases failed for their own reason: FAIL"; exit 1
 
 check-clock-bad:
 	$(CHECKS_PYTHON) scripts/clock_report.py --def none --signoff-dir none --platform-dir none --kit-dir none \
@@ -165,8 +202,9 @@ check-scan-shift-bad:
 	  --chains $(CHECKS_DIR)/bad/scan_cut/chains.txt --models $(CHECKS_MODELS) --work $(CHECKS_DIR)/bad/scan_cut/run
 
 # A stale copy, and the measurements with one pad's hold figure taken out; each must fail for its own reason.
-# The committed tables name the layout and run that they were measured on, which these cases need not hold.
-PAD_CASE_SOURCES = --layout build/snap4 --signoff build/signoff/full4
+# The measurements are those of release 3.1's sign-off runs; the check fails before it would compare them
+# with any file, so these cases need not hold the layout and runs that they name.
+PAD_CASE_SOURCES = --layout build/flow --signoff build/signoff/unfolder_chip --signoff-120 build/signoff/unfolder_chip-120
 check-pad-list-bad:
 	mkdir -p $(CHECKS_DIR)/bad/pad_timing_gap
 	cp tests/cases/pad_timing/*.tsv $(CHECKS_DIR)/bad/pad_timing_gap/

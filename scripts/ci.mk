@@ -6,12 +6,12 @@ CI_BUILD := build/ci
 CI_THREADS := 8
 PLACED_DB = $(RESULTS)/3_place.odb
 
-.PHONY: ci ci-model ci-function ci-unit ci-equivalence ci-early ci-floorplan
+.PHONY: ci ci-model ci-function ci-function-120 ci-unit ci-equivalence ci-early ci-floorplan
 
 ci:
 	@rm -rf $(CI_BUILD) && mkdir -p $(CI_BUILD)
 	@passed=0; failed=0; \
-	for step in ci-model ci-function ci-unit place ci-equivalence ci-early ci-floorplan; do \
+	for step in ci-model ci-function ci-function-120 ci-unit place ci-equivalence ci-early ci-floorplan; do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step > $(CI_BUILD)/$$step.log 2>&1; then \
 	    passed=$$((passed + 1)); echo "pass $$step"; \
@@ -27,9 +27,14 @@ ci:
 ci-model:
 	python3 -m unittest discover -s tests/model -v
 
-# design, bench, coverage and mutants by the sign-off command
+# design, bench, coverage and mutants by the sign-off command, at the 160 MHz grade's clocks
 ci-function:
 	signoff run signoff/unfolder_chip.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_BUILD)/function
+
+# the bench at the 120 MHz grade's clocks, and its files against their source
+ci-function-120:
+	$(MAKE) --no-print-directory check-grades
+	signoff run signoff/unfolder_chip_120.toml --only lock,design,bench -j $(CI_THREADS) --out $(CI_BUILD)/function_120
 
 # unit tests and the waveform store's proof, and their failure on planted faults
 ci-unit:

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Writes doc/pad_list.rst, the pad ring with each pin's board timing and its margins on the final layout."""
+"""Writes doc/pad_list.rst, the pad ring with each pin's board timing and its margins on the final layout.
+
+The layout serves two speed grades. Mission mode is measured with each grade's
+functional constraints and the parasitics of that grade's sign-off run; scan
+shift is one mode for both grades and is measured with the 160 MHz run's."""
 
 import argparse
 import hashlib
@@ -18,7 +22,11 @@ CELLS = {"pad_input": "sg13g2_IOPadIn", "pad_output_16ma": "sg13g2_IOPadOut16mA"
          "pad_supply_vdd": "sg13g2_IOPadVdd", "pad_supply_vss": "sg13g2_IOPadVss",
          "pad_supply_iovdd": "sg13g2_IOPadIOVdd", "pad_supply_iovss": "sg13g2_IOPadIOVss"}
 SUPPLIES = {"pad_supply_vdd": "VDD", "pad_supply_vss": "VSS", "pad_supply_iovdd": "IOVDD", "pad_supply_iovss": "IOVSS"}
-MODES = [("func", "mission"), ("shift", "scan")]
+# Each mode: its key (the measurement files' and the constraints option's), its
+# title in the table, the phrase for the text, and the sign-off run it reads
+MODES = [("func", "mission 160 MHz", "mission mode at 160 MHz", "signoff"),
+         ("func_120", "mission 120 MHz", "mission mode at 120 MHz", "signoff_120"),
+         ("shift", "scan", "scan mode", "signoff")]
 CORNERS = {
     "slow_1p08V_125C": {"title": "Slow", "cells": "sg13g2_stdcell_slow_1p08V_125C.lib",
                         "pads": "sg13g2_io_slow_1p08V_3p0V_125C.lib", "srams": "slow_1p08V_125C"},
@@ -27,6 +35,7 @@ CORNERS = {
 }
 DEFAULT_LAYOUT = "build/flow"
 DEFAULT_SIGNOFF = "build/signoff/unfolder_chip"
+DEFAULT_SIGNOFF_120 = "build/signoff/unfolder_chip-120"
 
 
 class PadListError(Exception):
@@ -180,15 +189,17 @@ class Sources:
     def __init__(self, args):
         self.layout = shown(Path(args.layout) / "def/6_final.def")
         self.signoff = shown(args.signoff)
-        self.spef = {corner: shown(Path(args.signoff) / "parasitics" / f"{corner}.spef") for corner in CORNERS}
-        self.sdc = {mode: shown(getattr(args, mode)) for mode, _ in MODES}
+        self.runs = {mode: shown(getattr(args, run)) for mode, _, _, run in MODES}
+        self.spef = {(mode, corner): shown(Path(self.runs[mode]) / "parasitics" / f"{corner}.spef")
+                     for mode in self.runs for corner in CORNERS}
+        self.sdc = {mode: shown(getattr(args, mode)) for mode, _, _, _ in MODES}
         self.timing = Path(args.timing) if args.timing else ROOT / "build/pad_list" / Path(self.signoff).name
 
     def file(self, mode, corner):
         return self.timing / f"{mode}_{corner}.tsv"
 
     def inputs(self, mode, corner):
-        return {"layout": self.layout, "parasitics": self.spef[corner], "constraints": self.sdc[mode]}
+        return {"layout": self.layout, "parasitics": self.spef[(mode, corner)], "constraints": self.sdc[mode]}
 
 
 def verify_sources(sources, measured):
@@ -202,12 +213,13 @@ def verify_sources(sources, measured):
                 digests[path] = sha256(ROOT / path)
             if entry["sha256"][key] != digests[path]:
                 raise PadListError(f"{path} has changed since {sources.file(mode, corner)} was measured")
-    report = ROOT / sources.signoff / "report.json"
-    if not report.exists():
-        raise PadListError(f"{report} is missing, so the sign-off run {sources.signoff} has not finished")
-    judged = json.loads(report.read_text()).get("inputs", {})
-    if judged.get(sources.layout) != digests[sources.layout]:
-        raise PadListError(f"the sign-off run {sources.signoff} did not judge {sources.layout} as it stands")
+    for run in sorted(set(sources.runs.values())):
+        report = ROOT / run / "report.json"
+        if not report.exists():
+            raise PadListError(f"{report} is missing, so the sign-off run {run} has not finished")
+        judged = json.loads(report.read_text()).get("inputs", {})
+        if judged.get(sources.layout) != digests[sources.layout]:
+            raise PadListError(f"the sign-off run {run} did not judge {sources.layout} as it stands")
 
 
 def measure_session(sources, mode, corner, args):
@@ -402,6 +414,9 @@ def render(order, pads, ports, modes, measured, sources):
     signals = sum(port is not None for _, port in pads.values())
     first, second = CORNERS
     digest = measured[(MODES[0][0], first)]["sha256"]["layout"][:12]
+    runs = {run: [phrase for key, _, phrase, _ in MODES if sources.runs[key] == run]
+            for run in dict.fromkeys(sources.runs.values())}
+    runs_text = "; ".join(f"{run} for {' and '.join(phrases)}" for run, phrases in runs.items())
     bounds = {entry["bound"] for _, timing in modes.values() for entry in timing.values() if "bound" in entry}
     allowances = {entry["delay"]["max"][0] for _, timing in modes.values() for entry in timing.values()
                   if "bound" in entry and "delay" in entry}
@@ -410,19 +425,21 @@ def render(order, pads, ports, modes, measured, sources):
     untimed = sorted({(port, mode) for mode, (_, timing) in modes.items() for port, entry in timing.items()
                       if {"clock", "delay"} <= entry.keys() and ports[port] == "output"
                       and all((port, side) in measured[(mode, corner)]["none"] for corner in CORNERS for side in ("max", "min"))})
-    titles = dict(MODES)
+    phrases = {key: phrase for key, _, phrase, _ in MODES}
     paragraphs = [
         f"The pad ring of ``unfolder_chip`` holds {len(pads)} pads, {per_side} on each side, of which {signals} carry "
         f"signals and {len(pads) - signals} supplies. The table below lists them by side. Slots are counted from "
         "south to north on the west and east sides and from west to east on the south and north sides. Each signal "
-        "pad has a row for mission mode and one for scan mode, with the clock or synchronizer that the pin belongs "
+        "pad has a row for mission mode in each speed grade, 160 MHz and 120 MHz, and one for scan mode, which the "
+        "grades share, with the clock or synchronizer that the pin belongs "
         "to, the budget that the constraints give the board, and the margins measured on the final layout at the "
-        f"slow and the fast corner. In both modes every input is driven by an "
+        f"slow and the fast corner. In every mode every input is driven by an "
         f"{board(modes, ports, 'driver', 'input')}, and every output drives {board(modes, ports, 'load', 'output')}.",
         f"The figures were measured on layout {Path(sources.layout).parent.parent} ({Path(sources.layout).name}, "
-        f"sha256 {digest}) with the parasitics that sign-off run {sources.signoff} extracted from it, at "
+        f"sha256 {digest}) with the parasitics that each grade's sign-off run extracted from it "
+        f"({runs_text}), at "
         f"{first} ({CORNERS[first]['title']}) and {second} ({CORNERS[second]['title']}). Each mode and corner "
-        "had a timing session of its own, with the constraints of that mode and propagated clocks.",
+        "had a timing session of its own, with the constraints of that mode and grade and propagated clocks.",
         "All figures are in ns, and a positive margin means that the budget is met. For a clocked input, setup "
         "and hold are the worst slacks at the registers that capture the pin while it changes anywhere in its "
         "window after the clock edge at its pad. For a clocked output they are the board's setup and hold margins "
@@ -435,15 +452,16 @@ def render(order, pads, ports, modes, measured, sources):
            if unclocked else "")
         + " A clock pin gives the delay through its own pad, for a rising and a falling edge.",
     ]
-    for port, mode in untimed:
+    for port in dict.fromkeys(port for port, _ in untimed):
+        where = " and in ".join(phrases[mode] for _, mode in [item for item in untimed if item[0] == port])
         paragraphs.append(
-            f"In {titles[mode]} mode the constraints also give {port} an output delay, but the timer takes the pad "
+            f"In {where} the constraints also give {port} an output delay, but the timer takes the pad "
             "path as the clock's own network and finds no data path there. The row gives the pad's delay alone.")
     lines = [
         f".. Generated by scripts/pad_list.py --measure --layout {Path(sources.layout).parent.parent}"
-        f" --signoff {sources.signoff}",
-        "   from the pad ring of the floorplan, the chip's RTL, the constraints of both modes and the timing",
-        "   sessions that it runs on that layout. Edit those and run it again; do not edit this file.",
+        f" --signoff {sources.runs[MODES[0][0]]} --signoff-120 {sources.runs['func_120']}",
+        "   from the pad ring of the floorplan, the chip's RTL, the constraints of each mode and grade and the",
+        "   timing sessions that it runs on that layout. Edit those and run it again; do not edit this file.",
         "",
         "Pad list",
         "========",
@@ -472,7 +490,7 @@ def render(order, pads, ports, modes, measured, sources):
                 continue
             direction = ports[port]
             clock_elsewhere = any("clock" in timing[port] for _, timing in modes.values())
-            for mode, title in MODES:
+            for mode, title, _, _ in MODES:
                 clocks, timing = modes[mode]
                 row = Row(port, direction, mode, timing[port], clocks, clock_elsewhere)
                 try:
@@ -496,10 +514,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--ring", type=Path, default=ROOT / "flow/pad_ring.tcl")
     parser.add_argument("--rtl", type=Path, default=ROOT / "rtl/unfolder_chip.sv")
-    parser.add_argument("--func", type=Path, default=ROOT / "constraints/func.sdc")
+    parser.add_argument("--func", type=Path, default=ROOT / "constraints/func.sdc", help="160 MHz grade")
+    parser.add_argument("--func-120", type=Path, default=ROOT / "constraints/func_120.sdc", help="120 MHz grade")
     parser.add_argument("--shift", type=Path, default=ROOT / "constraints/shift.sdc")
     parser.add_argument("--layout", default=DEFAULT_LAYOUT, help="layout folder, with def/6_final.def")
-    parser.add_argument("--signoff", default=DEFAULT_SIGNOFF, help="sign-off run of that layout, with parasitics/*.spef")
+    parser.add_argument("--signoff", default=DEFAULT_SIGNOFF,
+                        help="160 MHz grade's sign-off run of that layout, with parasitics/*.spef")
+    parser.add_argument("--signoff-120", default=DEFAULT_SIGNOFF_120, help="120 MHz grade's sign-off run of that layout")
     parser.add_argument("--timing", help="folder of the measurement files (default build/pad_list/RUN)")
     parser.add_argument("--measure", action="store_true", help="run the timing sessions first")
     parser.add_argument("--openroad", default="openroad")
@@ -515,14 +536,14 @@ def main():
         sources = Sources(args)
         if args.measure:
             with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-                jobs = [pool.submit(measure_session, sources, mode, corner, args) for mode, _ in MODES for corner in CORNERS]
+                jobs = [pool.submit(measure_session, sources, mode, corner, args) for mode, _, _, _ in MODES for corner in CORNERS]
                 for job in jobs:
                     job.result()
         rtl = args.rtl.read_text()
         ports = chip_ports(rtl)
-        modes = {mode: read_sdc(getattr(args, mode), ports) for mode, _ in MODES}
+        modes = {mode: read_sdc(getattr(args, mode), ports) for mode, _, _, _ in MODES}
         measured = {(mode, corner): read_measurement(sources.file(mode, corner), mode, corner, ports)
-                    for mode, _ in MODES for corner in CORNERS}
+                    for mode, _, _, _ in MODES for corner in CORNERS}
         for (mode, corner), entry in measured.items():
             if entry["inputs"] != sources.inputs(mode, corner):
                 raise PadListError(f"{sources.file(mode, corner)} was measured on {entry['inputs']}, "

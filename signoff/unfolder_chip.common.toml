@@ -1,5 +1,6 @@
 # Settings that every sign-off configuration of unfolder_chip shares: files,
-# modes, views and the listed cases
+# views and the listed cases. Each configuration names its modes, since the
+# functional constraints are a speed grade's.
 
 # Files of the build that the including configuration names in $build
 [files]
@@ -14,15 +15,6 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platfo
 gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds",
        "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl"]
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # Pad views, 1.2 V core and 3.3 V I/O at each corner
 [[corner]]

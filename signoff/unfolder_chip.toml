@@ -1,4 +1,4 @@
-# Sign-off of unfolder_chip
+# Sign-off of unfolder_chip, the 160 MHz grade, which the layout is built for
 
 include = ["signoff/unfolder_chip.limits.toml", "signoff/unfolder_chip.common.toml"]
 design = "design.json"
@@ -11,6 +11,15 @@ build = "build/flow"
 # release of over 10,000 cells leaves them out as well
 [decks]
 extra_rules = false
+
+# Modes: functional at 160 MHz, and scan shift, which both grades share
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
 
 # Release 3.0, the 160 MHz grade: the core clock at 6.25 ns, a window of the
 # sustained workload in 40 us, and release 2.0's energy a sample at the faster

@@ -9,3 +9,11 @@ build = "build/flow"
 
 [decks]
 extra_rules = true
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
