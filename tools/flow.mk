@@ -61,6 +61,8 @@ $(call stamp,floorplan,$(TOOL_VERSIONS),$(FLOORPLAN_INPUTS))
 $(call stamp,place,$(TOOL_VERSIONS),$(PLACE_INPUTS))
 $(call stamp,cts,$(TOOL_VERSIONS),$(CTS_INPUTS))
 $(call stamp,route,$(TOOL_VERSIONS),$(ROUTE_INPUTS))
+$(call stamp,eco,$(TOOL_VERSIONS),tools/eco.tcl)
+$(call stamp,gds,$(TOOL_VERSIONS),flow/flatten_seal_ring.py flow/fill.py)
 
 .PHONY: synth floorplan place scan cts grt route finish picture layout-picture check-floorplan check-floorplan-bad \
   final-timing check-final-timing check-final-timing-bad
@@ -129,7 +131,7 @@ $(DEF_DIR)/5_1_grt.def: $(HASH_DIR)/route $(DEF_DIR)/4_cts.def
 
 # detailed routing and fill cells, then the ECO on the routed design, which takes the
 # place of the routed database
-$(DEF_DIR)/5_route.def: $(DEF_DIR)/5_1_grt.def tools/eco.tcl
+$(DEF_DIR)/5_route.def: $(DEF_DIR)/5_1_grt.def $(HASH_DIR)/eco
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) run RUN_SCRIPT=tools/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
@@ -235,7 +237,7 @@ MERGE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdc
 MERGE_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
 SRAM_EMPTY_CELLS = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-$(GDS_DIR)/unfolder_chip.gds: $(DEF_DIR)/6_final.def flow/flatten_seal_ring.py flow/fill.py
+$(GDS_DIR)/unfolder_chip.gds: $(DEF_DIR)/6_final.def $(HASH_DIR)/gds
 	mkdir -p $(GDS_DIR)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(GDS_DIR)/klayout.lyt --lef-files $(MERGE_LEFS) --reference-dir $(DEF_DIR) \
