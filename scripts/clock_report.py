@@ -301,14 +301,14 @@ def grades_text(args, grades):
         return (f"The 120 MHz grade's constraints were not measured here ({args.func_120_sdc}), so this report "
                 "does not say whether its figures equal the 160 MHz grade's.")
     same = [corner for corner, changes in grades.items() if not changes]
-    parts = [f"at the {corner} corner they change {'; '.join(changes)}" for corner, changes in grades.items() if changes]
+    parts = [f"at the {corner} corner they change {', '.join(changes)}" for corner, changes in grades.items() if changes]
     if same:
-        parts.insert(0, f"at the {' and the '.join(same)} corner{'s' if len(same) > 1 else ''} they give every figure "
-                        f"of the functional {'tables' if len(same) > 1 else 'table'} as it stands")
+        parts.insert(0, f"at the {' and the '.join(same)} corner they give every figure of the functional "
+                        f"{'tables' if len(same) > 1 else 'table'} unchanged")
     return ("Both speed grades use this one clock tree. The functional tables were measured with the 160 MHz "
-            f"grade's constraints (``{args.func_sdc}``); the same sessions with the 120 MHz grade's "
-            f"(``{args.func_120_sdc}``), which differ only in the clock periods and the one-period bounds, were "
-            f"run as well: {', and '.join(parts)}. The scan shift mode is one mode for both grades.")
+            f"grade's constraints (``{args.func_sdc}``). The same sessions were run with the 120 MHz grade's "
+            f"(``{args.func_120_sdc}``), which differ only in the clock periods and the one-period bounds, and "
+            f"{', and '.join(parts)}. The scan shift mode is one mode for both grades.")
 
 
 def write_doc(path, args, parasitics_text, sections, grades):
