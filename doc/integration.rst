@@ -3,9 +3,10 @@ Integration notes
 
 ``unfolder_chip`` is a complete die with its own pad ring, so integration
 means the package, the board and the host software. This note collects what
-those need from the chip. Release 3.0 is the chip's 160 MHz grade, for the
-dual ADC's 80 MS/s part, and the same die runs at 120 MHz on the existing
-60 MS/s boards. The pins and registers are in the interface document,
+those need from the chip. One die, the layout of release 3.0, is sold in two
+speed grades: 160 MHz for the dual ADC's 80 MS/s part, and 120 MHz for the
+existing 60 MS/s boards. Release 3.1 signs off both grades on that layout.
+The pins and registers are in the interface document,
 and the pad order with board timing in the generated pad list
 (doc/pad_list.rst).
 
@@ -32,7 +33,11 @@ themselves.
      - ``unfolder_chip_<corner>.lib``
      - pin timing against the functional constraints at the slow
        (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C)
-       corners, each written in a session of its own
+       corners, each written in a session of its own. The models hold
+       delays and checks, not periods, so one set serves both grades: a
+       slow-corner model written once with the 120 MHz grade's constraints
+       (run ho120) differed from the 160 MHz one in one table entry, by
+       0.01 ps
    * - netlist
      - ``unfolder_chip.v``
      - final netlist with scan and spare cells, for gate-level simulation
@@ -43,13 +48,17 @@ themselves.
        over nominal at slow and 12% under at fast, as the sign-off timing
        reads it
    * - constraints
-     - ``func.sdc``, ``shift.sdc``
-     - the two modes, as signed off
+     - ``unfolder_chip_func_160mhz.sdc``, ``unfolder_chip_shift_160mhz.sdc``,
+       ``unfolder_chip_func_120mhz.sdc``, ``unfolder_chip_shift_120mhz.sdc``
+     - the functional and scan shift modes of each grade, as signed off;
+       the two scan shift files are one and the same, since scan shift
+       runs at 25 MHz in both grades
 
 The pad list (doc/pad_list.rst) gives every pad with its budget and the
-margins measured on the final layout, and the clock report
+margins measured on the final layout in each grade, and the clock report
 (doc/clock_report.rst) the insertion delay and skew of each group of sinks,
-both generated from the same layout as the views.
+which is one tree for both grades, both generated from the same layout as
+the views.
 
 Package and board
 -----------------
@@ -73,27 +82,32 @@ them for that reason.
 
    * - Figure
      - Release 2.0, 120 MHz
-     - Release 3.0, 160 MHz
+     - Release 3.1, 120 MHz grade
+     - Release 3.1, 160 MHz grade
    * - power at the sustained workload, typical corner
      - 32.5 mW, of which 18.8 mW in the pads and 5.5 mW in the clock tree
+     - 32.8 mW, of which 18.8 mW in the pads and 5.4 mW in the clock tree
+       (limit 34.2 mW)
      - 43.2 mW, of which 25.1 mW in the pads and 7.1 mW in the clock tree
        (limit 45.6 mW)
    * - power at a low rate (single photons at 5 kHz), typical corner
      - 30.0 mW, of which 19.0 mW in the pads
+     - 30.5 mW (limit 31.5 mW)
      - 40.7 mW, of which 25.2 mW in the pads (limit 42.0 mW)
    * - static drop, worst of VDD and VSS, each fed at its five pads
      - 1.13 mV, 0.09% of 1.2 V (limit 3%)
+     - 1.06 mV, 0.09% of 1.2 V (limit 3%)
      - 1.37 mV, 0.11% of 1.2 V (limit 3%)
    * - DC current density in the power grid
      - at most 13.2% of the technology LEF's limit
+     - not measured at this clock; the 160 MHz grade's currents are higher
      - at most 14.4% of the technology LEF's limit
 
-Release 2.0's figures are from runs/release_2_0.rst and runs/power.rst.
-Release 1.1 drew 48.2 mW and 45.3 mW. Power scales with the clock, so the
-160 MHz grade draws about a third more than the same die at 120 MHz. At
-120 MHz release 3.0 draws
-32.8 mW at the sustained workload and 30.5 mW at the low rate, from the
-project's own power step (runs/power.rst). The
+Release 2.0's figures are from runs/release_2_0.rst and runs/power.rst, and
+release 3.1's from its sign-off runs of each grade and the project's
+low-rate power checks at each clock (runs/release_3_1.rst). Release 1.1 drew
+48.2 mW and 45.3 mW. Power scales with the clock, so the 160 MHz grade draws
+about a third more than the same die at 120 MHz. The
 power comes from the activity of the testbench's workload run, without cell
 delays, so glitch power is left out. The drop leaves out the pads' own
 current, and IOVDD and IOVSS are not analysed, since they feed no core cell.
@@ -127,7 +141,8 @@ is set for it.
      - 25 MHz
 
 The board budgets of every pin are the same in ns in both grades, and the
-interface document lists them. The link's window at the receiver is half a
+interface document lists them; the pad list gives each pin's margins in
+each grade. The link's window at the receiver is half a
 ``link_clk`` period on each side of the rising edge, 6.25 ns at 160 MHz
 against 8.3 ns at 120 MHz, of which the board takes its 2.0 ns of setup
 or hold.
@@ -226,13 +241,47 @@ Release 3.0, the 160 MHz grade, is signed off at 6.25 ns with the ADC at
 80 MS/s: run release30, ``make signoff`` from a clean clone with an empty
 build folder, ended SIGNOFF PASS with the lock, the record and the grade's
 goals (period, window time and power), and every own check passed
-(runs/release_3_0.rst). Its hand-off views are written by ``make handoff``
-on that layout, and they are the hand-off of the current release. The
-120 MHz grade is the same layout at a longer period, and it has no sign-off
-run of its own. Every setup check has more room at 8.333 ns, and the hold
-checks either do not depend on the period or gain with it, as that of
-``link_data`` does. The testbench passes 16 of 16 items at 8.333 ns as
-well, run from a copy whose design description carries that period.
+(runs/release_3_0.rst).
+
+Release 3.1 signs off the 120 MHz grade on the same layout, and both grades
+come from one ``make signoff``: the layout is built once, the sign-off
+command runs on it for each grade, and the project's own checks follow,
+the low-rate power at both clocks among them. At 120 MHz the sign-off run
+passed every check with the locked testbench and limits: the bench, its
+coverage and mutants, the gate-level runs and power all ran at 8.333 ns,
+and timing in both modes at the three corners met with the worst setup
+slack +2.088 ns in the functional mode at the slow corner (the coefficient
+SRAM's read, as at 160 MHz) and the worst hold slack +0.073 ns at the fast
+corner, the same hold paths as at 160 MHz. The release runs, figures and
+paths are in runs/release_3_1.rst. The hand-off views of ``make handoff``
+are those of the current release for both grades.
+
+Speed grades in sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two grades share everything but the functional mode's clock periods and
+the one-period bounds on crossings and asynchronous inputs. The 160 MHz
+grade's files are the one source: ``constraints/func.sdc``, from which the
+layout is built, and ``design.json``. ``scripts/grades.py`` (``make
+grades``) writes the 120 MHz grade's ``constraints/func_120.sdc`` and
+``designs/unfolder_chip_120.json`` from them, replacing only the periods of
+``clk`` (8.333 ns) and ``adc_clk`` (16.667 ns) and the bounds (8.333 ns).
+It stops if the source uses the 160 MHz period anywhere that no rule of it
+replaces, and ``make check-grades``, run by ``make checks`` and by CI, fails
+when a committed file differs from what it writes, so the grades cannot
+drift apart unseen. A generated file was chosen over an SDC that reads the
+period from a variable, because the pad list and other own checks read the
+constraints as text, and the hand-off gives each grade a complete SDC of its
+own. Scan shift is one mode, ``constraints/shift.sdc``, in both grades; its
+one-period bounds stay at 6.25 ns, within the 120 MHz grade's 8.333 ns.
+
+The sign-off configurations ``signoff/unfolder_chip.toml`` (160 MHz) and
+``signoff/unfolder_chip_120.toml`` (named ``unfolder_chip-120``) both include
+the locked limits and ``signoff/unfolder_chip.common.toml``, which holds the
+files, views, crossings and scan settings, and each names its own design
+description, modes and goals. The record of sign-off figures,
+``runs/signoff.csv``, holds the rows of both, each under its configuration's
+name.
 
 Some figures rest on views that are less than a full model:
 

@@ -639,9 +639,9 @@ Clocks and board timing
 The chip comes in two grades that share one layout. The 160 MHz grade pairs
 with the dual ADC's 80 MS/s part and the 120 MHz grade with the 60 MS/s
 part, which the existing boards carry. The core clock is twice the sample
-rate in both. The layout is closed at 160 MHz, so the grade is set only by
-the clocks that the board supplies, and nothing on the chip needs to know
-it.
+rate in both. The layout is closed at 160 MHz and signed off in each grade
+with that grade's clocks, so the grade is set only by the clocks that the
+board supplies, and nothing on the chip needs to know it.
 
 .. list-table::
    :header-rows: 1
@@ -805,11 +805,12 @@ given in ns does not change: the board budgets above, the SPI port at
 
 Power scales with the clock, because the activity in each ``clk`` cycle is
 the same in both grades and leakage is negligible (0.008 mW of release
-2.0's 32.5 mW, runs/power.rst). The targets are set at 160 MHz (Targets,
-below). Release 3.0 draws
+2.0's 32.5 mW, runs/power.rst). The targets are set for each grade
+(Targets, below). The release layout draws
 43.2 mW in the sustained workload and 40.7 mW in the low-rate one at
-160 MHz, and 32.8 mW and 30.5 mW at 120 MHz (run s30g and the project's
-power step, runs/power.rst).
+160 MHz, and 32.8 mW and 30.5 mW at 120 MHz (the sign-off runs of each
+grade, s30g and s31b, and the project's low-rate power checks,
+runs/release_3_1.rst).
 
 Targets
 -------
@@ -1055,7 +1056,8 @@ At the typical corner and 160 MHz the chip draws at most 45.6 mW in the
 sustained workload, and at most 42.0 mW in a low-rate workload (single
 photons at 5 kHz on the same pedestal and noise). Both limits are release
 2.0's figures at 120 MHz (32.54 mW and 30.01 mW) scaled by the clock, plus
-5%. The link pads take about 19 mW of either at 120 MHz, since ``link_clk``
+5%. At 120 MHz the limits are release 2.0's figures plus 5%, 34.2 mW and
+31.5 mW. The link pads take about 19 mW of either at 120 MHz, since ``link_clk``
 and the flag fill toggle at 60 MHz whatever the hit rate. At 160 MHz they
 toggle at 80 MHz, and all pads take 25.1 mW of the sustained workload's
 43.2 mW (run s30g). The

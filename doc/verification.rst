@@ -5,8 +5,9 @@ The chip is verified at its pins by one self-checking testbench,
 ``unfolder_tb``, which holds ``unfolder_chip`` once as ``dut`` and drives it
 as the board would. An ADC source streams a case's samples at half the core
 clock's rate a little after each falling edge of ``adc_clk``, which is 80 MS/s
-at the 6.25 ns that the sign-off command gives the bench (``+period_ns``, the
-first clock of design.json) and 60 MS/s at 8.333 ns, an SPI master loads
+at the 6.25 ns that the 160 MHz grade's sign-off gives the bench
+(``+period_ns``, the first clock of design.json) and 60 MS/s at the 8.333 ns
+of the 120 MHz grade's (designs/unfolder_chip_120.json), an SPI master loads
 settings and tables at 20 MHz (1 MHz in part of the ``spi`` run), and a link
 receiver decodes the HDLC frames, checks their FCS, address and N(S), and
 compares every header and hit word with the windows of the reference model.
@@ -27,8 +28,9 @@ the locked copy that the sign-off command compares: release 1.1 added the
 checks of ``STATUS.link_paused``, the ADC FIFO overflow and SPI at 1 MHz,
 and releases 2.0 and 3.0 changed no line of it. Release 3.0 runs it at
 6.25 ns and regenerated three of its cases (Cases of release 3.0, below).
-It passes 16 of 16 items at 6.25 ns, and at 8.333 ns in a copy whose
-design.json carries that period. Beside it under ``tests/`` stand the power
+It passes 16 of 16 items at 6.25 ns, and from release 3.1 the 120 MHz
+grade's sign-off runs it at 8.333 ns as well, where it passes 16 of 16
+items; CI runs it at both periods. Beside it under ``tests/`` stand the power
 bench (Power, below), the unit tests of the logic that release 2.0 added
 for its clock gates and of release 3.0's two-cycle waveform reads (Unit
 tests, below), and a proof of those reads (Proof of the waveform reads,
@@ -572,6 +574,10 @@ its period from the step. ``make checks`` runs the low-rate case at 6.25 ns
 whatever that period is, and holds its figure to at most 42.0 mW, release
 2.0's 30.01 mW at 120 MHz times 160 / 120 plus 5%. It fails on release
 1.1's own figure of 45.29 mW at 120 MHz (``make check-power-lowrate-bad``).
+``make check-power-lowrate-120`` runs the same case at 8.333 ns with the
+120 MHz grade's constraints and holds it to at most 31.5 mW, release 2.0's
+figure plus 5%; it fails on release 1.1's figure as well
+(``make check-power-lowrate-120-bad``).
 
 Faults planted in ``link_paused``
 ---------------------------------
@@ -690,6 +696,14 @@ targets passed, and ``make lockstep`` passed 36 of 36 runs (4, 8 and 16
 lanes, 12 cases each) with its planted fault caught by ``make
 lockstep-bad``. The bench also passed 16 of 16 at 8.333 ns in a scratch
 copy with design.json's periods changed.
+
+Release 3.1's 120 MHz grade, run s31b on the same layout and RTL
+(runs/release_3_1.rst): design 14 of 14 items, bench 16 of 16 items at
+8.333 ns, coverage 99.70% of lines (993 of 996) and 98.96% of branches (475
+of 480), the same lines and branches uncovered, mutants 27 of 30 and 18 of
+20 with the survivors of release 3.0, and the gate-level runs 22 of 22
+items. The 160 MHz grade's figures are s30g's, and run s31c on the same
+layout gave them again.
 The rest of this section is release 2.0's and earlier.
 
 Release 2.0's figures come from run record20, the sign-off of the release

@@ -328,9 +328,49 @@ there are only a guide. Cell area is standard cells without pads and macros.
      - 0
      - 0
      - 649,474
+   * - s31a
+     - 120 MHz grade's constraints and configuration, on release30's
+       layout
+     - full sign-off at 8.333 ns, FAIL on the record only (no rows yet)
+     - 1.393
+     - 0
+     - 0.073
+     - 0
+     - 0
+     - 649,474
+   * - s31b
+     - the same with ``--record``
+     - full sign-off at 8.333 ns, SIGNOFF PASS
+     - 1.393
+     - 0
+     - 0.073
+     - 0
+     - 0
+     - 649,474
+   * - s31c
+     - 160 MHz configuration with its modes of its own
+     - full sign-off at 6.25 ns, SIGNOFF PASS
+     - 0.005
+     - 0
+     - 0.073
+     - 0
+     - 0
+     - 649,474
+   * - release31
+     - ``make signoff`` from a clean clone of 8aa60b4 (both grades), then
+       ``--release`` for each
+     - full sign-off of both grades and release; see runs/release_3_1.rst
+     - 0.005 / 1.393
+     - 0
+     - 0.073
+     - 0
+     - 0
+     - 649,474
 
 From L1 on the figures are the sign-off command's (worst over both modes
-and all corners); before it they are the flow's at the slow corner.
+and all corners); before it they are the flow's at the slow corner. At
+8.333 ns the worst setup slack is the scan shift mode's, which is the same
+in both grades; the functional mode's is +2.088 ns there.
 For r20a, r20b and r20d the timing is the flow's final timing (setup at
 the slow corner, hold the worst of both modes and all corners), since only
 the power check of sign-off ran on them.
@@ -356,9 +396,13 @@ Records
   of release 3.0 with its effect, and the figures before and after.
 * ``release_3_0.rst``: release 3.0, the 160 MHz grade, its release runs and
   the checks run once on it.
-* ``power.rst``: power of releases 1.1, 2.0 and 3.0 by kind at the
+* ``release_3_1.rst``: release 3.1, the 120 MHz grade's sign-off on release
+  3.0's layout, with its paths, port margins and power, and the release
+  runs of both grades.
+* ``power.rst``: power of releases 1.1, 2.0, 3.0 and 3.1 by kind at the
   sustained and the low-rate workload, and each change tried.
-* ``signoff.csv``: the main figures of s30g (``unfolder_chip``), written by
+* ``signoff.csv``: the main figures of s30g (``unfolder_chip``, the 160 MHz
+  grade) and of s31b (``unfolder_chip-120``, the 120 MHz grade), written by
   the sign-off command's ``--record``.
-* ``layout.png``: release 3.0's layout. ``eco_change.png``: release 1.1's
+* ``layout.png``: the layout of releases 3.0 and 3.1. ``eco_change.png``: release 1.1's
   change, its nets over the cells around the spares.

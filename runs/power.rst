@@ -363,3 +363,16 @@ through one of the 437 gates. The pads take 58 to 62% of every figure:
 hit rate, and ``link_clk`` alone drew 12.7 mW of release 2.0's 42.80 mW at
 160 MHz. Both targets are met, so nothing was tried for power in this
 release.
+
+Release 3.1, both grades
+------------------------
+
+Release 3.1 signs off the same layout at 120 MHz with targets of its own:
+at most 34.2 mW in the sustained workload (the 120 MHz configuration's goal
+``power_mw``) and at most 31.5 mW in the low-rate workload (``make
+check-power-lowrate-120``), release 2.0's figures plus 5%. The 120 MHz
+grade's sign-off (run s31b) gave 32.80 mW sustained, the figure that the
+power step gave for release 3.0 at that clock, with 18.83 mW in the pads,
+5.37 mW in the clock network, 6.53 mW in registers and 2.05 mW in logic.
+The low-rate check at 120 MHz, which now reads the 120 MHz grade's
+constraints, gave 30.545 mW, and the one at 160 MHz 40.727 mW as before.
