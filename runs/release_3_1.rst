@@ -82,6 +82,10 @@ Runs
        corners, netlist, and the functional and scan shift SDC of each
        grade, in ``build/handoff/``; the Liberty files and the netlist are
        byte for byte those of release 3.0's hand-off
+   * - CI
+     - ``.ci/run`` on a fresh clone of commit 1f64740, empty HOME
+     - 8 passed, 0 failed, in 4 min 39 s, the bench at 8.333 ns
+       (``ci-function-120``) among them
 
 The 120 MHz grade at sign-off
 -----------------------------
