@@ -69,7 +69,7 @@ export SOLVER_RING_DENSITY = 0.63
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/check_constraints.tcl
-export POST_GLOBAL_PLACE_TCL = flow/release_density_cap.tcl
+export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 
 # scan chains, stitched after global placement
 export PRE_RESIZE_TCL = flow/scan_stitch.tcl
