@@ -51,7 +51,7 @@ write_if_changed = if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $
 
 FLOORPLAN_INPUTS = flow/config.mk flow/core_size.tcl flow/tracks.tcl flow/routing_layers.tcl flow/pad_ring.tcl \
   flow/scan_swap.tcl flow/macro_placement.tcl flow/rows.tcl flow/regions.tcl flow/pdn.tcl flow/check_supplies.tcl
-PLACE_INPUTS = flow/config.mk flow/check_constraints.tcl flow/release_density_cap.tcl flow/scan_stitch.tcl flow/scan_relink.tcl \
+PLACE_INPUTS = flow/config.mk flow/check_constraints.tcl flow/post_global_place.tcl flow/release_density_cap.tcl flow/read_registers.tcl flow/scan_stitch.tcl flow/scan_relink.tcl \
   flow/spare_cells.tcl
 CTS_INPUTS = flow/config.mk flow/clock_trunk.tcl flow/cts_repair.tcl flow/timing_modes.tcl constraints/shift.sdc
 ROUTE_INPUTS = flow/config.mk flow/timing_modes.tcl flow/routing_layers.tcl constraints/shift.sdc
