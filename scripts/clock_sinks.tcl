@@ -20,7 +20,13 @@ switch $::env(PARASITICS) {
     read_spef $::env(SPEF_FILE)
   }
   extract {
+    # Timed straight from the extraction, this timer read about a third of the
+    # capacitance on the clock trunk and clocks 0.9 ns early at the slow corner;
+    # written out and read back, the same extraction times as the flow's SPEF.
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(EXT_RULES)
+    write_spef $::env(OUT_FILE).spef
+    read_spef $::env(OUT_FILE).spef
   }
   estimate {
     estimate_parasitics -placement
