@@ -36,3 +36,9 @@ max = 40000
 [[goal]]
 figure = "power_mw"
 max = 45.6
+
+# Release 3.2: at least 0.1 ns of setup slack in both modes at every corner,
+# so that an ECO or a new extraction cannot take the grade's margin away
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.100
