@@ -3,9 +3,10 @@ Integration notes
 
 ``unfolder_chip`` is a complete die with its own pad ring, so integration
 means the package, the board and the host software. This note collects what
-those need from the chip. One die, the layout of release 3.0, is sold in two
+those need from the chip. One die, the layout of release 3.2, is sold in two
 speed grades: 160 MHz for the dual ADC's 80 MS/s part, and 120 MHz for the
-existing 60 MS/s boards. Release 3.1 signs off both grades on that layout.
+existing 60 MS/s boards. Release 3.2 signs off both grades on that layout,
+a new layout of release 3.1's RTL with the same pins, pads and registers.
 The pins and registers are in the interface document,
 and the pad order with board timing in the generated pad list
 (doc/pad_list.rst).
@@ -82,8 +83,8 @@ them for that reason.
 
    * - Figure
      - Release 2.0, 120 MHz
-     - Release 3.1, 120 MHz grade
-     - Release 3.1, 160 MHz grade
+     - Release 3.2, 120 MHz grade
+     - Release 3.2, 160 MHz grade
    * - power at the sustained workload, typical corner
      - 32.5 mW, of which 18.8 mW in the pads and 5.5 mW in the clock tree
      - 32.8 mW, of which 18.8 mW in the pads and 5.4 mW in the clock tree
@@ -92,20 +93,20 @@ them for that reason.
        (limit 45.6 mW)
    * - power at a low rate (single photons at 5 kHz), typical corner
      - 30.0 mW, of which 19.0 mW in the pads
-     - 30.5 mW (limit 31.5 mW)
-     - 40.7 mW, of which 25.2 mW in the pads (limit 42.0 mW)
+     - 30.6 mW (limit 31.5 mW)
+     - 40.7 mW (limit 42.0 mW)
    * - static drop, worst of VDD and VSS, each fed at its five pads
      - 1.13 mV, 0.09% of 1.2 V (limit 3%)
-     - 1.06 mV, 0.09% of 1.2 V (limit 3%)
-     - 1.37 mV, 0.11% of 1.2 V (limit 3%)
+     - 1.22 mV, 0.10% of 1.2 V (limit 3%)
+     - 1.58 mV, 0.13% of 1.2 V (limit 3%)
    * - DC current density in the power grid
      - at most 13.2% of the technology LEF's limit
      - not measured at this clock; the 160 MHz grade's currents are higher
-     - at most 14.4% of the technology LEF's limit
+     - at most 16.0% of the technology LEF's limit
 
 Release 2.0's figures are from runs/release_2_0.rst and runs/power.rst, and
-release 3.1's from its sign-off runs of each grade and the project's
-low-rate power checks at each clock (runs/release_3_1.rst). Release 1.1 drew
+release 3.2's from its sign-off runs of each grade (s32a, s32b) and the
+project's low-rate power checks at each clock (runs/release_3_2.rst). Release 1.1 drew
 48.2 mW and 45.3 mW. Power scales with the clock, so the 160 MHz grade draws
 about a third more than the same die at 120 MHz. The
 power comes from the activity of the testbench's workload run, without cell
@@ -255,6 +256,17 @@ SRAM's read, as at 160 MHz) and the worst hold slack +0.073 ns at the fast
 corner, the same hold paths as at 160 MHz. The release runs, figures and
 paths are in runs/release_3_1.rst. The hand-off views of ``make handoff``
 are those of the current release for both grades.
+
+Release 3.2 lays the same RTL out afresh with each SRAM's read registers at
+its data pins, which takes the 160 MHz grade's worst setup slack from
++0.005 ns to +0.164 ns (a lane's multiply, functional mode, slow corner);
+the 160 MHz configuration holds it to at least 0.100 ns by a goal. At
+120 MHz the worst functional setup slack is +2.247 ns on the same path, and
+the worst hold slack is +0.070 ns at the fast corner in both grades. The
+pins, their budgets and the registers are unchanged. Every port margin
+under 8 ns moved by at most 0.3 ns; the larger ones of the SPI pins and
+``scan_en`` by up to 1.1 ns, ``spi_miso``'s setup margin to 14.62 ns at the
+slow corner from 15.57 ns (doc/pad_list.rst, runs/release_3_2.rst).
 
 Speed grades in sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -808,9 +808,9 @@ the same in both grades and leakage is negligible (0.008 mW of release
 2.0's 32.5 mW, runs/power.rst). The targets are set for each grade
 (Targets, below). The release layout draws
 43.2 mW in the sustained workload and 40.7 mW in the low-rate one at
-160 MHz, and 32.8 mW and 30.5 mW at 120 MHz (the sign-off runs of each
-grade, s30g and s31b, and the project's low-rate power checks,
-runs/release_3_1.rst).
+160 MHz, and 32.8 mW and 30.6 mW at 120 MHz (the sign-off runs of each
+grade, s32a and s32b, and the project's low-rate power checks,
+runs/release_3_2.rst).
 
 Targets
 -------
@@ -822,6 +822,9 @@ Targets
      - Value
    * - core clock
      - 160 MHz at slow, 1.08 V, 125 C with 5% OCV; hold also at fast
+   * - setup margin at 160 MHz
+     - at least 0.1 ns of setup slack in both modes at every corner, so that
+       an ECO or a new extraction does not take the grade's margin away
    * - uncertainty
      - 250 ps setup, 50 ps hold
    * - scan shift
@@ -902,9 +905,11 @@ other macros' 4.99 to 5.15 ns, 5.2 to 5.4 ns with 5% OCV, leave 0.8 to
 the 250 ps of uncertainty and the slews, so no logic may sit between DOUT
 and its register. Timed at 6.25 ns on release 2.0's layout, the coefficient
 and output buffer reads missed by 0.10 and 0.01 ns (runs/speed_grade.rst).
-On release 3.0's layout their worst slack is
-+0.005 ns and +0.103 ns (run s30g). The coefficient SRAM takes its clock
-0.11 ns after its read register.
+On release 3.0's layout their worst slack was
++0.005 ns and +0.103 ns (run s30g), with the read registers up to 195 and
+262 um from their pins behind a buffer. Release 3.2's placement puts each
+register that a DOUT pin drives in the row beside that pin, and the two
+reads have +0.258 ns and +0.248 ns (run s32a).
 
 The macros' inputs need up to 1.0 ns of hold at the slow corner and 0.42 ns
 at the fast one, which the hold repair supplies next to the macro. The
@@ -1060,5 +1065,5 @@ photons at 5 kHz on the same pedestal and noise). Both limits are release
 31.5 mW. The link pads take about 19 mW of either at 120 MHz, since ``link_clk``
 and the flag fill toggle at 60 MHz whatever the hit rate. At 160 MHz they
 toggle at 80 MHz, and all pads take 25.1 mW of the sustained workload's
-43.2 mW (run s30g). The
+43.2 mW (run s32a). The
 figures of each release are in runs/power.rst.

@@ -684,6 +684,18 @@ Weaknesses
 What was run
 ------------
 
+Release 3.2 is a new layout of the same RTL and bench. Its sign-off runs,
+s32a at 6.25 ns and s32b at 8.333 ns (runs/release_3_2.rst), gave design 14
+of 14 items, bench 16 of 16, coverage 99.70% of lines (993 of 996) and
+98.96% of branches (475 of 480) with the same lines and branches uncovered,
+mutants 27 of 30 and 18 of 20 with the survivors of release 3.0, the
+gate-level runs 22 of 22 on the synthesized and the new final netlist, and
+sign-off's equivalence checks of the final netlist (equiv 6 of 6, rtl 7 of
+7, both with ``scan_en`` and ``test_mode`` at 0; 356 of the rtl check's
+17,904 compare points rest on 20,000 random cycles rather than a proof, as
+in release 3.1), in each grade. The scan chains of the new layout shifted 5,898 of 5,898
+bits (``make check-scan-shift``).
+
 Release 3.0's figures come from run s30g, the sign-off of the release
 layout (runs/speed_grade.rst): design 14 of 14 items, bench 16 of 16 items
 (all 11 runs, 12.2 s of simulation together), coverage 99.70% of lines

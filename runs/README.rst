@@ -366,11 +366,69 @@ there are only a guide. Cell area is standard cells without pads and macros.
      - 0
      - 0
      - 649,474
+   * - r32a
+     - SRAM read registers moved beside their pins after global placement
+     - routed, flow's final timing
+     - 0.037
+     - 0
+     - 0.076
+     - 0
+     - 0
+     - not read
+   * - r32b
+     - r32a, registers taken out of a region that does not reach their pin
+     - placement only (17 registers behind inverter pairs not moved)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not read
+   * - r32c
+     - r32b, buffers and inverter pairs on the read data removed
+     - routed, flow's final timing; the release 3.2 layout
+     - 0.164
+     - 0
+     - 0.070
+     - 0
+     - 0
+     - 647,055
+   * - e1
+     - sign-off of both grades on r32c's layout
+     - full sign-off, FAIL on the record only (new figures)
+     - 0.164 / 1.559
+     - 0
+     - 0.070
+     - 0
+     - 0
+     - 647,055
+   * - s32a, s32b
+     - the same with ``--record`` (160 MHz, 120 MHz)
+     - full sign-off, SIGNOFF PASS for both
+     - 0.164 / 1.559
+     - 0
+     - 0.070
+     - 0
+     - 0
+     - 647,055
+   * - release32
+     - ``make signoff`` from a clean clone of 221323c (both grades), then
+       ``--release`` for each
+     - full sign-off of both grades and release; see runs/release_3_2.rst
+     - 0.164 / 1.559
+     - 0
+     - 0.070
+     - 0
+     - 0
+     - 647,055
 
 From L1 on the figures are the sign-off command's (worst over both modes
 and all corners); before it they are the flow's at the slow corner. At
 8.333 ns the worst setup slack is the scan shift mode's, which is the same
-in both grades; the functional mode's is +2.088 ns there.
+in both grades; the functional mode's is +2.088 ns there (release 3.1) and
++2.247 ns (release 3.2). For r32a and r32c the figures are the flow's final
+timing (setup at the slow corner in the functional mode, hold the worst of
+both modes and all corners).
 For r20a, r20b and r20d the timing is the flow's final timing (setup at
 the slow corner, hold the worst of both modes and all corners), since only
 the power check of sign-off ran on them.
@@ -399,10 +457,13 @@ Records
 * ``release_3_1.rst``: release 3.1, the 120 MHz grade's sign-off on release
   3.0's layout, with its paths, port margins and power, and the release
   runs of both grades.
-* ``power.rst``: power of releases 1.1, 2.0, 3.0 and 3.1 by kind at the
-  sustained and the low-rate workload, and each change tried.
-* ``signoff.csv``: the main figures of s30g (``unfolder_chip``, the 160 MHz
-  grade) and of s31b (``unfolder_chip-120``, the 120 MHz grade), written by
+* ``release_3_2.rst``: release 3.2, the new layout with the SRAM read
+  registers at their pins, its runs, setup slack by group against release
+  3.1, both grades at sign-off, the clock tree and the release runs.
+* ``power.rst``: power of releases 1.1, 2.0, 3.0, 3.1 and 3.2 by kind at
+  the sustained and the low-rate workload, and each change tried.
+* ``signoff.csv``: the main figures of s32a (``unfolder_chip``, the 160 MHz
+  grade) and of s32b (``unfolder_chip-120``, the 120 MHz grade), written by
   the sign-off command's ``--record``.
-* ``layout.png``: the layout of releases 3.0 and 3.1. ``eco_change.png``: release 1.1's
+* ``layout.png``: the layout of release 3.2; ``placed.png`` its placement. ``eco_change.png``: release 1.1's
   change, its nets over the cells around the spares.

@@ -1,7 +1,7 @@
 Power
 =====
 
-Power of releases 1.1, 2.0 and 3.0 at two workloads, at the typical corner
+Power of releases 1.1, 2.0, 3.0, 3.1 and 3.2 at two workloads, at the typical corner
 (1.2 V, 25 C) in the functional mode, with each layout's extracted typical
 parasitics and the functional SDC's 10 pF board loads. Activity comes from
 a gate-level run of the final netlist without cell delays, so glitch power
@@ -376,3 +376,18 @@ power step gave for release 3.0 at that clock, with 18.83 mW in the pads,
 5.37 mW in the clock network, 6.53 mW in registers and 2.05 mW in logic.
 The low-rate check at 120 MHz, which now reads the 120 MHz grade's
 constraints, gave 30.545 mW, and the one at 160 MHz 40.727 mW as before.
+
+Release 3.2, both grades
+------------------------
+
+Release 3.2 is a new layout of the same RTL with the SRAM read registers at
+their data pins (runs/release_3_2.rst); nothing was changed for power, and
+the targets of release 3.1 stand. Sign-off's power check gave 43.19 mW at
+160 MHz (run s32a: pads 25.13, clock network 7.11, registers 8.43, logic
+2.51, SRAMs 0.02 mW, the SRAMs an estimate from their typical views) and
+32.79 mW at 120 MHz (run s32b: pads 18.83, clock network 5.39, registers
+6.52, logic 2.03 mW), against 43.20 and 32.80 mW for release 3.1. The
+low-rate checks gave 40.739 mW at 160 MHz and 30.554 mW at 120 MHz (40.727
+and 30.545 mW before). The read registers' outputs now drive the long wires
+that their inputs drove before, so the change moves power between nets and
+leaves the totals within 0.03%.

@@ -12,12 +12,14 @@ layout: 120 MHz for the 60 MS/s boards, the specification's core clock, and
 
 ![final layout](runs/layout.png)
 
-Release 3.1 is the current release: release 3.0's layout, RTL and
-testbench, signed off in both speed grades. `make signoff` from a clean
+Release 3.2 is the current release: a new layout of release 3.1's RTL,
+signed off in both speed grades, whose 160 MHz grade has a setup slack
+of +0.164 ns where release 3.1 had +0.005 ns. `make signoff` from a clean
 clone builds the layout once and ends SIGNOFF PASS for each grade, at
 8.333 ns and at 6.25 ns, with the locked testbench and limits and each
-grade's goals, and every one of the project's own checks passes
-(runs/release_3_1.rst). Nothing is open: `signoff/pending` is empty.
+grade's goals, the 160 MHz grade's new goal of at least 0.1 ns of setup
+slack among them, and every one of the project's own checks passes
+(runs/release_3_2.rst). Nothing is open: `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -25,39 +27,38 @@ The specification's targets are the 120 MHz grade's. The 160 MHz grade
 meets the same targets at its own clock, with the goals that its
 configuration adds.
 
-| Target | Specification, 120 MHz grade | 120 MHz grade, measured (s31b) | 160 MHz grade: goal, measured (s30g, s31c) | Source |
+| Target | Specification, 120 MHz grade | 120 MHz grade, measured (s32b) | 160 MHz grade: goal, measured (s32a) | Source |
 |---|---|---|---|---|
-| core clock, slow corner, 5% OCV | 8.333 ns, setup slack >= 0 | +2.088 ns func slow (coefficient SRAM read); +1.393 ns shift slow | 6.25 ns: +0.005 ns func slow (same path); +1.393 ns shift slow | sign-off slack, goal `period_ns` |
-| hold, slow, typical and fast | >= 0 | +0.073 ns worst (fast, both modes) | +0.073 ns (same paths) | sign-off slack |
-| ADC data clock | 60 MHz (16.667 ns), data within 1.5 ns of the falling edge | setup margin 3.21 ns, hold 9.04 ns | 80 MHz: setup 1.12 ns, hold 6.95 ns | doc/pad_list.rst |
-| link, forwarded clock at clk/2 | 60 MHz, board setup and hold 2.0 ns into 10 pF | margins setup 5.36 ns, hold 5.30 ns | 80 MHz: setup 3.28 ns, hold 3.22 ns | sign-off port budgets, doc/pad_list.rst |
-| crossings and asynchronous inputs | within one core period | 8.333 ns, worst margin 4.43 ns (`rst_n`) | 6.25 ns, worst margin 2.35 ns | sign-off constrained, doc/pad_list.rst |
+| core clock, slow corner, 5% OCV | 8.333 ns, setup slack >= 0 | +2.247 ns func slow (a lane's multiply); +1.559 ns shift slow | 6.25 ns with setup slack >= 0.100 ns: +0.164 ns func slow (same path); +1.559 ns shift slow | sign-off slack, goals `period_ns`, `setup_slack_ns` |
+| hold, slow, typical and fast | >= 0 | +0.070 ns worst (fast, both modes) | +0.070 ns (same paths) | sign-off slack |
+| ADC data clock | 60 MHz (16.667 ns), data within 1.5 ns of the falling edge | setup margin 3.36 ns, hold 8.95 ns | 80 MHz: setup 1.28 ns, hold 6.87 ns | doc/pad_list.rst |
+| link, forwarded clock at clk/2 | 60 MHz, board setup and hold 2.0 ns into 10 pF | margins setup 5.51 ns, hold 5.15 ns | 80 MHz: setup 3.43 ns, hold 3.07 ns | sign-off port budgets, doc/pad_list.rst |
+| crossings and asynchronous inputs | within one core period | 8.333 ns, worst margin 4.48 ns (`rst_n`) | 6.25 ns, worst margin 2.40 ns | sign-off constrained, doc/pad_list.rst |
 | update bound | <= 8 + 32/8 = 12 cycles | 12 cycles | 12 cycles | sign-off bench |
 | window of the sustained workload | <= 6,400 cycles at eight lanes | 6,284 cycles, 52.4 us | <= 40 us: 6,284 cycles, 39.3 us | sign-off bench, goals |
-| power, sustained workload | <= 34.2 mW (release 2.0's 32.54 mW plus 5%) | 32.80 mW | <= 45.6 mW: 43.20 mW | sign-off power, goal `power_mw` |
-| power, low-rate workload | <= 31.5 mW (release 2.0's 30.01 mW plus 5%) | 30.55 mW | <= 42.0 mW: 40.73 mW | `make check-power-lowrate-120`, `check-power-lowrate` |
+| power, sustained workload | <= 34.2 mW (release 2.0's 32.54 mW plus 5%) | 32.79 mW | <= 45.6 mW: 43.19 mW | sign-off power, goal `power_mw` |
+| power, low-rate workload | <= 31.5 mW (release 2.0's 30.01 mW plus 5%) | 30.55 mW | <= 42.0 mW: 40.74 mW | `make check-power-lowrate-120`, `check-power-lowrate` |
 | uncertainty | 250 ps setup, 50 ps hold | as required | as required | sign-off sdc |
 | scan shift | 25 MHz, four chains | 5,898 of 5,898 bits shifted through the four chains, every clock gate opened by `scan_en`; one mode for both grades | the same | `make check-scan-shift`, `make check-floorplan` |
-| insertion delay | <= 3.5 ns | 3.14 ns slow (functional), 3.22 ns (scan shift); 1.26 and 1.33 ns fast | the same tree and figures | `make check-clock` |
-| skew | <= 0.6 ns | 0.447 ns slow and 0.160 ns fast (functional), 0.520 and 0.227 ns (scan shift); `adc_clk` and `spi_sclk` domains 0.089 and 0.242 ns slow | the same | `make check-clock` |
-| static IR drop | <= 3% per rail | 0.09% (1.06 mV) | 0.11% (1.37 mV) | sign-off ir |
-| DC current density | within the technology LEF | not measured at 120 MHz, whose currents are lower | worst 14.4% of the limit | `make check-current-density` |
-| hold buffers | < 8% of cell area | 1.71% | the same layout | `make check-hold-area` |
+| insertion delay | <= 3.5 ns | 3.02 ns slow (functional), 3.06 ns (scan shift); 1.21 and 1.27 ns fast | the same tree and figures | `make check-clock` |
+| skew | <= 0.6 ns | 0.430 ns slow and 0.151 ns fast (functional), 0.472 and 0.210 ns (scan shift); `adc_clk` and `spi_sclk` domains 0.087 and 0.181 ns slow | the same | `make check-clock` |
+| static IR drop | <= 3% per rail | 0.10% (1.22 mV) | 0.13% (1.58 mV) | sign-off ir |
+| DC current density | within the technology LEF | not measured at 120 MHz, whose currents are lower | worst 16.0% of the limit | `make check-current-density` |
+| hold buffers | < 8% of cell area | 1.70% | the same layout | `make check-hold-area` |
 | start utilization | 54%, within a point | 54.1% (core 1328 x 1331 um, square die of 2051 um) | the same layout | `make check-utilization` |
 | layers | signals Metal1 to TopMetal1, TopMetal2 power | routing on Metal2 to TopMetal1; no signal wire, via or port on TopMetal2 (only the kit's bond pads and pad pins) | the same layout | sign-off routing; `make check-signal-topmetal2` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | 0 violations | the same layout | `make check-topmetal2` |
-| DRC and LVS | clean | clean (kit deck with density; the extra rules and the strict antenna deck ran on this GDS for release 3.0, runs/release_3_0.rst) | the same GDS | sign-off drc, lvs |
-| cells at `LANES` = 8 | about 31,000 | 28,920 synthesized, 35,675 placed | the same | sign-off size |
+| DRC and LVS | clean | clean (kit deck with density; the extra rules and the strict antenna deck were not run on this GDS, runs/release_3_2.rst) | the same GDS | sign-off drc, lvs |
+| cells at `LANES` = 8 | about 31,000 | 28,920 synthesized, 35,623 standard cells in the final layout (fill and antenna diodes left out) | the same | sign-off size, runs/release_3_2.rst |
 | spare cells | about 1% | 456 spare cells in 38 groups | the same | specification, Spare cells |
 | clock gating | release 2.0's kept | 437 gates; 5,148 of 5,677 registers (90.7%, spares included) behind a gate | the same | power breakdown |
 
-The 120 MHz figures are those of run s31b, the 120 MHz grade's sign-off of
-the release layout, and the 160 MHz figures those of s30g (release 3.0's
-record) and s31c, which gave them again on the same layout. The port
-margins are the worst at the slow or fast corner from the pad list, the
-layout figures those of `make checks` on the same layout, and the
-clean-clone run release31 gave the same layout and figures
-(runs/release_3_1.rst). `busy` is an asynchronous output that the board
+The 120 MHz figures are those of run s32b, the 120 MHz grade's sign-off of
+the release layout, and the 160 MHz figures those of s32a, the 160 MHz
+grade's; both wrote runs/signoff.csv. The port margins are the worst at
+the slow or fast corner from the pad list, the layout figures those of
+`make checks` on the same layout, and the clean-clone run release32 gave
+the same layout (runs/release_3_2.rst). `busy` is an asynchronous output that the board
 synchronizes: each level lasts at least 8 `clk` cycles, 66.7 ns at 120 MHz
 and 50 ns at 160 MHz, so in the 160 MHz grade the board's clock must be
 faster than 20 MHz (doc/specification.rst, Clocks and board timing).
@@ -71,9 +72,21 @@ runs/ holds the records of every run that decided something.
 | 1.1 | 79a64be | 1.0 with `STATUS.link_paused` (bit 3) and `CLEAR` bit 1, in metal only on spare cells (runs/release_1_1.rst) | `make signoff` at that commit (it rebuilds 1.0 and applies the change) |
 | 2.0 | 6773592 | 1.1's function, laid out afresh for power (runs/release_2_0.rst) | `make signoff` at that commit |
 | 3.0 | 9a07507 (records to 4c86a2a) | the 160 MHz grade, a new layout from RTL (runs/release_3_0.rst, runs/speed_grade.rst) | `make signoff` at that commit |
-| 3.1 | 8aa60b4 (records on this branch) | release 3.0's layout signed off in both grades, 120 MHz and 160 MHz (runs/release_3_1.rst) | `make signoff` |
+| 3.1 | 8aa60b4 (records to fb22b5f) | release 3.0's layout signed off in both grades, 120 MHz and 160 MHz (runs/release_3_1.rst) | `make signoff` at that commit |
+| 3.2 | 221323c (records on this branch) | 3.1's RTL in a new layout with the SRAM read registers at their pins, both grades (runs/release_3_2.rst) | `make signoff` |
 
-Release 3.1 changes no layout, RTL, pin or register: its DEF is release
+Release 3.2 changes no RTL, pin, register, constraint or pad: its layout
+is built from release 3.1's sources with one more placement step. After
+global placement each register that an SRAM's data output drives goes to the
+row beside that pin, and the buffers that placement had put on the read data
+come off (`flow/read_registers.tcl`). The coefficient store's read, the
+worst path of releases 3.0 and 3.1 at 160 MHz, goes from a slack of +0.005
+ns to one of +0.258 ns and the output buffer's from +0.103 ns to +0.248 ns,
+and the worst path is now a lane's multiply at +0.164 ns. The 160 MHz
+configuration adds the goal `setup_slack_ns` of at least 0.100 ns. The
+figures before and after by group, and the runs, are in runs/release_3_2.rst.
+
+Release 3.1 changed no layout, RTL, pin or register: its DEF is release
 3.0's file. It adds the 120 MHz grade's sign-off. The 120 MHz grade's
 functional constraints and design description are written by
 `scripts/grades.py` from the 160 MHz grade's, which stay the one source,
@@ -123,9 +136,6 @@ doc/integration.rst collects what chip integration needs.
 `signoff/pending` is empty, and no own check fails. What stands, each with
 its reason in the document named:
 
-- the 160 MHz grade's functional setup slack at the slow corner is 5 ps,
-  on the coefficient SRAM's read into its register beside the macro; what
-  would widen it in a new layout is in runs/release_3_1.rst;
 - five mutants that no specified output shows, one of which (the `busy`
   stretcher's count) was not reproduced as the check builds it, and one
   (waveform bank 1's read flag inverted) that only the unit tests see
