@@ -437,13 +437,21 @@ Release runs
    * - release32, bad cases
      - ``make checks-bad`` in the same checkout
      - all 14 bad cases failed as they must, each for its own reason
+   * - release32, strict antenna
+     - ``make check-antenna-strict ANTENNA_THREADS=4`` on release32's GDS
+     - 0 markers, pass; KLayout ran 11.0 minutes on four threads
+   * - CI
+     - ``.ci/run`` on a fresh clone of commit 04b0d9d, empty HOME
+     - 8 passed, 0 failed (ci-model, ci-function, ci-function-120,
+       ci-unit, place, ci-equivalence, ci-early, ci-floorplan) in 5 min
+       36 s
 
 What was not run
 ----------------
 
-* The kit's extra DRC rules and the strict antenna deck were not run on
-  this GDS; sign-off's DRC (the kit's deck with density) and antenna checks
-  passed in s32a and s32b. Release 3.0 ran them on its GDS.
+* The kit's extra DRC rules were not run on this GDS at this commit;
+  sign-off's DRC (the kit's deck with density) and antenna checks passed in
+  s32a, s32b and release32, and the strict antenna deck passed (above).
 * An earlier SRAM clock branch (see The change).
 * DC current density reads the 160 MHz sign-off run's currents only.
 * The hand-off's timing models are written with the 160 MHz constraints,
