@@ -440,6 +440,12 @@ Release runs
    * - release32, strict antenna
      - ``make check-antenna-strict ANTENNA_THREADS=4`` on release32's GDS
      - 0 markers, pass; KLayout ran 11.0 minutes on four threads
+   * - release32, extra DRC
+     - ``signoff run signoff/unfolder_chip_extra.toml --only drc -j 4`` on
+       release32's GDS
+     - PASS in 4,079 s, no marker counted; the same 773 uncounted Pad.fR
+       markers as in release 3.0, where each bond pad meets its I/O cell,
+       inside the kit's cells
    * - CI
      - ``.ci/run`` on a fresh clone of commit 04b0d9d, empty HOME
      - 8 passed, 0 failed (ci-model, ci-function, ci-function-120,
@@ -449,9 +455,6 @@ Release runs
 What was not run
 ----------------
 
-* The kit's extra DRC rules were not run on this GDS at this commit;
-  sign-off's DRC (the kit's deck with density) and antenna checks passed in
-  s32a, s32b and release32, and the strict antenna deck passed (above).
 * An earlier SRAM clock branch (see The change).
 * DC current density reads the 160 MHz sign-off run's currents only.
 * The hand-off's timing models are written with the 160 MHz constraints,
