@@ -3,7 +3,8 @@ Interface
 
 This is what the board and the host see of ``unfolder_chip``: its pins, its
 registers, and what happens when two requests meet on one address or
-resource. Formats and behaviour are defined in the specification
+resource. The 64-window derivative ``unfolder_chip_w64`` has the same pins,
+registers and outcomes except where a row below gives its own value. Formats and behaviour are defined in the specification
 (doc/specification.rst).
 
 Pins
@@ -19,8 +20,8 @@ Pins
    * - ``clk``
      - in
      - 
-     - core clock, 160 MHz, or 120 MHz with the 60 MS/s ADC; 25 MHz in
-       scan shift
+     - core clock, 160 MHz, or 120 MHz with the 60 MS/s ADC (120 MHz only
+       in the derivative); 25 MHz in scan shift
    * - ``rst_n``
      - in
      - async
@@ -49,8 +50,9 @@ Pins
    * - ``busy``
      - out
      - async
-     - high while all 32 window slots are full, each level held for at
-       least 8 ``clk`` cycles; the board synchronizes it
+     - high while all window slots (32, or 64 in the derivative) are full,
+       each level held for at least 8 ``clk`` cycles; the board
+       synchronizes it
    * - ``link_data[3:0]``
      - out
      - ``link_clk``
@@ -161,7 +163,7 @@ was written.
      - ``ID``
      - R
      - 0x5A31
-     - chip identifier
+     - chip identifier; 0x5A64 in the derivative
    * - 0x01
      - ``CONTROL``
      - RW
@@ -240,10 +242,10 @@ was written.
      - ``STORED_WINDOWS``
      - R
      - 0
-     - [5:0] windows stored and not yet taken by the solver, 0 to 32.
-       ``busy`` counts every held slot, including the window being written
-       and the one the solver is reading, so it can be high while this
-       reads 31
+     - [6:0] windows stored and not yet taken by the solver, 0 to 32
+       (bit 6 reads 0), or 0 to 64 in the derivative. ``busy`` counts every
+       held slot, including the window being written and the one the solver
+       is reading, so it can be high while this reads 31 (63)
    * - 0x0F
      - ``DROPPED_WINDOWS``
      - R

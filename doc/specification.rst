@@ -12,7 +12,11 @@ solver tables are loaded over SPI.
 The chip is built in IHP SG13G2 as one flat level, ``unfolder_chip``, with a
 160 MHz core clock, eight SRAM macros, about 28,900 standard
 cells and a ring of 64 pads. The same layout runs at 120 MHz with the
-60 MS/s ADC (Clocks and board timing, below). Ports, registers and the
+60 MS/s ADC (Clocks and board timing, below). A derivative,
+``unfolder_chip_w64``, is built from the same RTL with twice the buffering,
+64 window slots and a 512-word output buffer, for detector positions that
+see bursts of pulses. It runs at 120 MHz only and is described where it
+differs, and in full in its own section at the end. Ports, registers and the
 outcome of colliding requests are listed in the interface document
 (doc/interface.rst). This document gives the function, the number formats,
 the timing and the physical plan that they follow from.
@@ -47,7 +51,8 @@ the ADC capture.
        64-sample windows and their descriptors
    * - ``waveform_store``
      - ``clk``
-     - four 512x16 SRAMs holding 32 windows
+     - four 512x16 SRAMs holding 32 windows (four 1024x16 holding 64 in
+       the derivative)
    * - ``solver``
      - ``clk``
      - unfolds each window by projected coordinate descent
@@ -150,15 +155,16 @@ n - P alone. ``PRETRIGGER`` and ``CONTROL.set_select`` are taken at the
 sample that opens the window, and each sample keeps the stitched value and
 saturation test of the settings in force when it arrived.
 
-A window is written into the next slot of a circular queue of 32. A slot is
+A window is written into the next slot of a circular queue of 32 slots, or
+64 in the derivative. A slot is
 held from the window's first sample until the solver has read it. The slot
-is checked when the window's first sample is written: if all 32 slots are
+is checked when the window's first sample is written: if all slots are
 held, the window is dropped (a slot freed in that same cycle comes too
 late), ``DROPPED_WINDOWS`` counts it, and the
 next stored window carries the ``dropped`` flag. Slots are used in order
-0, 1, ... 31, 0, and a dropped window uses none.
+0, 1, ... 31, 0 (up to 63 in the derivative), and a dropped window uses none.
 
-The queue is full while all 32 slots are held, which ``STATUS.busy`` shows
+The queue is full while all slots are held, which ``STATUS.busy`` shows
 directly. The ``busy`` pin follows it one ``clk`` cycle later, and in
 operation holds each level for at least 8 ``clk`` cycles (50 ns at 160 MHz,
 66.7 ns at 120 MHz), because the board samples it on a clock of its own. The
@@ -171,8 +177,12 @@ open at least 128 cycles apart, so no state of the queue is shorter than the
 hold and none is lost. ``busy`` is low while ``rst_n`` is low, which can cut a
 level short, and in scan shift the pin's register is part of a chain.
 
-Each stored window gets a 64-bit descriptor in word 32 + slot of the
-coefficient SRAM, written before the window is offered to the solver.
+Each stored window gets a 64-bit descriptor in word S + slot of the
+coefficient SRAM, where S is the number of slots, written before the window
+is offered to the solver. That is word 32 + slot of the 64x64 store, and in
+the derivative word 64 + slot of a 256x64 store. The kit has no 128x64, and
+the derivative's 32 + slot would run past a 64-word store or, wrapped, onto
+the coefficients of the window being solved.
 
 .. list-table:: Descriptor
    :header-rows: 1
@@ -361,7 +371,7 @@ Hit words and the output buffer
 
 For each window the hit writer writes two header words and then one word
 for every nonzero coefficient, in the solver's order, into the 256-word
-circular output buffer. The header is written last, once the hit count is
+circular output buffer (512 words in the derivative). The header is written last, once the hit count is
 known, and only then is the window handed to the framer.
 
 .. list-table:: Output buffer words
@@ -375,7 +385,10 @@ known, and only then is the window handed to the framer.
      - kernel set
    * -
      - 28:24
-     - slot
+     - slot, bits 4:0
+   * -
+     - 23
+     - slot, bit 5 in the derivative; zero in the 32-window chip
    * -
      - 18:16
      - flags {dropped, continued, saturated}
@@ -395,8 +408,12 @@ known, and only then is the window handed to the framer.
      - 0
      - phase p
 
-All other bits are zero. A window of 128 hits takes 130 words, so one
-largest window always fits, and the solver waits for space otherwise.
+All other bits are zero. A receiver written for the 32-window chip reads
+the derivative's frames once it takes the slot as bit 23 above bits 28:24.
+A window of 128 hits takes 130 words, so one
+largest window always fits, and the solver waits for space otherwise. The
+buffer is full when all its words (256, or 512) are written and not yet
+read, and its addresses wrap from the last word to word 0.
 
 Link frames
 ~~~~~~~~~~~
@@ -1067,3 +1084,97 @@ and the flag fill toggle at 60 MHz whatever the hit rate. At 160 MHz they
 toggle at 80 MHz, and all pads take 25.1 mW of the sustained workload's
 43.2 mW (run s32a). The
 figures of each release are in runs/power.rst.
+
+The 64-window derivative
+------------------------
+
+Positions that see bursts of pulses (afterpulse trains, showers,
+light-injection calibration) lose windows when the 32-slot queue is full,
+and link time when the output buffer fills during a pause. The derivative
+``unfolder_chip_w64`` doubles both, with the same pins, pad order, function
+and registers otherwise. It is built from the same RTL: one define,
+``UNFOLDER_W64``, which only its design description sets, chooses the number
+of slots (32 or 64) and the buffer depth (256 or 512) in the RTL package,
+and every width and address follows from those two. The same define picks
+the SRAM wrapper of each bank, of the coefficient store and of the output
+buffer, and names the top module. We use a define rather than a top-level
+parameter because a generate block around an instance adds a scope to its
+name, which would rename the 32-window chip's instances and leave its
+timing exceptions matching nothing. The 32-window chip's netlist and layout
+stay those of release 3.2.
+
+.. list-table:: Differences of the derivative
+   :header-rows: 1
+
+   * - Item
+     - 32-window chip
+     - Derivative
+   * - top module and cell
+     - ``unfolder_chip``
+     - ``unfolder_chip_w64``
+   * - waveform banks
+     - 4 x RM_IHPSG13_1P_512x16_c2_bm_bist, 32 slots
+     - 4 x RM_IHPSG13_1P_1024x16_c2_bm_bist, 64 slots
+   * - coefficient store
+     - RM_IHPSG13_1P_64x64_c2_bm_bist, descriptors at 32 + slot
+     - RM_IHPSG13_1P_256x64_c2_bm_bist, descriptors at 64 + slot
+   * - output buffer
+     - RM_IHPSG13_1P_256x32_c2_bm_bist, 256 words
+     - RM_IHPSG13_1P_512x32_c2_bm_bist, 512 words
+   * - ``busy``
+     - all 32 slots held
+     - all 64 slots held
+   * - ``STORED_WINDOWS``
+     - 0 to 32, bit 6 reads 0
+     - 0 to 64
+   * - header 0, bit 23
+     - 0
+     - slot bit 5
+   * - ``ID``
+     - 0x5A31
+     - 0x5A64
+   * - core clock
+     - 160 MHz, or 120 MHz
+     - 120 MHz only
+
+The derivative has no 160 MHz grade. The 512x32's clock to DOUT is 6.38 ns
+at the slow corner before OCV, over the 6.25 ns period, and its read is a
+one-cycle path like the other single-port reads. At 8.333 ns it leaves about
+1.3 ns for the skew, the register's setup time and the uncertainty. The
+1024x16 banks (7.12 ns) keep the two-cycle read of the 512x16, and the
+256x64 has the 64x64's access time.
+
+.. list-table:: Derivative's new memories
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size, um
+     - Clock to DOUT, slow / fast
+     - Read path
+   * - 4 x waveform
+     - RM_IHPSG13_1P_1024x16_c2_bm_bist
+     - 236.8 x 336.46
+     - 7.12 / 2.62 ns
+     - 2 cycles
+   * - coefficients
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - 5.15 / 1.88 ns
+     - 1 cycle
+   * - output buffer
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - 6.38 / 2.34 ns
+     - 1 cycle
+
+Every target of the Targets section holds for the derivative at 120 MHz
+(8.333 ns at the slow corner with 5% OCV, in both modes), with the 120 MHz
+grade's power limits of 34.2 mW sustained and 31.5 mW low-rate. Its die is
+square and sized as the chip's is, at 54% start utilization. The larger
+macros add about 210,000 um2, so the die grows from 2,051 um to about
+2,194 um on a side, with the same 361 um from core edge to die edge and the
+same pad order and edges. The macros keep their rows and orientations: the
+south row holds the four taller banks and the kernel library, the north row
+the wider coefficient store and the reciprocal table, and the output buffer
+the middle of the east edge.

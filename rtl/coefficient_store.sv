@@ -1,30 +1,39 @@
 // Coefficient memory: the solver's coefficient words and the window
-// descriptors share one 64x64 SRAM. The solver always wins, and a descriptor
-// write from the trigger goes in a cycle when the solver does not request.
+// descriptors share one SRAM, a descriptor at word SLOTS + slot. The solver
+// always wins, and a descriptor write from the trigger goes in a cycle when the
+// solver does not request.
 module coefficient_store (
   input  logic clk,
   input  logic rst_n,
   input  logic solver_request,
   input  logic solver_write,
-  input  logic [5:0] solver_address,
+  input  logic [unfolder_pkg::COEFFICIENT_ADDRESS_BITS-1:0] solver_address,
   input  logic [63:0] solver_write_data,
   output logic [63:0] solver_read_data,
   output logic solver_read_valid,
   input  logic desc_write_request,
-  input  logic [4:0] desc_write_slot,
+  input  logic [unfolder_pkg::SLOT_BITS-1:0] desc_write_slot,
   input  logic [63:0] desc_write_data,
   output logic desc_write_grant
 );
 
-  logic [5:0] address;
+  import unfolder_pkg::*;
+
+  logic [COEFFICIENT_ADDRESS_BITS-1:0] address;
   logic [63:0] write_data;
   logic [2:0] read_pipe;
 
   assign desc_write_grant = desc_write_request && !solver_request;
-  assign address = solver_request ? solver_address : {1'b1, desc_write_slot};
+  assign address = solver_request ? solver_address : COEFFICIENT_ADDRESS_BITS'({1'b1, desc_write_slot});
   assign write_data = solver_request ? solver_write_data : desc_write_data;
 
-  sram_64x64 u_sram (
+  // Macro chosen by module name, so that the instance keeps its released name
+`ifdef UNFOLDER_W64
+  sram_256x64
+`else
+  sram_64x64
+`endif
+  u_sram (
     .clk(clk),
     .rst_n(rst_n),
     .enable(solver_request || desc_write_request),

@@ -9,17 +9,19 @@ module hit_writer (
   input  logic item_valid,
   output logic item_ready,
   input  logic [1:0] item_kind,
-  // Bits 58:38 of a begin item are zero and carry nothing
+  // The gap between a begin item's slot and bit 38 is zero and carries nothing
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] item_data,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic buffer_write_request,
-  output logic [7:0] buffer_write_address,
+  output logic [unfolder_pkg::BUFFER_ADDRESS_BITS-1:0] buffer_write_address,
   output logic [31:0] buffer_write_data,
   input  logic buffer_write_grant,
-  output logic [8:0] commit_pointer,
-  input  logic [8:0] read_pointer
+  output logic [unfolder_pkg::BUFFER_POINTER_BITS-1:0] commit_pointer,
+  input  logic [unfolder_pkg::BUFFER_POINTER_BITS-1:0] read_pointer
 );
+
+  import unfolder_pkg::*;
 
   localparam logic [1:0] KindBegin = 2'd0;
   localparam logic [1:0] KindHit = 2'd1;
@@ -33,29 +35,29 @@ module hit_writer (
   } state_t;
 
   state_t state;
-  logic [8:0] write_pointer;
-  logic [8:0] base;
+  logic [BUFFER_POINTER_BITS-1:0] write_pointer;
+  logic [BUFFER_POINTER_BITS-1:0] base;
   logic [7:0] hit_count;
   logic [2:0] kernel_set;
-  logic [4:0] slot;
+  logic [SLOT_BITS-1:0] slot;
   logic [2:0] flags;
   logic [31:0] timestamp;
 
   // Room for the word that the item needs; the header of a window without
   // hits needs the word behind its reserved pair.
-  logic [8:0] needed;
+  logic [BUFFER_POINTER_BITS-1:0] needed;
   logic room;
   logic take;
 
-  assign needed = item_kind == KindEnd ? base + 9'd1 : write_pointer;
-  assign room = needed - read_pointer < 9'd256;
+  assign needed = item_kind == KindEnd ? base + BUFFER_POINTER_BITS'(1) : write_pointer;
+  assign room = needed - read_pointer < BUFFER_POINTER_BITS'(BUFFER_WORDS);
   assign item_ready = state == Items && !buffer_write_request && (item_kind == KindBegin || room);
   assign take = item_valid && item_ready;
 
   // Window fields from the begin item
   always_ff @(posedge clk) begin
     if (take && item_kind == KindBegin) begin
-      slot <= item_data[63:59];
+      slot <= item_data[63 -: SLOT_BITS];
       flags <= item_data[37:35];
       kernel_set <= item_data[34:32];
       timestamp <= item_data[31:0];
@@ -65,14 +67,16 @@ module hit_writer (
   // Pending buffer write
   always_ff @(posedge clk) begin
     if (take && item_kind == KindHit) begin
-      buffer_write_address <= write_pointer[7:0];
+      buffer_write_address <= write_pointer[BUFFER_ADDRESS_BITS-1:0];
       buffer_write_data <= {item_data[15:0], 9'd0, item_data[22:16]};
     end else if (take && item_kind == KindEnd) begin
-      buffer_write_address <= needed[7:0];
+      buffer_write_address <= needed[BUFFER_ADDRESS_BITS-1:0];
       buffer_write_data <= timestamp;
     end else if (state == HeaderTime && buffer_write_grant) begin
-      buffer_write_address <= base[7:0];
-      buffer_write_data <= {kernel_set, slot, 5'd0, flags, 8'd0, hit_count};
+      buffer_write_address <= base[BUFFER_ADDRESS_BITS-1:0];
+      // Slot bits 4:0 keep their place in 28:24 and bit 5 goes to bit 23,
+      // which stays zero with 32 slots, so older receivers read the same header.
+      buffer_write_data <= {kernel_set, slot[4:0], 1'(slot >> 5), 4'd0, flags, 8'd0, hit_count};
     end
   end
 
@@ -80,10 +84,10 @@ module hit_writer (
     if (!rst_n) begin
       state <= Items;
       buffer_write_request <= 1'b0;
-      write_pointer <= 9'd0;
-      base <= 9'd0;
+      write_pointer <= '0;
+      base <= '0;
       hit_count <= 8'd0;
-      commit_pointer <= 9'd0;
+      commit_pointer <= '0;
     end else begin
       case (state)
         Items: begin
@@ -94,12 +98,12 @@ module hit_writer (
             case (item_kind)
               KindBegin: begin
                 base <= write_pointer;
-                write_pointer <= write_pointer + 9'd2;
+                write_pointer <= write_pointer + BUFFER_POINTER_BITS'(2);
                 hit_count <= 8'd0;
               end
               KindHit: begin
                 buffer_write_request <= 1'b1;
-                write_pointer <= write_pointer + 9'd1;
+                write_pointer <= write_pointer + BUFFER_POINTER_BITS'(1);
                 hit_count <= hit_count + 8'd1;
               end
               default: begin

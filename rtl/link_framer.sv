@@ -8,10 +8,10 @@ module link_framer (
   input  logic        rst_n,
   input  logic        link_ready,
   input  logic [7:0]  chip_address,
-  input  logic [8:0]  commit_pointer,
-  output logic [8:0]  read_pointer,
+  input  logic [unfolder_pkg::BUFFER_POINTER_BITS-1:0] commit_pointer,
+  output logic [unfolder_pkg::BUFFER_POINTER_BITS-1:0] read_pointer,
   output logic        buffer_read_request,
-  output logic [7:0]  buffer_read_address,
+  output logic [unfolder_pkg::BUFFER_ADDRESS_BITS-1:0] buffer_read_address,
   input  logic        buffer_read_grant,
   input  logic [31:0] buffer_read_data,
   input  logic        buffer_read_valid,
@@ -21,6 +21,8 @@ module link_framer (
   output logic [15:0] sent_frames,
   output logic        link_pause
 );
+
+  import unfolder_pkg::*;
 
   localparam logic [7:0] FLAG = 8'h7E;
   localparam logic [7:0] ESCAPE = 8'h7D;
@@ -38,7 +40,7 @@ module link_framer (
   // Prefetch
   logic        read_issued;
   logic        word_pop;
-  logic [8:0]  next_read_pointer;
+  logic [BUFFER_POINTER_BITS-1:0] next_read_pointer;
   logic [1:0]  credits;
   logic [1:0]  next_credits;
 
@@ -76,12 +78,12 @@ module link_framer (
 
   // Prefetch, up to two words queued or in flight
   assign read_issued = buffer_read_request & buffer_read_grant;
-  assign next_read_pointer = read_pointer + {8'd0, read_issued};
+  assign next_read_pointer = read_pointer + BUFFER_POINTER_BITS'(read_issued);
   assign next_credits = credits - {1'b0, read_issued} + {1'b0, word_pop};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pointer <= 9'd0;
+      read_pointer <= '0;
       credits <= 2'd2;
       buffer_read_request <= 1'b0;
     end else begin
@@ -91,7 +93,7 @@ module link_framer (
     end
   end
 
-  assign buffer_read_address = read_pointer[7:0];
+  assign buffer_read_address = read_pointer[BUFFER_ADDRESS_BITS-1:0];
 
   // Word queue
   always_ff @(posedge clk or negedge rst_n) begin

@@ -3,11 +3,11 @@ module output_buffer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        write_request,
-  input  logic [7:0]  write_address,
+  input  logic [unfolder_pkg::BUFFER_ADDRESS_BITS-1:0] write_address,
   input  logic [31:0] write_data,
   output logic        write_grant,
   input  logic        read_request,
-  input  logic [7:0]  read_address,
+  input  logic [unfolder_pkg::BUFFER_ADDRESS_BITS-1:0] read_address,
   output logic        read_grant,
   output logic [31:0] read_data,
   output logic        read_valid
@@ -19,7 +19,13 @@ module output_buffer (
   assign read_grant = read_request;
   assign write_grant = write_request & ~read_request;
 
-  sram_256x32 u_sram (
+  // Macro chosen by module name, so that the instance keeps its released name
+`ifdef UNFOLDER_W64
+  sram_512x32
+`else
+  sram_256x32
+`endif
+  u_sram (
     .clk(clk),
     .rst_n(rst_n),
     .enable(read_request | write_request),

@@ -28,7 +28,7 @@ module register_file (
   input  logic [7:0]  sets_stored,
   input  logic        solver_active,
   input  logic [2:0]  active_set,
-  input  logic [5:0]  stored_windows,
+  input  logic [unfolder_pkg::SLOT_COUNT_BITS-1:0] stored_windows,
   input  logic [15:0] dropped_windows,
   input  logic [15:0] solved_windows,
   input  logic [15:0] sent_frames,
@@ -77,8 +77,6 @@ module register_file (
   localparam logic [6:0] MEAN_LG = 7'h15;
   localparam logic [6:0] SCRATCH = 7'h16;
   localparam logic [6:0] LANES = 7'h17;
-
-  localparam logic [15:0] CHIP_ID = 16'h5A31;
 
   logic [15:0] scratch;
   logic [8:0]  table_address;
@@ -188,7 +186,7 @@ module register_file (
   // Read data
   always_comb begin
     case (reg_address)
-      ID: read_value = CHIP_ID;
+      ID: read_value = unfolder_pkg::CHIP_ID;
       CONTROL: read_value = {12'd0, set_select, trigger_enable};
       CHIP_ADDRESS: read_value = {8'd0, chip_address};
       THRESHOLD: read_value = threshold;
@@ -200,7 +198,7 @@ module register_file (
       BASELINE_STUCK: read_value = baseline_stuck;
       TABLE_ADDRESS: read_value = {7'd0, table_address};
       STATUS: read_value = {sets_in_use, 4'd0, link_paused, fifo_overflow, baseline_settled, busy};
-      STORED_WINDOWS: read_value = {10'd0, stored_windows};
+      STORED_WINDOWS: read_value = 16'(stored_windows);
       DROPPED_WINDOWS: read_value = dropped_windows;
       SOLVED_WINDOWS: read_value = solved_windows;
       SENT_FRAMES: read_value = sent_frames;

@@ -11,16 +11,16 @@ module solver_control (
   input  logic rst_n,
   input  logic scan_en,
   input  logic window_available,
-  input  logic [4:0] window_slot,
+  input  logic [unfolder_pkg::SLOT_BITS-1:0] window_slot,
   output logic window_release,
   output logic wave_read_request,
-  output logic [4:0] wave_read_slot,
+  output logic [unfolder_pkg::SLOT_BITS-1:0] wave_read_slot,
   output logic [3:0] wave_read_quad,
   input  logic wave_read_grant,
   input  logic wave_read_valid,
   output logic coef_request,
   output logic coef_write,
-  output logic [5:0] coef_address,
+  output logic [unfolder_pkg::COEFFICIENT_ADDRESS_BITS-1:0] coef_address,
   input  logic [37:0] descriptor,
   input  logic coef_read_valid,
   output logic kernel_read_request,
@@ -83,7 +83,7 @@ module solver_control (
   } state_t;
 
   state_t state;
-  logic [4:0] slot;
+  logic [SLOT_BITS-1:0] slot;
   logic running;
   logic [3:0] step;
   logic [6:0] update;
@@ -145,11 +145,11 @@ module solver_control (
 
   always_comb begin
     if (descriptor_read) begin
-      coef_address = {1'b1, slot};
+      coef_address = COEFFICIENT_ADDRESS_BITS'({1'b1, slot});
     end else if (write_back) begin
-      coef_address = {1'b0, update[6:2]};
+      coef_address = COEFFICIENT_ADDRESS_BITS'(update[6:2]);
     end else begin
-      coef_address = {1'b0, next_update[6:2]};
+      coef_address = COEFFICIENT_ADDRESS_BITS'(next_update[6:2]);
     end
   end
 
@@ -242,7 +242,7 @@ module solver_control (
 
   // Window and update sequencer
   state_t state_next;
-  logic [4:0] slot_next;
+  logic [SLOT_BITS-1:0] slot_next;
   logic running_next;
   logic [3:0] step_next;
   logic [6:0] update_next;
@@ -309,7 +309,7 @@ module solver_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= Idle;
-      slot <= 5'd0;
+      slot <= '0;
       running <= 1'b0;
       step <= 4'd0;
       update <= 7'd0;
@@ -422,7 +422,7 @@ module solver_control (
   end
 
   // Item register
-  logic [4:0] item_slot;
+  logic [SLOT_BITS-1:0] item_slot;
   logic [37:0] item_payload;
   logic item_clk;
 
@@ -443,10 +443,10 @@ module solver_control (
       item_slot <= slot;
       item_payload <= descriptor;
     end else if (hit_load) begin
-      item_slot <= 5'd0;
+      item_slot <= '0;
       item_payload <= {15'd0, column, phase, coefficient};
     end else begin
-      item_slot <= 5'd0;
+      item_slot <= '0;
       item_payload <= 38'd0;
     end
   end
@@ -471,7 +471,8 @@ module solver_control (
     end
   end
 
-  assign item_data = {item_slot, 21'd0, item_payload};
+  // The slot sits in the top bits of the item, above a zero gap
+  assign item_data = {item_slot, {($bits(item_data) - SLOT_BITS - $bits(item_payload)){1'b0}}, item_payload};
 
   // Status
   logic window_busy;

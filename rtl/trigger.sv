@@ -21,21 +21,23 @@ module trigger (
   input  logic [3:0]         pretrigger,
   input  logic               clear_counters,
   output logic               wave_write,
-  output logic [4:0]         wave_write_slot,
+  output logic [unfolder_pkg::SLOT_BITS-1:0] wave_write_slot,
   output logic [5:0]         wave_write_index,
   output logic [15:0]        wave_write_data,
   output logic               desc_write_request,
-  output logic [4:0]         desc_write_slot,
+  output logic [unfolder_pkg::SLOT_BITS-1:0] desc_write_slot,
   output logic [63:0]        desc_write_data,
   input  logic               desc_write_grant,
   output logic               window_available,
-  output logic [4:0]         window_slot,
+  output logic [unfolder_pkg::SLOT_BITS-1:0] window_slot,
   input  logic               window_release,
   output logic               busy,
-  output logic [5:0]         stored_windows,
+  output logic [unfolder_pkg::SLOT_COUNT_BITS-1:0] stored_windows,
   output logic [15:0]        dropped_windows,
   output logic [7:0]         sets_stored
 );
+
+  import unfolder_pkg::*;
 
   localparam int DEPTH = 16;
 
@@ -66,7 +68,7 @@ module trigger (
   logic [31:0]       timestamp;
   logic [31:0]       timestamp_next;
   logic              queue_full;
-  logic [4:0]        allocate_slot;
+  logic [SLOT_BITS-1:0] allocate_slot;
   logic              opening;
   logic              dropping;
   logic              filling;
@@ -188,7 +190,7 @@ module trigger (
     if (!rst_n) begin
       filling <= 1'b0;
       wave_write <= 1'b0;
-      wave_write_slot <= 5'd0;
+      wave_write_slot <= '0;
       wave_write_index <= 6'd0;
       dropped_since <= 1'b0;
     end else begin

@@ -1,4 +1,11 @@
+// The 64-window build has a top cell name of its own for its views
+`ifdef UNFOLDER_W64
+/* verilator lint_off DECLFILENAME */
+module unfolder_chip_w64 (
+/* verilator lint_on DECLFILENAME */
+`else
 module unfolder_chip (
+`endif
   input  wire        clk,
   input  wire        rst_n,
   input  wire        adc_clk,

@@ -70,7 +70,7 @@ module unfolder_core (
   logic        baseline_settled;
   logic [11:0] mean_hg;
   logic [11:0] mean_lg;
-  logic [5:0]  stored_windows;
+  logic [unfolder_pkg::SLOT_COUNT_BITS-1:0] stored_windows;
   logic [15:0] dropped_windows;
   logic [7:0]  sets_stored;
   logic [2:0]  active_set;
@@ -104,15 +104,15 @@ module unfolder_core (
 
   // Baseline, stitcher and trigger
   logic        wave_write;
-  logic [4:0]  wave_write_slot;
+  logic [unfolder_pkg::SLOT_BITS-1:0] wave_write_slot;
   logic [5:0]  wave_write_index;
   logic [15:0] wave_write_data;
   logic        desc_write_request;
-  logic [4:0]  desc_write_slot;
+  logic [unfolder_pkg::SLOT_BITS-1:0] desc_write_slot;
   logic [63:0] desc_write_data;
   logic        desc_write_grant;
   logic        window_available;
-  logic [4:0]  window_slot;
+  logic [unfolder_pkg::SLOT_BITS-1:0] window_slot;
   logic        window_release;
 
   front_end u_front_end (
@@ -166,7 +166,7 @@ module unfolder_core (
 
   // Waveform store
   logic        wave_read_request;
-  logic [4:0]  wave_read_slot;
+  logic [unfolder_pkg::SLOT_BITS-1:0] wave_read_slot;
   logic [3:0]  wave_read_quad;
   logic        wave_read_grant;
   logic [63:0] wave_read_data;
@@ -190,7 +190,7 @@ module unfolder_core (
   // Coefficients and descriptors
   logic        coef_request;
   logic        coef_write;
-  logic [5:0]  coef_address;
+  logic [unfolder_pkg::COEFFICIENT_ADDRESS_BITS-1:0] coef_address;
   logic [63:0] coef_write_data;
   logic [63:0] coef_read_data;
   logic        coef_read_valid;
@@ -313,16 +313,16 @@ module unfolder_core (
 
   // Hit writer and output buffer
   logic        buffer_write_request;
-  logic [7:0]  buffer_write_address;
+  logic [unfolder_pkg::BUFFER_ADDRESS_BITS-1:0] buffer_write_address;
   logic [31:0] buffer_write_data;
   logic        buffer_write_grant;
   logic        buffer_read_request;
-  logic [7:0]  buffer_read_address;
+  logic [unfolder_pkg::BUFFER_ADDRESS_BITS-1:0] buffer_read_address;
   logic        buffer_read_grant;
   logic [31:0] buffer_read_data;
   logic        buffer_read_valid;
-  logic [8:0]  commit_pointer;
-  logic [8:0]  read_pointer;
+  logic [unfolder_pkg::BUFFER_POINTER_BITS-1:0] commit_pointer;
+  logic [unfolder_pkg::BUFFER_POINTER_BITS-1:0] read_pointer;
 
   hit_writer u_hit_writer (
     .clk(clk),

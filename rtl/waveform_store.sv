@@ -1,25 +1,27 @@
-// Four sample-interleaved banks of 32 windows. The trigger writes one bank at a
-// time and always wins. The solver reads the same word of all four banks and is
-// granted only in a cycle without a trigger write. A read of the banks takes two
-// cycles, and no access may start in its second, so a grant never follows
-// another in the next cycle, and a trigger write in the cycle after a grant
-// waits one cycle in a holding register.
+// Four sample-interleaved banks of all window slots. The trigger writes one
+// bank at a time and always wins. The solver reads the same word of all four
+// banks and is granted only in a cycle without a trigger write. A read of the
+// banks takes two cycles, and no access may start in its second, so a grant
+// never follows another in the next cycle, and a trigger write in the cycle
+// after a grant waits one cycle in a holding register.
 module waveform_store (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        write,
-  input  logic [4:0]  write_slot,
+  input  logic [unfolder_pkg::SLOT_BITS-1:0] write_slot,
   input  logic [5:0]  write_index,
   input  logic [15:0] write_data,
   input  logic        read_request,
-  input  logic [4:0]  read_slot,
+  input  logic [unfolder_pkg::SLOT_BITS-1:0] read_slot,
   input  logic [3:0]  read_quad,
   output logic        read_grant,
   output logic [63:0] read_data,
   output logic        read_valid
 );
 
-  logic [8:0] address;
+  import unfolder_pkg::*;
+
+  logic [WAVE_ADDRESS_BITS-1:0] address;
   logic [3:0] enable;
   logic [3:0] read_pending;
 
@@ -28,11 +30,11 @@ module waveform_store (
   // empty again before its next write.
   logic        hold_write;
   logic        held;
-  logic [4:0]  held_slot;
+  logic [SLOT_BITS-1:0] held_slot;
   logic [5:0]  held_index;
   logic [15:0] held_data;
   logic        bank_write;
-  logic [4:0]  bank_slot;
+  logic [SLOT_BITS-1:0] bank_slot;
   logic [5:0]  bank_index;
   logic [15:0] bank_data;
 
@@ -67,7 +69,15 @@ module waveform_store (
   end
 
   // Banks
-  sram_512x16 u_bank0 (
+  // The build picks the macro by module name only. A generate branch would put
+  // a scope in front of the instance names that the constraints and the
+  // released netlist use.
+`ifdef UNFOLDER_W64
+  sram_1024x16
+`else
+  sram_512x16
+`endif
+  u_bank0 (
     .clk(clk),
     .rst_n(rst_n),
     .enable(enable[0]),
@@ -77,7 +87,12 @@ module waveform_store (
     .read_data(read_data[15:0])
   );
 
-  sram_512x16 u_bank1 (
+`ifdef UNFOLDER_W64
+  sram_1024x16
+`else
+  sram_512x16
+`endif
+  u_bank1 (
     .clk(clk),
     .rst_n(rst_n),
     .enable(enable[1]),
@@ -87,7 +102,12 @@ module waveform_store (
     .read_data(read_data[31:16])
   );
 
-  sram_512x16 u_bank2 (
+`ifdef UNFOLDER_W64
+  sram_1024x16
+`else
+  sram_512x16
+`endif
+  u_bank2 (
     .clk(clk),
     .rst_n(rst_n),
     .enable(enable[2]),
@@ -97,7 +117,12 @@ module waveform_store (
     .read_data(read_data[47:32])
   );
 
-  sram_512x16 u_bank3 (
+`ifdef UNFOLDER_W64
+  sram_1024x16
+`else
+  sram_512x16
+`endif
+  u_bank3 (
     .clk(clk),
     .rst_n(rst_n),
     .enable(enable[3]),

@@ -1,4 +1,4 @@
-// Circular queue of the 32 waveform slots. A slot is allocated when a window's
+// Circular queue of the waveform slots. A slot is allocated when a window's
 // first sample is written, counts as stored once its descriptor is written, and
 // is freed when the solver releases the oldest stored window. The kernel set of
 // every allocated slot is kept for the sets-in-use status.
@@ -8,51 +8,53 @@ module window_queue (
   input  logic       scan_en,
   input  logic       allocate,
   input  logic [2:0] allocate_set,
-  output logic [4:0] allocate_slot,
+  output logic [unfolder_pkg::SLOT_BITS-1:0] allocate_slot,
   output logic       full,
   input  logic       store,
   input  logic       release_oldest,
   input  logic [2:0] set_select,
   output logic       window_available,
-  output logic [4:0] window_slot,
-  output logic [5:0] stored_windows,
+  output logic [unfolder_pkg::SLOT_BITS-1:0] window_slot,
+  output logic [unfolder_pkg::SLOT_COUNT_BITS-1:0] stored_windows,
   output logic [7:0] sets_stored
 );
 
-  logic [5:0]  allocated;
-  logic [31:0] occupied;
-  logic [31:0][2:0] slot_set;
+  import unfolder_pkg::*;
+
+  logic [SLOT_COUNT_BITS-1:0] allocated;
+  logic [SLOTS-1:0] occupied;
+  logic [SLOTS-1:0][2:0] slot_set;
 
   // Counts and pointers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      allocated <= 6'd0;
-      stored_windows <= 6'd0;
-      allocate_slot <= 5'd0;
-      window_slot <= 5'd0;
+      allocated <= '0;
+      stored_windows <= '0;
+      allocate_slot <= '0;
+      window_slot <= '0;
     end else begin
       if (allocate && !release_oldest) begin
-        allocated <= allocated + 6'd1;
+        allocated <= allocated + SLOT_COUNT_BITS'(1);
       end else if (release_oldest && !allocate) begin
-        allocated <= allocated - 6'd1;
+        allocated <= allocated - SLOT_COUNT_BITS'(1);
       end
       if (store && !release_oldest) begin
-        stored_windows <= stored_windows + 6'd1;
+        stored_windows <= stored_windows + SLOT_COUNT_BITS'(1);
       end else if (release_oldest && !store) begin
-        stored_windows <= stored_windows - 6'd1;
+        stored_windows <= stored_windows - SLOT_COUNT_BITS'(1);
       end
       if (allocate) begin
-        allocate_slot <= allocate_slot + 5'd1;
+        allocate_slot <= allocate_slot + SLOT_BITS'(1);
       end
       if (release_oldest) begin
-        window_slot <= window_slot + 5'd1;
+        window_slot <= window_slot + SLOT_BITS'(1);
       end
     end
   end
 
-  // The count never passes 32, so its top bit alone means full.
-  assign full = allocated[5];
-  assign window_available = stored_windows != 6'd0;
+  // The count never passes SLOTS, so its top bit alone means full.
+  assign full = allocated[SLOT_BITS];
+  assign window_available = stored_windows != '0;
 
   // Sets of the allocated slots. Their clock runs only in a cycle that
   // allocates or releases a slot, since no other cycle changes them, and
@@ -60,8 +62,8 @@ module window_queue (
   // falling edge still clears them at a clock edge, as it does every other
   // register with a reset.
   logic        slot_clk;
-  logic [31:0] occupied_next;
-  logic [31:0][2:0] slot_set_next;
+  logic [SLOTS-1:0] occupied_next;
+  logic [SLOTS-1:0][2:0] slot_set_next;
 
   clock_gate u_slot_gate (
     .clk(clk),
@@ -84,7 +86,7 @@ module window_queue (
 
   always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
-      occupied <= 32'd0;
+      occupied <= '0;
     end else begin
       occupied <= occupied_next;
     end
@@ -97,7 +99,7 @@ module window_queue (
   always_comb begin
     for (int set = 0; set < 8; set++) begin
       sets_stored[set] = set_select == 3'(set);
-      for (int slot = 0; slot < 32; slot++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
         sets_stored[set] = sets_stored[set] | (occupied[slot] & (slot_set[slot] == 3'(set)));
       end
     end
