@@ -10,7 +10,11 @@ UNIT_THREADS ?= 4
 UNIT_CPUS = $(shell python3 -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[:$(UNIT_THREADS)])))')
 UNIT_SIMULATE = taskset -c $(UNIT_CPUS) tools/simulate.sh
 UNIT_TESTS = async_fifo sram_port window_queue solver_lane test_mode level_stretcher link_framer hit_writer \
-             solver_control waveform_store
+             solver_control waveform_store coefficient_store output_buffer
+
+# These also run in the 64-window build, as <test>_w64 with UNFOLDER_W64 defined
+UNIT_TESTS_W64 = waveform_store coefficient_store output_buffer
+UNIT_RUNS = $(UNIT_TESTS) $(addsuffix _w64,$(UNIT_TESTS_W64))
 
 .PHONY: unit-tests unit-tests-bad
 
@@ -21,17 +25,18 @@ unit-tests:
 	@test -n "$(PDK_ROOT)" || { echo "unit-tests: cannot run: PDK_ROOT is not set"; exit 1; }
 	@test -n "$(UNIT_CPUS)" || { echo "unit-tests: cannot run: no CPU list"; exit 1; }
 	@mkdir -p $(UNIT_BUILD); passed=0; failed=0; \
-	for test in $(UNIT_TESTS); do \
-	  sed 's|\$$PDK_ROOT|$(PDK_ROOT)|g' tests/unit/$$test.f > $(UNIT_BUILD)/$$test.f; \
+	for run in $(UNIT_RUNS); do \
+	  test=$${run%_w64}; \
+	  { test $$run = $$test || echo "-DUNFOLDER_W64"; sed 's|\$$PDK_ROOT|$(PDK_ROOT)|g' tests/unit/$$test.f; } > $(UNIT_BUILD)/$$run.f; \
 	  start=$$(date +%s%N); \
-	  $(UNIT_SIMULATE) $(UNIT_BUILD)/$$test.f $${test}_tb $(UNIT_BUILD)/$$test.log $(UNIT_TIMEOUT); status=$$?; \
+	  $(UNIT_SIMULATE) $(UNIT_BUILD)/$$run.f $${test}_tb $(UNIT_BUILD)/$$run.log $(UNIT_TIMEOUT); status=$$?; \
 	  seconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  seconds=$$(printf '%d.%03d' $$((seconds / 1000)) $$((seconds % 1000))); \
-	  if [ $$status -eq 0 ] && grep -qx "$$test: PASS" $(UNIT_BUILD)/$$test.log; then \
-	    passed=$$((passed + 1)); printf '%-18s%-6s%8s s  %s\n' $$test pass $$seconds "$$(grep -m1 "^$$test: [0-9]" $(UNIT_BUILD)/$$test.log)"; \
+	  if [ $$status -eq 0 ] && grep -qx "$$test: PASS" $(UNIT_BUILD)/$$run.log; then \
+	    passed=$$((passed + 1)); printf '%-22s%-6s%8s s  %s\n' $$run pass $$seconds "$$(grep -m1 "^$$test: [0-9]" $(UNIT_BUILD)/$$run.log)"; \
 	  else \
-	    failed=$$((failed + 1)); printf '%-18s%-6s%8s s  exit status %d, see %s\n' $$test FAIL $$seconds $$status $(UNIT_BUILD)/$$test.log; \
-	    grep -m5 "ERROR\|rror:" $(UNIT_BUILD)/$$test.log; \
+	    failed=$$((failed + 1)); printf '%-22s%-6s%8s s  exit status %d, see %s\n' $$run FAIL $$seconds $$status $(UNIT_BUILD)/$$run.log; \
+	    grep -m5 "ERROR\|rror:" $(UNIT_BUILD)/$$run.log; \
 	  fi; \
 	done; \
 	echo "unit-tests: $$passed passed, $$failed failed"; \
@@ -39,14 +44,18 @@ unit-tests:
 
 # The FIFO test on a copy of the FIFO whose entries are all clocked on every
 # push. The test must fail on a word read back wrong, not for another reason.
-# The waveform store's faults below run first.
+# The faults of the memories below run first.
 UNIT_BAD = $(UNIT_BUILD)/bad
 WAVEFORM_FAULTS = early-load back-to-back early-valid held-write
+UNIT_FAULTS = $(addprefix waveform-fault-,$(WAVEFORM_FAULTS) $(addsuffix -w64,$(WAVEFORM_FAULTS)) released-bank-w64) \
+              $(addprefix coefficient-fault-,descriptor-on-coefficients descriptor-on-coefficients-w64 \
+                grant-beside-solver descriptor-at-32-w64 released-macro-w64) \
+              $(addprefix buffer-fault-,full-late full-late-w64 full-at-256-w64 read-wrap-at-256-w64)
 EARLY_LOAD_EDIT = s/assign read_done = read_wait;/assign read_done = read_q;/
 BACK_TO_BACK_EDIT = s/read_request & ~write & ~held & ~read_pending\[0\];/read_request \& ~write \& ~held;/
 HELD_WRITE_EDIT = s/assign bank_write = held | (write & ~read_pending\[0\]);/assign bank_write = write;/
 
-unit-tests-bad: $(addprefix waveform-fault-,$(WAVEFORM_FAULTS))
+unit-tests-bad: $(UNIT_FAULTS)
 	@mkdir -p $(UNIT_BAD)
 	@sed 's/\.enable(push && write_pointer\[2:0\] == 3'"'"'(entry)),/.enable(push),/' rtl/async_fifo.sv > $(UNIT_BAD)/async_fifo.sv; \
 	changed=$$(diff rtl/async_fifo.sv $(UNIT_BAD)/async_fifo.sv | grep -c '^>'); \
@@ -65,49 +74,107 @@ unit-tests-bad: $(addprefix waveform-fault-,$(WAVEFORM_FAULTS))
 	  exit 1; \
 	fi
 
-# Waveform store faults, each a one-line edit of a copy of one RTL file, and
-# the check that must report it. The early load is seen by the register check
-# alone, because the macro model's output is already settled one edge early.
-# Without the held write, a write in the cycle after a grant reaches its
-# macro at the edge after the read edge.
+# Memory faults, each a one-line edit of a copy of one RTL file, and the
+# check that must report it. A name ending in -w64 runs in the 64-window
+# build. The early load is seen by the register check alone, because the
+# macro model's output is already settled one edge early. Without the held
+# write, a write in the cycle after a grant reaches its macro at the edge
+# after the read edge. The edits reach sed through the environment, since
+# some hold quotes.
+export FAULT_EDIT
+%-w64: FAULT_DEFINE = -DUNFOLDER_W64
+%-w64: FAULT_RUN = $(FAULT_BENCH)_w64
+%-w64: FORMAL_TASK = prove_w64
+FAULT_RUN = $(FAULT_BENCH)
+FORMAL_TASK = prove
 
-waveform-fault-early-load: FAULT_FILE = sram_port.sv
-waveform-fault-early-load: FAULT_EDIT = $(EARLY_LOAD_EDIT)
-waveform-fault-early-load: FAULT_NAME = the read-data register loading at the first edge after the read
-waveform-fault-early-load: FAULT_CAUGHT = read-data register loaded at an edge that is not the second after a read
+waveform-fault-early-load waveform-fault-early-load-w64: FAULT_FILE = sram_port.sv
+waveform-fault-early-load waveform-fault-early-load-w64: FAULT_EDIT = $(EARLY_LOAD_EDIT)
+waveform-fault-early-load waveform-fault-early-load-w64: FAULT_NAME = the read-data register loading at the first edge after the read
+waveform-fault-early-load waveform-fault-early-load-w64: FAULT_CAUGHT = read-data register loaded at an edge that is not the second after a read
 
-waveform-fault-back-to-back: FAULT_FILE = waveform_store.sv
-waveform-fault-back-to-back: FAULT_EDIT = $(BACK_TO_BACK_EDIT)
-waveform-fault-back-to-back: FAULT_NAME = grants in consecutive cycles
-waveform-fault-back-to-back: FAULT_CAUGHT = macro accessed at the edge after its read
+waveform-fault-back-to-back waveform-fault-back-to-back-w64: FAULT_FILE = waveform_store.sv
+waveform-fault-back-to-back waveform-fault-back-to-back-w64: FAULT_EDIT = $(BACK_TO_BACK_EDIT)
+waveform-fault-back-to-back waveform-fault-back-to-back-w64: FAULT_NAME = grants in consecutive cycles
+waveform-fault-back-to-back waveform-fault-back-to-back-w64: FAULT_CAUGHT = macro accessed at the edge after its read
 
-waveform-fault-early-valid: FAULT_FILE = waveform_store.sv
-waveform-fault-early-valid: FAULT_EDIT = s/assign read_valid = read_pending\[3\];/assign read_valid = read_pending[2];/
-waveform-fault-early-valid: FAULT_NAME = read_valid three cycles after the grant
-waveform-fault-early-valid: FAULT_CAUGHT = no grant 4 cycles ago
+waveform-fault-early-valid waveform-fault-early-valid-w64: FAULT_FILE = waveform_store.sv
+waveform-fault-early-valid waveform-fault-early-valid-w64: FAULT_EDIT = s/assign read_valid = read_pending\[3\];/assign read_valid = read_pending[2];/
+waveform-fault-early-valid waveform-fault-early-valid-w64: FAULT_NAME = read_valid three cycles after the grant
+waveform-fault-early-valid waveform-fault-early-valid-w64: FAULT_CAUGHT = no grant 4 cycles ago
 
-waveform-fault-held-write: FAULT_FILE = waveform_store.sv
-waveform-fault-held-write: FAULT_EDIT = $(HELD_WRITE_EDIT)
-waveform-fault-held-write: FAULT_NAME = a write in the cycle after a grant sent straight to its bank
-waveform-fault-held-write: FAULT_CAUGHT = macro accessed at the edge after its read
+waveform-fault-held-write waveform-fault-held-write-w64: FAULT_FILE = waveform_store.sv
+waveform-fault-held-write waveform-fault-held-write-w64: FAULT_EDIT = $(HELD_WRITE_EDIT)
+waveform-fault-held-write waveform-fault-held-write-w64: FAULT_NAME = a write in the cycle after a grant sent straight to its bank
+waveform-fault-held-write waveform-fault-held-write-w64: FAULT_CAUGHT = macro accessed at the edge after its read
 
-.PHONY: $(addprefix waveform-fault-,$(WAVEFORM_FAULTS))
+# Bank 0 alone on the released 512-word macro, which drops the slot's top bit
+waveform-fault-released-bank-w64: FAULT_FILE = waveform_store.sv
+waveform-fault-released-bank-w64: FAULT_EDIT = 0,/^  sram_1024x16$$/s//  sram_512x16/
+waveform-fault-released-bank-w64: FAULT_NAME = bank 0 on the 512x16 macro
+waveform-fault-released-bank-w64: FAULT_CAUGHT = write did not reach its bank at its edge (bank 0
 
-$(addprefix waveform-fault-,$(WAVEFORM_FAULTS)):
+coefficient-fault-descriptor-on-coefficients coefficient-fault-descriptor-on-coefficients-w64: FAULT_FILE = coefficient_store.sv
+coefficient-fault-descriptor-on-coefficients coefficient-fault-descriptor-on-coefficients-w64: FAULT_EDIT = s/COEFFICIENT_ADDRESS_BITS'({1'b1, desc_write_slot})/COEFFICIENT_ADDRESS_BITS'({1'b0, desc_write_slot})/
+coefficient-fault-descriptor-on-coefficients coefficient-fault-descriptor-on-coefficients-w64: FAULT_NAME = descriptors at word slot
+coefficient-fault-descriptor-on-coefficients: FAULT_CAUGHT = descriptor of slot 0 written at word 0, word 32 expected
+coefficient-fault-descriptor-on-coefficients-w64: FAULT_CAUGHT = descriptor of slot 0 written at word 0, word 64 expected
+
+coefficient-fault-grant-beside-solver: FAULT_FILE = coefficient_store.sv
+coefficient-fault-grant-beside-solver: FAULT_EDIT = s/assign desc_write_grant = desc_write_request && !solver_request;/assign desc_write_grant = desc_write_request;/
+coefficient-fault-grant-beside-solver: FAULT_NAME = descriptor writes granted beside a solver access
+coefficient-fault-grant-beside-solver: FAULT_CAUGHT = desc_write_grant 1 with descriptor request 1 and solver request 1
+
+coefficient-fault-descriptor-at-32-w64: FAULT_FILE = coefficient_store.sv
+coefficient-fault-descriptor-at-32-w64: FAULT_EDIT = s/COEFFICIENT_ADDRESS_BITS'({1'b1, desc_write_slot})/COEFFICIENT_ADDRESS_BITS'(32 + desc_write_slot)/
+coefficient-fault-descriptor-at-32-w64: FAULT_NAME = descriptors at word 32 + slot
+coefficient-fault-descriptor-at-32-w64: FAULT_CAUGHT = descriptor of slot 0 written at word 32, word 64 expected
+
+# The released 64x64 macro, on which word 64 + slot wraps onto the coefficients
+coefficient-fault-released-macro-w64: FAULT_FILE = coefficient_store.sv
+coefficient-fault-released-macro-w64: FAULT_EDIT = s/^  sram_256x64$$/  sram_64x64/
+coefficient-fault-released-macro-w64: FAULT_NAME = the 64x64 macro
+coefficient-fault-released-macro-w64: FAULT_CAUGHT = descriptor of slot 0 written at word 0, word 64 expected
+
+buffer-fault-full-late buffer-fault-full-late-w64: FAULT_FILE = hit_writer.sv
+buffer-fault-full-late buffer-fault-full-late-w64: FAULT_EDIT = s/read_pointer < BUFFER_POINTER_BITS'(BUFFER_WORDS);/read_pointer <= BUFFER_POINTER_BITS'(BUFFER_WORDS);/
+buffer-fault-full-late buffer-fault-full-late-w64: FAULT_NAME = the buffer full one word late
+buffer-fault-full-late: FAULT_CAUGHT = item_ready 1 for a hit item with 256 words pending, 0 expected
+buffer-fault-full-late-w64: FAULT_CAUGHT = item_ready 1 for a hit item with 512 words pending, 0 expected
+
+buffer-fault-full-at-256-w64: FAULT_FILE = hit_writer.sv
+buffer-fault-full-at-256-w64: FAULT_EDIT = s/read_pointer < BUFFER_POINTER_BITS'(BUFFER_WORDS);/read_pointer < BUFFER_POINTER_BITS'(256);/
+buffer-fault-full-at-256-w64: FAULT_NAME = the buffer full at 256 words
+buffer-fault-full-at-256-w64: FAULT_CAUGHT = item_ready 0 for a hit item with 256 words pending, 1 expected
+
+buffer-fault-read-wrap-at-256-w64: FAULT_FILE = link_framer.sv
+buffer-fault-read-wrap-at-256-w64: FAULT_EDIT = s/assign buffer_read_address = read_pointer\[BUFFER_ADDRESS_BITS-1:0\];/assign buffer_read_address = read_pointer[7:0];/
+buffer-fault-read-wrap-at-256-w64: FAULT_NAME = the framer's read address wrapping at 256
+buffer-fault-read-wrap-at-256-w64: FAULT_CAUGHT = framer reads address 0 for word 256 of the stream, address 256 expected
+
+$(addprefix waveform-fault-,$(WAVEFORM_FAULTS) $(addsuffix -w64,$(WAVEFORM_FAULTS)) released-bank-w64): FAULT_BENCH = waveform_store
+$(filter coefficient-fault-%,$(UNIT_FAULTS)): FAULT_BENCH = coefficient_store
+$(filter buffer-fault-%,$(UNIT_FAULTS)): FAULT_BENCH = output_buffer
+
+.PHONY: $(UNIT_FAULTS)
+
+$(UNIT_FAULTS):
 	@test -n "$(PDK_ROOT)" || { echo "unit-tests-bad: cannot run: PDK_ROOT is not set"; exit 1; }
-	@fault=$(UNIT_BAD)/$(@:waveform-fault-%=%); mkdir -p $$fault; \
-	sed '$(FAULT_EDIT)' rtl/$(FAULT_FILE) > $$fault/$(FAULT_FILE); \
+	@fault=$(UNIT_BAD)/$@; mkdir -p $$fault; \
+	sed "$$FAULT_EDIT" rtl/$(FAULT_FILE) > $$fault/$(FAULT_FILE); \
 	changed=$$(diff rtl/$(FAULT_FILE) $$fault/$(FAULT_FILE) | grep -c '^>'); \
 	test "$$changed" -eq 1 || { echo "unit-tests-bad: $(FAULT_NAME) could not be planted ($$changed lines changed): FAIL"; exit 1; }; \
-	sed -e "s|^rtl/$(FAULT_FILE)$$|$$fault/$(FAULT_FILE)|" -e 's|\$$PDK_ROOT|$(PDK_ROOT)|g' tests/unit/waveform_store.f > $$fault/waveform_store.f; \
-	grep -qx "$$fault/$(FAULT_FILE)" $$fault/waveform_store.f || { echo "unit-tests-bad: file list names no patched $(FAULT_FILE): FAIL"; exit 1; }; \
-	$(UNIT_SIMULATE) $$fault/waveform_store.f waveform_store_tb $$fault/waveform_store.log $(UNIT_TIMEOUT); status=$$?; \
-	if [ $$status -eq 1 ] && grep -qF "$(FAULT_CAUGHT)" $$fault/waveform_store.log \
-	    && grep -q "waveform_store: FAIL" $$fault/waveform_store.log; then \
-	  echo "unit-tests-bad: waveform_store with $(FAULT_NAME) failed as it must:"; \
-	  grep -m1 -F "$(FAULT_CAUGHT)" $$fault/waveform_store.log; grep -m1 "waveform_store: FAIL" $$fault/waveform_store.log; \
+	{ test -z "$(FAULT_DEFINE)" || echo "$(FAULT_DEFINE)"; \
+	  sed -e "s|^rtl/$(FAULT_FILE)$$|$$fault/$(FAULT_FILE)|" -e 's|\$$PDK_ROOT|$(PDK_ROOT)|g' tests/unit/$(FAULT_BENCH).f; } \
+	  > $$fault/$(FAULT_BENCH).f; \
+	grep -qx "$$fault/$(FAULT_FILE)" $$fault/$(FAULT_BENCH).f || { echo "unit-tests-bad: file list names no patched $(FAULT_FILE): FAIL"; exit 1; }; \
+	$(UNIT_SIMULATE) $$fault/$(FAULT_BENCH).f $(FAULT_BENCH)_tb $$fault/$(FAULT_BENCH).log $(UNIT_TIMEOUT); status=$$?; \
+	if [ $$status -eq 1 ] && grep -qF "$(FAULT_CAUGHT)" $$fault/$(FAULT_BENCH).log \
+	    && grep -q "$(FAULT_BENCH): FAIL" $$fault/$(FAULT_BENCH).log; then \
+	  echo "unit-tests-bad: $(FAULT_RUN) with $(FAULT_NAME) failed as it must:"; \
+	  grep -m1 -F "$(FAULT_CAUGHT)" $$fault/$(FAULT_BENCH).log; grep -m1 "$(FAULT_BENCH): FAIL" $$fault/$(FAULT_BENCH).log; \
 	else \
-	  echo "unit-tests-bad: waveform_store with $(FAULT_NAME) was not caught (exit status $$status), see $$fault/waveform_store.log: FAIL"; \
+	  echo "unit-tests-bad: $(FAULT_RUN) with $(FAULT_NAME) was not caught (exit status $$status), see $$fault/$(FAULT_BENCH).log: FAIL"; \
 	  exit 1; \
 	fi
 
@@ -119,59 +186,68 @@ FORMAL_TIMEOUT ?= 600
 
 .PHONY: formal-tests formal-tests-bad
 
+# Each build's proof and covers run as two tasks of one file, the 64-window
+# build's with the suffix _w64.
 formal-tests:
-	@mkdir -p $(FORMAL_BUILD)
-	@timeout $(FORMAL_TIMEOUT) sby -f tests/formal/waveform_store.sby --prefix $(FORMAL_BUILD)/waveform_store \
-	  > $(FORMAL_BUILD)/waveform_store.log 2>&1; status=$$?; \
-	if [ $$status -eq 0 ] && [ -f $(FORMAL_BUILD)/waveform_store_prove/PASS ] && [ -f $(FORMAL_BUILD)/waveform_store_cover/PASS ]; then \
-	  covers=$$(grep -c "reached cover statement" $(FORMAL_BUILD)/waveform_store_cover/PASS); \
-	  echo "formal-tests: waveform_store proven by k-induction, $$covers covers reached: pass"; \
-	else \
-	  grep -h "DONE\|failed assertion\|unreached\|ERROR" $(FORMAL_BUILD)/waveform_store.log | head -20; \
-	  echo "formal-tests: waveform_store not proven (exit status $$status), see $(FORMAL_BUILD)/waveform_store.log: FAIL"; \
-	  exit 1; \
-	fi
+	@mkdir -p $(FORMAL_BUILD); failed=0; \
+	for run in waveform_store waveform_store_w64; do \
+	  suffix=$${run#waveform_store}; \
+	  timeout $(FORMAL_TIMEOUT) sby -f tests/formal/waveform_store.sby --prefix $(FORMAL_BUILD)/waveform_store \
+	    prove$$suffix cover$$suffix > $(FORMAL_BUILD)/$$run.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && [ -f $(FORMAL_BUILD)/waveform_store_prove$$suffix/PASS ] \
+	      && [ -f $(FORMAL_BUILD)/waveform_store_cover$$suffix/PASS ]; then \
+	    covers=$$(grep -c "reached cover statement" $(FORMAL_BUILD)/waveform_store_cover$$suffix/PASS); \
+	    echo "formal-tests: $$run proven by k-induction, $$covers covers reached: pass"; \
+	  else \
+	    failed=1; \
+	    grep -h "DONE\|failed assertion\|unreached\|ERROR" $(FORMAL_BUILD)/$$run.log | head -20; \
+	    echo "formal-tests: $$run not proven (exit status $$status), see $(FORMAL_BUILD)/$$run.log: FAIL"; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
 
-# The same proof on faults of the unit tests above must fail on the named
-# assertion of the proof, not on an assertion of the RTL.
-FORMAL_FAULTS = early-load back-to-back held-write
+# The same proof on faults of the unit tests above, in both builds, must fail
+# on the named assertion of the proof, not on an assertion of the RTL.
+FORMAL_FAULTS = $(addprefix formal-fault-,early-load back-to-back held-write early-load-w64 back-to-back-w64 held-write-w64)
 
-formal-fault-early-load: FAULT_FILE = sram_port.sv
-formal-fault-early-load: FAULT_EDIT = $(EARLY_LOAD_EDIT)
-formal-fault-early-load: FAULT_NAME = the read-data register loading at the first edge after the read
-formal-fault-early-load: FAULT_ASSERTION = load_only_after_read
+formal-fault-early-load formal-fault-early-load-w64: FAULT_FILE = sram_port.sv
+formal-fault-early-load formal-fault-early-load-w64: FAULT_EDIT = $(EARLY_LOAD_EDIT)
+formal-fault-early-load formal-fault-early-load-w64: FAULT_NAME = the read-data register loading at the first edge after the read
+formal-fault-early-load formal-fault-early-load-w64: FAULT_ASSERTION = load_only_after_read
 
-formal-fault-back-to-back: FAULT_FILE = waveform_store.sv
-formal-fault-back-to-back: FAULT_EDIT = $(BACK_TO_BACK_EDIT)
-formal-fault-back-to-back: FAULT_NAME = grants in consecutive cycles
-formal-fault-back-to-back: FAULT_ASSERTION = access_after_read
+formal-fault-back-to-back formal-fault-back-to-back-w64: FAULT_FILE = waveform_store.sv
+formal-fault-back-to-back formal-fault-back-to-back-w64: FAULT_EDIT = $(BACK_TO_BACK_EDIT)
+formal-fault-back-to-back formal-fault-back-to-back-w64: FAULT_NAME = grants in consecutive cycles
+formal-fault-back-to-back formal-fault-back-to-back-w64: FAULT_ASSERTION = access_after_read
 
-formal-fault-held-write: FAULT_FILE = waveform_store.sv
-formal-fault-held-write: FAULT_EDIT = $(HELD_WRITE_EDIT)
-formal-fault-held-write: FAULT_NAME = a write in the cycle after a grant sent straight to its bank
-formal-fault-held-write: FAULT_ASSERTION = access_after_read
+formal-fault-held-write formal-fault-held-write-w64: FAULT_FILE = waveform_store.sv
+formal-fault-held-write formal-fault-held-write-w64: FAULT_EDIT = $(HELD_WRITE_EDIT)
+formal-fault-held-write formal-fault-held-write-w64: FAULT_NAME = a write in the cycle after a grant sent straight to its bank
+formal-fault-held-write formal-fault-held-write-w64: FAULT_ASSERTION = access_after_read
 
-.PHONY: $(addprefix formal-fault-,$(FORMAL_FAULTS))
+$(FORMAL_FAULTS): FAULT_BENCH = waveform_store
 
-formal-tests-bad: $(addprefix formal-fault-,$(FORMAL_FAULTS))
+.PHONY: $(FORMAL_FAULTS)
+
+formal-tests-bad: $(FORMAL_FAULTS)
 	@echo "formal-tests-bad: pass"
 
-$(addprefix formal-fault-,$(FORMAL_FAULTS)):
+$(FORMAL_FAULTS):
 	@fault=$(FORMAL_BUILD)/bad/$(@:formal-fault-%=%); mkdir -p $$fault; \
-	sed '$(FAULT_EDIT)' rtl/$(FAULT_FILE) > $$fault/$(FAULT_FILE); \
+	sed "$$FAULT_EDIT" rtl/$(FAULT_FILE) > $$fault/$(FAULT_FILE); \
 	changed=$$(diff rtl/$(FAULT_FILE) $$fault/$(FAULT_FILE) | grep -c '^>'); \
 	test "$$changed" -eq 1 || { echo "formal-tests-bad: $(FAULT_NAME) could not be planted ($$changed lines changed): FAIL"; exit 1; }; \
 	sed "s|^rtl/$(FAULT_FILE)$$|$$fault/$(FAULT_FILE)|" tests/formal/waveform_store.sby > $$fault/waveform_store.sby; \
 	grep -qx "$$fault/$(FAULT_FILE)" $$fault/waveform_store.sby || { echo "formal-tests-bad: proof names no patched $(FAULT_FILE): FAIL"; exit 1; }; \
 	line=$$(grep -n "$(FAULT_ASSERTION): assert" tests/formal/waveform_store_formal.sv | cut -d: -f1); \
 	test -n "$$line" || { echo "formal-tests-bad: the proof has no assertion $(FAULT_ASSERTION): FAIL"; exit 1; }; \
-	timeout $(FORMAL_TIMEOUT) sby -f $$fault/waveform_store.sby prove --prefix $$fault/waveform_store > $$fault/waveform_store.log 2>&1; status=$$?; \
+	timeout $(FORMAL_TIMEOUT) sby -f $$fault/waveform_store.sby $(FORMAL_TASK) --prefix $$fault/waveform_store > $$fault/waveform_store.log 2>&1; status=$$?; \
 	if [ $$status -eq 2 ] && grep -q "DONE (FAIL" $$fault/waveform_store.log \
 	    && grep -q "failed assertion .* at waveform_store_formal.sv:$$line\." $$fault/waveform_store.log; then \
-	  echo "formal-tests-bad: waveform_store with $(FAULT_NAME) failed as it must, on $(FAULT_ASSERTION):"; \
-	  grep -m1 "failed assertion .* at waveform_store_formal.sv:$$line\." $$fault/waveform_store.log | sed 's/^SBY [0-9:]* //'; \
+	  echo "formal-tests-bad: $(FAULT_RUN) with $(FAULT_NAME) failed as it must, on $(FAULT_ASSERTION):"; \
+	  grep -m1 "failed assertion .* at waveform_store_formal.sv:$$line\." $$fault/waveform_store.log | sed 's/^SBY *[0-9:]* //'; \
 	else \
-	  echo "formal-tests-bad: waveform_store with $(FAULT_NAME) was not caught by $(FAULT_ASSERTION) (exit status $$status), see $$fault/waveform_store.log: FAIL"; \
+	  echo "formal-tests-bad: $(FAULT_RUN) with $(FAULT_NAME) was not caught by $(FAULT_ASSERTION) (exit status $$status), see $$fault/waveform_store.log: FAIL"; \
 	  grep -h "failed assertion" $$fault/waveform_store.log | head -5; \
 	  exit 1; \
 	fi

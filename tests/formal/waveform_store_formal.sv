@@ -3,11 +3,11 @@ module waveform_store_formal (
   input logic        clk,
   input logic        rst_n,
   input logic        write,
-  input logic [4:0]  write_slot,
+  input logic [unfolder_pkg::SLOT_BITS-1:0] write_slot,
   input logic [5:0]  write_index,
   input logic [15:0] write_data,
   input logic        read_request,
-  input logic [4:0]  read_slot,
+  input logic [unfolder_pkg::SLOT_BITS-1:0] read_slot,
   input logic [3:0]  read_quad
 );
 

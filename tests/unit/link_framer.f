@@ -1,3 +1,4 @@
+rtl/unfolder_pkg.sv
 rtl/synchronizer.sv
 rtl/crc16.sv
 rtl/link_framer.sv

@@ -1,7 +1,10 @@
 -DFUNCTIONAL
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x16_c2_bm_bist.v
+rtl/unfolder_pkg.sv
 rtl/sram_port.sv
 rtl/sram_512x16.sv
+rtl/sram_1024x16.sv
 rtl/waveform_store.sv
 tests/unit/waveform_store_tb.sv

@@ -2,17 +2,22 @@
 `timescale 1ns / 1ps
 module waveform_store_tb;
 
+  import unfolder_pkg::SLOTS;
+
   localparam realtime HALF = 3.125ns;
   localparam int CYCLES = 30000;
+  localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam int ADDRESS_BITS = SLOT_BITS + 4;
+  localparam int BANK_WORDS = 16 * SLOTS;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic        write = 1'b0;
-  logic [4:0]  write_slot = '0;
+  logic [SLOT_BITS-1:0] write_slot = '0;
   logic [5:0]  write_index = '0;
   logic [15:0] write_data = '0;
   logic        read_request = 1'b0;
-  logic [4:0]  read_slot = '0;
+  logic [SLOT_BITS-1:0] read_slot = '0;
   logic [3:0]  read_quad = '0;
   logic        read_grant;
   logic [63:0] read_data;
@@ -68,7 +73,7 @@ module waveform_store_tb;
     dut.u_bank1.u_sram.A_WEN,
     dut.u_bank0.u_sram.A_WEN
   };
-  wire [8:0]  macro_address[4];
+  wire [ADDRESS_BITS-1:0] macro_address[4];
   wire [15:0] macro_write_data[4];
   wire [15:0] macro_data[4];
   wire [15:0] register_data[4];
@@ -113,12 +118,12 @@ module waveform_store_tb;
   // Model of the four banks. A read returns the words as they were at the
   // grant. A write reaches its macro at the next edge, or one edge later if
   // it came in the cycle after a grant (a held write).
-  logic [15:0] memory[4][512];
-  bit          known[4][512];
+  logic [15:0] memory[4][BANK_WORDS];
+  bit          known[4][BANK_WORDS];
 
   typedef struct {
     bit          valid;
-    logic [8:0]  address;
+    logic [ADDRESS_BITS-1:0] address;
     logic [15:0] word[4];
     bit          word_known[4];
   } read_t;
@@ -126,7 +131,7 @@ module waveform_store_tb;
   typedef struct {
     bit          valid;
     bit          held;
-    logic [8:0]  address;
+    logic [ADDRESS_BITS-1:0] address;
     logic [15:0] data;
   } bank_write_t;
 
@@ -136,7 +141,7 @@ module waveform_store_tb;
   bit          started = 1'b0;
   bit          granted = 1'b0;
   bit          holding = 1'b0;
-  logic [8:0]  granted_address;
+  logic [ADDRESS_BITS-1:0] granted_address;
 
   int grants = 0;
   int writes = 0;
@@ -157,6 +162,10 @@ module waveform_store_tb;
   int resets_in_read = 0;
   int resets_with_held = 0;
   int lost_writes = 0;
+  int upper_writes = 0;
+  int upper_grants = 0;
+  int last_slot_writes = 0;
+  int last_slot_grants = 0;
 
   function automatic bit read_in_flight();
     return granted || pipe[0].valid || pipe[1].valid || pipe[2].valid || pipe[3].valid;
@@ -257,6 +266,8 @@ module waveform_store_tb;
         bank_write_t entry;
         logic [1:0] bank;
         writes++;
+        if (write_slot >= SLOTS / 2) upper_writes++;
+        if (write_slot == SLOTS - 1) last_slot_writes++;
         bank = write_index[1:0];
         entry.valid = 1'b1;
         entry.held = granted;
@@ -278,6 +289,8 @@ module waveform_store_tb;
       granted = read_grant === 1'b1;
       if (granted) begin
         grants++;
+        if (read_slot >= SLOTS / 2) upper_grants++;
+        if (read_slot == SLOTS - 1) last_slot_grants++;
         granted_address = {read_slot, read_quad};
         pipe[0].valid = 1'b1;
         pipe[0].address = granted_address;
@@ -295,14 +308,14 @@ module waveform_store_tb;
   int         write_chance = 20;
   int         request_chance = 70;
   int         store_left = 0;
-  logic [4:0] store_slot;
+  logic [SLOT_BITS-1:0] store_slot;
   logic [5:0] store_index = '0;
   bit         wrote = 1'b0;
   bit         have_written = 1'b0;
-  logic [8:0] last_address;
+  logic [ADDRESS_BITS-1:0] last_address;
 
-  function automatic logic [4:0] pick_slot();
-    return $urandom_range(7) == 0 ? 5'($urandom) : 5'($urandom_range(3));
+  function automatic logic [SLOT_BITS-1:0] pick_slot();
+    return $urandom_range(7) == 0 ? SLOT_BITS'($urandom) : SLOT_BITS'($urandom_range(3));
   endfunction
 
   function automatic logic [3:0] pick_quad();
@@ -311,7 +324,7 @@ module waveform_store_tb;
 
   task automatic drive_cycle();
     bit         do_write;
-    logic [4:0] slot;
+    logic [SLOT_BITS-1:0] slot;
     logic [5:0] index;
     @(negedge clk);
     slot = pick_slot();
@@ -400,6 +413,12 @@ module waveform_store_tb;
                      read_after_write, read_after_held, refused_after_grant, refused_for_held,
                      held_writes, held_same, held_other, load_at_read, windows_stored,
                      resets_in_read, resets_with_held, checked_words));
+    end
+    // the upper half of every bank and its last slot
+    if (upper_writes < 200 || upper_grants < 200 || last_slot_writes < 5 || last_slot_grants < 5) begin
+      fail("upper slots too little used", $sformatf(": %0d writes and %0d grants to slots %0d to %0d, %0d and %0d to slot %0d",
+                                                    upper_writes, upper_grants, SLOTS / 2, SLOTS - 1,
+                                                    last_slot_writes, last_slot_grants, SLOTS - 1));
     end
     for (int bank = 0; bank < 4; bank++) begin
       if (held_bank[bank] < 200) fail("too few held writes", $sformatf(" (bank %0d, %0d)", bank, held_bank[bank]));
