@@ -5,7 +5,7 @@ export DESIGN_NICKNAME = unfolder_chip
 export PLATFORM = ihp-sg13g2
 
 FLOW_BUILD ?= build/flow
-export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/unfolder_chip.v
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/$(DESIGN_NAME).v
 export SDC_FILE ?= constraints/func.sdc
 
 # Pad and SRAM views come from the kit's own folders. The platform's copy of the pad
@@ -51,6 +51,11 @@ export FOOTPRINT_TCL = flow/pad_ring.tcl
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
 
 # macros, rows, regions, power
+# SRAM rows by instance, each listed from the west
+export MACRO_SOUTH_ROW = u_core.u_waveform_store*u_bank0* u_core.u_waveform_store*u_bank1* \
+                         u_core.u_waveform_store*u_bank2* u_core.u_waveform_store*u_bank3* u_core.u_kernel_library*
+export MACRO_NORTH_ROW = u_core.u_coefficient_store* u_core.u_reciprocal_table*
+export MACRO_EAST_EDGE = u_core.u_output_buffer*
 export MACRO_CHANNEL = 8
 export MACRO_HALO = 10
 export MACRO_PLACEMENT_TCL = flow/macro_placement.tcl

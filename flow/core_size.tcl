@@ -79,6 +79,10 @@ if {[info exists ::env(DIE_KEPT)]} {
   }
   set die $::env(DIE_KEPT)
 }
+if {[info exists ::env(DIE_MAX_AREA)] && $die * $die > $::env(DIE_MAX_AREA)} {
+  puts [format "Error: a die of %.0f um takes %.0f um2, over the %.0f um2 allowed" $die [expr {$die * $die}] $::env(DIE_MAX_AREA)]
+  exit 1
+}
 
 set core_x [expr {round(($die - $core_width) / 2 / $site_width) * $site_width}]
 set core_y [expr {round(($die - $core_height) / 2 / $row_height) * $row_height}]

@@ -9,15 +9,17 @@ set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 set channel $::env(MACRO_CHANNEL)
 
-proc find_macro {master pattern} {
+# Macros are found by instance name, so that a build with other SRAM sizes places
+# them by the same rules.
+proc find_macro {pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+    if {[[$inst getMaster] getType] eq "BLOCK" && [string match $pattern [$inst getName]]} {
       lappend found $inst
     }
   }
   if {[llength $found] != 1} {
-    error "Macro placement: [llength $found] instances of $master match $pattern"
+    error "Macro placement: [llength $found] macros match $pattern"
   }
   return [lindex $found 0]
 }
@@ -44,34 +46,26 @@ proc macro_height {inst} {
   return [expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# south row from the west corner, pins facing north: waveform banks 0 to 3, kernel library
+# south row from the west corner, pins facing north
 set x $core_x0
-foreach pattern {
-  u_core.u_waveform_store*u_bank0*
-  u_core.u_waveform_store*u_bank1*
-  u_core.u_waveform_store*u_bank2*
-  u_core.u_waveform_store*u_bank3*
-} {
-  set sram [find_macro RM_IHPSG13_1P_512x16_c2_bm_bist $pattern]
+foreach pattern $::env(MACRO_SOUTH_ROW) {
+  set sram [find_macro $pattern]
   place_macro -macro_name [$sram getName] -location [on_grid $x $core_y0] -orientation MX -exact
   set x [expr {$x + [macro_width $sram] + $channel}]
 }
-set kernel [find_macro RM_IHPSG13_1P_256x16_c2_bm_bist u_core.u_kernel_library*]
-place_macro -macro_name [$kernel getName] -location [on_grid $x $core_y0] -orientation MX -exact
 
 # north row from the west corner, pins facing south; the northeast corner stays free for the clock entry
-set coefficients [find_macro RM_IHPSG13_1P_64x64_c2_bm_bist u_core.u_coefficient_store*]
-place_macro -macro_name [$coefficients getName] \
-  -location [list [lindex [on_grid $core_x0 $core_y1] 0] [expr {$core_y1 - [macro_height $coefficients]}]] \
-  -orientation R0 -exact
-set reciprocal [find_macro RM_IHPSG13_1P_256x16_c2_bm_bist u_core.u_reciprocal_table*]
-place_macro -macro_name [$reciprocal getName] \
-  -location [list [lindex [on_grid [expr {$core_x0 + [macro_width $coefficients] + $channel}] $core_y1] 0] \
-    [expr {$core_y1 - [macro_height $reciprocal]}]] \
-  -orientation R0 -exact
+set x $core_x0
+foreach pattern $::env(MACRO_NORTH_ROW) {
+  set sram [find_macro $pattern]
+  place_macro -macro_name [$sram getName] \
+    -location [list [lindex [on_grid $x $core_y1] 0] [expr {$core_y1 - [macro_height $sram]}]] \
+    -orientation R0 -exact
+  set x [expr {$x + [macro_width $sram] + $channel}]
+}
 
 # east edge, pins facing north towards the framer and the link pads
-set buffer [find_macro RM_IHPSG13_1P_256x32_c2_bm_bist u_core.u_output_buffer*]
+set buffer [find_macro $::env(MACRO_EAST_EDGE)]
 place_macro -macro_name [$buffer getName] \
   -location [on_grid [expr {$core_x1 - [macro_width $buffer]}] [expr {($core_y0 + $core_y1 - [macro_height $buffer]) / 2}]] \
   -orientation MX -exact

@@ -66,7 +66,7 @@ foreach inst [$block getInsts] {
     set south_x1 [expr {max($south_x1, [$box xMax] / double($dbu))}]
   } elseif {[$box yMax] == [$core yMax]} {
     set north_bottom [expr {min($north_bottom, [$box yMin] / double($dbu))}]
-  } elseif {[$master getName] eq "RM_IHPSG13_1P_256x32_c2_bm_bist"} {
+  } elseif {[string match $::env(MACRO_EAST_EDGE) [$inst getName]]} {
     set buffer_x0 [expr {[$box xMin] / double($dbu) - $halo}]
   }
 }
@@ -78,7 +78,7 @@ set strips {}
 set strip_depth 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] ne "BLOCK" || [$master getName] eq "RM_IHPSG13_1P_256x32_c2_bm_bist"} {
+  if {[$master getType] ne "BLOCK" || [string match $::env(MACRO_EAST_EDGE) [$inst getName]]} {
     continue
   }
   set wrapper [string range [$inst getName] 0 end-[string length ".u_sram"]]
@@ -114,7 +114,8 @@ make_region front_end $front_end $adc_x1 $band_y0 [expr {$core_x0 + $strip_width
 
 # east edge
 set east [unit_cells {u_core.u_hit_writer.* u_core.u_link_framer.* u_core.u_spi_slave.* u_core.u_register_file.* u_core.u_output_buffer.u_sram.u_port.*}]
-set east_x0 [expr {$core_x1 - [cell_area $east] / $density / ($band_y1 - $band_y0)}]
+set east_density [expr {[info exists ::env(EAST_EDGE_DENSITY)] ? $::env(EAST_EDGE_DENSITY) : $density}]
+set east_x0 [expr {$core_x1 - [cell_area $east] / $east_density / ($band_y1 - $band_y0)}]
 make_region east_edge $east $east_x0 $band_y0 $core_x1 $band_y1
 
 # The residual ring and the lanes are the congestion point, so they get a lower
