@@ -8,6 +8,6 @@ foreach lib $env(SYNTH_LIBS) {
   read_liberty $lib
 }
 read_verilog $env(NETLIST)
-link_design unfolder_chip
+link_design $env(SYNTH_TOP)
 read_sdc $env(SDC_FILE)
 check_run -note {sdc pass {every constraint matches an object}}

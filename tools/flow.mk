@@ -1,6 +1,5 @@
 # Synthesis with gatesyn, floorplan and placement with laypnr under OpenROAD-flow-scripts
 
-FLOW_BUILD := build/flow
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 THREADS := 8
@@ -11,22 +10,52 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 PYTHON ?= python3
 
+# Build variant: the released chip by default, or with VARIANT=w64 the 64-window
+# derivative, each from its own design description and settings, in its own folder
+VARIANT ?=
+ifeq ($(VARIANT),)
+DESIGN_JSON = design.json
+FLOW_CONFIG = flow/config.mk
+FLOW_BUILD := build/flow
+FLOW_SDC ?= constraints/func.sdc
+PICTURE_PREFIX = runs/
+else ifeq ($(VARIANT),w64)
+DESIGN_JSON = designs/unfolder_chip_w64.json
+FLOW_CONFIG = flow/config_w64.mk
+FLOW_BUILD := build/flow_w64
+FLOW_SDC ?= constraints/func_120.sdc
+PICTURE_PREFIX = runs/w64_
+else
+$(error VARIANT=$(VARIANT) is not a build of this chip: leave it empty, or give w64)
+endif
+FLOW_CONFIGS = $(sort flow/config.mk $(FLOW_CONFIG))
+
 # Kit views and ORFS settings, shared with the layout
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
-include flow/config.mk
+include $(FLOW_CONFIG)
+FLOW_TOP = $(DESIGN_NAME)
 
-# RTL sources: the list in design.json, else the rtl folder with the package first
-ifneq ($(wildcard design.json),)
-SYNTH_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-else
+# RTL sources, top and defines from the design description; without one, the
+# rtl folder with the package first
+design_field = $(shell $(PYTHON) -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2], ""); \
+  value = value if isinstance(value, list) else [f"{k}={v}" for k, v in value.items()] if isinstance(value, dict) else [value]; \
+  print(" ".join(str(v) for v in value))' $(DESIGN_JSON) $(1))
+ifneq ($(wildcard $(DESIGN_JSON)),)
+SYNTH_FILES ?= $(call design_field,files)
+SYNTH_TOP ?= $(call design_field,top)
+SYNTH_DEFINES ?= $(call design_field,defines)
+else ifeq ($(VARIANT),)
 SYNTH_FILES ?= rtl/unfolder_pkg.sv $(filter-out rtl/unfolder_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
-FLOW_SDC ?= constraints/func.sdc
+SYNTH_TOP ?= $(DESIGN_NAME)
+SYNTH_FILES := $(SYNTH_FILES)
+SYNTH_TOP := $(SYNTH_TOP)
+SYNTH_DEFINES := $(SYNTH_DEFINES)
 
 # Slow views for synthesis, macros last
 SYNTH_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 SYNTH_DIR = $(FLOW_BUILD)/synth
-NETLIST = $(SYNTH_DIR)/unfolder_chip.v
+NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 
 ORFS_WORK = $(FLOW_BUILD)/orfs
 RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
@@ -35,7 +64,7 @@ LOGS = $(ORFS_WORK)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 DEF_DIR = $(FLOW_BUILD)/def
 HASH_DIR = $(FLOW_BUILD)/hash
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(ORFS_WORK) FLOW_BUILD=$(FLOW_BUILD) SDC_FILE=$(FLOW_SDC) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
 
@@ -49,14 +78,14 @@ $(shell mkdir -p $(HASH_DIR) && { echo '$(2)'; cat $(3) 2>&1; } | sha256sum > $(
 endef
 write_if_changed = if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-FLOORPLAN_INPUTS = flow/config.mk flow/core_size.tcl flow/tracks.tcl flow/routing_layers.tcl flow/pad_ring.tcl \
+FLOORPLAN_INPUTS = $(FLOW_CONFIGS) flow/core_size.tcl flow/tracks.tcl flow/routing_layers.tcl flow/pad_ring.tcl \
   flow/scan_swap.tcl flow/macro_placement.tcl flow/rows.tcl flow/regions.tcl flow/pdn.tcl flow/check_supplies.tcl
-PLACE_INPUTS = flow/config.mk flow/check_constraints.tcl flow/post_global_place.tcl flow/release_density_cap.tcl flow/read_registers.tcl flow/scan_stitch.tcl flow/scan_relink.tcl \
+PLACE_INPUTS = $(FLOW_CONFIGS) flow/check_constraints.tcl flow/post_global_place.tcl flow/release_density_cap.tcl flow/read_registers.tcl flow/scan_stitch.tcl flow/scan_relink.tcl \
   flow/spare_cells.tcl
-CTS_INPUTS = flow/config.mk flow/clock_trunk.tcl flow/cts_repair.tcl flow/timing_modes.tcl constraints/shift.sdc
-ROUTE_INPUTS = flow/config.mk flow/timing_modes.tcl flow/routing_layers.tcl constraints/shift.sdc
+CTS_INPUTS = $(FLOW_CONFIGS) flow/clock_trunk.tcl flow/cts_repair.tcl flow/timing_modes.tcl constraints/shift.sdc
+ROUTE_INPUTS = $(FLOW_CONFIGS) flow/timing_modes.tcl flow/routing_layers.tcl constraints/shift.sdc
 
-$(call stamp,synth,$(TOOL_VERSIONS) $(SYNTH_FILES) $(SYNTH_LIBS) $(FLOW_SDC),tools/synth.tcl tools/unit_counts.tcl tools/check_sdc.tcl $(SYNTH_FILES) $(FLOW_SDC))
+$(call stamp,synth,$(TOOL_VERSIONS) $(SYNTH_TOP) $(SYNTH_DEFINES) $(SYNTH_FILES) $(SYNTH_LIBS) $(FLOW_SDC),tools/synth.tcl tools/unit_counts.tcl tools/check_sdc.tcl $(SYNTH_FILES) $(FLOW_SDC))
 $(call stamp,floorplan,$(TOOL_VERSIONS),$(FLOORPLAN_INPUTS))
 $(call stamp,place,$(TOOL_VERSIONS),$(PLACE_INPUTS))
 $(call stamp,cts,$(TOOL_VERSIONS),$(CTS_INPUTS))
@@ -73,14 +102,17 @@ place: $(DEF_DIR)/3_place.def
 cts: $(DEF_DIR)/4_cts.def
 grt: $(DEF_DIR)/5_1_grt.def
 route: $(DEF_DIR)/5_route.def
-finish: $(FLOW_BUILD)/gds/unfolder_chip.gds $(FLOW_BUILD)/final_timing/summary.txt
+finish: $(FLOW_BUILD)/gds/$(DESIGN_NAME).gds $(FLOW_BUILD)/final_timing/summary.txt
 
 # synthesis, then the netlist read into the layout database
 $(NETLIST): $(HASH_DIR)/synth
 	@test -f $(FLOW_SDC) || { echo "Synthesis: constraints $(FLOW_SDC) missing"; exit 1; }
+	@test -n "$(SYNTH_FILES)" || { echo "Synthesis: no sources, $(DESIGN_JSON) missing"; exit 1; }
+	@test "$(SYNTH_TOP)" = "$(DESIGN_NAME)" || { echo "Synthesis: top $(SYNTH_TOP) is not the layout's $(DESIGN_NAME)"; exit 1; }
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
-	  SYNTH_FILES="$(SYNTH_FILES)" SYNTH_SDC=$(FLOW_SDC) $(GATESYN) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
+	  SYNTH_FILES="$(SYNTH_FILES)" SYNTH_TOP=$(SYNTH_TOP) SYNTH_DEFINES="$(SYNTH_DEFINES)" SYNTH_SDC=$(FLOW_SDC) \
+	  $(GATESYN) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 $(HASH_DIR)/synth.out: $(NETLIST)
 	cat $(NETLIST) $(FLOW_SDC) | sha256sum > $@.new; $(call write_if_changed,$@)
@@ -89,14 +121,14 @@ $(HASH_DIR)/synth.out: $(NETLIST)
 # and bond pad LEFs lack END LIBRARY and a pin direction, which it would stop at too.
 $(DEF_DIR)/1_synth.def: $(HASH_DIR)/synth.out
 	TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  SYNTH_LIBS="$(SYNTH_LIBS)" NETLIST=$(NETLIST) SDC_FILE=$(FLOW_SDC) \
+	  SYNTH_LIBS="$(SYNTH_LIBS)" NETLIST=$(NETLIST) SYNTH_TOP=$(SYNTH_TOP) SDC_FILE=$(FLOW_SDC) \
 	  $(LAYPNR) --no-guess --allow ODB-9700,ODB-9709 -exit tools/check_sdc.tcl 2>&1 | tee $(SYNTH_DIR)/check_sdc.log
 	rm -rf $(ORFS_WORK)
 	$(ORFS) do-yosys do-1_synth
 	$(ORFS) 1_synth.odb.def
 	mkdir -p $(DEF_DIR)
 	cp $(RESULTS)/1_synth.odb.def $@
-	$(GATESYN) tools/unit_counts.tcl $(NETLIST) $(SYNTH_LIBS) 2>$(SYNTH_DIR)/unit_counts.log | tee $(SYNTH_DIR)/unit_counts.txt
+	SYNTH_TOP=$(SYNTH_TOP) $(GATESYN) tools/unit_counts.tcl $(NETLIST) $(SYNTH_LIBS) 2>$(SYNTH_DIR)/unit_counts.log | tee $(SYNTH_DIR)/unit_counts.txt
 
 # floorplan: core size, pad ring, scan swap, macros, rows, regions, power grid
 $(DEF_DIR)/2_floorplan.def: $(HASH_DIR)/floorplan $(DEF_DIR)/1_synth.def
@@ -202,7 +234,7 @@ $(FINAL_TIMING_DIR)/summary.txt: $(FINAL_TIMING_SCENES:%=$(FINAL_TIMING_DIR)/%/s
 	cat $@
 
 # The final timing against a sign-off run of the same layout and constraints
-SIGNOFF_REPORT ?= build/signoff/unfolder_chip/report.json
+SIGNOFF_REPORT ?= build/signoff/$(DESIGN_NAME)/report.json
 check-final-timing:
 	$(PYTHON) scripts/compare_timing.py --flow $(FINAL_TIMING_DIR)/summary.txt --signoff $(SIGNOFF_REPORT)
 
@@ -237,7 +269,7 @@ MERGE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdc
 MERGE_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
 SRAM_EMPTY_CELLS = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-$(GDS_DIR)/unfolder_chip.gds: $(DEF_DIR)/6_final.def $(HASH_DIR)/gds
+$(GDS_DIR)/$(DESIGN_NAME).gds: $(DEF_DIR)/6_final.def $(HASH_DIR)/gds
 	mkdir -p $(GDS_DIR)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(GDS_DIR)/klayout.lyt --lef-files $(MERGE_LEFS) --reference-dir $(DEF_DIR) \
@@ -257,16 +289,16 @@ $(GDS_DIR)/unfolder_chip.gds: $(DEF_DIR)/6_final.def $(HASH_DIR)/gds
 	mv $(GDS_DIR)/filled.gds $@
 
 # picture of the placed design
-picture: runs/placed.png
-runs/placed.png: $(DEF_DIR)/3_place.def flow/picture.tcl
+picture: $(PICTURE_PREFIX)placed.png
+$(PICTURE_PREFIX)placed.png: $(DEF_DIR)/3_place.def flow/picture.tcl
 	mkdir -p runs
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
 	  DEF_FILE=$< IMAGE_FILE=$@ $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl
 	convert $@ -colors 32 PNG8:$@
 
 # picture of the final layout
-layout-picture: runs/layout.png
-runs/layout.png: $(DEF_DIR)/6_final.def flow/picture.tcl
+layout-picture: $(PICTURE_PREFIX)layout.png
+$(PICTURE_PREFIX)layout.png: $(DEF_DIR)/6_final.def flow/picture.tcl
 	mkdir -p runs
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
 	  DEF_FILE=$< IMAGE_FILE=$@ $(OPENROAD) -threads $(THREADS) -exit -no_init -no_splash flow/picture.tcl
@@ -275,7 +307,7 @@ runs/layout.png: $(DEF_DIR)/6_final.def flow/picture.tcl
 # floorplan and scan targets
 CHECK_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 check-floorplan: $(DEF_DIR)/3_place.def
-	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --start $(DEF_DIR)/2_floorplan.def \
+	$(PYTHON) scripts/check_floorplan.py --config $(FLOW_CONFIG) --start $(DEF_DIR)/2_floorplan.def \
 	  --placed $(DEF_DIR)/3_place.def --lef $(CHECK_LEFS)
 
 check-floorplan-bad:

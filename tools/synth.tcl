@@ -14,8 +14,13 @@ read_lef $env(TECH_LEF)
 # sg13g2_sdfrbpq_1, so the other flops and the scan flops stay out of the logic.
 set_dont_use {sg13g2_IOPad* sg13g2_sdfrbp* sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_lgcp_1 sg13g2_sighold}
 
-# sources
-read_rtl -top unfolder_chip -unit_per_file {*}$env(SYNTH_FILES)
+# sources, with the top and the defines of the build
+set top $env(SYNTH_TOP)
+set defines {}
+foreach define $env(SYNTH_DEFINES) {
+  lappend defines -define $define
+}
+read_rtl -top $top -unit_per_file {*}$defines {*}$env(SYNTH_FILES)
 
 # names and registers
 # Every module keeps its name on its cells, so that the floorplan can find units by path.
@@ -40,7 +45,7 @@ report_cell_usage -flat > $out_dir/cell_usage.txt
 report_design_area > $out_dir/area.txt
 report_checks -path_count 20 > $out_dir/timing.txt
 
-write_netlist -flat -paths $out_dir/unfolder_chip.v
+write_netlist -flat -paths $out_dir/$top.v
 
 # Pads and macros are fixed by the floorplan: stop here if synthesis lost any.
 set pads [llength [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_IOPad*"]]

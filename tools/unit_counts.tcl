@@ -1,10 +1,10 @@
 # Cells and area by unit of u_core, from the synthesized netlist
-# gatesyn tools/unit_counts.tcl NETLIST LIBERTY...
+# SYNTH_TOP=TOP gatesyn tools/unit_counts.tcl NETLIST LIBERTY...
 
 foreach lib [lrange $argv 1 end] {
   read_liberty $lib
 }
-read_rtl -top unfolder_chip [lindex $argv 0]
+read_rtl -top $env(SYNTH_TOP) [lindex $argv 0]
 link_design -as_written
 
 set units {}
