@@ -98,7 +98,11 @@
       "+test=resets_spi +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=baseline +seed=9",
       "+test=trigger +seed=10",
-      "+test=busy +seed=11"
+      "+test=busy +seed=11",
+      "+test=buffer +seed=12"
+    ],
+    "defines": [
+      "UNFOLDER_W64"
     ],
     "timescale": "1ns/1ps"
   },

@@ -4,6 +4,8 @@ We run the baseline, stitcher and trigger once per sample, cut the stored
 windows, unfold each one with the solver's integer update and build the
 header and hit words and the HDLC frames. Timing is not modelled: every
 window is solved, unless the caller names the windows that the chip dropped.
+A Build gives the slot count and buffer depth of the 32-window chip or of the
+64-window derivative.
 """
 
 import argparse
@@ -33,6 +35,47 @@ def signed(value, bits):
 def saturate(value, bits):
     top = (1 << (bits - 1)) - 1
     return max(-top - 1, min(top, value))
+
+
+# Builds
+
+@dataclass(frozen=True)
+class Build:
+    slots: int = SLOTS
+    buffer_words: int = 256
+
+    def __post_init__(self):
+        if (self.slots, self.buffer_words) not in ((32, 256), (64, 512)):
+            raise ValueError(f"no build with {self.slots} slots and {self.buffer_words} buffer words")
+
+    @property
+    def chip_id(self):
+        return 0x5A64 if self.slots == 64 else 0x5A31
+
+    def descriptor_word(self, slot):
+        """Coefficient store word of a slot's descriptor, behind the coefficient words."""
+        if not 0 <= slot < self.slots:
+            raise ValueError(f"slot {slot} out of range")
+        return self.slots + slot
+
+    @property
+    def coefficient_store_words(self):
+        return 64 if 2 * self.slots <= 64 else 256
+
+    @property
+    def buffer_pointer_span(self):
+        # read and write pointers carry one bit over the address
+        return 2 * self.buffer_words
+
+
+CHIP = Build(32, 256)
+DERIVATIVE = Build(64, 512)
+BUILDS = {"chip": CHIP, "w64": DERIVATIVE}
+
+
+def header_slot(header0):
+    """Slot from header 0: bit 5 in bit 23 (zero in the 32-window chip), bits 4:0 in 28:24."""
+    return (header0 >> 23 & 1) << 5 | (header0 >> 24 & 0x1F)
 
 
 # Settings
@@ -349,7 +392,8 @@ class Window:
 
     @property
     def header_words(self):
-        header0 = self.kernel_set << 29 | self.slot << 24 | self.flags.bits << 16 | len(self.hits)
+        header0 = (self.kernel_set << 29 | (self.slot & 0x1F) << 24 | (self.slot >> 5 & 1) << 23
+                   | self.flags.bits << 16 | len(self.hits))
         return [header0, self.timestamp]
 
     @property
@@ -365,12 +409,12 @@ def hits_of(x):
     return [(j, p, x[j][p]) for j in range(WINDOW) for p in range(PHASES) if x[j][p]]
 
 
-def run(samples, settings, tables, changes=(), sync_at=(), dropped=()):
+def run(samples, settings, tables, changes=(), sync_at=(), dropped=(), build=CHIP):
     """Stored windows in order, each solved.
 
     dropped names windows, counted from 0 over every opened window, that the
     chip dropped for want of a slot. They take no slot and flag the next
-    stored window.
+    stored window. Slots count modulo the build's.
     """
     trace, openings = _front_end_and_trigger(samples, settings, changes, sync_at)
     dropped = set(dropped)
@@ -388,13 +432,42 @@ def run(samples, settings, tables, changes=(), sync_at=(), dropped=()):
         flags = Flags(any(t.saturated for t in span), opening.continued, drop_pending)
         drop_pending = False
         index = len(windows)
-        window = Window(index, first, span[0].timestamp, opening.kernel_set, flags, index % SLOTS,
+        window = Window(index, first, span[0].timestamp, opening.kernel_set, flags, index % build.slots,
                         [t.stitched for t in span], opened=number, trigger_sample=opening.trigger_sample)
         taps, reciprocals = tables.kernel_set(opening.kernel_set)
         window.coefficients = solve(window.samples, taps, reciprocals)
         window.hits = hits_of(window.coefficients)
         windows.append(window)
     return windows
+
+
+# Output buffer
+
+class BufferSpan(NamedTuple):
+    pointer: int  # write pointer at the window's first word, with the extra bit
+    address: int  # its word address
+    words: int
+
+
+def buffer_spans(windows, build=CHIP):
+    """Where each window's words lie in the circular buffer, with every window written in turn."""
+    spans = []
+    pointer = 0
+    for window in windows:
+        words = len(window.words)
+        spans.append(BufferSpan(pointer, pointer % build.buffer_words, words))
+        pointer = (pointer + words) % build.buffer_pointer_span
+    return spans
+
+
+def windows_that_fit(windows, build=CHIP):
+    """Leading windows that the buffer takes whole while nothing is read."""
+    total = 0
+    for count, window in enumerate(windows):
+        total += len(window.words)
+        if total > build.buffer_words:
+            return count
+    return len(windows)
 
 
 # Link
@@ -516,7 +589,8 @@ def pulse_samples(length, photons, pedestal_hg=200, pedestal_lg=200, gain_ratio=
 
 # Command line
 
-def selftest():
+def selftest(build=CHIP):
+    print(f"build              = {build.slots} slots, {build.buffer_words} buffer words, ID 0x{build.chip_id:04X}")
     print(f"fcs16('123456789') = 0x{fcs16(b'123456789'):04X}")
     print(f"residue            = 0x{crc16_register(b'123456789' + (0x906E).to_bytes(2, 'little')):04X}")
 
@@ -534,7 +608,7 @@ def selftest():
         t += rng.expovariate(1 / 150)
     samples = pulse_samples(20200, photons, noise=1.0, seed=3)
     start = time.perf_counter()
-    windows = run(samples, Settings(trigger_enable=True, threshold=40), tables)
+    windows = run(samples, Settings(trigger_enable=True, threshold=40), tables, build=build)
     elapsed = time.perf_counter() - start
     found = sum(x for w in windows for _, _, x in w.hits) / 4
     injected = sum(a for t, a in photons)
@@ -542,6 +616,8 @@ def selftest():
     print(f"windows stored     = {len(windows)}, hits {sum(len(w.hits) for w in windows)}, "
           f"amplitude {found:.0f}")
     print(f"continued windows  = {sum(w.flags.continued for w in windows)}")
+    print(f"slots used         = {len({w.slot for w in windows})}, buffer windows that fit "
+          f"{windows_that_fit(windows, build)}")
     line = window_line(windows)
     print(f"line octets        = {len(line)}, frames decoded {len(decode_line(line))}")
     print(f"model time         = {elapsed:.1f} s")
@@ -550,9 +626,11 @@ def selftest():
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Reference model of the unfolder's data path")
     parser.add_argument("--selftest", action="store_true", help="print a few figures of a synthetic run")
+    parser.add_argument("--build", choices=sorted(BUILDS), default="chip",
+                        help="32-window chip or 64-window derivative")
     args = parser.parse_args(argv)
     if args.selftest:
-        selftest()
+        selftest(BUILDS[args.build])
         return 0
     parser.print_help()
     return 1

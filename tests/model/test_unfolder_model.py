@@ -5,9 +5,9 @@ import random
 import unittest
 
 from model.unfolder_model import (
-    Flags, Settings, Tables, Window, crc16_register, decode_line, default_kernel, escape,
-    fcs16, frame_octets, front_end_trace, line_octets, make_set, nibbles, octets_from_nibbles,
-    run, solve, window_line)
+    BUILDS, CHIP, DERIVATIVE, Build, Flags, Settings, Tables, Window, buffer_spans, crc16_register,
+    decode_line, default_kernel, escape, fcs16, frame_octets, front_end_trace, header_slot, line_octets,
+    make_set, nibbles, octets_from_nibbles, run, solve, window_line, windows_that_fit)
 
 
 def flat(length, hg=200, lg=300):
@@ -266,6 +266,89 @@ class EndToEnd(unittest.TestCase):
         for window, frame in zip(windows, frames):
             self.assertEqual(len(frame), 2 + 4 * len(window.words))
             self.assertEqual(frame[2:6], window.header_words[0].to_bytes(4, "big"))
+
+
+class Builds(unittest.TestCase):
+    def pulses(self, count, spacing=70):
+        samples = flat(200 + spacing * count + 100)
+        for n in range(count):
+            samples[200 + spacing * n] = (700, 300)
+        return samples
+
+    def test_only_two_builds(self):
+        self.assertEqual(BUILDS, {"chip": Build(32, 256), "w64": Build(64, 512)})
+        for slots, words in ((64, 256), (32, 512), (48, 384)):
+            with self.assertRaises(ValueError):
+                Build(slots, words)
+
+    def test_chip_id(self):
+        self.assertEqual(CHIP.chip_id, 0x5A31)
+        self.assertEqual(DERIVATIVE.chip_id, 0x5A64)
+
+    def test_descriptor_words(self):
+        # behind the 32 coefficient words, inside the store, one per slot
+        self.assertEqual([CHIP.descriptor_word(s) for s in (0, 31)], [32, 63])
+        self.assertEqual([DERIVATIVE.descriptor_word(s) for s in (0, 31, 32, 63)], [64, 95, 96, 127])
+        for build in (CHIP, DERIVATIVE):
+            with self.subTest(slots=build.slots):
+                words = [build.descriptor_word(s) for s in range(build.slots)]
+                self.assertEqual(len(set(words)), build.slots)
+                self.assertGreaterEqual(min(words), 32)
+                self.assertLess(max(words), build.coefficient_store_words)
+                with self.assertRaises(ValueError):
+                    build.descriptor_word(build.slots)
+
+    def test_slots_wrap_at_the_build(self):
+        samples = self.pulses(70)
+        for build in (CHIP, DERIVATIVE):
+            with self.subTest(slots=build.slots):
+                windows = run(samples, Settings(trigger_enable=True), default_tables(), build=build)
+                self.assertEqual(len(windows), 70)
+                self.assertEqual([w.slot for w in windows], [n % build.slots for n in range(70)])
+
+    def test_header_slot_bits(self):
+        # slot 45 = 0b101101: bits 4:0 in 28:24, bit 5 in 23, nothing else moves
+        window = Window(index=45, first_sample=0, timestamp=9, kernel_set=5, flags=Flags(dropped=True),
+                        slot=45, samples=[0] * 64, hits=[(2, 0, 1)])
+        self.assertEqual(window.words[0], 5 << 29 | 13 << 24 | 1 << 23 | 4 << 16 | 1)
+        self.assertEqual(header_slot(window.words[0]), 45)
+        for slot in range(64):
+            window.slot = slot
+            self.assertEqual(header_slot(window.words[0]), slot)
+            self.assertEqual(window.words[0] >> 29, 5)
+            self.assertEqual(window.words[0] & 0x007F_FFFF, 4 << 16 | 1)
+            if slot < 32:
+                self.assertEqual(window.words[0] >> 23 & 1, 0)
+
+    def test_chip_headers_unchanged(self):
+        # in the 32-window chip bit 23 is zero and a receiver for release 3.2 sees the same words
+        samples = self.pulses(40)
+        windows = run(samples, Settings(trigger_enable=True), default_tables(), build=CHIP)
+        for window in windows:
+            header0 = window.words[0]
+            self.assertEqual(header0 >> 23 & 1, 0)
+            self.assertEqual(header0 >> 24 & 0x1F, window.index % 32)
+
+    def test_derivative_frames_decode(self):
+        samples = self.pulses(70)
+        windows = run(samples, Settings(trigger_enable=True), default_tables(), build=DERIVATIVE)
+        frames = decode_line(window_line(windows))
+        self.assertEqual([header_slot(int.from_bytes(f[2:6], "big")) for f in frames],
+                         [n % 64 for n in range(70)])
+
+    def test_buffer_wraps_at_the_build(self):
+        hits = [(j, 0, 1) for j in range(64)] + [(j, 1, 1) for j in range(64)]
+        windows = [Window(n, 0, n, 0, Flags(), n, [0] * 64, hits=hits[:sizes])
+                   for n, sizes in enumerate([120, 128, 128, 128, 128, 128, 128, 128, 128])]
+        spans = buffer_spans(windows, DERIVATIVE)
+        self.assertEqual([s.words for s in spans[:2]], [122, 130])
+        self.assertEqual([s.address for s in spans[:5]], [0, 122, 252, 382, 0])
+        self.assertEqual(spans[7].pointer, 902)
+        self.assertEqual(spans[8].pointer, (902 + 130) % 1024)
+        self.assertEqual(spans[8].address, 8)
+        self.assertEqual(windows_that_fit(windows, DERIVATIVE), 4)
+        self.assertEqual(windows_that_fit(windows, CHIP), 2)
+        self.assertEqual([s.address for s in buffer_spans(windows, CHIP)[:4]], [0, 122, 252, 126])
 
 
 if __name__ == "__main__":
