@@ -1,4 +1,4 @@
-# unfolder_chip: synthesis, layout and sign-off (tools/README.rst names the tools)
+# unfolder_chip and its 64-window derivative: synthesis, layout and sign-off (tools/README.rst names the tools)
 
 .DEFAULT_GOAL := place
 
@@ -10,18 +10,23 @@ include scripts/ci.mk
 include scripts/unit.mk
 include tests/lockstep/lockstep.mk
 
-# Whole sign-off of the current release: the layout from RTL to a sealed,
-# filled GDS, the sign-off command on it in each speed grade (160 MHz, which
-# the layout is built for, and 120 MHz), then the project's own checks on the
-# same layout. Each always runs; the target fails if any does.
-SIGNOFF_GRADES = signoff/unfolder_chip.toml signoff/unfolder_chip_120.toml
-.PHONY: signoff handoff grades
-signoff: finish
+# Whole sign-off of both products: each layout from RTL to a sealed, filled GDS,
+# the 32-window chip's and then the derivative's, the sign-off command on each
+# configuration in turn (the 32-window chip at 160 MHz, which its layout is built
+# for, and at 120 MHz, then the derivative at 120 MHz), then the project's own
+# checks on each layout. Each step always runs; the target fails if any does.
+SIGNOFF_CONFIGS = signoff/unfolder_chip.toml signoff/unfolder_chip_120.toml signoff/unfolder_chip_w64.toml
+SIGNOFF_THREADS = 8
+.PHONY: signoff handoff handoff-clean grades
+signoff:
 	@status=0; \
-	for grade in $(SIGNOFF_GRADES); do \
-	  signoff run $$grade -j 8 || status=1; \
+	$(MAKE) --no-print-directory VARIANT= finish || status=1; \
+	$(MAKE) --no-print-directory VARIANT=w64 finish || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run $$config -j $(SIGNOFF_THREADS) || status=1; \
 	done; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory VARIANT= checks || status=1; \
+	$(MAKE) --no-print-directory VARIANT=w64 checks || status=1; \
 	exit $$status
 
 # The 120 MHz grade's functional constraints and design description, written
@@ -29,7 +34,15 @@ signoff: finish
 grades:
 	python3 scripts/grades.py
 
-# hand-off views of the current release
-handoff: finish
+# Hand-off views of both products, each in its own folder
+handoff:
+	@status=0; \
+	for variant in "" w64; do \
+	  { $(MAKE) --no-print-directory VARIANT=$$variant finish && \
+	    $(MAKE) --no-print-directory VARIANT=$$variant handoff-clean && \
+	    $(MAKE) --no-print-directory VARIANT=$$variant handoff-views; } || status=1; \
+	done; \
+	exit $$status
+
+handoff-clean:
 	rm -rf $(HANDOFF_DIR)
-	$(MAKE) --no-print-directory handoff-views

@@ -2,6 +2,7 @@
 """Floorplan and scan targets, checked on the placed DEF and the flow settings."""
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -16,13 +17,6 @@ PAD_SIDES = {
              "scan_in_1 scan_in_2 scan_in_3 iovss_n1 vdd_n1 vss_n1 busy clk",
 }
 
-# south row west to east, north row west to east, then the east edge
-SOUTH_ROW = [("RM_IHPSG13_1P_512x16_c2_bm_bist", "u_bank0"), ("RM_IHPSG13_1P_512x16_c2_bm_bist", "u_bank1"),
-             ("RM_IHPSG13_1P_512x16_c2_bm_bist", "u_bank2"), ("RM_IHPSG13_1P_512x16_c2_bm_bist", "u_bank3"),
-             ("RM_IHPSG13_1P_256x16_c2_bm_bist", "u_kernel_library")]
-NORTH_ROW = [("RM_IHPSG13_1P_64x64_c2_bm_bist", "u_coefficient_store"),
-             ("RM_IHPSG13_1P_256x16_c2_bm_bist", "u_reciprocal_table")]
-EAST_EDGE = ("RM_IHPSG13_1P_256x32_c2_bm_bist", "u_output_buffer")
 
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 FLOPS = re.compile(r"^sg13g2_(s?df\w+|dfrbp\w*)$")
@@ -39,12 +33,19 @@ def report(ok, text):
         misses.append(text)
 
 
-def read_config(path):
-    settings = {}
-    for line in open(path):
-        found = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-        if found:
-            settings[found.group(1)] = found.group(2)
+def read_config(path, settings=None):
+    """Exported settings of a flow configuration and of the files that it includes, the last one winning."""
+    settings = {} if settings is None else settings
+    for line in open(path).read().replace("\\\n", " ").split("\n"):
+        included = re.match(r"\s*-?include\s+(\S+)\s*$", line)
+        found = re.match(r"\s*(?:override\s+)?export\s+(\w+)\s*([?:]?)=\s*(.*?)\s*$", line)
+        dropped = re.match(r"\s*undefine\s+(\w+)\s*$", line)
+        if included:
+            read_config(included.group(1), settings)
+        elif dropped:
+            settings.pop(dropped.group(1), None)
+        elif found and not (found.group(2) == "?" and found.group(1) in settings):
+            settings[found.group(1)] = found.group(3)
     return settings
 
 
@@ -142,6 +143,10 @@ def main():
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     die = placed["die"]
     report(abs((die[2] - die[0]) - (die[3] - die[1])) < 0.01, "die is square: %.0f x %.0f um" % (die[2], die[3]))
+    if "DIE_MAX_AREA" in settings:
+        die_area = (die[2] - die[0]) * (die[3] - die[1])
+        report(die_area <= float(settings["DIE_MAX_AREA"]),
+               "die area %.0f um2, at most %s" % (die_area, settings["DIE_MAX_AREA"]))
 
     # utilization at the start: the floorplan's cells, scan flops and ties
     # included, and the macros, over the core
@@ -160,17 +165,24 @@ def main():
            % (utilization, target, core[2] - core[0], core[3] - core[1]))
 
     # macros: orientation, rows, order and keep-outs
-    report(len(macros) == 8, "8 SRAM macros placed (%d found)" % len(macros))
+    # SRAM rows by instance, as the flow settings give them to the macro placement
+    rows = [settings.get(key, "").split() for key in ("MACRO_SOUTH_ROW", "MACRO_NORTH_ROW", "MACRO_EAST_EDGE")]
+    if not all(rows) or len(rows[2]) != 1:
+        report(False, "macro rows: the settings give no MACRO_SOUTH_ROW, MACRO_NORTH_ROW and one MACRO_EAST_EDGE")
+        rows = [row if index < 2 else row[:1] for index, row in enumerate(rows)]
+    south_row, north_row, east_edge = rows
+    expected = len(south_row) + len(north_row) + len(east_edge)
+    report(len(macros) == expected, "%d SRAM macros placed (%d found)" % (expected, len(macros)))
     for name, component in sorted(macros.items()):
         report(component["orient"] in ("N", "FS"), "%s in R0 or MX (DEF %s)" % (name, component["orient"]))
 
-    def find(master, part):
-        found = [name for name, component in macros.items() if component["master"] == master and part in name]
+    def find(pattern):
+        found = [name for name in macros if fnmatch.fnmatchcase(name, pattern)]
         return found[0] if len(found) == 1 else None
 
-    for row, orient, edge, label in ((SOUTH_ROW, "FS", 1, "south"), (NORTH_ROW, "N", 3, "north")):
-        names = [find(master, part) for master, part in row]
-        if None in names:
+    for row, orient, edge, label in ((south_row, "FS", 1, "south"), (north_row, "N", 3, "north")):
+        names = [find(pattern) for pattern in row]
+        if not names or None in names:
             report(False, "%s row: macros missing" % label)
             continue
         boxes = [box(macros[name], lefs) for name in names]
@@ -182,7 +194,7 @@ def main():
         channels = [boxes[index + 1][0] - boxes[index][2] for index in range(len(boxes) - 1)]
         report(min(channels) >= float(settings["MACRO_CHANNEL"]) - 0.01,
                "%s row channels at least %s um (%.1f)" % (label, settings["MACRO_CHANNEL"], min(channels)))
-    buffer = find(*EAST_EDGE)
+    buffer = find(east_edge[0]) if east_edge else None
     if buffer:
         item = box(macros[buffer], lefs)
         middle = (item[1] + item[3]) / 2

@@ -9,13 +9,12 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-SRAMS = ["RM_IHPSG13_1P_512x16_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist",
-         "RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
+BENCH_TOP = "unfolder_chip"
 
 
-def kit_models(kit):
+def kit_models(kit, srams):
     sram = Path(kit) / "sg13g2_sram/verilog"
-    models = [sram / f"{macro}.v" for macro in SRAMS] + [sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+    models = [sram / f"{macro}.v" for macro in srams] + [sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
     models += [Path(kit) / "sg13g2_io/verilog/sg13g2_io.v", Path(kit) / "sg13g2_stdcell/verilog/sg13g2_udp.v",
                Path(kit) / "sg13g2_stdcell/verilog/sg13g2_stdcell.v"]
     return models
@@ -24,20 +23,37 @@ def kit_models(kit):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--kit", required=True, help="the kit's libs.ref folder")
-    parser.add_argument("--rtl", nargs="*", help="design files in place of design.json's list")
+    parser.add_argument("--design", default="design.json", help="design description: files, defines, top and SRAMs")
+    parser.add_argument("--rtl", nargs="*", help="design files in place of the description's list")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
-    rtl = args.rtl or [str(ROOT / name) for name in json.load(open(ROOT / "design.json"))["files"]]
-    files = rtl + [str(path) for path in kit_models(args.kit)] + [str(Path(__file__).parent / "reset_x_tb.sv")]
+    try:
+        design = json.load(open(ROOT / args.design))
+        top, srams, defines = design["top"], design["macros"], design.get("defines") or []
+    except (OSError, ValueError, KeyError) as error:
+        print(f"reset X: cannot run: no design description {args.design}: {error!r}")
+        return 1
+    if isinstance(defines, dict):
+        defines = [name if value in (None, "") else f"{name}={value}" for name, value in defines.items()]
+
+    # The bench names the chip by the released top; another build's top takes its place.
+    bench = (Path(__file__).parent / "reset_x_tb.sv").read_text()
+    if bench.count(f"  {BENCH_TOP} dut (") != 1:
+        print("reset X: cannot run: the bench has no one chip instance")
+        return 1
+    (work / "reset_x_tb.sv").write_text(bench.replace(f"  {BENCH_TOP} dut (", f"  {top} dut ("))
+
+    rtl = args.rtl or [str(ROOT / name) for name in design["files"]]
+    files = rtl + [str(path) for path in kit_models(args.kit, srams)] + [str(work / "reset_x_tb.sv")]
     missing = [name for name in files if not Path(name).exists()]
     if missing:
         print(f"reset X: cannot run: missing {missing[0]}")
         return 1
-    (work / "files.f").write_text("\n".join(files) + "\n")
+    (work / "files.f").write_text("".join(f"+define+{define}\n" for define in defines) + "\n".join(files) + "\n")
     log = work / "sim.log"
     status = subprocess.run([str(ROOT / "tools/simulate.sh"), str(work / "files.f"), "reset_x_tb", str(log),
                              str(args.timeout)]).returncode
@@ -49,7 +65,7 @@ def main():
         print(f"reset X: cannot run: the simulation ended without a result (exit {status}, log {log})")
         return 1
     samples, errors = int(result.group(1)), int(result.group(2))
-    print(f"{'Run':<34}{'value':>12}")
+    print(f"{'Run of ' + top:<34}{'value':>12}")
     print(f"{'reset released at (ns)':<34}{released.group(1):>12}")
     print(f"{'clk cycles checked after it':<34}{samples:>12}")
     print(f"{'cycles with an unknown output':<34}{errors:>12}")

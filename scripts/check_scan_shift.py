@@ -136,7 +136,7 @@ def expected_tags(edges, cycles):
     return tags
 
 
-def harness(patterns, expected, inversions, cycles):
+def harness(top, patterns, expected, inversions, cycles):
     lines = ["`timescale 1ns/1ps", "module scan_shift_tb;", "",
              "  logic clk = 1'b0;", "  logic [3:0] scan_in = 4'b0000;", "  wire [3:0] link_data;",
              "  int errors = 0;", "  int checked = 0;", ""]
@@ -146,7 +146,7 @@ def harness(patterns, expected, inversions, cycles):
         lines.append(f"  localparam bit [{cycles - 1}:0] PATTERN_{chain} = {cycles}'b{pattern[::-1]};")
         lines.append(f"  localparam bit [{cycles - 1}:0] EXPECT_{chain} = {cycles}'b{want[::-1]};")
         lines.append(f"  localparam bit [{cycles - 1}:0] CARE_{chain} = {cycles}'b{care[::-1]};")
-    lines += ["", "  unfolder_chip dut (", "    .clk(clk), .rst_n(1'b1), .adc_clk(1'b0), .adc_hg(12'h000), .adc_lg(12'h000),",
+    lines += ["", f"  {top} dut (", "    .clk(clk), .rst_n(1'b1), .adc_clk(1'b0), .adc_hg(12'h000), .adc_lg(12'h000),",
               "    .ts_sync(1'b0), .veto(1'b0), .busy(), .link_data(link_data), .link_clk(), .link_ready(1'b1),",
               "    .spi_sclk(1'b0), .spi_cs_n(1'b1), .spi_mosi(1'b0), .spi_miso(), .test_mode(1'b1),",
               "    .scan_en(1'b1), .scan_in(scan_in)", "  );", "",
@@ -214,7 +214,7 @@ def main():
     generator = random.Random(2024)
     patterns = ["".join(generator.choice("01") for _ in range(cycles)) for _ in range(CHAINS)]
     expected = [expected_tags([edge for _, edge in chain], cycles) for chain in listed]
-    (work / "scan_shift_tb.sv").write_text(harness(patterns, expected, [inverted for _, inverted in traced], cycles))
+    (work / "scan_shift_tb.sv").write_text(harness(args.top, patterns, expected, [inverted for _, inverted in traced], cycles))
     files = [str(Path(model)) for model in args.models] + [args.netlist, str(work / "scan_shift_tb.sv")]
     missing = [name for name in files if not Path(name).exists()]
     if missing:
@@ -231,7 +231,7 @@ def main():
         return 1
     checked, errors = int(result.group(1)), int(result.group(2))
 
-    print(f"Netlist {args.netlist}, chains {args.chains}, shift at 40 ns with test_mode and scan_en high")
+    print(f"Netlist {args.netlist} ({args.top}), chains {args.chains}, shift at 40 ns with test_mode and scan_en high")
     print(f"{'Chain':<8}{'listed':>8}{'traced':>8}{'falling':>9}{'inversions':>12}")
     for chain in range(CHAINS):
         path, inverted = traced[chain]

@@ -1,13 +1,16 @@
 # Project checks of targets that the sign-off command does not measure (make checks, make checks-bad)
 
-CHECKS_DIR := build/checks
+# Each product is checked on its own layout and sign-off runs, with its own SRAMs,
+# top and targets: make checks for the 32-window chip in both speed grades, make
+# VARIANT=w64 checks for the 64-window derivative at 120 MHz, make checks-all for both.
+CHECKS_DIR := build/checks$(if $(VARIANT),_$(VARIANT))
 CHECKS_PYTHON ?= python3
 CHECKS_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECKS_OPENROAD ?= openroad
 CHECKS_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECKS_KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
-CHECKS_SRAMS = RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist \
-               RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+CHECKS_TOP = $(FLOW_TOP)
+CHECKS_SRAMS = $(SRAM_MACROS)
 CHECKS_TECH_LEF = $(CHECKS_PLATFORM)/lef/sg13g2_tech.lef
 CHECKS_LEFS = $(CHECKS_TECH_LEF) $(CHECKS_PLATFORM)/lef/sg13g2_stdcell.lef $(CHECKS_KIT)/sg13g2_io/lef/sg13g2_io.lef \
               $(CHECKS_PLATFORM)/lef/bondpad_70x70.lef $(foreach m,$(CHECKS_SRAMS),$(CHECKS_KIT)/sg13g2_sram/lef/$(m).lef)
@@ -17,27 +20,58 @@ CHECKS_MODELS = $(foreach m,$(CHECKS_SRAMS),$(CHECKS_KIT)/sg13g2_sram/verilog/$(
                 $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
 # Layouts: the floorplan, and the latest stage that the flow has written
-CHECKS_FLOW := build/flow
-CHECKS_RESULTS = $(CHECKS_FLOW)/orfs/results/ihp-sg13g2/unfolder_chip/base
+CHECKS_FLOW = $(FLOW_BUILD)
+CHECKS_RESULTS = $(CHECKS_FLOW)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 FLOORPLAN_DEF ?= $(CHECKS_FLOW)/def/2_floorplan.def
 FINAL_DEF ?= $(lastword $(sort $(wildcard $(CHECKS_FLOW)/def/[0-9]_*.def)))
-FINAL_GDS ?= $(wildcard $(CHECKS_FLOW)/gds/unfolder_chip.gds)
-SCAN_NETLIST ?= $(or $(wildcard $(CHECKS_RESULTS)/6_final.v),$(CHECKS_DIR)/scan/unfolder_chip.v)
+FINAL_GDS ?= $(wildcard $(CHECKS_FLOW)/gds/$(CHECKS_TOP).gds)
+SCAN_NETLIST ?= $(or $(wildcard $(CHECKS_RESULTS)/6_final.v),$(CHECKS_DIR)/scan/$(CHECKS_TOP).v)
 SCAN_CHAINS ?= $(CHECKS_FLOW)/scan/chains.txt
+SIGNOFF_DIR ?= build/signoff
+SIGNOFF_RUN_DIR = $(SIGNOFF_DIR)/$(SIGNOFF_RUN)
+
+# The 32-window chip is signed off at 160 MHz and at 120 MHz on one layout, and
+# its reports compare the two grades. The derivative has the 120 MHz grade alone.
+ifeq ($(VARIANT),)
 SIGNOFF_RUN ?= unfolder_chip
-SIGNOFF_RUN_DIR = build/signoff/$(SIGNOFF_RUN)
 SIGNOFF_RUN_120 ?= unfolder_chip-120
-SIGNOFF_RUN_DIR_120 = build/signoff/$(SIGNOFF_RUN_120)
+SIGNOFF_RUN_DIR_120 = $(SIGNOFF_DIR)/$(SIGNOFF_RUN_120)
+CLOCK_GRADES = --func-sdc constraints/func.sdc --func-120-sdc constraints/func_120.sdc
+CLOCK_DOC = doc/clock_report.rst
+PAD_GRADES = --signoff $(SIGNOFF_RUN_DIR) --signoff-120 $(SIGNOFF_RUN_DIR_120)
+PAD_DOC = doc/pad_list.rst
+GRADE_CHECKS = check-power-lowrate check-power-lowrate-120 check-grades
+else
+SIGNOFF_RUN ?= $(CHECKS_TOP)
+CLOCK_GRADES = --func-sdc $(FLOW_SDC) --func-120-sdc none --grade "120 MHz"
+CLOCK_DOC = doc/clock_report_$(VARIANT).rst
+PAD_GRADES = --signoff $(SIGNOFF_RUN_DIR) --grade 120 --func $(FLOW_SDC) --variant $(VARIANT)
+PAD_DOC = doc/pad_list_$(VARIANT).rst
+GRADE_CHECKS = check-power-lowrate-120
+endif
+CHECKS_COMMAND = make$(if $(VARIANT), VARIANT=$(VARIANT))
 
 CHECK_TARGETS = check-clock check-hold-area check-utilization check-topmetal2 check-current-density \
                 check-clock-slew check-reset-x check-scan-shift check-pad-list check-signal-topmetal2 \
-                check-power-lowrate check-power-lowrate-120 check-grades
+                $(GRADE_CHECKS)
+BAD_TARGETS = check-clock check-hold-area check-utilization check-topmetal2 check-current-density \
+              check-clock-slew check-reset-x check-scan-shift check-pad-list check-signal-topmetal2 \
+              check-power-lowrate check-power-lowrate-120 check-grades
 
-.PHONY: checks checks-bad $(CHECK_TARGETS) $(addsuffix -bad,$(CHECK_TARGETS))
+.PHONY: checks checks-all checks-bad check-floorplan-moved-bank $(CHECK_TARGETS) $(addsuffix -bad,$(BAD_TARGETS))
+
+# Both products, one after the other; fails if either does
+checks-all:
+	@status=0; \
+	$(MAKE) --no-print-directory VARIANT= checks || status=1; \
+	$(MAKE) --no-print-directory VARIANT=w64 checks || status=1; \
+	exit $$status
 
 # Every check runs, whatever the others give; the table at the end has each one's verdict.
 checks:
+	@test -n "$(CHECKS_TOP)" -a -n "$(CHECKS_SRAMS)" || { echo "checks: cannot run: no top or SRAM list for the build"; exit 1; }
 	@mkdir -p $(CHECKS_DIR); failed=0; \
+	echo "Checks of $(CHECKS_TOP) on $(CHECKS_FLOW) and $(SIGNOFF_RUN_DIR)"; \
 	for target in $(CHECK_TARGETS); do \
 	  echo "=== $$target"; \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target 2>&1 | tee $(CHECKS_DIR)/$$target.log || failed=1; \
@@ -50,10 +84,10 @@ checks:
 
 check-clock:
 	@test -n "$(FINAL_DEF)" || { echo "clock report: cannot run: no layout in $(CHECKS_FLOW)/def"; exit 1; }
-	$(CHECKS_PYTHON) scripts/clock_report.py --def $(FINAL_DEF) \
-	  --func-sdc constraints/func.sdc --shift-sdc constraints/shift.sdc \
+	$(CHECKS_PYTHON) scripts/clock_report.py --def $(FINAL_DEF) $(CLOCK_GRADES) --shift-sdc constraints/shift.sdc \
+	  --top $(CHECKS_TOP) --srams $(CHECKS_SRAMS) --command "$(CHECKS_COMMAND) check-clock" \
 	  --signoff-dir $(SIGNOFF_RUN_DIR) --platform-dir $(CHECKS_PLATFORM) --kit-dir $(CHECKS_KIT) \
-	  --openroad $(CHECKS_OPENROAD) --jobs 2 --threads 2 --work $(CHECKS_DIR)/clock --doc doc/clock_report.rst
+	  --openroad $(CHECKS_OPENROAD) --jobs 2 --threads 2 --work $(CHECKS_DIR)/clock --doc $(CLOCK_DOC)
 
 check-hold-area:
 	@test -n "$(FINAL_DEF)" || { echo "hold area: cannot run: no layout in $(CHECKS_FLOW)/def"; exit 1; }
@@ -62,7 +96,7 @@ check-hold-area:
 check-utilization:
 	@test -n "$(FINAL_DEF)" || { echo "utilization: cannot run: no layout in $(CHECKS_FLOW)/def"; exit 1; }
 	$(CHECKS_PYTHON) scripts/check_utilization.py --start $(FLOORPLAN_DEF) --final $(FINAL_DEF) \
-	  --synth $(CHECKS_FLOW)/def/1_synth.def --lef $(CHECKS_LEFS)
+	  --synth $(CHECKS_FLOW)/def/1_synth.def --lef $(CHECKS_LEFS) --target $(CORE_UTILIZATION_START)
 
 # The final GDS where there is one, else the special wires of the latest DEF
 check-topmetal2:
@@ -82,26 +116,32 @@ check-current-density:
 	$(CHECKS_PYTHON) scripts/check_current_density.py --currents $$currents --def $(FINAL_DEF) --lef $(CHECKS_LEFS)
 
 check-clock-slew:
-	$(CHECKS_PYTHON) scripts/check_clock_slew.py constraints/func.sdc constraints/shift.sdc
+	$(CHECKS_PYTHON) scripts/check_clock_slew.py $(FLOW_SDC) constraints/shift.sdc
 
 check-reset-x:
-	$(CHECKS_PYTHON) scripts/check_reset_x.py --kit $(CHECKS_KIT) --work $(CHECKS_DIR)/reset_x
+	$(CHECKS_PYTHON) scripts/check_reset_x.py --kit $(CHECKS_KIT) --design $(DESIGN_JSON) --work $(CHECKS_DIR)/reset_x
 
 # Without the flow's final netlist, one is written from the latest DEF.
-$(CHECKS_DIR)/scan/unfolder_chip.v: $(FINAL_DEF) scripts/write_netlist.tcl
+$(CHECKS_DIR)/scan/$(CHECKS_TOP).v: $(FINAL_DEF) scripts/write_netlist.tcl
 	mkdir -p $(dir $@)
 	LEF_FILES="$(CHECKS_LEFS)" DEF_FILE=$(FINAL_DEF) NETLIST_FILE=$@ \
 	  $(CHECKS_OPENROAD) -exit -no_init -threads 1 scripts/write_netlist.tcl > $(CHECKS_DIR)/scan/netlist.log 2>&1
 
 check-scan-shift: $(SCAN_NETLIST)
 	$(CHECKS_PYTHON) scripts/check_scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
-	  --models $(CHECKS_MODELS) --work $(CHECKS_DIR)/scan/run
+	  --top $(CHECKS_TOP) --models $(CHECKS_MODELS) --work $(CHECKS_DIR)/scan/run
 
 # Measured on the final layout with the sign-off run's parasitics, then compared
 check-pad-list:
-	$(CHECKS_PYTHON) scripts/pad_list.py --measure --check --layout $(CHECKS_FLOW) --signoff $(SIGNOFF_RUN_DIR) \
-	  --signoff-120 $(SIGNOFF_RUN_DIR_120) && \
-	  echo "pad list: doc/pad_list.rst is up to date: pass"
+	$(CHECKS_PYTHON) scripts/pad_list.py --measure --check --layout $(CHECKS_FLOW) $(PAD_GRADES) \
+	  --top $(CHECKS_TOP) --srams $(CHECKS_SRAMS) --out $(PAD_DOC) && \
+	  echo "pad list: $(PAD_DOC) is up to date: pass"
+
+# Writes the pad list from the same measurements, after a layout change
+.PHONY: pad-list
+pad-list:
+	$(CHECKS_PYTHON) scripts/pad_list.py --measure --layout $(CHECKS_FLOW) $(PAD_GRADES) \
+	  --top $(CHECKS_TOP) --srams $(CHECKS_SRAMS) --out $(PAD_DOC)
 
 # Low-rate power of the final layout, run at 160 MHz whatever POWER_PERIOD_NS says
 # Bound: release 2.0's 30.01 mW at 120 MHz (runs/power.rst) times 160/120, plus 5%
@@ -112,7 +152,7 @@ check-power-lowrate:
 	@test -n "$(FINAL_DEF)" || { echo "low-rate power: cannot run: no layout in $(CHECKS_FLOW)/def"; exit 1; }
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory power-lowrate POWER_BUILD=$(CHECKS_POWER) \
 	  POWER_DEF=$(CHECKS_FLOW)/def/6_final.def POWER_SPEF=$(CHECKS_FLOW)/final_timing/typ_1p20V_25C.spef \
-	  POWER_PERIOD_NS=$(LOWRATE_PERIOD_NS)
+	  POWER_PERIOD_NS=$(LOWRATE_PERIOD_NS) POWER_SDC=constraints/func.sdc
 	$(CHECKS_PYTHON) scripts/check_power.py --total $(CHECKS_POWER)/lowrate/power/total.txt \
 	  --max $(LOWRATE_MAX_MW) --label "low-rate power at 160 MHz"
 
@@ -137,7 +177,7 @@ check-grades:
 # Each check on its bad input from tests/cases, which it must fail
 checks-bad:
 	@mkdir -p $(CHECKS_DIR)/bad; missed=0; \
-	for target in $(addsuffix -bad,$(CHECK_TARGETS) $(LONG_CHECK_TARGETS)); do \
+	for target in $(addsuffix -bad,$(BAD_TARGETS) $(LONG_CHECK_TARGETS)); do \
 	  log=$(CHECKS_DIR)/bad/$$target.log; \
 	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target > $$log 2>&1; then \
 	    printf '%-28s%s\n' $$target "passed, though it must fail"; missed=1; \
@@ -172,7 +212,7 @@ check-grades-bad:
 
 check-clock-bad:
 	$(CHECKS_PYTHON) scripts/clock_report.py --def none --signoff-dir none --platform-dir none --kit-dir none \
-	  --work $(CHECKS_DIR)/bad/clock --sinks tests/cases/clock_sinks --doc $(CHECKS_DIR)/bad/clock/clock_report.rst
+	  --work $(CHECKS_DIR)/bad/clock --sinks tests/cases/clock_sinks --sram-count 8 --doc $(CHECKS_DIR)/bad/clock/clock_report.rst
 
 check-hold-area-bad:
 	$(CHECKS_PYTHON) scripts/check_hold_area.py --def tests/cases/hold_heavy.def --lef $(CHECKS_LEFS)
@@ -204,7 +244,8 @@ check-scan-shift-bad:
 # A stale copy, and the measurements with one pad's hold figure taken out; each must fail for its own reason.
 # The measurements are those of release 3.1's sign-off runs; the check fails before it would compare them
 # with any file, so these cases need not hold the layout and runs that they name.
-PAD_CASE_SOURCES = --layout build/flow --signoff build/signoff/unfolder_chip --signoff-120 build/signoff/unfolder_chip-120
+PAD_CASE_SOURCES = --layout build/flow --signoff build/signoff/unfolder_chip --signoff-120 build/signoff/unfolder_chip-120 \
+  --ring flow/pad_ring.tcl
 check-pad-list-bad:
 	mkdir -p $(CHECKS_DIR)/bad/pad_timing_gap
 	cp tests/cases/pad_timing/*.tsv $(CHECKS_DIR)/bad/pad_timing_gap/
@@ -225,8 +266,8 @@ check-signal-topmetal2-bad:
 
 # Strict antenna ratios take over half an hour on the chip, so make checks leaves them out and the release runs them.
 LONG_CHECK_TARGETS = check-antenna-strict
-ANTENNA_WORK ?= build/antenna_work
-ANTENNA_TOP ?= unfolder_chip
+ANTENNA_WORK ?= build/antenna_work$(if $(VARIANT),_$(VARIANT))
+ANTENNA_TOP ?= $(CHECKS_TOP)
 ANTENNA_THREADS ?= 1
 ANTENNA_TIMEOUT ?= 10800
 
@@ -242,3 +283,18 @@ check-antenna-strict-bad:
 	$(CHECKS_KLAYOUT_PYTHON) tests/cases/antenna_bad_gds.py $(ANTENNA_WORK)/bad/antenna_long.gds --variant long
 	$(CHECKS_PYTHON) scripts/check_antenna_strict.py --gds $(ANTENNA_WORK)/bad/antenna_long.gds --top antenna_case \
 	  --work $(ANTENNA_WORK)/bad --timeout 600
+
+# The floorplan check on this build's placed layout with waveform bank 2 lifted
+# out of the south row, which the check must fail on that row
+check-floorplan-moved-bank:
+	@test -f $(DEF_DIR)/3_place.def || { echo "floorplan, moved bank: cannot run: no $(DEF_DIR)/3_place.def"; exit 1; }
+	mkdir -p $(CHECKS_DIR)/bad
+	$(CHECKS_PYTHON) tests/cases/floorplan_moved_bank.py $(DEF_DIR)/3_place.def $(CHECKS_DIR)/bad/moved_bank.def
+	$(PYTHON) scripts/check_floorplan.py --config $(FLOW_CONFIG) --start $(DEF_DIR)/2_floorplan.def \
+	  --placed $(CHECKS_DIR)/bad/moved_bank.def --lef $(CHECK_LEFS) > $(CHECKS_DIR)/bad/moved_bank.log; \
+	  status=$$?; grep "^FAIL" $(CHECKS_DIR)/bad/moved_bank.log; \
+	  if [ $$status -ne 0 ] && grep -q "^FAIL south row on the core edge" $(CHECKS_DIR)/bad/moved_bank.log; then \
+	    echo "floorplan, moved bank: failed on the south row as it must"; \
+	  else \
+	    echo "floorplan, moved bank: not failed on the south row (exit status $$status): FAIL"; exit 1; \
+	  fi

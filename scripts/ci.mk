@@ -1,17 +1,26 @@
 # Checks of every landing: function, flow through placement, equivalence,
-# early sign-off and the floorplan targets. Each step's outcome is counted, and
-# the last line gives the totals.
+# early sign-off and the floorplan targets, for the 32-window chip and then for
+# its 64-window derivative. Each step's outcome is counted, and the last line
+# gives the totals.
 
 CI_BUILD := build/ci
 CI_THREADS := 8
 PLACED_DB = $(RESULTS)/3_place.odb
 
-.PHONY: ci ci-model ci-function ci-function-120 ci-unit ci-equivalence ci-early ci-floorplan
+# The build's sign-off configuration and its own folders under CI_BUILD
+CI_SIGNOFF = signoff/unfolder_chip$(if $(VARIANT),_$(VARIANT)).toml
+CI_SUFFIX = $(if $(VARIANT),_$(VARIANT))
+
+CI_STEPS = ci-model ci-function ci-function-120 ci-unit place ci-equivalence ci-early ci-floorplan \
+           ci-function-w64 place-w64 ci-equivalence-w64 ci-early-w64 ci-floorplan-w64
+
+.PHONY: ci ci-model ci-function ci-function-120 ci-unit ci-equivalence ci-early ci-floorplan \
+        ci-function-w64 place-w64 ci-equivalence-w64 ci-early-w64 ci-floorplan-w64
 
 ci:
 	@rm -rf $(CI_BUILD) && mkdir -p $(CI_BUILD)
 	@passed=0; failed=0; \
-	for step in ci-model ci-function ci-function-120 ci-unit place ci-equivalence ci-early ci-floorplan; do \
+	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step > $(CI_BUILD)/$$step.log 2>&1; then \
 	    passed=$$((passed + 1)); echo "pass $$step"; \
@@ -43,15 +52,24 @@ ci-unit:
 	$(MAKE) --no-print-directory formal-tests FORMAL_BUILD=$(CI_BUILD)/formal
 	$(MAKE) --no-print-directory formal-tests-bad FORMAL_BUILD=$(CI_BUILD)/formal
 
-# the placed netlist against the RTL
+# the placed netlist against the build's RTL
 ci-equivalence: place
-	tools/equivalence.sh $(PLACED_DB) $(CI_BUILD)/equivalence
+	tools/equivalence.sh $(PLACED_DB) $(CI_BUILD)/equivalence$(CI_SUFFIX) $(DESIGN_JSON)
 
 # constraints and taps on the placed layout, in every mode and corner
 ci-early: place
-	signoff run signoff/unfolder_chip.toml --early $(DEF_DIR)/3_place.def -j $(CI_THREADS) --out $(CI_BUILD)/early
+	signoff run $(CI_SIGNOFF) --early $(DEF_DIR)/3_place.def -j $(CI_THREADS) --out $(CI_BUILD)/early$(CI_SUFFIX)
 
-# floorplan and scan targets, and the check's own failure on a bad input
+# Floorplan and scan targets, and the check's own failure on bad inputs: the
+# project's case, and this layout with a waveform bank moved out of its row
 ci-floorplan: place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-bad
+	$(MAKE) --no-print-directory check-floorplan-moved-bank
+
+# The derivative: its design and bench, then the steps above on its own layout
+ci-function-w64:
+	signoff run signoff/unfolder_chip_w64.toml --only lock,design,bench -j $(CI_THREADS) --out $(CI_BUILD)/function_w64
+
+place-w64 ci-equivalence-w64 ci-early-w64 ci-floorplan-w64:
+	$(MAKE) --no-print-directory VARIANT=w64 $(@:-w64=)

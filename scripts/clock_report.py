@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Clock insertion delay and skew by sink group, in the functional and scan shift modes at the slow and fast corners.
 
-The layout serves two speed grades with one clock tree. The functional mode is
-judged with the 160 MHz grade's constraints, then measured again with the
-120 MHz grade's, and the report gives every figure that differs between them."""
+The 32-window chip serves two speed grades with one clock tree. Its functional
+mode is judged with the 160 MHz grade's constraints, then measured again with
+the 120 MHz grade's, and the report gives every figure that differs between
+them. A layout of one grade alone is judged with that grade's constraints."""
 
 import argparse
 import fnmatch
@@ -16,9 +17,8 @@ import textwrap
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-SRAMS = ["RM_IHPSG13_1P_512x16_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist",
-         "RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
-SRAM_COUNT = 8
+from layout_files import ReadError, def_sections, read_components
+
 CORNERS = {
     "slow": {"signoff": "slow_1p08V_125C", "cells": "sg13g2_stdcell_slow_1p08V_125C.lib",
              "pads": "sg13g2_io_slow_1p08V_3p0V_125C.lib", "srams": "slow_1p08V_125C"},
@@ -70,9 +70,9 @@ def run_session(mode, corner, args, parasitics, spef):
     settings = CORNERS[corner]
     platform, kit = Path(args.platform_dir), Path(args.kit_dir)
     libs = [platform / "lib" / settings["cells"], kit / "sg13g2_io/lib" / settings["pads"]]
-    libs += [kit / "sg13g2_sram/lib" / f"{macro}_{settings['srams']}.lib" for macro in SRAMS]
+    libs += [kit / "sg13g2_sram/lib" / f"{macro}_{settings['srams']}.lib" for macro in args.srams]
     lefs = [platform / "lef/sg13g2_tech.lef", platform / "lef/sg13g2_stdcell.lef", kit / "sg13g2_io/lef/sg13g2_io.lef",
-            platform / "lef/bondpad_70x70.lef"] + [kit / "sg13g2_sram/lef" / f"{macro}.lef" for macro in SRAMS]
+            platform / "lef/bondpad_70x70.lef"] + [kit / "sg13g2_sram/lef" / f"{macro}.lef" for macro in args.srams]
     sdc = {"func": args.func_sdc, GRADE_MODE: args.func_120_sdc, "shift": args.shift_sdc}[mode]
     for path in libs + lefs + [Path(sdc)]:
         if not path.exists():
@@ -187,8 +187,8 @@ def judge(mode, sinks, func_sinks, args):
     core = [sink for sink in sinks if sink["clock"] == args.clock]
     srams = [sink for sink in core if sink["kind"] == "sram"]
     unclocked = [sink for sink in sinks if sink["clock"] in ("none", "several")]
-    if len(srams) != SRAM_COUNT:
-        problems.append(f"{len(srams)} of {SRAM_COUNT} SRAM clock pins on {args.clock}")
+    if len(srams) != args.sram_count:
+        problems.append(f"{len(srams)} of {args.sram_count} SRAM clock pins on {args.clock}")
     if unclocked:
         problems.append(f"{len(unclocked)} sinks with no clock or several, such as {unclocked[0]['pin']}")
     if mode == "shift":
@@ -258,6 +258,23 @@ def rst_table(rows):
     return [rule, line(header), rule] + [line(words) for words in cells] + [rule]
 
 
+def count_word(number):
+    words = ["no", "one", "two", "three", "four", "five", "six", "seven", "eight", "nine", "ten", "eleven", "twelve"]
+    return words[number] if 0 <= number < len(words) else str(number)
+
+
+def layout_srams(args):
+    """The number of SRAMs in the layout, all of whose masters must be in the list given."""
+    text, units = def_sections(args.layout)
+    masters = [master for master, _, _ in read_components(text, units).values() if master.startswith("RM_IHPSG13_")]
+    unlisted = sorted(set(masters) - set(args.srams))
+    if unlisted:
+        raise ReportError(f"the layout holds {', '.join(unlisted)}, which --srams does not list")
+    if not masters:
+        raise ReportError(f"no SRAM in {args.layout}")
+    return len(masters)
+
+
 def fill(text):
     return textwrap.fill(text, width=100, break_long_words=False, break_on_hyphens=False)
 
@@ -297,6 +314,10 @@ def compare_grades(rows, grade_rows):
 
 def grades_text(args, grades):
     """The paragraph on the two speed grades, from the comparison at each corner."""
+    if grades is None and args.grade:
+        return (f"This layout is signed off in one speed grade, {args.grade}, and the functional tables were "
+                f"measured with that grade's constraints (``{args.func_sdc}``). The scan shift mode has the same "
+                f"constraints as in the 32-window chip (``{args.shift_sdc}``).")
     if grades is None:
         return (f"The 120 MHz grade's constraints were not measured here ({args.func_120_sdc}), so this report "
                 "does not say whether its figures equal the 160 MHz grade's.")
@@ -314,7 +335,7 @@ def grades_text(args, grades):
 def write_doc(path, args, parasitics_text, sections, grades):
     paragraphs = [
         "The core clock ``clk`` enters at its pad in the northeast corner and reaches every core flip-flop and "
-        "the clock pins of all eight SRAMs. In the functional mode the clock multiplexers pass ``adc_clk`` and "
+        f"the clock pins of all {count_word(args.sram_count)} SRAMs. In the functional mode the clock multiplexers pass ``adc_clk`` and "
         "``spi_sclk`` from their own pads to the ADC capture and SPI registers. In the scan shift mode "
         "``test_mode`` is high and the multiplexers put those registers on ``clk`` as well.",
         "The figures below are clock arrival times from each clock's input port, so they include the board "
@@ -334,7 +355,7 @@ def write_doc(path, args, parasitics_text, sections, grades):
         grades_text(args, grades),
     ]
     lines = [
-        ".. Generated by scripts/clock_report.py (make check-clock) from the layout, the functional",
+        f".. Generated by scripts/clock_report.py ({args.command}) from the layout, the functional",
         "   and the scan shift constraints. Run it again after a layout change; do not edit this file.",
         "",
         "Clock report",
@@ -418,17 +439,25 @@ def main():
     parser.add_argument("--insertion", type=float, default=3.5)
     parser.add_argument("--skew", type=float, default=0.6)
     parser.add_argument("--sinks", help="judge the sink tables in this folder (MODE_CORNER.tsv) without a timing run")
+    parser.add_argument("--srams", nargs="+", default=[], help="the SRAM masters of the build")
+    parser.add_argument("--sram-count", type=int, help="SRAM instances, by default those of the layout")
+    parser.add_argument("--grade", help="the one speed grade of a layout without the 120 MHz comparison, such as '120 MHz'")
+    parser.add_argument("--top", default="unfolder_chip")
+    parser.add_argument("--command", default="make check-clock", help="the command named in the report's header")
     args = parser.parse_args()
 
     Path(args.work).mkdir(parents=True, exist_ok=True)
     try:
+        if args.sram_count is None:
+            args.sram_count = layout_srams(args)
         text, results = collect(args)
-    except (ReportError, OSError) as error:
+    except (ReportError, ReadError, OSError) as error:
         print(f"clock report: cannot run: {error}")
         return 1
 
-    print(f"Layout {args.layout}, constraints {args.func_sdc} and {args.shift_sdc} (and {args.func_120_sdc} to "
-          f"compare), propagated clocks, {text}.")
+    compared = f" (and {args.func_120_sdc} to compare)" if args.func_120_sdc != "none" else ""
+    print(f"{args.top}: layout {args.layout} with {args.sram_count} SRAMs, constraints {args.func_sdc} and "
+          f"{args.shift_sdc}{compared}, propagated clocks, {text}.")
     print("Arrival from each clock's pad at the edge that clocks the sink (fall: sinks on the falling edge).")
     print("Skew over late arrivals, OCV skew is latest late less earliest early.")
     failures, sections = [], {}

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Writes doc/pad_list.rst, the pad ring with each pin's board timing and its margins on the final layout.
 
-The layout serves two speed grades. Mission mode is measured with each grade's
-functional constraints and the parasitics of that grade's sign-off run; scan
-shift is one mode for both grades and is measured with the 160 MHz run's."""
+The 32-window chip's layout serves two speed grades. Mission mode is measured
+with each grade's functional constraints and the parasitics of that grade's
+sign-off run; scan shift is one mode for both grades and is measured with the
+160 MHz run's. A layout of one grade alone (--grade) has one mission mode."""
 
 import argparse
 import hashlib
@@ -16,6 +17,8 @@ import textwrap
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+from layout_files import ReadError, def_sections, read_components, read_lef, transform
+
 ROOT = Path(__file__).resolve().parent.parent
 SIDES = [("west", "south to north"), ("south", "west to east"), ("east", "south to north"), ("north", "west to east")]
 CELLS = {"pad_input": "sg13g2_IOPadIn", "pad_output_16ma": "sg13g2_IOPadOut16mA", "pad_output_30ma": "sg13g2_IOPadOut30mA",
@@ -23,7 +26,8 @@ CELLS = {"pad_input": "sg13g2_IOPadIn", "pad_output_16ma": "sg13g2_IOPadOut16mA"
          "pad_supply_iovdd": "sg13g2_IOPadIOVdd", "pad_supply_iovss": "sg13g2_IOPadIOVss"}
 SUPPLIES = {"pad_supply_vdd": "VDD", "pad_supply_vss": "VSS", "pad_supply_iovdd": "IOVDD", "pad_supply_iovss": "IOVSS"}
 # Each mode: its key (the measurement files' and the constraints option's), its
-# title in the table, the phrase for the text, and the sign-off run it reads
+# title in the table, the phrase for the text, and the sign-off run it reads.
+# A layout of one grade has the first and the last, with the grade's own title.
 MODES = [("func", "mission 160 MHz", "mission mode at 160 MHz", "signoff"),
          ("func_120", "mission 120 MHz", "mission mode at 120 MHz", "signoff_120"),
          ("shift", "scan", "scan mode", "signoff")]
@@ -40,6 +44,34 @@ DEFAULT_SIGNOFF_120 = "build/signoff/unfolder_chip-120"
 
 class PadListError(Exception):
     pass
+
+
+def ring_from_layout(path, kit_dir):
+    """{side: [pad name, ...]} from the pad cells' places in the layout, each side in the order of SIDES."""
+    lef = read_lef([Path(kit_dir) / "sg13g2_io/lef/sg13g2_io.lef"])
+    text, units = def_sections(path)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    if not die:
+        raise PadListError(f"{path}: no DIEAREA")
+    x0, y0, x1, y1 = (int(value) / units for value in die.groups())
+    middle = ((x0 + x1) / 2, (y0 + y1) / 2)
+    places = {side: [] for side, _ in SIDES}
+    for name, (master, at, orient) in read_components(text, units).items():
+        found = re.fullmatch(r"pad_(\w+)\.u_cell", name)
+        if not found:
+            continue
+        view = lef["macros"].get(master)
+        if view is None or view["size"] is None or at is None:
+            raise PadListError(f"{path}: pad {name} ({master}) has no LEF size or is not placed")
+        box = transform((0, 0, *view["size"]), at, orient, view["size"])
+        x, y = (box[0] + box[2]) / 2 - middle[0], (box[1] + box[3]) / 2 - middle[1]
+        if abs(x) > abs(y):
+            places["west" if x < 0 else "east"].append((y, found[1]))
+        else:
+            places["south" if y < 0 else "north"].append((x, found[1]))
+    if not any(places.values()):
+        raise PadListError(f"{path}: no pad cells")
+    return {side: [name for _, name in sorted(found)] for side, found in places.items()}
 
 
 def ring_order(path):
@@ -194,6 +226,7 @@ class Sources:
                      for mode in self.runs for corner in CORNERS}
         self.sdc = {mode: shown(getattr(args, mode)) for mode, _, _, _ in MODES}
         self.timing = Path(args.timing) if args.timing else ROOT / "build/pad_list" / Path(self.signoff).name
+        self.top, self.grade, self.variant = args.top, args.grade, args.variant
 
     def file(self, mode, corner):
         return self.timing / f"{mode}_{corner}.tsv"
@@ -226,10 +259,9 @@ def measure_session(sources, mode, corner, args):
     """One timing session, which writes the measurement file of a mode at a corner."""
     settings = CORNERS[corner]
     platform, kit = Path(args.platform_dir), Path(args.kit_dir)
-    srams = re.search(r"^SRAM_MACROS\s*=\s*((?:.*\\\n)*.*)$", (ROOT / "flow/config.mk").read_text(), re.M)
+    srams = args.srams
     if not srams:
-        raise PadListError("flow/config.mk lists no SRAM_MACROS")
-    srams = srams[1].replace("\\", " ").split()
+        raise PadListError("no SRAM masters given (--srams)")
     lefs = [platform / "lef/sg13g2_tech.lef", platform / "lef/sg13g2_stdcell.lef", kit / "sg13g2_io/lef/sg13g2_io.lef",
             platform / "lef/bondpad_70x70.lef"] + [kit / "sg13g2_sram/lef" / f"{macro}.lef" for macro in srams]
     libs = [platform / "lib" / settings["cells"], kit / "sg13g2_io/lib" / settings["pads"]]
@@ -426,17 +458,21 @@ def render(order, pads, ports, modes, measured, sources):
                       if {"clock", "delay"} <= entry.keys() and ports[port] == "output"
                       and all((port, side) in measured[(mode, corner)]["none"] for corner in CORNERS for side in ("max", "min"))})
     phrases = {key: phrase for key, _, phrase, _ in MODES}
+    owner = "its" if sources.grade else "each grade's"
+    rows_text = (f"pad has a row for mission mode at {sources.grade} MHz, the chip's one speed grade, and one for scan "
+                 "mode, with the clock or synchronizer that the pin belongs " if sources.grade else
+                 "pad has a row for mission mode in each speed grade, 160 MHz and 120 MHz, and one for scan mode, "
+                 "which the grades share, with the clock or synchronizer that the pin belongs ")
     paragraphs = [
-        f"The pad ring of ``unfolder_chip`` holds {len(pads)} pads, {per_side} on each side, of which {signals} carry "
+        f"The pad ring of ``{sources.top}`` holds {len(pads)} pads, {per_side} on each side, of which {signals} carry "
         f"signals and {len(pads) - signals} supplies. The table below lists them by side. Slots are counted from "
         "south to north on the west and east sides and from west to east on the south and north sides. Each signal "
-        "pad has a row for mission mode in each speed grade, 160 MHz and 120 MHz, and one for scan mode, which the "
-        "grades share, with the clock or synchronizer that the pin belongs "
-        "to, the budget that the constraints give the board, and the margins measured on the final layout at the "
+        + rows_text
+        + "to, the budget that the constraints give the board, and the margins measured on the final layout at the "
         f"slow and the fast corner. In every mode every input is driven by an "
         f"{board(modes, ports, 'driver', 'input')}, and every output drives {board(modes, ports, 'load', 'output')}.",
         f"The figures were measured on layout {Path(sources.layout).parent.parent} ({Path(sources.layout).name}, "
-        f"sha256 {digest}) with the parasitics that each grade's sign-off run extracted from it "
+        f"sha256 {digest}) with the parasitics that {owner} sign-off run extracted from it "
         f"({runs_text}), at "
         f"{first} ({CORNERS[first]['title']}) and {second} ({CORNERS[second]['title']}). Each mode and corner "
         "had a timing session of its own, with the constraints of that mode and grade and propagated clocks.",
@@ -457,11 +493,21 @@ def render(order, pads, ports, modes, measured, sources):
         paragraphs.append(
             f"In {where} the constraints also give {port} an output delay, but the timer takes the pad "
             "path as the clock's own network and finds no data path there. The row gives the pad's delay alone.")
-    lines = [
-        f".. Generated by scripts/pad_list.py --measure --layout {Path(sources.layout).parent.parent}"
-        f" --signoff {sources.runs[MODES[0][0]]} --signoff-120 {sources.runs['func_120']}",
-        "   from the pad ring of the floorplan, the chip's RTL, the constraints of each mode and grade and the",
-        "   timing sessions that it runs on that layout. Edit those and run it again; do not edit this file.",
+    if sources.grade:
+        header = textwrap.wrap(
+            f"Generated by scripts/pad_list.py (make VARIANT={sources.variant} pad-list) from the pad cells' places "
+            f"in layout {Path(sources.layout).parent.parent}, the chip's RTL, the constraints of each mode and the "
+            f"timing sessions that it runs on that layout with the parasitics of sign-off run "
+            f"{sources.runs[MODES[0][0]]}. Edit those and run it again; do not edit this file.", width=97)
+        header = [".. " + header[0]] + ["   " + line for line in header[1:]]
+    else:
+        header = [
+            f".. Generated by scripts/pad_list.py --measure --layout {Path(sources.layout).parent.parent}"
+            f" --signoff {sources.runs[MODES[0][0]]} --signoff-120 {sources.runs['func_120']}",
+            "   from the pad ring of the floorplan, the chip's RTL, the constraints of each mode and grade and the",
+            "   timing sessions that it runs on that layout. Edit those and run it again; do not edit this file.",
+        ]
+    lines = header + [
         "",
         "Pad list",
         "========",
@@ -512,7 +558,11 @@ def render(order, pads, ports, modes, measured, sources):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--ring", type=Path, default=ROOT / "flow/pad_ring.tcl")
+    parser.add_argument("--ring", type=Path, help="the floorplan's pad lists, in place of the pad cells' places in the layout")
+    parser.add_argument("--top", default="unfolder_chip")
+    parser.add_argument("--grade", help="the one speed grade in MHz of a layout signed off in one grade alone")
+    parser.add_argument("--variant", default="w64", help="the build that make names, for the header of a one-grade list")
+    parser.add_argument("--srams", nargs="+", default=[], help="the SRAM masters of the build")
     parser.add_argument("--rtl", type=Path, default=ROOT / "rtl/unfolder_chip.sv")
     parser.add_argument("--func", type=Path, default=ROOT / "constraints/func.sdc", help="160 MHz grade")
     parser.add_argument("--func-120", type=Path, default=ROOT / "constraints/func_120.sdc", help="120 MHz grade")
@@ -532,6 +582,9 @@ def main():
     parser.add_argument("--check", action="store_true", help="fail if the file differs from what would be written, and write nothing")
     args = parser.parse_args()
 
+    global MODES
+    if args.grade:
+        MODES = [("func", f"mission {args.grade} MHz", f"mission mode at {args.grade} MHz", "signoff"), MODES[-1]]
     try:
         sources = Sources(args)
         if args.measure:
@@ -548,12 +601,13 @@ def main():
             if entry["inputs"] != sources.inputs(mode, corner):
                 raise PadListError(f"{sources.file(mode, corner)} was measured on {entry['inputs']}, "
                                    f"not on {sources.inputs(mode, corner)}")
-        text = render(ring_order(args.ring), pad_instances(rtl), ports, modes, measured, sources)
+        ring = ring_order(args.ring) if args.ring else ring_from_layout(ROOT / sources.layout, args.kit_dir)
+        text = render(ring, pad_instances(rtl), ports, modes, measured, sources)
         if args.check and (not args.out.exists() or args.out.read_text() != text):
             print(f"pad list: {shown(args.out)} is not up to date", file=sys.stderr)
             return 1
         verify_sources(sources, measured)
-    except (PadListError, OSError, KeyError, ValueError) as error:
+    except (PadListError, ReadError, OSError, KeyError, ValueError) as error:
         print(f"pad list: {error}: FAIL", file=sys.stderr)
         return 1
 

@@ -9,8 +9,8 @@ import subprocess
 import sys
 from pathlib import Path
 
-SRAMS = ["RM_IHPSG13_1P_512x16_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist",
-         "RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
+from layout_files import ReadError, def_sections, read_components
+
 CORNERS = {
     "slow": ("sg13g2_stdcell_slow_1p08V_125C.lib", "sg13g2_io_slow_1p08V_3p0V_125C.lib", "slow_1p08V_125C"),
     "typ": ("sg13g2_stdcell_typ_1p20V_25C.lib", "sg13g2_io_typ_1p2V_3p3V_25C.lib", "typ_1p20V_25C"),
@@ -70,13 +70,27 @@ def group_of(start, end):
     raise BreakdownError(f"no group for endpoint {end}")
 
 
+def layout_srams(path):
+    """The SRAM masters that the layout instantiates, whose views the session reads."""
+    try:
+        text, units = def_sections(path)
+        masters = {master for master, _, _ in read_components(text, units).values()}
+    except ReadError as error:
+        raise BreakdownError(str(error))
+    srams = sorted(master for master in masters if master.startswith("RM_IHPSG13_"))
+    if not srams:
+        raise BreakdownError(f"no SRAM in {path}")
+    return srams
+
+
 def run_session(args):
     platform, kit = Path(args.platform_dir), Path(args.kit_dir)
     cells, pads, srams = CORNERS[args.corner]
+    macros = layout_srams(args.layout)
     libs = [platform / "lib" / cells, kit / "sg13g2_io/lib" / pads]
-    libs += [kit / "sg13g2_sram/lib" / f"{macro}_{srams}.lib" for macro in SRAMS]
+    libs += [kit / "sg13g2_sram/lib" / f"{macro}_{srams}.lib" for macro in macros]
     lefs = [platform / "lef/sg13g2_tech.lef", platform / "lef/sg13g2_stdcell.lef", kit / "sg13g2_io/lef/sg13g2_io.lef",
-            platform / "lef/bondpad_70x70.lef"] + [kit / "sg13g2_sram/lef" / f"{macro}.lef" for macro in SRAMS]
+            platform / "lef/bondpad_70x70.lef"] + [kit / "sg13g2_sram/lef" / f"{macro}.lef" for macro in macros]
     inputs = libs + lefs + [Path(args.sdc), Path(args.layout)] + ([Path(args.spef)] if args.spef else [])
     for path in inputs:
         if not path.exists():

@@ -1,12 +1,8 @@
-# Settings that every sign-off configuration of unfolder_chip shares: files,
-# views and the listed cases. Each configuration names its modes, since the
-# functional constraints are a speed grade's.
-
-# Files of the build that the including configuration names in $build
-[files]
-synth = "$build/synth/unfolder_chip.v"
-def = "$build/def/6_final.def"
-gds = "$build/gds/unfolder_chip.gds"
+# Settings that both products of one RTL share, the 32-window chip in each
+# speed grade and the 64-window derivative: kit views, pad corners, board
+# pins, crossings and scan. Each product names its own files and SRAMs, and
+# each configuration its modes, since the functional constraints are a speed
+# grade's.
 
 # Kit views as the layout reads them: the pads' LEF, GDS and netlist come from the kit's I/O library
 [platform]
@@ -28,19 +24,6 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# SRAMs
-[[macro]]
-name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # Output pads
 [[timing.macro_pin]]

@@ -1,6 +1,6 @@
 # Sign-off of unfolder_chip, the 160 MHz grade, which the layout is built for
 
-include = ["signoff/unfolder_chip.limits.toml", "signoff/unfolder_chip.common.toml"]
+include = ["signoff/unfolder_chip.limits.toml", "signoff/unfolder_chip.common.toml", "signoff/unfolder_chip.layout.toml"]
 design = "design.json"
 
 # The build to judge; -D build=... names a saved copy of the flow's outputs

@@ -4,7 +4,7 @@
 # 8.333 ns, adc_clk at 16.667 ns and the one-period bounds at 8.333 ns, so the
 # bench, coverage, mutants, gate-level runs and power run at 120 MHz.
 
-include = ["signoff/unfolder_chip.limits.toml", "signoff/unfolder_chip.common.toml"]
+include = ["signoff/unfolder_chip.limits.toml", "signoff/unfolder_chip.common.toml", "signoff/unfolder_chip.layout.toml"]
 name = "unfolder_chip-120"
 design = "designs/unfolder_chip_120.json"
 

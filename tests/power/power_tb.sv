@@ -25,7 +25,13 @@ module power_tb;
   wire         spi_mosi;
   wire         spi_miso;
 
-  unfolder_chip dut (
+  // The derivative's top has a name of its own
+`ifdef UNFOLDER_W64
+  unfolder_chip_w64
+`else
+  unfolder_chip
+`endif
+  dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .adc_clk    (adc_clk),
