@@ -1,22 +1,44 @@
 #!/usr/bin/env bash
 # Equivalence of a layout database's netlist with the RTL, by eqcheck.
-# usage: tools/equivalence.sh DATABASE.odb [OUT_DIR]
+# usage: tools/equivalence.sh DATABASE.odb [OUT_DIR] [DESIGN_JSON]
+# The design description gives the RTL, its defines, the top and the SRAMs, so
+# the placed database of either product can be checked.
 # eqcheck refuses paths through links and inputs in its own folder, so it runs
 # in the real build folder with reference and netlist one level below.
 set -euo pipefail
 
 database=$(realpath "$1")
 out=$(realpath -m "${2:-build/equivalence}")
+design=${3:-design.json}
 root=$(pwd)
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 mkdir -p "$out/ref" "$out/net" "$out/lib"
 out=$(realpath "$out")
 
+# top, sources, defines and SRAMs of the build
+field() {
+  python3 - "$design" "$1" <<'PY'
+import json, sys
+value = json.load(open(sys.argv[1])).get(sys.argv[2]) or []
+if isinstance(value, dict):
+    value = [name if item in (None, "") else f"{name}={item}" for name, item in value.items()]
+print("\n".join([value] if isinstance(value, str) else value))
+PY
+}
+top=$(field top)
+mapfile -t files < <(field files)
+mapfile -t defines < <(field defines)
+mapfile -t macros < <(field macros)
+if [[ -z "$top" || ${#files[@]} -eq 0 || ${#macros[@]} -eq 0 ]]; then
+  echo "equivalence: cannot run: $design gives no top, sources or SRAMs"
+  exit 2
+fi
+
 # libraries
 libs=("$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
-for macro in 512x16 256x16 64x64 256x32; do
-  libs+=("$kit/sg13g2_sram/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_slow_1p08V_125C.lib")
+for macro in "${macros[@]}"; do
+  libs+=("$kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib")
 done
 
 # The checker takes pad cells from their Liberty as boxes, which would stop the
@@ -37,12 +59,17 @@ done
 } > "$out/lib/pads.v"
 
 # reference from the RTL
-mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 lib_flags=()
 for lib in "${libs[@]}"; do
   lib_flags+=(--lib "$lib")
 done
-gatesyn ref --top unfolder_chip "${lib_flags[@]}" --lib "$kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib" -o "$out/ref/ref.v" --findings "$out/ref/findings.txt" "${files[@]/#/$root/}" \
+define_flags=()
+for define in "${defines[@]}"; do
+  if [[ -n "$define" ]]; then
+    define_flags+=(-D "$define")
+  fi
+done
+gatesyn ref --top "$top" "${define_flags[@]}" "${lib_flags[@]}" --lib "$kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib" -o "$out/ref/ref.v" --findings "$out/ref/findings.txt" "${files[@]/#/$root/}" \
   > "$out/ref.log" 2>&1
 
 # netlist of the database; bond pads, pad corners and pad fillers have no function
@@ -68,8 +95,8 @@ fi
   echo "input_paths:"
   echo "  - ['ref/ref.v', 'ref/ref.v.boxes', 'lib/pads.v']"
   echo "  - ['net/netlist.v', 'ref/ref.v.boxes', 'lib/pads.v']"
-  echo "verilog_design1_top: 'unfolder_chip'"
-  echo "verilog_design2_top: 'unfolder_chip'"
+  echo "verilog_design1_top: '$top'"
+  echo "verilog_design2_top: '$top'"
   printf "liberty_files: ["
   printf "'%s', " "${libs[@]}" | sed 's/, $//'
   echo "]"

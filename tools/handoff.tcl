@@ -4,6 +4,7 @@
 
 set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_DIR)
+set top $::env(HANDOFF_TOP)
 
 foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
@@ -16,9 +17,9 @@ read_spef $::env(HANDOFF_SPEF)
 # timing model against the functional constraints, with the clock tree built
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
-write_timing_model -library_name unfolder_chip_$corner $out/unfolder_chip_$corner.lib
+write_timing_model -library_name ${top}_$corner $out/${top}_$corner.lib
 
 if {$corner eq "slow"} {
-  write_verilog $out/unfolder_chip.v
-  write_abstract_lef $out/unfolder_chip.lef
+  write_verilog $out/$top.v
+  write_abstract_lef $out/$top.lef
 }

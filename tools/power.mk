@@ -5,10 +5,10 @@
 # activity, the power by instance (power/instances.tsv), the total
 # (power/total.txt) and the breakdown (breakdown.rst).
 POWER_BUILD ?= build/power
-POWER_DEF ?= build/flow/def/6_final.def
-POWER_SPEF ?= build/flow/final_timing/typ_1p20V_25C.spef
-POWER_NETLIST ?= $(POWER_BUILD)/netlist/unfolder_chip.v
-POWER_SDC ?= constraints/func.sdc
+POWER_DEF ?= $(FLOW_BUILD)/def/6_final.def
+POWER_SPEF ?= $(FLOW_BUILD)/final_timing/typ_1p20V_25C.spef
+POWER_NETLIST ?= $(POWER_BUILD)/netlist/$(FLOW_TOP).v
+POWER_SDC ?= $(FLOW_SDC)
 POWER_THREADS ?= 4
 POWER_TIMEOUT ?= 3600
 POWER_LIMIT ?= 0.001
@@ -17,16 +17,15 @@ POWER_YOSYS ?= yosys
 POWER_OPENROAD ?= openroad
 POWER_PYTHON ?= python3
 
-# Core clock period of the runs, design.json's first clock unless given
-# (POWER_PERIOD_NS=8.333 for the 120 MHz grade). adc_clk runs at half the rate.
+# Core clock period of the runs, the build's design description's first clock unless
+# given (POWER_PERIOD_NS=8.333 for the 120 MHz grade). adc_clk runs at half the rate.
 ifeq ($(origin POWER_PERIOD_NS),undefined)
-POWER_PERIOD_NS := $(shell $(POWER_PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+POWER_PERIOD_NS := $(shell $(POWER_PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_JSON))
 endif
 
 POWER_PLATFORM ?= $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/ihp-sg13g2)
 POWER_KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
-POWER_SRAMS = RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist \
-              RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+POWER_SRAMS = $(SRAM_MACROS)
 POWER_LEFS = $(POWER_PLATFORM)/lef/sg13g2_tech.lef $(POWER_PLATFORM)/lef/sg13g2_stdcell.lef \
              $(POWER_KIT)/sg13g2_io/lef/sg13g2_io.lef $(POWER_PLATFORM)/lef/bondpad_70x70.lef \
              $(foreach m,$(POWER_SRAMS),$(POWER_KIT)/sg13g2_sram/lef/$(m).lef)
@@ -36,16 +35,20 @@ POWER_SRAM_MODELS = $(foreach m,$(POWER_SRAMS),$(POWER_KIT)/sg13g2_sram/verilog/
                     $(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 POWER_MODELS = $(POWER_BUILD)/models/cells.v tests/power/cells.sv $(POWER_SRAM_MODELS)
 
-# The power bench and the project's testbench, each on the gate-level netlist
-POWER_BENCH_FILES = tb/unfolder_tb_pkg.sv tb/spi_master.sv tb/link_monitor.sv tests/power/sample_player.sv \
-                    tests/power/power_tb.sv
-POWER_TB_FILES = tb/unfolder_tb_pkg.sv tb/spi_master.sv tb/adc_source.sv tb/link_monitor.sv tb/unfolder_tb.sv
+# The power bench and the project's testbench, each on the gate-level netlist. The
+# testbench's package takes the build's sizes from the RTL package, which is
+# compiled with the build's defines.
+POWER_BENCH_FILES = rtl/unfolder_pkg.sv tb/unfolder_tb_pkg.sv tb/spi_master.sv tb/link_monitor.sv \
+                    tests/power/sample_player.sv tests/power/power_tb.sv
+POWER_TB_FILES = rtl/unfolder_pkg.sv tb/unfolder_tb_pkg.sv tb/spi_master.sv tb/adc_source.sv tb/link_monitor.sv \
+                 tb/unfolder_tb.sv
+POWER_DEFINES = $(addprefix -D,$(SYNTH_DEFINES))
 
 # Registers start at zero. A random start state leaves the registers that the
 # run never writes at random levels, which moved the workload's total by 1%.
 POWER_VERILATE = $(POPPY) verilate --cc --exe --build --timing --trace-saif -j $(POWER_THREADS) \
   --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --x-initial unique --x-assign unique \
-  --prefix Vbench -Itb
+  --prefix Vbench -Itb $(POWER_DEFINES)
 
 
 # Every step of a layout's runs starts again when the content of any input
@@ -60,9 +63,9 @@ POWER_INPUTS = $(POWER_DEF) $(POWER_SPEF) $(POWER_SDC) $(filter-out $(POWER_BUIL
 POWER_STAMP = $(POWER_BUILD)/inputs.sha256
 ifneq ($(filter power-% check-power%,$(MAKECMDGOALS)),)
 ifeq ($(strip $(POWER_PERIOD_NS)),)
-$(error power: no clock period, neither POWER_PERIOD_NS nor the first clock of design.json)
+$(error power: no clock period, neither POWER_PERIOD_NS nor the first clock of $(DESIGN_JSON))
 endif
-$(shell mkdir -p $(POWER_BUILD) && { echo '$(POWER_INPUTS) $(POWER_THREADS) $(POWER_LIMIT) $(POWER_PERIOD_NS)'; cat $(POWER_INPUTS) 2>&1; } | \
+$(shell mkdir -p $(POWER_BUILD) && { echo '$(POWER_INPUTS) $(POWER_DEFINES) $(POWER_THREADS) $(POWER_LIMIT) $(POWER_PERIOD_NS)'; cat $(POWER_INPUTS) 2>&1; } | \
   sha256sum > $(POWER_STAMP).new && { cmp -s $(POWER_STAMP).new $(POWER_STAMP) && rm $(POWER_STAMP).new || mv $(POWER_STAMP).new $(POWER_STAMP); })
 endif
 
@@ -93,16 +96,20 @@ $(POWER_BUILD)/libs/stamp: $(POWER_STAMP)
 	done
 	touch $@
 
-$(POWER_BUILD)/netlist/unfolder_chip.v: $(POWER_STAMP)
+$(POWER_BUILD)/netlist/$(FLOW_TOP).v: $(POWER_STAMP)
 	mkdir -p $(dir $@)
 	LEF_FILES="$(POWER_LEFS)" DEF_FILE=$(POWER_DEF) NETLIST_FILE=$@ \
 	  $(POWER_OPENROAD) -exit -no_init -threads 1 scripts/write_netlist.tcl > $(POWER_BUILD)/netlist/netlist.log 2>&1 || \
 	  { tail -20 $(POWER_BUILD)/netlist/netlist.log; exit 1; }
 
-# fill, filler, corner and tap cells have no pins and nothing to simulate
+# Fill, filler, corner and tap cells have no pins and nothing to simulate. The
+# benches pick the top module by the build's define.
+POWER_BENCH_TOP = $(FLOW_TOP)
 $(POWER_BUILD)/netlist/sim.v: $(POWER_NETLIST) $(POWER_STAMP)
 	mkdir -p $(dir $@)
+	@test -n "$(FLOW_TOP)" || { echo "power: no top module for the build"; exit 1; }
 	sed -E '/^\s*[A-Za-z_][A-Za-z0-9_]*\s+\S+\s*\(\s*\)\s*;\s*$$/d' $(POWER_NETLIST) > $@
+	@test $$(grep -c '^module $(POWER_BENCH_TOP) *(' $@) -eq 1 || { echo "power: $@ has no one module $(POWER_BENCH_TOP)"; exit 1; }
 
 $(POWER_BUILD)/bench/Vbench: $(POWER_BUILD)/models/cells.v $(POWER_BUILD)/netlist/sim.v
 	rm -rf $(POWER_BUILD)/bench && mkdir -p $(POWER_BUILD)/bench
@@ -144,7 +151,7 @@ $(POWER_BUILD)/%/window.saif: $(POWER_STAMP)
 
 $(POWER_BUILD)/%/activity.tsv: $(POWER_BUILD)/%/window.saif $(POWER_BUILD)/netlist/sim.v
 	$(POWER_PYTHON) scripts/power_activity.py --saif $< --start $(dir $@)start.saif --netlist $(POWER_BUILD)/netlist/sim.v \
-	  --models $(POWER_MODELS) --scope $(POWER_SCOPE_$*) --limit $(POWER_LIMIT) --out $@.new
+	  --top $(POWER_BENCH_TOP) --models $(POWER_MODELS) --scope $(POWER_SCOPE_$*) --limit $(POWER_LIMIT) --out $@.new
 	mv $@.new $@
 
 POWER_STEP = LEF_FILES="$(POWER_LEFS)" LIB_FILES="$(POWER_CELL_LIBS) $(addprefix $(POWER_BUILD)/libs/,$(notdir $(POWER_SRAM_LIBS)))" \
@@ -159,7 +166,7 @@ $(POWER_BUILD)/%/power/total.txt: $(POWER_BUILD)/%/activity.tsv $(POWER_BUILD)/l
 
 $(POWER_BUILD)/%/breakdown.rst: $(POWER_BUILD)/%/power/total.txt
 	$(POWER_PYTHON) scripts/power_breakdown.py --instances $(dir $@)power/instances.tsv \
-	  --netlist $(POWER_BUILD)/netlist/sim.v --title "$* at $(POWER_PERIOD_NS) ns on $(POWER_DEF)" --out $@
+	  --netlist $(POWER_BUILD)/netlist/sim.v --top $(POWER_BENCH_TOP) --title "$* at $(POWER_PERIOD_NS) ns on $(POWER_DEF)" --out $@
 
 # The power step on the inputs of another layout, made from release 1.1's: an
 # activity file and a SPEF in which the solver's lanes carry other names, as
