@@ -29,6 +29,16 @@ there the windows that both releases sent agree in every field that does
 not depend on the drops. A planted fault in a copy of the new RTL makes the
 lockstep fail (``make lockstep-bad``).
 
+The plan of release 4.0, the 64-window derivative, was reviewed before any
+work on it, from the requirements, the released design and the kit's LEF
+and Liberty files, by reading (rows 53 to 57). The same reading found the
+1024x16's clock to DOUT (7.12 ns at the slow corner) inside the banks'
+two-cycle read at 120 MHz, the 512x32's (6.38 ns) inside 8.333 ns but over
+6.25 ns, so that the derivative has no 160 MHz grade, the SRAM clock pin
+capacitance equal across sizes, and the power goal's margin enough for the
+larger SRAMs. The layout and sign-off runs of release 4.0 confirm these
+(runs/release_4_0.rst).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 22
@@ -500,3 +510,64 @@ lockstep fail (``make lockstep-bad``).
        case, no control output of the new RTL is X after reset while
        release 2.0's is known, and no nibble of a frame is X.
      - ``make lockstep``
+   * - 53
+     - In the derivative, a window stored in slot 32 while the solver works
+       on another puts its descriptor at word 32 + 32 = 64, past a 64x64
+       coefficient store, or, with a 6-bit address, wraps to word 0 and
+       overwrites the coefficients of the window being solved. Every burst
+       does this.
+     - high
+     - The derivative's coefficient store is a 256x64 (the kit has no
+       128x64), with each descriptor at word SLOTS + slot, 64 + slot.
+     - derivative's bench runs ``buffer``, ``full_store`` and ``busy``
+       (slots 32 to 63 stored while windows are solved, every frame against
+       the model); unit tests ``coefficient_store`` and
+       ``coefficient_store_w64`` with their planted faults
+   * - 54
+     - The larger macros add about 210,000 um2. In the released 2,051 um die
+       the start utilization would be about 66%, the flow's core sizing
+       stops, and the utilization and floorplan checks fail.
+     - high
+     - The derivative keeps the 54% start utilization on a larger square
+       die (2,198 um), with the same pads, order and edges, and its own
+       locked limits give the die area that 54% allows.
+     - ``make VARIANT=w64 check-utilization`` and ``check-floorplan``;
+       sign-off goals ``die_area_um2`` and ``die_squareness_um``
+   * - 55
+     - A buffer case that only goes past word 256 passes a derivative whose
+       full test still compares against 256 with 9-bit pointers: with the
+       link paused the hit writer overwrites unread words once 512 are
+       pending, and the wraps at 511 and at the pointers' own limit are
+       never reached.
+     - high
+     - The derivative's pointers are one bit wider and its full condition
+       is at 512 words. The bench holds ``link_ready`` low until exactly
+       512 words are pending, with 130-word windows at the boundary, then
+       releases it and checks every frame across both wraps.
+     - derivative's bench run ``buffer``; unit tests ``output_buffer`` and
+       ``output_buffer_w64`` with their planted faults (full at 256, at
+       513, read wrap at 256; a bound of 511, which the pins do not show,
+       fails the unit test)
+   * - 56
+     - A top-level parameter with generate blocks renames the 32-window
+       chip's instances (generate scopes), so its multicycle patterns on
+       the waveform banks match nothing and its layout comes out new, with
+       0.064 ns over the 160 MHz grade's setup goal. A part in production
+       would be signed off on a layout that is not its masks.
+     - high
+     - One define in the derivative's design description chooses the
+       build, and the SRAM wrappers are picked by module name, so the
+       32-window elaboration keeps every name. Its netlist and DEF equal
+       release 3.2's.
+     - netlist and DEF comparisons against release 3.2
+       (runs/release_4_0.rst)
+   * - 57
+     - CI would never place the derivative. A macro query by the old master
+       names, a hard-coded macro list in the floorplan check or the core
+       sizing would fail only in ``make signoff``, an hour and a half in.
+     - medium
+     - Macros are found by instance name, the checks take each layout's
+       SRAM list, and CI runs the derivative's flow through placement.
+     - ``make ci``: the derivative's lock, design and bench, placement,
+       equivalence of its placed netlist, early sign-off and floorplan
+       check

@@ -618,8 +618,86 @@ The copy is not kept. The table gives the first failing check.
    * - mutant 22, for comparison
      - none, both runs pass
 
+The 64-window derivative
+------------------------
+
+The derivative is built from the same RTL with the define ``UNFOLDER_W64``,
+which its design description (designs/unfolder_chip_w64.json) sets for the
+RTL and for the bench. The bench takes the slot count and the buffer depth
+from the RTL package, names the top module by the same define, and expects
+the derivative's ``ID`` (0x5A64) and header bit 23. For release 4.0 the
+bench was unlocked. Its diff replaces the fixed 32 and 256 by the build's
+values and adds the derivative's checks. On the 32-window chip every run of
+design.json at 6.25 ns and of the 120 MHz grade's description at 8.333 ns
+printed the same lines as the released bench (Verilator, the report lines
+of the simulator itself aside), with the same ``FIGURE`` lines.
+
+The derivative's twelve runs are the chip's eleven, driven by the build's
+values, and one more, ``buffer``. Three of them store windows in slots 32
+to 63 while others are solved and compare every frame with the model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - What it shows in the derivative
+   * - ``full_store``
+     - ``full_store_w64``
+     - all 64 slots held (``busy with 64 stored, STATUS 0103``), the next
+       windows dropped (64 stored, 5 solved, 49 dropped), the dropped flag
+       on the next stored window and ``DROPPED_WINDOWS`` at the end
+   * - ``busy``
+     - ``busy_w64``
+     - the ``busy`` pin and ``STATUS.busy`` at 64 held slots, with the
+       sweep placed by the release times measured on the 32-window chip
+   * - ``buffer``
+     - ``buffer_w64``
+     - ``link_ready`` held low until the hit writer stalls with exactly 512
+       words pending (windows of 122, 130, 130 and 130 words, the next one
+       of 130), the solver stalled and the queue at 64; then the link is
+       released and every frame's FCS, N(S) and words are checked across
+       the address wrap from 511 to 0 and the pointers' own wrap; ``ID``
+       read as 0x5A64
+   * - every run
+     - 
+     - ``ID`` and the defaults after reset against the build's values
+
+Each of these was seen to fail on a copy of the RTL with one planted fault,
+built for the derivative: the descriptor at 32 + slot (``buffer``,
+``full_store`` and ``busy``), the full bound at 256 or 513 words
+(``buffer``), the queue full at 32 slots (``buffer``, ``full_store``),
+header bit 23 tied low (``buffer``, ``busy``), ``ID`` 0x5A31 (``buffer``,
+``workload``) and a 6-bit ``STORED_WINDOWS`` (``buffer``, ``full_store``).
+The model's tests cover both builds, and each of header bit 23 dropped,
+slots counted modulo 32, the descriptor at 32 + slot and the buffer wrap at
+256 fails them.
+
+The unit tests of the waveform store, the coefficient store and the output
+buffer run at both depths (``make unit-tests``, 15 tests), and so does the
+proof of the waveform reads (``make formal-tests``). The coefficient store's
+test writes every word, and the descriptors of every slot at word
+SLOTS + slot beside the solver's reads. The output buffer's test takes the
+hit writer, the buffer and the framer as the core joins them, and checks
+that a hit is refused at exactly the depth pending and taken one word below
+it, and that the addresses wrap at the last word. ``make unit-tests-bad``
+plants 19 faults, among them the descriptor at 32 + slot and the full bound
+at 256 in the derivative, and each fails its test. A full bound of 511 in
+the derivative, which no pin shows because the framer reads up to two words
+ahead while paused, failed the output buffer's test when planted by hand
+(``0 hits taken at 511``).
+
 Weaknesses
 ----------
+
+* In the derivative the ``busy`` sweep is placed by release times measured
+  on the 32-window chip, not on the derivative, and ``full_store`` does not
+  check the exact point at which the solver stalls (``buffer`` does).
+* A full bound one word early in the derivative is seen only by the output
+  buffer's unit test, not at the pins.
+* The 32-window chip's design description has no ``buffer`` run: its bench
+  runs stay those of release 3.2. The run passes on the 32-window chip
+  (two windows fill the 256 words), but it is not part of its sign-off.
 
 * The three surviving mutants above; survivor 28 was not reproduced as
   the check builds it.
@@ -683,6 +761,16 @@ Weaknesses
 
 What was run
 ------------
+
+Release 4.0 adds the derivative. Its sign-off run s40a (runs/release_4_0.rst)
+gave design 14 of 14 items, bench 17 of 17, coverage 99.70% of lines (993
+of 996) and 99.17% of branches (476 of 480), mutants 27 of 30 and 18 of 20
+whose five survivors (22, 28, 30, 101 and 106 in its own draw) are the
+32-window chip's survivors 21, 28, 31, 101 and 106 at the same places, each
+with its reason under Mutants, the gate-level runs 24 of 24, and equivalence of
+the final netlist (equiv 6 of 6, rtl 7 of 7; 356 of 18,368 compare points
+rest on 20,000 random cycles). The scan chains of its layout shifted 6,053
+of 6,053 bits.
 
 Release 3.2 is a new layout of the same RTL and bench. Its sign-off runs,
 s32a at 6.25 ns and s32b at 8.333 ns (runs/release_3_2.rst), gave design 14

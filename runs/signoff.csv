@@ -40,3 +40,23 @@ unfolder_chip-120,timed_endpoints,32063
 unfolder_chip-120,update_cycles_over_bound,0
 unfolder_chip-120,window_cycles_over_bound,-116
 unfolder_chip-120,wire_length_um,2.10132e+06
+unfolder_chip_w64,bench_lanes,8
+unfolder_chip_w64,bench_update_cycles,12
+unfolder_chip_w64,bench_window_cycles,6284
+unfolder_chip_w64,cell_area_um2,667371
+unfolder_chip_w64,core_area_um2,2.18434e+06
+unfolder_chip_w64,die_area_um2,4.8312e+06
+unfolder_chip_w64,die_squareness_um,0
+unfolder_chip_w64,excepted_endpoints,2848
+unfolder_chip_w64,exceptions,24
+unfolder_chip_w64,hold_slack_ns,0.048858
+unfolder_chip_w64,max_delays_ns,14.583
+unfolder_chip_w64,multicycles,3
+unfolder_chip_w64,period_ns,8.333
+unfolder_chip_w64,power_mw,33.0185
+unfolder_chip_w64,setup_slack_ns,0.901987
+unfolder_chip_w64,synth_cells,29288
+unfolder_chip_w64,timed_endpoints,32926
+unfolder_chip_w64,update_cycles_over_bound,0
+unfolder_chip_w64,window_cycles_over_bound,-116
+unfolder_chip_w64,wire_length_um,2.47978e+06
