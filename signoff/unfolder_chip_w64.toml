@@ -2,36 +2,17 @@
 # only. Its design description sets the derivative's define, so the bench,
 # coverage, mutants, gate-level runs and power run at that grade's clocks.
 
-include = ["signoff/unfolder_chip_w64.limits.toml", "signoff/unfolder_chip.common.toml"]
+include = ["signoff/unfolder_chip_w64.limits.toml", "signoff/unfolder_chip.common.toml", "signoff/unfolder_chip_w64.layout.toml"]
 design = "designs/unfolder_chip_w64.json"
 
 # The build to judge; -D build=... names a saved copy of the flow's outputs
 [vars]
 build = "build/flow_w64"
 
-[files]
-synth = "$build/synth/unfolder_chip_w64.v"
-def = "$build/def/6_final.def"
-gds = "$build/gds/unfolder_chip_w64.gds"
-
 # As on the 32-window chip, the extra rules would run on one core for over an
 # hour on this die, and a release of over 10,000 cells leaves them out as well
 [decks]
 extra_rules = false
-
-# SRAMs: four waveform banks, kernel library and reciprocal table, coefficient
-# store, output buffer
-[[macro]]
-name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 # Modes: functional at 120 MHz, and scan shift, which it shares with the
 # 32-window chip
