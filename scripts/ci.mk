@@ -71,5 +71,11 @@ ci-floorplan: place
 ci-function-w64:
 	signoff run signoff/unfolder_chip_w64.toml --only lock,design,bench -j $(CI_THREADS) --out $(CI_BUILD)/function_w64
 
-place-w64 ci-equivalence-w64 ci-early-w64 ci-floorplan-w64:
+place-w64 ci-equivalence-w64 ci-early-w64:
 	$(MAKE) --no-print-directory VARIANT=w64 $(@:-w64=)
+
+# The floorplan check's failing case is a 32-window layout, whose SRAMs the
+# derivative's views lack, so the derivative's own failing case is the moved bank
+ci-floorplan-w64: place-w64
+	$(MAKE) --no-print-directory VARIANT=w64 check-floorplan
+	$(MAKE) --no-print-directory VARIANT=w64 check-floorplan-moved-bank
