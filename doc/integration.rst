@@ -7,9 +7,57 @@ those need from the chip. One die, the layout of release 3.2, is sold in two
 speed grades: 160 MHz for the dual ADC's 80 MS/s part, and 120 MHz for the
 existing 60 MS/s boards. Release 3.2 signs off both grades on that layout,
 a new layout of release 3.1's RTL with the same pins, pads and registers.
-The pins and registers are in the interface document,
+Release 4.0 keeps that die and adds a 64-window derivative on a larger die
+(The 64-window derivative, below). The pins and registers are in the
+interface document,
 and the pad order with board timing in the generated pad list
 (doc/pad_list.rst).
+
+The 64-window derivative
+------------------------
+
+``unfolder_chip_w64`` is a second product from the same RTL, for detector
+positions that see bursts of pulses. It has 64 window slots and a 512-word
+output buffer, the same pins, pad order and package pinout, and runs at
+120 MHz only, with the 60 MS/s ADC. What differs for integration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 32-window chip
+     - Derivative
+   * - die
+     - 2,051 um square
+     - 2,198 um square (4.83 mm2)
+   * - pad places
+     - doc/pad_list.rst, pitch 88 um
+     - doc/pad_list_w64.rst, same order on each side, pitch 97 um
+   * - core clock
+     - 160 MHz or 120 MHz by grade
+     - 120 MHz only
+   * - ``ID``
+     - 0x5A31
+     - 0x5A64
+   * - ``STORED_WINDOWS``
+     - 0 to 32, bit 6 reads 0
+     - 0 to 64
+   * - ``busy``
+     - high while 32 slots are held
+     - high while 64 slots are held
+   * - header 0, bit 23
+     - 0
+     - slot bit 5
+   * - views
+     - ``build/handoff/unfolder_chip*``
+     - ``build/handoff_w64/unfolder_chip_w64*``, with the 120 MHz
+       functional and the scan shift constraints
+
+A receiver written for the 32-window chip reads the derivative's frames
+once it takes the slot as bit 23 above bits 28:24 of header 0, and host
+software tells the two apart by ``ID``. The board timing at the pads is
+that of the 120 MHz grade, with the derivative's own margins in its pad
+list, and the scan chains, test mode and supplies are the same.
 
 Hand-off views
 --------------
@@ -268,6 +316,16 @@ under 8 ns moved by at most 0.3 ns; the larger ones of the SPI pins and
 ``scan_en`` by up to 1.1 ns, ``spi_miso``'s setup margin to 14.62 ns at the
 slow corner from 15.57 ns (doc/pad_list.rst, runs/release_3_2.rst).
 
+Release 4.0 adds the derivative. ``make signoff`` builds both layouts and
+runs the sign-off command on three configurations: the 32-window chip at
+160 MHz and 120 MHz, whose netlist and DEF are release 3.2's files byte for
+byte, and ``signoff/unfolder_chip_w64.toml``, which includes the
+derivative's own locked limits (its die area bound among them) and signs it
+off at 120 MHz with the 120 MHz grade's power budget. The derivative's worst
+setup slack is +0.902 ns (scan shift, ``rst_n`` recovery, slow corner) and
++0.999 ns in the functional mode, and its worst hold slack +0.049 ns at the
+fast corner (runs/release_4_0.rst).
+
 Speed grades in sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -289,11 +347,12 @@ one-period bounds stay at 6.25 ns, within the 120 MHz grade's 8.333 ns.
 
 The sign-off configurations ``signoff/unfolder_chip.toml`` (160 MHz) and
 ``signoff/unfolder_chip_120.toml`` (named ``unfolder_chip-120``) both include
-the locked limits and ``signoff/unfolder_chip.common.toml``, which holds the
-files, views, crossings and scan settings, and each names its own design
-description, modes and goals. The record of sign-off figures,
-``runs/signoff.csv``, holds the rows of both, each under its configuration's
-name.
+the locked limits, ``signoff/unfolder_chip.layout.toml`` with the layout's
+files and SRAMs, and ``signoff/unfolder_chip.common.toml``, which holds the
+views, crossings and scan settings that the derivative shares, and each
+names its own design description, modes and goals. The record of sign-off
+figures, ``runs/signoff.csv``, holds the rows of all three configurations,
+each under its configuration's name.
 
 Some figures rest on views that are less than a full model:
 

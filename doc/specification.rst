@@ -1172,9 +1172,21 @@ Every target of the Targets section holds for the derivative at 120 MHz
 (8.333 ns at the slow corner with 5% OCV, in both modes), with the 120 MHz
 grade's power limits of 34.2 mW sustained and 31.5 mW low-rate. Its die is
 square and sized as the chip's is, at 54% start utilization. The larger
-macros add about 210,000 um2, so the die grows from 2,051 um to about
-2,194 um on a side, with the same 361 um from core edge to die edge and the
-same pad order and edges. The macros keep their rows and orientations: the
-south row holds the four taller banks and the kernel library, the north row
-the wider coefficient store and the reciprocal table, and the output buffer
-the middle of the east edge.
+macros add about 210,000 um2 and the logic about 15,000 um2, so the die
+grows from 2,051 um to 2,198 um on a side (core 1,478 um), with the same
+pads, pad order and edges.
+
+The floorplan follows the same data flow. The south row holds the four
+banks alone, pins facing north, under the ADC capture and the front end.
+The banks are now 336 um tall against the tables' 119 um, so the kernel
+library moves to the north row, beside the coefficient store and the
+reciprocal table, where its read registers sit at its pin edge next to the
+solver instead of 227 um above its pins behind the taller banks. The
+output buffer keeps the middle of the east edge, and the northeast corner
+stays free for the clock entry, whose trunk is one buffer longer. The east
+edge region is sized at a density of 0.5 over its height, since the buffer
+takes 211 um of it, and the hold repair works to a margin of 0.15 ns,
+which keeps the output buffer's write data off the fast corner's limit.
+The derivative's synthesized netlist has 29,288 cells, with 3% more logic
+area than the 32-window chip synthesized at the same clock, for the larger
+window queue and the wider pointers.

@@ -23,8 +23,9 @@ watchdog ends it otherwise (1.5 ms of simulated time, 3 ms for
 ``full_store``, ``spi``, ``link_pause`` and ``resets``, and 4 ms for
 ``busy``).
 
-This document describes the bench of releases 1.1 to 3.0, which is also
-the locked copy that the sign-off command compares: release 1.1 added the
+This document describes the bench of releases 1.1 to 3.2, which was the
+locked copy that the sign-off command compared until release 4.0 unlocked
+it for the derivative (The 64-window derivative, below): release 1.1 added the
 checks of ``STATUS.link_paused``, the ADC FIFO overflow and SPI at 1 MHz,
 and releases 2.0 and 3.0 changed no line of it. Release 3.0 runs it at
 6.25 ns and regenerated three of its cases (Cases of release 3.0, below).
@@ -712,8 +713,9 @@ Weaknesses
 * The unit tests run one seed each, with their coverage goals asserted, and
   reach some internal names (the lane registers, ``read_q``, ``A_MEN``, the
   waveform banks' macro pins and read-data registers), so a rename stops
-  their build. Of the SRAM wrappers only the 64 x 64 and the 512 x 16 are
-  tested.
+  their build. Of the SRAM wrappers only the tables' 256 x 16 has no unit
+  test; the others are tested through the waveform store, coefficient
+  store and output buffer tests at both depths.
 * The kit's simulation model of the 512 x 16 SRAM settles DOUT at the read
   edge, so no simulation shows a read-data register that loads one edge
   early. Only the assertions of the waveform store's bench and the proof

@@ -421,6 +421,63 @@ there are only a guide. Cell area is standard cells without pads and macros.
      - 0
      - 0
      - 647,055
+   * - d40a
+     - derivative: the released settings with its SRAMs, rows and die
+     - global route, 26 edges over by 30 tracks; not routed
+     - -0.859 placed
+     - not read
+     - not read
+     - 26 edges
+     - not routed
+     - not read
+   * - d40b
+     - d40a, east edge region at a density of 0.5
+     - routed, flow's final timing
+     - 0.986
+     - 0
+     - 0.026
+     - 1 edge, 1 track
+     - 0
+     - not read
+   * - d40c
+     - d40b, routed repair's hold margin 0.1 ns
+     - routed, no change; reverted
+     - 0.986
+     - 0
+     - 0.026
+     - 1 edge, 1 track
+     - 0
+     - not read
+   * - d40d
+     - d40b, the derivative's hold margin 0.15 ns; the release 4.0
+       derivative layout
+     - routed, flow's final timing
+     - 0.998
+     - 0
+     - 0.049
+     - 3 edges, 3 tracks
+     - 0
+     - 667,371
+   * - s40a
+     - sign-off of the derivative on d40d's layout with ``--record``
+     - full sign-off, SIGNOFF PASS
+     - 0.999 / 0.902
+     - 0
+     - 0.049
+     - 0
+     - 0
+     - 667,371
+   * - release40
+     - ``make signoff`` from a clean clone of f9f10d6 (three
+       configurations), then ``--release`` for each
+     - full sign-off of both products and release, SIGNOFF PASS for all
+       three; see runs/release_4_0.rst
+     - 0.164 / 1.559 / 0.902
+     - 0
+     - 0.070 / 0.049
+     - 0
+     - 0
+     - 647,055 / 667,371
 
 From L1 on the figures are the sign-off command's (worst over both modes
 and all corners); before it they are the flow's at the slow corner. At
@@ -428,7 +485,11 @@ and all corners); before it they are the flow's at the slow corner. At
 in both grades; the functional mode's is +2.088 ns there (release 3.1) and
 +2.247 ns (release 3.2). For r32a and r32c the figures are the flow's final
 timing (setup at the slow corner in the functional mode, hold the worst of
-both modes and all corners).
+both modes and all corners), and so are d40b to d40d's, at 8.333 ns. For
+s40a the setup figures are the functional mode's and the worst over both
+modes (the scan shift mode's). The d40 runs are the derivative's, timed at
+120 MHz; the 32-window chip's netlist and layout were rebuilt after each
+change and stayed release 3.2's files (runs/release_4_0.rst).
 For r20a, r20b and r20d the timing is the flow's final timing (setup at
 the slow corner, hold the worst of both modes and all corners), since only
 the power check of sign-off ran on them.
@@ -460,10 +521,18 @@ Records
 * ``release_3_2.rst``: release 3.2, the new layout with the SRAM read
   registers at their pins, its runs, setup slack by group against release
   3.1, both grades at sign-off, the clock tree and the release runs.
+* ``release_4_0.rst``: release 4.0, the 64-window derivative: the define
+  and what it changes, the comparisons that keep the 32-window chip as
+  released, the derivative's floorplan, runs, setup by group against the
+  32-window chip at 120 MHz, sign-off, clock tree, layout figures, power
+  and the release runs.
 * ``power.rst``: power of releases 1.1, 2.0, 3.0, 3.1 and 3.2 by kind at
   the sustained and the low-rate workload, and each change tried.
 * ``signoff.csv``: the main figures of s32a (``unfolder_chip``, the 160 MHz
-  grade) and of s32b (``unfolder_chip-120``, the 120 MHz grade), written by
-  the sign-off command's ``--record``.
-* ``layout.png``: the layout of release 3.2; ``placed.png`` its placement. ``eco_change.png``: release 1.1's
+  grade), of s32b (``unfolder_chip-120``, the 120 MHz grade) and of s40a
+  (``unfolder_chip_w64``, the derivative), written by the sign-off
+  command's ``--record``.
+* ``layout.png``: the layout of release 3.2, which release 4.0 keeps for
+  the 32-window chip; ``placed.png`` its placement. ``w64_layout.png`` and
+  ``w64_placed.png``: the derivative's layout and placement (d40d). ``eco_change.png``: release 1.1's
   change, its nets over the cells around the spares.

@@ -391,3 +391,19 @@ low-rate checks gave 40.739 mW at 160 MHz and 30.554 mW at 120 MHz (40.727
 and 30.545 mW before). The read registers' outputs now drive the long wires
 that their inputs drove before, so the change moves power between nets and
 leaves the totals within 0.03%.
+
+Release 4.0, the 64-window derivative
+-------------------------------------
+
+The derivative runs at 120 MHz with that grade's targets: at most 34.2 mW
+in the sustained workload (its configuration's goal ``power_mw``) and at
+most 31.5 mW in the low-rate workload (``make VARIANT=w64
+check-power-lowrate-120``). Its sign-off (run s40a) gave 33.02 mW
+sustained: pads 18.82, clock network 5.60, registers 6.52, logic 2.06 and
+SRAMs 0.02 mW, the SRAMs an estimate from their typical views. The
+low-rate check gave 30.739 mW. Against the 32-window chip at 120 MHz
+(32.79 and 30.554 mW, run s32b and release 3.2's check) the derivative
+draws 0.23 and 0.19 mW more, most of it in the clock network (5.60 against
+5.39 mW), whose trunk is one buffer longer and which reaches 152 more
+registers of the wider queue and pointers. The 32-window chip's layout is
+release 3.2's, so its figures are unchanged.
