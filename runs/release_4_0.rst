@@ -442,7 +442,9 @@ Release runs
        way)
    * - ci40b
      - the same on a fresh clone of 0bc1b14
-     - see below
+     - 13 passed, 0 failed in 6 min 38 s; the derivative's floorplan step
+       passed its check (0 misses) and its moved-bank case failed on the
+       south row as it must
    * - a40
      - the strict antenna deck on the derivative's GDS (``make VARIANT=w64
        check-antenna-strict``, 1 thread)
