@@ -445,6 +445,14 @@ Release runs
      - 13 passed, 0 failed in 6 min 38 s; the derivative's floorplan step
        passed its check (0 misses) and its moved-bank case failed on the
        south row as it must
+   * - x40
+     - the kit's extra DRC rules on the derivative's GDS
+       (signoff/unfolder_chip_w64_extra.toml, ``--only drc``, layout d40d
+       streamed in the working checkout)
+     - PASS, no marker counted, in 9,800 s (the extra rules on one core);
+       the 773 markers of rule Pad.fR inside the kit's pad cells, where a
+       bond pad meets its I/O cell, are not counted, as on the 32-window
+       chip
    * - a40
      - the strict antenna deck on the derivative's GDS (``make VARIANT=w64
        check-antenna-strict``, 1 thread)

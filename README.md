@@ -59,7 +59,7 @@ that its configuration adds, and the derivative meets them at 120 MHz.
 | start utilization | 54%, within a point | 54.1% (core 1328 x 1331 um, square die of 2051 um) | the same layout | 53.9% (core 1478 x 1478 um, square die of 2198 um, 4.83 mm2 against the locked 4.88) | `make check-utilization`, sign-off goals |
 | layers | signals Metal1 to TopMetal1, TopMetal2 power | routing on Metal2 to TopMetal1; no signal wire, via or port on TopMetal2 (only the kit's bond pads and pad pins) | the same layout | the same | sign-off routing; `make check-signal-topmetal2` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | 0 violations | the same layout | 0 violations | `make check-topmetal2` |
-| DRC and LVS | clean | clean (kit deck with density; the extra rules and the strict antenna deck on this GDS, runs/release_3_2.rst) | the same GDS | clean (kit deck with density) | sign-off drc, lvs |
+| DRC and LVS | clean | clean (kit deck with density; the extra rules and the strict antenna deck on this GDS, runs/release_3_2.rst) | the same GDS | clean (kit deck with density; the extra rules and the strict antenna deck on this GDS, runs/release_4_0.rst) | sign-off drc, lvs |
 | cells at `LANES` = 8 | about 31,000 | 28,920 synthesized, 35,623 standard cells in the final layout (fill and antenna diodes left out) | the same | 29,288 synthesized | sign-off size |
 | spare cells | about 1% | 456 spare cells in 38 groups | the same | in proportion, by the same script | specification, Spare cells |
 | clock gating | release 2.0's kept | 437 gates; 5,148 of 5,677 registers (90.7%, spares included) behind a gate | the same | 442 gates; 5,306 of 5,829 registers (91.0%) | power breakdown |
