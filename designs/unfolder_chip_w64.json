@@ -5,6 +5,7 @@
     "rtl/adc_capture.sv",
     "rtl/async_fifo.sv",
     "rtl/baseline.sv",
+    "rtl/bist_collar.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/coefficient_store.sv",
@@ -13,6 +14,7 @@
     "rtl/hit_writer.sv",
     "rtl/level_stretcher.sv",
     "rtl/link_framer.sv",
+    "rtl/memory_bist.sv",
     "rtl/output_buffer.sv",
     "rtl/pad_input.sv",
     "rtl/pad_output_16ma.sv",

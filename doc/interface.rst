@@ -162,8 +162,9 @@ was written.
    * - 0x00
      - ``ID``
      - R
-     - 0x5A31
-     - chip identifier; 0x5A64 in the derivative
+     - 0x5A35
+     - chip identifier; 0x5A65 in the derivative (0x5A31 and 0x5A64
+       before release 5.0, without the memory test)
    * - 0x01
      - ``CONTROL``
      - RW
@@ -293,6 +294,20 @@ was written.
      - R
      - LANES
      - [4:0] number of solver multiply lanes
+   * - 0x18
+     - ``BIST_CONTROL``
+     - RW
+     - 0x0000
+     - write: [0] ``start``, a 1 requests a memory test; [4] ``inject``,
+       [3:1] ``inject_macro``, taken with an accepted start. A write with
+       bit 0 at 0 does nothing. Read: [4:1] as taken by the last accepted
+       start, [0] reads 0
+   * - 0x19
+     - ``BIST_STATUS``
+     - R
+     - 0x0000
+     - [0] ``running``, [1] ``done``, [2] ``refused``, [15:8] ``fail``, bit
+       8 + n for macro n (below)
 
 An update takes 2G + 8 ``clk`` cycles in release 3.0, with G = 16 /
 ``LANES``, against 2G + 7 before. ``UPDATE_CYCLES`` therefore reads 12 at
@@ -301,6 +316,55 @@ the testbench's sustained workload takes 6,284 cycles at eight lanes from
 one frame's start to the next (5,768 in release 2.0), which is 39.3 us at
 160 MHz and 52.4 us at 120 MHz, so ``WINDOW_CYCLES`` reads correspondingly
 more than in release 2.0 for the same windows.
+
+Memory test
+-----------
+
+A write of ``BIST_CONTROL`` with bit 0 set starts the memory test of the
+specification (Memory test) if no test runs and the chip is idle:
+``CONTROL.trigger_enable`` at 0, no window decided, being written or waiting
+for its descriptor, ``STORED_WINDOWS`` at 0, the solver idle, every word of
+the output buffer read by the framer and no frame on the link. An accepted
+start clears ``done``, ``refused`` and ``fail``, takes ``inject`` and
+``inject_macro``, and sets ``running`` from the next ``clk`` cycle. ``running``
+stays set for 78,134 ``clk`` cycles in the 32-window chip (488.3 us at
+160 MHz, 651.1 us at 120 MHz) and 148,534 in the derivative (1,237.8 us), and
+``done`` is set as it falls. The ``busy`` pin is high for the same cycles,
+one cycle later. A start that is not accepted sets ``refused`` and changes
+nothing else. ``done``, ``refused`` and the fail bits hold until the next
+accepted start or a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro n
+     - SRAM
+     - Words, 32-window chip / derivative
+   * - 0 to 3
+     - waveform banks 0 to 3
+     - 512 / 1,024
+   * - 4
+     - kernel library
+     - 256
+   * - 5
+     - reciprocal table
+     - 256
+   * - 6
+     - coefficient store
+     - 64 / 256
+   * - 7
+     - output buffer
+     - 256 / 512
+
+Fail bit n is set when a word read from macro n differs from the expected
+word, and a part passes when ``BIST_STATUS`` reads 0x0002 (``done``, no fail
+bit). With ``inject`` set, every compare of macro ``inject_macro`` expects the
+complement of the written data, so a good part shows ``done`` with exactly
+that fail bit set (0x0002 | 1 << (8 + n)).
+
+After a test the contents of all eight SRAMs are undefined: the kernel
+library and reciprocal table must be loaded again before windows are
+enabled. The queue and the output buffer are empty.
 
 Shared resources
 ----------------
@@ -370,6 +434,27 @@ Where two requests meet, the outcome is fixed as follows.
      - SPI write of ``TABLE_ADDRESS`` and increment by a ``TABLE_DATA``
        access
      - Cannot meet: SPI commands are handled one at a time, in order.
+   * - memory test
+     - start while the chip is not idle, or while a test runs
+     - The start is refused: ``BIST_STATUS.refused`` is set and a running
+       test goes on.
+   * - memory test
+     - ``CONTROL`` written during a test
+     - The value is stored and reads back, but no window opens until the
+       test ends. A ``trigger_enable`` of 1 then takes effect at once, so the
+       tables should be loaded first.
+   * - memory test
+     - ``TABLE_DATA`` read or written during a test
+     - The access is dropped: no table is accessed, ``TABLE_ADDRESS`` does
+       not step, and a read returns 0.
+   * - memory test
+     - ``CLEAR`` during a test
+     - It acts on the counters and ``STATUS.link_paused`` as always, and the
+       test goes on.
+   * - memory test
+     - ``rst_n`` during a test
+     - The test ends at once, every register takes its reset value
+       (``BIST_STATUS`` 0), and the SRAMs' contents are undefined.
    * - settings
      - SPI write while the core uses the setting
      - The new value is used from the next cycle. ``set_select`` is taken

@@ -929,8 +929,146 @@ register that a DOUT pin drives in the row beside that pin, and the two
 reads have +0.258 ns and +0.248 ns (run s32a).
 
 The macros' inputs need up to 1.0 ns of hold at the slow corner and 0.42 ns
-at the fast one, which the hold repair supplies next to the macro. The
-BIST pins are tied inactive, A_DLY to 1 and the bit masks to ones.
+at the fast one, which the hold repair supplies next to the macro, on the
+BIST pins as on the functional ones. A_DLY is tied to 1 and both bit masks
+to ones. Until release 5.0 the BIST pins were tied inactive. From release
+5.0 they are driven by the memory test below, and ``A_BIST_CLK`` is on the
+same clock net as ``A_CLK``.
+
+Memory test
+-----------
+
+From release 5.0 both products test their eight SRAMs on request over SPI,
+so that a part's memories are checked before it is mounted. A sequencer,
+``memory_bist``, sits beside the register file. Each SRAM wrapper holds a
+collar, ``bist_collar``, whose registers drive the macro's BIST port next to
+the macro. The sequencer sends every operation to the collars as a
+registered command (macro number, enables, write, address, and the value of
+the even and of the odd data bits), and each collar registers it once more
+at the pins, so no test path crosses the die in one cycle. ``A_BIST_BM`` is
+tied to ones. A test read lands in the wrapper's own read-data register,
+the one that ``A_DOUT`` already drives, and the collar compares that register
+with the expected word in the next cycle. So ``A_DOUT`` keeps its one load,
+no gate sits between ``A_DOUT`` and a register, and the banks' two-cycle
+exception still covers every register that their ``A_DOUT`` reaches. Each
+collar keeps a sticky fail flag, and only the eight flags return to the
+register file. The sequencer's and the collars' clocks are gated off while
+no test runs, and every register of the test is on the scan chains.
+
+The test runs March C- over every word, once with a solid data background
+(all bits of the word equal) and once with an alternating one (even bits
+equal to the value, odd bits its complement, so neighbouring bits of a word
+hold opposite values):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Order
+     - Operations on each word
+   * - 0
+     - up
+     - write 0
+   * - 1
+     - up
+     - read 0, write 1
+   * - 2
+     - up
+     - read 1, write 0
+   * - 3
+     - down
+     - read 0, write 1
+   * - 4
+     - down
+     - read 1, write 0
+   * - 5
+     - up
+     - read 0
+
+That is 10 operations a word for each background. Up runs from word 0 to
+the last word, down the other way. The macros are tested one at a time in
+the order of their numbers: waveform banks 0 to 3 (macros 0 to 3), kernel
+library (4), reciprocal table (5), coefficient store (6) and output buffer
+(7). The waveform banks keep their rule that no access starts in the second
+cycle of a read, so one idle cycle follows every read of a bank, also
+between the read and the write of one word. Their elements 1 to 4 then take
+three cycles a word and element 5 takes two. The test detects, in every bit
+of the array and of ``A_DOUT``, stuck-at and transition faults, address
+decoder faults (a word that no address reaches, an address that reaches
+two words, or two addresses that reach one word), and coupling faults
+between two words in one bit position, of the inversion, idempotent and
+state kinds. The alternating background adds state coupling between
+neighbouring bits of one word, which needs the two bits at opposite values.
+It does not test the functional port's input pins, which only the macro's
+own multiplexer connects to the array, the bit masks, or data retention.
+
+The kit's datasheet allows no operation in the cycle before and the cycle
+after ``A_BIST_EN`` changes, with ``A_MEN`` and ``A_BIST_MEN`` low. Each
+macro's test therefore takes these cycles, as seen at its pins:
+
+#. claim: the collar holds the functional enable low.
+#. ``A_BIST_EN`` rises, with both enables low.
+#. one idle cycle.
+#. the March with the solid background, then with the alternating one.
+#. one idle cycle.
+#. ``A_BIST_EN`` falls, with both enables low.
+#. the functional enable is held low for one more cycle.
+
+A macro of W words thus takes 6 + 20 W cycles, or 6 + 30 W for a waveform
+bank, and a whole test takes the sum over the eight macros plus 6 cycles of
+start and end. The test runs at the core clock of the grade.
+
+.. list-table:: Test time
+   :header-rows: 1
+
+   * - Product
+     - Cycles
+     - Time
+   * - 32-window chip
+     - 78,134
+     - 488.3 us at 160 MHz, 651.1 us at 120 MHz
+   * - 64-window derivative
+     - 148,534
+     - 1,237.8 us at 120 MHz
+
+A start (``BIST_CONTROL`` bit 0 written as 1) is accepted only while no test
+runs and the chip is idle: ``CONTROL.trigger_enable`` is 0, no window is
+decided, being written or waiting for its descriptor, ``STORED_WINDOWS`` is 0,
+the solver is idle, every word written to the output buffer has been read,
+and the framer has no frame on the link and no word queued. Otherwise the
+start is refused: ``BIST_STATUS.refused`` is set and nothing else changes.
+An accepted start clears ``done``, ``refused`` and the eight fail bits, takes
+the injection field of the same write, and sets ``running`` from the next
+cycle for exactly the cycles of the table. ``done`` is set as ``running``
+falls. The ``busy`` pin follows ``running`` one cycle later, so it is high for
+exactly the test's cycles (``STATUS.busy`` still shows the full queue only).
+
+While the test runs, it owns the memories, and the functional side is held
+off:
+
+* no window opens, whatever ``CONTROL`` holds. A write of ``CONTROL`` is
+  stored and reads back, and takes effect when the test ends.
+* ``TABLE_DATA`` accesses are dropped: neither table is accessed,
+  ``TABLE_ADDRESS`` does not step, and a read returns 0.
+* a second start is refused (``refused`` set, the test goes on).
+* ``CLEAR`` acts on the counters and ``STATUS.link_paused`` as always and
+  leaves the test alone.
+* no frame is sent, since none is stored.
+* every register can be read, and the settings written, as usual.
+
+A reset (``rst_n``) ends the test at once and returns every register to its
+reset value. After a test, finished or cut short by a reset, the contents of
+every SRAM are undefined. The kernel library and the reciprocal table must
+be loaded again before ``trigger_enable`` is set, and the queue and buffer
+pointers are empty, as they were at the start. The coefficient store holds
+no descriptor of a stored window, and the solver's first sweep reads no
+stored coefficient, so its undefined words do no harm.
+
+The kit's SRAM model never fails, so ``BIST_CONTROL`` has an
+injection field that lets a test raise each fail bit. With bit 4 set, every
+compare of the macro numbered by bits 3:1 expects the complement of the
+written data, so a good macro raises its own fail bit at its first read and
+no other bit.
 
 Size
 ----

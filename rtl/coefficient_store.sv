@@ -5,6 +5,7 @@
 module coefficient_store (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic solver_request,
   input  logic solver_write,
   input  logic [unfolder_pkg::COEFFICIENT_ADDRESS_BITS-1:0] solver_address,
@@ -14,7 +15,9 @@ module coefficient_store (
   input  logic desc_write_request,
   input  logic [unfolder_pkg::SLOT_BITS-1:0] desc_write_slot,
   input  logic [63:0] desc_write_data,
-  output logic desc_write_grant
+  output logic desc_write_grant,
+  input  unfolder_pkg::bist_command_t bist_command,
+  output logic bist_fail
 );
 
   import unfolder_pkg::*;
@@ -33,14 +36,19 @@ module coefficient_store (
 `else
   sram_64x64
 `endif
-  u_sram (
+  #(
+    .BIST_MACRO(BIST_COEFFICIENT_STORE)
+  ) u_sram (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .enable(solver_request || desc_write_request),
     .write(solver_request ? solver_write : 1'b1),
     .address(address),
     .write_data(write_data),
-    .read_data(solver_read_data)
+    .read_data(solver_read_data),
+    .bist_command(bist_command),
+    .bist_fail(bist_fail)
   );
 
   // Read data leaves the wrapper three cycles after the request

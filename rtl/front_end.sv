@@ -29,6 +29,7 @@ module front_end (
   output logic [unfolder_pkg::SLOT_BITS-1:0] window_slot,
   input  logic        window_release,
   output logic        busy,
+  output logic        window_writing,
   output logic [unfolder_pkg::SLOT_COUNT_BITS-1:0] stored_windows,
   output logic [15:0] dropped_windows,
   output logic [7:0]  sets_stored,
@@ -112,6 +113,7 @@ module front_end (
     .window_slot(window_slot),
     .window_release(window_release),
     .busy(busy),
+    .writing(window_writing),
     .stored_windows(stored_windows),
     .dropped_windows(dropped_windows),
     .sets_stored(sets_stored)

@@ -18,7 +18,8 @@ module hit_writer (
   output logic [31:0] buffer_write_data,
   input  logic buffer_write_grant,
   output logic [unfolder_pkg::BUFFER_POINTER_BITS-1:0] commit_pointer,
-  input  logic [unfolder_pkg::BUFFER_POINTER_BITS-1:0] read_pointer
+  input  logic [unfolder_pkg::BUFFER_POINTER_BITS-1:0] read_pointer,
+  output logic empty
 );
 
   import unfolder_pkg::*;
@@ -53,6 +54,9 @@ module hit_writer (
   assign room = needed - read_pointer < BUFFER_POINTER_BITS'(BUFFER_WORDS);
   assign item_ready = state == Items && !buffer_write_request && (item_kind == KindBegin || room);
   assign take = item_valid && item_ready;
+
+  // Every word written has been read by the framer
+  assign empty = state == Items && !buffer_write_request && write_pointer == read_pointer;
 
   // Window fields from the begin item
   always_ff @(posedge clk) begin

@@ -19,7 +19,8 @@ module link_framer (
   output logic        link_clk,
   input  logic        clear_counters,
   output logic [15:0] sent_frames,
-  output logic        link_pause
+  output logic        link_pause,
+  output logic        idle
 );
 
   import unfolder_pkg::*;
@@ -94,6 +95,9 @@ module link_framer (
   end
 
   assign buffer_read_address = read_pointer[BUFFER_ADDRESS_BITS-1:0];
+
+  // No frame on the link and no word queued or in flight
+  assign idle = state == IDLE && credits == 2'd2;
 
   // Word queue
   always_ff @(posedge clk or negedge rst_n) begin

@@ -2,6 +2,7 @@
 module output_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        write_request,
   input  logic [unfolder_pkg::BUFFER_ADDRESS_BITS-1:0] write_address,
   input  logic [31:0] write_data,
@@ -10,7 +11,9 @@ module output_buffer (
   input  logic [unfolder_pkg::BUFFER_ADDRESS_BITS-1:0] read_address,
   output logic        read_grant,
   output logic [31:0] read_data,
-  output logic        read_valid
+  output logic        read_valid,
+  input  unfolder_pkg::bist_command_t bist_command,
+  output logic        bist_fail
 );
 
   logic [2:0] read_pipe;
@@ -25,14 +28,19 @@ module output_buffer (
 `else
   sram_256x32
 `endif
-  u_sram (
+  #(
+    .BIST_MACRO(unfolder_pkg::BIST_OUTPUT_BUFFER)
+  ) u_sram (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .enable(read_request | write_request),
     .write(~read_request),
     .address(read_request ? read_address : write_address),
     .write_data(write_data),
-    .read_data(read_data)
+    .read_data(read_data),
+    .bist_command(bist_command),
+    .bist_fail(bist_fail)
   );
 
   // Read data three cycles after the request

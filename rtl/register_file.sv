@@ -49,7 +49,12 @@ module register_file (
   output logic [15:0] recip_write_data,
   input  logic        recip_grant,
   input  logic [15:0] recip_read_data,
-  input  logic        recip_read_valid
+  input  logic        recip_read_valid,
+  output logic        bist_start,
+  output logic [3:0]  bist_start_inject,
+  input  logic        bist_running,
+  input  logic [3:0]  bist_inject,
+  input  logic [15:0] bist_status
 );
 
   // Register map
@@ -77,6 +82,8 @@ module register_file (
   localparam logic [6:0] MEAN_LG = 7'h15;
   localparam logic [6:0] SCRATCH = 7'h16;
   localparam logic [6:0] LANES = 7'h17;
+  localparam logic [6:0] BIST_CONTROL = 7'h18;
+  localparam logic [6:0] BIST_STATUS = 7'h19;
 
   logic [15:0] scratch;
   logic [8:0]  table_address;
@@ -145,9 +152,14 @@ module register_file (
     end
   end
 
-  // Table port, waits while the solver reads
+  // Memory test start
+  assign bist_start = reg_write & (reg_address == BIST_CONTROL) & reg_write_data[0];
+  assign bist_start_inject = reg_write_data[4:1];
+
+  // Table port, waits while the solver reads. An access during a memory test
+  // is dropped, since the test owns both tables.
   assign table_grant = table_address[8] ? recip_grant : kernel_grant;
-  assign table_access = (reg_write | reg_read) & (reg_address == TABLE_DATA);
+  assign table_access = (reg_write | reg_read) & (reg_address == TABLE_DATA) & ~bist_running;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -208,6 +220,8 @@ module register_file (
       MEAN_LG: read_value = {4'd0, mean_lg};
       SCRATCH: read_value = scratch;
       LANES: read_value = 16'(unfolder_pkg::LANES);
+      BIST_CONTROL: read_value = {11'd0, bist_inject, 1'b0};
+      BIST_STATUS: read_value = bist_status;
       default: read_value = 16'd0;
     endcase
   end

@@ -10,6 +10,9 @@ module sram_port #(
   input  logic [ADDRESS_BITS-1:0] address,
   input  logic [DATA_BITS-1:0]    write_data,
   output logic [DATA_BITS-1:0]    read_data,
+  input  logic                    bist_block,
+  input  logic                    bist_access,
+  input  logic                    bist_read,
   output logic                    macro_enable,
   output logic                    macro_write,
   output logic                    macro_read,
@@ -42,13 +45,14 @@ module sram_port #(
     end
   end
 
-  assign macro_enable = enable_q;
-  assign macro_write = enable_q & write_q;
-  assign macro_read = enable_q & ~write_q;
+  // The memory test holds the functional port off while it owns the macro
+  assign macro_enable = enable_q & ~bist_block;
+  assign macro_write = macro_enable & write_q;
+  assign macro_read = macro_enable & ~write_q;
 
   // Output register next to the macro. It loads only at the end of the
   // macro's access, one or two cycles after the read edge, and holds that word
-  // until the next read.
+  // until the next read. Test reads land here too.
   logic read_q;
   logic read_done;
 
@@ -56,14 +60,15 @@ module sram_port #(
     if (!rst_n) begin
       read_q <= 1'b0;
     end else begin
-      read_q <= macro_read;
+      read_q <= macro_read | bist_read;
     end
   end
 
   if (READ_CYCLES == 2) begin : gen_two_cycle
     // The access outlasts a period, so DOUT is taken at the second edge after
-    // the read, a multicycle path in the constraints. The user must never read
-    // in two consecutive cycles. A write in between leaves DOUT as it is.
+    // the read, a multicycle path in the constraints. No access, functional or
+    // test, may start in the cycle after a read. A write two cycles after
+    // leaves DOUT as it is.
     logic read_wait;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -76,7 +81,7 @@ module sram_port #(
 
     assign read_done = read_wait;
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(macro_read && read_q));
+    assert property (@(posedge clk) disable iff (!rst_n) !((macro_enable || bist_access) && read_q));
   end else begin : gen_one_cycle
     assign read_done = read_q;
   end

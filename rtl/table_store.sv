@@ -1,7 +1,10 @@
 // Kernel library or reciprocal table: the solver's reads always win, the host port waits
-module table_store (
+module table_store #(
+  parameter int BIST_MACRO = 0
+) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        solver_read_request,
   input  logic [7:0]  solver_read_address,
   output logic [15:0] solver_read_data,
@@ -12,7 +15,9 @@ module table_store (
   input  logic [15:0] host_write_data,
   output logic        host_grant,
   output logic [15:0] host_read_data,
-  output logic        host_read_valid
+  output logic        host_read_valid,
+  input  unfolder_pkg::bist_command_t bist_command,
+  output logic        bist_fail
 );
 
   logic [15:0] read_data;
@@ -22,14 +27,19 @@ module table_store (
   // Arbiter
   assign host_grant = host_request & ~solver_read_request;
 
-  sram_256x16 u_sram (
+  sram_256x16 #(
+    .BIST_MACRO(BIST_MACRO)
+  ) u_sram (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .enable(solver_read_request | host_request),
     .write(~solver_read_request & host_write),
     .address(solver_read_request ? solver_read_address : host_address),
     .write_data(host_write_data),
-    .read_data(read_data)
+    .read_data(read_data),
+    .bist_command(bist_command),
+    .bist_fail(bist_fail)
   );
 
   // Read data three cycles after the granted request

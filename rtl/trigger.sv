@@ -32,6 +32,7 @@ module trigger (
   output logic [unfolder_pkg::SLOT_BITS-1:0] window_slot,
   input  logic               window_release,
   output logic               busy,
+  output logic               writing,
   output logic [unfolder_pkg::SLOT_COUNT_BITS-1:0] stored_windows,
   output logic [15:0]        dropped_windows,
   output logic [7:0]         sets_stored
@@ -278,6 +279,9 @@ module trigger (
   );
 
   assign busy = queue_full;
+
+  // A window decided, being written or waiting for its descriptor
+  assign writing = (|line_start) | filling | desc_write_request;
 
   // Samples are at least two cycles apart, so the shift, the decision and the
   // tail never meet, and a descriptor is granted long before the next is due.

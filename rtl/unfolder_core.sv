@@ -80,6 +80,19 @@ module unfolder_core (
   logic [15:0] window_cycles_max;
   logic [15:0] sent_frames;
 
+  // Memory test
+  logic        bist_start;
+  logic [3:0]  bist_start_inject;
+  logic        bist_running;
+  logic [3:0]  bist_inject;
+  logic [15:0] bist_status;
+  logic [unfolder_pkg::BIST_MACROS-1:0] bist_fail;
+  logic        chip_idle;
+  logic        window_writing;
+  logic        buffer_empty;
+  logic        link_idle;
+  unfolder_pkg::bist_command_t bist_command;
+
   // ADC capture and crossing
   logic        sample_valid;
   logic [11:0] sample_hg;
@@ -124,7 +137,7 @@ module unfolder_core (
     .sample_lg(sample_lg),
     .sample_sync(sample_sync),
     .veto(veto),
-    .trigger_enable(trigger_enable),
+    .trigger_enable(trigger_enable & ~bist_running),
     .set_select(set_select),
     .threshold(threshold),
     .saturation_level(saturation_level),
@@ -146,6 +159,7 @@ module unfolder_core (
     .window_slot(window_slot),
     .window_release(window_release),
     .busy(store_full),
+    .window_writing(window_writing),
     .stored_windows(stored_windows),
     .dropped_windows(dropped_windows),
     .sets_stored(sets_stored),
@@ -154,13 +168,14 @@ module unfolder_core (
     .mean_lg(mean_lg)
   );
 
-  // busy pad, each level held for at least 8 cycles for the board's synchronizer
+  // busy pad, each level held for at least 8 cycles for the board's synchronizer,
+  // and high through a memory test
   level_stretcher #(
     .CYCLES(8)
   ) u_busy_stretcher (
     .clk(clk),
     .rst_n(core_rst_n),
-    .level_in(store_full),
+    .level_in(store_full | bist_running),
     .level_out(busy)
   );
 
@@ -175,6 +190,7 @@ module unfolder_core (
   waveform_store u_waveform_store (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .write(wave_write),
     .write_slot(wave_write_slot),
     .write_index(wave_write_index),
@@ -184,7 +200,9 @@ module unfolder_core (
     .read_quad(wave_read_quad),
     .read_grant(wave_read_grant),
     .read_data(wave_read_data),
-    .read_valid(wave_read_valid)
+    .read_valid(wave_read_valid),
+    .bist_command(bist_command),
+    .bist_fail(bist_fail[3:0])
   );
 
   // Coefficients and descriptors
@@ -198,6 +216,7 @@ module unfolder_core (
   coefficient_store u_coefficient_store (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .solver_request(coef_request),
     .solver_write(coef_write),
     .solver_address(coef_address),
@@ -207,7 +226,9 @@ module unfolder_core (
     .desc_write_request(desc_write_request),
     .desc_write_slot(desc_write_slot),
     .desc_write_data(desc_write_data),
-    .desc_write_grant(desc_write_grant)
+    .desc_write_grant(desc_write_grant),
+    .bist_command(bist_command),
+    .bist_fail(bist_fail[unfolder_pkg::BIST_COEFFICIENT_STORE])
   );
 
   // Kernel library and reciprocal table
@@ -234,9 +255,12 @@ module unfolder_core (
   logic [15:0] recip_host_read_data;
   logic        recip_host_read_valid;
 
-  table_store u_kernel_library (
+  table_store #(
+    .BIST_MACRO(unfolder_pkg::BIST_KERNEL_LIBRARY)
+  ) u_kernel_library (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .solver_read_request(kernel_read_request),
     .solver_read_address(kernel_read_address),
     .solver_read_data(kernel_read_data),
@@ -247,12 +271,17 @@ module unfolder_core (
     .host_write_data(kernel_host_write_data),
     .host_grant(kernel_host_grant),
     .host_read_data(kernel_host_read_data),
-    .host_read_valid(kernel_host_read_valid)
+    .host_read_valid(kernel_host_read_valid),
+    .bist_command(bist_command),
+    .bist_fail(bist_fail[unfolder_pkg::BIST_KERNEL_LIBRARY])
   );
 
-  table_store u_reciprocal_table (
+  table_store #(
+    .BIST_MACRO(unfolder_pkg::BIST_RECIPROCAL_TABLE)
+  ) u_reciprocal_table (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .solver_read_request(recip_read_request),
     .solver_read_address(recip_read_address),
     .solver_read_data(recip_read_data),
@@ -263,7 +292,9 @@ module unfolder_core (
     .host_write_data(recip_host_write_data),
     .host_grant(recip_host_grant),
     .host_read_data(recip_host_read_data),
-    .host_read_valid(recip_host_read_valid)
+    .host_read_valid(recip_host_read_valid),
+    .bist_command(bist_command),
+    .bist_fail(bist_fail[unfolder_pkg::BIST_RECIPROCAL_TABLE])
   );
 
   // Solver
@@ -336,12 +367,14 @@ module unfolder_core (
     .buffer_write_data(buffer_write_data),
     .buffer_write_grant(buffer_write_grant),
     .commit_pointer(commit_pointer),
-    .read_pointer(read_pointer)
+    .read_pointer(read_pointer),
+    .empty(buffer_empty)
   );
 
   output_buffer u_output_buffer (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .write_request(buffer_write_request),
     .write_address(buffer_write_address),
     .write_data(buffer_write_data),
@@ -350,7 +383,9 @@ module unfolder_core (
     .read_address(buffer_read_address),
     .read_grant(buffer_read_grant),
     .read_data(buffer_read_data),
-    .read_valid(buffer_read_valid)
+    .read_valid(buffer_read_valid),
+    .bist_command(bist_command),
+    .bist_fail(bist_fail[unfolder_pkg::BIST_OUTPUT_BUFFER])
   );
 
   // Link framer
@@ -373,7 +408,8 @@ module unfolder_core (
     .link_clk(link_clk),
     .clear_counters(clear_counters),
     .sent_frames(sent_frames),
-    .link_pause(link_pause)
+    .link_pause(link_pause),
+    .idle(link_idle)
   );
 
   // Scan outputs share the link data pads
@@ -456,7 +492,30 @@ module unfolder_core (
     .recip_write_data(recip_host_write_data),
     .recip_grant(recip_host_grant),
     .recip_read_data(recip_host_read_data),
-    .recip_read_valid(recip_host_read_valid)
+    .recip_read_valid(recip_host_read_valid),
+    .bist_start(bist_start),
+    .bist_start_inject(bist_start_inject),
+    .bist_running(bist_running),
+    .bist_inject(bist_inject),
+    .bist_status(bist_status)
+  );
+
+  // Memory test, started only while no window is stored, written, solved or sent
+  assign chip_idle = ~trigger_enable & ~window_writing & (stored_windows == '0) & ~solver_active &
+                     buffer_empty & link_idle;
+
+  memory_bist u_memory_bist (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .start(bist_start),
+    .start_inject(bist_start_inject),
+    .chip_idle(chip_idle),
+    .fail(bist_fail),
+    .running(bist_running),
+    .status(bist_status),
+    .inject(bist_inject),
+    .command(bist_command)
   );
 
 endmodule

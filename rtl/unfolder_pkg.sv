@@ -4,11 +4,11 @@ package unfolder_pkg;
 `ifdef UNFOLDER_W64
   parameter int SLOTS = 64;
   parameter int BUFFER_WORDS = 512;
-  parameter logic [15:0] CHIP_ID = 16'h5A64;
+  parameter logic [15:0] CHIP_ID = 16'h5A65;
 `else
   parameter int SLOTS = 32;
   parameter int BUFFER_WORDS = 256;
-  parameter logic [15:0] CHIP_ID = 16'h5A31;
+  parameter logic [15:0] CHIP_ID = 16'h5A35;
 `endif
 
   // Solver sizing
@@ -42,5 +42,30 @@ package unfolder_pkg;
   parameter int TAP_BITS = 16;
   parameter int RECIPROCAL_BITS = 16;
   parameter int COEFFICIENT_BITS = 16;
+
+  // Memory test: macro numbers, in the order that the test takes them
+  parameter int BIST_MACROS = 8;
+  parameter int BIST_WAVE_BANK0 = 0;
+  parameter int BIST_KERNEL_LIBRARY = 4;
+  parameter int BIST_RECIPROCAL_TABLE = 5;
+  parameter int BIST_COEFFICIENT_STORE = 6;
+  parameter int BIST_OUTPUT_BUFFER = 7;
+  parameter int BIST_ADDRESS_BITS = 10;
+
+  // Command that the sequencer sends to every collar, one register stage ahead
+  // of the macro pins. The data bits are the value of the even and the odd bits
+  // of the word, written or expected.
+  typedef struct packed {
+    logic                         clock_on;
+    logic                         clear;
+    logic [2:0]                   select;
+    logic                         claim;
+    logic                         enable;
+    logic                         access;
+    logic                         write;
+    logic [BIST_ADDRESS_BITS-1:0] address;
+    logic                         data_even;
+    logic                         data_odd;
+  } bist_command_t;
 
 endpackage

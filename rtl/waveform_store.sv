@@ -7,6 +7,7 @@
 module waveform_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        write,
   input  logic [unfolder_pkg::SLOT_BITS-1:0] write_slot,
   input  logic [5:0]  write_index,
@@ -16,7 +17,9 @@ module waveform_store (
   input  logic [3:0]  read_quad,
   output logic        read_grant,
   output logic [63:0] read_data,
-  output logic        read_valid
+  output logic        read_valid,
+  input  unfolder_pkg::bist_command_t bist_command,
+  output logic [3:0]  bist_fail
 );
 
   import unfolder_pkg::*;
@@ -77,14 +80,19 @@ module waveform_store (
 `else
   sram_512x16
 `endif
-  u_bank0 (
+  #(
+    .BIST_MACRO(BIST_WAVE_BANK0 + 0)
+  ) u_bank0 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .enable(enable[0]),
     .write(bank_write),
     .address(address),
     .write_data(bank_data),
-    .read_data(read_data[15:0])
+    .read_data(read_data[15:0]),
+    .bist_command(bist_command),
+    .bist_fail(bist_fail[0])
   );
 
 `ifdef UNFOLDER_W64
@@ -92,14 +100,19 @@ module waveform_store (
 `else
   sram_512x16
 `endif
-  u_bank1 (
+  #(
+    .BIST_MACRO(BIST_WAVE_BANK0 + 1)
+  ) u_bank1 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .enable(enable[1]),
     .write(bank_write),
     .address(address),
     .write_data(bank_data),
-    .read_data(read_data[31:16])
+    .read_data(read_data[31:16]),
+    .bist_command(bist_command),
+    .bist_fail(bist_fail[1])
   );
 
 `ifdef UNFOLDER_W64
@@ -107,14 +120,19 @@ module waveform_store (
 `else
   sram_512x16
 `endif
-  u_bank2 (
+  #(
+    .BIST_MACRO(BIST_WAVE_BANK0 + 2)
+  ) u_bank2 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .enable(enable[2]),
     .write(bank_write),
     .address(address),
     .write_data(bank_data),
-    .read_data(read_data[47:32])
+    .read_data(read_data[47:32]),
+    .bist_command(bist_command),
+    .bist_fail(bist_fail[2])
   );
 
 `ifdef UNFOLDER_W64
@@ -122,14 +140,19 @@ module waveform_store (
 `else
   sram_512x16
 `endif
-  u_bank3 (
+  #(
+    .BIST_MACRO(BIST_WAVE_BANK0 + 3)
+  ) u_bank3 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .enable(enable[3]),
     .write(bank_write),
     .address(address),
     .write_data(bank_data),
-    .read_data(read_data[63:48])
+    .read_data(read_data[63:48]),
+    .bist_command(bist_command),
+    .bist_fail(bist_fail[3])
   );
 
   // Read data four cycles after the grant
