@@ -97,7 +97,7 @@ set sum_y 0.0
 set count 0
 foreach net [clock_nets_behind $clock_net] {
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [is_sink $iterm] && [[$iterm getMTerm] getName] in {CLK A_CLK}} {
+    if {![$iterm isOutputSignal] && [is_sink $iterm] && [[$iterm getMTerm] getName] in {CLK A_CLK A_BIST_CLK}} {
       lassign [iterm_center $iterm] x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]

@@ -35,9 +35,9 @@ export DONT_BUFFER_PORTS = 1
 
 # floorplan
 export CORE_UTILIZATION_START = 54
-# the die and core of release 1.1
-export DIE_KEPT = 2051
-export CORE_KEPT = 1328.16 1330.56
+# The die and core follow from the cells at the start utilization, on the same
+# pads, up to the package's limit on the die area.
+export DIE_MAX_AREA = 4450000
 export IO_SEALRING_OFFSET = 70
 export IO_BONDPAD_SIZE = 70
 export IO_LENGTH = 180

@@ -11,12 +11,7 @@ SRAM_MACROS = RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist \
               RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 
 # floorplan
-# The die and core follow from the cells at the start utilization, on the same
-# pads, up to the package's limit on the die area.
-unexport DIE_KEPT CORE_KEPT
-undefine DIE_KEPT
-undefine CORE_KEPT
-export DIE_MAX_AREA = 4880000
+export DIE_MAX_AREA = 5050000
 # north SRAM row: three macros and two channels of 8 um
 export CORE_MIN_WIDTH = 1275
 

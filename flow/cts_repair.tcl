@@ -38,21 +38,38 @@ while {[llength $pending] > 0} {
   }
 }
 
-# an SRAM clock pin left free before the tree joins the nearest leaf with room under
-# the fanout limit of 8
+# SRAM clock pins left free before the tree join the nearest leaf with room under the
+# fanout limit of 8. A macro's A_CLK and A_BIST_CLK lie 1.5 um apart and share a leaf,
+# so that the macro's internal clock multiplexer sees one edge.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
   }
-  set clock_pin [$inst findITerm A_CLK]
-  if {[$clock_pin getNet] ne "NULL"} {
+  set free_pins {}
+  set partner_net {}
+  foreach name {A_CLK A_BIST_CLK} {
+    set clock_pin [$inst findITerm $name]
+    if {$clock_pin eq "NULL"} {
+      continue
+    }
+    if {[$clock_pin getNet] eq "NULL"} {
+      lappend free_pins $clock_pin
+    } else {
+      set partner_net [$clock_pin getNet]
+    }
+  }
+  if {[llength $free_pins] == 0} {
     continue
   }
-  set pin_box [$clock_pin getBBox]
+  set pin_box [[lindex $free_pins 0] getBBox]
   set best {}
   set best_distance 0
-  foreach net $leaves {
-    if {[llength [$net getITerms]] > 8} {
+  if {$partner_net ne "" && [lsearch $leaves $partner_net] >= 0 \
+      && [llength [$partner_net getITerms]] + [llength $free_pins] <= 9} {
+    set best $partner_net
+  }
+  foreach net [expr {$best eq "" ? $leaves : {}}] {
+    if {[llength [$net getITerms]] + [llength $free_pins] > 9} {
       continue
     }
     set driver_box [[[$net getFirstOutput] getInst] getBBox]
@@ -65,10 +82,58 @@ foreach inst [$block getInsts] {
   if {$best eq ""} {
     error "Clock tree: no leaf with room for [$inst getName]"
   }
-  $clock_pin connect $best
-  puts [format "Clock tree: %s/A_CLK on %s, %.0f um from its buffer" [$inst getName] [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  foreach clock_pin $free_pins {
+    $clock_pin connect $best
+    puts [format "Clock tree: %s/%s on %s, %.0f um from its buffer" [$inst getName] \
+      [[$clock_pin getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  }
 }
+
+# SRAM clocks one buffer earlier
+# An SRAM's clock to A_DOUT leaves under a nanosecond of the 6.25 ns period for
+# its read register, which the tree clocks through the read enable's gate, up to
+# 0.3 ns earlier than the macro's own leaf. Where a leaf buffer drives nothing but
+# a macro's two clock pins, it is taken out and the pins hang on its input net,
+# which has room under the fanout limit of 8. The read paths gain the buffer's
+# delay, and the write paths into the macro, which have about 5 ns to spare, lose it.
+set skipped 0
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend srams $inst
+  }
+}
+foreach inst $srams {
+  set clock_net [[$inst findITerm A_CLK] getNet]
+  if {$clock_net eq "NULL"} {
+    continue
+  }
+  set driver [$clock_net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set leaf [$driver getInst]
+  set loads [lmap iterm [$clock_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  if {[lsort -unique [lmap iterm $loads {$iterm getInst}]] ne [list $inst]} {
+    continue
+  }
+  set parent [[$leaf findITerm A] getNet]
+  if {$parent eq "NULL" || [llength [$parent getITerms]] + [llength $loads] - 1 > 9} {
+    continue
+  }
+  set leaf_name [$leaf getName]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $leaf
+  odb::dbNet_destroy $clock_net
+  foreach iterm $loads {
+    $iterm connect $parent
+  }
+  incr skipped
+  puts "Clock tree: [$inst getName] clock pins moved from $leaf_name to [$parent getName]"
+}
+puts "Clock tree: $skipped SRAMs one buffer earlier"
 
 # Falling-edge registers
 # An input pad passes a falling edge about 0.57 ns later than a rising one at the
@@ -282,7 +347,7 @@ proc clock_leaf_nets {} {
         continue
       }
       set master [[$iterm getInst] getMaster]
-      if {[[$iterm getMTerm] getName] in {CLK A_CLK} && ([$master getType] eq "BLOCK" \
+      if {[[$iterm getMTerm] getName] in {CLK A_CLK A_BIST_CLK} && ([$master getType] eq "BLOCK" \
           || [$master isSequential] && ![string match *lgcp* [$master getName]])} {
         lappend sinks [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       } else {

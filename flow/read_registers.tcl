@@ -1,4 +1,5 @@
-# SRAM read registers beside their data pins
+# SRAM read registers beside their data pins, and the memory test's registers beside
+# their BIST pins
 # An SRAM's clock to A_DOUT takes 5.4 ns of the 6.25 ns period at the slow corner,
 # so its read data has the least room in the core. Placed by wire length, a read
 # register sits towards the logic it feeds, up to 260 um along the macro's edge from
@@ -110,5 +111,83 @@ foreach macro $macros {
 if {$moved == 0} {
   error "Read registers: no register is driven by an SRAM's A_DOUT pin"
 }
+
+# Memory test registers beside their BIST pins
+# Each collar register that drives BIST pins of a macro goes to the row beside the
+# middle of those pins, as the read registers do, so that the test's long wires
+# are the sequencer's commands into the collars, which have a whole cycle.
+set bist_moved 0
+set bist_buffers 0
+set bist_distance 0.0
+foreach macro $macros {
+  set macro_box [$macro getBBox]
+  set pins_of {}
+  foreach pin [$macro getITerms] {
+    set name [[$pin getMTerm] getName]
+    if {![string match A_BIST_* $name] || $name eq "A_BIST_CLK" || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    # the register, and any buffers and inverters that timing-driven placement put
+    # between it and the pin, which go with it
+    set pin_box [$pin getBBox]
+    set centre [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    set driver [[$pin getNet] getFirstOutput]
+    set chain {}
+    while {$driver ne "NULL" && [regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+      lappend chain [[$driver getInst] getName]
+      set input [[$driver getInst] findITerm A]
+      set driver [expr {[$input getNet] eq "NULL" ? "NULL" : [[$input getNet] getFirstOutput]}]
+    }
+    if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isSequential]} {
+      continue
+    }
+    foreach name [concat [list [[$driver getInst] getName]] $chain] {
+      dict lappend pins_of $name $centre
+    }
+  }
+  dict for {name centres} $pins_of {
+    set register [$block findInst $name]
+    set master [$register getMaster]
+    if {![$master isSequential]} {
+      incr bist_buffers
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach centre $centres {
+      set sum_x [expr {$sum_x + [lindex $centre 0]}]
+      set sum_y [expr {$sum_y + [lindex $centre 1]}]
+    }
+    set x [expr {round($sum_x / [llength $centres] - [$master getWidth] / 2)}]
+    set mean_y [expr {$sum_y / [llength $centres]}]
+    if {$mean_y - [$macro_box yMin] < [$macro_box yMax] - $mean_y} {
+      set y [expr {[$macro_box yMin] - $halo - [$master getHeight]}]
+    } else {
+      set y [expr {[$macro_box yMax] + $halo}]
+    }
+    set box [$register getBBox]
+    set bist_distance [expr {$bist_distance + (abs([$box xMin] - $x) + abs([$box yMin] - $y)) / double($dbu)}]
+    $register setLocation $x $y
+    set group [$register getGroup]
+    if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
+      set inside 0
+      foreach region_box [[$group getRegion] getBoundaries] {
+        if {$x >= [$region_box xMin] && $x + [$master getWidth] <= [$region_box xMax] \
+            && $y >= [$region_box yMin] && $y + [$master getHeight] <= [$region_box yMax]} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        $group removeInst $register
+        incr ungrouped
+      }
+    }
+    incr bist_moved
+  }
+}
+if {$bist_moved == 0} {
+  error "Read registers: no register drives an SRAM's BIST pins"
+}
+puts [format "Read registers: %d memory test registers and buffers (%d buffers) moved beside their BIST pins, %.0f um on average" \
+  $bist_moved $bist_buffers [expr {$bist_distance / $bist_moved}]]
 puts [format "Read registers: %d moved beside their SRAM data pins, %.0f um on average, %d out of their region, %d buffers and inverters taken off the read data" \
   $moved [expr {$total_distance / $moved}] $ungrouped $bypassed]

@@ -70,11 +70,11 @@ set part $::env(OUT_FILE).part
 set out [open $part w]
 puts $out "clock\tpin\tkind\tlate_rise\tlate_fall\tearly_rise\tearly_fall\trise_edge\tfall_edge\tslew"
 
-# SRAM clock pins, then flip-flops
-# The SRAMs' A_CLK is also a register clock pin in their Liberty, so it is
-# left out of the flip-flops to count it once.
+# SRAM clock pins, both of each macro, then flip-flops
+# The SRAMs' A_CLK and A_BIST_CLK are also register clock pins in their Liberty,
+# so they are left out of the flip-flops to count them once.
 set sram_pins {}
-foreach pin [get_pins -hierarchical */A_CLK] {
+foreach pin [concat [get_pins -hierarchical */A_CLK] [get_pins -hierarchical */A_BIST_CLK]] {
   write_pin $out $pin sram
   dict set sram_pins [get_full_name $pin] 1
 }

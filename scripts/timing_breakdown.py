@@ -146,7 +146,7 @@ def clock_parts(report):
         end = re.search(r"^Endpoint: (\S+)", block, re.M).group(1)
         slack = re.search(r"^\s+(-?[\d.]+)\s+slack \(", block, re.M)
         period = re.search(r"^.*\s([\d.]+)\s+clock \S+ \((rise|fall) edge\)", block.split("data arrival time")[1], re.M)
-        clock_pins = re.findall(r"^.*?(-?[\d.]+)\s+[\^v] \S+/(CLK|A_CLK|GCLK) \((\S+)\)", block, re.M)
+        clock_pins = re.findall(r"^.*?(-?[\d.]+)\s+[\^v] \S+/(CLK|A_CLK|A_BIST_CLK|GCLK) \((\S+)\)", block, re.M)
         pessimism = re.search(r"^\s+(-?[\d.]+)\s+[\d.]+\s+clock reconvergence pessimism", block, re.M)
         macro = re.search(r"^.*?\s(-?[\d.]+)\s+[\d.]+ [\^v] \S+/A_DOUT\[\d+\] \(RM_", block, re.M)
         stages = len(re.findall(r"^\s*\d+\s.*[\^v] \S+/[A-Z]\w* \(sg13g2_(?!buf_16|IOPad)", block.split("data arrival time")[0], re.M))
