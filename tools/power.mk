@@ -69,11 +69,12 @@ $(shell mkdir -p $(POWER_BUILD) && { echo '$(POWER_INPUTS) $(POWER_DEFINES) $(PO
   sha256sum > $(POWER_STAMP).new && { cmp -s $(POWER_STAMP).new $(POWER_STAMP) && rm $(POWER_STAMP).new || mv $(POWER_STAMP).new $(POWER_STAMP); })
 endif
 
-.PHONY: power-workload power-lowrate power-tb-workload power-bad
-.SECONDARY: $(foreach run,workload lowrate tb_workload,$(POWER_BUILD)/$(run)/activity.tsv $(POWER_BUILD)/$(run)/power/total.txt)
+.PHONY: power-workload power-lowrate power-bist power-tb-workload power-bad
+.SECONDARY: $(foreach run,workload lowrate bist tb_workload,$(POWER_BUILD)/$(run)/activity.tsv $(POWER_BUILD)/$(run)/power/total.txt)
 
 power-workload: $(POWER_BUILD)/workload/breakdown.rst
 power-lowrate: $(POWER_BUILD)/lowrate/breakdown.rst
+power-bist: $(POWER_BUILD)/bist/breakdown.rst
 power-tb-workload: $(POWER_BUILD)/tb_workload/breakdown.rst
 
 # Cell and pad models from their typical Liberty views; the clock gate, which
@@ -126,16 +127,19 @@ $(POWER_BUILD)/tb_bench/Vbench: $(POWER_BUILD)/models/cells.v $(POWER_BUILD)/net
 # Runs: the bench reads its cases from tests/cases, so it runs from the top of the checkout
 POWER_RUN_workload = $(POWER_BUILD)/bench/Vbench +test=workload +period_ns=$(POWER_PERIOD_NS)
 POWER_RUN_lowrate = $(POWER_BUILD)/bench/Vbench +test=lowrate +period_ns=$(POWER_PERIOD_NS)
+POWER_RUN_bist = $(POWER_BUILD)/bench/Vbench +test=bist +period_ns=$(POWER_PERIOD_NS)
 POWER_RUN_tb_workload = $(POWER_BUILD)/tb_bench/Vbench +power_whole +verilator+seed+1 +test=workload +seed=1 \
   +period_ns=$(POWER_PERIOD_NS)
 POWER_PASS_workload = POWER BENCH PASS
 POWER_PASS_lowrate = POWER BENCH PASS
+POWER_PASS_bist = POWER BENCH PASS
 POWER_PASS_tb_workload = BENCH PASS
 POWER_SCOPE_workload = power_tb/dut
 POWER_SCOPE_lowrate = power_tb/dut
+POWER_SCOPE_bist = power_tb/dut
 POWER_SCOPE_tb_workload = unfolder_tb/dut
 
-$(POWER_BUILD)/workload/window.saif $(POWER_BUILD)/lowrate/window.saif: $(POWER_BUILD)/bench/Vbench
+$(POWER_BUILD)/workload/window.saif $(POWER_BUILD)/lowrate/window.saif $(POWER_BUILD)/bist/window.saif: $(POWER_BUILD)/bench/Vbench
 $(POWER_BUILD)/tb_workload/window.saif: $(POWER_BUILD)/tb_bench/Vbench
 
 $(POWER_BUILD)/%/window.saif: $(POWER_STAMP)

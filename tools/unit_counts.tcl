@@ -42,3 +42,28 @@ foreach unit [lsort [dict keys $units]] {
   }
 }
 puts [format "%-24s %8d %12.0f" "standard cells" $total_cells $total_area]
+
+# Memory test: the sequencer and each SRAM wrapper's collar
+set test_units {}
+set test_area {}
+foreach cell [get_cells *] {
+  set name [get_full_name $cell]
+  if {[regexp {^u_core\.(u_memory_bist)\.} $name -> unit] || [regexp {^u_core\.(.+)\.u_collar\.} $name -> unit]} {
+    if {![dict exists $test_units $unit]} {
+      dict set test_units $unit 0
+      dict set test_area $unit 0.0
+    }
+    dict incr test_units $unit
+    dict set test_area $unit [expr {[dict get $test_area $unit] + [get_property $cell area]}]
+  }
+}
+puts ""
+puts [format "%-36s %8s %12s" "memory test unit" cells area_um2]
+set total_cells 0
+set total_area 0.0
+foreach unit [lsort [dict keys $test_units]] {
+  puts [format "%-36s %8d %12.0f" $unit [dict get $test_units $unit] [dict get $test_area $unit]]
+  incr total_cells [dict get $test_units $unit]
+  set total_area [expr {$total_area + [dict get $test_area $unit]}]
+}
+puts [format "%-36s %8d %12.0f" "memory test" $total_cells $total_area]
