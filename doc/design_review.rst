@@ -39,6 +39,11 @@ capacitance equal across sizes, and the power goal's margin enough for the
 larger SRAMs. The layout and sign-off runs of release 4.0 confirm these
 (runs/release_4_0.rst).
 
+The plan of release 5.0, the memory test, was reviewed before any work on
+it, from the requirements, the released design and the kit's SRAM views,
+by reading (rows 58 to 62). Rows 63 to 65 were found while the test was
+written and first run.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 22
@@ -571,3 +576,95 @@ larger SRAMs. The layout and sign-off runs of release 4.0 confirm these
      - ``make ci``: the derivative's lock, design and bench, placement,
        equivalence of its placed netlist, early sign-off and floorplan
        check
+   * - 58
+     - A comparator between ``A_DOUT`` and a new register: at 160 MHz the
+       coefficient store's and output buffer's reads had +0.258 and
+       +0.248 ns (release 3.2), and an XOR and a 64-input OR tree cost 0.5
+       to 1.0 ns. On a waveform bank the new register lies outside the
+       two-cycle exception, a one-cycle path of about -0.9 ns, and
+       "r0 w1" on one word starts a write in a bank read's second cycle.
+     - high
+     - A test read lands in the wrapper's own read register and is
+       compared one cycle later. The sequencer leaves one idle cycle after
+       every bank read, and the bank's assertion forbids any access,
+       functional or test, in the cycle after a read.
+     - sign-off of the 160 MHz grade with the read groups in the timing
+       breakdown (runs/release_5_0.rst); the bank assertion in every bench
+       run and unit test
+   * - 59
+     - The datasheet forbids any operation in the cycle before and after
+       ``A_BIST_EN`` changes. A collar that raises ``A_BIST_EN`` and issues
+       w0 at word 0 from the same register stage breaks it, and neither
+       the kit's model nor its Liberty shows it, so word 0 or the last
+       word could fail on good parts.
+     - high
+     - Fixed entry and exit in every collar: claim, ``A_BIST_EN`` raised
+       with both enables low, one idle cycle, the March, one idle cycle,
+       ``A_BIST_EN`` lowered, one more cycle with the functional enable
+       held low.
+     - six assertions in each collar, active in every bench run and unit
+       test; the memory test in the bench on RTL and at gate level; the
+       planted fault without the entry's idle cycle
+   * - 60
+     - ``CONTROL`` written to 1 during a test opens a window whose writes
+       are lost, the solver and framer then read test patterns, and a
+       frame of them leaves with a valid FCS. ``TABLE_DATA`` writes are
+       granted and lost, and a second start is accepted because every
+       idle condition still holds.
+     - medium
+     - While the test runs no window opens, table accesses are dropped,
+       a start is refused and no frame is sent. doc/interface.rst states
+       each outcome.
+     - bench case with ADC pulses that writes ``CONTROL``, ``TABLE_DATA``,
+       ``CLEAR`` and a second start during a test, checks that no frame
+       leaves and each stated outcome, then passes a workload after the
+       tables are loaded again
+   * - 61
+     - The kit's model never fails and the bench cannot reach inside the
+       design, so every run reads the fail bits as 0, and any fault that
+       holds a fail flag or a compare enable at 0 passes every test.
+     - medium
+     - ``BIST_CONTROL`` bits 4:1 invert the expected data of one chosen
+       macro.
+     - the bench raises each of the eight fail bits alone and sees it
+       cleared by the next start; the unit bench's planted memory faults;
+       mutants in the collars
+   * - 62
+     - The derivative's design description already has twelve bench runs,
+       the most that sign-off allows, so a run of its own fails the design
+       check, and a test of about 1.25 ms also passes the 1,500 us watchdog
+       of most runs.
+     - medium
+     - The test cases go into existing runs, whose watchdogs are raised,
+       with all runs under 40 seconds together.
+     - ``signoff run --only design,bench`` on all three configurations
+   * - 63
+     - The plan's idle condition (trigger off, no stored window, solver
+       idle, output buffer empty) misses a window that the trigger has
+       decided or is still writing, a window whose last hits the hit
+       writer has not yet committed, and a frame still on the link. A
+       start in any of these would store or send a window of test
+       patterns, or send a frame during the test.
+     - medium
+     - The start also waits for the trigger's delay line, window and
+       descriptor, for every written word of the output buffer to be
+       read, and for the framer to be idle with no word queued.
+     - bench case that starts a test while a window is pending and while
+       frames are on the link (refused)
+   * - 64
+     - The test's registers sit behind clock gates that are closed while
+       it is idle. The simulator applies an asynchronous reset only at its
+       edge or at a clock edge, so where the core's reset starts low from a
+       random state, those registers keep random values, and the bench's
+       random-start runs read a random ``BIST_STATUS`` or trip the
+       assertions.
+     - low
+     - The gates also open while the core's reset is low.
+     - bench runs ``resets`` and ``resets_spi`` from random starts;
+       gate-level runs from random starts
+   * - 65
+     - The bench's SPI test wrote every unused register, 0x18 included, so
+       in release 5.0 it started a memory test in the middle of its checks.
+     - low
+     - The SPI test expects the new registers as specified.
+     - bench run ``spi``

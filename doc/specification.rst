@@ -1109,6 +1109,40 @@ Release 3.0 adds the solver's extra pipeline stage, the copies of the ring
 commands, the waveform ports' second read flag and the held write, and
 synthesizes to 28,920 cells.
 
+Release 5.0 adds the memory test. Synthesis at the slow corner counts its
+cells as below, before the flops become scan flops. The 32-window chip
+then synthesizes to 29,879 cells (523,147 um2) against release 4.0's
+28,874 (503,294 um2), and the derivative to 30,118 cells.
+
+.. list-table:: Memory test, 32-window chip
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um2)
+   * - sequencer ``memory_bist``
+     - 276
+     - 4,644
+   * - collar of each waveform bank (512x16)
+     - 59
+     - 1,765 to 1,771
+   * - collar of the kernel library, reciprocal table (256x16)
+     - 55
+     - 1,569, 1,571
+   * - collar of the coefficient store (64x64)
+     - 134
+     - 2,249
+   * - collar of the output buffer (256x32)
+     - 85
+     - 1,803
+   * - total
+     - 841
+     - 18,908
+
+The rest of the difference comes from the functional ports' hold-off gates,
+the register file's new registers, the idle condition, and synthesis
+itself, which moves the unchanged units by up to 150 cells.
+
 Floorplan
 ---------
 

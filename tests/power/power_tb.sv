@@ -204,10 +204,30 @@ module power_tb;
     drain();
   endtask
 
+  // Memory test on an idle chip: the window spans the cycles in which busy is
+  // high, and the test must end with done and no fail bit.
+  logic [15:0] bist_status;
+
+  task automatic run_bist();
+    #0.5 rst_n = 1'b0;
+    wait_cycles(16);
+    #(period_ns * 3.0 / 8.0) rst_n = 1'b1;
+    wait_cycles(4);
+    reg_write(7'h18, 16'h0001);
+    wait (busy);
+    open_window();
+    wait (!busy);
+    close_window();
+    spi.read(7'h19, bist_status);
+    if (bist_status != 16'h0002)
+      fail($sformatf("BIST_STATUS %04h after the memory test, 0002 expected", bist_status));
+    $display("power: memory test of %0.0f cycles", (window_end_ns - window_start_ns) / period_ns);
+  endtask
+
   initial begin
     real limit_us;
     #1;
-    limit_us = test == "lowrate" ? 2500.0 : 1200.0;
+    limit_us = test == "lowrate" ? 2500.0 : test == "bist" ? 2000.0 : 1200.0;
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: %s still running after %0.0f us", test, limit_us));
     finish();
@@ -218,8 +238,8 @@ module power_tb;
     $display("power window %0.3f to %0.3f ns (%0.3f us), %0d frames of %0d expected, %0d errors",
              window_start_ns, window_end_ns, (window_end_ns - window_start_ns) / 1000.0,
              link.frames, link.window_count, total);
-    if (total == 0 && link.window_count > 0 && link.frames == link.window_count && link.next_window == link.window_count
-        && window_end_ns > window_start_ns) begin
+    if (total == 0 && (test == "bist" ? link.frames == 0 : link.window_count > 0 && link.frames == link.window_count
+        && link.next_window == link.window_count) && window_end_ns > window_start_ns) begin
       $display("POWER BENCH PASS");
       $finish;
     end else begin
@@ -232,7 +252,9 @@ module power_tb;
     wait (half_ns > 0.0);
     $display("power bench: test %s, clk %0.3f ns, adc_clk %0.3f ns after the rising edge of clk", test,
              2.0 * real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0, adc_phase_ns);
-    if (test != "workload" && test != "lowrate")
+    if (test == "bist")
+      run_bist();
+    else if (test != "workload" && test != "lowrate")
       fail($sformatf("unknown test %s", test));
     else
       run(test);
