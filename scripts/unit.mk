@@ -10,10 +10,10 @@ UNIT_THREADS ?= 4
 UNIT_CPUS = $(shell python3 -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[:$(UNIT_THREADS)])))')
 UNIT_SIMULATE = taskset -c $(UNIT_CPUS) tools/simulate.sh
 UNIT_TESTS = async_fifo sram_port window_queue solver_lane test_mode level_stretcher link_framer hit_writer \
-             solver_control waveform_store coefficient_store output_buffer
+             solver_control waveform_store coefficient_store output_buffer memory_bist
 
 # These also run in the 64-window build, as <test>_w64 with UNFOLDER_W64 defined
-UNIT_TESTS_W64 = waveform_store coefficient_store output_buffer
+UNIT_TESTS_W64 = waveform_store coefficient_store output_buffer memory_bist
 UNIT_RUNS = $(UNIT_TESTS) $(addsuffix _w64,$(UNIT_TESTS_W64))
 
 .PHONY: unit-tests unit-tests-bad
@@ -44,18 +44,19 @@ unit-tests:
 
 # The FIFO test on a copy of the FIFO whose entries are all clocked on every
 # push. The test must fail on a word read back wrong, not for another reason.
-# The faults of the memories below run first.
+# The faults of the memories and of the memory test below run first.
 UNIT_BAD = $(UNIT_BUILD)/bad
 WAVEFORM_FAULTS = early-load back-to-back early-valid held-write
 UNIT_FAULTS = $(addprefix waveform-fault-,$(WAVEFORM_FAULTS) $(addsuffix -w64,$(WAVEFORM_FAULTS)) released-bank-w64) \
               $(addprefix coefficient-fault-,descriptor-on-coefficients descriptor-on-coefficients-w64 \
                 grant-beside-solver descriptor-at-32-w64 released-macro-w64) \
               $(addprefix buffer-fault-,full-late full-late-w64 full-at-256-w64 read-wrap-at-256-w64)
+BIST_FAULTS = $(foreach fault,compare-off fail-stuck entry-idle bank-idle,bist-fault-$(fault) bist-fault-$(fault)-w64)
 EARLY_LOAD_EDIT = s/assign read_done = read_wait;/assign read_done = read_q;/
 BACK_TO_BACK_EDIT = s/read_request & ~write & ~held & ~read_pending\[0\];/read_request \& ~write \& ~held;/
 HELD_WRITE_EDIT = s/assign bank_write = held | (write & ~read_pending\[0\]);/assign bank_write = write;/
 
-unit-tests-bad: $(UNIT_FAULTS)
+unit-tests-bad: $(UNIT_FAULTS) $(BIST_FAULTS)
 	@mkdir -p $(UNIT_BAD)
 	@sed 's/\.enable(push && write_pointer\[2:0\] == 3'"'"'(entry)),/.enable(push),/' rtl/async_fifo.sv > $(UNIT_BAD)/async_fifo.sv; \
 	changed=$$(diff rtl/async_fifo.sv $(UNIT_BAD)/async_fifo.sv | grep -c '^>'); \
@@ -178,9 +179,53 @@ $(UNIT_FAULTS):
 	  exit 1; \
 	fi
 
+# Design faults of the memory test, each a patch of tests/faults applied to a
+# copy of rtl/, and the line of the memory test bench that must report it.
+# The entry and bank faults must also trip an assertion of the RTL file named.
+bist-fault-compare-off bist-fault-compare-off-w64: FAULT_PATCH = collar_compare_off
+bist-fault-compare-off bist-fault-compare-off-w64: FAULT_CAUGHT = fail flag 0, 1 expected from the read register (macro 0)
+
+bist-fault-fail-stuck bist-fault-fail-stuck-w64: FAULT_PATCH = fail_flag_stuck
+bist-fault-fail-stuck bist-fault-fail-stuck-w64: FAULT_CAUGHT = fail flag 0, 1 expected from the read register (macro 0)
+
+bist-fault-entry-idle bist-fault-entry-idle-w64: FAULT_PATCH = entry_idle_missing
+bist-fault-entry-idle bist-fault-entry-idle-w64: FAULT_CAUGHT = entry or exit: idle cycle after A_BIST_EN rose
+bist-fault-entry-idle bist-fault-entry-idle-w64: FAULT_ASSERTION = rtl/bist_collar.sv
+
+bist-fault-bank-idle bist-fault-bank-idle-w64: FAULT_PATCH = bank_read_idle_missing
+bist-fault-bank-idle bist-fault-bank-idle-w64: FAULT_CAUGHT = bank accessed in the cycle after a read (macro 0)
+bist-fault-bank-idle bist-fault-bank-idle-w64: FAULT_ASSERTION = rtl/sram_port.sv
+
+.PHONY: $(BIST_FAULTS)
+
+$(BIST_FAULTS):
+	@test -n "$(PDK_ROOT)" || { echo "unit-tests-bad: cannot run: PDK_ROOT is not set"; exit 1; }
+	@fault=$(UNIT_BAD)/$@; rm -rf $$fault; mkdir -p $$fault; cp -r rtl $$fault/rtl; \
+	name="$$(sed -n '1s/^deliberate test bug: //p' tests/faults/$(FAULT_PATCH).patch)"; \
+	test -n "$$name" || { echo "unit-tests-bad: tests/faults/$(FAULT_PATCH).patch has no title line: FAIL"; exit 1; }; \
+	patch -s -p1 -d $$fault < tests/faults/$(FAULT_PATCH).patch \
+	  || { echo "unit-tests-bad: tests/faults/$(FAULT_PATCH).patch does not apply: FAIL"; exit 1; }; \
+	changed=$$(diff -r rtl $$fault/rtl | grep -c '^>'); \
+	test "$$changed" -ge 1 || { echo "unit-tests-bad: tests/faults/$(FAULT_PATCH).patch changed nothing: FAIL"; exit 1; }; \
+	{ test -z "$(FAULT_DEFINE)" || echo "$(FAULT_DEFINE)"; \
+	  sed -e "s|^rtl/|$$fault/rtl/|" -e 's|\$$PDK_ROOT|$(PDK_ROOT)|g' tests/unit/memory_bist.f; } > $$fault/memory_bist.f; \
+	$(UNIT_SIMULATE) $$fault/memory_bist.f memory_bist_tb $$fault/memory_bist.log $(UNIT_TIMEOUT); status=$$?; \
+	if [ $$status -eq 1 ] && grep -qF "$(FAULT_CAUGHT)" $$fault/memory_bist.log && grep -q "memory_bist: FAIL" $$fault/memory_bist.log \
+	    && { test -z "$(FAULT_ASSERTION)" || grep -q "$$fault/$(FAULT_ASSERTION):[0-9]*: \[ProcAssertFail\]" $$fault/memory_bist.log; }; then \
+	  echo "unit-tests-bad: $(FAULT_RUN) with $$name failed as it must:"; \
+	  grep -m1 -F "$(FAULT_CAUGHT)" $$fault/memory_bist.log; \
+	  test -z "$(FAULT_ASSERTION)" || grep -m1 "$$fault/$(FAULT_ASSERTION):[0-9]*: \[ProcAssertFail\]" $$fault/memory_bist.log; \
+	  grep -m1 "memory_bist: FAIL" $$fault/memory_bist.log; \
+	else \
+	  echo "unit-tests-bad: $(FAULT_RUN) with $$name was not caught (exit status $$status), see $$fault/memory_bist.log: FAIL"; \
+	  exit 1; \
+	fi
+
+$(BIST_FAULTS): FAULT_BENCH = memory_bist
+
 # The waveform store's bank accesses and two-cycle reads at the macro pins,
-# proven for any trigger that writes at most every second cycle, with the
-# macros replaced by a free model.
+# proven for any trigger that writes at most every second cycle and a memory
+# test started at any time, with the macros replaced by a free model.
 FORMAL_BUILD ?= build/formal
 FORMAL_TIMEOUT ?= 600
 
@@ -229,7 +274,46 @@ $(FORMAL_FAULTS): FAULT_BENCH = waveform_store
 
 .PHONY: $(FORMAL_FAULTS)
 
-formal-tests-bad: $(FORMAL_FAULTS)
+# The memory test's bank write in the cycle after its read, from its patch.
+# The base case cannot reach a test read within its depth, because the March
+# writes every word first, so the fault must leave the induction failing on
+# access_after_read or fail the base case on it.
+FORMAL_PATCH_FAULTS = formal-fault-bank-idle formal-fault-bank-idle-w64
+
+formal-fault-bank-idle formal-fault-bank-idle-w64: FAULT_PATCH = bank_read_idle_missing
+formal-fault-bank-idle formal-fault-bank-idle-w64: FAULT_ASSERTION = access_after_read
+$(FORMAL_PATCH_FAULTS): FAULT_BENCH = waveform_store
+
+.PHONY: $(FORMAL_PATCH_FAULTS)
+
+$(FORMAL_PATCH_FAULTS):
+	@fault=$(FORMAL_BUILD)/bad/$(@:formal-fault-%=%); rm -rf $$fault; mkdir -p $$fault; cp -r rtl $$fault/rtl; \
+	name="$$(sed -n '1s/^deliberate test bug: //p' tests/faults/$(FAULT_PATCH).patch)"; \
+	test -n "$$name" || { echo "formal-tests-bad: tests/faults/$(FAULT_PATCH).patch has no title line: FAIL"; exit 1; }; \
+	patch -s -p1 -d $$fault < tests/faults/$(FAULT_PATCH).patch \
+	  || { echo "formal-tests-bad: tests/faults/$(FAULT_PATCH).patch does not apply: FAIL"; exit 1; }; \
+	sed "s|^rtl/|$$fault/rtl/|" tests/formal/waveform_store.sby > $$fault/waveform_store.sby; \
+	patched=$$(grep -c "^$$fault/rtl/" $$fault/waveform_store.sby); \
+	test "$$patched" -ge 1 || { echo "formal-tests-bad: proof names no patched file: FAIL"; exit 1; }; \
+	line=$$(grep -n "$(FAULT_ASSERTION): assert" tests/formal/waveform_store_formal.sv | cut -d: -f1); \
+	test -n "$$line" || { echo "formal-tests-bad: the proof has no assertion $(FAULT_ASSERTION): FAIL"; exit 1; }; \
+	timeout $(FORMAL_TIMEOUT) sby -f $$fault/waveform_store.sby $(FORMAL_TASK) --prefix $$fault/waveform_store > $$fault/waveform_store.log 2>&1; status=$$?; \
+	if { [ $$status -eq 2 ] && grep -q "DONE (FAIL" $$fault/waveform_store.log; } \
+	    || { [ $$status -eq 4 ] && grep -q "returned pass for basecase" $$fault/waveform_store.log \
+	         && grep -q "returned FAIL for induction" $$fault/waveform_store.log; }; then \
+	  if grep -q "failed assertion .* at waveform_store_formal.sv:$$line\." $$fault/waveform_store.log; then \
+	    if [ $$status -eq 2 ]; then outcome="failed as it must, on $(FAULT_ASSERTION)"; \
+	    else outcome="left the proof open as it must, its induction failing on $(FAULT_ASSERTION)"; fi; \
+	    echo "formal-tests-bad: $(FAULT_RUN) with $$name $$outcome:"; \
+	    grep -m1 "failed assertion .* at waveform_store_formal.sv:$$line\." $$fault/waveform_store.log | sed 's/^SBY *[0-9:]* //'; \
+	    exit 0; \
+	  fi; \
+	fi; \
+	echo "formal-tests-bad: $(FAULT_RUN) with $$name was not caught by $(FAULT_ASSERTION) (exit status $$status), see $$fault/waveform_store.log: FAIL"; \
+	grep -h "failed assertion" $$fault/waveform_store.log | head -5; \
+	exit 1
+
+formal-tests-bad: $(FORMAL_FAULTS) $(FORMAL_PATCH_FAULTS)
 	@echo "formal-tests-bad: pass"
 
 $(FORMAL_FAULTS):

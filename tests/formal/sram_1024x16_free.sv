@@ -21,9 +21,10 @@ module RM_IHPSG13_1P_1024x16_c2_bm_bist (
 
   (* anyseq *) logic [15:0] any_word;
 
-  // A write with REN low leaves DOUT, as in the kit's model
+  // A_BIST_EN selects the port, and a write with REN low leaves DOUT, as in
+  // the kit's model
   always_ff @(posedge A_CLK) begin
-    if (A_MEN && A_REN) begin
+    if (A_BIST_EN ? A_BIST_MEN && A_BIST_REN : A_MEN && A_REN) begin
       A_DOUT <= any_word;
     end
   end

@@ -1,4 +1,4 @@
-// Bank accesses and two-cycle reads of the waveform store, proven for any trigger that writes at most every second cycle and any macro data
+// Bank accesses and two-cycle reads of the waveform store and its memory test, proven for any trigger that writes at most every second cycle and any macro data
 module waveform_store_formal (
   input logic        clk,
   input logic        rst_n,
@@ -8,16 +8,41 @@ module waveform_store_formal (
   input logic [15:0] write_data,
   input logic        read_request,
   input logic [unfolder_pkg::SLOT_BITS-1:0] read_slot,
-  input logic [3:0]  read_quad
+  input logic [3:0]  read_quad,
+  input logic        bist_start,
+  input logic [3:0]  bist_start_inject,
+  input logic        chip_idle
 );
 
   logic        read_grant;
   logic [63:0] read_data;
   logic        read_valid;
+  logic [3:0]  bist_fail;
+  logic        bist_running;
+  logic [15:0] bist_status;
+  logic [3:0]  bist_inject;
+  unfolder_pkg::bist_command_t bist_command;
+
+  // The sequencer may start a test at any time, beside any trigger and
+  // solver traffic
+  memory_bist u_memory_bist (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .start(bist_start),
+    .start_inject(bist_start_inject),
+    .chip_idle(chip_idle),
+    .fail({4'd0, bist_fail}),
+    .running(bist_running),
+    .status(bist_status),
+    .inject(bist_inject),
+    .command(bist_command)
+  );
 
   waveform_store dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .write(write),
     .write_slot(write_slot),
     .write_index(write_index),
@@ -27,20 +52,59 @@ module waveform_store_formal (
     .read_quad(read_quad),
     .read_grant(read_grant),
     .read_data(read_data),
-    .read_valid(read_valid)
+    .read_valid(read_valid),
+    .bist_command(bist_command),
+    .bist_fail(bist_fail)
   );
 
-  // Macro pins and the read-data register beside each macro
+  // Macro pins, through the port that A_BIST_EN selects, and the read-data
+  // register beside each macro
+  logic [3:0]  bist_port;
+  logic [3:0]  macro_access;
   logic [3:0]  macro_read;
+  logic [3:0]  macro_write;
   logic [15:0] macro_data[4];
   logic [15:0] register_data[4];
 
-  assign macro_read = {
-    dut.u_bank3.u_sram.A_MEN & dut.u_bank3.u_sram.A_REN,
-    dut.u_bank2.u_sram.A_MEN & dut.u_bank2.u_sram.A_REN,
-    dut.u_bank1.u_sram.A_MEN & dut.u_bank1.u_sram.A_REN,
-    dut.u_bank0.u_sram.A_MEN & dut.u_bank0.u_sram.A_REN
+  assign bist_port = {
+    dut.u_bank3.u_sram.A_BIST_EN,
+    dut.u_bank2.u_sram.A_BIST_EN,
+    dut.u_bank1.u_sram.A_BIST_EN,
+    dut.u_bank0.u_sram.A_BIST_EN
   };
+  assign macro_access = bist_port & {
+    dut.u_bank3.u_sram.A_BIST_MEN,
+    dut.u_bank2.u_sram.A_BIST_MEN,
+    dut.u_bank1.u_sram.A_BIST_MEN,
+    dut.u_bank0.u_sram.A_BIST_MEN
+  } | ~bist_port & {
+    dut.u_bank3.u_sram.A_MEN,
+    dut.u_bank2.u_sram.A_MEN,
+    dut.u_bank1.u_sram.A_MEN,
+    dut.u_bank0.u_sram.A_MEN
+  };
+  assign macro_read = macro_access & (bist_port & {
+    dut.u_bank3.u_sram.A_BIST_REN,
+    dut.u_bank2.u_sram.A_BIST_REN,
+    dut.u_bank1.u_sram.A_BIST_REN,
+    dut.u_bank0.u_sram.A_BIST_REN
+  } | ~bist_port & {
+    dut.u_bank3.u_sram.A_REN,
+    dut.u_bank2.u_sram.A_REN,
+    dut.u_bank1.u_sram.A_REN,
+    dut.u_bank0.u_sram.A_REN
+  });
+  assign macro_write = macro_access & (bist_port & {
+    dut.u_bank3.u_sram.A_BIST_WEN,
+    dut.u_bank2.u_sram.A_BIST_WEN,
+    dut.u_bank1.u_sram.A_BIST_WEN,
+    dut.u_bank0.u_sram.A_BIST_WEN
+  } | ~bist_port & {
+    dut.u_bank3.u_sram.A_WEN,
+    dut.u_bank2.u_sram.A_WEN,
+    dut.u_bank1.u_sram.A_WEN,
+    dut.u_bank0.u_sram.A_WEN
+  });
   assign macro_data[0] = dut.u_bank0.u_sram.A_DOUT;
   assign macro_data[1] = dut.u_bank1.u_sram.A_DOUT;
   assign macro_data[2] = dut.u_bank2.u_sram.A_DOUT;
@@ -49,22 +113,6 @@ module waveform_store_formal (
   assign register_data[1] = dut.u_bank1.u_port.read_data;
   assign register_data[2] = dut.u_bank2.u_port.read_data;
   assign register_data[3] = dut.u_bank3.u_port.read_data;
-
-  logic [3:0] macro_access;
-  logic [3:0] macro_write;
-
-  assign macro_access = {
-    dut.u_bank3.u_sram.A_MEN,
-    dut.u_bank2.u_sram.A_MEN,
-    dut.u_bank1.u_sram.A_MEN,
-    dut.u_bank0.u_sram.A_MEN
-  };
-  assign macro_write = {
-    dut.u_bank3.u_sram.A_MEN & dut.u_bank3.u_sram.A_WEN,
-    dut.u_bank2.u_sram.A_MEN & dut.u_bank2.u_sram.A_WEN,
-    dut.u_bank1.u_sram.A_MEN & dut.u_bank1.u_sram.A_WEN,
-    dut.u_bank0.u_sram.A_MEN & dut.u_bank0.u_sram.A_WEN
-  };
 
   // History of the last three cycles
   logic [1:0]  history = 2'd0;
@@ -126,9 +174,10 @@ module waveform_store_formal (
     end
   end
 
-  // a write held for a cycle
+  // a write held for a cycle, and the memory test's first write to bank 0
   always_ff @(posedge clk) begin
     cover (history == 2'd3 && rst_n && dut.held);
+    cover (history == 2'd3 && rst_n && macro_write[0] && bist_port[0]);
   end
 
 endmodule

@@ -27,9 +27,13 @@ module coefficient_store_tb;
   logic [63:0]             desc_write_data = '0;
   logic                    desc_write_grant;
 
+  // The memory test stays idle here
+  logic bist_fail;
+
   coefficient_store dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .solver_request(solver_request),
     .solver_write(solver_write),
     .solver_address(solver_address),
@@ -39,7 +43,9 @@ module coefficient_store_tb;
     .desc_write_request(desc_write_request),
     .desc_write_slot(desc_write_slot),
     .desc_write_data(desc_write_data),
-    .desc_write_grant(desc_write_grant)
+    .desc_write_grant(desc_write_grant),
+    .bist_command('0),
+    .bist_fail(bist_fail)
   );
 
   always #(HALF) clk = ~clk;

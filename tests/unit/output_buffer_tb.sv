@@ -54,9 +54,13 @@ module output_buffer_tb;
     .read_pointer(read_pointer)
   );
 
+  // The memory test stays idle here
+  logic bist_fail;
+
   output_buffer u_output_buffer (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .write_request(buffer_write_request),
     .write_address(buffer_write_address),
     .write_data(buffer_write_data),
@@ -65,7 +69,9 @@ module output_buffer_tb;
     .read_address(buffer_read_address),
     .read_grant(buffer_read_grant),
     .read_data(buffer_read_data),
-    .read_valid(buffer_read_valid)
+    .read_valid(buffer_read_valid),
+    .bist_command('0),
+    .bist_fail(bist_fail)
   );
 
   link_framer u_link_framer (

@@ -12,15 +12,20 @@ module sram_port_tb;
   logic [5:0]  address = '0;
   logic [63:0] write_data = '0;
   logic [63:0] read_data;
+  logic        bist_fail;
 
+  // The memory test stays idle here
   sram_64x64 dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .enable(enable),
     .write(write),
     .address(address),
     .write_data(write_data),
-    .read_data(read_data)
+    .read_data(read_data),
+    .bist_command('0),
+    .bist_fail(bist_fail)
   );
 
   always #(HALF) clk = ~clk;
@@ -138,6 +143,11 @@ module sram_port_tb;
     end
     if (expected_known && read_data !== expected_word) begin
       fail($sformatf("read_data %h, %h expected", read_data, expected_word));
+    end
+    // the idle memory test leaves the port to the functional side
+    if (dut.u_sram.A_BIST_EN !== 1'b0 || dut.u_sram.A_BIST_MEN !== 1'b0 || bist_fail !== 1'b0) begin
+      fail($sformatf("A_BIST_EN %b, A_BIST_MEN %b, bist_fail %b with the memory test idle",
+                     dut.u_sram.A_BIST_EN, dut.u_sram.A_BIST_MEN, bist_fail));
     end
   end
 

@@ -10,6 +10,7 @@ rtl/unfolder_pkg.sv
 rtl/adc_capture.sv
 rtl/async_fifo.sv
 rtl/baseline.sv
+rtl/bist_collar.sv
 rtl/clock_gate.sv
 rtl/clock_mux.sv
 rtl/coefficient_store.sv
@@ -18,6 +19,7 @@ rtl/front_end.sv
 rtl/hit_writer.sv
 rtl/level_stretcher.sv
 rtl/link_framer.sv
+rtl/memory_bist.sv
 rtl/output_buffer.sv
 rtl/register_file.sv
 rtl/reset_synchronizer.sv

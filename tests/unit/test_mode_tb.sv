@@ -189,6 +189,7 @@ module test_mode_tb;
 
   int fifo_gates = 0;
   int queue_gates = 0;
+  int bist_gates = 0;
 
   initial begin
     reset_into(1'b1);
@@ -202,12 +203,14 @@ module test_mode_tb;
     foreach (names[i]) begin
       fifo_gates += contains(names[i], "u_fifo.gen_entry[");
       queue_gates += contains(names[i], "u_window_queue.u_slot_gate");
+      bist_gates += contains(names[i], "u_memory_bist.u_gate") || contains(names[i], "u_collar.u_gate");
     end
     if (fifo_gates != 8) fail($sformatf("%0d FIFO entry gates found, 8 expected", fifo_gates));
     if (queue_gates != 1) fail($sformatf("%0d window queue gates found, 1 expected", queue_gates));
+    if (bist_gates != 9) fail($sformatf("%0d memory test gates found, 9 expected", bist_gates));
 
-    $display("test_mode: %0d clock gates checked, %0d of them the FIFO's and %0d the window queue's",
-             names.size(), fifo_gates, queue_gates);
+    $display("test_mode: %0d clock gates checked, %0d of them the FIFO's, %0d the window queue's and %0d the memory test's",
+             names.size(), fifo_gates, queue_gates, bist_gates);
     foreach (names[i]) $display("test_mode:   %s", names[i]);
     if (errors_seen == 0 && errors == 0) begin
       $display("test_mode: PASS");

@@ -3,6 +3,9 @@ $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x16_c2_bm_bist.v
 rtl/unfolder_pkg.sv
+tests/power/cells.sv
+rtl/clock_gate.sv
+rtl/bist_collar.sv
 rtl/sram_port.sv
 rtl/sram_512x16.sv
 rtl/sram_1024x16.sv

@@ -23,9 +23,13 @@ module waveform_store_tb;
   logic [63:0] read_data;
   logic        read_valid;
 
+  // The memory test stays idle here
+  logic [3:0] bist_fail;
+
   waveform_store dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .write(write),
     .write_slot(write_slot),
     .write_index(write_index),
@@ -35,7 +39,9 @@ module waveform_store_tb;
     .read_quad(read_quad),
     .read_grant(read_grant),
     .read_data(read_data),
-    .read_valid(read_valid)
+    .read_valid(read_valid),
+    .bist_command('0),
+    .bist_fail(bist_fail)
   );
 
   always #(HALF) clk = ~clk;
