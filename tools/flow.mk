@@ -294,7 +294,7 @@ $(PICTURE_PREFIX)placed.png: $(DEF_DIR)/3_place.def flow/picture.tcl
 	mkdir -p runs
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
 	  DEF_FILE=$< IMAGE_FILE=$@ $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl
-	convert $@ -colors 32 PNG8:$@
+	convert $@ -resize 600x600 -colors 32 PNG8:$@
 
 # picture of the final layout
 layout-picture: $(PICTURE_PREFIX)layout.png
@@ -302,7 +302,7 @@ $(PICTURE_PREFIX)layout.png: $(DEF_DIR)/6_final.def flow/picture.tcl
 	mkdir -p runs
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
 	  DEF_FILE=$< IMAGE_FILE=$@ $(OPENROAD) -threads $(THREADS) -exit -no_init -no_splash flow/picture.tcl
-	convert $@ -colors 32 PNG8:$@
+	convert $@ -resize 600x600 -colors 32 PNG8:$@
 
 # floorplan and scan targets
 CHECK_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
