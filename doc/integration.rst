@@ -259,18 +259,163 @@ Release 3.0 also reads 0x5A31 in ``ID``. At the pins it differs from
 release 2.0 only in the solver's speed in ``clk`` cycles. After a window,
 ``UPDATE_CYCLES`` reads 12 at eight lanes where release 2.0 reads 11.
 
-Test
-----
+Production test
+---------------
 
-For scan test, ``test_mode`` is raised while ``rst_n`` is low and kept high.
-The four chains run from ``scan_in[i]`` to ``link_data[i]`` and shift at
-25 MHz on the ``clk`` pad in both grades while ``scan_en`` is high. Scan
-outputs are valid 12 ns after the rising edge of ``clk`` at its pad. The
-``adc_clk`` and SPI domains run on ``clk`` in test mode, and ``rst_n``
-drives every asynchronous reset directly. The tester holds ``spi_cs_n``
-steady during scan shift, as it holds ``veto``, ``ts_sync``, ``link_ready``
-and ``rst_n``, because the path from ``spi_cs_n`` into the first stage of
-the SPI select synchronizer has no hold check in scan shift.
+Each part is tested in two steps: a scan test of the logic, then the memory
+test, which the part runs itself on request over SPI. Both products follow
+the same procedure on the same pins, and only the chain lengths and the
+memory test's time differ.
+
+Scan test
+~~~~~~~~~
+
+``test_mode`` is raised while ``rst_n`` is low and kept high for the whole
+scan test. The clock multiplexers then put the ``adc_clk`` and SPI domains on
+``clk``, and ``rst_n`` drives every asynchronous reset directly, so every
+flip-flop of the core is clocked from the ``clk`` pad. The flip-flops form
+four chains, each from ``scan_in[i]`` to ``link_data[i]``.
+
+.. list-table:: Scan chains of the release 5.0 layouts
+   :header-rows: 1
+
+   * - Chain
+     - 32-window chip
+     - Derivative
+   * - 0
+     - 1,472
+     - 1,512
+   * - 1
+     - 1,472
+     - 1,511
+   * - 2
+     - 1,472
+     - 1,511
+   * - 3
+     - 1,471
+     - 1,511
+   * - total
+     - 5,887
+     - 6,045
+
+The stitching writes each layout's chain order to
+``build/flow/scan/chains.txt`` (``build/flow_w64`` for the derivative), and
+the lengths change with every new layout. The 16 SPI shift flip-flops, which
+take the falling edge of ``clk`` in test mode, head chain 0 in the 32-window
+chip and chain 1 in the derivative. No lockup latch is needed, and every
+chain moves one place per ``clk`` period. In the release 5.0 layouts the
+inverters on some links come in pairs, so each flip-flop takes the bit
+shifted in without inversion. The flip-flops of the spare cells (39 in the
+32-window chip, 41 in the derivative) are on no chain.
+
+.. list-table:: Pins in scan test
+   :header-rows: 1
+
+   * - Pin
+     - Shift
+     - Capture
+   * - ``test_mode``
+     - high
+     - high
+   * - ``scan_en``
+     - high
+     - low
+   * - ``clk``
+     - 25 MHz
+     - one period of 40 ns
+   * - ``scan_in[3:0]``
+     - chain inputs
+     - not used
+   * - ``link_data[3:0]``
+     - chain outputs
+     - chain outputs
+   * - ``rst_n``
+     - high
+     - high, or low to test the resets
+   * - other inputs
+     - held steady
+     - the pattern's values
+
+A pattern is loaded in as many ``clk`` periods as the longest chain has
+flip-flops (58.9 us in the 32-window chip and 60.5 us in the derivative at
+25 MHz), then captured in one period with ``scan_en`` low, and its response
+is unloaded while the next pattern is loaded. Sign-off's scan shift mode
+(``constraints/shift.sdc``) times shift and capture together at 25 MHz with
+the budgets below at the pads, in both speed grades.
+
+.. list-table:: Scan timing at the pads
+   :header-rows: 1
+
+   * - Pins
+     - Budget
+   * - ``scan_in``, ``scan_en``, ``adc_hg``, ``adc_lg``, ``spi_mosi``,
+       ``spi_cs_n``
+     - change 0 to 2.0 ns after the rising edge of ``clk``
+   * - ``link_data``
+     - valid 12 ns after the rising edge of ``clk``, into 10 pF, so the
+       tester strobes it late in the period
+   * - ``busy``, ``link_clk``, ``spi_miso``
+     - 2.0 ns against ``clk``, into 10 pF
+   * - ``rst_n``, ``ts_sync``, ``veto``, ``link_ready``
+     - asynchronous, bounded by 6.25 ns with no hold check
+
+The tester holds ``spi_cs_n`` steady during scan shift, as it holds
+``veto``, ``ts_sync``, ``link_ready`` and ``rst_n``, because the path from
+``spi_cs_n`` into the first stage of the SPI select synchronizer has no hold
+check in scan shift.
+
+The build machine has no ATPG tool, so no pattern set is generated and the
+stuck-at fault coverage of the scan test is not measured. Instead, three of
+the project's own checks run on each final netlist. ``make
+check-scan-shift`` shifts a random stream through every chain, ``make
+check-test-mode-equivalence`` proves the netlist equal to the synthesized
+one with ``test_mode`` high and ``scan_en`` low, and ``make
+check-test-mode-capture`` loads 32 random states through the chains,
+captures each with random inputs and compares every unloaded bit with the
+next state of the synthesized netlist.
+
+Memory test
+~~~~~~~~~~~
+
+After the scan test the part is reset with ``test_mode`` and ``scan_en``
+low, and ``clk`` runs at the grade's frequency. The memory test then runs
+over SPI (the specification and the interface document, Memory test):
+
+#. write 0x0001 to ``BIST_CONTROL`` (0x18). The part is idle after reset, so
+   the start is accepted.
+#. wait for the test time below. ``busy`` is high for exactly these cycles.
+#. read ``BIST_STATUS`` (0x19) until ``done`` (bit 1) is set.
+#. reload the kernel library and the reciprocal table, because the test
+   leaves the contents of every SRAM undefined.
+
+.. list-table:: Memory test time
+   :header-rows: 1
+
+   * - Product
+     - Cycles
+     - Time
+   * - 32-window chip
+     - 78,134
+     - 488.3 us at 160 MHz, 651.1 us at 120 MHz
+   * - Derivative
+     - 148,534
+     - 1,237.8 us at 120 MHz
+
+.. list-table:: Outcome
+   :header-rows: 1
+
+   * - ``BIST_STATUS``
+     - Meaning
+   * - 0x0002
+     - pass
+   * - bit 1 and bit 8 + n set
+     - SRAM n failed (interface document, Memory test, for the numbers)
+   * - bit 2 set
+     - the start was refused because the part was not idle
+
+A write of 0x0011 + 2n instead starts a test in which every compare of
+SRAM n expects the complement. A good part then ends with ``done`` and fail
+bit 8 + n alone, which shows that the bit can be raised.
 
 What is signed off
 ------------------

@@ -5,6 +5,8 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF_FILE)
 
-save_image -width 600 \
+# Drawn at twice the README's width, since the viewer leaves out cells under about a
+# pixel, which a 600-pixel picture of the derivative's 2.2 mm die would be
+save_image -width 1200 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(IMAGE_FILE)

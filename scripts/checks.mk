@@ -53,9 +53,10 @@ CHECKS_COMMAND = make$(if $(VARIANT), VARIANT=$(VARIANT))
 
 CHECK_TARGETS = check-clock check-hold-area check-utilization check-topmetal2 check-current-density \
                 check-clock-slew check-reset-x check-scan-shift check-pad-list check-signal-topmetal2 \
-                $(GRADE_CHECKS)
+                check-test-mode-equivalence check-test-mode-capture $(GRADE_CHECKS)
 BAD_TARGETS = check-clock check-hold-area check-utilization check-topmetal2 check-current-density \
               check-clock-slew check-reset-x check-scan-shift check-pad-list check-signal-topmetal2 \
+              check-test-mode-equivalence check-test-mode-capture \
               check-power-lowrate check-power-lowrate-120 check-grades
 
 .PHONY: checks checks-all checks-bad check-floorplan-moved-bank $(CHECK_TARGETS) $(addsuffix -bad,$(BAD_TARGETS))
@@ -76,9 +77,9 @@ checks:
 	  echo "=== $$target"; \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target 2>&1 | tee $(CHECKS_DIR)/$$target.log || failed=1; \
 	done; \
-	echo; echo "Check                   Result"; \
+	echo; echo "Check                          Result"; \
 	for target in $(CHECK_TARGETS); do \
-	  printf '%-24s%s\n' $$target "$$(grep -E '^[a-zA-Z0-9 -]+: ' $(CHECKS_DIR)/$$target.log | tail -1)"; \
+	  printf '%-31s%s\n' $$target "$$(grep -E '^[a-zA-Z0-9 -]+: ' $(CHECKS_DIR)/$$target.log | tail -1)"; \
 	done; \
 	exit $$failed
 
@@ -131,6 +132,17 @@ check-scan-shift: $(SCAN_NETLIST)
 	$(CHECKS_PYTHON) scripts/check_scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
 	  --top $(CHECKS_TOP) --models $(CHECKS_MODELS) --work $(CHECKS_DIR)/scan/run
 
+# Test mode: the layout's netlist against the synthesized one with test_mode high and scan_en low,
+# and random loads captured through the chains against the synthesized netlist's next state
+TEST_MODE_SYNTH ?= $(CHECKS_FLOW)/synth/$(CHECKS_TOP).v
+
+check-test-mode-equivalence: $(SCAN_NETLIST)
+	tools/test_mode_equivalence.sh $(SCAN_NETLIST) $(TEST_MODE_SYNTH) $(CHECKS_DIR)/test_mode/equivalence $(DESIGN_JSON)
+
+check-test-mode-capture: $(SCAN_NETLIST)
+	$(CHECKS_PYTHON) scripts/check_test_mode_capture.py --netlist $(SCAN_NETLIST) --reference $(TEST_MODE_SYNTH) \
+	  --chains $(SCAN_CHAINS) --top $(CHECKS_TOP) --models $(CHECKS_MODELS) --work $(CHECKS_DIR)/test_mode/capture
+
 # Measured on the final layout with the sign-off run's parasitics, then compared
 check-pad-list:
 	$(CHECKS_PYTHON) scripts/pad_list.py --measure --check --layout $(CHECKS_FLOW) $(PAD_GRADES) \
@@ -180,11 +192,11 @@ checks-bad:
 	for target in $(addsuffix -bad,$(BAD_TARGETS) $(LONG_CHECK_TARGETS)); do \
 	  log=$(CHECKS_DIR)/bad/$$target.log; \
 	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target > $$log 2>&1; then \
-	    printf '%-28s%s\n' $$target "passed, though it must fail"; missed=1; \
+	    printf '%-35s%s\n' $$target "passed, though it must fail"; missed=1; \
 	  elif grep -qE ': FAIL$$|is not up to date$$' $$log; then \
-	    printf '%-28s%s\n' $$target "failed as it must: $$(grep -E ': FAIL$$|is not up to date$$' $$log | tail -1)"; \
+	    printf '%-35s%s\n' $$target "failed as it must: $$(grep -E ': FAIL$$|is not up to date$$' $$log | tail -1)"; \
 	  else \
-	    printf '%-28s%s\n' $$target "did not run to a verdict, see $$log"; missed=1; \
+	    printf '%-35s%s\n' $$target "did not run to a verdict, see $$log"; missed=1; \
 	  fi; \
 	done; \
 	exit $$missed
@@ -240,6 +252,20 @@ check-scan-shift-bad:
 	$(CHECKS_PYTHON) tests/cases/scan_sample.py $(CHECKS_DIR)/bad/scan_cut cut
 	$(CHECKS_PYTHON) scripts/check_scan_shift.py --netlist $(CHECKS_DIR)/bad/scan_cut/unfolder_chip.v \
 	  --chains $(CHECKS_DIR)/bad/scan_cut/chains.txt --models $(CHECKS_MODELS) --work $(CHECKS_DIR)/bad/scan_cut/run
+
+# The layout's netlist with the ADC clock mux's test input moved onto adc_clk
+TEST_MODE_BAD = $(CHECKS_DIR)/bad/test_mode/$(CHECKS_TOP).v
+
+check-test-mode-equivalence-bad: $(SCAN_NETLIST)
+	mkdir -p $(dir $(TEST_MODE_BAD))
+	$(CHECKS_PYTHON) tests/cases/test_mode_clock_mux.py $(SCAN_NETLIST) $(TEST_MODE_BAD)
+	tools/test_mode_equivalence.sh $(TEST_MODE_BAD) $(TEST_MODE_SYNTH) $(CHECKS_DIR)/bad/test_mode/equivalence $(DESIGN_JSON)
+
+check-test-mode-capture-bad: $(SCAN_NETLIST)
+	mkdir -p $(dir $(TEST_MODE_BAD))
+	$(CHECKS_PYTHON) tests/cases/test_mode_clock_mux.py $(SCAN_NETLIST) $(TEST_MODE_BAD)
+	$(CHECKS_PYTHON) scripts/check_test_mode_capture.py --netlist $(TEST_MODE_BAD) --reference $(TEST_MODE_SYNTH) \
+	  --chains $(SCAN_CHAINS) --top $(CHECKS_TOP) --models $(CHECKS_MODELS) --work $(CHECKS_DIR)/bad/test_mode/capture
 
 # A stale copy, and the measurements with one pad's hold figure taken out; each must fail for its own reason.
 # The measurements are those of release 3.1's sign-off runs; the check fails before it would compare them

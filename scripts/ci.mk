@@ -11,11 +11,11 @@ PLACED_DB = $(RESULTS)/3_place.odb
 CI_SIGNOFF = signoff/unfolder_chip$(if $(VARIANT),_$(VARIANT)).toml
 CI_SUFFIX = $(if $(VARIANT),_$(VARIANT))
 
-CI_STEPS = ci-model ci-function ci-function-120 ci-unit place ci-equivalence ci-early ci-floorplan \
-           ci-function-w64 place-w64 ci-equivalence-w64 ci-early-w64 ci-floorplan-w64
+CI_STEPS = ci-model ci-function ci-function-120 ci-unit place ci-equivalence ci-test-mode ci-early ci-floorplan \
+           ci-function-w64 place-w64 ci-equivalence-w64 ci-test-mode-w64 ci-early-w64 ci-floorplan-w64
 
-.PHONY: ci ci-model ci-function ci-function-120 ci-unit ci-equivalence ci-early ci-floorplan \
-        ci-function-w64 place-w64 ci-equivalence-w64 ci-early-w64 ci-floorplan-w64
+.PHONY: ci ci-model ci-function ci-function-120 ci-unit ci-equivalence ci-test-mode ci-early ci-floorplan \
+        ci-function-w64 place-w64 ci-equivalence-w64 ci-test-mode-w64 ci-early-w64 ci-floorplan-w64
 
 ci:
 	@rm -rf $(CI_BUILD) && mkdir -p $(CI_BUILD)
@@ -56,6 +56,10 @@ ci-unit:
 ci-equivalence: place
 	tools/equivalence.sh $(PLACED_DB) $(CI_BUILD)/equivalence$(CI_SUFFIX) $(DESIGN_JSON)
 
+# the placed netlist against the synthesized one with test_mode high and scan_en low
+ci-test-mode: place
+	tools/test_mode_equivalence.sh $(PLACED_DB) $(NETLIST) $(CI_BUILD)/test_mode$(CI_SUFFIX) $(DESIGN_JSON)
+
 # constraints and taps on the placed layout, in every mode and corner
 ci-early: place
 	signoff run $(CI_SIGNOFF) --early $(DEF_DIR)/3_place.def -j $(CI_THREADS) --out $(CI_BUILD)/early$(CI_SUFFIX)
@@ -71,7 +75,7 @@ ci-floorplan: place
 ci-function-w64:
 	signoff run signoff/unfolder_chip_w64.toml --only lock,design,bench -j $(CI_THREADS) --out $(CI_BUILD)/function_w64
 
-place-w64 ci-equivalence-w64 ci-early-w64:
+place-w64 ci-equivalence-w64 ci-test-mode-w64 ci-early-w64:
 	$(MAKE) --no-print-directory VARIANT=w64 $(@:-w64=)
 
 # The floorplan check's failing case is a 32-window layout, whose SRAMs the

@@ -31,7 +31,10 @@ SRAM_READS = [
 
 # Every other path goes by its endpoint, first match wins
 ENDPOINTS = [
+    ("memory test pins", ["*.u_sram/A_BIST_*"]),
     ("SRAM inputs", ["*.u_sram/A_*"]),
+    ("memory test sequencer", ["u_core.u_memory_bist.*"]),
+    ("memory test collars", ["*.u_collar.*"]),
     ("clock-gating checks", ["*/GATE"]),
     ("link outputs", ["link_data*"]),
     ("other outputs", ["busy", "spi_miso", "link_clk"]),
