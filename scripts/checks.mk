@@ -222,9 +222,10 @@ check-grades-bad:
 	test $$missed -eq 0 || { echo "grades: a bad case passed or failed for another reason: pass"; exit 0; }; \
 	echo "grades: both bad cases failed for their own reason: FAIL"; exit 1
 
+# The case's sinks hold eight SRAM clock pins, taken here as the two pins of each of four SRAMs
 check-clock-bad:
 	$(CHECKS_PYTHON) scripts/clock_report.py --def none --signoff-dir none --platform-dir none --kit-dir none \
-	  --work $(CHECKS_DIR)/bad/clock --sinks tests/cases/clock_sinks --sram-count 8 --doc $(CHECKS_DIR)/bad/clock/clock_report.rst
+	  --work $(CHECKS_DIR)/bad/clock --sinks tests/cases/clock_sinks --sram-count 4 --doc $(CHECKS_DIR)/bad/clock/clock_report.rst
 
 check-hold-area-bad:
 	$(CHECKS_PYTHON) scripts/check_hold_area.py --def tests/cases/hold_heavy.def --lef $(CHECKS_LEFS)

@@ -187,8 +187,9 @@ def judge(mode, sinks, func_sinks, args):
     core = [sink for sink in sinks if sink["clock"] == args.clock]
     srams = [sink for sink in core if sink["kind"] == "sram"]
     unclocked = [sink for sink in sinks if sink["clock"] in ("none", "several")]
-    if len(srams) != args.sram_count:
-        problems.append(f"{len(srams)} of {args.sram_count} SRAM clock pins on {args.clock}")
+    # each SRAM has two clock pins on the one net, A_CLK and A_BIST_CLK
+    if len(srams) != 2 * args.sram_count:
+        problems.append(f"{len(srams)} of {2 * args.sram_count} SRAM clock pins on {args.clock}")
     if unclocked:
         problems.append(f"{len(unclocked)} sinks with no clock or several, such as {unclocked[0]['pin']}")
     if mode == "shift":
@@ -335,7 +336,7 @@ def grades_text(args, grades):
 def write_doc(path, args, parasitics_text, sections, grades):
     paragraphs = [
         "The core clock ``clk`` enters at its pad in the northeast corner and reaches every core flip-flop and "
-        f"the clock pins of all {count_word(args.sram_count)} SRAMs. In the functional mode the clock multiplexers pass ``adc_clk`` and "
+        f"both clock pins (``A_CLK`` and ``A_BIST_CLK``) of all {count_word(args.sram_count)} SRAMs. In the functional mode the clock multiplexers pass ``adc_clk`` and "
         "``spi_sclk`` from their own pads to the ADC capture and SPI registers. In the scan shift mode "
         "``test_mode`` is high and the multiplexers put those registers on ``clk`` as well.",
         "The figures below are clock arrival times from each clock's input port, so they include the board "
