@@ -213,9 +213,14 @@ module power_tb;
     wait_cycles(16);
     #(period_ns * 3.0 / 8.0) rst_n = 1'b1;
     wait_cycles(4);
-    reg_write(7'h18, 16'h0001);
-    wait (busy);
-    open_window();
+    // busy rises while the SPI master still holds spi_cs_n high after the write
+    fork
+      reg_write(7'h18, 16'h0001);
+      begin
+        wait (busy);
+        open_window();
+      end
+    join
     wait (!busy);
     close_window();
     spi.read(7'h19, bist_status);
