@@ -87,6 +87,9 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/cts_repair.tcl
+# SRAM clock pins one buffer earlier, for the 6.25 ns reads of the coefficient
+# store and output buffer
+export SRAM_CLOCK_EARLY = 1
 export FUNC_SDC = $(SDC_FILE)
 export SHIFT_SDC = constraints/shift.sdc
 

@@ -34,3 +34,8 @@ export EAST_EDGE_DENSITY = 0.5
 # extraction reads the scan shift setup 2.4 ns worse than final timing does and
 # takes back every round that costs setup there.
 export HOLD_SLACK_MARGIN = 0.15
+# At 8.333 ns the reads have over a nanosecond to spare, and the SRAMs' clock pins
+# on their leaves' input nets slowed those nets (0.31 ns of slew) and the branches
+# below them, so that the scan shift mode's latest sinks came at 3.53 ns and its
+# skew at 0.63 ns, over the 3.5 and 0.6 ns targets.
+export SRAM_CLOCK_EARLY = 0

@@ -99,7 +99,7 @@ foreach inst [$block getInsts] {
 set skipped 0
 set srams {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
+  if {[[$inst getMaster] getType] eq "BLOCK" && $::env(SRAM_CLOCK_EARLY)} {
     lappend srams $inst
   }
 }
