@@ -5,7 +5,8 @@ windows, unfold each one with the solver's integer update and build the
 header and hit words and the HDLC frames. Timing is not modelled: every
 window is solved, unless the caller names the windows that the chip dropped.
 A Build gives the slot count and buffer depth of the 32-window chip or of the
-64-window derivative.
+64-window derivative. MemoryTest holds the two registers of the memory test
+and the test's length in cycles.
 """
 
 import argparse
@@ -50,7 +51,7 @@ class Build:
 
     @property
     def chip_id(self):
-        return 0x5A64 if self.slots == 64 else 0x5A31
+        return 0x5A65 if self.slots == 64 else 0x5A35
 
     def descriptor_word(self, slot):
         """Coefficient store word of a slot's descriptor, behind the coefficient words."""
@@ -67,6 +68,27 @@ class Build:
         # read and write pointers carry one bit over the address
         return 2 * self.buffer_words
 
+    @property
+    def bist_words(self):
+        """Words of macros 0 to 7 in the memory test's order."""
+        return [self.slots * WINDOW // 4] * 4 + [TABLE_WORDS, TABLE_WORDS, self.coefficient_store_words,
+                                                 self.buffer_words]
+
+    def bist_macro_cycles(self, macro):
+        # the waveform banks idle a cycle after every read, so March C- takes them 30 cycles a word
+        per_word = 30 if macro < 4 else 20
+        return BIST_MACRO_OVERHEAD + per_word * self.bist_words[macro]
+
+    @property
+    def bist_cycles(self):
+        return BIST_OVERHEAD + sum(self.bist_macro_cycles(m) for m in range(BIST_MACROS))
+
+
+# Memory test: claim, BIST_EN rise, idle, the two marches, idle, BIST_EN fall
+# and release for each macro, and six cycles of start and end
+BIST_MACROS = 8
+BIST_MACRO_OVERHEAD = 6
+BIST_OVERHEAD = 6
 
 CHIP = Build(32, 256)
 DERIVATIVE = Build(64, 512)
@@ -76,6 +98,70 @@ BUILDS = {"chip": CHIP, "w64": DERIVATIVE}
 def header_slot(header0):
     """Slot from header 0: bit 5 in bit 23 (zero in the 32-window chip), bits 4:0 in 28:24."""
     return (header0 >> 23 & 1) << 5 | (header0 >> 24 & 0x1F)
+
+
+# Memory test registers
+
+BIST_RUNNING = 1 << 0
+BIST_DONE = 1 << 1
+BIST_REFUSED = 1 << 2
+
+
+class MemoryTest:
+    """BIST_CONTROL and BIST_STATUS as the host sees them.
+
+    write_control() takes a write of BIST_CONTROL and says whether a test
+    started. A start is accepted only while no test runs and the chip is
+    idle. finish() ends a running test as the SRAMs' models pass every
+    compare, so the fail bits are those of the injection alone.
+    """
+
+    def __init__(self, build=CHIP):
+        self.build = build
+        self.reset()
+
+    def reset(self):
+        self.inject = False
+        self.inject_macro = 0
+        self.running = False
+        self.done = False
+        self.refused = False
+        self.fail = 0
+
+    def write_control(self, value, idle=True):
+        if not value & 1:
+            return False
+        if self.running or not idle:
+            self.refused = True
+            return False
+        self.inject = bool(value >> 4 & 1)
+        self.inject_macro = value >> 1 & 7
+        self.running = True
+        self.done = False
+        self.refused = False
+        self.fail = 0
+        return True
+
+    def finish(self):
+        if not self.running:
+            raise ValueError("no memory test running")
+        self.running = False
+        self.done = True
+        if self.inject:
+            self.fail = 1 << self.inject_macro
+
+    @property
+    def control(self):
+        return int(self.inject) << 4 | self.inject_macro << 1
+
+    @property
+    def status(self):
+        return (self.fail << 8 | int(self.refused) * BIST_REFUSED | int(self.done) * BIST_DONE
+                | int(self.running) * BIST_RUNNING)
+
+    @property
+    def cycles(self):
+        return self.build.bist_cycles
 
 
 # Settings
@@ -591,6 +677,7 @@ def pulse_samples(length, photons, pedestal_hg=200, pedestal_lg=200, gain_ratio=
 
 def selftest(build=CHIP):
     print(f"build              = {build.slots} slots, {build.buffer_words} buffer words, ID 0x{build.chip_id:04X}")
+    print(f"memory test        = {build.bist_cycles} cycles, words {build.bist_words}")
     print(f"fcs16('123456789') = 0x{fcs16(b'123456789'):04X}")
     print(f"residue            = 0x{crc16_register(b'123456789' + (0x906E).to_bytes(2, 'little')):04X}")
 

@@ -5,7 +5,7 @@ import random
 import unittest
 
 from model.unfolder_model import (
-    BUILDS, CHIP, DERIVATIVE, Build, Flags, Settings, Tables, Window, buffer_spans, crc16_register,
+    BUILDS, CHIP, DERIVATIVE, Build, Flags, MemoryTest, Settings, Tables, Window, buffer_spans, crc16_register,
     decode_line, default_kernel, escape, fcs16, frame_octets, front_end_trace, header_slot, line_octets,
     make_set, nibbles, octets_from_nibbles, run, solve, window_line, windows_that_fit)
 
@@ -282,8 +282,8 @@ class Builds(unittest.TestCase):
                 Build(slots, words)
 
     def test_chip_id(self):
-        self.assertEqual(CHIP.chip_id, 0x5A31)
-        self.assertEqual(DERIVATIVE.chip_id, 0x5A64)
+        self.assertEqual(CHIP.chip_id, 0x5A35)
+        self.assertEqual(DERIVATIVE.chip_id, 0x5A65)
 
     def test_descriptor_words(self):
         # behind the 32 coefficient words, inside the store, one per slot
@@ -349,6 +349,71 @@ class Builds(unittest.TestCase):
         self.assertEqual(windows_that_fit(windows, DERIVATIVE), 4)
         self.assertEqual(windows_that_fit(windows, CHIP), 2)
         self.assertEqual([s.address for s in buffer_spans(windows, CHIP)[:4]], [0, 122, 252, 126])
+
+
+class MemoryTestRegisters(unittest.TestCase):
+    def test_cycles_of_the_specification(self):
+        self.assertEqual(CHIP.bist_cycles, 78134)
+        self.assertEqual(DERIVATIVE.bist_cycles, 148534)
+        self.assertEqual(MemoryTest(DERIVATIVE).cycles, 148534)
+
+    def test_cycles_by_macro(self):
+        # a waveform bank of W words takes 6 + 30 W cycles, every other macro 6 + 20 W
+        self.assertEqual(CHIP.bist_words, [512] * 4 + [256, 256, 64, 256])
+        self.assertEqual(DERIVATIVE.bist_words, [1024] * 4 + [256, 256, 256, 512])
+        self.assertEqual([CHIP.bist_macro_cycles(m) for m in range(8)], [15366] * 4 + [5126, 5126, 1286, 5126])
+        self.assertEqual(DERIVATIVE.bist_macro_cycles(7), 10246)
+
+    def test_pass_and_each_injected_fault(self):
+        test = MemoryTest()
+        self.assertEqual((test.status, test.control), (0, 0))
+        self.assertTrue(test.write_control(0x0001))
+        self.assertEqual(test.status, 0x0001)
+        test.finish()
+        self.assertEqual(test.status, 0x0002)
+        for macro in range(8):
+            with self.subTest(macro=macro):
+                self.assertTrue(test.write_control(0x0011 | macro << 1))
+                self.assertEqual(test.status, 0x0001)
+                self.assertEqual(test.control, 0x0010 | macro << 1)
+                test.finish()
+                self.assertEqual(test.status, 0x0002 | 1 << (8 + macro))
+
+    def test_next_start_clears(self):
+        test = MemoryTest()
+        test.write_control(0x0017)
+        test.finish()
+        test.write_control(0x0001, idle=False)
+        self.assertEqual(test.status, 0x0002 | 1 << 11 | 0x0004)
+        self.assertTrue(test.write_control(0x0005))
+        self.assertEqual((test.status, test.control), (0x0001, 0x0004))
+
+    def test_refused_while_running_or_busy(self):
+        test = MemoryTest()
+        self.assertFalse(test.write_control(0x0001, idle=False))
+        self.assertEqual((test.status, test.control), (0x0004, 0))
+        self.assertTrue(test.write_control(0x0001))
+        self.assertFalse(test.write_control(0x001F))
+        self.assertEqual((test.status, test.control), (0x0005, 0))
+        test.finish()
+        self.assertEqual(test.status, 0x0006)
+
+    def test_bit_0_clear_does_nothing(self):
+        test = MemoryTest()
+        test.write_control(0x001B)
+        test.finish()
+        before = (test.status, test.control)
+        self.assertFalse(test.write_control(0xFFFE))
+        self.assertFalse(test.write_control(0xFFFE, idle=False))
+        self.assertEqual((test.status, test.control), before)
+
+    def test_reset(self):
+        test = MemoryTest()
+        test.write_control(0x0013)
+        test.reset()
+        self.assertEqual((test.status, test.control), (0, 0))
+        with self.assertRaises(ValueError):
+            test.finish()
 
 
 if __name__ == "__main__":
