@@ -688,8 +688,145 @@ the derivative, which no pin shows because the framer reads up to two words
 ahead while paused, failed the output buffer's test when planted by hand
 (``0 hits taken at 511``).
 
+The memory test
+---------------
+
+Release 5.0 adds the memory test (doc/specification.rst, Memory test). The
+bench stays unlocked. Its diff adds checks and raises the watchdog of the
+runs that take a test by one test's length. Every earlier check and
+``FIGURE`` line stays, and only the expected ``ID`` changes (0x5A35, 0x5A65)
+and the ``spi`` run's sweep of read-only registers, which no longer writes
+0x18 but checks 0x18 and 0x19 as specified. Sign-off allows the derivative
+no further run, so the cases go into existing runs, the same in every build
+and at both periods of the 32-window chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Memory test content
+   * - ``stitch``, ``spi``, ``link_pause``, ``full_store``, ``resets``,
+       ``resets_spi``, ``baseline``, ``reload``
+     - a whole test with the fault injection on one macro each (1, 2, 3,
+       5, 6, 7, 0 and 4), which must end with ``done`` and that fail bit
+       alone. The next start must read 0x0001, the fail bit and ``done``
+       cleared, and a reset at a random point of that test must return
+       every register to its default (``BIST_STATUS`` 0) with ``busy`` low.
+       Then the tables are loaded and the run's case is checked against the
+       model. ``spi`` also checks that writes of ``BIST_CONTROL`` with bit 0
+       clear and of ``BIST_STATUS`` change nothing
+   * - ``trigger``
+     - starts refused with the trigger on and windows pending, with windows
+       stored, with the solver on the last window, with one frame left in
+       the output buffer, with the link paused inside the last frame after
+       its last word was read, and with the trigger on and the chip
+       otherwise idle. Then a whole test with ADC pulses present (235 to 481
+       pulses): ``CONTROL`` set to trigger on reads back, a second start is
+       refused (0x0005) and the test keeps its length, two ``TABLE_DATA``
+       writes and a read leave ``TABLE_ADDRESS`` as it was and the read
+       returns 0, ``CLEAR`` clears the five counters and
+       ``STATUS.link_paused``, no window is stored and no frame sent. After
+       the test three pulses store two windows, so the trigger setting
+       written during the test takes effect
+   * - ``workload``, ``busy``, ``buffer``
+     - none, so the sustained workload's figures and power stay as they
+       were
+
+The bench measures the test at the pins: ``busy`` is high for exactly the
+specified cycles, and each run with a test prints ``FIGURE bist_cycles``,
+78,134 in the 32-window chip at both periods and 148,534 in the derivative.
+It also checks that the specified figure equals the sum over the macros'
+words. The model (model/unfolder_model.py) takes ``BIST_CONTROL``,
+``BIST_STATUS`` and the test time, and 7 new tests in tests/model check it.
+The runs take 25.3 s in all at 6.25 ns, 20.5 s at 8.333 ns and 35.4 s in
+the derivative (``rtl_simulation_s``, on a loaded machine), under the 40 s
+that sign-off allows.
+
+Each new check was seen to fail on a copy of the RTL with one planted
+fault, on the 32-window chip at 6.25 ns: a fail flag stuck at 0 (8 runs,
+``BIST_STATUS`` 0002 for 0102), a start accepted with the trigger on
+(``reload``, ``trigger``), a ``TABLE_DATA`` write or read granted during a
+test (``TABLE_ADDRESS`` stepped), the test one cycle longer or shorter (9
+runs), the framer's term left out of the idle condition, no refusal while a
+test runs, the trigger not held off, the injection raising other macros'
+bits too, ``busy`` showing only the full queue, fail bits kept by the next
+start, a start on any ``BIST_CONTROL`` write, ``done`` set at reset, the
+injection field not taken, the trigger held off after the test, and a
+``CONTROL`` write blocked during the test. Leaving out the stored-window,
+solver or output-buffer term of the idle condition alone is not seen at the
+pins, since each case also holds another term (Weaknesses).
+
+The collar and sequencer have a unit bench of their own
+(tests/unit/memory_bist_tb.sv, ``make unit-tests``, in both builds). The
+real sequencer drives eight wrappers' real ports and collars, each on an
+SRAM model of the bench's own that takes planted faults, at the sizes of
+the build: 16, 32 and 64 bits, 64 to 1,024 words, the banks with their
+two-cycle read. It runs 49 whole tests: fault-free, then with one fault of
+each kind on one macro of each class at a time, the other macros clean,
+and the fail bits must equal exactly the faulted set. The 38 kinds of
+fault are stuck-at 0 and 1, rising and falling transitions, an
+``A_DOUT`` bit stuck, an address that reaches no word, two addresses that
+reach one word, one address that reaches two words, inversion, idempotent
+and state coupling between two words in one bit, and state coupling
+between neighbouring bits of a word. 152 of 152 planted faults are found on
+their own macro, and 8 of 8 couplings between bits two apart, which
+neither background can show, raise nothing, as they must. Independently of
+the RTL's assertions, the bench checks at each macro's pins every
+operation, address and data word of the March, the claim, entry and exit
+cycles with random functional requests beside them, the idle cycle after
+every bank read, the fail flag in every cycle against its own compare, the
+cycle count, the injection on each macro, refusals and a reset during a
+test. The six entry and exit assertions in each collar and the bank's
+assertion that no access follows a read are active in every bench run and
+unit test.
+
+Four planted design faults (tests/faults, ``make unit-tests-bad`` in both
+builds) each fail the unit bench: a collar's compare held off and a fail
+flag stuck at 0 (``fail flag 0, 1 expected from the read register``), the
+entry's idle cycle left out (``idle cycle after A_BIST_EN rose``, and the
+collar's assertion), and a bank's write in the cycle after its read
+(``bank accessed in the cycle after a read``, and the port's assertion).
+The proof of the waveform reads now has the sequencer drive the collars
+and fails on the last of these.
+
+The test mode is checked on each product's final netlist by two checks of
+the project's own (``make checks``), since sign-off's equivalence holds
+``test_mode`` and ``scan_en`` at 0. The equivalence checker proves the
+final netlist equal to the synthesized one with ``test_mode`` high and
+``scan_en`` low (19,955 compare points in the 32-window chip, 20,461 in the
+derivative), and CI does the same on each placed netlist. A simulation
+loads 32 random states through the four chains, captures each with random
+inputs and compares all 188,384 (193,440 in the derivative) unloaded bits
+with the synthesized netlist's next state from the same load, with each
+SRAM's read latch holding the same random word in both. Both fail on a
+netlist whose ADC clock multiplexer takes ``adc_clk`` on its test input
+(``make checks-bad``).
+
+Sign-off's mutant draw on release 5.0's RTL (run s50a) caught 29 of 30
+over all modules and 18 of 20 in control logic, and every mutant drawn in
+the memory test's own modules. The survivors are in the ``veto``
+synchronizer and the stitcher (as before), and bank 1's read flag inverted
+in its port, which the kit's model hides because it holds ``A_DOUT`` after a
+read (the same kind as release 3.0's survivor 101). A second draw with
+another seed (``--seed 2``, not a sign-off figure) caught 25 of 30 and 17 of
+20, under the all-modules bar. Its one survivor near the memory test is
+bank 0's ``read_wait`` inverted, for the same reason. The other four were
+not analysed.
+
 Weaknesses
 ----------
+
+* The memory test's idle condition has three terms (no stored window, the
+  solver idle, the output buffer empty) whose removal alone shows at no
+  pin, because every case that sets one also sets another. A start while a
+  window is still written after the trigger was turned off, and in the few
+  cycles between the solver taking a window and the hit writer reserving
+  its header, are not tested.
+* The unit bench's address fault that reaches no word reads a constant; a
+  macro that held its last output instead could escape March C-. Memory
+  faults are planted one at a time, and word coupling is modelled only
+  within one bit position.
+* The derivative's bench runs take 35.4 s of the 40 s that sign-off allows.
 
 * In the derivative the ``busy`` sweep is placed by release times measured
   on the 32-window chip, not on the derivative, and ``full_store`` does not

@@ -407,3 +407,47 @@ draws 0.23 and 0.19 mW more, most of it in the clock network (5.60 against
 5.39 mW), whose trunk is one buffer longer and which reaches 152 more
 registers of the wider queue and pointers. The 32-window chip's layout is
 release 3.2's, so its figures are unchanged.
+
+Release 5.0, the memory test
+----------------------------
+
+Release 5.0 adds the memory test and lays both products out again on
+larger dies (runs/release_5_0.rst). The test's registers sit behind clock
+gates that are closed while it is idle, so the workloads see only their
+clock pins' leakage and the longer wires of the larger dies. Sign-off's
+figures at the typical corner (runs s50a and s50b), and the low-rate checks
+(``make checks``, ``make VARIANT=w64 checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product and grade
+     - Sustained (goal)
+     - Low-rate (bound)
+     - Release 4.0 sustained, low-rate
+   * - 32-window chip, 160 MHz
+     - 43.35 mW (45.6)
+     - 40.898 mW (42.0)
+     - 43.19, 40.739 mW
+   * - 32-window chip, 120 MHz
+     - 32.91 mW (34.2)
+     - 30.673 mW (31.5)
+     - 32.79, 30.554 mW
+   * - derivative, 120 MHz
+     - 33.04 mW (34.2)
+     - 30.776 mW (31.5)
+     - 33.02, 30.739 mW
+
+By kind, the 32-window chip at 160 MHz draws pads 25.13, clock network
+7.25, registers 8.44, logic 2.51 and SRAMs 0.02 mW (an estimate from their
+typical views) in the sustained workload, and the derivative pads 18.84,
+clock network 5.62, registers 6.50, logic 2.06 and SRAMs 0.02 mW.
+
+During a memory test (``make power-bist``, the power bench's ``bist`` run:
+an idle chip with the trigger off, the window from the rise of ``busy`` to
+its fall, which the gate-level run counts as exactly the test's cycles) the
+chip draws 40.11 mW at 160 MHz and 30.08 mW at 120 MHz in the 32-window
+chip, and 30.32 mW in the derivative. The link's clock and flag fill,
+which run whatever the chip does, take most of it: pads 25.32 mW at
+160 MHz, clock network 7.18, registers 6.66, logic 0.53 and SRAMs 0.43 mW.
+The SRAMs' share rests on their typical Liberty views and is an estimate.
