@@ -804,8 +804,9 @@ netlist whose ADC clock multiplexer takes ``adc_clk`` on its test input
 
 Sign-off's mutant draw on release 5.0's RTL (run s50a) caught 29 of 30
 over all modules and 18 of 20 in control logic, and every mutant drawn in
-the memory test's own modules. The survivors are in the ``veto``
-synchronizer and the stitcher (as before), and bank 1's read flag inverted
+the memory test's own modules. The survivors are the lost resets of the
+``veto`` synchronizer's output and the solver control's ``shifted`` (as
+before), and bank 1's read flag inverted
 in its port, which the kit's model hides because it holds ``A_DOUT`` after a
 read (the same kind as release 3.0's survivor 101). A second draw with
 another seed (``--seed 2``, not a sign-off figure) caught 25 of 30 and 17 of

@@ -478,6 +478,57 @@ there are only a guide. Cell area is standard cells without pads and macros.
      - 0
      - 0
      - 647,055 / 667,371
+   * - p50a
+     - release 5.0, the memory test: both products on new dies, the
+       collars' registers moved beside their BIST pins where a register
+       drove the pin
+     - placement; only 61 of 114 registers moved (55 of 121)
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+   * - f50a
+     - p50a with each BIST pin traced through buffers to its register
+       (32-window chip / derivative)
+     - routed, flow's final timing
+     - 0.106 / 0.959
+     - 0
+     - 0.075 / 0.120
+     - 9 / 48 edges
+     - 0
+     - not read
+   * - f50b
+     - f50a with each SRAM's clock pins one buffer earlier; the release
+       5.0 layout of the 32-window chip
+     - routed, flow's final timing
+     - 0.170 / 1.063
+     - 0
+     - 0.081 / 0.106
+     - 9 / 20 edges
+     - 0
+     - 678,754 / not read
+   * - f50c
+     - f50b without the earlier SRAM clock in the derivative (its scan
+       shift insertion and skew were over target); the release 5.0 layout
+       of the derivative, equal to f50a's
+     - routed, flow's final timing
+     - 0.959
+     - 0
+     - 0.120
+     - 48 edges
+     - 0
+     - 699,981
+   * - s50a, s50b
+     - sign-off with ``--record`` of f50b (both grades) and f50c
+     - full sign-off, SIGNOFF PASS for all three configurations
+     - 0.171 / 2.254 / 0.959 (func), 1.402 / 0.937 (shift)
+     - 0
+     - 0.080 / 0.120
+     - 0
+     - 0
+     - 678,754 / 699,981
 
 From L1 on the figures are the sign-off command's (worst over both modes
 and all corners); before it they are the flow's at the slow corner. At
@@ -528,11 +579,15 @@ Records
   and the release runs.
 * ``power.rst``: power of releases 1.1, 2.0, 3.0, 3.1 and 3.2 by kind at
   the sustained and the low-rate workload, and each change tried.
-* ``signoff.csv``: the main figures of s32a (``unfolder_chip``, the 160 MHz
-  grade), of s32b (``unfolder_chip-120``, the 120 MHz grade) and of s40a
+* ``signoff.csv``: the main figures of s50a (``unfolder_chip``, the 160 MHz
+  grade, and ``unfolder_chip-120``, the 120 MHz grade) and of s50b
   (``unfolder_chip_w64``, the derivative), written by the sign-off
   command's ``--record``.
-* ``layout.png``: the layout of release 3.2, which release 4.0 keeps for
-  the 32-window chip; ``placed.png`` its placement. ``w64_layout.png`` and
-  ``w64_placed.png``: the derivative's layout and placement (d40d). ``eco_change.png``: release 1.1's
-  change, its nets over the cells around the spares.
+* ``layout.png``: the 32-window chip's layout of release 5.0 (f50b);
+  ``placed.png`` its placement. ``w64_layout.png`` and ``w64_placed.png``:
+  the derivative's layout and placement (f50c). ``eco_change.png``: release
+  1.1's change, its nets over the cells around the spares.
+* ``release_5_0.rst``: release 5.0, the memory test in both products, the
+  new dies, the attempts f50a to f50c, slack by group and by mode, the
+  clock tree, power at both workloads and during a test, and the release
+  runs.

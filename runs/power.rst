@@ -435,7 +435,7 @@ figures at the typical corner (runs s50a and s50b), and the low-rate checks
      - 32.79, 30.554 mW
    * - derivative, 120 MHz
      - 33.04 mW (34.2)
-     - 30.776 mW (31.5)
+     - 30.779 mW (31.5)
      - 33.02, 30.739 mW
 
 By kind, the 32-window chip at 160 MHz draws pads 25.13, clock network

@@ -8,29 +8,31 @@ frames over a 4-bit link, and settings and tables load over SPI. It is built
 in IHP SG13G2 as one flat level with eight SRAMs and a ring of 64 pads.
 
 One design is built in two builds from the same RTL. The 32-window chip,
-`unfolder_chip` (28,900 synthesized standard cells, 32 window slots and a
-256-word output buffer, a 2,051 um die), is sold in two speed grades from
+`unfolder_chip` (29,900 synthesized standard cells, 32 window slots and a
+256-word output buffer, a 2,070 um die), is sold in two speed grades from
 one layout: 120 MHz for the 60 MS/s boards, the specification's core clock,
 and 160 MHz for the ADC's 80 MS/s part. The 64-window derivative,
 `unfolder_chip_w64`, doubles the buffering for detector positions that see
 bursts of pulses: 64 window slots in four 1024x16 banks, a 512-word output
 buffer and a 256x64 coefficient store, with the same pins and function, on a
-2,198 um die, at 120 MHz only. One define in the derivative's design
+2,214 um die, at 120 MHz only. One define in the derivative's design
 description chooses the build (doc/specification.rst, The 64-window
-derivative).
+derivative). Both test their eight SRAMs on request over SPI with a March C-
+memory test (doc/specification.rst, Memory test).
 
 ![final layout of the 32-window chip](runs/layout.png)
 
 The derivative's layout is runs/w64_layout.png.
 
-Release 4.0 is the current release. It adds the derivative, signed off
-at 120 MHz, and keeps the 32-window chip as released in 3.2: its
-synthesized netlist and its DEF are release 3.2's files, byte for byte.
-`make signoff` from a clean clone builds both layouts and ends SIGNOFF
-PASS for `unfolder_chip` (160 MHz), `unfolder_chip-120` and
-`unfolder_chip_w64`, with the locked limits and each configuration's
-goals, and every one of the project's own checks passes on each layout
-(runs/release_4_0.rst). Nothing is open: `signoff/pending` is empty.
+Release 5.0 is the current release. It adds a memory test to both
+products: a March C- test of every SRAM, started and read over SPI
+(`BIST_CONTROL` and `BIST_STATUS`), with a collar in each SRAM wrapper, and
+each die grown to keep the 54% start utilization. `make signoff` from a
+clean clone builds both layouts and ends SIGNOFF PASS for `unfolder_chip`
+(160 MHz), `unfolder_chip-120` and `unfolder_chip_w64`, with the locked
+limits and each configuration's goals, and every one of the project's own
+checks passes on each layout, the two test-mode checks included
+(runs/release_5_0.rst). Nothing is open: `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -38,43 +40,47 @@ The specification's targets are the 120 MHz grade's. The 160 MHz grade of
 the 32-window chip meets the same targets at its own clock, with the goals
 that its configuration adds, and the derivative meets them at 120 MHz.
 
-| Target | Specification, 120 MHz | 32-window chip, 120 MHz grade (s32b) | 32-window chip, 160 MHz grade: goal, measured (s32a) | Derivative, 120 MHz (s40a) | Source |
+| Target | Specification, 120 MHz | 32-window chip, 120 MHz grade (s50a-120) | 32-window chip, 160 MHz grade: goal, measured (s50a) | Derivative, 120 MHz (s50b) | Source |
 |---|---|---|---|---|---|
-| core clock, slow corner, 5% OCV | 8.333 ns, setup slack >= 0 | +2.247 ns func slow (a lane's multiply); +1.559 ns shift slow | 6.25 ns with setup slack >= 0.100 ns: +0.164 ns func slow (same path); +1.559 ns shift slow | +0.999 ns func slow (register file read of an SPI address); +0.902 ns shift slow (`rst_n` recovery) | sign-off slack, goals `period_ns`, `setup_slack_ns` |
-| hold, slow, typical and fast | >= 0 | +0.070 ns worst (fast, both modes) | +0.070 ns (same paths) | +0.049 ns (fast, output buffer write data) | sign-off slack |
-| ADC data clock | 60 MHz (16.667 ns), data within 1.5 ns of the falling edge | setup margin 3.36 ns, hold 8.95 ns | 80 MHz: setup 1.28 ns, hold 6.87 ns | setup 2.23 ns, hold 9.04 ns | doc/pad_list.rst, doc/pad_list_w64.rst |
-| link, forwarded clock at clk/2 | 60 MHz, board setup and hold 2.0 ns into 10 pF | margins setup 5.51 ns, hold 5.15 ns | 80 MHz: setup 3.43 ns, hold 3.07 ns | setup 5.34 ns, hold 5.51 ns | sign-off port budgets, pad lists |
-| crossings and asynchronous inputs | within one core period | 8.333 ns, worst margin 4.48 ns (`rst_n`) | 6.25 ns, worst margin 2.40 ns | 8.333 ns, worst margin 4.13 ns (`ts_sync`) | sign-off constrained, pad lists |
+| core clock, slow corner, 5% OCV | 8.333 ns, setup slack >= 0 | +2.254 ns func slow (a lane's multiply); +1.402 ns shift slow | 6.25 ns with setup slack >= 0.100 ns: +0.171 ns func slow (same path); +1.402 ns shift slow | +0.959 ns func slow (a lane's multiply); +0.937 ns shift slow | sign-off slack, goals `period_ns`, `setup_slack_ns` |
+| hold, slow, typical and fast | >= 0 | +0.237, +0.147, +0.080 ns (both modes) | the same paths | +0.262, +0.184, +0.120 ns | sign-off slack |
+| memory test paths | inside the period | sequencer +2.865 ns, collars +3.083, BIST pins +5.652 | sequencer +0.782 ns, collars +1.000 (a fail flag), BIST pins +3.569 | sequencer +1.804 ns, collars +3.012, BIST pins +5.505 | timing breakdown (runs/release_5_0.rst) |
+| ADC data clock | 60 MHz (16.667 ns), data within 1.5 ns of the falling edge | setup margin 3.47 ns, hold 8.95 ns | 80 MHz: setup 1.39 ns, hold 6.87 ns | setup 2.42 ns, hold 8.87 ns | doc/pad_list.rst, doc/pad_list_w64.rst |
+| link, forwarded clock at clk/2 | 60 MHz, board setup and hold 2.0 ns into 10 pF | margins setup 5.26 ns, hold 5.37 ns | 80 MHz: setup 3.18 ns, hold 3.29 ns | setup 5.34 ns, hold 5.49 ns | sign-off port budgets, pad lists |
+| crossings and asynchronous inputs | within one core period | 8.333 ns, worst margin 4.38 ns | 6.25 ns, worst margin 2.30 ns | 8.333 ns, worst margin 3.67 ns | sign-off constrained, pad lists |
 | update bound | <= 8 + 32/8 = 12 cycles | 12 cycles | 12 cycles | 12 cycles | sign-off bench |
 | window of the sustained workload | <= 6,400 cycles at eight lanes | 6,284 cycles, 52.4 us | <= 40 us: 6,284 cycles, 39.3 us | 6,284 cycles, 52.4 us | sign-off bench, goals |
-| power, sustained workload | <= 34.2 mW (release 2.0's 32.54 mW plus 5%) | 32.79 mW | <= 45.6 mW: 43.19 mW | 33.02 mW | sign-off power, goal `power_mw` |
-| power, low-rate workload | <= 31.5 mW (release 2.0's 30.01 mW plus 5%) | 30.55 mW | <= 42.0 mW: 40.74 mW | 30.74 mW | `make check-power-lowrate-120`, `check-power-lowrate` |
+| memory test time | none | 78,134 cycles, 651.1 us | 78,134 cycles, 488.3 us | 148,534 cycles, 1,237.8 us | sign-off bench, `FIGURE bist_cycles` |
+| power, sustained workload | <= 34.2 mW (release 2.0's 32.54 mW plus 5%) | 32.91 mW | <= 45.6 mW: 43.35 mW | 33.04 mW | sign-off power, goal `power_mw` |
+| power, low-rate workload | <= 31.5 mW (release 2.0's 30.01 mW plus 5%) | 30.67 mW | <= 42.0 mW: 40.90 mW | 30.78 mW | `make check-power-lowrate-120`, `check-power-lowrate` |
+| power during a memory test | none | 30.08 mW | 40.11 mW | 30.32 mW | `make power-bist` (runs/power.rst) |
 | uncertainty | 250 ps setup, 50 ps hold | as required | as required | as required | sign-off sdc |
-| scan shift | 25 MHz, four chains | 5,898 of 5,898 bits shifted through the four chains, every clock gate opened by `scan_en`; one mode for both grades | the same | 6,053 of 6,053 bits | `make check-scan-shift`, `make check-floorplan` |
-| insertion delay | <= 3.5 ns | 3.02 ns slow (functional), 3.06 ns (scan shift); 1.21 and 1.27 ns fast | the same tree and figures | 3.21 and 3.22 ns slow; 1.32 and 1.35 ns fast | `make check-clock` |
-| skew | <= 0.6 ns | 0.430 ns slow and 0.151 ns fast (functional), 0.472 and 0.210 ns (scan shift); `adc_clk` and `spi_sclk` domains 0.087 and 0.181 ns slow | the same | 0.377 and 0.147 ns (functional), 0.385 and 0.175 ns (scan shift); SRAM clock pins 2.83 to 2.93 ns slow | `make check-clock` |
-| static IR drop | <= 3% per rail | 0.10% (1.22 mV) | 0.13% (1.58 mV) | 0.10% (1.2 mV) | sign-off ir |
-| DC current density | within the technology LEF | not measured at 120 MHz, whose currents are lower | worst 16.0% of the limit | 13.6% of the limit | `make check-current-density` |
-| hold buffers | < 8% of cell area | 1.70% | the same layout | 2.65% | `make check-hold-area` |
-| start utilization | 54%, within a point | 54.1% (core 1328 x 1331 um, square die of 2051 um) | the same layout | 53.9% (core 1478 x 1478 um, square die of 2198 um, 4.83 mm2 against the locked 4.88) | `make check-utilization`, sign-off goals |
+| scan shift | 25 MHz, four chains | 6,146 of 6,146 bits shifted through the four chains; one mode for both grades | the same | 6,308 of 6,308 bits | `make check-scan-shift` |
+| test mode | none | final netlist equal to the synthesized one with `test_mode` high (19,955 compare points); 188,384 of 188,384 captured bits as the synthesized netlist's next state | the same layout | 20,461 compare points; 193,440 of 193,440 bits | `make check-test-mode-equivalence`, `check-test-mode-capture` |
+| insertion delay | <= 3.5 ns | 3.01 ns slow (functional), 3.13 ns (scan shift); 1.23 and 1.29 ns fast | the same tree and figures | 3.36 and 3.45 ns slow; 1.35 and 1.40 ns fast | `make check-clock` |
+| skew | <= 0.6 ns | 0.467 ns slow and 0.184 ns fast (functional), 0.593 and 0.252 ns (scan shift); both clock pins of every SRAM 2.54 to 2.68 ns slow | the same | 0.349 and 0.121 ns (functional), 0.447 and 0.173 ns (scan shift); SRAM clock pins 3.09 to 3.21 ns slow | `make check-clock` |
+| static IR drop | <= 3% per rail | 0.09% (1.08 mV) | 0.12% (1.38 mV) | 0.10% (1.21 mV) | sign-off ir |
+| DC current density | within the technology LEF | not measured at 120 MHz, whose currents are lower | worst 16.9% of the limit | 13.6% of the limit | `make check-current-density` |
+| hold buffers | < 8% of cell area | 2.19% | the same layout | 3.44% | `make check-hold-area` |
+| start utilization | 54%, within a point | 53.8% (core 1,348 x 1,349 um, square die of 2,070 um, 4.28 mm2 against the locked 4.45) | the same layout | 53.9% (core 1,493 x 1,493 um, square die of 2,214 um, 4.90 mm2 against the locked 5.05) | `make check-utilization`, sign-off goals |
 | layers | signals Metal1 to TopMetal1, TopMetal2 power | routing on Metal2 to TopMetal1; no signal wire, via or port on TopMetal2 (only the kit's bond pads and pad pins) | the same layout | the same | sign-off routing; `make check-signal-topmetal2` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | 0 violations | the same layout | 0 violations | `make check-topmetal2` |
-| DRC and LVS | clean | clean (kit deck with density; the extra rules and the strict antenna deck on this GDS, runs/release_3_2.rst) | the same GDS | clean (kit deck with density; the extra rules and the strict antenna deck on this GDS, runs/release_4_0.rst) | sign-off drc, lvs |
-| cells at `LANES` = 8 | about 31,000 | 28,920 synthesized, 35,623 standard cells in the final layout (fill and antenna diodes left out) | the same | 29,288 synthesized | sign-off size |
-| spare cells | about 1% | 456 spare cells in 38 groups | the same | in proportion, by the same script | specification, Spare cells |
-| clock gating | release 2.0's kept | 437 gates; 5,148 of 5,677 registers (90.7%, spares included) behind a gate | the same | 442 gates; 5,306 of 5,829 registers (91.0%) | power breakdown |
+| DRC and LVS | clean | clean (kit deck with density; the strict antenna deck and the extra rules on this GDS, runs/release_5_0.rst) | the same GDS | clean (the same decks) | sign-off drc, lvs |
+| cells at `LANES` = 8 | about 31,000 | 29,925 synthesized (841 of them the memory test), 37,151 standard cells in the final layout (fill and antenna diodes left out) | the same | 30,164 synthesized (840 the memory test) | sign-off size |
+| spare cells | about 1% | 39 groups, 7,218 um2 (1.14% of standard-cell area) | the same | 41 groups, 7,588 um2 (1.18%) | specification, Spare cells |
+| clock gating | release 2.0's kept | 463 gates; 5,396 of 5,926 registers (91.1%, spares included) behind a gate | the same | 469 gates; 5,562 of 6,086 registers (91.4%) | power breakdown |
 
-The 32-window chip's figures are those of runs s32b and s32a, the sign-off
-of its layout in each grade, which wrote runs/signoff.csv; release 4.0's
-clean-clone run release40 rebuilt the same layout and repeated them
-(runs/release_4_0.rst). The derivative's are those of s40a, its sign-off,
-and of `make VARIANT=w64 checks` on the same layout. The port margins are
+The 32-window chip's figures are those of runs s50a and s50a-120, the
+sign-off of its layout in each grade, which wrote runs/signoff.csv, and of
+`make checks` on the same layout; the derivative's are those of s50b and
+`make VARIANT=w64 checks`. Release 5.0's clean-clone run release50 rebuilt
+both layouts and repeated them (runs/release_5_0.rst). The port margins are
 the worst at the slow or fast corner from the pad lists. `busy` is an
 asynchronous output that the board synchronizes: each level lasts at least
 8 `clk` cycles, 66.7 ns at 120 MHz and 50 ns at 160 MHz, so in the 160 MHz
 grade the board's clock must be faster than 20 MHz (doc/specification.rst,
-Clocks and board timing). runs/ holds the records of every run that decided
-something.
+Clocks and board timing). During a memory test `busy` is high for the
+test's cycles. runs/ holds the records of every run that decided something.
 
 ## Releases
 
@@ -86,7 +92,32 @@ something.
 | 3.0 | 9a07507 (records to 4c86a2a) | the 160 MHz grade, a new layout from RTL (runs/release_3_0.rst, runs/speed_grade.rst) | `make signoff` at that commit |
 | 3.1 | 8aa60b4 (records to fb22b5f) | release 3.0's layout signed off in both grades, 120 MHz and 160 MHz (runs/release_3_1.rst) | `make signoff` at that commit |
 | 3.2 | 221323c (records to b689287) | 3.1's RTL in a new layout with the SRAM read registers at their pins, both grades (runs/release_3_2.rst) | `make signoff` at that commit |
-| 4.0 | f9f10d6 (records on this branch) | the 64-window derivative `unfolder_chip_w64` at 120 MHz, and the 32-window chip as in 3.2, from one RTL (runs/release_4_0.rst) | `make signoff` |
+| 4.0 | f9f10d6 (records to feae5e3) | the 64-window derivative `unfolder_chip_w64` at 120 MHz, and the 32-window chip as in 3.2, from one RTL (runs/release_4_0.rst) | `make signoff` at that commit |
+| 5.0 | c2318af (records on this branch) | the memory test in both products, each on a new die at 54% (runs/release_5_0.rst) | `make signoff` |
+
+Release 5.0 adds the memory test. A sequencer, `memory_bist`, runs March
+C- (10 operations a word, once with a solid and once with an alternating
+data background) over each SRAM in turn, through a collar in each wrapper
+whose registers drive the macro's BIST port from beside it. A test read
+lands in the wrapper's own read register and is compared a cycle later, so
+the read paths and the waveform banks' two-cycle exception stay as they
+were, and one idle cycle follows every bank read. Each collar raises and
+lowers `A_BIST_EN` with both enables low and an idle cycle inside, as the
+kit's datasheet asks, which an assertion in every collar checks. A start is
+accepted only while the chip is idle, and while the test runs no window
+opens, table accesses are dropped, a second start is refused and `busy` is
+high; afterwards the tables must be loaded again. `ID` reads 0x5A35 and
+0x5A65. The design review of the plan and of what the work found is rows 58
+to 65 of doc/design_review.rst. The testbench, still unlocked, runs a whole
+test in nine runs of each build and grade, with each fail bit raised by the
+injection field, and a unit bench plants 152 memory faults of every class
+in a fault-capable SRAM model, each found on its own macro. Two checks of
+the project's own cover test mode on each final netlist: equivalence with
+the synthesized netlist with `test_mode` high, and random scan loads
+captured against the synthesized netlist's next state. The production test
+procedure, scan and then the memory test, is in doc/integration.rst; stuck-at
+fault coverage is not measured, since there is no ATPG tool. Both dies are
+new: 2,070 um (from 2,051) and 2,214 um (from 2,198).
 
 Release 4.0 adds the derivative. Its RTL is the 32-window chip's with the
 define `UNFOLDER_W64`, which sets 64 slots and 512 buffer words in the RTL
@@ -172,22 +203,33 @@ doc/integration.rst collects what chip integration needs.
 `signoff/pending` is empty, and no own check fails. What stands, each with
 its reason in the document named:
 
-- five mutants that no specified output shows, one of which (the `busy`
-  stretcher's count) was not reproduced as the check builds it, and one
-  (waveform bank 1's read flag inverted) that only the unit tests see
-  (doc/verification.rst, Mutants and Weaknesses);
+- the memory test's idle condition has three terms (no stored window, the
+  solver idle, the output buffer empty) whose removal alone no pin shows,
+  and a start just after the trigger is turned off with a window still being
+  written is not tested (doc/verification.rst, Weaknesses);
+- stuck-at fault coverage of the scan test is not measured, since the
+  machine has no ATPG tool; the two test-mode checks stand in for it
+  (doc/integration.rst, Production test);
+- the 32-window chip's scan shift skew at the slow corner is 0.593 ns of the
+  0.6 ns allowed, with its SRAMs clocked one buffer earlier for the 160 MHz
+  reads, and the derivative's scan shift insertion delay 3.45 ns of 3.5 ns
+  (runs/release_5_0.rst);
+- the derivative's bench runs take 35.4 s of the 40 s that sign-off allows;
+- three survivors of sign-off's mutant draw on release 5.0's RTL: the
+  `veto` synchronizer's and the solver control's `shifted` lost resets, as
+  before, and a waveform bank's
+  read flag inverted in its port, which the kit's SRAM model hides by
+  holding DOUT after a read; a draw with another seed than sign-off's falls
+  under the bar (doc/verification.rst, Mutants, The memory test);
 - the exact check of a clearing write against a pause in the same cycle
   rests on the cycle of the write strobe measured on the RTL
   (doc/verification.rst);
-- `ID` reads the same in all releases of the 32-window chip (the derivative
-  reads its own), and a link that never starts sets no `link_paused`
-  (design review rows 26 and 31; integration notes);
+- `ID` reads 0x5A31 in every release of the 32-window chip before 5.0, and
+  a link that never starts sets no `link_paused` (design review rows 26 and
+  31; integration notes);
 - in the derivative, a full bound one word early would show at no pin, only
   in the output buffer's unit test, and the `busy` sweep is placed by
   release times measured on the 32-window chip (doc/verification.rst);
-- the derivative's fast-corner hold margin is +0.049 ns, on the output
-  buffer's write data, with a hold repair margin of 0.15 ns where the
-  32-window chip has 0.1 (runs/release_4_0.rst);
 - the FIFO entries' gated clock passes the test-mode clock multiplexer,
   which synthesis flags as a race in zero-delay simulation (design review
   row 37);
@@ -197,59 +239,3 @@ its reason in the document named:
 - the recommended rule Pad.fR of the kit's extra DRC rules marks each bond
   pad's 3 um metal exit into its I/O cell, inside the kit's cells, where the
   check counts nothing (runs/release.rst).
-
-## Layout of the repository
-
-| Folder | Contents |
-|---|---|
-| `rtl/` | SystemVerilog, one module per file; `unfolder_chip` is the top, `unfolder_chip_w64` with the define `UNFOLDER_W64` |
-| `tb/`, `tests/` | the top-level testbench (unlocked for release 4.0), its vector generator and vectors, the model's tests, the unit tests and the power bench |
-| `model/` | bit-exact reference model of the data path (Python) |
-| `constraints/` | SDC for the functional mode of each grade and the scan shift mode |
-| `designs/` | the 120 MHz grade's design description, written by `scripts/grades.py`, and the derivative's |
-| `flow/` | floorplan, pad ring, macro placement, regions, power grid, placement, spare cells, clock tree and extraction scripts |
-| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configurations, locked limits and the open items |
-| `doc/` | specification, interface, design review, verification, integration notes, pad list, clock report |
-| `runs/` | the table of runs and the records of those that decided something |
-
-## Building and testing
-
-The test command, which CI runs through `.ci/run`, is
-
-    make ci
-
-It runs the model's tests, the sign-off command's lock, design, bench,
-coverage and mutant checks at 160 MHz and its lock, design and bench checks
-at 120 MHz with `make check-grades`, the unit tests and the waveform store's proof
-with their planted faults,
-the flow through placement (which stops on an unconstrained endpoint, a
-constraint that matches nothing, an illegal macro or an unconnected
-supply), the equivalence of the placed netlist with the RTL, the early
-sign-off of the placed layout, and the floorplan check with its failing
-cases; then, for the derivative, the lock, design and bench checks, the
-flow through placement, the equivalence of its placed netlist, its early
-sign-off and its floorplan check. `make place` alone builds the placed layout into `build/`, which
-should be a link to a folder outside the checkout, and `make VARIANT=w64
-place` the derivative's into `build/flow_w64/`; every flow, check, power and
-hand-off target takes `VARIANT=w64` in the same way. `make finish` takes it on
-to the sealed, filled GDS, `make handoff` writes the hand-off views (GDS,
-abstract, timing models and parasitics at three corners, netlist,
-constraints of each grade) of both products, and `make signoff`
-rebuilds both layouts from the sources, runs the sign-off command for each
-of the three configurations and the project's own checks on each layout
-(`make checks` and `make VARIANT=w64 checks`, among them the low-rate power
-at each product's clocks). `make power-tb-workload`
-and `make power-lowrate` give power by kind and unit on the final layout,
-at 160 MHz or, with `POWER_PERIOD_NS=8.333`, at 120 MHz. `make
-timing-breakdown` gives setup slack by unit with the worst paths, and `make
-lockstep` runs the RTL against release 2.0's in four-state simulation.
-The integration notes are in doc/integration.rst.
-
-## Tools
-
-The project needs the installed sign-off command `signoff` (the sign-off of
-every level), OpenROAD-flow-scripts with OpenROAD, the IHP SG13G2 kit in
-`$PDK_ROOT`, Verilator, Yosys, KLayout and Python 3. Synthesis, placement and
-routing, simulation and equivalence checking use the team's own tools, which
-`tools/README.rst` names with their versions and the step that each runs.
