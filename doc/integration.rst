@@ -28,17 +28,17 @@ output buffer, the same pins, pad order and package pinout, and runs at
      - 32-window chip
      - Derivative
    * - die
-     - 2,051 um square
-     - 2,198 um square (4.83 mm2)
+     - 2,070 um square (4.28 mm2; 2,051 um before release 5.0)
+     - 2,214 um square (4.90 mm2; 2,198 um before release 5.0)
    * - pad places
-     - doc/pad_list.rst, pitch 88 um
-     - doc/pad_list_w64.rst, same order on each side, pitch 97 um
+     - doc/pad_list.rst, pitch about 89 um
+     - doc/pad_list_w64.rst, same order on each side, pitch about 98 um
    * - core clock
      - 160 MHz or 120 MHz by grade
      - 120 MHz only
    * - ``ID``
-     - 0x5A31
-     - 0x5A64
+     - 0x5A35 (0x5A31 before release 5.0)
+     - 0x5A65 (0x5A64 in release 4.0)
    * - ``STORED_WINDOWS``
      - 0 to 32, bit 6 reads 0
      - 0 to 64
@@ -258,6 +258,12 @@ once the link runs and then reads ``STATUS``: bit 3 reads 1 only in release
 Release 3.0 also reads 0x5A31 in ``ID``. At the pins it differs from
 release 2.0 only in the solver's speed in ``clk`` cycles. After a window,
 ``UPDATE_CYCLES`` reads 12 at eight lanes where release 2.0 reads 11.
+
+Release 5.0 adds the memory test, and ``ID`` reads 0x5A35 in the 32-window
+chip and 0x5A65 in the derivative, so host software tells the parts that
+have it from earlier ones. ``BIST_CONTROL`` and ``BIST_STATUS`` (0x18 and
+0x19) read 0 in earlier releases. A board that keeps ``busy`` as a
+throttle sees it high for the whole test, 0.49 to 1.24 ms.
 
 Production test
 ---------------

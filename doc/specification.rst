@@ -1167,7 +1167,9 @@ densest wiring of the chip.
 The core is sized from the synthesized area at 54% utilization, macros
 included, which gives about 1,300 um on a side. With 180 um I/O cells, bond
 pads and the seal ring the die is about 2,000 um square, which fits 16 pad
-slots of 80 um on each side.
+slots of 80 um on each side. From release 5.0 the memory test's cells and
+their scan flops give a core of 1,348 x 1,349 um and a die of 2,070 um
+(2,051 um before), inside the 4,450,000 um2 that the package allows.
 
 Clock gating
 ------------
@@ -1303,8 +1305,8 @@ stay those of release 3.2.
      - 0
      - slot bit 5
    * - ``ID``
-     - 0x5A31
-     - 0x5A64
+     - 0x5A35 (0x5A31 before release 5.0)
+     - 0x5A65 (0x5A64 in release 4.0)
    * - core clock
      - 160 MHz, or 120 MHz
      - 120 MHz only
@@ -1346,7 +1348,8 @@ grade's power limits of 34.2 mW sustained and 31.5 mW low-rate. Its die is
 square and sized as the chip's is, at 54% start utilization. The larger
 macros add about 210,000 um2 and the logic about 15,000 um2, so the die
 grows from 2,051 um to 2,198 um on a side (core 1,478 um), with the same
-pads, pad order and edges.
+pads, pad order and edges. From release 5.0 the memory test's cells take it
+to 2,214 um (core 1,493 um).
 
 The floorplan follows the same data flow. The south row holds the four
 banks alone, pins facing north, under the ADC capture and the front end.
