@@ -370,10 +370,47 @@ Runs
      - the strict antenna deck on each release GDS (``make
        check-antenna-strict``, 1 thread)
      - 0 markers on both
+   * - x50a
+     - the kit's extra DRC rules on the 32-window chip's GDS
+       (signoff/unfolder_chip_extra.toml, ``--only drc``, f50b's layout,
+       one thread)
+     - PASS, no marker counted, in 9,706 s; the 773 markers of rule Pad.fR
+       inside the kit's pad cells, where a bond pad meets its I/O cell, are
+       not counted, as in earlier releases
    * - bd50
      - ``scripts/timing_breakdown.py`` on each layout at each grade, bound
        7 or 9 ns
      - the tables above
+   * - bad50
+     - ``make checks-bad`` in the working checkout
+     - 16 of 16 bad inputs failed as they must, the two test-mode checks'
+       (an ADC clock multiplexer fed ``adc_clk`` on its test input: not
+       equivalent, and 132,789 of 188,384 captured bits as expected) among
+       them
+   * - release50
+     - ``make signoff`` in a clean clone of c2318af, empty build folder and
+       HOME
+     - exit 0 in 90 min 46 s: both layouts rebuilt bit for bit (DEF sha256
+       c4e58e90... for the 32-window chip, 04ce8f9a... for the derivative),
+       SIGNOFF PASS for ``unfolder_chip`` (30 passed: lock, record 24 of
+       24, goals 11 of 11), ``unfolder_chip-120`` (30 passed: record 23 of
+       23, goals 9 of 9) and ``unfolder_chip_w64`` (30 passed: lock 2 of 2,
+       record 23 of 23, goals 9 of 9); own checks 15 of 15 and 13 of 13,
+       the checkout left clean (pad lists and clock reports regenerated
+       identically)
+   * - rel50
+     - ``signoff run --release`` on each configuration, in the working
+       checkout at 25188ed (this record's edits uncommitted) on the same
+       layouts (-j 4)
+     - SIGNOFF PASS, 30 passed, for all three (27, 28 and 34 min, two side
+       by side)
+   * - ci50
+     - ``.ci/run`` on a fresh clone of c2318af, empty build folder and HOME
+     - 15 passed, 0 failed in 11 min 19 s: model, function at 160 and
+       120 MHz, unit tests with the memory test's bench and planted faults
+       and the proof, placement, equivalence and test-mode equivalence of
+       the placed netlist, early sign-off and floorplan of the 32-window
+       chip, then the same for the derivative
 
 Found on the way
 ----------------
