@@ -902,6 +902,14 @@ Weaknesses
 What was run
 ------------
 
+Release 5.0's sign-off runs (s50a and s50a-120 on the 32-window chip,
+s50b on the derivative, runs/release_5_0.rst) gave design 14 of 14 items,
+bench 16 of 16 items at both periods of the 32-window chip and 17 of 17 in
+the derivative, coverage 99.74% of lines and 99.09% of branches (99.27% in
+the derivative), mutants 29 of 30 and 18 of 20, and gate-level 22 of 22
+items (24 of 24 in the derivative) in each configuration, and the clean
+clone's ``make signoff`` (release50) repeated them.
+
 Release 4.0 adds the derivative. Its sign-off run s40a (runs/release_4_0.rst)
 gave design 14 of 14 items, bench 17 of 17, coverage 99.70% of lines (993
 of 996) and 99.17% of branches (476 of 480), mutants 27 of 30 and 18 of 20

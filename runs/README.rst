@@ -529,6 +529,17 @@ there are only a guide. Cell area is standard cells without pads and macros.
      - 0
      - 0
      - 678,754 / 699,981
+   * - release50
+     - ``make signoff`` from a clean clone of c2318af (three
+       configurations), then ``--release`` for each
+     - full sign-off of both products and release, SIGNOFF PASS for all
+       three; see runs/release_5_0.rst
+     - 0.171 / 2.254 / 0.959 (func), 1.402 / 0.937 (shift)
+     - 0
+     - 0.080 / 0.120
+     - 0
+     - 0
+     - 678,754 / 699,981
 
 From L1 on the figures are the sign-off command's (worst over both modes
 and all corners); before it they are the flow's at the slow corner. At
