@@ -398,6 +398,13 @@ Runs
        record 23 of 23, goals 9 of 9); own checks 15 of 15 and 13 of 13,
        the checkout left clean (pad lists and clock reports regenerated
        identically)
+   * - handoff50
+     - ``make handoff`` in the same clone after release50
+     - every view of both products written (GDS, LEF, Liberty and SPEF at
+       three corners, netlist, the SDC of each mode and grade), the
+       derivative's into ``build/handoff_w64/`` as ``unfolder_chip_w64*``;
+       the GDS of both products equal to the working checkout's by strmcmp
+       (exit 0)
    * - rel50
      - ``signoff run --release`` on each configuration, in the working
        checkout at 25188ed (this record's edits uncommitted) on the same
