@@ -160,7 +160,8 @@ Setup slack by group
 --------------------
 
 Functional mode, slow corner, routed, each layout's final parasitics
-(``scripts/timing_breakdown.py`` with a bound of 7 or 9 ns, run bd50). The
+(``scripts/timing_breakdown.py`` with a bound of 7 or 9 ns, run bd50, on
+f50b's layout for the 32-window chip and f50c's for the derivative). The
 memory test's groups are the sequencer's registers, the collars' registers
 (the fail flags after the compare are the worst) and the BIST pins of the
 macros.
@@ -175,31 +176,31 @@ macros.
    * - worst of the chip
      - +0.171 (lanes)
      - +2.254 (lanes)
-     - +1.065 (register file read)
+     - +0.959 (lanes)
    * - coefficient store read
      - +0.236
      - +2.319
-     - +2.291
+     - +2.141
    * - output buffer read
      - +0.309
      - +2.392
-     - +1.246
+     - +1.042
    * - kernel library, reciprocal table reads
      - +0.487, +0.483
      - +2.570, +2.566
-     - +2.560, +2.538
+     - +2.429, +2.414
    * - memory test sequencer
      - +0.782
      - +2.865
-     - +1.804
+     - +1.382
    * - memory test collars
      - +1.000 (coefficient store's fail flag)
      - +3.083
-     - +3.012
+     - +2.265
    * - memory test pins
      - +3.569 (coefficient store ``A_BIST_DIN``)
      - +5.652
-     - +5.505
+     - +5.471
 
 Each read of a macro at 160 MHz sits between +0.24 and +0.49 ns, and the
 memory test's own paths have at least +0.78 ns there: the sequencer's

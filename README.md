@@ -44,7 +44,7 @@ that its configuration adds, and the derivative meets them at 120 MHz.
 |---|---|---|---|---|---|
 | core clock, slow corner, 5% OCV | 8.333 ns, setup slack >= 0 | +2.254 ns func slow (a lane's multiply); +1.402 ns shift slow | 6.25 ns with setup slack >= 0.100 ns: +0.171 ns func slow (same path); +1.402 ns shift slow | +0.959 ns func slow (a lane's multiply); +0.937 ns shift slow | sign-off slack, goals `period_ns`, `setup_slack_ns` |
 | hold, slow, typical and fast | >= 0 | +0.237, +0.147, +0.080 ns (both modes) | the same paths | +0.262, +0.184, +0.120 ns | sign-off slack |
-| memory test paths | inside the period | sequencer +2.865 ns, collars +3.083, BIST pins +5.652 | sequencer +0.782 ns, collars +1.000 (a fail flag), BIST pins +3.569 | sequencer +1.804 ns, collars +3.012, BIST pins +5.505 | timing breakdown (runs/release_5_0.rst) |
+| memory test paths | inside the period | sequencer +2.865 ns, collars +3.083, BIST pins +5.652 | sequencer +0.782 ns, collars +1.000 (a fail flag), BIST pins +3.569 | sequencer +1.382 ns, collars +2.265, BIST pins +5.471 | timing breakdown (runs/release_5_0.rst) |
 | ADC data clock | 60 MHz (16.667 ns), data within 1.5 ns of the falling edge | setup margin 3.47 ns, hold 8.95 ns | 80 MHz: setup 1.39 ns, hold 6.87 ns | setup 2.42 ns, hold 8.87 ns | doc/pad_list.rst, doc/pad_list_w64.rst |
 | link, forwarded clock at clk/2 | 60 MHz, board setup and hold 2.0 ns into 10 pF | margins setup 5.26 ns, hold 5.37 ns | 80 MHz: setup 3.18 ns, hold 3.29 ns | setup 5.34 ns, hold 5.49 ns | sign-off port budgets, pad lists |
 | crossings and asynchronous inputs | within one core period | 8.333 ns, worst margin 4.38 ns | 6.25 ns, worst margin 2.30 ns | 8.333 ns, worst margin 3.67 ns | sign-off constrained, pad lists |
