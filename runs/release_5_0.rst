@@ -419,6 +419,9 @@ Runs
        and the proof, placement, equivalence and test-mode equivalence of
        the placed netlist, early sign-off and floorplan of the 32-window
        chip, then the same for the derivative
+   * - ci50b
+     - the same on a fresh clone of 4818bf1, after the records
+     - 15 passed, 0 failed in 10 min 41 s
 
 Found on the way
 ----------------
