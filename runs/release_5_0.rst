@@ -378,6 +378,13 @@ Runs
      - PASS, no marker counted, in 9,706 s; the 773 markers of rule Pad.fR
        inside the kit's pad cells, where a bond pad meets its I/O cell, are
        not counted, as in earlier releases
+   * - x50c
+     - the kit's extra DRC rules on the derivative's GDS
+       (signoff/unfolder_chip_w64_extra.toml, ``--only drc``, f50c's
+       layout, one thread)
+     - PASS, no marker counted, in 12,418 s (the extra rules alone 10,753
+       s, on a loaded machine); the same uncounted Pad.fR markers inside
+       the kit's pad cells
    * - bd50
      - ``scripts/timing_breakdown.py`` on each layout at each grade, bound
        7 or 9 ns
@@ -451,8 +458,8 @@ Found on the way
 What was not run
 ----------------
 
-* The kit's extra DRC rules ran on both release GDS files in runs x50a and
-  x50c (below); no other deck was added.
+* The kit's extra DRC rules ran on both release GDS files (runs x50a and
+  x50c); no other deck was added.
 * Stuck-at fault coverage of the scan test: there is no ATPG tool on the
   machine (doc/integration.rst, Production test).
 * The lockstep of ``make lockstep`` against release 2.0's RTL was not run
