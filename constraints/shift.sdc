@@ -1,7 +1,13 @@
 # unfolder_chip, scan shift and capture
 
 # Clock
-create_clock -name clk -period 40.0 [get_ports clk]
+# A scan-test period of 40 ns (25 MHz) returns to zero: it starts with clk low,
+# every input changes 0 to 2 ns into it, the outputs are strobed at 15 ns, clk
+# rises at 20 ns and falls at 30 ns. A period is therefore a rising and then a
+# falling edge, the order in which the chains are stitched (the 16 falling-edge
+# SPI shift flip-flops head chain 0, and load and unload like the others), and
+# no input changes near either edge.
+create_clock -name clk -period 40.0 -waveform {20.0 30.0} [get_ports clk]
 
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -29,35 +35,30 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
-# Tester ports on clk
-set clocked_inputs [get_ports {adc_hg[*] adc_lg[*] spi_mosi spi_cs_n scan_en scan_in[*]}]
-set_input_delay -clock clk -min 0.0 $clocked_inputs
-set_input_delay -clock clk -max 2.0 $clocked_inputs
+# Tester inputs
+# Every input, the asynchronous ones included, is driven by the tester and
+# changes 0 to 2 ns into the period, 10 to 12 ns after the falling edge of the
+# period before. The delays are given from that falling edge because the timer
+# pairs an input with the first capturing edge after its reference edge: from
+# the rising edge, a falling-edge flip-flop would be checked against the fall
+# 10 ns later, before the input has even changed. Each input is then timed with
+# setup and hold against both edges: it settles 18 ns before the rising and
+# 28 ns before the falling edge, and holds 20 ns past the rising and 10 ns past
+# the falling edge before it. rst_n, which drives the asynchronous resets, gets
+# recovery and removal checks from the same delays: a reset pattern holds it
+# low for one period in which clk stays low.
+set tester_inputs [get_ports {adc_hg[*] adc_lg[*] spi_mosi spi_cs_n scan_en scan_in[*] rst_n ts_sync veto link_ready}]
+set_input_delay -clock clk -clock_fall -min 10.0 $tester_inputs
+set_input_delay -clock clk -clock_fall -max 12.0 $tester_inputs
+
+# Outputs
+# busy, link_clk and spi_miso are strobed 15 ns into the period, 5 ns before the
+# rising edge: at most 35 ns after the rising edge that launched them.
 set clocked_outputs [get_ports {busy link_clk spi_miso}]
 set_output_delay -clock clk -min 0.0 $clocked_outputs
-set_output_delay -clock clk -max 2.0 $clocked_outputs
+set_output_delay -clock clk -max 5.0 $clocked_outputs
 
 # Scan outputs, valid 12 ns after the clk edge at the pad
 set link_data [get_ports {link_data[*]}]
 set_output_delay -clock clk -min 0.0 $link_data
 set_output_delay -clock clk -max 28.0 $link_data
-
-# Asynchronous inputs
-# veto, ts_sync and link_ready pass two-flop synchronizers, and rst_n drives
-# every asynchronous reset straight from the pad. The input delay gives their
-# first stages a clocked arrival. A maximum delay of one functional core period then
-# replaces the setup check, and the hold check is dropped.
-set async_inputs [get_ports {rst_n ts_sync veto link_ready}]
-set_input_delay -clock clk -min 0.0 $async_inputs
-set_input_delay -clock clk -max 2.0 $async_inputs
-set_max_delay -ignore_clock_latency 6.25 -from $async_inputs
-set_false_path -hold -from $async_inputs
-
-# spi_cs_n also feeds the SPI select synchronizer, whose first stage samples it
-# asynchronously in operation. Scan patterns hold spi_cs_n steady, as the other
-# asynchronous inputs above, and the scan shift simulation ties it high, so that
-# path is timed as theirs: one core period in place of setup, and no hold check.
-# The SPI shift logic keeps both checks.
-set select_sync [get_pins {u_core.u_spi_slave.u_select_sync.stage1*/D}]
-set_max_delay -ignore_clock_latency 6.25 -from [get_ports spi_cs_n] -to $select_sync
-set_false_path -hold -from [get_ports spi_cs_n] -to $select_sync

@@ -121,18 +121,17 @@ def read_chains(path, flops):
 
 
 def expected_tags(edges, cycles):
-    """Which input bit reaches link_data at each sample, or None before the chain is flushed.
+    """Which input bit reaches link_data at each strobe, or None before the chain is flushed.
 
-    Inputs change a quarter period after the rising edge and link_data is read a quarter
-    period after the falling one, so a chain of rising and falling flops in any order is
-    followed edge by edge."""
+    A period starts with clk low: scan_in changes, link_data is strobed, then the rising and the
+    falling edge follow, so a chain of rising and falling flops in any order moves one place a period."""
     held = [None] * len(edges)
     tags = []
     for cycle in range(cycles):
-        for edge, source in (("rise", cycle - 1), ("fall", cycle)):
-            previous = [source if source >= 0 else None] + held[:-1]
-            held = [previous[index] if edges[index] == edge else held[index] for index in range(len(edges))]
         tags.append(held[-1])
+        for edge in ("rise", "fall"):
+            previous = [cycle] + held[:-1]
+            held = [previous[index] if edges[index] == edge else held[index] for index in range(len(edges))]
     return tags
 
 
@@ -150,14 +149,12 @@ def harness(top, patterns, expected, inversions, cycles):
               "    .ts_sync(1'b0), .veto(1'b0), .busy(), .link_data(link_data), .link_clk(), .link_ready(1'b1),",
               "    .spi_sclk(1'b0), .spi_cs_n(1'b1), .spi_mosi(1'b0), .spi_miso(), .test_mode(1'b1),",
               "    .scan_en(1'b1), .scan_in(scan_in)", "  );", "",
-              "  // Shift at 40 ns; inputs change 10 ns after the rising edge, outputs are read 10 ns after the falling one",
-              "  always #20 clk = ~clk;", "",
+              "  // Periods of 40 ns starting with clk low: inputs at 0 ns, strobe at 15 ns, clk high from 20 to 30 ns",
               "  initial begin",
-              f"    for (int cycle = 0; cycle < {cycles}; cycle++) begin",
-              "      @(posedge clk);", "      #10;"]
+              f"    for (int cycle = 0; cycle < {cycles}; cycle++) begin"]
     for chain in range(CHAINS):
         lines.append(f"      scan_in[{chain}] = PATTERN_{chain}[cycle];")
-    lines.append("      #20;")
+    lines.append("      #15;")
     for chain, inverted in enumerate(inversions):
         lines += [f"      if (CARE_{chain}[cycle]) begin",
                   "        checked++;",
@@ -165,6 +162,7 @@ def harness(top, patterns, expected, inversions, cycles):
                   "          errors++;",
                   f"          if (errors <= 10) $display(\"MISMATCH chain {chain} cycle %0d: link_data %b\", cycle, link_data[{chain}]);",
                   "        end", "      end"]
+    lines += ["      #5 clk = 1'b1;", "      #10 clk = 1'b0;", "      #10;"]
     lines += ["    end", '    $display("RESULT checked %0d errors %0d", checked, errors);',
               '    if (errors != 0) $error("scan shift mismatches");', "    $finish;", "  end", "", "endmodule", ""]
     return "\n".join(lines)
@@ -231,7 +229,8 @@ def main():
         return 1
     checked, errors = int(result.group(1)), int(result.group(2))
 
-    print(f"Netlist {args.netlist} ({args.top}), chains {args.chains}, shift at 40 ns with test_mode and scan_en high")
+    print(f"Netlist {args.netlist} ({args.top}), chains {args.chains}, shift at 40 ns (clk high from 20 to 30 ns, "
+          f"strobe at 15 ns) with test_mode and scan_en high")
     print(f"{'Chain':<8}{'listed':>8}{'traced':>8}{'falling':>9}{'inversions':>12}")
     for chain in range(CHAINS):
         path, inverted = traced[chain]

@@ -159,8 +159,8 @@ def peek(flops):
 
 
 def layout_bench(top, flops, srams, patterns, cycles, work):
-    """Shift, capture and shift through the layout's chains. Inputs change 10 ns before the rising edge
-    and link_data is read 5 ns before it."""
+    """Shift, capture and shift through the layout's chains in 40 ns periods that start with clk low:
+    inputs change at 0 ns, link_data is read at 15 ns, clk rises at 20 ns and falls at 30 ns."""
     signals = bench_signals(patterns, len(flops), srams, patterns + 1, cycles)
     width = sum(bits for _, bits in CAPTURE_INPUTS)
     lines = ["`timescale 1ns/1ps", "", "module test_mode_capture_tb;", ""] + signals
@@ -168,8 +168,8 @@ def layout_bench(top, flops, srams, patterns, cycles, work):
     lines += ["  task automatic shift(input int segment);",
               f"    for (int cycle = 0; cycle < {cycles}; cycle++) begin",
               f"      scan_in = stream[segment * {cycles} + cycle];",
-              '      #5 $fdisplay(unloaded, "%b", link_data);',
-              "      #5 clk = 1'b1;", "      #20 clk = 1'b0;", "      #10;", "    end", "  endtask", ""]
+              '      #15 $fdisplay(unloaded, "%b", link_data);',
+              "      #5 clk = 1'b1;", "      #10 clk = 1'b0;", "      #10;", "    end", "  endtask", ""]
     lines += peek(flops)
     lines += ["  initial begin", f'    unloaded = $fopen("{work}/unloaded.txt", "w");',
               f'    loaded = $fopen("{work}/loaded.txt", "w");', f'    $readmemb("{work}/stream.mem", stream);']
@@ -181,7 +181,7 @@ def layout_bench(top, flops, srams, patterns, cycles, work):
               "      scan_en = 1'b1;", "      shift(pattern);", "      peek(loaded);", "      scan_en = 1'b0;",
               f"      {{{', '.join(name for name, _ in CAPTURE_INPUTS)}}} = inputs[pattern];"]
     lines += ["  " + line for line in deposit_srams(srams)]
-    lines += ["      #10 clk = 1'b1;", "      #20 clk = 1'b0;", "      #10 rst_n = 1'b1;", "    end", "",
+    lines += ["      #20 clk = 1'b1;", "      #10 clk = 1'b0;", "      #10 rst_n = 1'b1;", "    end", "",
               "    scan_en = 1'b1;", f"    shift({patterns});", "    $fclose(unloaded);", "    $fclose(loaded);",
               f'    $display("DONE {patterns} loads of {width} inputs");', "    $finish;", "  end", "", "endmodule", ""]
     return "\n".join(lines)
