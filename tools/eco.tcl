@@ -15,7 +15,7 @@ report_checks -path_delay max -group_path_count 3 -format end
 # Fill cells come out for the repair and go back afterwards. Its own repair_design
 # stopped at an internal error on this design, so limits are left to the earlier stages.
 remove_fillers
-repair_routed_timing -rounds 3 -hold_margin 0.05 -setup_margin 0.02 -skip_design \
+repair_routed_timing -rounds 3 -hold_margin 0.05 -setup_margin 0.15 -skip_design \
   -extract_args [list -ext_model_file $rules] \
   -route_args [list -droute_end_iter 30 -verbose 0]
 filler_placement $::env(FILL_CELLS)
