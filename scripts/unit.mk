@@ -9,8 +9,13 @@ UNIT_TIMEOUT ?= 300
 UNIT_THREADS ?= 4
 UNIT_CPUS = $(shell python3 -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[:$(UNIT_THREADS)])))')
 UNIT_SIMULATE = taskset -c $(UNIT_CPUS) tools/simulate.sh
-UNIT_TESTS = async_fifo sram_port window_queue solver_lane test_mode level_stretcher link_framer hit_writer \
-             solver_control waveform_store coefficient_store output_buffer memory_bist
+UNIT_TESTS = async_fifo sram_port sram_port_volatile sram_port_bank sram_port_bank_volatile window_queue solver_lane \
+             test_mode level_stretcher link_framer hit_writer solver_control waveform_store coefficient_store \
+             output_buffer memory_bist
+
+# The port's bench also runs on a waveform bank (_bank) and on an SRAM model
+# of its own whose A_DOUT is valid only in the cycle before the read-data
+# register takes it (_volatile). Each variant has its own file list.
 
 # These also run in the 64-window build, as <test>_w64 with UNFOLDER_W64 defined
 UNIT_TESTS_W64 = waveform_store coefficient_store output_buffer memory_bist
@@ -27,15 +32,16 @@ unit-tests:
 	@mkdir -p $(UNIT_BUILD); passed=0; failed=0; \
 	for run in $(UNIT_RUNS); do \
 	  test=$${run%_w64}; \
+	  case $$test in sram_port_*) bench=sram_port;; *) bench=$$test;; esac; \
 	  { test $$run = $$test || echo "-DUNFOLDER_W64"; sed 's|\$$PDK_ROOT|$(PDK_ROOT)|g' tests/unit/$$test.f; } > $(UNIT_BUILD)/$$run.f; \
 	  start=$$(date +%s%N); \
-	  $(UNIT_SIMULATE) $(UNIT_BUILD)/$$run.f $${test}_tb $(UNIT_BUILD)/$$run.log $(UNIT_TIMEOUT); status=$$?; \
+	  $(UNIT_SIMULATE) $(UNIT_BUILD)/$$run.f $${bench}_tb $(UNIT_BUILD)/$$run.log $(UNIT_TIMEOUT); status=$$?; \
 	  seconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  seconds=$$(printf '%d.%03d' $$((seconds / 1000)) $$((seconds % 1000))); \
-	  if [ $$status -eq 0 ] && grep -qx "$$test: PASS" $(UNIT_BUILD)/$$run.log; then \
-	    passed=$$((passed + 1)); printf '%-22s%-6s%8s s  %s\n' $$run pass $$seconds "$$(grep -m1 "^$$test: [0-9]" $(UNIT_BUILD)/$$run.log)"; \
+	  if [ $$status -eq 0 ] && grep -qx "$$bench: PASS" $(UNIT_BUILD)/$$run.log; then \
+	    passed=$$((passed + 1)); printf '%-24s%-6s%8s s  %s\n' $$run pass $$seconds "$$(grep -m1 "^$$bench: [0-9]" $(UNIT_BUILD)/$$run.log)"; \
 	  else \
-	    failed=$$((failed + 1)); printf '%-22s%-6s%8s s  exit status %d, see %s\n' $$run FAIL $$seconds $$status $(UNIT_BUILD)/$$run.log; \
+	    failed=$$((failed + 1)); printf '%-24s%-6s%8s s  exit status %d, see %s\n' $$run FAIL $$seconds $$status $(UNIT_BUILD)/$$run.log; \
 	    grep -m5 "ERROR\|rror:" $(UNIT_BUILD)/$$run.log; \
 	  fi; \
 	done; \
@@ -52,11 +58,12 @@ UNIT_FAULTS = $(addprefix waveform-fault-,$(WAVEFORM_FAULTS) $(addsuffix -w64,$(
                 grant-beside-solver descriptor-at-32-w64 released-macro-w64) \
               $(addprefix buffer-fault-,full-late full-late-w64 full-at-256-w64 read-wrap-at-256-w64)
 BIST_FAULTS = $(foreach fault,compare-off fail-stuck entry-idle bank-idle,bist-fault-$(fault) bist-fault-$(fault)-w64)
+PORT_FAULTS = port-fault-read-flag port-fault-read-wait
 EARLY_LOAD_EDIT = s/assign read_done = read_wait;/assign read_done = read_q;/
 BACK_TO_BACK_EDIT = s/read_request & ~write & ~held & ~read_pending\[0\];/read_request \& ~write \& ~held;/
 HELD_WRITE_EDIT = s/assign bank_write = held | (write & ~read_pending\[0\]);/assign bank_write = write;/
 
-unit-tests-bad: $(UNIT_FAULTS) $(BIST_FAULTS)
+unit-tests-bad: $(UNIT_FAULTS) $(BIST_FAULTS) $(PORT_FAULTS)
 	@mkdir -p $(UNIT_BAD)
 	@sed 's/\.enable(push && write_pointer\[2:0\] == 3'"'"'(entry)),/.enable(push),/' rtl/async_fifo.sv > $(UNIT_BAD)/async_fifo.sv; \
 	changed=$$(diff rtl/async_fifo.sv $(UNIT_BAD)/async_fifo.sv | grep -c '^>'); \
@@ -222,6 +229,39 @@ $(BIST_FAULTS):
 	fi
 
 $(BIST_FAULTS): FAULT_BENCH = memory_bist
+
+# Read flags of the port, each inverted by a patch of tests/faults as the
+# mutant draws of sign-off left them in a bank's port. The bank's bench on the
+# SRAM model that holds no word must fail on a word of read_data, which shows
+# that the model's data check finds the fault, whatever the checks of the
+# flags by name report beside it.
+port-fault-read-flag: FAULT_PATCH = port_read_flag_inverted
+port-fault-read-wait: FAULT_PATCH = port_read_wait_inverted
+PORT_FAULT_RUN = sram_port_bank_volatile
+PORT_FAULT_CAUGHT = sram_port: read_data [0-9a-fx]*, [0-9a-f]* expected
+
+.PHONY: $(PORT_FAULTS)
+
+$(PORT_FAULTS):
+	@test -n "$(PDK_ROOT)" || { echo "unit-tests-bad: cannot run: PDK_ROOT is not set"; exit 1; }
+	@fault=$(UNIT_BAD)/$@; rm -rf $$fault; mkdir -p $$fault; cp -r rtl $$fault/rtl; \
+	name="$$(sed -n '1s/^deliberate test bug: //p' tests/faults/$(FAULT_PATCH).patch)"; \
+	test -n "$$name" || { echo "unit-tests-bad: tests/faults/$(FAULT_PATCH).patch has no title line: FAIL"; exit 1; }; \
+	patch -s -p1 -d $$fault < tests/faults/$(FAULT_PATCH).patch \
+	  || { echo "unit-tests-bad: tests/faults/$(FAULT_PATCH).patch does not apply: FAIL"; exit 1; }; \
+	changed=$$(diff -r rtl $$fault/rtl | grep -c '^>'); \
+	test "$$changed" -ge 1 || { echo "unit-tests-bad: tests/faults/$(FAULT_PATCH).patch changed nothing: FAIL"; exit 1; }; \
+	sed -e "s|^rtl/|$$fault/rtl/|" -e 's|\$$PDK_ROOT|$(PDK_ROOT)|g' tests/unit/$(PORT_FAULT_RUN).f > $$fault/$(PORT_FAULT_RUN).f; \
+	grep -qx "$$fault/rtl/sram_port.sv" $$fault/$(PORT_FAULT_RUN).f || { echo "unit-tests-bad: file list names no patched port: FAIL"; exit 1; }; \
+	$(UNIT_SIMULATE) $$fault/$(PORT_FAULT_RUN).f sram_port_tb $$fault/$(PORT_FAULT_RUN).log $(UNIT_TIMEOUT); status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "$(PORT_FAULT_CAUGHT)" $$fault/$(PORT_FAULT_RUN).log \
+	    && grep -q "sram_port: FAIL" $$fault/$(PORT_FAULT_RUN).log; then \
+	  echo "unit-tests-bad: $(PORT_FAULT_RUN) with $$name failed as it must:"; \
+	  grep -m1 "$(PORT_FAULT_CAUGHT)" $$fault/$(PORT_FAULT_RUN).log; grep -m1 "sram_port: FAIL" $$fault/$(PORT_FAULT_RUN).log; \
+	else \
+	  echo "unit-tests-bad: $(PORT_FAULT_RUN) with $$name was not caught (exit status $$status), see $$fault/$(PORT_FAULT_RUN).log: FAIL"; \
+	  exit 1; \
+	fi
 
 # The waveform store's bank accesses and two-cycle reads at the macro pins,
 # proven for any trigger that writes at most every second cycle and a memory

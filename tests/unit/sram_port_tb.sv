@@ -1,21 +1,36 @@
-// Coefficient SRAM wrapper (sram_64x64 with its sram_port) against a memory model, macro pins included
+// An SRAM wrapper with its sram_port against a memory model, macro pins included:
+// the coefficient store's 64 x 64 with one-cycle reads, or with SRAM_PORT_BANK a
+// waveform bank's 512 x 16 with two-cycle reads
 `timescale 1ns / 1ps
 module sram_port_tb;
 
   localparam realtime HALF = 4.1665ns;
   localparam int CYCLES = 20000;
+`ifdef SRAM_PORT_BANK
+  localparam int ADDRESS_BITS = 9;
+  localparam int DATA_BITS = 16;
+  localparam int READ_CYCLES = 2;
+`else
+  localparam int ADDRESS_BITS = 6;
+  localparam int DATA_BITS = 64;
+  localparam int READ_CYCLES = 1;
+`endif
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic        enable = 1'b0;
   logic        write = 1'b0;
-  logic [5:0]  address = '0;
-  logic [63:0] write_data = '0;
-  logic [63:0] read_data;
+  logic [ADDRESS_BITS-1:0] address = '0;
+  logic [DATA_BITS-1:0] write_data = '0;
+  logic [DATA_BITS-1:0] read_data;
   logic        bist_fail;
 
   // The memory test stays idle here
+`ifdef SRAM_PORT_BANK
+  sram_512x16 dut (
+`else
   sram_64x64 dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
@@ -34,25 +49,27 @@ module sram_port_tb;
   wire        macro_men = dut.u_sram.A_MEN;
   wire        macro_wen = dut.u_sram.A_WEN;
   wire        macro_ren = dut.u_sram.A_REN;
-  wire [5:0]  macro_address = dut.u_sram.A_ADDR;
-  wire [63:0] macro_din = dut.u_sram.A_DIN;
+  wire [ADDRESS_BITS-1:0] macro_address = dut.u_sram.A_ADDR;
+  wire [DATA_BITS-1:0] macro_din = dut.u_sram.A_DIN;
 
   // Model. A request taken at an edge reaches the macro at the next edge, and
-  // a read's word reaches read_data at the edge after that.
-  logic [63:0] memory[64];
-  bit          known[64];
+  // a read's word reaches read_data READ_CYCLES edges after that. read_stage
+  // counts the edges that a read at the macro still has to wait.
+  logic [DATA_BITS-1:0] memory[2 ** ADDRESS_BITS];
+  bit          known[2 ** ADDRESS_BITS];
   bit          request_pending = 1'b0;
   bit          request_write;
-  logic [5:0]  request_address;
-  logic [63:0] request_data;
+  logic [ADDRESS_BITS-1:0] request_address;
+  logic [DATA_BITS-1:0] request_data;
   bit          read_pending = 1'b0;
+  int          read_stage = 0;
   bit          read_pending_known;
-  logic [63:0] read_pending_word;
+  logic [DATA_BITS-1:0] read_pending_word;
   bit          expected_known = 1'b0;
-  logic [63:0] expected_word;
-  logic [5:0]  pin_address;
+  logic [DATA_BITS-1:0] expected_word;
+  logic [ADDRESS_BITS-1:0] pin_address;
   bit          pin_address_known = 1'b0;
-  logic [63:0] pin_data;
+  logic [DATA_BITS-1:0] pin_data;
   bit          pin_data_known = 1'b0;
 
   int errors = 0;
@@ -64,11 +81,16 @@ module sram_port_tb;
   int resets_in_write = 0;
   int resets_in_read = 0;
 
-  task automatic fail(input string message);
+  // The first error of each check is always reported, so that one failing
+  // check cannot hide another
+  int reported[string];
+
+  task automatic fail(input string check, input string message);
     errors++;
-    if (errors <= 20) begin
+    if (errors <= 20 || !reported.exists(check)) begin
       $error("sram_port: %s at %0t", message, $realtime);
     end
+    reported[check] = 1;
   endtask
 
   // Reset cuts every access under way. A write that has not reached the macro
@@ -84,21 +106,24 @@ module sram_port_tb;
     end
     request_pending = 1'b0;
     read_pending = 1'b0;
+    read_stage = 0;
   end
 
   always @(posedge clk) begin
     if (rst_n) begin
-      if (read_pending) begin
+      if (read_stage == 1) begin
         expected_known = read_pending_known;
         expected_word = read_pending_word;
         checked_reads += read_pending_known;
       end
+      read_stage = read_stage > 0 ? read_stage - 1 : 0;
       read_pending = 1'b0;
       if (request_pending && request_write) begin
         memory[request_address] = request_data;
         known[request_address] = 1'b1;
       end else if (request_pending) begin
         read_pending = 1'b1;
+        read_stage = READ_CYCLES;
         read_pending_known = known[request_address];
         read_pending_word = memory[request_address];
       end
@@ -123,30 +148,36 @@ module sram_port_tb;
   // Pins and read data in the middle of each cycle
   always @(negedge clk) begin
     if (macro_men !== request_pending) begin
-      fail($sformatf("A_MEN %b, %s", macro_men, request_pending ? "request taken" : "no request"));
+      fail("A_MEN", $sformatf("A_MEN %b, %s", macro_men, request_pending ? "request taken" : "no request"));
     end
     if (macro_wen !== (request_pending && request_write)) begin
-      fail($sformatf("A_WEN %b", macro_wen));
+      fail("A_WEN", $sformatf("A_WEN %b", macro_wen));
     end
     if (macro_ren !== (request_pending && !request_write)) begin
-      fail($sformatf("A_REN %b", macro_ren));
+      fail("A_REN", $sformatf("A_REN %b", macro_ren));
     end
     if (pin_address_known && macro_address !== pin_address) begin
-      fail($sformatf("A_ADDR %h, last request %h", macro_address, pin_address));
+      fail("A_ADDR", $sformatf("A_ADDR %h, last request %h", macro_address, pin_address));
     end
     if (pin_data_known && macro_din !== pin_data) begin
-      fail($sformatf("A_DIN %h, last write %h", macro_din, pin_data));
+      fail("A_DIN", $sformatf("A_DIN %h, last write %h", macro_din, pin_data));
     end
-    // the output register's enable, which holds it between reads
+    // the output register's enables, which hold it between reads
     if (dut.u_port.read_q !== read_pending) begin
-      fail($sformatf("read_q %b, %s", dut.u_port.read_q, read_pending ? "after a read" : "no read"));
+      fail("read_q", $sformatf("read_q %b, %s", dut.u_port.read_q, read_pending ? "after a read" : "no read"));
     end
+`ifdef SRAM_PORT_BANK
+    if (dut.u_port.gen_two_cycle.read_wait !== (read_stage == 1)) begin
+      fail("read_wait", $sformatf("read_wait %b, %s", dut.u_port.gen_two_cycle.read_wait,
+                                  read_stage == 1 ? "in the second cycle of a read" : "outside a read's second cycle"));
+    end
+`endif
     if (expected_known && read_data !== expected_word) begin
-      fail($sformatf("read_data %h, %h expected", read_data, expected_word));
+      fail("read_data", $sformatf("read_data %h, %h expected", read_data, expected_word));
     end
     // the idle memory test leaves the port to the functional side
     if (dut.u_sram.A_BIST_EN !== 1'b0 || dut.u_sram.A_BIST_MEN !== 1'b0 || bist_fail !== 1'b0) begin
-      fail($sformatf("A_BIST_EN %b, A_BIST_MEN %b, bist_fail %b with the memory test idle",
+      fail("A_BIST_EN", $sformatf("A_BIST_EN %b, A_BIST_MEN %b, bist_fail %b with the memory test idle",
                      dut.u_sram.A_BIST_EN, dut.u_sram.A_BIST_MEN, bist_fail));
     end
   end
@@ -155,9 +186,14 @@ module sram_port_tb;
   typedef enum {Idle, Read, Write} kind_t;
 
   kind_t previous = Idle;
-  logic [5:0] previous_address;
+  logic [ADDRESS_BITS-1:0] previous_address;
 
-  task automatic drive(input kind_t kind, input logic [5:0] where);
+  // A bank takes no request in the cycle after a read, as the waveform store
+  // guarantees, so a read is followed by an idle cycle there
+  task automatic drive(input kind_t kind, input logic [ADDRESS_BITS-1:0] where);
+    if (READ_CYCLES == 2 && previous == Read && kind != Idle) begin
+      drive(Idle, where);
+    end
     @(negedge clk);
     enable <= kind != Idle;
     write <= kind == Write ? 1'b1 : ($urandom_range(1) == 1 && kind == Idle);
@@ -177,11 +213,11 @@ module sram_port_tb;
 
   task automatic random_access();
     kind_t kind;
-    logic [5:0] where;
+    logic [ADDRESS_BITS-1:0] where;
     int choice = $urandom_range(99);
     kind = choice < 35 ? Idle : (choice < 70 ? Read : Write);
     // a few addresses take most accesses, so reads often follow writes of the same word
-    where = $urandom_range(3) == 0 ? 6'($urandom) : 6'($urandom_range(3));
+    where = $urandom_range(3) == 0 ? ADDRESS_BITS'($urandom) : ADDRESS_BITS'($urandom_range(3));
     if (previous == Write && $urandom_range(3) == 0) begin
       kind = Read;
       where = previous_address;
@@ -203,18 +239,18 @@ module sram_port_tb;
     #(1ns) rst_n = 1'b1;
 
     // every word written once, then read back
-    for (int word = 0; word < 64; word++) drive(Write, 6'(word));
-    for (int word = 0; word < 64; word++) drive(Read, 6'(word));
+    for (int word = 0; word < 2 ** ADDRESS_BITS; word++) drive(Write, ADDRESS_BITS'(word));
+    for (int word = 0; word < 2 ** ADDRESS_BITS; word++) drive(Read, ADDRESS_BITS'(word));
     drive(Idle, '0);
-    drive(Write, 6'd9);
-    drive(Read, 6'd9);
+    drive(Write, ADDRESS_BITS'(9));
+    drive(Read, ADDRESS_BITS'(9));
     drive(Idle, '0);
     drive(Idle, '0);
     drive(Idle, '0);
 
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       if ($urandom_range(299) == 0) begin
-        drive($urandom_range(1) ? Write : Read, 6'($urandom_range(3)));
+        drive($urandom_range(1) ? Write : Read, ADDRESS_BITS'($urandom_range(3)));
         reset_pulse();
       end else begin
         random_access();
@@ -224,8 +260,9 @@ module sram_port_tb;
     repeat (4) drive(Idle, '0);
 
     if (read_after_write < 100 || resets_in_write == 0 || resets_in_read == 0 || checked_reads < 1000) begin
-      fail($sformatf("too little covered: %0d reads of a word just written, %0d resets in a write, %0d in a read, %0d reads checked",
-                     read_after_write, resets_in_write, resets_in_read, checked_reads));
+      fail("coverage", $sformatf("too little covered: %0d reads of a word just written, %0d resets in a write, %s",
+                                 read_after_write, resets_in_write,
+                                 $sformatf("%0d in a read, %0d reads checked", resets_in_read, checked_reads)));
     end
     $display("sram_port: %0d reads (%0d checked, %0d right after a write of the word), %0d writes, %0d idle cycles, %s",
              reads, checked_reads, read_after_write, writes, idles,

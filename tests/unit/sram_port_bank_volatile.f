@@ -1,0 +1,10 @@
+-DFUNCTIONAL
+-DSRAM_PORT_BANK
+tests/unit/sram_volatile_model.sv
+tests/power/cells.sv
+rtl/unfolder_pkg.sv
+rtl/clock_gate.sv
+rtl/bist_collar.sv
+rtl/sram_port.sv
+rtl/sram_512x16.sv
+tests/unit/sram_port_tb.sv
