@@ -10,6 +10,7 @@ include scripts/ci.mk
 include scripts/unit.mk
 include tests/lockstep/lockstep.mk
 include tests/bench_faults.mk
+include scripts/pattern_checks.mk
 
 # Whole sign-off of both products: each layout from RTL to a sealed, filled GDS,
 # the 32-window chip's and then the derivative's, the sign-off command on each
