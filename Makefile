@@ -9,8 +9,9 @@ include scripts/checks.mk
 include scripts/ci.mk
 include scripts/unit.mk
 include tests/lockstep/lockstep.mk
-include tests/bench_faults.mk
+include atpg/patterns.mk
 include scripts/pattern_checks.mk
+include tests/bench_faults.mk
 
 # Whole sign-off of both products: each layout from RTL to a sealed, filled GDS,
 # the 32-window chip's and then the derivative's, the sign-off command on each
@@ -36,13 +37,14 @@ signoff:
 grades:
 	python3 scripts/grades.py
 
-# Hand-off views of both products, each in its own folder
+# Hand-off views of both products, each in its own folder, with its scan patterns
 handoff:
 	@status=0; \
 	for variant in "" w64; do \
 	  { $(MAKE) --no-print-directory VARIANT=$$variant finish && \
 	    $(MAKE) --no-print-directory VARIANT=$$variant handoff-clean && \
-	    $(MAKE) --no-print-directory VARIANT=$$variant handoff-views; } || status=1; \
+	    $(MAKE) --no-print-directory VARIANT=$$variant handoff-views && \
+	    $(MAKE) --no-print-directory VARIANT=$$variant handoff-patterns; } || status=1; \
 	done; \
 	exit $$status
 

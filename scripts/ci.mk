@@ -11,10 +11,10 @@ PLACED_DB = $(RESULTS)/3_place.odb
 CI_SIGNOFF = signoff/unfolder_chip$(if $(VARIANT),_$(VARIANT)).toml
 CI_SUFFIX = $(if $(VARIANT),_$(VARIANT))
 
-CI_STEPS = ci-model ci-function ci-function-120 ci-unit place ci-equivalence ci-test-mode ci-early ci-floorplan \
+CI_STEPS = ci-model ci-function ci-function-120 ci-unit ci-patterns place ci-equivalence ci-test-mode ci-early ci-floorplan \
            ci-function-w64 place-w64 ci-equivalence-w64 ci-test-mode-w64 ci-early-w64 ci-floorplan-w64
 
-.PHONY: ci ci-model ci-function ci-function-120 ci-unit ci-equivalence ci-test-mode ci-early ci-floorplan \
+.PHONY: ci ci-model ci-function ci-function-120 ci-unit ci-patterns ci-equivalence ci-test-mode ci-early ci-floorplan \
         ci-function-w64 place-w64 ci-equivalence-w64 ci-test-mode-w64 ci-early-w64 ci-floorplan-w64
 
 ci:
@@ -51,6 +51,12 @@ ci-unit:
 	$(MAKE) --no-print-directory unit-tests-bad UNIT_BUILD=$(CI_BUILD)/unit
 	$(MAKE) --no-print-directory formal-tests FORMAL_BUILD=$(CI_BUILD)/formal
 	$(MAKE) --no-print-directory formal-tests-bad FORMAL_BUILD=$(CI_BUILD)/formal
+
+# the pattern generator's unit tests and their bad inputs, and the pattern checks on a small chip
+ci-patterns:
+	$(MAKE) --no-print-directory pattern-tests ATPG_BUILD=$(CI_BUILD)/atpg PATTERN_TEST_WORK=$(CI_BUILD)/atpg/tests
+	$(MAKE) --no-print-directory pattern-tests-bad ATPG_BUILD=$(CI_BUILD)/atpg PATTERN_TEST_WORK=$(CI_BUILD)/atpg/tests
+	$(MAKE) --no-print-directory pattern-check-tests PATTERN_CASE_DIR=$(CI_BUILD)/pattern_check_tests
 
 # the placed netlist against the build's RTL
 ci-equivalence: place
