@@ -88,8 +88,11 @@ export CTS_MAX_SKEW = 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/cts_repair.tcl
 # SRAM clock pins one buffer earlier, for the 6.25 ns reads of the coefficient
-# store and output buffer
-export SRAM_CLOCK_EARLY = 1
+# store and output buffer. The kernel library's and reciprocal table's reads have
+# over 0.3 ns to spare and the banks read in two cycles, so they keep their
+# leaves: with every macro early the kernel library's clock pins were the earliest
+# sinks of the scan shift mode, 0.624 ns before the SPI falling-edge registers.
+export SRAM_CLOCK_EARLY = u_core.u_coefficient_store.u_sram.u_sram u_core.u_output_buffer.u_sram.u_sram
 export FUNC_SDC = $(SDC_FILE)
 export SHIFT_SDC = constraints/shift.sdc
 

@@ -38,4 +38,4 @@ export HOLD_SLACK_MARGIN = 0.15
 # on their leaves' input nets slowed those nets (0.31 ns of slew) and the branches
 # below them, so that the scan shift mode's latest sinks came at 3.53 ns and its
 # skew at 0.63 ns, over the 3.5 and 0.6 ns targets.
-export SRAM_CLOCK_EARLY = 0
+export SRAM_CLOCK_EARLY =

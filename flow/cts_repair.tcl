@@ -96,10 +96,11 @@ foreach inst [$block getInsts] {
 # a macro's two clock pins, it is taken out and the pins hang on its input net,
 # which has room under the fanout limit of 8. The read paths gain the buffer's
 # delay, and the write paths into the macro, which have about 5 ns to spare, lose it.
+# SRAM_CLOCK_EARLY names the macros that take this.
 set skipped 0
 set srams {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK" && $::env(SRAM_CLOCK_EARLY)} {
+  if {[[$inst getMaster] getType] eq "BLOCK" && [$inst getName] in $::env(SRAM_CLOCK_EARLY)} {
     lappend srams $inst
   }
 }
