@@ -11,7 +11,11 @@ read_def $::env(DEF_FILE)
 # The constraints propagate clocks once the tree is built
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+foreach clock [all_clocks] {
+  if {![get_property $clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
 
 # parasitics
 source $::env(SET_RC)

@@ -167,7 +167,8 @@ def read_sdc(path, ports):
         elif command == "create_clock":
             name, period = words[words.index("-name") + 1], float(words[words.index("-period") + 1])
             clocks[name] = period
-            for port in targets(words):
+            # A virtual clock (the tester's) has no port
+            for port in targets(words) if words[-1].startswith("[") else []:
                 timing[port]["clock"] = (name, f"clock {name}, {period:g} ns")
         elif command == "create_generated_clock":
             name = words[words.index("-name") + 1]

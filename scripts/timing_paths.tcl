@@ -12,7 +12,11 @@ read_def $::env(DEF_FILE)
 set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
 read_sdc $::env(SDC_FILE)
 if {$::clock_tree_built} {
-  set_propagated_clock [all_clocks]
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_virtual]} {
+      set_propagated_clock $clock
+    }
+  }
 }
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
