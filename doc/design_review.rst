@@ -44,6 +44,16 @@ it, from the requirements, the released design and the kit's SRAM views,
 by reading (rows 58 to 62). Rows 63 to 65 were found while the test was
 written and first run.
 
+The plan of release 5.1, the scan test patterns, was reviewed before any
+work on it, from the requirements, the released design and the kit's cell
+views, by reading (rows 66 to 69). The plan first had the inputs change 0
+to 2 ns after the rising edge, the asynchronous inputs free in capture, the
+faults on SRAM inputs left to the memory test, and 60,000 to 80,000 faults
+a product. The same reading found the test time, the clock gate's model,
+the SRAM outputs reaching only read registers and the falling-edge
+flip-flops feeding only ``spi_miso`` as the plan has them. Rows 70 to 73
+were found while the patterns were made and checked.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 22
@@ -668,3 +678,104 @@ written and first run.
      - low
      - The SPI test expects the new registers as specified.
      - bench run ``spi``
+   * - 66
+     - With inputs changing just after the rising edge, a scan period is a
+       falling and then a rising edge. The 16 SPI shift flip-flops take the
+       falling edge and head a chain, so after each shift the last of them
+       and the rising-edge flip-flop after it hold the same bit, and at the
+       first unload edge the last one's capture is lost. A simulation that
+       loads each flip-flop directly in that order cannot see it, and a
+       tester fails good parts.
+     - high
+     - Every input changes while ``clk`` is low before the rising edge (a
+       return-to-zero clock), so that a period is a rising and then a
+       falling edge, as the stitching assumes. ``constraints/shift.sdc`` and
+       the integration notes take this timing.
+     - ``make check-patterns``: the chain test and the first patterns by
+       real shifting, pattern 0 loading opposite values into the last
+       falling-edge flip-flop and the rising-edge one after it; the same
+       run with release 5.0's timing fails (``make
+       check-patterns-timing-bad``, 3,237 and 3,726 bits)
+   * - 67
+     - ``veto``, ``ts_sync``, ``link_ready`` and ``spi_cs_n`` were free in
+       capture but returned to their shift value 0 to 2 ns after the capture
+       edge, where their first stages had no hold check, and a reset
+       pattern released ``rst_n`` there with no removal check. A good part
+       captures the shift value, and zero-delay cell models pass.
+     - high
+     - With the timing of row 66 no input changes near an edge. Every
+       tester input is timed in scan shift with setup and hold from the
+       falling edge before its change, and ``rst_n`` with recovery and
+       removal.
+     - sign-off's scan shift mode in both grades and the derivative (s51c,
+       s51c-120, s51b); the chain test and three patterns simulated with
+       the layout's delays at the slow and the fast corner (``make
+       check-patterns-sdf``)
+   * - 68
+     - Faults that reach only an SRAM's functional inputs (the
+       ``macro_write`` gate that drives only ``A_WEN``, hold buffers on
+       ``A_DIN`` and ``A_WEN``) reach no observed point while ``A_DOUT`` is
+       unknown, so they would be counted as unused and leave the
+       denominator. The memory test uses the BIST port only, so a bank with
+       ``A_WEN`` stuck at 0 passes both tests and the coverage is
+       overstated.
+     - medium
+     - Such faults are ATPG-untestable, stay in the denominator and are
+       counted by macro and pin; what stays untested is named in the
+       integration notes.
+     - a stuck-at 0 planted on one bank's ``macro_write`` driver, run
+       against the pattern set and the memory test: AU in the fault list,
+       and the memory test passes with it (runs/release_5_1.rst)
+   * - 69
+     - The plan's 60,000 to 80,000 collapsed faults a product is about half
+       the real count, since each scan flip-flop keeps about ten fault
+       classes (its pins sit on the scan-enable, clock and reset trees), so
+       the generator's run time would be sized too small.
+     - medium
+     - The estimate is 110,000 to 150,000, replaced by the counts of each
+       final netlist, and the run time is sized from them.
+     - the generator's full and collapsed counts, with a pin count by cell
+       type of the final netlist: 259,400 and 180,491 faults, 266,698 and
+       183,518, under four minutes at 8 threads
+   * - 70
+     - Every timed input has a board budget of 0 to 2 ns against its clock
+       pin. With the inputs changing while ``clk`` is low, that window can
+       be given neither from the rising edge, where the timer pairs an input
+       with the falling edge 10 ns after it, before the input has changed,
+       nor from the falling edge, where it puts a change on the SPI cells'
+       capture edge, whose hold repair broke the functional bounds of
+       ``rst_n`` and ``scan_in``.
+     - medium
+     - The inputs are timed from a virtual clock ``tester`` whose edge
+       starts the period, 20 ns before the rising edge of ``clk``.
+     - sign-off's sdc and slack items in scan shift (t51d, s51c, s51b)
+   * - 71
+     - Rebuilt with the new scan constraints, the 32-window chip's tree put
+       the kernel library's SRAM clock pins, taken one buffer early, 0.624
+       ns before the SPI falling-edge registers in scan shift at the slow
+       corner, over the 0.6 ns skew target.
+     - medium
+     - Only the coefficient store's and the output buffer's SRAM clocks are
+       taken early, whose reads need it at 160 MHz (0.581 ns).
+     - ``make check-clock``
+   * - 72
+     - The first pattern sets called 254 faults on the ``rst_n`` tree
+       redundant, which a reset pattern detects, and in the derivative
+       pattern 0 loaded the same value into the last falling-edge cell and
+       the one after it, an off-by-one on the chains one cell shorter than
+       the longest.
+     - medium
+     - Reset patterns are part of the set, the redundancy proofs check a
+       capture and a reset pattern, and the generator places pattern 0's
+       opposite values by each chain's own length.
+     - ``make check-pattern-redundant``; ``make check-patterns`` (pattern
+       0's two cells reported by name)
+   * - 73
+     - A chain test counted from all-0 and all-1 power-up states called
+       about 4,300 shift-path faults detected whose effect a part's unknown
+       power-up state can hide, which put coverage at 98.2%.
+     - medium
+     - The chain test is simulated from an unknown state, and a fault counts
+       only where a known expected bit differs from a known faulty one.
+     - ``make check-pattern-faults`` (DC faults through the chain test at
+       the pads from an unknown start)

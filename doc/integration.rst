@@ -282,7 +282,7 @@ scan test. The clock multiplexers then put the ``adc_clk`` and SPI domains on
 flip-flop of the core is clocked from the ``clk`` pad. The flip-flops form
 four chains, each from ``scan_in[i]`` to ``link_data[i]``.
 
-.. list-table:: Scan chains of the release 5.0 layouts
+.. list-table:: Scan chains of the release 5.1 layouts
    :header-rows: 1
 
    * - Chain
@@ -309,7 +309,7 @@ The stitching writes each layout's chain order to
 the lengths change with every new layout. The 16 SPI shift flip-flops, which
 take the falling edge of ``clk`` in test mode, head chain 0 in the 32-window
 chip and chain 1 in the derivative. No lockup latch is needed, and every
-chain moves one place per ``clk`` period. In the release 5.0 layouts the
+chain moves one place per ``clk`` period. In the release 5.1 layouts the
 inverters on some links come in pairs, so each flip-flop takes the bit
 shifted in without inversion. The flip-flops of the spare cells (39 in the
 32-window chip, 41 in the derivative) are on no chain.
@@ -342,43 +342,230 @@ shifted in without inversion. The flip-flops of the spare cells (39 in the
      - held steady
      - the pattern's values
 
-A pattern is loaded in as many ``clk`` periods as the longest chain has
-flip-flops (58.9 us in the 32-window chip and 60.5 us in the derivative at
-25 MHz), then captured in one period with ``scan_en`` low, and its response
-is unloaded while the next pattern is loaded. Sign-off's scan shift mode
-(``constraints/shift.sdc``) times shift and capture together at 25 MHz with
-the budgets below at the pads, in both speed grades.
+Every period of the scan test is 40 ns (25 MHz) and starts with ``clk``
+low. The tester changes its inputs at the start of the period, strobes the
+outputs at 15 ns, and pulses ``clk`` from 20 ns to 30 ns. A period is thus a
+rising and then a falling edge, which is the order the chains are stitched
+in: the rising edge moves the rising-edge flip-flops (the first of them after
+the SPI segment takes the last SPI flip-flop's bit) and the falling edge
+then moves the 16 SPI flip-flops. No input changes near either edge.
+
+.. list-table:: Waveform of a scan test period
+   :header-rows: 1
+
+   * - Signal
+     - 0 ns
+     - 15 ns
+     - 20 ns
+     - 30 ns
+   * - ``clk`` (pulse)
+     - low
+     -
+     - rises
+     - falls
+   * - ``clk`` (no pulse)
+     - low
+     -
+     -
+     -
+   * - every input, ``scan_en``, ``rst_n``, ``veto``, ``ts_sync``,
+       ``link_ready`` and ``spi_cs_n`` included
+     - changes
+     -
+     -
+     -
+   * - every output
+     -
+     - strobed
+     -
+     -
+
+Release 5.0 had the inputs change 0 to 2 ns after the rising edge. A period
+was then a falling and then a rising edge, so after each shift the last SPI
+flip-flop and the rising-edge flip-flop after it held the same bit, and at
+the first unload edge the SPI flip-flops shifted before the next one took
+the last one's capture. A tester with that timing fails good parts, and a
+simulation that loads the flip-flops directly does not show it.
+
+The test starts with ``test_mode`` raised while ``rst_n`` is low, then
+``rst_n`` high, and ``test_mode`` stays high throughout. ``adc_clk`` and
+``spi_sclk`` are held low. The clock multiplexers then put the ADC and SPI
+domains on ``clk``, and ``rst_n`` drives every asynchronous reset directly.
+
+.. list-table:: Procedures of the pattern set
+   :header-rows: 1
+
+   * - Procedure
+     - Periods
+     - Pins
+   * - test setup
+     - 4, no pulse
+     - every input low but ``spi_cs_n`` and ``link_ready``; ``test_mode``
+       rises in the second period, ``rst_n`` in the fourth
+   * - load and unload
+     - as many as the longest chain has flip-flops, each with a pulse
+     - ``scan_en`` and ``rst_n`` high, ``spi_cs_n`` and ``link_ready``
+       high, the other free inputs low; ``scan_in[i]`` driven and
+       ``link_data[i]`` strobed every period
+   * - capture
+     - 1, with a pulse
+     - ``scan_en`` low, ``rst_n`` high, the free inputs at the pattern's
+       values; ``busy``, ``link_clk``, ``spi_miso`` and ``link_data``
+       strobed before the edge
+   * - reset capture
+     - 1, no pulse
+     - ``scan_en`` and ``rst_n`` low, the free inputs at the pattern's
+       values
+
+The free inputs of a capture are ``adc_hg``, ``adc_lg``, ``spi_mosi``,
+``spi_cs_n``, ``veto``, ``ts_sync``, ``link_ready`` and ``scan_in``. A
+pattern is loaded while the previous one's response is unloaded, so a part
+takes (patterns + 1) x (longest chain + 1) periods, which is 58.9 us a
+pattern in the 32-window chip and 60.5 us in the derivative.
+
+Sign-off's scan shift mode (``constraints/shift.sdc``) times shift and
+capture together with these budgets in both speed grades and in the
+derivative. The inputs are timed from a virtual clock, ``tester``, whose
+edge starts each period, so that every input is checked against both edges
+of ``clk`` in the period where it is used.
 
 .. list-table:: Scan timing at the pads
    :header-rows: 1
 
    * - Pins
      - Budget
-   * - ``scan_in``, ``scan_en``, ``adc_hg``, ``adc_lg``, ``spi_mosi``,
-       ``spi_cs_n``
-     - change 0 to 2.0 ns after the rising edge of ``clk``
+   * - every input but ``clk``, ``test_mode``, ``adc_clk`` and ``spi_sclk``
+     - changes 0 to 2.0 ns into the period: setup 18 ns before the rising
+       and 28 ns before the falling edge, hold 20 ns after the rising and
+       10 ns after the falling edge before it, and recovery and removal for
+       ``rst_n`` from the same times
    * - ``link_data``
-     - valid 12 ns after the rising edge of ``clk``, into 10 pF, so the
-       tester strobes it late in the period
+     - valid 12 ns after the rising edge of ``clk``, into 10 pF
    * - ``busy``, ``link_clk``, ``spi_miso``
-     - 2.0 ns against ``clk``, into 10 pF
-   * - ``rst_n``, ``ts_sync``, ``veto``, ``link_ready``
-     - asynchronous, bounded by 6.25 ns with no hold check
+     - valid 5 ns before the next rising edge (at the strobe), into 10 pF
 
-The tester holds ``spi_cs_n`` steady during scan shift, as it holds
-``veto``, ``ts_sync``, ``link_ready`` and ``rst_n``, because the path from
-``spi_cs_n`` into the first stage of the SPI select synchronizer has no hold
-check in scan shift.
+Fault model and coverage
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-The build machine has no ATPG tool, so no pattern set is generated and the
-stuck-at fault coverage of the scan test is not measured. Instead, three of
-the project's own checks run on each final netlist. ``make
-check-scan-shift`` shifts a random stream through every chain, ``make
-check-test-mode-equivalence`` proves the netlist equal to the synthesized
-one with ``test_mode`` high and ``scan_en`` low, and ``make
-check-test-mode-capture`` loads 32 random states through the chains,
-captures each with random inputs and compares every unloaded bit with the
-next state of the synthesized netlist.
+The faults are single stuck-at-0 and stuck-at-1 faults at every input and
+output pin of every standard cell of the final netlist, clock tree, hold,
+scan, tie and spare cells included, collapsed by equivalence (a pin fault
+equal in its cell to another, and a cell output that drives a single input).
+Three kinds of cell are outside the fault list and are counted on their own:
+the physical cells with no logic (fill, decap, tap and antenna diodes), the
+pad cells, which the tester's continuity and leakage tests cover, and the
+eight SRAM macros, which the memory test covers.
+
+The generator (``make patterns``, ``make VARIANT=w64 patterns``) reads the
+final netlist, the chain list and the cells' functions from the kit's
+Liberty. In a capture the SRAM outputs are unknown, so a read register that
+loads from ``A_DOUT`` captures an unknown value, which the pattern file
+masks. A clock gate passes the enable computed from the loaded state, and a
+flip-flop behind a closed gate keeps its load. Every fault ends in one
+class.
+
+.. list-table:: Fault classes
+   :header-rows: 1
+
+   * - Class
+     - Meaning
+   * - DS
+     - detected by a capture or reset pattern
+   * - DC
+     - detected by the chain test (faults on the shift path)
+   * - TI
+     - tied: held at its stuck value by the test setup or a tie cell
+   * - UU
+     - unused: reaches no observed point and no SRAM input
+   * - BL
+     - blocked: reaches an observed point only past a tied value
+   * - RE
+     - redundant: proven untestable by a complete search
+   * - AU
+     - ATPG-untestable: needs an SRAM output, reaches only an SRAM's
+       functional inputs, or needs a state that no load sets
+   * - AB
+     - aborted at the search limit
+   * - UD
+     - undetected
+
+Test coverage is (DS + DC) / (all - TI - UU - BL - RE), and fault coverage
+is (DS + DC) / all. A fault whose effect reaches only an SRAM's ``A_MEN``,
+``A_WEN``, ``A_REN``, ``A_ADDR`` or ``A_DIN`` is seen by neither the
+patterns nor the memory test, which drives the macros through their BIST
+port, so it stays in the denominator as AU.
+
+The figures below are those of ``make patterns`` on the release 5.1
+layouts (seed 1, 8 threads, a search limit of 2,000 backtracks a fault).
+
+.. list-table:: Stuck-at faults and coverage
+   :header-rows: 1
+
+   * - Figure
+     - 32-window chip
+     - Derivative
+   * - faults, full and collapsed
+     - 259,400 and 180,491
+     - 266,698 and 183,518
+   * - DS, DC (collapsed)
+     - 128,533 and 37,879
+     - 130,353 and 38,774
+   * - TI, UU, BL, RE
+     - 6,333, 1,301, 15, 529
+     - 6,483, 1,365, 16, 537
+   * - AU, AB, UD
+     - 5,260, 108, 533
+     - 5,341, 113, 536
+   * - test coverage, collapsed (uncollapsed)
+     - 96.58% (95.89%)
+     - 96.58% (96.13%)
+   * - fault coverage, collapsed (uncollapsed)
+     - 92.20% (92.56%)
+     - 92.16% (92.80%)
+   * - patterns: chain test, capture, reset
+     - 1, 1,286, 10
+     - 1, 1,583, 9
+   * - scan test time at 25 MHz
+     - 76.5 ms
+     - 96.5 ms
+   * - pattern file
+     - 15.8 MB
+     - 19.9 MB
+
+The goal of 97% test coverage is not met. AU faults are 2.9% of the
+collapsed faults in either product, and most of them fall in two kinds.
+Faults that reach only an SRAM's inputs come first, mostly on the hold
+buffers in front of ``A_DIN`` and ``A_ADDR``: the six largest such groups
+hold 3,304 uncollapsed faults in the 32-window chip. Then come scan-enable
+and clock faults on the shift path whose effect stays unknown in a
+simulation from power-up (1,645 uncollapsed faults in the two largest
+groups). With ``SCE`` stuck at 0, a cell of the solver's ring or lanes
+takes its data input in shift, which closes a loop through cells further
+down its own chain that have no reset, so the chain test sees only the
+loop's unknown power-up state. A tester would see most of these faults, but
+no simulation from an unknown start can show it, so they are not counted.
+The units with the lowest coverage are the memory wrappers (75% to 82%),
+whose read registers load the unknown SRAM outputs.
+
+``make handoff`` writes each product's pattern file beside its other views
+(``build/handoff/unfolder_chip.stil``,
+``build/handoff_w64/unfolder_chip_w64.stil``) with its SHA-256 checksum and
+the generator's report. A part takes the scan test and then the memory
+test: 76.5 ms and 0.5 ms (0.7 ms at 120 MHz) for the 32-window chip, and
+96.5 ms and 1.2 ms for the derivative, plus the reload of the tables.
+
+The pattern set is checked on each final netlist by a simulation with the
+kit's cell models that reads the STIL file itself and shares nothing with
+the generator (``make check-patterns``, ``check-pattern-faults``,
+``check-pattern-redundant`` and ``check-patterns-sdf``, all run by ``make
+checks``; runs/release_5_1.rst has the figures). Three earlier checks of
+the project's own remain: ``make check-scan-shift`` shifts a random stream
+through every chain, ``make check-test-mode-equivalence`` proves the
+netlist equal to the synthesized one with ``test_mode`` high and
+``scan_en`` low, and ``make check-test-mode-capture`` captures 32 random
+loads against the synthesized netlist's next state.
+
+Transition (at-speed) faults, bridging faults and IDDQ are not measured.
 
 Memory test
 ~~~~~~~~~~~
@@ -493,8 +680,8 @@ when a committed file differs from what it writes, so the grades cannot
 drift apart unseen. A generated file was chosen over an SDC that reads the
 period from a variable, because the pad list and other own checks read the
 constraints as text, and the hand-off gives each grade a complete SDC of its
-own. Scan shift is one mode, ``constraints/shift.sdc``, in both grades; its
-one-period bounds stay at 6.25 ns, within the 120 MHz grade's 8.333 ns.
+own. Scan shift is one mode, ``constraints/shift.sdc``, in both grades and
+in the derivative, since the tester's 25 MHz does not depend on the grade.
 
 The sign-off configurations ``signoff/unfolder_chip.toml`` (160 MHz) and
 ``signoff/unfolder_chip_120.toml`` (named ``unfolder_chip-120``) both include

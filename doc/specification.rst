@@ -1064,6 +1064,20 @@ pointers are empty, as they were at the start. The coefficient store holds
 no descriptor of a stored window, and the solver's first sweep reads no
 stored coefficient, so its undefined words do no harm.
 
+The test's registers sit behind clock gates that are closed while it is
+idle, and both gates are also open while the core's reset is low. On
+silicon the asynchronous reset alone would clear them. The gates are opened
+for simulation, which applies an asynchronous reset only at its edge or at
+a clock edge: from a random start the core's reset, which comes from a
+synchronizer, can already be low, so with the gates closed those registers
+would keep random values and ``BIST_STATUS`` would read random bits. Giving
+the reset an edge from the testbench instead was tried in release 5.1 (the
+pin high for a few ``clk`` edges, then low, or starting at X). It did not
+serve: the edge reaches only the synchronizer, and from random starts both
+simulators still tripped the collars' assertions in some seeds. The RTL is
+therefore kept as it is, and the gates cost nothing in operation, since the
+core's reset is low only at power-up and on request.
+
 The kit's SRAM model never fails, so ``BIST_CONTROL`` has an
 injection field that lets a test raise each fail bit. With bit 4 set, every
 compare of the macro numbered by bits 3:1 expects the complement of the

@@ -814,20 +814,109 @@ another seed (``--seed 2``, not a sign-off figure) caught 25 of 30 and 17 of
 bank 0's ``read_wait`` inverted, for the same reason. The other four were
 not analysed.
 
+Release 5.1
+-----------
+
+Release 5.1 changes no RTL. It adds the tests that release 5.0 left open
+and checks of the scan pattern set (below).
+
+The ``baseline`` run of every build and grade now separates the terms of
+the memory test's idle condition. After its last window has opened, the
+bench stops ``adc_clk`` (a board may stop it, specification, Resets), lets
+the earlier windows drain, turns the trigger off and makes four starts,
+each of which must be refused with ``BIST_STATUS`` 0004, ``BIST_CONTROL``
+unchanged and ``busy`` low: with the window decided and none of its samples
+written, with it half written (``STORED_WINDOWS`` reads 0), in the five
+cycles in which the solver has taken the window and reads its descriptor
+before the hit writer reserves the header, and in the five cycles after the
+solver's last item before the framer reads the window's words. The last two
+are placed at cycle offsets from the restart of ``adc_clk`` that were
+measured on the RTL. The bench keeps them honest by checking that the
+delay from an SPI start to ``busy`` is the same for both accepted starts of
+the run and that the window's frame opens 6,381 to 6,385 cycles after the
+restart, and the frame is still compared with the model. ``make
+bench-faults`` runs ``baseline`` in the three configurations on five
+planted faults (tests/faults), each leaving one term out (the trigger's
+``writing`` and its two parts, the stored windows and the empty buffer),
+and each fails on its own start, after the unpatched runs pass. The
+solver's term has no planted fault: while the solver holds a window, the
+window is still stored or its header is already reserved, so in no run of
+the three configurations did that term hold alone for a single cycle.
+
+The port's unit test (tests/unit/sram_port_tb.sv) now also runs a waveform
+bank, with its two-cycle read, on the kit's model and on a model of its own
+whose output changes to a new random word in every cycle but the one in
+which the read register takes it. Both fail on the two mutants that
+sign-off's draws left alive, the bank's read flag and its ``read_wait``
+inverted (tests/faults, ``make unit-tests-bad``, with the data check and
+the flag checks). The sign-off draw is unchanged, so those mutants still
+survive there, where only the testbench counts.
+
+``make lockstep`` against release 2.0's RTL passed 36 of 36 runs (4, 8 and
+16 lanes, 12 cases each, 2 min 51 s with four jobs). The lockstep never
+starts a memory test, so it says nothing of it.
+
+The scan pattern set of each product is checked on its final netlist by
+simulations that read the STIL file with a reader of their own
+(scripts/stil.py) and share nothing with the generator (``make checks``):
+
+* ``check-patterns`` applies the chain test and patterns 0 to 2 at the pads
+  with the test's waveform, then loads every pattern into the cells (by
+  forcing the cell models' data and clock pins), captures once and reads
+  every cell back. Every expected bit that is not X must match.
+  ``check-patterns-bad`` turns one expected bit over, and
+  ``check-patterns-timing-bad`` applies the same patterns with release 5.0's
+  timing (inputs 2 ns after the rising edge). Both must fail, the second on
+  pattern 0's last falling-edge cell and the rising-edge cell after it.
+* ``check-pattern-faults`` plants 200 faults that the fault list classes DS
+  (seed 5101), each on its own pin in one instrumented netlist, and runs
+  each on its detecting pattern, and 20 DC faults (seed 5102) through the
+  chain test at the pads. Each must change a known expected bit.
+  ``check-pattern-faults-bad`` adds an undetectable fault claimed as
+  detected, which must be reported.
+* ``check-pattern-redundant`` proves 20 RE faults (seed 5102) redundant by
+  equivalence of the faulty and the fault-free netlists with ``test_mode``
+  high and ``scan_en`` low, registers paired, once in a capture and once in
+  a reset pattern. An undecided proof is listed, never counted as proved.
+  The bad input is a DS fault claimed as RE.
+* ``check-patterns-sdf`` repeats the serial part with the layout's delays
+  (SDF written from the final layout with each corner's extraction) at the
+  slow and the fast corner, with the cells' timing checks active. The bad
+  input makes ``link_data[0]``'s pad 36 ns slow.
+
+``pattern-check-tests`` runs all of these and their bad inputs on a small
+stitched chip of tests/cases/patterns in under a minute, and CI runs it
+with the generator's six unit tests (tests/cases/atpg, ``make
+pattern-tests`` and ``make pattern-tests-bad``).
+
+A stuck-at 0 on the driver of waveform bank 0's ``macro_write`` (design
+review row 68) is ATPG-untestable in the fault list (it reaches only
+``A_WEN``), and planted in the check's simulation with pattern 0 it changed
+no expected bit. With the same fault written into the RTL
+(tests/faults/bank_write_stuck_low.patch, run by ``make
+bench-fault-bank_write_stuck_low-unfolder_chip
+BENCH_FAULT_PATCHES=bank_write_stuck_low``), the ``baseline`` run's memory
+test passed with its expected status, and the run failed only on the frames
+that followed, whose windows were read from the unwritten bank.
+
 Weaknesses
 ----------
 
-* The memory test's idle condition has three terms (no stored window, the
-  solver idle, the output buffer empty) whose removal alone shows at no
-  pin, because every case that sets one also sets another. A start while a
-  window is still written after the trigger was turned off, and in the few
-  cycles between the solver taking a window and the hit writer reserving
-  its header, are not tested.
+* The memory test's idle term for the solver is never alone, so its
+  removal shows at no pin. The trigger's one-cycle wait for the descriptor
+  is never alone either. Two of the starts of ``baseline`` are placed by
+  cycle offsets measured on the RTL, so a timing change inside those
+  five-cycle spans that leaves the frame's timing alone would be seen only
+  by ``make bench-faults``. The bench stops ``adc_clk`` for about 55,000
+  cycles there, which the Resets table allows, while ADC capture describes
+  ``adc_clk`` only as running at half the rate of ``clk``.
 * The unit bench's address fault that reaches no word reads a constant; a
   macro that held its last output instead could escape March C-. Memory
   faults are planted one at a time, and word coupling is modelled only
   within one bit position.
-* The derivative's bench runs take 35.4 s of the 40 s that sign-off allows.
+* The derivative's bench runs take 34.5 s of the 40 s that sign-off allows
+  (s51b; the machine was loaded, and the runs' cycles grew by 1% with the
+  new starts of ``baseline``).
 
 * In the derivative the ``busy`` sweep is placed by release times measured
   on the 32-window chip, not on the derivative, and ``full_store`` does not
@@ -840,10 +929,18 @@ Weaknesses
 
 * The three surviving mutants above; survivor 28 was not reproduced as
   the check builds it.
-* Test mode and scan are not exercised by the testbench: ``test_mode``,
-  ``scan_en`` and ``scan_in`` are tied low. The unit test ``test_mode``
-  checks only that every RTL clock gate opens under ``scan_en``; the scan
-  shift check of the routed netlist shifts the chains but captures nothing.
+* Test mode and scan are not exercised by the testbench, which holds
+  ``test_mode``, ``scan_en`` and ``scan_in`` low. They are checked on the
+  final netlists instead: the test-mode equivalence and capture checks, the
+  scan shift check, and the checks of the pattern set above. Only the chain
+  test and three patterns are applied at the pads and with the layout's
+  delays; the others are loaded into the cells. The SRAMs' outputs are held
+  unknown in every one of these simulations, and the redundancy proofs
+  hold ``scan_en`` low, so they cannot confirm a fault called redundant for
+  the shift path (the generator's rule for a cell whose data and scan data
+  are one net rests on its own structural argument).
+* The scan test's coverage goal of 97% is missed (96.58% in both products,
+  runs/release_5_1.rst).
 * A fault that makes a register load an unchanged value more often only
   costs power, and neither bench sees it, except for the lanes' four
   enables and the SRAM port's ``A_MEN`` and read flag, which the unit tests
@@ -901,6 +998,17 @@ Weaknesses
 
 What was run
 ------------
+
+Release 5.1's sign-off runs (s51c and s51c-120 on the 32-window chip,
+s51b on the derivative, runs/release_5_1.rst) gave design 14 of 14 items,
+bench 16 of 16 items at both periods of the 32-window chip and 17 of 17 in
+the derivative (28.5 s, 25.2 s and 34.5 s of simulation), coverage 99.74%
+of lines and 99.09% of branches (99.27% in the derivative), mutants 29 of 30
+and 18 of 20 with the survivors above, and gate-level 22 of 22 items (24 of
+24 in the derivative) in each configuration. ``make unit-tests`` passed 20
+of 20 runs and ``make unit-tests-bad`` saw every planted fault fail, the
+two port faults included, and ``make bench-faults`` 15 of 15 planted runs
+fail after the three unpatched ones passed.
 
 Release 5.0's sign-off runs (s50a and s50a-120 on the 32-window chip,
 s50b on the derivative, runs/release_5_0.rst) gave design 14 of 14 items,
