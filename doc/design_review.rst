@@ -695,7 +695,7 @@ were found while the patterns were made and checked.
        real shifting, pattern 0 loading opposite values into the last
        falling-edge flip-flop and the rising-edge one after it; the same
        run with release 5.0's timing fails (``make
-       check-patterns-timing-bad``, 3,237 and 3,726 bits)
+       check-patterns-timing-bad``, 3,279 and 3,726 bits)
    * - 67
      - ``veto``, ``ts_sync``, ``link_ready`` and ``spi_cs_n`` were free in
        capture but returned to their shift value 0 to 2 ns after the capture
@@ -756,7 +756,7 @@ were found while the patterns were made and checked.
        corner, over the 0.6 ns skew target.
      - medium
      - Only the coefficient store's and the output buffer's SRAM clocks are
-       taken early, whose reads need it at 160 MHz (0.581 ns).
+       taken early, whose reads need it at 160 MHz (0.573 ns).
      - ``make check-clock``
    * - 72
      - The first pattern sets called 254 faults on the ``rst_n`` tree

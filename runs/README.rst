@@ -540,6 +540,76 @@ there are only a guide. Cell area is standard cells without pads and macros.
      - 0
      - 0
      - 678,754 / 699,981
+   * - f51a / f51c
+     - release 5.1, scan inputs timed from the falling edge, 10 to 12 ns
+       (32-window chip / derivative)
+     - routed, flow's final timing
+     - 0.137 / 0.976
+     - 0
+     - 0.077 / 0.109
+     - not read
+     - 0
+     - not read
+   * - f51d / f51e
+     - scan inputs 0 to 12 ns from the falling edge
+     - routed, flow's final timing
+     - -1.687 (``scan_in``, ``rst_n`` into the SPI shift register) / 0.369
+     - -30.770 / 0
+     - 0.060 / 0.087
+     - not read
+     - 0
+     - not read
+   * - f51f / f51g
+     - scan inputs from a virtual tester clock
+     - routed, flow's final timing
+     - 0.071 / 1.038
+     - 0
+     - 0.085 / 0.091
+     - not read
+     - 0
+     - not read
+   * - f51h / f51i
+     - f51f with the ECO's setup margin at 0.15 ns; f51i is the
+       derivative's release layout
+     - routed, flow's final timing
+     - 0.180 / 1.038
+     - 0
+     - 0.085 / 0.108
+     - not read
+     - 0
+     - 671,359 / 691,510
+   * - f51j
+     - only the coefficient store's and output buffer's SRAM clocks one
+       buffer earlier (scan shift skew 0.624 ns in f51h); the 32-window
+       chip's release layout, the derivative rebuilt bit for bit
+     - routed, flow's final timing
+     - 0.188
+     - 0
+     - 0.063
+     - not read
+     - 0
+     - 670,372
+   * - s51c, s51b
+     - sign-off with ``--record`` of f51j (both grades; s51a and s51a-120
+       had recorded f51h) and f51i
+     - full sign-off, SIGNOFF PASS for all three configurations
+     - 0.189 / 2.272 / 1.039 (func), 3.400 / 2.922 (shift)
+     - 0
+     - 0.063 / 0.108
+     - 0
+     - 0
+     - 670,372 / 691,510
+   * - release51
+     - ``make signoff`` from a clean clone of e5bb1bb (three
+       configurations), then ``--release`` for each
+     - full sign-off of both products and release; see
+       runs/release_5_1.rst
+     - 0.189 / 2.272 / 1.039 (func), 3.400 / 2.922 (shift)
+     - 0
+     - 0.063 / 0.108
+     - 0
+     - 0
+     - 670,372 / 691,510
 
 From L1 on the figures are the sign-off command's (worst over both modes
 and all corners); before it they are the flow's at the slow corner. At
@@ -590,13 +660,17 @@ Records
   and the release runs.
 * ``power.rst``: power of releases 1.1, 2.0, 3.0, 3.1 and 3.2 by kind at
   the sustained and the low-rate workload, and each change tried.
-* ``signoff.csv``: the main figures of s50a (``unfolder_chip``, the 160 MHz
-  grade, and ``unfolder_chip-120``, the 120 MHz grade) and of s50b
+* ``release_5_1.rst``: release 5.1, the scan test's timing and pattern
+  sets: the layouts rebuilt, sign-off by mode and corner, the generator's
+  method, coverage and attempts, the checks of the pattern sets and the
+  release runs.
+* ``signoff.csv``: the main figures of s51c (``unfolder_chip``, the 160 MHz
+  grade, and ``unfolder_chip-120``, the 120 MHz grade) and of s51b
   (``unfolder_chip_w64``, the derivative), written by the sign-off
   command's ``--record``.
-* ``layout.png``: the 32-window chip's layout of release 5.0 (f50b);
+* ``layout.png``: the 32-window chip's layout of release 5.1 (f51j);
   ``placed.png`` its placement. ``w64_layout.png`` and ``w64_placed.png``:
-  the derivative's layout and placement (f50c). ``eco_change.png``: release
+  the derivative's layout (f51i) and placement (f50c, which f51i keeps). ``eco_change.png``: release
   1.1's change, its nets over the cells around the spares.
 * ``release_5_0.rst``: release 5.0, the memory test in both products, the
   new dies, the attempts f50a to f50c, slack by group and by mode, the
