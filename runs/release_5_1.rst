@@ -658,9 +658,8 @@ Runs
        ``--only drc``, one thread)
      - 32-window chip: PASS, no marker counted, in 8,932 s (the 773
        markers of rule Pad.fR inside the kit's pad cells are not counted, as
-       in earlier releases); derivative: still running when
-       this record was written (release 5.0's run on the derivative took
-       12,418 s)
+       in earlier releases); derivative: PASS, no marker counted,
+       in 11,591 s (the same 773 uncounted Pad.fR markers)
    * - rel51a, rel51a-120, rel51b
      - ``signoff run --release`` on each configuration in the working
        checkout (-j 6)

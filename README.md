@@ -71,7 +71,7 @@ that its configuration adds, and the derivative meets them at 120 MHz.
 | start utilization | 54%, within a point | 53.8% (core 1,348 x 1,349 um, square die of 2,070 um, 4.28 mm2 against the locked 4.45) | the same layout | 53.9% (core 1,493 x 1,493 um, square die of 2,214 um, 4.90 mm2 against the locked 5.05) | `make check-utilization`, sign-off goals |
 | layers | signals Metal1 to TopMetal1, TopMetal2 power | routing on Metal2 to TopMetal1; no signal wire, via or port on TopMetal2 (only the kit's bond pads and pad pins) | the same layout | the same | sign-off routing; `make check-signal-topmetal2` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | 0 violations | the same layout | 0 violations | `make check-topmetal2` |
-| DRC and LVS | clean | clean (kit deck with density; the strict antenna deck and the kit's extra rules on this GDS, runs/release_5_1.rst) | the same GDS | clean (kit deck with density, the strict antenna deck; the extra rules' run had not ended at this record) | sign-off drc, lvs |
+| DRC and LVS | clean | clean (kit deck with density; the strict antenna deck and the kit's extra rules on this GDS, runs/release_5_1.rst) | the same GDS | clean (the same decks) | sign-off drc, lvs |
 | cells at `LANES` = 8 | about 31,000 | 29,925 synthesized (841 of them the memory test), 36,495 standard cells in the final netlist (fill, tap and antenna diodes are not in it) | the same | 30,164 synthesized (840 the memory test) | sign-off size |
 | spare cells | about 1% | 39 groups, 7,218 um2 (1.14% of standard-cell area) | the same | 41 groups, 7,588 um2 (1.18%) | specification, Spare cells |
 | clock gating | release 2.0's kept | 463 gates; 5,396 of 5,926 registers (91.1%, spares included) behind a gate | the same | 469 gates; 5,562 of 6,086 registers (91.4%) | power breakdown |
