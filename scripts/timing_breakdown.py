@@ -183,7 +183,7 @@ def main():
     parser.add_argument("--kit-dir", required=True)
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--threads", type=int, default=8)
-    parser.add_argument("--bound", type=float, default=1.0, help="endpoints up to this slack are listed")
+    parser.add_argument("--bound", type=float, default=1.0, help="endpoints up to this much above the worst slack are listed")
     parser.add_argument("--paths", type=int, default=10, help="worst paths in full")
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--ideal-clocks", action="store_true", help="a layout before the clock tree")
@@ -197,7 +197,7 @@ def main():
             table, full = run_session(args)
         paths = read_paths(table)
         if not paths:
-            raise BreakdownError(f"{table}: no endpoint under {args.bound} ns")
+            raise BreakdownError(f"{table}: no endpoint within {args.bound} ns of the worst slack")
         groups = {}
         for slack, start, end in paths:
             group = groups.setdefault(group_of(start, end), {"worst": slack, "tns": 0.0, "failing": 0, "near": 0, "path": (start, end)})

@@ -54,8 +54,12 @@ foreach clock [all_clocks] {
 # Endpoints, worst path each
 # find_timing_paths crashed on a placed layout with ideal clocks, so the
 # endpoints come from the summary report.
+# The bound is taken above the worst slack, so that a layout with a wide
+# margin (the 120 MHz grades) still lists its worst endpoints.
 set summary $::env(OUT_FILE).summary
-report_checks -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max $::env(SLACK_BOUND) \
+set slack_bound [expr {[sta::worst_slack -max] + $::env(SLACK_BOUND)}]
+puts "endpoints up to $slack_bound ns"
+report_checks -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max $slack_bound \
   -format summary -digits 4 > $summary
 set stream [open $summary]
 set rows {}
