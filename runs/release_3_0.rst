@@ -150,3 +150,31 @@ What stands
   1's read flag inverted, which two unit tests catch, and the solver
   control's shift count left out of the reset, which no output shows
   (doc/verification.rst, Mutants).
+
+Summary
+-------
+
+Release 3.0 changed no pin, register or frame. What a user sees is the
+throughput: ``UPDATE_CYCLES`` reads 12 at eight lanes (11 before) and a window
+of the sustained workload takes 6,284 cycles (5,768). Its changes, each
+from the timing breakdown of release 2.0's layout at 6.25 ns
+(runs/speed_grade.rst):
+
+- the waveform SRAMs are read in two cycles: a grant never follows a grant,
+  the read register beside each macro loads at the second edge after the
+  read, and a trigger write in the cycle after a grant waits one cycle, so
+  that no bank access starts while a read is under way; the constraints
+  give that path two cycles, and a bench and a proof of its own hold the
+  rule (tests/unit, tests/formal);
+- the solver's update takes 2G + 8 cycles, with the reciprocal multiply,
+  its rounding and the clamp over one more stage and the ring's commands
+  registered a cycle ahead, a copy for each bank;
+- synthesis and repair at 6.25 ns, a front-end region that takes every
+  front-end cell, and the SPI select synchronizer on a buffer of its own
+  from its pad; in scan shift, ``spi_cs_n`` into that synchronizer is timed
+  as the other asynchronous inputs, so scan patterns must hold it steady.
+
+The design review of the change is rows 46 to 52 of doc/design_review.rst,
+with a four-state lockstep against release 2.0's RTL (``make lockstep``),
+runs/rtl_freeze.rst records the RTL change with its reason, and three test
+cases placed against release 2.0's timing were regenerated for the grade.

@@ -270,3 +270,17 @@ What stands
 * The mutant draw at 120 MHz left the survivors of release 3.0 (21, 28, 31,
   101 and 106), the same draw at the other period (doc/verification.rst,
   Mutants).
+
+Summary
+-------
+
+Release 3.1 changed no layout, RTL, pin or register: its DEF is release
+3.0's file. It adds the 120 MHz grade's sign-off. The 120 MHz grade's
+functional constraints and design description are written by
+``scripts/grades.py`` from the 160 MHz grade's, which stay the one source,
+and ``make check-grades`` fails if they drift apart; ``signoff/unfolder_chip_120.toml``
+signs that grade off with the locked limits, and ``make signoff`` runs both
+configurations on the one layout, then the project's own checks, the
+low-rate power at both clocks among them (doc/integration.rst, Speed grades
+in sign-off). The pad list gives each pin's margins in both grades, and the
+clock report shows the one tree's figures unchanged between them.

@@ -475,3 +475,17 @@ always has the sign-off SPEF, so no released figure came from the fallback.
 A first sign-off attempt on r32c's layout was stopped after LVS failed on a
 GDS of the previous layout: ``make final-timing`` builds the final DEF but
 not the GDS, and the run had been started without ``make finish``.
+
+Summary
+-------
+
+Release 3.2 changes no RTL, pin, register, constraint or pad: its layout
+is built from release 3.1's sources with one more placement step. After
+global placement each register that an SRAM's data output drives goes to the
+row beside that pin, and the buffers that placement had put on the read data
+come off (``flow/read_registers.tcl``). The coefficient store's read, the
+worst path of releases 3.0 and 3.1 at 160 MHz, goes from a slack of +0.005
+ns to one of +0.258 ns and the output buffer's from +0.103 ns to +0.248 ns,
+and the worst path is now a lane's multiply at +0.164 ns. The 160 MHz
+configuration adds the goal ``setup_slack_ns`` of at least 0.100 ns. The
+figures before and after by group, and the runs, are in runs/release_3_2.rst.

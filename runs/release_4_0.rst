@@ -498,3 +498,26 @@ Found on the way
   that hold it. It costs no target, and the die is set by the 54% start
   utilization, not by that corner.
 
+Summary
+-------
+
+Release 4.0 adds the derivative. Its RTL is the 32-window chip's with the
+define ``UNFOLDER_W64``, which sets 64 slots and 512 buffer words in the RTL
+package and picks the larger SRAMs' wrappers by module name, so that the
+32-window build keeps every instance name; a generate block would have
+renamed them. Where the derivative differs, the specification and the
+interface give both builds: ``busy`` at 64 held slots, ``STORED_WINDOWS`` 0 to
+64 (bit 6 reads 0 in the 32-window chip), the slot's sixth bit in header 0's
+bit 23 (zero in the 32-window chip), descriptors at word 64 + slot, the
+buffer's wrap and full condition at 512 words, and ``ID`` 0x5A64. Its die is
+sized at the same 54% start utilization, with the banks alone in the south
+row and the kernel library beside the coefficient store and reciprocal
+table in the north row. The testbench was unlocked for this release: it
+takes the slots and buffer depth from the build, runs every check of the
+32-window chip with the same results, and adds the derivative's cases (all
+64 slots filled and the next window dropped, slots 32 to 63 stored while
+windows are solved, a link paused until exactly 512 words are pending and
+then checked across the wraps). The unit tests of the waveform store,
+coefficient store and output buffer and the waveform store's proof run at
+both depths, and CI places the derivative. The design review of the plan is
+rows 53 to 57 of doc/design_review.rst.

@@ -468,3 +468,30 @@ What was not run
   during a test: only the typical corner's power was measured.
 * The 32-window chip's current density at 120 MHz, as before; its figure is
   the 160 MHz grade's, whose currents are higher.
+
+Summary
+-------
+
+Release 5.0 adds the memory test. A sequencer, ``memory_bist``, runs March
+C- (10 operations a word, once with a solid and once with an alternating
+data background) over each SRAM in turn, through a collar in each wrapper
+whose registers drive the macro's BIST port from beside it. A test read
+lands in the wrapper's own read register and is compared a cycle later, so
+the read paths and the waveform banks' two-cycle exception stay as they
+were, and one idle cycle follows every bank read. Each collar raises and
+lowers ``A_BIST_EN`` with both enables low and an idle cycle inside, as the
+kit's datasheet asks, which an assertion in every collar checks. A start is
+accepted only while the chip is idle, and while the test runs no window
+opens, table accesses are dropped, a second start is refused and ``busy`` is
+high; afterwards the tables must be loaded again. ``ID`` reads 0x5A35 and
+0x5A65. The design review of the plan and of what the work found is rows 58
+to 65 of doc/design_review.rst. The testbench, still unlocked, runs a whole
+test in nine runs of each build and grade, with each fail bit raised by the
+injection field, and a unit bench plants 152 memory faults of every class
+in a fault-capable SRAM model, each found on its own macro. Two checks of
+the project's own cover test mode on each final netlist: equivalence with
+the synthesized netlist with ``test_mode`` high, and random scan loads
+captured against the synthesized netlist's next state. The production test
+procedure, scan and then the memory test, is in doc/integration.rst; release
+5.0 had no scan patterns and measured no stuck-at coverage. Both dies are
+new: 2,070 um (from 2,051) and 2,214 um (from 2,198).

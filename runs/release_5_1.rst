@@ -713,3 +713,29 @@ What was not run
   README gives release 5.0's figures.
 * The derivative's setup slack by group (its breakdown run needs a bound).
 * The 32-window chip's current density at 120 MHz, as before.
+
+Summary
+-------
+
+Release 5.1 adds the scan test's patterns. A program of the project's own
+(atpg/, ``make patterns``) lists a stuck-at fault at each pin of every
+standard cell of a product's final netlist, simulates the scan test as a
+tester applies it (SRAM outputs unknown, clock gates and the falling-edge
+SPI cells as they behave), and writes a STIL file with the chain test, the
+capture patterns and reset patterns that pulse ``rst_n``. The checks of the
+set read that file themselves and simulate the netlist with the kit's cell
+models: the chain test and the first patterns at the pads, also with the
+layout's delays at both corners, every pattern loaded into the cells and
+read back, 220 planted faults a product, and 20 redundancy proofs by the
+equivalence checker. Each scan test period now starts with ``clk`` low, so
+that a period is a rising and then a falling edge, as the chains are
+stitched, and every input is timed with setup and hold in scan shift
+(design review rows 66 to 73). Both layouts were rebuilt from the same
+inputs with the new constraints, and the 32-window chip's SRAMs other than
+the coefficient store and output buffer went back to their own clock
+leaves to keep the scan shift skew under 0.6 ns. The test coverage is
+96.58% in both products, short of the 97% goal; ``make handoff`` writes each
+pattern file beside the other views with its checksum, and the production
+test with its waveforms, procedures and figures is in doc/integration.rst.
+The bench now separates the memory test's idle terms, and the SRAM port's
+unit test runs a waveform bank on a model that does not hold its output.
