@@ -11,6 +11,7 @@ include scripts/unit.mk
 include tests/lockstep/lockstep.mk
 include atpg/patterns.mk
 include scripts/pattern_checks.mk
+include scripts/functional.mk
 include tests/bench_faults.mk
 
 # Whole sign-off of both products: each layout from RTL to a sealed, filled GDS,
@@ -37,14 +38,15 @@ signoff:
 grades:
 	python3 scripts/grades.py
 
-# Hand-off views of both products, each in its own folder, with its scan patterns
+# Hand-off views of both products, each in its own folder, with its scan patterns and functional test
 handoff:
 	@status=0; \
 	for variant in "" w64; do \
 	  { $(MAKE) --no-print-directory VARIANT=$$variant finish && \
 	    $(MAKE) --no-print-directory VARIANT=$$variant handoff-clean && \
 	    $(MAKE) --no-print-directory VARIANT=$$variant handoff-views && \
-	    $(MAKE) --no-print-directory VARIANT=$$variant handoff-patterns; } || status=1; \
+	    $(MAKE) --no-print-directory VARIANT=$$variant handoff-patterns && \
+	    $(MAKE) --no-print-directory VARIANT=$$variant handoff-functional; } || status=1; \
 	done; \
 	exit $$status
 
