@@ -19,6 +19,7 @@ const char *class_name(FaultClass fault_class) {
     case FaultClass::RE: return "RE";
     case FaultClass::AU: return "AU";
     case FaultClass::AB: return "AB";
+    case FaultClass::PT: return "PT";
     }
     return "UD";
 }

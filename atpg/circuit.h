@@ -41,7 +41,7 @@ struct NetReaders {
     int pin_count = 0;                        // every reading pin, pads and macros included
 };
 
-enum class FaultClass : uint8_t { UD, DS, DC, TI, UU, BL, RE, AU, AB };
+enum class FaultClass : uint8_t { UD, DS, DC, TI, UU, BL, RE, AU, AB, PT };
 const char *class_name(FaultClass fault_class);
 
 struct Fault {
@@ -136,6 +136,7 @@ struct Pattern {
     std::vector<uint8_t> load;         // by flop index, chain flops only are used
     std::vector<uint8_t> inputs;       // by free input index
     bool reset = false;
+    int pulses = 1;                    // capture periods with a clock pulse
 };
 
 struct Frames {
@@ -194,6 +195,46 @@ struct SearchModel;
 SearchModel *new_search_model(const Circuit &circuit);
 void delete_search_model(SearchModel *model);
 SearchResult search(SearchModel *model, const Fault &fault, bool sram_free, int backtrack_limit);
+
+// SRAM macro pins as nets, -1 where unconnected; buses by bit, bit 0 first
+struct SramMacro {
+    int instance = -1;
+    std::string name;
+    int clock = -1, enable = -1, write = -1, read = -1;
+    std::vector<int> address, data_in, mask, data_out;
+    int bist_clock = -1, bist_enable = -1, bist_memory_enable = -1, bist_write = -1, bist_read = -1;
+    std::vector<int> bist_address, bist_data_in, bist_mask;
+    int bist_enable_flop = -1;         // scan cell that drives A_BIST_EN, -1 if none
+    int bist_enable_next = -1;         // the chain cell it shifts into
+};
+std::vector<SramMacro> find_srams(const Circuit &circuit);
+
+// Multi-pulse capture with the SRAM model: one pattern, its good machine or 64 faulty machines
+struct MultiResponse {
+    std::vector<Value> outputs;        // strobed outputs, first period
+    std::vector<Value> unload;         // by flop, after the last pulse
+    std::vector<std::string> violations;   // A_BIST_EN rule, good machine
+};
+struct MultiSimulator;
+MultiSimulator *new_multi_simulator(const Circuit &circuit, const std::vector<SramMacro> &srams);
+void delete_multi_simulator(MultiSimulator *simulator);
+void simulate_multi_good(MultiSimulator *simulator, const Pattern &pattern, MultiResponse &response);
+// Bits of the faults (one per site) with a definite difference, and those with only an unknown faulty value
+void simulate_multi_faults(MultiSimulator *simulator, const Pattern &pattern, const MultiResponse &good,
+                           const std::vector<FaultSite> &sites, uint64_t &detected, uint64_t &possible);
+
+// Search over several capture periods
+struct SequenceRequest {
+    const Fault *fault = nullptr;      // effect must reach one of 'observe'
+    std::vector<int> observe;
+    std::vector<std::pair<int, int>> values;           // node, value
+    std::vector<std::array<int, 3>> relations;         // node, node, 1 equal or 0 different
+    std::vector<std::pair<int, int>> fixed_loads;      // flop, value
+    int backtrack_limit = 1000;
+};
+SearchModel *new_sequential_model(const Circuit &circuit, int periods);
+int sequential_node(const SearchModel *model, int period, int net);
+SearchResult search_sequence(SearchModel *model, const SequenceRequest &request);
 
 template <typename Body>
 void parallel_for(int count, int threads, Body body);

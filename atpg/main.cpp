@@ -20,6 +20,7 @@ struct Options {
     int threads = 4;
     int backtracks = 2000;
     int random_batches = 48;
+    bool multi_pulse = true;
 };
 
 Options parse_options(int argc, char **argv) {
@@ -41,11 +42,16 @@ Options parse_options(int argc, char **argv) {
         else if (name == "--random-batches") options.random_batches = std::stoi(value());
         else if (name == "--expect") options.expect = value();
         else if (name == "--simulate") options.simulate = value();
+        else if (name == "--multi-pulse") {
+            std::string setting = value();
+            if (setting != "on" && setting != "off") fail("--multi-pulse takes on or off");
+            options.multi_pulse = setting == "on";
+        }
         else fail("unknown option " + name);
     }
     if (options.liberty.empty() || options.netlist.empty() || options.chains.empty() || options.out.empty())
         fail("usage: atpg --liberty LIB --netlist V --chains TXT [--def DEF] --out DIR [--seed N] [--threads N] "
-             "[--backtracks N] [--random-batches N] [--expect FILE] [--simulate FILE]");
+             "[--backtracks N] [--random-batches N] [--multi-pulse on|off] [--expect FILE] [--simulate FILE]");
     if (options.threads < 1) fail("--threads must be at least 1");
     return options;
 }
@@ -591,6 +597,15 @@ int main(int argc, char **argv) {
             std::cerr << "chain test again: " << open.size() << " open shift-path faults, " << run.recheck_collapsed << " detected\n";
         } else {
             run.times.push_back({"final simulation", phase.seconds()});
+        }
+
+        // Multi-pulse patterns after every single-capture pattern, so that those keep their numbers
+        if (options.multi_pulse) {
+            phase = Clock();
+            multi_pulse_phase(circuit, run, options.seed, options.threads, options.backtracks);
+            run.times.push_back({"multi-pulse patterns", phase.seconds()});
+            std::cerr << "multi-pulse: " << run.patterns.size() - run.multi_first << " patterns, " << run.multi_detected
+                      << " faults detected\n";
         }
 
         write_outputs(circuit, run, options.out, options.netlist, total.seconds());

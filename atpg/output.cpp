@@ -84,15 +84,15 @@ std::string scan_out_string(const Circuit &circuit, const Chain &chain, const Re
 namespace {
 
 struct Tally {
-    long long count[9] = {};
-    long long members[9] = {};
+    long long count[10] = {};
+    long long members[10] = {};
     void add(const Fault &fault) {
         count[int(fault.fault_class)]++;
         members[int(fault.fault_class)] += fault.members;
     }
     long long total(bool collapsed) const {
         long long sum = 0;
-        for (int c = 0; c < 9; c++) sum += collapsed ? count[c] : members[c];
+        for (int c = 0; c < 10; c++) sum += collapsed ? count[c] : members[c];
         return sum;
     }
     long long of(FaultClass c, bool collapsed) const { return collapsed ? count[int(c)] : members[int(c)]; }
@@ -110,7 +110,7 @@ struct Tally {
 };
 
 const FaultClass all_classes[] = {FaultClass::DS, FaultClass::DC, FaultClass::UD, FaultClass::TI, FaultClass::UU,
-                                  FaultClass::BL, FaultClass::RE, FaultClass::AU, FaultClass::AB};
+                                  FaultClass::BL, FaultClass::RE, FaultClass::AU, FaultClass::AB, FaultClass::PT};
 
 std::string fixed(double value, int digits) {
     std::ostringstream text;
@@ -130,6 +130,7 @@ std::string cause_of(const Fault &fault) {
         return "redundant logic: no load and input values give a difference, whatever the SRAM outputs";
     case FaultClass::AU: return fault.note.empty() ? "ATPG-untestable because of the SRAM" : fault.note;
     case FaultClass::AB: return "the search stopped at its backtrack limit";
+    case FaultClass::PT: return "a multi-pulse pattern gives a known good value against an unknown faulty one";
     case FaultClass::UD: return fault.note.empty() ? "not targeted by the search (reset pin left to the reset patterns)" : fault.note;
     default: return "";
     }
@@ -196,13 +197,31 @@ std::vector<std::string> sram_pins_of(const Circuit &circuit, const Fault &fault
 
 }  // namespace
 
+std::map<std::string, long long> au_by_sram_pin(const Circuit &circuit) {
+    std::map<std::string, long long> pins;
+    for (int f : circuit.collapsed) {
+        const Fault &fault = circuit.faults[f];
+        if (fault.fault_class != FaultClass::AU || fault.note == hidden_note) continue;
+        for (const std::string &pin : sram_pins_of(circuit, fault)) pins[pin] += fault.members;
+    }
+    return pins;
+}
+
 void write_outputs(const Circuit &circuit, Run &run, const std::string &directory, const std::string &netlist_path, double elapsed) {
     make_directory(directory);
     const Netlist &nl = circuit.netlist;
     int longest = circuit.longest_chain;
     std::vector<int> pi = pi_order(circuit);
-    int captures = 0, resets = 0;
-    for (const Pattern &p : run.patterns) (p.reset ? resets : captures)++;
+    int captures = 0, resets = 0, extra_pulses = 0;
+    std::map<int, int> by_pulses;
+    for (const Pattern &p : run.patterns) {
+        if (p.pulses > 1) {
+            by_pulses[p.pulses]++;
+            extra_pulses += p.pulses - 1;
+        } else {
+            (p.reset ? resets : captures)++;
+        }
+    }
     if (!run.patterns.empty() && run.patterns[0].reset) fail("pattern 0 must be a capture");
 
     // STIL
@@ -268,7 +287,14 @@ void write_outputs(const Circuit &circuit, Run &run, const std::string &director
         stil << "  \"capture\" {\n    W \"scan_wft\";\n    V { \"scan_en\" = 0; \"pi\" = " << std::string(pi_names.size(), '#')
              << "; \"po\" = " << std::string(po_names.size(), '#') << "; \"clk\" = P; }\n  }\n";
         stil << "  \"reset_capture\" {\n    W \"scan_wft\";\n    V { \"scan_en\" = 0; \"rst_n\" = 0; \"pi\" = "
-             << std::string(pi_names.size(), '#') << "; \"po\" = " << std::string(po_names.size(), '#') << "; \"clk\" = 0; }\n  }\n}\n";
+             << std::string(pi_names.size(), '#') << "; \"po\" = " << std::string(po_names.size(), '#') << "; \"clk\" = 0; }\n  }\n";
+        for (auto &entry : by_pulses) {
+            stil << "  \"capture_" << entry.first << "\" {\n    W \"scan_wft\";\n    V { \"scan_en\" = 0; \"pi\" = "
+                 << std::string(pi_names.size(), '#') << "; \"po\" = " << std::string(po_names.size(), '#') << "; \"clk\" = P; }\n";
+            for (int k = 1; k < entry.first; k++) stil << "    V { \"all_outputs\" = " << all_x << "; \"clk\" = P; }\n";
+            stil << "  }\n";
+        }
+        stil << "}\n";
 
         std::string setup;
         for (const std::string &name : inputs) setup += (name == "spi_cs_n" || name == "link_ready") ? '1' : '0';
@@ -298,7 +324,8 @@ void write_outputs(const Circuit &circuit, Run &run, const std::string &director
             std::string pi_text;
             for (int i : pi) pi_text += char('0' + pattern.inputs[i]);
             stil << "  \"pattern " << p << "\": Call \"load_unload\" { \"so\" = " << strings(so) << "; \"si\" = " << strings(si) << "; }\n";
-            stil << "  Call \"" << (pattern.reset ? "reset_capture" : "capture") << "\" { \"pi\" = " << pi_text << "; \"po\" = "
+            std::string procedure = pattern.reset ? "reset_capture" : pattern.pulses > 1 ? "capture_" + std::to_string(pattern.pulses) : "capture";
+            stil << "  Call \"" << procedure << "\" { \"pi\" = " << pi_text << "; \"po\" = "
                  << run.responses[p].outputs << "; }\n";
         }
         stil << "}\n";
@@ -314,7 +341,7 @@ void write_outputs(const Circuit &circuit, Run &run, const std::string &director
         list << "# " << nl.top << " collapsed stuck-at faults: class instance pin value pattern unit members\n";
         for (int f : circuit.collapsed) {
             const Fault &fault = circuit.faults[f];
-            std::string pattern = fault.fault_class == FaultClass::DS ? std::to_string(fault.pattern)
+            std::string pattern = fault.fault_class == FaultClass::DS || fault.fault_class == FaultClass::PT ? std::to_string(fault.pattern)
                                 : fault.fault_class == FaultClass::DC ? "chain" : "-";
             std::string unit = circuit.unit_of_instance[fault.instance];
             std::replace(unit.begin(), unit.end(), ' ', '_');
@@ -354,16 +381,11 @@ void write_outputs(const Circuit &circuit, Run &run, const std::string &director
             macro_types[type.name]++;
         }
     }
-    std::map<std::string, int> au_pins;
+    std::map<std::string, long long> au_pins = au_by_sram_pin(circuit);
     long long au_hidden = 0;
     for (int f : circuit.collapsed) {
         const Fault &fault = circuit.faults[f];
-        if (fault.fault_class != FaultClass::AU) continue;
-        if (fault.note == hidden_note) {
-            au_hidden += fault.members;
-            continue;
-        }
-        for (const std::string &pin : sram_pins_of(circuit, fault)) au_pins[pin] += fault.members;
+        if (fault.fault_class == FaultClass::AU && fault.note == hidden_note) au_hidden += fault.members;
     }
     std::map<std::string, long long> groups;
     std::map<std::string, std::string> group_cause;
@@ -380,8 +402,10 @@ void write_outputs(const Circuit &circuit, Run &run, const std::string &director
     std::sort(largest.begin(), largest.end(), [](const auto &a, const auto &b) { return a.first != b.first ? a.first > b.first : a.second < b.second; });
     if (largest.size() > 15) largest.resize(15);
 
-    int total_patterns = captures + resets;
-    double test_time_us = double(total_patterns + 1 + 1) * double(longest + 1) * 40e-3;
+    int multi_patterns = 0;
+    for (auto &entry : by_pulses) multi_patterns += entry.second;
+    int total_patterns = captures + resets + multi_patterns;
+    double test_time_us = double(total_patterns + 1 + 1) * double(longest + 1) * 40e-3 + double(extra_pulses) * 40e-3;
     int physical_total = 0;
     for (auto &p : run.physical) physical_total += p.second;
     int falling = 0;
@@ -455,6 +479,51 @@ void write_outputs(const Circuit &circuit, Run &run, const std::string &director
            << " uncollapsed.\nThey leave cells unclocked or loading their data input while shifting; cells that no reset\n"
            << "clears in the test setup hold an unknown power-up value, so the simulation cannot show a difference.\n\n";
 
+    if (run.multi_run) {
+        report << "Multi-pulse (RAM-sequential) patterns\n";
+        report << "  SRAM macros found: " << run.sram_names.size() << "; every pattern loads 0 into each collar's bist_enable cell and\n"
+               << "  the chain cell after it, and keeps A_BIST_EN at 0 at every capture edge\n";
+        report << "  read register load after a read, found by simulating a written and read word:";
+        for (size_t m = 0; m < run.sram_latency.size(); m++)
+            report << (m ? ", " : " ") << run.sram_names[m] << " "
+                   << (run.sram_latency[m] == 0 ? "not found (a port pin is unconnected)" : std::to_string(run.sram_latency[m]) + (run.sram_latency[m] == 1 ? " edge" : " edges"));
+        report << "\n";
+        report << "  targets (AU faults that reach SRAM data or address inputs): " << run.multi_targets << ", searched " << run.multi_searched
+               << ", tests found " << run.multi_found << ", no test " << run.multi_untestable << ", aborted " << run.multi_aborted
+               << ", " << run.multi_backtracks << " backtracks\n";
+        report << "  patterns generated " << run.multi_generated << ", refused for the A_BIST_EN rule " << run.multi_refused
+               << ", kept after compaction " << multi_patterns << " (";
+        bool first_count = true;
+        for (auto &entry : by_pulses) {
+            report << (first_count ? "" : ", ") << entry.second << " of " << entry.first << " pulses";
+            first_count = false;
+        }
+        if (by_pulses.empty()) report << "none";
+        report << "), " << extra_pulses << " extra pulses\n";
+        report << "  faults detected by them: " << run.multi_detected << " collapsed, " << run.multi_detected_members << " uncollapsed";
+        if (!run.multi_detected_by_class.empty()) {
+            report << " (by former class:";
+            for (auto &entry : run.multi_detected_by_class) report << " " << entry.first << " " << entry.second;
+            report << ")";
+        }
+        report << "\n";
+        report << "  possibly detected (PT, not counted as detected): " << tally.of(FaultClass::PT, true) << " collapsed, "
+               << tally.of(FaultClass::PT, false) << " uncollapsed\n";
+        report << "  detected faults lost by compaction (must be 0): " << run.multi_lost << "\n\n";
+        report << "AU faults by SRAM macro and pin before and after the multi-pulse patterns (uncollapsed)\n";
+        std::set<std::string> keys;
+        for (auto &entry : run.au_pins_before) keys.insert(entry.first);
+        for (auto &entry : au_pins) keys.insert(entry.first);
+        report << "  " << std::left << std::setw(62) << "macro and pin" << std::right << std::setw(8) << "before" << std::setw(8) << "after" << "\n";
+        for (const std::string &key : keys) {
+            auto before = run.au_pins_before.find(key);
+            auto after = au_pins.find(key);
+            report << "  " << std::left << std::setw(62) << key << std::right << std::setw(8)
+                   << (before == run.au_pins_before.end() ? 0 : before->second) << std::setw(8) << (after == au_pins.end() ? 0 : after->second) << "\n";
+        }
+        report << "\n";
+    }
+
     report << "Largest groups of untested faults (uncollapsed), with the likely cause\n";
     for (auto &entry : largest)
         report << "  " << std::setw(6) << entry.first << "  " << entry.second << ": " << group_cause[entry.second] << "\n";
@@ -464,9 +533,12 @@ void write_outputs(const Circuit &circuit, Run &run, const std::string &director
     report << "  chain test                    1\n";
     report << "  capture                       " << captures << "\n";
     report << "  reset capture                 " << resets << "\n";
+    for (auto &entry : by_pulses)
+        report << "  multi-pulse capture, " << entry.first << " pulses " << std::setw(4) << entry.second << "\n";
     report << "  generated before compaction   " << run.generated << " (random tried " << run.random_tried << ")\n";
     report << "  test time                     " << fixed(test_time_us / 1000.0, 3) << " ms = (" << total_patterns + 1
-           << " loads incl. chain test + 1) x (" << longest << " + 1) x 40 ns\n";
+           << " loads incl. chain test + 1) x (" << longest << " + 1) x 40 ns"
+           << (extra_pulses ? " + " + std::to_string(extra_pulses) + " extra pulses x 40 ns" : std::string()) << "\n";
     report << "  STIL size                     " << stil_size << " bytes\n";
     report << "  pattern 0 loads opposite values into chain " << run.boundary_chain << " positions " << run.boundary_position
            << " and " << run.boundary_position + 1 << " (last falling-edge cell and the rising cell after it); their captures are "
@@ -510,9 +582,9 @@ void write_outputs(const Circuit &circuit, Run &run, const std::string &director
     json << "  \"faults_full\": " << circuit.faults.size() << ",\n";
     json << "  \"faults_collapsed\": " << circuit.collapsed.size() << ",\n";
     json << "  \"classes_collapsed\": {";
-    for (size_t i = 0; i < 9; i++) json << (i ? ", " : "") << "\"" << class_name(all_classes[i]) << "\": " << tally.of(all_classes[i], true);
+    for (size_t i = 0; i < 10; i++) json << (i ? ", " : "") << "\"" << class_name(all_classes[i]) << "\": " << tally.of(all_classes[i], true);
     json << "},\n  \"classes_uncollapsed\": {";
-    for (size_t i = 0; i < 9; i++) json << (i ? ", " : "") << "\"" << class_name(all_classes[i]) << "\": " << tally.of(all_classes[i], false);
+    for (size_t i = 0; i < 10; i++) json << (i ? ", " : "") << "\"" << class_name(all_classes[i]) << "\": " << tally.of(all_classes[i], false);
     json << "},\n";
     json << "  \"test_coverage_collapsed\": " << fixed(tally.test_coverage(true), 4) << ",\n";
     json << "  \"fault_coverage_collapsed\": " << fixed(tally.fault_coverage(true), 4) << ",\n";
@@ -520,6 +592,23 @@ void write_outputs(const Circuit &circuit, Run &run, const std::string &director
     json << "  \"fault_coverage_uncollapsed\": " << fixed(tally.fault_coverage(false), 4) << ",\n";
     json << "  \"patterns\": {\"chain_test\": 1, \"capture\": " << captures << ", \"reset\": " << resets << "},\n";
     json << "  \"longest_chain\": " << longest << ",\n";
+    json << "  \"multi_pulse_patterns\": {";
+    for (auto it = by_pulses.begin(); it != by_pulses.end(); ++it) json << (it == by_pulses.begin() ? "" : ", ") << "\"" << it->first << "\": " << it->second;
+    json << "},\n";
+    json << "  \"multi_pulse_extra_pulses\": " << extra_pulses << ",\n";
+    json << "  \"multi_pulse_detected_collapsed\": " << run.multi_detected << ",\n";
+    json << "  \"multi_pulse_detected_uncollapsed\": " << run.multi_detected_members << ",\n";
+    json << "  \"multi_pulse_refused\": " << run.multi_refused << ",\n";
+    json << "  \"possibly_detected_collapsed\": " << tally.of(FaultClass::PT, true) << ",\n";
+    json << "  \"possibly_detected_uncollapsed\": " << tally.of(FaultClass::PT, false) << ",\n";
+    auto pin_table = [&](const std::map<std::string, long long> &table) {
+        std::string text = "{";
+        for (auto it = table.begin(); it != table.end(); ++it)
+            text += std::string(it == table.begin() ? "" : ", ") + "\"" + it->first + "\": " + std::to_string(it->second);
+        return text + "}";
+    };
+    json << "  \"au_by_sram_pin_before_multi_pulse\": " << pin_table(run.multi_run ? run.au_pins_before : au_pins) << ",\n";
+    json << "  \"au_by_sram_pin_after_multi_pulse\": " << pin_table(au_pins) << ",\n";
     json << "  \"test_time_ms\": " << fixed(test_time_us / 1000.0, 4) << ",\n";
     json << "  \"stil_bytes\": " << stil_size << ",\n";
     json << "  \"pads\": " << pads << ",\n  \"sram_macros\": " << macros << ",\n  \"physical_cells\": " << physical_total << ",\n";
@@ -574,8 +663,22 @@ void simulate_listing(const Circuit &circuit, const std::string &pattern_file, c
                     found = true;
                 }
             if (!found) fail("pattern file line " + std::to_string(number) + ": " + name + " is not a free input");
-        } else if (word == "capture" || word == "reset") {
+        } else if (word == "set") {
+            std::string name;
+            int value;
+            fields >> name >> value;
+            auto found = nl.instance_by_name.find(name);
+            int flop = found == nl.instance_by_name.end() ? -1 : circuit.flop_of_instance[found->second];
+            if (flop < 0 || circuit.flops[flop].chain < 0)
+                fail("pattern file line " + std::to_string(number) + ": " + name + " is not a chain cell");
+            current.load[flop] = uint8_t(value);
+        } else if (word == "capture" || word == "reset" || word == "multi") {
             current.reset = word == "reset";
+            if (word == "multi") {
+                fields >> current.pulses;
+                if (current.pulses < 2 || current.pulses > 5)
+                    fail("pattern file line " + std::to_string(number) + ": multi needs 2 to 5 pulses");
+            }
             patterns.push_back(current);
             fresh();
         } else {
@@ -584,7 +687,21 @@ void simulate_listing(const Circuit &circuit, const std::string &pattern_file, c
     }
     make_directory(directory);
     std::ofstream out(directory + "/listing.txt");
+    MultiSimulator *multi = new_multi_simulator(circuit, find_srams(circuit));
+    auto letter = [](Value v, bool pad) { return v.one & 1 ? (pad ? 'H' : '1') : v.zero & 1 ? (pad ? 'L' : '0') : 'X'; };
     for (size_t p = 0; p < patterns.size(); p++) {
+        if (patterns[p].pulses > 1) {
+            MultiResponse response;
+            simulate_multi_good(multi, patterns[p], response);
+            for (size_t k = 0; k < circuit.strobed_outputs.size(); k++)
+                out << "output " << p << " " << nl.ports[circuit.strobed_outputs[k]].name << " " << letter(response.outputs[k], true) << "\n";
+            for (const Chain &chain : circuit.chains)
+                for (int f : chain.flops)
+                    out << "unload " << p << " " << nl.instances[circuit.flops[f].instance].name << " " << letter(response.unload[f], false) << "\n";
+            for (const std::string &violation : response.violations) out << "violation " << p << " " << violation << "\n";
+            if (response.violations.empty()) out << "rule kept " << p << "\n";
+            continue;
+        }
         Frames frames;
         simulate_batch(circuit, {&patterns[p]}, frames);
         int frame = frames.reset ? 0 : 2;
@@ -602,6 +719,7 @@ void simulate_listing(const Circuit &circuit, const std::string &pattern_file, c
         for (int f : chain.flops)
             out << "parity " << nl.instances[circuit.flops[f].instance].name << " " << circuit.flops[f].parity_in << " "
                 << circuit.flops[f].parity_out << "\n";
+    delete_multi_simulator(multi);
 }
 
 // Lines 'fault INSTANCE PIN VALUE CLASS [PHASE]' checked against the run

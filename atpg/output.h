@@ -40,7 +40,29 @@ struct Run {
     int backtrack_limit = 0;
     std::string reset_note;
     std::vector<std::pair<std::string, double>> times;
+
+    // Multi-pulse phase
+    bool multi_run = false;
+    int multi_first = 0;               // number of the first multi-pulse pattern
+    int multi_targets = 0;
+    int multi_searched = 0;
+    int multi_found = 0;
+    int multi_untestable = 0;
+    int multi_aborted = 0;
+    int multi_refused = 0;
+    int multi_generated = 0;
+    long long multi_backtracks = 0;
+    int multi_detected = 0;            // collapsed faults
+    long long multi_detected_members = 0;
+    std::map<std::string, long long> multi_detected_by_class;   // uncollapsed, by former class
+    int multi_lost = 0;
+    std::vector<std::string> sram_names;
+    std::vector<int> sram_latency;
+    std::map<std::string, long long> au_pins_before;
 };
+
+std::map<std::string, long long> au_by_sram_pin(const Circuit &circuit);
+void multi_pulse_phase(Circuit &circuit, Run &run, uint64_t seed, int threads, int backtrack_limit);
 
 void write_outputs(const Circuit &circuit, Run &run, const std::string &directory, const std::string &netlist_path,
                    double elapsed);

@@ -37,6 +37,8 @@ struct SearchModel {
     std::vector<int> cost0, cost1, distance;
     std::vector<uint8_t> controllable[2];   // SRAM outputs unknown or free
     std::vector<uint8_t> baseline[2];        // good values with every input unknown
+    std::vector<std::vector<int>> net_node;      // sequential model: node of each net, by period
+    std::vector<std::vector<int>> flop_capture;  // sequential model: value after each period's edges, by flop
 
     explicit SearchModel(const Circuit &c) : circuit(c) {}
 };
@@ -56,6 +58,8 @@ int add_node(SearchModel &model, NodeKind kind, int function, int index, std::ve
 int eval_node(const SearchModel &model, const Node &node, const int *values) {
     return model.functions[node.function].eval_scalar(values);
 }
+
+void complete_model(SearchModel &model);
 
 }  // namespace
 
@@ -164,7 +168,13 @@ SearchModel *new_search_model(const Circuit &circuit) {
     for (size_t f = 0; f < circuit.flops.size(); f++)
         if (model.capture_of_flop[f] >= 0) model.observe.push_back(model.capture_of_flop[f]);
     for (int n : model.observe) model.is_observe[n] = 1;
+    complete_model(model);
+    return pointer;
+}
 
+namespace {
+
+void complete_model(SearchModel &model) {
     // Levels
     int count = int(model.nodes.size());
     std::vector<int> pending(count, 0);
@@ -247,8 +257,9 @@ SearchModel *new_search_model(const Circuit &circuit) {
             }
         }
     }
-    return pointer;
 }
+
+}  // namespace
 
 void delete_search_model(SearchModel *model) { delete model; }
 
@@ -263,6 +274,8 @@ struct SiteEntry {
 struct Search {
     const SearchModel &model;
     bool sram_free;
+    const std::vector<int> *observe = nullptr;
+    const std::vector<int> *distance = nullptr;
     std::vector<uint8_t> good, bad;
     std::vector<SiteEntry> sites;
     std::vector<int> stem_value;       // stuck value of a node output, -1 for none
@@ -271,7 +284,7 @@ struct Search {
     std::vector<uint8_t> queued;
     int backtracks = 0;
 
-    Search(const SearchModel &m, bool free) : model(m), sram_free(free) {}
+    Search(const SearchModel &m, bool free) : model(m), sram_free(free), observe(&m.observe), distance(&m.distance) {}
 
     bool is_input(int n) const {
         NodeKind kind = model.nodes[n].kind;
@@ -333,7 +346,7 @@ struct Search {
     int site_signal(const SiteEntry &site) const { return site.input < 0 ? site.node : model.nodes[site.node].inputs[site.input]; }
 
     bool detected() const {
-        for (int n : model.observe)
+        for (int n : *observe)
             if (has_d(n)) return true;
         return false;
     }
@@ -377,7 +390,7 @@ struct Search {
             }
         }
         for (int n : seen) queued[n] &= 1;
-        std::stable_sort(result.begin(), result.end(), [&](int a, int b) { return model.distance[a] < model.distance[b]; });
+        std::stable_sort(result.begin(), result.end(), [&](int a, int b) { return (*distance)[a] < (*distance)[b]; });
         return result;
     }
 
@@ -653,6 +666,316 @@ SearchResult search(SearchModel *pointer, const Fault &fault, bool sram_free, in
             const Node &node = model.nodes[decision.node];
             if (node.kind == NodeKind::Free) result.inputs[node.index] = decision.value;
             else if (node.kind == NodeKind::Load) result.load[node.index] = decision.value;
+        }
+    }
+    return result;
+}
+
+// Several capture periods unrolled: the state after each period's edges feeds the next period's logic, the free
+// inputs hold their values, and the SRAM outputs stay unknown
+SearchModel *new_sequential_model(const Circuit &circuit, int periods) {
+    SearchModel *pointer = new SearchModel(circuit);
+    SearchModel &model = *pointer;
+    model.functions = circuit.functions;
+    int clock_gate_function = int(model.functions.size());
+    model.functions.push_back(function_from_expression("CLK&(GATE|SCE)", {"CLK", "GATE", "SCE"}));
+    int rising_capture = int(model.functions.size());
+    model.functions.push_back(function_from_expression("(CLK1&!CLK0)&((SCE&SCD)|(!SCE&D)) | !(CLK1&!CLK0)&Q",
+                                                       {"CLK0", "CLK1", "SCE", "D", "SCD", "Q"}));
+    int falling_capture = int(model.functions.size());
+    model.functions.push_back(function_from_expression("(!CLK1&CLK0)&((SCE&SCD)|(!SCE&D)) | !(!CLK1&CLK0)&Q",
+                                                       {"CLK0", "CLK1", "SCE", "D", "SCD", "Q"}));
+
+    const Netlist &nl = circuit.netlist;
+    int nets = int(nl.net_names.size());
+    std::map<std::string, int> capture_constants = {{"clk", 0}, {"rst_n", 1}, {"scan_en", 0}, {"test_mode", 1}, {"adc_clk", 0}, {"spi_sclk", 0}};
+    std::vector<int> free_index(nets, -1);
+    for (size_t i = 0; i < circuit.free_inputs.size(); i++) free_index[nl.ports[circuit.free_inputs[i]].net] = int(i);
+    std::vector<int> port_constant(nets, -1);
+    for (int p : circuit.input_ports) {
+        auto found = capture_constants.find(nl.ports[p].name);
+        if (found != capture_constants.end()) port_constant[nl.ports[p].net] = found->second;
+    }
+    int clock_one = add_node(model, NodeKind::Constant, -1, 1, {});
+    model.net_node.assign(periods, std::vector<int>(nets, -1));
+    model.flop_capture.assign(periods, std::vector<int>(circuit.flops.size(), -1));
+
+    for (int period = 0; period < periods; period++) {
+        std::vector<int> &node_of = model.net_node[period];
+
+        // Before the clock: sources, then one node per gate output
+        for (int n = 0; n < nets; n++) {
+            if (period > 0 && circuit.source[n] != Source::Gate &&
+                !(circuit.source[n] == Source::FlopOutput && circuit.flops[circuit.net_flop[n]].chain >= 0)) {
+                node_of[n] = model.net_node[0][n];
+                continue;
+            }
+            switch (circuit.source[n]) {
+            case Source::Input:
+                if (free_index[n] >= 0) node_of[n] = add_node(model, NodeKind::Free, -1, free_index[n], {});
+                else if (port_constant[n] >= 0) node_of[n] = add_node(model, NodeKind::Constant, -1, port_constant[n], {});
+                else node_of[n] = add_node(model, NodeKind::Unknown, -1, -1, {});
+                break;
+            case Source::Constant0: node_of[n] = add_node(model, NodeKind::Constant, -1, 0, {}); break;
+            case Source::Constant1: node_of[n] = add_node(model, NodeKind::Constant, -1, 1, {}); break;
+            case Source::FlopOutput: {
+                int f = circuit.net_flop[n];
+                if (circuit.flops[f].chain >= 0) {
+                    node_of[n] = period == 0 ? add_node(model, NodeKind::Load, -1, f, {}) : model.flop_capture[period - 1][f];
+                } else {
+                    Value v = circuit.constant[n];
+                    if (v == value_const(0) || v == value_const(1)) node_of[n] = add_node(model, NodeKind::Constant, -1, v == value_const(1), {});
+                    else node_of[n] = add_node(model, NodeKind::Unknown, -1, -1, {});
+                }
+                break;
+            }
+            case Source::SramOutput:
+            case Source::Undriven: node_of[n] = add_node(model, NodeKind::Unknown, -1, -1, {}); break;
+            case Source::Gate: {
+                const Gate &gate = circuit.gates[circuit.driver[n]];
+                int function = gate.kind == GateKind::ClockGate ? clock_gate_function : gate.function;
+                node_of[n] = add_node(model, NodeKind::Logic, function, -1, {});
+                break;
+            }
+            }
+        }
+        for (int n = 0; n < nets; n++) {
+            if (circuit.source[n] != Source::Gate) continue;
+            const Gate &gate = circuit.gates[circuit.driver[n]];
+            std::vector<int> inputs;
+            for (int in : gate.inputs) inputs.push_back(node_of[in]);
+            model.nodes[node_of[n]].inputs = inputs;
+        }
+
+        // After the rising edge: the clock network and the cones of the falling-edge flops
+        std::vector<int> frame1_of_net(nets, -1);
+        for (size_t g = 0; g < circuit.gates.size(); g++)
+            if (circuit.frame1_gate[g]) frame1_of_net[circuit.gates[g].output] = add_node(model, NodeKind::Logic, -1, -1, {});
+        for (size_t f = 0; f < circuit.flops.size(); f++)
+            if (circuit.flops[f].chain >= 0) model.flop_capture[period][f] = add_node(model, NodeKind::Logic, -1, -1, {});
+        const std::vector<int> &capture = model.flop_capture[period];
+        for (size_t g = 0; g < circuit.gates.size(); g++) {
+            if (!circuit.frame1_gate[g]) continue;
+            const Gate &gate = circuit.gates[g];
+            bool clock_part = circuit.clock_net_flag[gate.output];
+            Node &node = model.nodes[frame1_of_net[gate.output]];
+            node.function = gate.kind == GateKind::ClockGate ? clock_gate_function : gate.function;
+            for (size_t k = 0; k < gate.inputs.size(); k++) {
+                int in = gate.inputs[k];
+                int mapped = node_of[in];
+                if (in == circuit.clock_net) mapped = clock_one;
+                else if (gate.kind == GateKind::ClockGate && k > 0) mapped = node_of[in];
+                else if (frame1_of_net[in] >= 0) mapped = frame1_of_net[in];
+                else if (!clock_part && circuit.net_flop[in] >= 0 && !circuit.flops[circuit.net_flop[in]].falling &&
+                         capture[circuit.net_flop[in]] >= 0)
+                    mapped = capture[circuit.net_flop[in]];
+                node.inputs.push_back(mapped);
+            }
+        }
+        auto frame1 = [&](int net) {
+            if (net == circuit.clock_net) return clock_one;
+            if (frame1_of_net[net] >= 0) return frame1_of_net[net];
+            int flop = circuit.net_flop[net];
+            if (flop >= 0 && !circuit.flops[flop].falling && capture[flop] >= 0) return capture[flop];
+            return node_of[net];
+        };
+        for (size_t f = 0; f < circuit.flops.size(); f++) {
+            const Flop &flop = circuit.flops[f];
+            if (flop.chain < 0) continue;
+            Node &node = model.nodes[capture[f]];
+            node.function = flop.falling ? falling_capture : rising_capture;
+            auto data = [&](int pin) { return flop.falling ? frame1(flop.net[pin]) : node_of[flop.net[pin]]; };
+            int q = period == 0 ? (flop.net[PinOutput] >= 0 ? node_of[flop.net[PinOutput]] : -1) : model.flop_capture[period - 1][f];
+            if (q < 0) q = add_node(model, NodeKind::Load, -1, int(f), {});
+            node.inputs = {node_of[flop.net[PinClock]], frame1(flop.net[PinClock]), data(PinScanEnable), data(PinData), data(PinScanData), q};
+        }
+    }
+    model.is_observe.assign(model.nodes.size(), 0);
+    complete_model(model);
+    return pointer;
+}
+
+int sequential_node(const SearchModel *model, int period, int net) {
+    if (net < 0 || period < 0 || period >= int(model->net_node.size())) return -1;
+    return model->net_node[period][net];
+}
+
+// Justification of node values over the periods, with an optional fault whose effect must reach 'observe'
+SearchResult search_sequence(SearchModel *pointer, const SequenceRequest &request) {
+    const SearchModel &model = *pointer;
+    const Circuit &circuit = model.circuit;
+    SearchResult result;
+    Search state(model, false);
+    int count = int(model.nodes.size());
+    state.stem_value.assign(count, -1);
+    state.branch.assign(count, {});
+    std::vector<int> distance;
+    if (request.fault) {
+        FaultSite site = circuit.site(*request.fault);
+        std::vector<uint8_t> stem_done(count, 0);
+        auto add_stem = [&](int n) {
+            if (n < 0 || stem_done[n]) return;
+            stem_done[n] = 1;
+            state.sites.push_back({n, -1, site.value});
+            state.stem_value[n] = site.value;
+        };
+        auto add_branch = [&](int n, int k) {
+            state.sites.push_back({n, k, site.value});
+            state.branch[n].push_back({k, site.value});
+        };
+        int periods = int(model.net_node.size());
+        for (int period = 0; period < periods; period++) {
+            if (site.stem_net >= 0) add_stem(model.net_node[period][site.stem_net]);
+            for (auto &gate_input : site.gate_inputs) add_branch(model.net_node[period][circuit.gates[gate_input.first].output], gate_input.second);
+            if (site.flop >= 0) {
+                int capture = model.flop_capture[period][site.flop];
+                if (capture < 0 || site.flop_pin == PinReset) return result;
+                if (site.flop_pin == PinClock) {
+                    add_branch(capture, 0);
+                    add_branch(capture, 1);
+                } else {
+                    add_branch(capture, site.flop_pin == PinScanEnable ? 2 : site.flop_pin == PinData ? 3 : 4);
+                }
+            }
+        }
+        if (state.sites.empty()) return result;
+
+        // Distance to the requested observe points
+        distance.assign(count, infinite_cost);
+        for (int n : request.observe) distance[n] = 0;
+        for (auto it = model.order.rbegin(); it != model.order.rend(); ++it) {
+            int n = *it;
+            for (int next : model.nodes[n].fanout) distance[n] = std::min(distance[n], distance[next] + 1);
+        }
+        state.observe = &request.observe;
+        state.distance = &distance;
+    }
+
+    state.good = model.baseline[0];
+    state.bad = state.good;
+    int max_level = 0;
+    for (const Node &node : model.nodes) max_level = std::max(max_level, node.level);
+    state.queue.assign(max_level + 1, {});
+    state.queued.assign(count, 0);
+    for (const SiteEntry &entry : state.sites) state.schedule(entry.node);
+    state.imply();
+
+    // Fixed loads first; they are never flipped
+    std::vector<int> load_node(circuit.flops.size(), -1);
+    for (const Node &node : model.nodes)
+        if (node.kind == NodeKind::Load && load_node[node.index] < 0) load_node[node.index] = int(&node - &model.nodes[0]);
+    for (auto &fixed : request.fixed_loads) {
+        int n = load_node[fixed.first];
+        if (n < 0) continue;
+        if (state.good[n] != X && state.good[n] != fixed.second) {
+            result.status = SearchResult::Untestable;
+            return result;
+        }
+        if (state.good[n] == X) state.assign(n, fixed.second);
+    }
+
+    auto conflict = [&]() {
+        for (auto &value : request.values)
+            if (state.good[value.first] != X && state.good[value.first] != value.second) return true;
+        for (auto &relation : request.relations) {
+            int a = state.good[relation[0]], b = state.good[relation[1]];
+            if (a != X && b != X && (a == b) != (relation[2] == 1)) return true;
+        }
+        return false;
+    };
+
+    // An unassigned input that moves an open requirement, or -1
+    auto requirement_decision = [&](int &value, bool &open) {
+        open = false;
+        auto toward = [&](int n, int v) {
+            int input = state.backtrace(n, v, value);
+            if (input >= 0) return input;
+            input = state.any_input(n);
+            if (input >= 0) value = v;
+            return input;
+        };
+        for (auto &requirement : request.values) {
+            if (state.good[requirement.first] != X) continue;
+            open = true;
+            int input = toward(requirement.first, requirement.second);
+            if (input >= 0) return input;
+            return -1;
+        }
+        for (auto &relation : request.relations) {
+            int a = state.good[relation[0]], b = state.good[relation[1]];
+            if (a != X && b != X) continue;
+            open = true;
+            int input = -1;
+            if (a != X) input = toward(relation[1], relation[2] == 1 ? a : 1 - a);
+            else if (b != X) input = toward(relation[0], relation[2] == 1 ? b : 1 - b);
+            else {
+                int v = model.cost0[relation[0]] <= model.cost1[relation[0]] ? 0 : 1;
+                input = toward(relation[0], v);
+            }
+            return input;
+        }
+        return -1;
+    };
+
+    struct Decision {
+        int node;
+        int value;
+        bool flipped;
+    };
+    std::vector<Decision> decisions;
+    for (;;) {
+        bool failed = conflict();
+        if (!failed) {
+            int value = 0, input = -1;
+            bool open = false;
+            if (request.fault && !state.detected()) {
+                input = state.next_decision(value);
+                open = true;
+            } else {
+                input = requirement_decision(value, open);
+            }
+            if (!open) {
+                result.status = SearchResult::Found;
+                break;
+            }
+            if (input >= 0) {
+                decisions.push_back({input, value, false});
+                state.assign(input, value);
+                continue;
+            }
+        }
+        bool resumed = false;
+        while (!decisions.empty()) {
+            Decision &last = decisions.back();
+            if (!last.flipped) {
+                last.flipped = true;
+                last.value = 1 - last.value;
+                state.backtracks++;
+                state.assign(last.node, last.value);
+                resumed = true;
+                break;
+            }
+            state.unassign(last.node);
+            decisions.pop_back();
+        }
+        if (!resumed) {
+            result.status = SearchResult::Untestable;
+            break;
+        }
+        if (state.backtracks > request.backtrack_limit) {
+            result.status = SearchResult::Aborted;
+            break;
+        }
+    }
+    result.backtracks = state.backtracks;
+    if (result.status == SearchResult::Found) {
+        result.load.assign(circuit.flops.size(), -1);
+        result.inputs.assign(circuit.free_inputs.size(), -1);
+        for (int n = 0; n < count; n++) {
+            const Node &node = model.nodes[n];
+            if (state.good[n] == X) continue;
+            if (node.kind == NodeKind::Free) result.inputs[node.index] = state.good[n];
+            else if (node.kind == NodeKind::Load) result.load[node.index] = state.good[n];
         }
     }
     return result;

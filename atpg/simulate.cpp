@@ -4,6 +4,7 @@
 #include <algorithm>
 #include <cstdio>
 #include <cstdlib>
+#include <map>
 #include <unordered_map>
 
 namespace atpg {
@@ -864,6 +865,286 @@ void trace_chains(Circuit &circuit) {
             if (p > 0) to_out ^= flop.parity_in ^ circuit.flops[chain.flops[p - 1]].parity_in;
         }
     }
+}
+
+}  // namespace atpg
+
+// Multi-pulse capture: consecutive capture periods, with the SRAM macros as memories
+
+namespace atpg {
+
+namespace {
+
+// Contents and output of one macro in 64 machines; a word that is not listed is unknown
+struct MacroState {
+    std::map<int, std::vector<Value>> words;
+    std::vector<Value> out;
+    Value last_bist_enable, last_enable;
+    bool started = false;
+};
+
+struct PinSample {
+    Value bist_enable, functional_enable, enable, write, read, clock;
+    std::vector<Value> address, data, mask;
+};
+
+inline Value pin_value(const std::vector<Value> &e, int net) { return net < 0 ? value_x() : e[net]; }
+
+void clear_machines(MacroState &state, uint64_t machines) {
+    if (!machines) return;
+    for (auto &word : state.words)
+        for (Value &bit : word.second) {
+            bit.one &= ~machines;
+            bit.zero &= ~machines;
+        }
+}
+
+struct MultiMachine {
+    const Circuit &circuit;
+    const std::vector<SramMacro> &srams;
+    const Injection *injection;
+    bool record;
+    std::vector<Value> e, q, latch0, latch1, latch2;
+    std::vector<MacroState> state;
+    std::vector<Value> clock_before, data, reset_before;
+    std::vector<int> waiting, frame1_list;
+    std::vector<std::string> violations;
+
+    MultiMachine(const Circuit &c, const std::vector<SramMacro> &s, const Injection *i, bool r)
+        : circuit(c), srams(s), injection(i), record(r) {
+        e.assign(c.netlist.net_names.size(), value_x());
+        q.assign(c.flops.size(), value_x());
+        latch2.assign(c.clock_gate_count, value_x());
+        for (size_t g = 0; g < c.gates.size(); g++)
+            if (c.frame1_gate[g]) frame1_list.push_back(int(g));
+        state.resize(s.size());
+        for (size_t m = 0; m < s.size(); m++) state[m].out.assign(s[m].data_out.size(), value_x());
+    }
+
+    void set_memory_outputs() {
+        for (size_t m = 0; m < srams.size(); m++)
+            for (size_t b = 0; b < srams[m].data_out.size(); b++) {
+                int n = srams[m].data_out[b];
+                if (n >= 0) e[n] = injection ? injection->net(n, state[m].out[b]) : state[m].out[b];
+            }
+    }
+
+    void settle_period() {
+        for (int round = 0;; round++) {
+            latch0 = latch2;
+            set_sources(circuit, e, q, injection);
+            set_memory_outputs();
+            for (int g = 0; g < int(circuit.gates.size()); g++) evaluate_gate(circuit, g, e, latch2, latch0, injection);
+            if (!apply_resets(circuit, e, q, injection)) return;
+            if (round > 16) fail("asynchronous resets do not settle");
+        }
+    }
+
+    PinSample sample(const SramMacro &macro) const {
+        PinSample pins;
+        pins.bist_enable = pin_value(e, macro.bist_enable);
+        pins.functional_enable = pin_value(e, macro.enable);
+        Value select = pins.bist_enable;
+        pins.enable = mux(select, pins.functional_enable, pin_value(e, macro.bist_memory_enable));
+        pins.write = mux(select, pin_value(e, macro.write), pin_value(e, macro.bist_write));
+        pins.read = mux(select, pin_value(e, macro.read), pin_value(e, macro.bist_read));
+        pins.clock = mux(select, pin_value(e, macro.clock), pin_value(e, macro.bist_clock));
+        auto bus = [&](const std::vector<int> &functional, const std::vector<int> &bist, std::vector<Value> &out) {
+            out.resize(functional.size());
+            for (size_t b = 0; b < functional.size(); b++)
+                out[b] = mux(select, pin_value(e, functional[b]), b < bist.size() ? pin_value(e, bist[b]) : value_x());
+        };
+        bus(macro.address, macro.bist_address, pins.address);
+        bus(macro.data_in, macro.bist_data_in, pins.data);
+        bus(macro.mask, macro.bist_mask, pins.mask);
+        return pins;
+    }
+
+    // The macro at a rising edge of the capture, edge counted from 1
+    void access(size_t m, const PinSample &pins, Value clock_after, int edge) {
+        const SramMacro &macro = srams[m];
+        MacroState &memory = state[m];
+
+        // An access within one cycle of a change of A_BIST_EN leaves the macro unknown
+        if (memory.started) {
+            Value now = pins.bist_enable, before = memory.last_bist_enable;
+            uint64_t same = (now.one & before.one) | (now.zero & before.zero);
+            uint64_t broken = ~same & (~memory.last_enable.zero | ~pins.functional_enable.zero);
+            if (broken) {
+                clear_machines(memory, broken);
+                for (Value &bit : memory.out) bit = Value{bit.one & ~broken, bit.zero & ~broken};
+                if (record) violations.push_back(macro.name + " at edge " + std::to_string(edge));
+            }
+        }
+        memory.started = true;
+        memory.last_bist_enable = pins.bist_enable;
+        memory.last_enable = pins.functional_enable;
+
+        uint64_t edge_sure = pins.clock.zero & clock_after.one;
+        uint64_t no_edge = pins.clock.one | clock_after.zero;
+        uint64_t write_sure = edge_sure & pins.enable.one & pins.write.one;
+        uint64_t write_possible = ~no_edge & ~pins.enable.zero & ~pins.write.zero;
+        uint64_t read_sure = edge_sure & pins.enable.one & pins.read.one & pins.write.zero;
+        uint64_t read_possible = ~no_edge & ~pins.enable.zero & ~pins.read.zero;
+        uint64_t known = ~0ull;
+        for (const Value &bit : pins.address) known &= bit.one | bit.zero;
+
+        // Writes of unknown place or occurrence spoil the whole memory of that machine
+        clear_machines(memory, write_possible & ~(write_sure & known));
+
+        auto group = [&](uint64_t machines) {
+            std::map<int, uint64_t> by_address;
+            for (uint64_t rest = machines; rest; rest &= rest - 1) {
+                int b = __builtin_ctzll(rest);
+                int address = 0;
+                for (size_t k = 0; k < pins.address.size(); k++)
+                    if ((pins.address[k].one >> b) & 1) address |= 1 << k;
+                by_address[address] |= 1ull << b;
+            }
+            return by_address;
+        };
+        size_t width = macro.data_in.size();
+        for (auto &entry : group(write_sure & known)) {
+            std::vector<Value> &word = memory.words[entry.first];
+            word.resize(width, value_x());
+            for (size_t k = 0; k < width; k++) {
+                Value old = word[k], in = pins.data[k], mask = k < pins.mask.size() ? pins.mask[k] : value_x();
+                uint64_t open = ~(mask.one | mask.zero);
+                Value next{(mask.one & in.one) | (mask.zero & old.one) | (open & in.one & old.one),
+                           (mask.one & in.zero) | (mask.zero & old.zero) | (open & in.zero & old.zero)};
+                word[k] = value_select(entry.second, next, old);
+            }
+        }
+
+        // Output: the addressed word after a read or a write-through, unknown after any other possible read
+        uint64_t shown = (read_sure | (write_sure & pins.read.one)) & known;
+        uint64_t lost = read_possible & ~shown;
+        for (Value &bit : memory.out) bit = Value{bit.one & ~lost, bit.zero & ~lost};
+        for (auto &entry : group(shown)) {
+            auto found = memory.words.find(entry.first);
+            for (size_t k = 0; k < memory.out.size(); k++) {
+                Value v = found == memory.words.end() || k >= found->second.size() ? value_x() : found->second[k];
+                memory.out[k] = value_select(entry.second, v, memory.out[k]);
+            }
+        }
+    }
+
+    void run(const Pattern &pattern, MultiResponse &response) {
+        for (size_t f = 0; f < circuit.flops.size(); f++)
+            if (circuit.flops[f].chain >= 0) q[f] = value_const(pattern.load[f]);
+        size_t flops = circuit.flops.size();
+        clock_before.resize(flops);
+        data.resize(flops);
+        reset_before.resize(flops);
+        std::vector<PinSample> pins(srams.size());
+        for (int pulse = 0; pulse < pattern.pulses; pulse++) {
+            set_shift_inputs(circuit, e);
+            set_port(circuit, e, "scan_en", value_const(0));
+            for (size_t i = 0; i < circuit.free_inputs.size(); i++)
+                e[circuit.netlist.ports[circuit.free_inputs[i]].net] = value_const(pattern.inputs[i]);
+            e[circuit.clock_net] = value_const(0);
+            settle_period();
+            if (pulse == 0) {
+                response.outputs.clear();
+                for (int port : circuit.strobed_outputs) response.outputs.push_back(e[circuit.netlist.ports[port].net]);
+            }
+            for (size_t m = 0; m < srams.size(); m++) pins[m] = sample(srams[m]);
+
+            // Rising edge
+            for (size_t f = 0; f < flops; f++) {
+                int i = int(f);
+                clock_before[f] = flop_pin(circuit, e, i, PinClock, injection);
+                data[f] = mux(flop_pin(circuit, e, i, PinScanEnable, injection), flop_pin(circuit, e, i, PinData, injection),
+                              flop_pin(circuit, e, i, PinScanData, injection));
+                reset_before[f] = flop_pin(circuit, e, i, PinReset, injection);
+            }
+            e[circuit.clock_net] = injection ? injection->net(circuit.clock_net, value_const(1)) : value_const(1);
+            evaluate_with(circuit, e, q, latch0, latch1, &circuit.clock_gates_list, injection);
+            for (size_t m = 0; m < srams.size(); m++) {
+                const SramMacro &macro = srams[m];
+                Value after = mux(pins[m].bist_enable, pin_value(e, macro.clock), pin_value(e, macro.bist_clock));
+                access(m, pins[m], after, pulse + 1);
+            }
+            for (size_t f = 0; f < flops; f++) {
+                Value after = flop_pin(circuit, e, int(f), PinClock, injection);
+                q[f] = reset_value(reset_before[f], capture_value(clock_before[f], after, data[f], data[f], value_const(0), q[f]));
+                int net = circuit.flops[f].net[PinOutput];
+                if (net >= 0) e[net] = injection ? injection->net(net, q[f]) : q[f];
+            }
+            set_memory_outputs();
+            evaluate_with(circuit, e, q, latch0, latch1, &frame1_list, injection);
+
+            // Falling edge
+            waiting.clear();
+            for (size_t f = 0; f < flops; f++) {
+                int i = int(f);
+                Value clock = flop_pin(circuit, e, i, PinClock, injection);
+                if (clock.one == ~0ull) continue;
+                clock_before[f] = clock;
+                data[f] = mux(flop_pin(circuit, e, i, PinScanEnable, injection), flop_pin(circuit, e, i, PinData, injection),
+                              flop_pin(circuit, e, i, PinScanData, injection));
+                reset_before[f] = flop_pin(circuit, e, i, PinReset, injection);
+                waiting.push_back(i);
+            }
+            e[circuit.clock_net] = injection ? injection->net(circuit.clock_net, value_const(0)) : value_const(0);
+            evaluate_with(circuit, e, q, latch1, latch2, &circuit.clock_gates_list, injection);
+            for (int f : waiting) {
+                Value after = flop_pin(circuit, e, f, PinClock, injection);
+                q[f] = reset_value(reset_before[f], capture_value(clock_before[f], after, data[f], data[f], value_const(0), q[f]));
+            }
+        }
+        response.unload = q;
+        response.violations = violations;
+    }
+};
+
+}  // namespace
+
+struct MultiSimulator {
+    const Circuit &circuit;
+    std::vector<SramMacro> srams;
+    MultiSimulator(const Circuit &c, const std::vector<SramMacro> &s) : circuit(c), srams(s) {}
+};
+
+MultiSimulator *new_multi_simulator(const Circuit &circuit, const std::vector<SramMacro> &srams) {
+    return new MultiSimulator(circuit, srams);
+}
+
+void delete_multi_simulator(MultiSimulator *simulator) { delete simulator; }
+
+void simulate_multi_good(MultiSimulator *simulator, const Pattern &pattern, MultiResponse &response) {
+    MultiMachine machine(simulator->circuit, simulator->srams, nullptr, true);
+    machine.run(pattern, response);
+}
+
+void simulate_multi_faults(MultiSimulator *simulator, const Pattern &pattern, const MultiResponse &good,
+                           const std::vector<FaultSite> &sites, uint64_t &detected, uint64_t &possible) {
+    const Circuit &circuit = simulator->circuit;
+    Injection injection;
+    injection.net_flag.assign(circuit.netlist.net_names.size(), 0);
+    injection.gate_flag.assign(circuit.gates.size(), 0);
+    injection.flop_flag.assign(circuit.flops.size(), 0);
+    for (size_t b = 0; b < sites.size() && b < 64; b++) injection.add(sites[b], 1ull << b);
+    MultiMachine machine(circuit, simulator->srams, &injection, false);
+    MultiResponse faulty;
+    machine.run(pattern, faulty);
+    uint64_t valid = sites.size() >= 64 ? ~0ull : ((1ull << sites.size()) - 1);
+    detected = 0;
+    possible = 0;
+    auto compare = [&](Value expected, Value seen) {
+        detected |= differ(expected, seen);
+        if (expected.one == ~0ull || expected.zero == ~0ull) possible |= ~(seen.one | seen.zero);
+    };
+    for (size_t k = 0; k < good.outputs.size(); k++) compare(good.outputs[k], faulty.outputs[k]);
+    for (size_t f = 0; f < circuit.flops.size(); f++) {
+        if (circuit.flops[f].chain < 0) continue;
+        Value seen = faulty.unload[f];
+        int net = circuit.flops[f].net[PinOutput];
+        if (net >= 0) seen = injection.net(net, seen);
+        compare(good.unload[f], seen);
+    }
+    detected &= valid;
+    possible &= valid & ~detected;
 }
 
 }  // namespace atpg

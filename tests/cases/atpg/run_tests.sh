@@ -12,8 +12,8 @@ mkdir -p "$work"
 
 # Classes of the named faults after a full run
 run_classes() {
-  local name=$1 chains=$2 expect=$3
-  local out=$work/$mode/$name
+  local name=$1 chains=$2 expect=$3 label=${4:-$1}
+  local out=$work/$mode/$label
   mkdir -p "$out"
   "$atpg" --liberty "$liberty" --netlist "$cases/$name.v" --chains "$chains" --out "$out" --threads 2 \
     --expect "$expect" > "$out/expect.log" 2> "$out/run.log"
@@ -21,8 +21,8 @@ run_classes() {
 
 # Good-machine unload of hand-written patterns, each listed line must appear
 run_listing() {
-  local name=$1 chains=$2 listing=$3
-  local out=$work/$mode/$name
+  local name=$1 chains=$2 listing=$3 label=${4:-$1}
+  local out=$work/$mode/$label
   mkdir -p "$out"
   "$atpg" --liberty "$liberty" --netlist "$cases/$name.v" --chains "$chains" --out "$out" \
     --simulate "$cases/$name.patterns" > "$out/listing.log" 2> "$out/run.log" || return 1
@@ -55,7 +55,7 @@ reason() {
   fi
   local classes=0 values=0
   [ -f "$out/expect.log" ] && classes=$(grep -c "^expected" "$out/expect.log")
-  [ -f "$out/listing.txt" ] && values=$(grep -c . "$cases/$1.listing")
+  [ -f "$out/listing.txt" ] && values=$(grep -c . "${2:-$cases/$1.listing}")
   echo "$classes fault classes and $values unloaded values as worked out by hand"
 }
 
@@ -73,6 +73,14 @@ if [ "$mode" = good ]; then
   report "SRAM output unknown and masked, SRAM-only faults AU" $? "$(reason black_box)"
   run_classes idle_enable "$cases/idle_enable.chains" "$cases/idle_enable.expect"
   report "scan enable of a cell with data and scan data on one net redundant" $? "$(reason idle_enable)"
+  run_classes ram_one_cycle "$cases/ram_one_cycle.chains" "$cases/ram_one_cycle.expect"
+  report "SRAM data input stuck at 0 and 1 detected by multi-pulse patterns (one-cycle wrapper)" $? "$(reason ram_one_cycle)"
+  run_classes ram_two_cycle "$cases/ram_two_cycle.chains" "$cases/ram_two_cycle.expect"
+  report "SRAM address input stuck at 0 and 1 detected by multi-pulse patterns (two-cycle wrapper)" $? "$(reason ram_two_cycle)"
+  run_classes ram_one_cycle "$cases/ram_one_cycle.chains" "$cases/ram_write_stuck.expect" ram_write_stuck
+  report "SRAM write enable stuck at 0 only possibly detected (PT)" $? "$(reason ram_write_stuck)"
+  run_listing ram_one_cycle "$cases/ram_one_cycle.chains" "$cases/ram_one_cycle.listing" ram_rule
+  report "A_BIST_EN change next to an access reported, written word read back" $? "$(reason ram_rule "$cases/ram_one_cycle.listing")"
 elif [ "$mode" = bad ]; then
   run_classes wide_and "$cases/wide_and.chains" "$cases/wide_and.bad.expect"
   report "wide AND expected from random loads" $? "$(reason wide_and)"
@@ -86,6 +94,14 @@ elif [ "$mode" = bad ]; then
   report "SRAM output expected known" $? "$(reason black_box)"
   run_classes idle_enable "$cases/idle_enable.chains" "$cases/idle_enable.bad.expect"
   report "scan enable of a cell with data and scan data on one net expected undetected" $? "$(reason idle_enable)"
+  run_classes ram_one_cycle "$cases/ram_one_cycle.chains" "$cases/ram_one_cycle.bad.expect"
+  report "SRAM data input expected untestable" $? "$(reason ram_one_cycle)"
+  run_classes ram_two_cycle "$cases/ram_two_cycle.chains" "$cases/ram_two_cycle.bad.expect"
+  report "SRAM address input expected untestable" $? "$(reason ram_two_cycle)"
+  run_classes ram_one_cycle "$cases/ram_one_cycle.chains" "$cases/ram_write_stuck.bad.expect" ram_write_stuck
+  report "SRAM write enable stuck at 0 expected detected" $? "$(reason ram_write_stuck)"
+  run_listing ram_one_cycle "$cases/ram_one_cycle.chains" "$cases/ram_one_cycle.bad.listing" ram_rule
+  report "A_BIST_EN change next to an access expected to keep the rule" $? "$(reason ram_rule "$cases/ram_one_cycle.bad.listing")"
 else
   echo "mode must be good or bad"
   exit 2
