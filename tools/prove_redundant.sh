@@ -11,6 +11,14 @@ read -r -a libs <<< "$5"
 shift 5
 here=$(cd "$(dirname "$0")/.." && pwd)
 budget=${PROOF_BUDGET_S:-900}
+scan_enable="scan_en: 0, "
+scan_enable_note="held at 0"
+for option in "$@"; do
+  if [[ $option == --scan-enable ]]; then
+    scan_enable=""
+    scan_enable_note="free"
+  fi
+done
 jobs=${PROOF_JOBS:-4}
 verdict() {
   echo "redundancy proofs: $1: $2"
@@ -33,7 +41,8 @@ python3 "$here/scripts/redundant_faults.py" --netlist "$netlist" --faults "$faul
 # reset pattern (rst_n 0, clk low), for which every flop holds its state through its own data pins.
 # The clock gates are taken as enables: in a capture each latch is open while clk is low, so a flop
 # behind a gate that stays shut keeps its state whatever its data input, which the default compare
-# at the data pin would count as a difference.
+# at the data pin would count as a difference. With --scan-enable, scan_en is left free, since those
+# faults are claimed to have no effect in shift either.
 liberty=$(printf "'%s', " "${libs[@]}" | sed 's/, $//')
 runs=()
 while read -r name _; do
@@ -57,7 +66,7 @@ mode: strict
 clock: ['clk']
 control_rule: off
 clock_gates: as_enables
-constants: {scan_en: 0, test_mode: 1, adc_clk: 0, spi_sclk: 0, rst_n: $reset_value}
+constants: {${scan_enable}test_mode: 1, adc_clk: 0, spi_sclk: 0, rst_n: $reset_value}
 budget_wall_s: $budget
 threads: 1
 report_json: 'report.json'
@@ -107,7 +116,7 @@ while read -r name rest; do
   echo "  $name $rest: not proved; capture: $(outcome "$out/runs/$name/capture"); reset pattern: $(outcome "$out/runs/$name/reset")"
 done < "$out/chosen.txt"
 total=$(wc -l < "$out/chosen.txt")
-echo "Proofs: $total faults, two each, $jobs at a time, budget $budget s each, $elapsed s in all; registers paired, clock gates as enables"
+echo "Proofs: $total faults, two each, $jobs at a time, budget $budget s each, $elapsed s in all; registers paired, clock gates as enables, scan_en $scan_enable_note"
 summary="$proved of $total proved, $different with a difference, $undecided undecided, $broken not run"
 if [[ $proved -eq $total && $total -gt 0 ]]; then
   verdict "$summary" pass
