@@ -15,6 +15,7 @@ from check_patterns import (PROTOCOL_TIMING, CheckError, Design, compare_run, di
 from fault_list import FaultError, plant, read_faults  # noqa: E402
 
 FALSE_CLAIM_CLASSES = ("UU", "TI", "RE")
+POSSIBLE = "PT"
 
 
 def false_claim(faults):
@@ -57,11 +58,15 @@ def main():
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--top", default="unfolder_chip")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--sample", type=int, default=200)
+    parser.add_argument("--sample", type=int, default=200, help="DS faults of single captures")
     parser.add_argument("--seed", type=int, default=5101)
+    parser.add_argument("--multi-sample", type=int, default=100, help="DS faults of multi-pulse patterns")
+    parser.add_argument("--multi-seed", type=int, default=5103)
     parser.add_argument("--chain-sample", type=int, default=20, help="DC faults run through the chain test")
     parser.add_argument("--false-claim", action="store_true",
                         help="add a redundant, unused or tied fault as detected by pattern 0 and by the chain test")
+    parser.add_argument("--possible-claim", type=int, default=0, metavar="COUNT",
+                        help="add up to COUNT PT faults as DS by their multi-pulse pattern")
     parser.add_argument("--label", default="planted faults")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
@@ -74,20 +79,40 @@ def main():
         stil = stil_reader.read(args.stil)
         design = Design(args.netlist, args.chains, args.top, stil)
         _, patterns, _ = stil_reader.expand(stil, shifts=False)
+        if len(design.macros) == 0 and any(pattern["pulses"] > 1 for pattern in patterns):
+            raise CheckError("multi-pulse patterns but no SRAM macro in the netlist")
 
-        # The sample, drawn from the detected faults in the list's order
-        detected = [fault for fault in faults if fault["class"] == "DS"]
+        # The samples, drawn from the detected faults in the list's order: those of single captures, as in
+        # release 5.1, and those of multi-pulse patterns
+        multi_patterns = {pattern["number"] for pattern in patterns if pattern["pulses"] > 1}
+        detected = [fault for fault in faults if fault["class"] == "DS" and fault["pattern"] not in multi_patterns]
+        multi_detected = [fault for fault in faults if fault["class"] == "DS" and fault["pattern"] in multi_patterns]
         if not detected:
-            raise CheckError(f"{args.faults} lists no DS fault")
+            raise CheckError(f"{args.faults} lists no DS fault of a single capture")
+        if multi_patterns and not multi_detected:
+            raise CheckError(f"{args.faults} lists no DS fault of the {len(multi_patterns)} multi-pulse patterns")
         count = min(args.sample, len(detected))
         sample = random.Random(args.seed).sample(detected, count)
-        if args.false_claim:
-            sample.append(false_claim(faults))
+        multi_count = min(args.multi_sample, len(multi_detected))
+        sample += random.Random(args.multi_seed).sample(multi_detected, multi_count)
+        claim = false_claim(faults) if args.false_claim else None
+        if claim:
+            sample.append(claim)
+        possible = [fault for fault in faults if fault["class"] == POSSIBLE]
+        if args.possible_claim:
+            if not possible:
+                raise CheckError(f"{args.faults} lists no PT fault to claim as detected")
+            claimed = random.Random(args.multi_seed + 1).sample(possible, min(args.possible_claim, len(possible)))
+            sample += [dict(fault, **{"class": "DS", "claimed_from": POSSIBLE}) for fault in claimed]
+        wrong = [fault for fault in possible if fault["pattern"] not in multi_patterns]
+        if wrong:
+            raise CheckError(f"fault list line {wrong[0]['line']}: PT fault of pattern {wrong[0]['pattern']}, "
+                             f"which is no multi-pulse pattern")
         chain_faults = [fault for fault in faults if fault["class"] == "DC"]
         chain_sample = random.Random(args.seed + 1).sample(chain_faults, min(args.chain_sample, len(chain_faults)))
         chain_count = len(chain_sample)
-        if args.false_claim:
-            chain_sample.append(dict(sample[-1], **{"class": "DC", "pattern": "chain"}))
+        if claim:
+            chain_sample.append(dict(claim, **{"class": "DC", "pattern": "chain"}))
         numbers = {pattern["number"]: index for index, pattern in enumerate(patterns)}
         beyond = [fault for fault in sample if fault["pattern"] not in numbers]
         if beyond:
@@ -103,14 +128,14 @@ def main():
 
     outputs = [name for name, direction in stil["signals"].items() if direction == "Out"]
     inputs = [name for name, direction in stil["signals"].items() if direction == "In"]
-    captures, before, stimulus = direct_inputs(stil, patterns)
+    captures, held, stimulus, shifting = direct_inputs(stil, patterns)
     used = sorted({numbers[fault["pattern"]] for fault in sample})
     runs = [(index, 0) for index in used] + [(numbers[fault["pattern"]], number + 1)
                                               for number, fault in enumerate(sample)]
     count_all = len(sample) + len(chain_sample)
     chain_work = work / "chain"
     try:
-        write_direct_memories(work, design, patterns, before, stimulus, runs)
+        write_direct_memories(work, design, patterns, held, stimulus, runs, shifting)
         bench = direct_bench(design, inputs, outputs, len(patterns), len(runs), work, faults=count_all)
         chain_periods, _, _ = stil_reader.expand(stil, last_pattern=-1)
         write_periods(chain_work, chain_periods, inputs, outputs)
@@ -151,7 +176,7 @@ def main():
         hits = detection(design, outputs, pattern, captures[pattern["number"]], good[index],
                          (strobes[run], unloads[run]))
         kind = fault.get("claimed_from", "DS")
-        key = f"{kind} claimed DS" if kind != "DS" else "DS"
+        key = f"{kind} claimed DS" if kind != "DS" else "DS, multi-pulse" if pattern["pulses"] > 1 else "DS"
         outcome[key] = outcome.get(key, [0, 0])
         outcome[key][0 if hits else 1] += 1
         name = f"{fault['instance']} {fault['pin']} stuck-at {fault['value']}, pattern {fault['pattern']}"
@@ -177,13 +202,18 @@ def main():
                           f"{', listed as ' + kind + ' and claimed here' if kind else ''})")
 
     print(f"Netlist {args.netlist}, STIL {args.stil}, fault list {args.faults}")
-    print(f"DS faults listed: {len(detected)}; sampled {count} with seed {args.seed}"
-          f"{' (all of them)' if count == len(detected) else ''}, each run with its pattern loaded into the cells")
+    every_multi = " (all of them)" if multi_count == len(multi_detected) else ""
+    print(f"DS faults listed: {len(detected)} of single captures, sampled {count} with seed {args.seed}"
+          f"{' (all of them)' if count == len(detected) else ''}; {len(multi_detected)} of multi-pulse patterns, "
+          f"sampled {multi_count} with seed {args.multi_seed}{every_multi}; each run with its pattern loaded into "
+          f"the cells, the SRAMs from unknown contents in multi-pulse patterns")
+    print(f"PT faults listed: {len(possible)}"
+          f"{f'; {args.possible_claim} asked to be claimed as DS by their pattern' if args.possible_claim else ''}")
     print(f"DC faults listed: {len(chain_faults)}; sampled {chain_count} with seed {args.seed + 1}"
           f"{' (all of them)' if chain_count == len(chain_faults) else ''}, each run through the chain test "
           f"at the pads ({len(chain_good)} fault-free mismatches, {chain_seconds:.0f} s)")
-    if args.false_claim:
-        claimed = sample[-1]
+    if claim:
+        claimed = claim
         print(f"Claimed as DS by pattern 0 and as DC: {claimed['instance']} {claimed['pin']} stuck-at "
               f"{claimed['value']}, listed as {claimed['claimed_from']} (line {claimed['line']})")
     print(f"Patterns run fault-free: {len(used)}, {good_mismatches} expected bits unlike the STIL; "

@@ -170,9 +170,19 @@ class Design:
                 raise CheckError(f"scan cell {flop} drives no net")
             self.q_nets[flop] = q
         self.dout = sram_outputs(self.cells)
+        self.macros = []
+        for name, (cell, _) in sorted(self.cells.items()):
+            if SRAM.fullmatch(cell):
+                size = re.fullmatch(r"RM_IHPSG13_1P_(\d+)x(\d+)_\w+", cell)
+                if not size:
+                    raise CheckError(f"SRAM {name} is a {cell}, whose size the check cannot read")
+                words = int(size.group(1))
+                self.macros.append({"name": name, "cell": cell, "words": words, "bits": int(size.group(2)),
+                                    "address_bits": max(words - 1, 1).bit_length()})
 
     def cell_values(self, strings, direction):
-        """Cell values from si strings (load) or so strings (unload); None for X."""
+        """Cell values from si strings: "load" after the last shift edge, "before" just ahead of it (None
+        where a cell still holds what came before the load), or from so strings ("unload"); None for X."""
         values = [None] * len(self.flops)
         for chain, (traced, string) in enumerate(zip(self.chains, strings)):
             cells = traced["cells"]
@@ -182,11 +192,36 @@ class Design:
                 if direction == "load":
                     character = string[longest - 1 - position]
                     value = int(character) ^ traced["load"][position]
+                elif direction == "before":
+                    index = longest - 2 - position
+                    value = int(string[index]) ^ traced["load"][position] if index >= 0 else None
                 else:
                     character = string[length - 1 - position]
                     value = None if character == "X" else int(character == "H") ^ traced["unload"][position]
                 values[self.index[flop]] = value
         return values
+
+    def bist_enable_cells(self):
+        """{macro: scan cell driving its A_BIST_EN}, through buffers and inverters."""
+        drivers = {}
+        for name, (cell, pins) in self.cells.items():
+            for pin in ("Q", "X", "Y"):
+                if pin in pins:
+                    drivers[pins[pin].strip()] = (name, cell, pins)
+        found = {}
+        for macro in self.macros:
+            net = self.cells[macro["name"]][1].get("A_BIST_EN", "").strip()
+            for _ in range(20):
+                name, cell, pins = drivers.get(net, (None, "", {}))
+                if SCAN_FLOP.fullmatch(cell):
+                    found[macro["name"]] = name
+                    break
+                if not re.fullmatch(r"sg13g2_(buf|inv|dlygate)\w*", cell):
+                    break
+                net = pins.get("A", "").strip()
+            if macro["name"] not in found or found[macro["name"]] not in self.index:
+                raise CheckError(f"no scan cell found behind A_BIST_EN of {macro['name']}")
+        return found
 
     def locate(self, flop):
         for chain, traced in enumerate(self.chains):
@@ -228,39 +263,133 @@ def ports_block(design, inputs, outputs):
 
 
 def unknown_srams(design):
-    """The SRAM outputs held at x for the whole run."""
+    """The SRAM outputs held at x, as the protocol takes them in every single capture."""
     return [f"    force {reference(net)} = 1'bx;" for net in design.dout]
 
 
-def period_body(timing, indent, strobe_lines, pulse):
-    """Statements of one period after the inputs are applied at its start."""
+def macro_path(macro):
+    return f"dut.{escaped(macro['name'])}"
+
+
+def sram_parts(design):
+    """Declarations and tasks for the SRAM macros: the samples of their pins ahead of each clock edge, the
+    A_BIST_EN rule over a run of edges, and the protocol's unknown start of a multi-pulse capture."""
+    lines = []
+    for index, macro in enumerate(design.macros):
+        lines += [f"  logic rule_bist_{index} [0:5];", f"  logic rule_enable_{index} [0:5];",
+                  f"  logic edge_bist_{index}, edge_enable_{index}, edge_write_{index}, edge_read_{index};",
+                  f"  logic [{macro['address_bits'] - 1}:0] edge_address_{index};"]
+    lines.append("")
+
+    # Pins before an edge
+    lines.append("  task automatic sample_srams(input int edge_index);")
+    for index, macro in enumerate(design.macros):
+        path = macro_path(macro)
+        lines += [f"    rule_bist_{index}[edge_index] = {path}.A_BIST_EN;",
+                  f"    rule_enable_{index}[edge_index] = {path}.A_MEN;",
+                  f"    edge_bist_{index} = {path}.A_BIST_EN;"]
+        for name in ("enable", "write", "read", "address"):
+            pin = {"enable": "MEN", "write": "WEN", "read": "REN", "address": "ADDR"}[name]
+            lines.append(f"    edge_{name}_{index} = edge_bist_{index} === 1'b1 ? {path}.A_BIST_{pin} : "
+                         f"edge_bist_{index} === 1'b0 ? {path}.A_{pin} : 'x;")
+    lines += ["  endtask", ""]
+
+    # The rule between two edges
+    lines.append("  task automatic check_rule(input int run, input int where, input int first);")
+    for index, macro in enumerate(design.macros):
+        lines += [f"    if ((rule_bist_{index}[first] !== rule_bist_{index}[first + 1] || "
+                  f"$isunknown(rule_bist_{index}[first])) &&",
+                  f"        (rule_enable_{index}[first] !== 1'b0 || rule_enable_{index}[first + 1] !== 1'b0))",
+                  f'      $fdisplay(rule_file, "%0d %0d {index} %0d %b %b %b %b", run, where, first, '
+                  f"rule_bist_{index}[first], rule_bist_{index}[first + 1], rule_enable_{index}[first], "
+                  f"rule_enable_{index}[first + 1]);"]
+    lines += ["  endtask", "", "  task automatic keep_last_sample;"]
+    for index, _ in enumerate(design.macros):
+        lines += [f"    rule_bist_{index}[0] = rule_bist_{index}[1];",
+                  f"    rule_enable_{index}[0] = rule_enable_{index}[1];"]
+    lines += ["  endtask", ""]
+
+    # The kit's model skips an access whose control or address is unknown, where a part may write or
+    # read anywhere: the words and the output that it may have touched are made unknown after the edge.
+    lines.append("  task automatic settle_srams;")
+    for index, macro in enumerate(design.macros):
+        memory = f"{macro_path(macro)}.i_SRAM_1P_behavioral_bm_bist"
+        every_word = f"for (int word = 0; word < {macro['words']}; word++) {memory}.memory[word] = 'x;"
+        lines += [f"    if ($isunknown(edge_bist_{index})) begin",
+                  f"      {every_word}",
+                  f"      {memory}.dr_r = 'x;",
+                  f"    end else if (edge_enable_{index} !== 1'b0) begin",
+                  f"      if (edge_write_{index} !== 1'b0 && !(edge_enable_{index} === 1'b1 && "
+                  f"edge_write_{index} === 1'b1 && !$isunknown(edge_address_{index}))) begin",
+                  f"        if ($isunknown(edge_address_{index})) {every_word}",
+                  f"        else {memory}.memory[edge_address_{index}] = 'x;",
+                  "      end",
+                  f"      if (edge_read_{index} !== 1'b0 && !(edge_enable_{index} === 1'b1 && "
+                  f"edge_read_{index} === 1'b1 && !$isunknown(edge_write_{index})))",
+                  f"        {memory}.dr_r = 'x;",
+                  "    end"]
+    lines += ["  endtask", ""]
+
+    # Unknown words and outputs at the start of a multi-pulse capture, and x outputs again after it
+    lines.append("  task automatic open_srams;")
+    for macro in design.macros:
+        memory = f"{macro_path(macro)}.i_SRAM_1P_behavioral_bm_bist"
+        lines += [f"    for (int word = 0; word < {macro['words']}; word++) {memory}.memory[word] = 'x;",
+                  f"    {memory}.dr_r = 'x;"]
+    lines += [f"    release {reference(net)};" for net in design.dout]
+    lines += ["  endtask", "", "  task automatic close_srams;"]
+    lines += [line[2:] for line in unknown_srams(design)]
+    lines += ["  endtask", ""]
+    return lines
+
+
+def period_body(timing, indent, strobe_lines, pulse, before_rise=(), after_rise=()):
+    """Statements of one period after the inputs are applied at its start; before_rise runs half a
+    nanosecond ahead of the rising clock edge, after_rise up to 5 ns after it, where the delays of the
+    clock tree and the SRAM models have passed."""
     lines = []
     now = 0.0
-    for moment, action in timing["events"]:
+    moments = [moment for moment, _ in timing["events"]] + [PERIOD_NS]
+    for number, (moment, action) in enumerate(timing["events"]):
         if action == "inputs":
             continue
-        if action.startswith("clock"):
+        if action == "clock 1":
+            lines.append(f"{indent}#{moment - 0.5 - now:g};")
+            lines += [indent + line for line in before_rise]
+            lines.append(f"{indent}#0.5 if ({pulse}) clk = 1'b1;")
+            settle = min(5.0, moments[number + 1] - moment - 0.5)
+            lines.append(f"{indent}#{settle:g};")
+            lines += [indent + line for line in after_rise]
+            now = moment + settle
+        elif action.startswith("clock"):
             lines.append(f"{indent}#{moment - now:g} if ({pulse}) clk = 1'b{action[-1]};")
+            now = moment
         else:
             lines.append(f"{indent}#{moment - now:g};")
             lines += [indent + line for line in strobe_lines]
-        now = moment
+            now = moment
     lines.append(f"{indent}#{PERIOD_NS - now:g};")
     return lines
+
+
+# Per-period controls of the serial bench
+RULE_FIRST, RULE_NEXT, OPEN_SRAMS, CLOSE_SRAMS, SETTLE_SRAMS = (1 << bit for bit in range(5))
 
 
 def serial_bench(design, inputs, outputs, count, work, timing, runs=(0,), faults=0):
     """The periods in order at the pads. Each run goes through all of them again with one planted fault on
     (run 0: none)."""
     clocked = [name for name in inputs if name != stil_reader.CLOCK]
-    width = 1 + len(clocked) + 2 * len(outputs)
+    width = 6 + len(clocked) + 2 * len(outputs)
     lines = ["`timescale 1ns/1ps", "", "module pattern_serial_tb;", "",
              f"  logic clk = 1'b{timing['clock_start']};", f"  logic [{len(clocked) - 1}:0] drive;",
              f"  wire [{len(outputs) - 1}:0] observe;", f"  logic [{width - 1}:0] periods [0:{count - 1}];",
              f"  logic [{len(outputs) - 1}:0] care;", f"  logic [{len(outputs) - 1}:0] value;",
              f"  int runs [0:{len(runs) - 1}] = '{{{', '.join(str(run) for run in runs)}}};",
-             "  logic pulse;", "  int compared = 0;", "  int mismatched = 0;", "  int file;", ""]
+             "  logic [4:0] control;", "  logic pulse;", "  int compared = 0;", "  int mismatched = 0;",
+             "  int file;", "  int rule_file;", "  int run;", "  int period;", ""]
     lines += ports_block(design, clocked, outputs)
+    lines += sram_parts(design)
     strobe = [f"for (int bit_index = 0; bit_index < {len(outputs)}; bit_index++)",
               "  if (care[bit_index]) begin",
               "    compared++;",
@@ -269,17 +398,26 @@ def serial_bench(design, inputs, outputs, count, work, timing, runs=(0,), faults
               '      $fdisplay(file, "%0d %0d %0d %b", run, period, bit_index, observe[bit_index]);',
               "    end",
               "  end"]
+    before_rise = [f"if (control & {RULE_FIRST}) sample_srams(0);",
+                   f"if (control & {RULE_NEXT}) begin",
+                   "  sample_srams(1);",
+                   "  check_rule(run, period, 0);",
+                   "  keep_last_sample();",
+                   "end"]
+    after_rise = [f"if (control & {SETTLE_SRAMS}) settle_srams();"]
     lines += ["  initial begin", f'    $readmemb("{work}/periods.mem", periods);',
-              f'    file = $fopen("{work}/mismatches.txt", "w");']
+              f'    file = $fopen("{work}/mismatches.txt", "w");', f'    rule_file = $fopen("{work}/rule.txt", "w");']
     lines += unknown_srams(design)
-    lines += [f"    for (int run = 0; run < {len(runs)}; run++) begin"]
+    lines += [f"    for (run = 0; run < {len(runs)}; run++) begin"]
     if faults:
         lines += ["      dut.fault_enable = '0;", "      if (runs[run] != 0) dut.fault_enable[runs[run] - 1] = 1'b1;"]
     lines += [f"      clk = 1'b{timing['clock_start']};",
-              f"      for (int period = 0; period < {count}; period++) begin",
-              f"        {{pulse, drive, care, value}} = periods[period];"]
-    lines += period_body(timing, "        ", strobe, "pulse")
-    lines += ["      end", "    end", "    $fclose(file);",
+              f"      for (period = 0; period < {count}; period++) begin",
+              "        {control, pulse, drive, care, value} = periods[period];",
+              f"        if (control & {CLOSE_SRAMS}) close_srams();",
+              f"        if (control & {OPEN_SRAMS}) open_srams();"]
+    lines += period_body(timing, "        ", strobe, "pulse", before_rise, after_rise)
+    lines += ["      end", "    end", "    $fclose(file);", "    $fclose(rule_file);",
               '    $display("RESULT compared %0d mismatched %0d", compared, mismatched);',
               "    $finish;", "  end", "", "endmodule", ""]
     return "\n".join(lines)
@@ -314,35 +452,57 @@ def peek_task(design):
 
 
 def direct_bench(design, inputs, outputs, patterns, runs, work, faults=0):
-    """Each run loads its pattern's state into the cells, applies the capture period with the protocol's
-    waveform and reads every cell back. A run may turn on one planted fault."""
+    """Each run loads its pattern's state into the cells, applies the capture's pulses with the protocol's
+    waveform and reads every cell back. Ahead of that, the state and inputs just before the last shift
+    edge are loaded for the A_BIST_EN rule's first sample. A run may turn on one planted fault."""
     clocked = [name for name in inputs if name != stil_reader.CLOCK]
     flops = len(design.flops)
     lines = ["`timescale 1ns/1ps", "", "module pattern_direct_tb;", "",
              "  logic clk = 1'b0;", "  logic load_clock = 1'b0;", f"  logic [{len(clocked) - 1}:0] drive;",
              f"  wire [{len(outputs) - 1}:0] observe;", f"  logic [{flops - 1}:0] state;",
              f"  logic [{flops - 1}:0] loads [0:{patterns - 1}];",
+             f"  logic [{flops - 1}:0] shift_state [0:{patterns - 1}];",
              f"  logic [{len(clocked)}:0] stimulus [0:{patterns - 1}];",
              f"  logic [{len(clocked) - 1}:0] held [0:{patterns - 1}];",
-             f"  int runs [0:{2 * runs - 1}];", "  logic pulse;", "  int pattern;", "  int fault;",
-             "  int strobes;", "  int unloads;", ""]
+             f"  logic [{len(clocked) - 1}:0] shifting [0:{patterns - 1}];",
+             f"  logic [3:0] pulses [0:{patterns - 1}];",
+             f"  int runs [0:{2 * runs - 1}];", "  logic pulse;", "  int pattern;", "  int fault;", "  int count;",
+             "  int strobes;", "  int unloads;", "  int rule_file;", ""]
     lines += ports_block(design, clocked, outputs)
     lines += load_task(design)
     lines += peek_task(design)
+    lines += sram_parts(design)
     lines += ["  initial begin",
-              f'    $readmemb("{work}/loads.mem", loads);', f'    $readmemb("{work}/stimulus.mem", stimulus);',
-              f'    $readmemb("{work}/held.mem", held);', f'    $readmemh("{work}/runs.mem", runs);',
-              f'    strobes = $fopen("{work}/strobes.txt", "w");', f'    unloads = $fopen("{work}/unloads.txt", "w");']
+              f'    $readmemb("{work}/loads.mem", loads);', f'    $readmemb("{work}/shift_state.mem", shift_state);',
+              f'    $readmemb("{work}/stimulus.mem", stimulus);', f'    $readmemb("{work}/held.mem", held);',
+              f'    $readmemb("{work}/shifting.mem", shifting);', f'    $readmemh("{work}/pulses.mem", pulses);',
+              f'    $readmemh("{work}/runs.mem", runs);',
+              f'    strobes = $fopen("{work}/strobes.txt", "w");', f'    unloads = $fopen("{work}/unloads.txt", "w");',
+              f'    rule_file = $fopen("{work}/rule.txt", "w");']
     lines += unknown_srams(design)
     lines += [f"    for (int run = 0; run < {runs}; run++) begin",
-              "      pattern = runs[2 * run];", "      fault = runs[2 * run + 1];"]
+              "      pattern = runs[2 * run];", "      fault = runs[2 * run + 1];", "      count = pulses[pattern];"]
     if faults:
         lines += ["      dut.fault_enable = '0;", "      if (fault != 0) dut.fault_enable[fault - 1] = 1'b1;"]
-    lines += ["      drive = held[pattern];", "      #5;", "      state = loads[pattern];", "      load_state();",
-              "      #5;", "      {pulse, drive} = stimulus[pattern];"]
-    lines += period_body(PROTOCOL_TIMING, "      ", ['$fdisplay(strobes, "%b", observe);'], "pulse")[:-1]
-    lines += ["      #9 peek();", "      #1;", "    end",
-              "    $fclose(strobes);", "    $fclose(unloads);", f'    $display("DONE {runs} runs");', "    $finish;",
+    lines += ["      if (count > 0) begin",
+              "        drive = shifting[pattern];", "        state = shift_state[pattern];", "        load_state();",
+              "        #1 sample_srams(0);", "      end",
+              "      drive = held[pattern];", "      #5;", "      state = loads[pattern];", "      load_state();",
+              "      #5;", "      {pulse, drive} = stimulus[pattern];",
+              "      if (count > 1) open_srams();",
+              "      for (int edge_index = 0; edge_index < (count > 1 ? count : 1); edge_index++) begin",
+              "        #15 if (edge_index == 0) $fdisplay(strobes, \"%b\", observe);",
+              "        #4.5 if (count > 0) sample_srams(edge_index + 1);",
+              "        #0.5 if (pulse) clk = 1'b1;",
+              "        #5 if (count > 1) settle_srams();",
+              "        #5 clk = 1'b0;",
+              "        if (edge_index + 1 < count) #10;",
+              "      end",
+              "      for (int edge_index = 0; edge_index < count; edge_index++) check_rule(run, pattern, edge_index);",
+              "      #9 peek();", "      #1;",
+              "      if (count > 1) close_srams();", "    end",
+              "    $fclose(strobes);", "    $fclose(unloads);", "    $fclose(rule_file);",
+              f'    $display("DONE {runs} runs");', "    $finish;",
               "  end", "", "endmodule", ""]
     return "\n".join(lines)
 
@@ -380,20 +540,41 @@ def output_strings(period, outputs):
     return care, value
 
 
+def period_controls(periods):
+    """The serial bench's controls by period: the A_BIST_EN rule from the last shift edge over each
+    capture pulse, and the SRAMs opened for a multi-pulse capture and settled after each of its edges."""
+    controls = [0] * len(periods)
+    for number, period in enumerate(periods):
+        if period.kind not in stil_reader.CAPTURES or period.kind == "reset_capture":
+            continue
+        controls[number] |= RULE_NEXT
+        if period.shift in (None, 0) and number > 0 and periods[number - 1].kind == "load":
+            controls[number - 1] |= RULE_FIRST
+        if period.kind in stil_reader.MULTI_PULSE:
+            controls[number] |= SETTLE_SRAMS
+            if period.shift == 0:
+                controls[number] |= OPEN_SRAMS
+            if number + 1 < len(periods) and periods[number + 1].kind != period.kind:
+                controls[number + 1] |= CLOSE_SRAMS
+    return controls
+
+
 def write_periods(work, periods, inputs, outputs):
-    """One line a period: the clock pulse, the inputs but clk, then which outputs are expected and their values."""
+    """One line a period: the controls, the clock pulse, the inputs but clk, then which outputs are expected
+    and their values."""
     clocked = [name for name in inputs if name != stil_reader.CLOCK]
     records = []
-    for period in periods:
+    for period, control in zip(periods, period_controls(periods)):
         care, value = output_strings(period, outputs)
         drive = "".join(period.inputs[name] for name in reversed(clocked))
-        records.append(("1" if period.inputs[stil_reader.CLOCK] == "P" else "0") + drive + care[::-1] + value[::-1])
+        records.append(f"{control:05b}" + ("1" if period.inputs[stil_reader.CLOCK] == "P" else "0") + drive +
+                       care[::-1] + value[::-1])
     work.mkdir(parents=True, exist_ok=True)
     (work / "periods.mem").write_text("\n".join(records) + "\n")
 
 
 def section(period):
-    if period.kind in ("capture", "reset_capture"):
+    if period.kind in stil_reader.CAPTURES:
         return f"pattern {period.pattern} strobe"
     if period.pattern is None:
         return "chain test load"
@@ -413,11 +594,38 @@ def describe(period, output, design):
     return f"{section(period)} at {output}"
 
 
-def run_serial(args, stil, design, work, timing):
-    last = args.patterns - 1
-    periods, patterns, _ = stil_reader.expand(stil, last_pattern=last)
-    if len(patterns) < args.patterns:
-        raise CheckError(f"the STIL has {len(patterns)} patterns, fewer than the {args.patterns} asked for")
+def read_rule(path, design, pattern_of):
+    """Breaks of the A_BIST_EN rule that a bench listed: [(pattern, multi-pulse, text)]. pattern_of maps the
+    bench's place (a pattern number or a period) and edge to the pattern, its procedure and the edge."""
+    if not path.exists():
+        raise CheckError(f"the simulation wrote no {path.name}")
+    found = []
+    for line in path.read_text().split("\n"):
+        if not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) != 8:
+            raise CheckError(f"{path}: unread line '{line}'")
+        number, procedure, first = pattern_of(int(fields[1]), int(fields[3]))
+        macro = design.macros[int(fields[2])]["name"]
+        edges = ("last shift edge" if first == 0 else f"pulse {first}") + f" to pulse {first + 1}"
+        found.append((number, procedure in stil_reader.MULTI_PULSE,
+                      f"pattern {number} ({procedure}) {macro}: {edges}, A_BIST_EN {fields[4]} to {fields[5]}, "
+                      f"A_MEN {fields[6]} and {fields[7]}"))
+    return found
+
+
+def run_serial(args, stil, design, work, timing, window=None):
+    """The chain test and the first patterns at the pads, or with window (first, last) the patterns from
+    first to last after test_setup, with the unload of last."""
+    if window:
+        first, last = window
+        periods, patterns, _ = stil_reader.expand(stil, last_pattern=last, first_pattern=first)
+    else:
+        first, last = 0, args.patterns - 1
+        periods, patterns, _ = stil_reader.expand(stil, last_pattern=last)
+        if len(patterns) < args.patterns:
+            raise CheckError(f"the STIL has {len(patterns)} patterns, fewer than the {args.patterns} asked for")
     inputs = [name for name, direction in stil["signals"].items() if direction == "In"]
     outputs = [name for name, direction in stil["signals"].items() if direction == "Out"]
     write_periods(work, periods, inputs, outputs)
@@ -443,10 +651,13 @@ def run_serial(args, stil, design, work, timing):
         if name.startswith("link_data["):
             chains[int(name[len("link_data["):-1])] += 1
 
+    rule = read_rule(work / "rule.txt", design,
+                     lambda number, _: (periods[number].pattern, periods[number].kind, periods[number].shift or 0))
+
     # The cells on each side of a falling segment's end, in the load and unload of pattern 0
     loaded = design.cell_values(patterns[0]["load"], "load")
     boundary = []
-    for chain, traced in enumerate(design.chains):
+    for chain, traced in enumerate(design.chains if not window else []):
         edges = traced["edges"]
         for position in range(len(edges) - 1):
             if edges[position] == "fall" and edges[position + 1] == "rise":
@@ -479,39 +690,50 @@ def run_serial(args, stil, design, work, timing):
     if len(found) != mismatched:
         raise CheckError(f"{mismatched} mismatches counted but {len(found)} listed")
     return {"compared": compared, "mismatched": mismatched, "periods": len(periods), "sections": sections,
-            "details": details, "seconds": seconds, "patterns": args.patterns, "chains": chains, "boundary": boundary,
-            "violations": violations}
+            "details": details, "seconds": seconds, "first": first, "last": last, "chains": chains,
+            "boundary": boundary, "violations": violations, "rule": rule}
 
 
 def direct_inputs(stil, patterns):
-    """For each pattern: the load's cell values, the capture's inputs and pulse, the inputs while loading."""
+    """For each pattern: the capture's first period, the inputs while loading, the capture's pulse and
+    inputs, and the inputs at the last shift edge."""
     periods, _, _ = stil_reader.expand(stil, shifts=False)
     inputs = [name for name, direction in stil["signals"].items() if direction == "In"]
     clocked = [name for name in inputs if name != stil_reader.CLOCK]
     captures = {}
     before = {}
     for index, period in enumerate(periods):
-        if period.kind in ("capture", "reset_capture"):
+        if period.kind in stil_reader.CAPTURES and period.shift in (None, 0):
             captures[period.pattern] = period
-            previous = periods[index - 1]
-            before[period.pattern] = "".join(previous.inputs[name] for name in reversed(clocked))
+            before[period.pattern] = dict(periods[index - 1].inputs)
     stimulus = []
+    shifting = []
     for pattern in patterns:
         period = captures[pattern["number"]]
         pulse = "1" if period.inputs[stil_reader.CLOCK] == "P" else "0"
         stimulus.append(pulse + "".join(period.inputs[name] for name in reversed(clocked)))
-    return captures, [before[pattern["number"]] for pattern in patterns], stimulus
+        last_shift = dict(before[pattern["number"]])
+        last_shift.update({name: string[-1] for name, string in zip(stil["groups"]["si"], pattern["load"])})
+        shifting.append("".join(last_shift[name] for name in reversed(clocked)))
+    held = ["".join(before[pattern["number"]][name] for name in reversed(clocked)) for pattern in patterns]
+    return captures, held, stimulus, shifting
 
 
-def write_direct_memories(work, design, patterns, before, stimulus, runs):
+def write_direct_memories(work, design, patterns, held, stimulus, runs, shifting):
     work.mkdir(parents=True, exist_ok=True)
     loads = []
+    before = []
     for pattern in patterns:
         values = design.cell_values(pattern["load"], "load")
         loads.append("".join(str(value) for value in reversed(values)))
+        values = design.cell_values(pattern["load"], "before")
+        before.append("".join("x" if value is None else str(value) for value in reversed(values)))
     (work / "loads.mem").write_text("\n".join(loads) + "\n")
+    (work / "shift_state.mem").write_text("\n".join(before) + "\n")
     (work / "stimulus.mem").write_text("\n".join(stimulus) + "\n")
-    (work / "held.mem").write_text("\n".join(before) + "\n")
+    (work / "held.mem").write_text("\n".join(held) + "\n")
+    (work / "shifting.mem").write_text("\n".join(shifting) + "\n")
+    (work / "pulses.mem").write_text("".join(f"{pattern['pulses']:x}\n" for pattern in patterns))
     (work / "runs.mem").write_text("".join(f"{pattern:x}\n{fault:x}\n" for pattern, fault in runs))
 
 
@@ -558,9 +780,9 @@ def run_direct(args, stil, design, work):
         raise CheckError(f"pattern {missing[0]} has no expected unload")
     outputs = [name for name, direction in stil["signals"].items() if direction == "Out"]
     inputs = [name for name, direction in stil["signals"].items() if direction == "In"]
-    captures, before, stimulus = direct_inputs(stil, patterns)
+    captures, held, stimulus, shifting = direct_inputs(stil, patterns)
     runs = [(index, 0) for index in range(len(patterns))]
-    write_direct_memories(work, design, patterns, before, stimulus, runs)
+    write_direct_memories(work, design, patterns, held, stimulus, runs, shifting)
     bench = direct_bench(design, inputs, outputs, len(patterns), len(runs), work)
     status, log, seconds = simulate(work, Path(design.netlist).read_text(), bench, "pattern_direct_tb",
                                     args.models, args.timeout)
@@ -568,21 +790,28 @@ def run_direct(args, stil, design, work):
     if status != 0 or "DONE" not in text:
         raise CheckError(f"the direct simulation ended without its dumps (exit {status}, log {log})")
     strobes, unloads = read_direct_results(work, len(runs), design, outputs)
+    procedures = {pattern["number"]: pattern["procedure"] for pattern in patterns}
+    rule = read_rule(work / "rule.txt", design, lambda number, first: (number, procedures[number], first))
     compared = 0
+    multi_compared = 0
     details = []
     failing = set()
     resets = 0
+    multi = 0
     for index, pattern in enumerate(patterns):
         resets += pattern["procedure"] == "reset_capture"
+        multi += pattern["pulses"] > 1
         count, wrong = compare_run(design, outputs, pattern, captures[pattern["number"]], strobes[index],
                                    unloads[index])
         compared += count
+        multi_compared += count if pattern["pulses"] > 1 else 0
         for where, want, seen in wrong:
             failing.add(pattern["number"])
             details.append(f"pattern {pattern['number']} ({pattern['procedure']}) {where}: expected {want}, "
                            f"simulated {seen}")
     return {"compared": compared, "mismatched": len(details), "patterns": len(patterns), "resets": resets,
-            "failing": sorted(failing), "details": details, "seconds": seconds}
+            "multi": multi, "multi_compared": multi_compared, "failing": sorted(failing), "details": details,
+            "seconds": seconds, "rule": rule}
 
 
 def flip_bit(source, target, pattern):
@@ -607,6 +836,40 @@ def flip_bit(source, target, pattern):
     raise CheckError(f"{source}: the unload of pattern {pattern} expects no value")
 
 
+def set_bist_enable(source, target, stil, design, which):
+    """A copy of the STIL whose multi-pulse patterns load 1 into every collar's bist_enable cell ("cell") or
+    into the chain cell after it ("next"). Gives the patterns and cells changed."""
+    longest = max(chain["length"] for chain in stil["chains"])
+    cells = []
+    for macro, flop in sorted(design.bist_enable_cells().items()):
+        chain, position, _ = design.locate(flop)
+        if which == "next":
+            position += 1
+            if position >= len(design.chains[chain]["cells"]):
+                raise CheckError(f"{flop} is the last cell of chain {chain}")
+        cells.append((chain, position, design.chains[chain]["cells"][position]))
+    _, patterns, _ = stil_reader.expand(stil, shifts=False)
+    multi = [pattern["number"] for pattern in patterns if pattern["pulses"] > 1]
+    if not multi:
+        raise CheckError(f"{source} has no multi-pulse pattern")
+    text = Path(source).read_text()
+    calls = list(re.finditer(r'Call\s+"load_unload"\s*\{([^}]*)\}', text))
+    edits = []
+    for number in multi:
+        call = calls[number + 1]
+        si = re.search(r'"si"\s*=\s*([^;]*);', call.group(1))
+        words = si.group(1).split()
+        for chain, position, _ in cells:
+            index = longest - 1 - position
+            word = words[chain]
+            words[chain] = word[:index] + str(1 ^ design.chains[chain]["load"][position]) + word[index + 1:]
+        edits.append((call.start(1) + si.start(1), call.start(1) + si.end(1), " ".join(words)))
+    for start, end, words in reversed(edits):
+        text = text[:start] + words + text[end:]
+    Path(target).write_text(text)
+    return multi, [name for _, _, name in cells]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
@@ -618,8 +881,13 @@ def main():
     parser.add_argument("--mode", choices=("serial", "direct", "both"), default="both")
     parser.add_argument("--timing", choices=("protocol", "old"), default="protocol")
     parser.add_argument("--patterns", type=int, default=3, help="capture patterns applied serially")
+    parser.add_argument("--multi-patterns", type=int, default=3,
+                        help="multi-pulse patterns applied serially, with the patterns on either side")
     parser.add_argument("--sdf", nargs=2, metavar=("FILE", "CORNER"), help="serial mode with the layout's delays")
     parser.add_argument("--flip", action="store_true", help="turn over one expected bit of pattern 0's unload first")
+    parser.add_argument("--bist-enable-one", choices=("cell", "next"),
+                        help="load 1 into each collar's bist_enable cell, or the cell after it, in every "
+                             "multi-pulse pattern first")
     parser.add_argument("--label", default="scan patterns")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
@@ -638,6 +906,13 @@ def main():
         if problems:
             raise CheckError(f"the STIL's procedures break the protocol: {problems[0]}")
         design = Design(args.netlist, args.chains, args.top, stil)
+        if args.bist_enable_one:
+            stil_file = str(work / "bist_enable_one.stil")
+            changed, cells = set_bist_enable(args.stil, stil_file, stil, design, args.bist_enable_one)
+            print(f"Loads of {len(changed)} multi-pulse patterns ({changed[0]} to {changed[-1]}) set to 1 in "
+                  f"{len(cells)} cells ({'bist_enable' if args.bist_enable_one == 'cell' else 'after bist_enable'}), "
+                  f"in {stil_file}")
+            stil = stil_reader.read(stil_file)
     except (CheckError, stil_reader.StilError) as error:
         print(f"{label}: cannot run: {error}: FAIL")
         return 1
@@ -648,11 +923,26 @@ def main():
     print(f"{'Chain':<8}{'cells':>7}{'falling':>9}{'inverted in':>13}{'inverted out':>14}")
     for chain, traced in enumerate(design.chains):
         print(f"{chain:<8}{lengths[chain]:>7}{falling[chain]:>9}{sum(traced['load']):>13}{sum(traced['unload']):>14}")
-    print(f"Scan flops in no chain (not loaded, not compared): {len(design.unchained)}; SRAM outputs held at x: "
-          f"{len(design.dout)}")
+    print(f"Scan flops in no chain (not loaded, not compared): {len(design.unchained)}; SRAM macros: "
+          f"{len(design.macros)}, outputs held at x in single captures: {len(design.dout)}")
 
     failed = False
     verdicts = []
+    rule_single = []
+    rule_multi = []
+
+    def show_rule(rule, where):
+        """Breaks of the A_BIST_EN rule: those of multi-pulse patterns fail the check."""
+        multi = [text for _, is_multi, text in rule if is_multi]
+        single = [text for _, is_multi, text in rule if not is_multi]
+        print(f"  A_BIST_EN rule ({where}): {len(multi)} breaks in multi-pulse patterns, {len(single)} in "
+              f"single captures (counted only)")
+        for text in (multi + single)[:MISMATCHES_SHOWN]:
+            print(f"    {text}")
+        rule_single.extend(number for number, is_multi, _ in rule if not is_multi)
+        rule_multi.extend(number for number, is_multi, _ in rule if is_multi)
+        return bool(multi)
+
     try:
         if args.mode in ("serial", "both"):
             timing = OLD_TIMING if args.timing == "old" else PROTOCOL_TIMING
@@ -660,47 +950,78 @@ def main():
             if args.sdf:
                 name += f", {args.sdf[1]} delays from {args.sdf[0]}"
             serial = run_serial(args, stil, design, work / ("serial_old" if args.timing == "old" else "serial"), timing)
-            print(f"Serial ({name}): chain test and patterns 0 to {serial['patterns'] - 1}, {serial['periods']} "
+            print(f"Serial ({name}): chain test and patterns 0 to {serial['last']}, {serial['periods']} "
                   f"periods, {serial['compared']} expected bits compared, {serial['mismatched']} mismatched "
                   f"({serial['seconds']:.0f} s)")
-            for section, count in serial["sections"].items():
-                print(f"  {section}: {count} mismatches")
-            print(f"  mismatches by chain at link_data: {serial['chains']}")
-            for line in serial["boundary"]:
-                print(f"  pattern 0, falling segment's end: {line}")
-            for line in serial["details"][:MISMATCHES_SHOWN]:
-                print(f"  {line}")
-            listing = work / f"serial_{args.timing}_mismatches.txt"
-            listing.write_text("\n".join(serial["details"]) + "\n")
-            if len(serial["details"]) > MISMATCHES_SHOWN:
-                print(f"  ... {len(serial['details']) - MISMATCHES_SHOWN} more in {listing}")
-            bad = serial["mismatched"] > 0 or serial["compared"] == 0
-            # The SRAM models check their buses at their own 1 ns limits, which the SDF's checks bit by bit do
-            # not replace; their outputs are unknown in test anyway, so only other cells' violations count.
-            for (cell, check, settling), count in sorted(serial["violations"].items()):
-                counted = not SRAM.fullmatch(cell) and not settling
-                bad |= counted
-                note = " (SRAM model, not counted)" if SRAM.fullmatch(cell) else \
-                       " (in test_setup, not counted)" if settling else ""
-                print(f"  timing violations: {count} {check} on {cell}{note}")
+            bad = report_serial(serial, work / f"serial_{args.timing}_mismatches.txt")
+            bad |= show_rule(serial["rule"], "serial")
+            (work / f"serial_{args.timing}_rule.txt").write_text(
+                "\n".join(text for _, _, text in serial["rule"]) + "\n")
             failed |= bad
             verdicts.append(f"serial {serial['compared'] - serial['mismatched']} of {serial['compared']}")
+
+            _, patterns, _ = stil_reader.expand(stil, shifts=False)
+            multi = [pattern["number"] for pattern in patterns if pattern["pulses"] > 1]
+            if not multi:
+                print("Serial multi-pulse patterns: none in the STIL, not run")
+            elif args.multi_patterns > 0:
+                first = max(multi[0] - 1, 0)
+                last = multi[min(args.multi_patterns, len(multi)) - 1]
+                window = run_serial(args, stil, design, work / f"serial_multi_{args.timing}", timing, (first, last))
+                print(f"Serial ({name}): test_setup, then patterns {first} to {last} with the unload of {last}, "
+                      f"{window['periods']} periods, {window['compared']} expected bits compared, "
+                      f"{window['mismatched']} mismatched ({window['seconds']:.0f} s)")
+                bad = report_serial(window, work / f"serial_multi_{args.timing}_mismatches.txt")
+                bad |= show_rule(window["rule"], "serial, multi-pulse patterns")
+                (work / f"serial_multi_{args.timing}_rule.txt").write_text(
+                    "\n".join(text for _, _, text in window["rule"]) + "\n")
+                failed |= bad
+                verdicts.append(f"serial multi-pulse {window['compared'] - window['mismatched']} of "
+                                f"{window['compared']}")
         if args.mode in ("direct", "both"):
             direct = run_direct(args, stil, design, work / "direct")
-            print(f"Direct: {direct['patterns']} patterns ({direct['resets']} reset), {direct['compared']} expected "
-                  f"bits compared, {direct['mismatched']} mismatched in {len(direct['failing'])} patterns "
+            print(f"Direct: {direct['patterns']} patterns ({direct['resets']} reset, {direct['multi']} multi-pulse), "
+                  f"{direct['compared']} expected bits compared ({direct['multi_compared']} in multi-pulse "
+                  f"patterns), {direct['mismatched']} mismatched in {len(direct['failing'])} patterns "
                   f"({direct['seconds']:.0f} s)")
             for line in direct["details"][:MISMATCHES_SHOWN]:
                 print(f"  {line}")
             (work / "direct_mismatches.txt").write_text("\n".join(direct["details"]) + "\n")
             bad = direct["mismatched"] > 0 or direct["compared"] == 0
+            bad |= show_rule(direct["rule"], "direct")
+            (work / "direct_rule.txt").write_text("\n".join(text for _, _, text in direct["rule"]) + "\n")
             failed |= bad
             verdicts.append(f"direct {direct['compared'] - direct['mismatched']} of {direct['compared']}")
     except (CheckError, stil_reader.StilError) as error:
         print(f"{label}: cannot run: {error}: FAIL")
         return 1
-    print(f"{label}: {', '.join(verdicts)} expected bits as simulated: {'FAIL' if failed else 'pass'}")
+    print(f"{label}: {', '.join(verdicts)} expected bits as simulated, A_BIST_EN rule broken in "
+          f"{len(set(rule_multi))} multi-pulse patterns and {len(set(rule_single))} single captures: "
+          f"{'FAIL' if failed else 'pass'}")
     return 1 if failed else 0
+
+
+def report_serial(serial, listing):
+    for section, count in serial["sections"].items():
+        print(f"  {section}: {count} mismatches")
+    print(f"  mismatches by chain at link_data: {serial['chains']}")
+    for line in serial["boundary"]:
+        print(f"  pattern 0, falling segment's end: {line}")
+    for line in serial["details"][:MISMATCHES_SHOWN]:
+        print(f"  {line}")
+    listing.write_text("\n".join(serial["details"]) + "\n")
+    if len(serial["details"]) > MISMATCHES_SHOWN:
+        print(f"  ... {len(serial['details']) - MISMATCHES_SHOWN} more in {listing}")
+    bad = serial["mismatched"] > 0 or serial["compared"] == 0
+    # The SRAM models check their buses at their own 1 ns limits, which the SDF's checks bit by bit do
+    # not replace, and take no action on a violation, so only other cells' violations count.
+    for (cell, check, settling), count in sorted(serial["violations"].items()):
+        counted = not SRAM.fullmatch(cell) and not settling
+        bad |= counted
+        note = " (SRAM model, not counted)" if SRAM.fullmatch(cell) else \
+               " (in test_setup, not counted)" if settling else ""
+        print(f"  timing violations: {count} {check} on {cell}{note}")
+    return bad
 
 
 if __name__ == "__main__":

@@ -4,7 +4,7 @@
 import re
 from pathlib import Path
 
-CLASSES = {"DS", "DC", "TI", "UU", "BL", "RE", "AU", "AB", "UD"}
+CLASSES = {"DS", "DC", "PT", "TI", "UU", "BL", "RE", "AU", "AB", "UD"}
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "p2c", "GCLK", "L_HI", "L_LO", "A_DOUT"}
 OUTPUT_PAD_PINS = {"pad"}
 IDENTIFIER = r"(?:\\\S+\s|[A-Za-z_][\w$]*)"
@@ -15,7 +15,8 @@ class FaultError(Exception):
 
 
 def read_faults(path):
-    """[{"class", "instance", "pin", "value", "pattern", "unit", "members", "line"}]"""
+    """The generator's fault list with the possibly detected class PT, whose pattern field names the
+    multi-pulse pattern that gives the possible detection."""
     try:
         lines = Path(path).read_text().split("\n")
     except OSError as error:
@@ -29,14 +30,13 @@ def read_faults(path):
         if len(fields) != 7:
             raise FaultError(f"{path}:{number}: {len(fields)} fields, not 7: '{text}'")
         kind, instance, pin, value, pattern, unit, members = fields
-        if kind not in CLASSES or value not in ("0", "1") or not members.isdigit() or int(members) < 1:
+        if kind not in CLASSES or value not in ("0", "1") or not members.isdigit() or \
+           int(members) < 1:
             raise FaultError(f"{path}:{number}: unread line '{text}'")
-        if kind == "DS" and not pattern.isdigit():
-            raise FaultError(f"{path}:{number}: DS fault without a pattern number")
-        if kind == "DC" and pattern != "chain":
-            raise FaultError(f"{path}:{number}: DC fault whose pattern is not 'chain'")
-        if kind not in ("DS", "DC") and pattern != "-":
-            raise FaultError(f"{path}:{number}: {kind} fault with a pattern")
+        numbered = kind in ("DS", "PT")
+        if numbered != pattern.isdigit() or (kind == "DC") != (pattern == "chain") or \
+           (kind not in ("DS", "DC", "PT") and pattern != "-"):
+            raise FaultError(f"{path}:{number}: pattern field '{pattern}' does not suit class {kind}")
         faults.append({"class": kind, "instance": instance, "pin": pin, "value": int(value),
                        "pattern": int(pattern) if pattern.isdigit() else pattern, "unit": unit,
                        "members": int(members), "line": number})

@@ -13,6 +13,8 @@ CLOCK_FALL_NS = 30.0
 TABLE = "scan_wft"
 GROUPS = ("all_inputs", "all_outputs", "pi", "po", "si", "so")
 PROCEDURES = ("load_unload", "capture", "reset_capture")
+MULTI_PULSE = {f"capture_{pulses}": pulses for pulses in range(2, 6)}
+CAPTURES = ("capture", "reset_capture") + tuple(MULTI_PULSE)
 INPUT_CHARACTERS = "01"
 OUTPUT_CHARACTERS = "LHX"
 CLOCK = "clk"
@@ -297,8 +299,8 @@ def read_procedures(tokens):
     procedures = {}
     while not tokens.at("symbol", "}"):
         name = tokens.string()
-        if name not in PROCEDURES or name in procedures:
-            tokens.fail(f"procedure {name} is not one of {', '.join(PROCEDURES)}, once each")
+        if (name not in PROCEDURES and name not in MULTI_PULSE) or name in procedures:
+            tokens.fail(f"procedure {name} is not one of {', '.join(PROCEDURES + tuple(MULTI_PULSE))}, once each")
         tokens.symbol("{")
         tokens.word("W")
         if tokens.string() != TABLE:
@@ -369,7 +371,7 @@ def read_pattern(tokens):
             tokens.symbol(":")
         tokens.word("Call")
         procedure = tokens.string()
-        if procedure not in PROCEDURES:
+        if procedure not in PROCEDURES and procedure not in MULTI_PULSE:
             tokens.fail(f"call of {procedure}, which is no procedure of the protocol")
         line = tokens.peek()[2]
         parameters = {}
@@ -441,12 +443,15 @@ class Period:
         self.shift = shift
 
 
-def expand(stil, last_pattern=None, shifts=True):
+def expand(stil, last_pattern=None, shifts=True, first_pattern=None):
     """Every period of the pattern in order, and the patterns with their loads and unloads:
-    [{"number", "procedure", "load", "unload", "capture_period", "label"}], load and unload being the
-    call's si and so strings (unload None where the next call gives no so). The chain test comes back
+    [{"number", "procedure", "pulses", "load", "unload", "capture_period", "label"}], load and unload being
+    the call's si and so strings (unload None where the next call gives no so). The chain test comes back
     as the same kind of record with number None and no capture. With last_pattern, the periods stop
-    after the unload of that pattern; without shifts, shift periods are checked but not kept."""
+    after the unload of that pattern; without shifts, shift periods are checked but not kept. With
+    first_pattern, the periods after test_setup start at the load of that pattern, whose unload of the
+    pattern before is not expected. A multi-pulse capture gives one period a pulse, its shift field
+    counting the pulses from 0."""
     signals = stil["signals"]
     groups = stil["groups"]
     chains = stil["chains"]
@@ -456,6 +461,7 @@ def expand(stil, last_pattern=None, shifts=True):
     state = {name: None for name in signals}
     periods = []
     patterns = []
+    keeping = [True]
 
     def assign(name, characters, where):
         members = groups.get(name) or ([name] if name in signals else None)
@@ -476,8 +482,9 @@ def expand(stil, last_pattern=None, shifts=True):
         unset = [name for name in inputs if state[name] is None]
         if unset:
             raise StilError(f"{where}: input {unset[0]} has no value yet")
-        periods.append(Period({name: state[name] for name in inputs},
-                              {name: state[name] or "X" for name in outputs}, kind, pattern, shift))
+        if keeping[0]:
+            periods.append(Period({name: state[name] for name in inputs},
+                                  {name: state[name] or "X" for name in outputs}, kind, pattern, shift))
 
     def vector(assignments, parameters, where, shift=None):
         for name, words in assignments:
@@ -514,9 +521,12 @@ def expand(stil, last_pattern=None, shifts=True):
         raise StilError("the pattern does not start and end with load_unload")
     loaded = None
     chain_test = None
+    multi_seen = None
     for order, call in enumerate(calls):
         where = f"line {call['line']} ({call['label'] or call['procedure']})"
         parameters = call["parameters"]
+        if call["procedure"] not in stil["procedures"]:
+            raise StilError(f"{where}: call of {call['procedure']}, which the Procedures block lacks")
         procedure = stil["procedures"][call["procedure"]]
         if call["procedure"] == "load_unload":
             if set(parameters) - {"si", "so"} or "si" not in parameters:
@@ -536,17 +546,24 @@ def expand(stil, last_pattern=None, shifts=True):
             elif "so" in parameters:
                 raise StilError(f"{where}: the first load expects an unload")
             number = len(patterns) if order else None
+            first_kept = False
+            if first_pattern is not None:
+                was_keeping = keeping[0]
+                keeping[0] = number is not None and number >= first_pattern
+                first_kept = keeping[0] and not was_keeping
+            shown = {name: value for name, value in parameters.items() if not (first_kept and name == "so")}
             for step, assignments in procedure:
                 if step == "V":
-                    vector(assignments, parameters, where)
+                    vector(assignments, shown, where)
                     emit("load", number, None, where)
-                elif shifts or (last_pattern is not None and (number is None or number <= last_pattern + 1)):
+                elif keeping[0] and (shifts or (last_pattern is not None and
+                                                (number is None or number <= last_pattern + 1))):
                     for shift in range(longest):
-                        vector(assignments, parameters, where, shift)
+                        vector(assignments, shown, where, shift)
                         emit("load", number, shift, where)
                 else:
                     vector([(name, words) for name, words in assignments if name not in ("si", "so")],
-                           parameters, where)
+                           shown, where)
             if last_pattern is not None and number is not None and number > last_pattern:
                 break
             loaded = {"number": number, "load": parameters["si"], "unload": None, "procedure": None,
@@ -561,13 +578,23 @@ def expand(stil, last_pattern=None, shifts=True):
             for name in ("pi", "po"):
                 if len(parameters[name]) != 1 or len(parameters[name][0]) != len(groups[name]):
                     raise StilError(f"{where}: {name} needs one string of {len(groups[name])} characters")
-            if len(procedure) != 1 or procedure[0][0] != "V":
-                raise StilError(f"{where}: {call['procedure']} must be one vector")
-            vector(procedure[0][1], parameters, where)
+            pulses = MULTI_PULSE.get(call["procedure"])
+            if pulses is None:
+                if multi_seen is not None:
+                    raise StilError(f"{where}: {call['procedure']} after the multi-pulse pattern {multi_seen}")
+                if len(procedure) != 1 or procedure[0][0] != "V":
+                    raise StilError(f"{where}: {call['procedure']} must be one vector")
+            elif len(procedure) != pulses or any(step != "V" for step, _ in procedure):
+                raise StilError(f"{where}: {call['procedure']} must be {pulses} vectors")
             loaded["number"] = len(patterns)
             loaded["procedure"] = call["procedure"]
-            loaded["capture_period"] = len(periods)
-            emit(call["procedure"], loaded["number"], None, where)
+            loaded["pulses"] = pulses or (1 if call["procedure"] == "capture" else 0)
+            loaded["capture_period"] = len(periods) if keeping[0] else None
+            for pulse, (_, assignments) in enumerate(procedure):
+                vector(assignments, parameters, where)
+                emit(call["procedure"], loaded["number"], pulse if pulses else None, where)
+            if pulses and multi_seen is None:
+                multi_seen = loaded["number"]
             patterns.append(loaded)
     if chain_test is None or chain_test["unload"] is None:
         raise StilError("no chain test with its unload")
@@ -604,6 +631,20 @@ def protocol_constants(stil):
     reset = dict((name, words[0]) for name, words in procedures["reset_capture"][0][1])
     if reset.get("scan_en") != "0" or reset.get("rst_n") != "0" or reset.get(CLOCK) != "0":
         problems.append("reset_capture does not set scan_en 0, rst_n 0 and clk 0")
+
+    # Multi-pulse captures: the capture's vector, then pulses that strobe nothing
+    groups = stil["groups"]
+    first = {"scan_en": ["0"], "pi": ["#" * len(groups["pi"])], "po": ["#" * len(groups["po"])], CLOCK: ["P"]}
+    later = {"all_outputs": ["X" * len(groups["all_outputs"])], CLOCK: ["P"]}
+    for name, pulses in MULTI_PULSE.items():
+        steps = procedures.get(name)
+        if steps is None:
+            continue
+        wanted = [first] + [later] * (pulses - 1)
+        given = [dict(assignments) if step == "V" and len(dict(assignments)) == len(assignments) else None
+                 for step, assignments in steps]
+        if given != wanted:
+            problems.append(f"{name} is not the capture's vector followed by {pulses - 1} pulses with all_outputs X")
     return problems
 
 
@@ -621,8 +662,9 @@ def main():
     for problem in problems:
         print(f"  {problem}")
     resets = sum(pattern["procedure"] == "reset_capture" for pattern in patterns)
+    multi = sum(pattern["procedure"] in MULTI_PULSE for pattern in patterns)
     print(f"{sys.argv[1]}: {len(stil['signals'])} signals, chains {[chain['length'] for chain in stil['chains']]}, "
-          f"{len(patterns)} patterns ({resets} reset), {len(periods)} periods")
+          f"{len(patterns)} patterns ({resets} reset, {multi} multi-pulse), {len(periods)} periods")
     print(f"STIL: {'FAIL' if problems else 'pass'}")
     return 1 if problems else 0
 
