@@ -12,6 +12,7 @@ include tests/lockstep/lockstep.mk
 include atpg/patterns.mk
 include scripts/pattern_checks.mk
 include scripts/functional.mk
+include grading/grading.mk
 include tests/bench_faults.mk
 
 # Whole sign-off of both products: each layout from RTL to a sealed, filled GDS,

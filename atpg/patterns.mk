@@ -40,8 +40,8 @@ $(PATTERN_STIL_FILE): $(HASH_DIR)/patterns $(ATPG)
 	  --out $(PATTERN_OUT) --seed $(PATTERN_SEED) --threads $(PATTERN_THREADS) --backtracks $(PATTERN_BACKTRACKS) \
 	  2> $(PATTERN_OUT)/log.txt || { tail -5 $(PATTERN_OUT)/log.txt; rm -f $@; exit 1; }
 
-# The goal of 97% test coverage is reported, not enforced: release 5.1 misses it
-# and lists it among the open items.
+# The goal of 97% test coverage is the production test's as a whole (make grading);
+# the scan patterns' own figure is reported here.
 patterns: $(PATTERN_STIL_FILE)
 	@sed -n '/^Classes/,/^Test coverage/p' $(PATTERN_OUT)/report.txt
 	@python3 -c 'import json, sys; s = json.load(open(sys.argv[1])); \

@@ -400,8 +400,13 @@ Where two requests meet, the outcome is fixed as follows.
        offered to the solver only after its descriptor is written.
    * - kernel library, reciprocal table
      - solver read and SPI access in the same cycle
-     - The solver wins, and the SPI access waits. It waits at most a few
-       cycles, well within the dummy octet of a read. A write to a word that
+     - The solver wins, and the SPI access waits. At the board's clocks
+       (``spi_sclk`` at most 20 MHz, ``clk`` at 120 or 160 MHz) the dummy
+       octet of a read lasts at least 48 ``clk`` cycles, which the wait fits
+       in. At a lower ratio a read can return a wrong word: at 25 MHz with a
+       12.5 MHz SPI clock (16 cycles) a read while the solver ran did, so the
+       production test reads the tables only while the solver is idle. A
+       write to a word that
        the solver is reading is applied after the read, so the solver sees
        the old word. Which window first uses the new word is free, so a set
        in use must not be written.

@@ -54,12 +54,14 @@ CHECKS_COMMAND = make$(if $(VARIANT), VARIANT=$(VARIANT))
 CHECK_TARGETS = check-clock check-hold-area check-utilization check-topmetal2 check-current-density \
                 check-clock-slew check-reset-x check-scan-shift check-pad-list check-signal-topmetal2 \
                 check-test-mode-equivalence check-test-mode-capture $(GRADE_CHECKS) \
-                patterns check-patterns check-pattern-faults check-pattern-redundant check-patterns-sdf
+                patterns check-patterns check-pattern-faults check-pattern-redundant check-patterns-sdf \
+                functional check-functional check-functional-timing check-functional-sdf grading check-functional-faults
 BAD_TARGETS = check-clock check-hold-area check-utilization check-topmetal2 check-current-density \
               check-clock-slew check-reset-x check-scan-shift check-pad-list check-signal-topmetal2 \
               check-test-mode-equivalence check-test-mode-capture \
               check-power-lowrate check-power-lowrate-120 check-grades \
-              check-patterns check-patterns-timing check-pattern-faults check-pattern-redundant check-patterns-sdf
+              check-patterns check-patterns-timing check-pattern-faults check-pattern-redundant check-patterns-sdf \
+              check-functional check-functional-timing check-functional-faults
 
 .PHONY: checks checks-all checks-bad check-floorplan-moved-bank $(CHECK_TARGETS) $(addsuffix -bad,$(BAD_TARGETS))
 

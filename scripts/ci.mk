@@ -52,10 +52,13 @@ ci-unit:
 	$(MAKE) --no-print-directory formal-tests FORMAL_BUILD=$(CI_BUILD)/formal
 	$(MAKE) --no-print-directory formal-tests-bad FORMAL_BUILD=$(CI_BUILD)/formal
 
-# the pattern generator's unit tests and their bad inputs, and the pattern checks on a small chip
+# the pattern generator's and the fault grading's unit tests and their bad inputs, and the
+# pattern checks on a small chip
 ci-patterns:
 	$(MAKE) --no-print-directory pattern-tests ATPG_BUILD=$(CI_BUILD)/atpg PATTERN_TEST_WORK=$(CI_BUILD)/atpg/tests
 	$(MAKE) --no-print-directory pattern-tests-bad ATPG_BUILD=$(CI_BUILD)/atpg PATTERN_TEST_WORK=$(CI_BUILD)/atpg/tests
+	$(MAKE) --no-print-directory grading-tests GRADING_BUILD=$(CI_BUILD)/grading
+	$(MAKE) --no-print-directory grading-tests-bad GRADING_BUILD=$(CI_BUILD)/grading
 	$(MAKE) --no-print-directory pattern-check-tests PATTERN_CASE_DIR=$(CI_BUILD)/pattern_check_tests
 
 # the placed netlist against the build's RTL
