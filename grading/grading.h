@@ -92,6 +92,13 @@ struct Model {
     std::vector<int> instance_flop;
     std::vector<int> instance_sram;
     std::vector<std::pair<int, int>> constant_nets;   // net, value
+    // Read registers: each wrapper's port register that takes A_DOUT at the end of a read
+    struct ReadRegister {
+        int flop = -1;
+        int sram = -1;
+        int bit = -1;
+    };
+    std::vector<ReadRegister> read_registers;
 };
 
 Model build_model(const std::string &liberty, const std::string &netlist_path);

@@ -169,6 +169,10 @@ void Machine::settle() {
 
 void Machine::initialize() {
     for (const auto &constant : model.constant_nets) set_net(constant.first, atpg::value_const(constant.second));
+    // The memory test's last element reads the background through every read register, and a part that
+    // passes it has compared that word there, so each read register holds its background bit
+    if (start == Start::Background)
+        for (const auto &reg : model.read_registers) flop_state[reg.flop] = atpg::value_const(reg.bit & 1);
     for (size_t f = 0; f < model.flops.size(); f++)
         if (model.flops[f].net[FlopOutput] >= 0) set_net(model.flops[f].net[FlopOutput], flop_state[f]);
     for (size_t s = 0; s < model.srams.size(); s++) {

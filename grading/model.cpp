@@ -254,6 +254,25 @@ Model build_model(const std::string &liberty, const std::string &netlist_path) {
     }
     model.reader_start[model.nets] = int(model.readers.size());
     for (const Gate &gate : model.gates) model.gate_level.push_back(gate.level);
+
+    // Read registers: a wrapper's port register read_data[i], beside the wrapper's macro u_sram, takes
+    // A_DOUT[i] at the end of every read (the names are the RTL's, kept by synthesis)
+    std::unordered_map<std::string, int> sram_by_name;
+    for (size_t s = 0; s < model.srams.size(); s++) sram_by_name[model.srams[s].name] = int(s);
+    const std::string port_register = ".u_port.read_data[";
+    for (size_t f = 0; f < model.flops.size(); f++) {
+        const std::string &name = model.netlist.instances[model.flops[f].instance].name;
+        size_t at = name.find(port_register);
+        if (at == std::string::npos) continue;
+        size_t close = name.find(']', at + port_register.size());
+        if (close == std::string::npos) continue;
+        auto sram = sram_by_name.find(name.substr(0, at) + ".u_sram");
+        if (sram == sram_by_name.end()) continue;
+        int bit = std::stoi(name.substr(at + port_register.size(), close - at - port_register.size()));
+        if (bit < 0 || bit >= model.srams[sram->second].bits)
+            fail("read register " + name + " has no bit " + std::to_string(bit) + " in its macro");
+        model.read_registers.push_back({int(f), sram->second, bit});
+    }
     return model;
 }
 

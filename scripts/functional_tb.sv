@@ -99,12 +99,22 @@ module functional_tb;
       dut.\u_core.u_output_buffer.u_sram.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[word] = {32{2'b10}};
   endtask
 
+  // The memory test's last element reads the background through every read
+  // register (the flops that load an SRAM's A_DOUT), and a part that passes it
+  // has compared that word there, so each holds its background bit. The
+  // script that writes this bench puts the task here, which forces a load in
+  // the first 3 ns of period 0, before any clock edge.
+  // Read registers preset here
+
   initial begin
     $readmemb(`PERIODS_FILE, periods);
     strobes = $fopen(`STROBES_FILE, "w");
     mismatches = $fopen(`MISMATCHES_FILE, "w");
     drive = periods[0][INPUTS + 2 * OUTPUTS - 1:2 * OUTPUTS];
     preset_memories();
+    fork
+      preset_read_registers();
+    join_none
     foreach (latest[index]) begin
       latest[index] = 0;
       earliest[index] = 40;

@@ -231,11 +231,66 @@ def bench_records(run, expected=None):
     return records
 
 
-def bench_text(top, work, count, strobe):
+INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+((?:\\\S+\s|[A-Za-z_][\w$]*))\s*\(", re.M)
+READ_REGISTER = re.compile(r"\\?(.*)\.u_port\.read_data\[(\d+)\]")
+
+
+def read_registers(netlist_text):
+    """The read registers, as [(instance, bit)]: each wrapper's port register read_data[i] beside its
+    macro u_sram, which takes A_DOUT[i] at the end of every read (the names are the RTL's). The memory
+    test's last element reads the background through each of them, so a part that passes it starts the
+    functional test with the background bit in each. Every bit of every macro must have one."""
+    srams, registers = {}, []
+    for found in INSTANCE.finditer(netlist_text):
+        cell, name = found.group(1), found.group(2).strip()
+        size = re.fullmatch(r"RM_IHPSG13_1P_(\d+)x(\d+)_\w+", cell)
+        if size:
+            srams[name.lstrip("\\")] = int(size.group(2))
+            continue
+        register = READ_REGISTER.match(name)
+        if register and cell.startswith("sg13g2_sdf"):
+            registers.append((name, register.group(1), int(register.group(2))))
+    found_bits = {}
+    for name, wrapper, index in registers:
+        found_bits.setdefault(f"{wrapper}.u_sram", []).append(index)
+    for sram, bits in srams.items():
+        if sorted(found_bits.get(sram, [])) != list(range(bits)):
+            raise RunError(f"the read registers of {sram} are not read_data[0] to read_data[{bits - 1}] once each")
+    if not srams or set(found_bits) - set(srams):
+        raise RunError("read registers and SRAM macros do not match")
+    return [(name, index) for name, _, index in registers]
+
+
+def preset_task(netlist_text):
+    """Each read register takes its background bit on a forced clock edge of its own at the start, before
+    the first edge of any clock; the clock is released first, while the data stay forced."""
+    registers = [(f"dut.{name} " if name.startswith("\\") else f"dut.{name}", index)
+                 for name, index in read_registers(netlist_text)]
+    lines = ["  task automatic preset_read_registers;"]
+    for cell, index in registers:
+        lines += [f"    force {cell}.delayed_D = 1'b{index & 1};", f"    force {cell}.delayed_SCD = 1'b{index & 1};",
+                  f"    force {cell}.delayed_CLK = 1'b0;"]
+    lines.append("    #1;")
+    lines += [f"    force {cell}.delayed_CLK = 1'b1;" for cell, _ in registers]
+    lines.append("    #1;")
+    lines += [f"    release {cell}.delayed_CLK;" for cell, _ in registers]
+    lines.append("    #1;")
+    for cell, _ in registers:
+        lines += [f"    release {cell}.delayed_D;", f"    release {cell}.delayed_SCD;"]
+    lines += ["  endtask", ""]
+    return len(registers), "\n".join(lines)
+
+
+def bench_text(top, work, count, strobe, netlist_text):
     defines = [f"`define TOP {top}", f"`define PERIODS {count}", f"`define STROBE {strobe}",
                f'`define PERIODS_FILE "{work}/periods.mem"', f'`define STROBES_FILE "{work}/strobes.txt"',
                f'`define MISMATCHES_FILE "{work}/mismatches.txt"']
-    return "\n".join(defines) + "\n" + (ROOT / "scripts/functional_tb.sv").read_text()
+    _, task = preset_task(netlist_text)
+    bench = (ROOT / "scripts/functional_tb.sv").read_text()
+    marker = "  // Read registers preset here\n"
+    if marker not in bench:
+        raise RunError("the bench has no place for the read registers' preset")
+    return "\n".join(defines) + "\n" + bench.replace(marker, task)
 
 
 def run_bench(work, netlist_text, top, records, models, strobe, timeout, sdf=None):
@@ -244,7 +299,7 @@ def run_bench(work, netlist_text, top, records, models, strobe, timeout, sdf=Non
     (work / "periods.mem").write_text("\n".join(records) + "\n")
     for name in ("strobes.txt", "mismatches.txt"):
         (work / name).unlink(missing_ok=True)
-    status, log, seconds = simulate(work, netlist_text, bench_text(top, work, len(records), strobe),
+    status, log, seconds = simulate(work, netlist_text, bench_text(top, work, len(records), strobe, netlist_text),
                                     "functional_tb", models, timeout, sdf)
     text = log.read_text() if log.exists() else ""
     result = re.search(r"^RESULT periods (\d+) compared (\d+) mismatched (\d+)", text, re.M)

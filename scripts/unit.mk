@@ -57,7 +57,7 @@ UNIT_FAULTS = $(addprefix waveform-fault-,$(WAVEFORM_FAULTS) $(addsuffix -w64,$(
               $(addprefix coefficient-fault-,descriptor-on-coefficients descriptor-on-coefficients-w64 \
                 grant-beside-solver descriptor-at-32-w64 released-macro-w64) \
               $(addprefix buffer-fault-,full-late full-late-w64 full-at-256-w64 read-wrap-at-256-w64)
-BIST_FAULTS = $(foreach fault,compare-off fail-stuck entry-idle bank-idle,bist-fault-$(fault) bist-fault-$(fault)-w64)
+BIST_FAULTS = $(foreach fault,compare-off fail-stuck entry-idle bank-idle read-register-cleared,bist-fault-$(fault) bist-fault-$(fault)-w64)
 PORT_FAULTS = port-fault-read-flag port-fault-read-wait
 EARLY_LOAD_EDIT = s/assign read_done = read_wait;/assign read_done = read_q;/
 BACK_TO_BACK_EDIT = s/read_request & ~write & ~held & ~read_pending\[0\];/read_request \& ~write \& ~held;/
@@ -202,6 +202,9 @@ bist-fault-entry-idle bist-fault-entry-idle-w64: FAULT_ASSERTION = rtl/bist_coll
 bist-fault-bank-idle bist-fault-bank-idle-w64: FAULT_PATCH = bank_read_idle_missing
 bist-fault-bank-idle bist-fault-bank-idle-w64: FAULT_CAUGHT = bank accessed in the cycle after a read (macro 0)
 bist-fault-bank-idle bist-fault-bank-idle-w64: FAULT_ASSERTION = rtl/sram_port.sv
+
+bist-fault-read-register-cleared bist-fault-read-register-cleared-w64: FAULT_PATCH = read_register_cleared
+bist-fault-read-register-cleared bist-fault-read-register-cleared-w64: FAULT_CAUGHT = read register after the test of macro 0: 0000, aaaa expected
 
 .PHONY: $(BIST_FAULTS)
 

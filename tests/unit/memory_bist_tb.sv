@@ -66,6 +66,12 @@ module memory_bist_tb;
     .command(command)
   );
 
+  // The last test of the bench runs with the chip idle, as in production,
+  // and is followed by a look at every read register
+  bit idle_chip = 1'b0;
+  event look_at_read_registers;
+  int read_registers_looked_at = 0;
+
   // Macros, each with random functional requests that the test must hold off
   for (genvar macro = 0; macro < MACROS; macro++) begin : gen_macro
     localparam int ADDRESS_BITS = address_bits(macro);
@@ -104,12 +110,22 @@ module memory_bist_tb;
       logic [31:0] draw;
       bit request;
       draw = $urandom;
-      request = 3'(command.select - 3'(macro) + 3'd1) <= 3'd2 && !read_last && draw[1:0] == 2'd0;
+      request = !idle_chip && 3'(command.select - 3'(macro) + 3'd1) <= 3'd2 && !read_last && draw[1:0] == 2'd0;
       enable <= request;
       write <= draw[2];
       address <= ADDRESS_BITS'(draw[31:16]);
       write_data <= {4{draw[31:16]}};
       read_last = READ_CYCLES == 2 && request && !draw[2];
+    end
+
+    // The last element read the background through the read register, which
+    // keeps it until the next read: the functional test starts from it
+    always @(look_at_read_registers) begin
+      if (read_data !== {(DATA_BITS / 2){2'b10}}) begin
+        report("read register after the test", $sformatf(" of macro %0d: %h, %h expected", macro, read_data,
+                                                         {(DATA_BITS / 2){2'b10}}));
+      end
+      read_registers_looked_at++;
     end
 
     assign bist_enables[macro] = u_wrapper.u_sram.A_BIST_EN;
@@ -374,6 +390,17 @@ module memory_bist_tb;
     run_faults(1, '{CouplingState, 1'b0, 1'b1, 1'b1, TwoBitsUp}, 1'b0);
     run_faults(2, '{CouplingState, 1'b0, 1'b0, 1'b0, TwoBitsUp}, 1'b0);
     repeat (5) @(negedge clk);
+
+    // with the chip idle, as the production test runs it, and the read
+    // registers looked at after it
+    idle_chip = 1'b1;
+    repeat (2) @(negedge clk);
+    run_test("the test with the chip idle", 4'd0, '0);
+    -> look_at_read_registers;
+    #(1ns);
+    if (read_registers_looked_at != MACROS) begin
+      report("read registers", $sformatf(": %0d of %0d looked at", read_registers_looked_at, MACROS));
+    end
 
     for (int macro = 0; macro < MACROS; macro++) begin
       if (claimed[macro] == 0 || released[macro] == 0) begin

@@ -12,15 +12,15 @@ rm -rf "${work:?}/$mode"
 mkdir -p "$work/$mode"
 
 # Grade with a functional test and look for the listed lines of graded.txt
-# (class instance pin value period)
+# (class instance pin value period); design=NAME takes NAME.v and NAME.faults
 grade() {
-  local name=$1 stil=$2 start=$3 faults=$4
+  local name=$1 stil=$2 start=$3 faults=$4 netlist=${design:-memory}
   shift 4
   local out=$work/$mode/$name
   mkdir -p "$out"
   local extra=()
   [ -n "$faults" ] && extra=(--faults "$cases/$faults")
-  "$grading" --liberty "$liberty" --netlist "$cases/memory.v" --fault-list "$cases/memory.faults" \
+  "$grading" --liberty "$liberty" --netlist "$cases/$netlist.v" --fault-list "$cases/$netlist.faults" \
     --stil "$cases/$stil" --start "$start" --out "$out" "${extra[@]}" 2> "$out/run.log" || {
     grep -m1 "error" "$out/run.log" > "$out/reason.txt"
     return 1
@@ -77,6 +77,13 @@ if [ "$mode" = good ]; then
   status=$?
   [ -f "$work/$mode/write_unknown/reason.txt" ] && cp "$work/$mode/write_unknown/reason.txt" "$work/$mode/write_background/reason.txt"
   report "write enable stuck at 0: DF from the background, PF from an unknown start" $status write_background
+  # The read register holds the background from the memory test, so with the
+  # read enable stuck at 0 it shows 10 where 01 is read back (period 7)
+  design=register grade read_background register.stil background "" "DF u_ren Y 0 7" &&
+    design=register grade read_unknown register.stil unknown "" "PF u_ren Y 0 -"
+  status=$?
+  [ -f "$work/$mode/read_unknown/reason.txt" ] && cp "$work/$mode/read_unknown/reason.txt" "$work/$mode/read_background/reason.txt"
+  report "read enable stuck at 0: DF from the background in the read register, PF from an unknown start" $status read_background
   refuse refused memory_wrong.stil
   report "good machine against a flipped expected bit refused" $? refused
 elif [ "$mode" = bad ]; then
@@ -86,6 +93,8 @@ elif [ "$mode" = bad ]; then
   report "NE expected from a test that raises test_mode" $? constants
   grade write_background memory_no_read.stil background "" "DF u_wen X 0 9"
   report "write enable stuck at 0 expected DF from a test without the read-back" $? write_background
+  design=register grade read_unknown register.stil unknown "" "DF u_ren Y 0 7"
+  report "read enable stuck at 0 expected DF from an unknown start" $? read_unknown
   refuse refused memory.stil
   report "matching expected values expected refused" $? refused
 else
