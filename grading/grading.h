@@ -99,6 +99,9 @@ struct Model {
         int bit = -1;
     };
     std::vector<ReadRegister> read_registers;
+    // Nets of the clock network: from the clock pins of flops, clock gates and SRAMs back through
+    // buffers, inverters, delay cells, pads, clock gates (their CLK) and clock multiplexers (A0, A1)
+    std::vector<char> clock_net;
 };
 
 Model build_model(const std::string &liberty, const std::string &netlist_path);
@@ -141,6 +144,7 @@ struct Fault {
     // result
     std::string grade;                             // NE, DF, PF, UF, or empty when not graded
     int period = -1;
+    bool clock_capped = false;                     // a definite mismatch of a clock-network fault, kept as PF
 };
 
 std::vector<Fault> read_fault_list(const std::string &path, const Model &model);

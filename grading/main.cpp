@@ -160,8 +160,12 @@ SimulationRun simulate(const Model &model, const FunctionalTest &test, Start sta
                 Fault &fault = *faults[index];
                 if (result.possible) fault.grade = "PF";
                 if (result.detected >= 0) {
-                    fault.grade = "DF";
-                    fault.period = result.detected;
+                    // A clock-network fault leaves registers on a stuck or unknown clock, whose hold the
+                    // kit's cell models do not keep when their data change: at most a possible detection
+                    bool clock = fault.net >= 0 && model.clock_net[fault.net];
+                    fault.grade = clock ? "PF" : "DF";
+                    fault.period = clock ? -1 : result.detected;
+                    if (clock) fault.clock_capped = true;
                     group.lane_fault[lane] = -1;
                 }
                 result = LaneResult();
@@ -537,6 +541,8 @@ int main(int argc, char **argv) {
             else if (whole == "UU") cause = "drives nothing that is observed or stored";
             else if (whole == "BL" || whole == "RE") cause = "blocked or redundant in the scan analysis, not seen by the functional test";
             else if (whole == "NE") cause = "no effect with test_mode = 0 and scan_en = 0";
+            else if (whole == "PF" && fault.clock_capped)
+                cause = "a clock-network fault with a definite mismatch, counted as PF (see the grading table)";
             else if (whole == "PF") cause = "the functional test shows only unknown values at the outputs";
             else if (whole == "UF" || whole == "AU" || whole == "AB" || whole == "UD" || whole == "PT") {
                 std::vector<std::string> pins = reach.count(&fault) ? reach[&fault] : sram_pins_reached(model, fault);
@@ -618,7 +624,18 @@ int main(int argc, char **argv) {
             report << pad(std::to_string(grade_total[g].first) + " / " + std::to_string(grade_total[g].second), 16, true);
         report << "\n";
         report << "NE: no effect at the functional constants (test_mode = 0, scan_en = 0, tie cells), not simulated.\n"
-                  "DF: a definite mismatch at a strobed output; PF: only unknown values against known ones; UF: neither.\n\n";
+                  "DF: a definite mismatch at a strobed output; PF: only unknown values against known ones; UF: neither.\n";
+        {
+            int capped = 0, capped_members = 0;
+            for (const Fault *fault : simulated)
+                if (fault->clock_capped) {
+                    capped++;
+                    capped_members += fault->members;
+                }
+            report << "Clock-network faults with a definite mismatch, counted as PF: " << capped << " / " << capped_members
+                   << ". They leave registers on a stuck or unknown clock, which the grading holds and the kit's\n"
+                      "cell models set unknown when the data change, so only the kit's models could confirm them.\n\n";
+        }
 
         report << "Run time\n";
         for (const auto &entry : times) report << "  " << pad(entry.first, 28) << pad(fixed(entry.second, 1) + " s", 10, true) << "\n";

@@ -273,6 +273,40 @@ Model build_model(const std::string &liberty, const std::string &netlist_path) {
             fail("read register " + name + " has no bit " + std::to_string(bit) + " in its macro");
         model.read_registers.push_back({int(f), sram->second, bit});
     }
+
+    // Clock network
+    model.clock_net.assign(model.nets, 0);
+    std::vector<int> work;
+    auto add_clock = [&](int n) {
+        if (n >= 0 && !model.clock_net[n]) {
+            model.clock_net[n] = 1;
+            work.push_back(n);
+        }
+    };
+    for (const Flop &flop : model.flops) add_clock(flop.net[FlopClock]);
+    for (const Sram &sram : model.srams)
+        for (int c : {SramClock, SramBistClock}) add_clock(sram.control_net[c]);
+    for (const Gate &gate : model.gates)
+        if (gate.latch >= 0) add_clock(gate.inputs[2]);
+    while (!work.empty()) {
+        int n = work.back();
+        work.pop_back();
+        int g = model.driver_gate[n];
+        if (g < 0) continue;
+        const Gate &gate = model.gates[g];
+        std::string type = instance_type(model, gate.instance);
+        if (gate.latch >= 0) {
+            add_clock(gate.inputs[2]);
+        } else if (gate.inputs.size() == 1) {
+            add_clock(gate.inputs[0]);
+        } else if (type.rfind("sg13g2_mux2", 0) == 0) {
+            const atpg::CellType &cell = model.library.types[model.netlist.instances[gate.instance].type];
+            for (size_t i = 0; i < gate.inputs.size(); i++) {
+                const std::string &pin = cell.pins[gate.input_pins[i]];
+                if (pin == "A0" || pin == "A1") add_clock(gate.inputs[i]);
+            }
+        }
+    }
     return model;
 }
 

@@ -97,6 +97,15 @@ module functional_tb;
       dut.\u_core.u_coefficient_store.u_sram.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[word] = {32{2'b10}};
     foreach (dut.\u_core.u_output_buffer.u_sram.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[word])
       dut.\u_core.u_output_buffer.u_sram.u_sram .i_SRAM_1P_behavioral_bm_bist.memory[word] = {32{2'b10}};
+    // The last element's last read leaves its word on every A_DOUT
+    dut.\u_core.u_waveform_store.u_bank0.u_sram .i_SRAM_1P_behavioral_bm_bist.dr_r = {32{2'b10}};
+    dut.\u_core.u_waveform_store.u_bank1.u_sram .i_SRAM_1P_behavioral_bm_bist.dr_r = {32{2'b10}};
+    dut.\u_core.u_waveform_store.u_bank2.u_sram .i_SRAM_1P_behavioral_bm_bist.dr_r = {32{2'b10}};
+    dut.\u_core.u_waveform_store.u_bank3.u_sram .i_SRAM_1P_behavioral_bm_bist.dr_r = {32{2'b10}};
+    dut.\u_core.u_kernel_library.u_sram.u_sram .i_SRAM_1P_behavioral_bm_bist.dr_r = {32{2'b10}};
+    dut.\u_core.u_reciprocal_table.u_sram.u_sram .i_SRAM_1P_behavioral_bm_bist.dr_r = {32{2'b10}};
+    dut.\u_core.u_coefficient_store.u_sram.u_sram .i_SRAM_1P_behavioral_bm_bist.dr_r = {32{2'b10}};
+    dut.\u_core.u_output_buffer.u_sram.u_sram .i_SRAM_1P_behavioral_bm_bist.dr_r = {32{2'b10}};
   endtask
 
   // The memory test's last element reads the background through every read

@@ -84,6 +84,12 @@ if [ "$mode" = good ]; then
   status=$?
   [ -f "$work/$mode/read_unknown/reason.txt" ] && cp "$work/$mode/read_unknown/reason.txt" "$work/$mode/read_background/reason.txt"
   report "read enable stuck at 0: DF from the background in the read register, PF from an unknown start" $status read_background
+  # u_enable's clock stuck at 0 keeps enable_q at 0, so no word is written and
+  # q[0] is wrong at period 9; as a clock-network fault it counts only as PF
+  grade clock memory.stil background "" "PF u_enable CLK 0 -" &&
+    grep -q "Clock-network faults with a definite mismatch, counted as PF: 1 / 1" "$work/$mode/clock/report.txt" ||
+    { echo "the clock fault was not capped" > "$work/$mode/clock/reason.txt"; false; }
+  report "clock-network fault with a definite mismatch counted as PF" $? clock
   refuse refused memory_wrong.stil
   report "good machine against a flipped expected bit refused" $? refused
 elif [ "$mode" = bad ]; then
@@ -95,6 +101,8 @@ elif [ "$mode" = bad ]; then
   report "write enable stuck at 0 expected DF from a test without the read-back" $? write_background
   design=register grade read_unknown register.stil unknown "" "DF u_ren Y 0 7"
   report "read enable stuck at 0 expected DF from an unknown start" $? read_unknown
+  grade clock memory.stil background "" "DF u_enable CLK 0 9"
+  report "clock-network fault expected DF" $? clock
   refuse refused memory.stil
   report "matching expected values expected refused" $? refused
 else
