@@ -54,6 +54,19 @@ the SRAM outputs reaching only read registers and the falling-edge
 flip-flops feeding only ``spi_miso`` as the plan has them. Rows 70 to 73
 were found while the patterns were made and checked.
 
+The plan of release 5.2, the test of the SRAMs' functional inputs, was
+reviewed before any work on it, from the requirements, the released design
+and the kit's SRAM views, by reading (rows 74 to 78), and row 79 was found
+when the functional test was first run, row 80 when its grading was
+checked. The plan first had the functional test start from unknown SRAM
+contents, a read enable listed as detected by the multi-pulse patterns,
+``A_BIST_EN`` modelled only when loaded high, the 10 ns rule against
+``clk`` edges only, four capture pulses at most and 30 minutes of grading.
+The same reading found the functional test's length, an SPI read at 25 MHz,
+the capture of ``A_DOUT`` within one 40 ns period, the kit model's
+``A_DOUT`` changing only on a read and the scan-enable faults where D and
+SCD share a net as the plan has them.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 22
@@ -779,3 +792,110 @@ were found while the patterns were made and checked.
        only where a known expected bit differs from a known faulty one.
      - ``make check-pattern-faults`` (DC faults through the chain test at
        the pads from an unknown start)
+   * - 74
+     - Bank 0's ``macro_write`` stuck at 0: the bank never writes, so in a
+       functional test from unknown SRAM contents the faulty part's solver
+       reads unknown words and ``link_data`` is unknown where the good part's
+       is known, a possible detection only. ``macro_read`` stuck at 0 is the
+       same in a multi-pulse pattern, where ``A_DOUT`` keeps an unknown
+       value.
+     - high
+     - The memory test runs before the functional test in the same
+       power-up, and its last element reads the background from every word,
+       so the functional test starts from that background. Faults that stop
+       a read or a write are possible detections (PT) in the multi-pulse
+       patterns and never counted there.
+     - stuck-at 0 on ``macro_write``, ``macro_read`` and ``macro_enable`` of
+       every wrapper graded in both products from the background and from
+       unknown contents (``make grading``): 64 of 64 and 62 of 62 plants DF
+       from the memory test's end state, every one PF from unknown
+       contents. With only the SRAM words taken from the background, the 8
+       plants whose net also feeds the port's ``read_q`` stayed PF, since
+       ``read_data`` never loaded; the start state now has every read
+       register on the background word that the memory test compared there
+       (runs/release_5_2.rst)
+   * - 75
+     - ``bist_enable`` is a scan cell. In about half of all patterns it holds
+       a 1 (the next cell's bit) before the last shift edge, so
+       ``A_BIST_EN`` falls at that edge and a write at the first capture
+       edge comes in the cycle after the change, which the kit's datasheet
+       forbids. The kit's model is a plain multiplexer, so every simulation
+       shows the write succeed while a good part may lose it.
+     - high
+     - A multi-pulse pattern loads 0 into every collar's ``bist_enable`` and
+       into the cell that it shifts into. An access within one cycle of a
+       change of ``A_BIST_EN`` makes that macro unknown in the model, and the
+       BIST pins act only while ``A_BIST_EN`` is high.
+     - a monitor of the datasheet's rule on every macro across the last
+       shift edge and each pulse in ``make check-patterns``; a pattern
+       loaded without the constraint trips it (``make checks-bad``). No
+       multi-pulse pattern of either product breaks the rule, and the
+       generator refused none
+   * - 76
+     - The functional test's 10 ns rule kept inputs away from ``clk`` edges
+       only. ``rst_n`` (through the ADC-domain reset synchronizer) and
+       ``ts_sync`` are sampled by ``adc_clk``, and a change at an
+       ``adc_clk`` edge makes sample 0, every timestamp and the FCS depend on
+       the part's delays.
+     - medium
+     - Every input change is at least 10 ns from every edge of each clock
+       that samples it, ``adc_clk`` and ``spi_sclk`` included, with
+       ``adc_clk`` at 12.5 MHz.
+     - ``make check-functional-timing``, which fails on a change 5 ns from
+       an ``adc_clk`` edge; the functional test with the layout's delays at
+       the slow and the fast corner (``make check-functional-sdf``): every
+       strobe matched in both products at both corners
+   * - 77
+     - Grading about 6,000 faults over a functional test of 80,000 periods
+       by levelized evaluation of the whole netlist is about 1e12 cell
+       evaluations, one to two hours on eight threads, against a budget of
+       30 minutes.
+     - medium
+     - Event-driven evaluation with fault dropping, only the faults that the
+       scan patterns leave, and faults with no effect in functional mode left
+       out with their count. The budget, sized from a timed run on a sample,
+       is at most 60 minutes a product.
+     - a timed grading run of each product on eight threads: a sample of
+       200 faults first (102 s and 146 s), then in full, 409 s and 533 s
+   * - 78
+     - A bank's address test (write D1 at A, write D2 at A with a bit
+       flipped, read A) sets ``read_q`` at the third edge and ``read_wait``
+       at the fourth, and ``read_data`` loads ``A_DOUT`` only at the fifth,
+       past a cap of four pulses, so every bank ``A_ADDR`` fault would stay
+       untested.
+     - medium
+     - Up to five capture pulses. The BIST pins are inert while
+       ``A_BIST_EN`` is low.
+     - a generator unit test on a two-cycle wrapper with an ``A_ADDR`` pin
+       stuck at each value, detected within the cap (``make
+       pattern-tests``); bank address faults in the planted sample. Every
+       bank ``A_ADDR`` fault is detected in both products; 49 and 47 of the
+       multi-pulse patterns have five pulses
+   * - 79
+     - An SPI table read while the solver runs waits for the solver's reads,
+       and the interface document said the wait fits well within the dummy
+       octet. In the functional test, at 25 MHz with a 12.5 MHz SPI clock,
+       the dummy octet is 16 ``clk`` cycles, and a kernel library read taken
+       while the solver ran returned a wrong word.
+     - low
+     - No change to the design. The interface document gives the condition
+       (at least 48 ``clk`` cycles in the dummy octet at the board's
+       clocks), and the functional test reads the tables while the solver is
+       idle. How long the solver can hold the port was not measured.
+     - the functional test's table reads, every word as written (``make
+       functional``), both products
+   * - 80
+     - The planted check of the grading's detections (120 a product) found
+       38 and 35 DF faults that gave only unknown values in the simulation
+       with the kit's models: stuck ``A_MEN`` drivers, whose read took the
+       bench's unknown ``A_DOUT`` where the grading holds the background
+       word, and faults on the clock network, where a register on a stuck or
+       unknown clock holds its state in the grading and turns unknown in the
+       kit's flip-flop model when its data change.
+     - medium
+     - The bench presets every SRAM model's output register to the
+       background word, as the memory test leaves it, and the grading counts
+       a definite mismatch of a clock-network fault only as PF (107 and 109
+       faults; whole coverage 97.62% and 97.60%).
+     - ``make check-functional-faults``; a grading unit test with a clock
+       pin stuck that must stay PF (``make grading-tests``)

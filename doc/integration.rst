@@ -268,10 +268,24 @@ throttle sees it high for the whole test, 0.49 to 1.24 ms.
 Production test
 ---------------
 
-Each part is tested in two steps: a scan test of the logic, then the memory
-test, which the part runs itself on request over SPI. Both products follow
-the same procedure on the same pins, and only the chain lengths and the
-memory test's time differ.
+Each part is tested in three steps within one power-up: a scan test of the
+logic, then the memory test, which the part runs itself on request over
+SPI, then a functional test at the pins. Both products follow the same
+procedure on the same pins, and only the chain lengths, the memory test's
+time and the functional test's frames differ.
+
+The order matters. The memory test's last element reads its background from
+every word through each wrapper's read register, where the test compares
+it, so a part that passes holds that background in every SRAM, and the
+background word in every read register, when the functional test starts.
+The functional test's expected outputs are simulated from that state.
+``rst_n`` may be asserted between the steps, but only while the chip is
+idle, and reset leaves the SRAM contents and the read registers, which have
+no reset, as they are. A fault that stops an SRAM write or read (a write
+enable stuck inactive, for example) then shows as a wrong word at the link
+or at ``spi_miso``, where from unknown contents it could only give an
+unknown one. A read enable stuck inactive leaves the read register on the
+background word, which is wrong wherever the test reads another.
 
 Scan test
 ~~~~~~~~~
@@ -444,6 +458,50 @@ of ``clk`` in the period where it is used.
    * - ``busy``, ``link_clk``, ``spi_miso``
      - valid 5 ns before the next rising edge (at the strobe), into 10 pF
 
+Multi-pulse captures
+~~~~~~~~~~~~~~~~~~~~
+
+From release 5.2 the pattern set also holds captures of two to five
+periods, each with a clock pulse, ``scan_en`` low and the free inputs held
+at the pattern's values throughout. Outputs are strobed in the first period
+only. These patterns test the SRAMs' functional inputs, which a single
+capture cannot see: a word is written in one pulse and read in a later one,
+and the read register takes it before the unload. A data input is tested by
+writing a word with the bit opposite to the stuck value and reading it
+back. An address input is tested by writing D1 at A and D2 at A with the bit
+flipped, then reading A. A waveform bank needs five pulses for this,
+because its read register loads two edges after the read. Every pulse has
+the period and waveform of a shift period, so sign-off's scan shift mode
+already times these captures.
+
+The generator and the checks model each SRAM as a memory during the
+pulses:
+
+* its contents and ``A_DOUT`` are unknown when the capture starts, because
+  the shift clocks the macros with arbitrary port and collar states;
+* a word written through the functional port is known from then on, and a
+  read of a known word drives that word on ``A_DOUT`` from that edge on (the
+  kit's model with ``A_DLY`` high), while a read of an unknown word gives
+  an unknown value;
+* the BIST pins act only while ``A_BIST_EN`` is high;
+* the kit's datasheet forbids a functional access in the cycle before or
+  after a change of ``A_BIST_EN``. An access (``A_MEN`` high or unknown) at
+  either edge around a change of ``A_BIST_EN`` (or where it is unknown)
+  makes that macro's words and ``A_DOUT`` unknown.
+
+``bist_enable`` is a scan cell, so before the last shift edge it holds the
+bit meant for the next cell of its chain, and ``A_BIST_EN`` may change at
+that edge. Every multi-pulse pattern therefore loads 0 into each collar's
+``bist_enable`` and into the cell that it shifts into, and no multi-pulse
+pattern may break the datasheet's rule on any macro.
+
+A fault that stops a write or a read (``A_WEN``, ``A_MEN`` or ``A_REN``
+stuck inactive, the port's enable and write registers stuck at 0, or the
+collar's block stuck active) leaves the faulty macro's word or ``A_DOUT`` at
+an unknown earlier value. The pattern then gives a known good value against
+an unknown faulty one, which is a possible detection (class PT) and is never
+counted as detected. The functional test detects these faults.
+
 Fault model and coverage
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -484,6 +542,9 @@ class.
    * - AU
      - ATPG-untestable: needs an SRAM output, reaches only an SRAM's
        functional inputs, or needs a state that no load sets
+   * - PT
+     - possibly detected by a multi-pulse pattern: a known good value
+       against an unknown faulty one, not counted as detected
    * - AB
      - aborted at the search limit
    * - UD
@@ -491,14 +552,15 @@ class.
 
 Test coverage is (DS + DC) / (all - TI - UU - BL - RE), and fault coverage
 is (DS + DC) / all. A fault whose effect reaches only an SRAM's ``A_MEN``,
-``A_WEN``, ``A_REN``, ``A_ADDR`` or ``A_DIN`` is seen by neither the
-patterns nor the memory test, which drives the macros through their BIST
-port, so it stays in the denominator as AU.
+``A_WEN``, ``A_REN``, ``A_ADDR``, ``A_DIN`` or ``A_BM`` needs a multi-pulse
+pattern; one that stops a write or a read is PT there and stays in the
+denominator until the functional test detects it.
 
 The figures below are those of ``make patterns`` on the release 5.1
-layouts (seed 1, 8 threads, a search limit of 2,000 backtracks a fault).
+layouts, which release 5.2 keeps (seed 1, 8 threads, a search limit of
+2,000 backtracks a fault; runs/release_5_2.rst).
 
-.. list-table:: Stuck-at faults and coverage
+.. list-table:: Stuck-at faults and coverage of the scan patterns alone
    :header-rows: 1
 
    * - Figure
@@ -508,62 +570,63 @@ layouts (seed 1, 8 threads, a search limit of 2,000 backtracks a fault).
      - 259,400 and 180,491
      - 266,698 and 183,518
    * - DS, DC (collapsed)
-     - 128,533 and 37,879
-     - 130,353 and 38,774
+     - 130,116 and 37,879
+     - 131,915 and 38,774
    * - TI, UU, BL, RE
      - 6,333, 1,301, 15, 529
      - 6,483, 1,365, 16, 537
-   * - AU, AB, UD
-     - 5,260, 108, 533
-     - 5,341, 113, 536
+   * - AU, AB, UD, PT
+     - 3,392, 61, 1, 864
+     - 3,520, 36, 5, 867
    * - test coverage, collapsed (uncollapsed)
-     - 96.58% (95.89%)
-     - 96.58% (96.13%)
+     - 97.49% (97.56%)
+     - 97.47% (97.56%)
    * - fault coverage, collapsed (uncollapsed)
-     - 92.20% (92.56%)
-     - 92.16% (92.80%)
-   * - patterns: chain test, capture, reset
-     - 1, 1,286, 10
-     - 1, 1,583, 9
+     - 93.08% (94.16%)
+     - 93.01% (94.19%)
+   * - patterns: chain test, capture, reset, multi-pulse
+     - 1, 1,286, 10, 90
+     - 1, 1,583, 9, 87
    * - scan test time at 25 MHz
-     - 76.5 ms
-     - 96.5 ms
+     - 81.8 ms
+     - 101.7 ms
    * - pattern file
-     - 15.8 MB
-     - 19.9 MB
+     - 16.9 MB
+     - 20.9 MB
 
-The goal of 97% test coverage is not met. AU faults are 2.9% of the
-collapsed faults in either product, and most of them fall in two kinds.
-Faults that reach only an SRAM's inputs come first, mostly on the hold
-buffers in front of ``A_DIN`` and ``A_ADDR``: the six largest such groups
-hold 3,304 uncollapsed faults in the 32-window chip. Then come scan-enable
-and clock faults on the shift path whose effect stays unknown in a
-simulation from power-up (1,645 uncollapsed faults in the two largest
-groups). With ``SCE`` stuck at 0, a cell of the solver's ring or lanes
-takes its data input in shift, which closes a loop through cells further
-down its own chain that have no reset, so the chain test sees only the
-loop's unknown power-up state. A tester would see most of these faults, but
-no simulation from an unknown start can show it, so they are not counted.
-The units with the lowest coverage are the memory wrappers (75% to 82%),
-whose read registers load the unknown SRAM outputs.
+Release 5.1's single-capture set had 96.58% in both products. The
+multi-pulse patterns detect 1,583 and 1,562 more collapsed faults, nearly
+all of the AU faults on the SRAMs' data, mask and address inputs and their
+hold buffers. Most of the AU faults left are scan-enable and clock faults
+on the shift path whose effect stays unknown in a simulation from power-up:
+with ``SCE`` stuck at 0, a cell of the solver's ring or lanes takes its
+data input in shift, which closes a loop through cells further down its
+own chain that have no reset, so the chain test sees only the loop's
+unknown power-up state. A tester would see most of these faults, but no
+simulation from an unknown start can show it, so they are not counted. In
+functional mode they have no effect (NE in the grading). The units with
+the lowest coverage are the memory wrappers (89% to 91%), whose PT faults
+the functional test takes up.
 
 ``make handoff`` writes each product's pattern file beside its other views
 (``build/handoff/unfolder_chip.stil``,
 ``build/handoff_w64/unfolder_chip_w64.stil``) with its SHA-256 checksum and
-the generator's report. A part takes the scan test and then the memory
-test: 76.5 ms and 0.5 ms (0.7 ms at 120 MHz) for the 32-window chip, and
-96.5 ms and 1.2 ms for the derivative, plus the reload of the tables.
+the generator's report, and the functional test's file beside it.
 
 The pattern set is checked on each final netlist by a simulation with the
 kit's cell models that reads the STIL file itself and shares nothing with
 the generator (``make check-patterns``, ``check-pattern-faults``,
-``check-pattern-redundant`` and ``check-patterns-sdf``, all run by ``make
-checks``; runs/release_5_1.rst has the figures). Three earlier checks of
-the project's own remain: ``make check-scan-shift`` shifts a random stream
-through every chain, ``make check-test-mode-equivalence`` proves the
-netlist equal to the synthesized one with ``test_mode`` high and
-``scan_en`` low, and ``make check-test-mode-capture`` captures 32 random
-loads against the synthesized netlist's next state.
+``check-pattern-redundant``, ``check-pattern-redundant-scan-enable`` and
+``check-patterns-sdf``, all run by ``make checks``; runs/release_5_2.rst
+has the figures). Every multi-pulse pattern is loaded into the cells with
+each pulse simulated, the first ones are shifted in at the pads, and a
+monitor of the datasheet's ``A_BIST_EN`` rule watches every macro across
+the last shift edge and each pulse. Three earlier checks of the project's
+own remain: ``make check-scan-shift`` shifts a random stream through every
+chain, ``make check-test-mode-equivalence`` proves the netlist equal to the
+synthesized one with ``test_mode`` high and ``scan_en`` low, and ``make
+check-test-mode-capture`` captures 32 random loads against the synthesized
+netlist's next state.
 
 Transition (at-speed) faults, bridging faults and IDDQ are not measured.
 
@@ -578,8 +641,16 @@ over SPI (the specification and the interface document, Memory test):
    the start is accepted.
 #. wait for the test time below. ``busy`` is high for exactly these cycles.
 #. read ``BIST_STATUS`` (0x19) until ``done`` (bit 1) is set.
-#. reload the kernel library and the reciprocal table, because the test
-   leaves the contents of every SRAM undefined.
+#. reload the kernel library and the reciprocal table before the chip is
+   used, because the test overwrites every SRAM.
+
+A part that passes ends the test with every word of every SRAM holding the
+second pass's background, even bits 0 and odd bits 1 (0xAAAA in a 16-bit
+word), because the last element of March C- reads that background from
+every word. Each wrapper's read register ends on the background word,
+which the test read and compared last, and keeps it until the next read
+(the memory test's unit bench checks this with the chip idle). The
+functional test starts from these contents.
 
 .. list-table:: Memory test time
    :header-rows: 1
@@ -609,6 +680,161 @@ over SPI (the specification and the interface document, Memory test):
 A write of 0x0011 + 2n instead starts a test in which every compare of
 SRAM n expects the complement. A good part then ends with ``done`` and fail
 bit 8 + n alone, which shows that the bit can be raised.
+
+Functional test
+~~~~~~~~~~~~~~~
+
+The third step runs the chip in its functional mode at the pins, from the
+memory test's background. It catches the faults that the scan patterns see
+only as unknown values: those that stop an SRAM write or read, and those on
+paths that test mode bypasses. ``test_mode``, ``scan_en`` and ``scan_in``
+stay low. After a reset the tester writes the settings over SPI, loads the
+kernel library and the reciprocal table and reads both back, then drives a
+first pulse and a train of pulses into the ADC pins. ``link_ready`` stays
+low while the windows fill their slots and banks, so that later windows
+overwrite earlier slots before the solver reads them, and then rises, and
+the first frames and the status counters are read back.
+
+.. list-table:: Functional test of each product
+   :header-rows: 1
+
+   * - Figure
+     - 32-window chip
+     - Derivative
+   * - periods of 40 ns
+     - 84,534
+     - 92,822
+   * - time at 25 MHz
+     - 3.381 ms
+     - 3.713 ms
+   * - SPI clocks (writes, reads)
+     - 29,216 (528, 517)
+     - 29,216 (528, 517)
+   * - windows stored, frames compared
+     - 19, 3 (182 hits)
+     - 35, 4 (274 hits)
+   * - strobes (all known)
+     - 591,738
+     - 649,754
+
+Every period is 40 ns. ``clk`` runs at 25 MHz, low at the start of the
+period and high from 20 ns to 30 ns. ``adc_clk`` (12.5 MHz, half of ``clk``
+as ADC capture requires) and ``spi_sclk`` (12.5 MHz, one clock every two
+periods) change 10 ns into a period, and every other input changes at 0 ns.
+Every output is strobed at 36 ns.
+
+.. list-table:: Waveform of a functional test period
+   :header-rows: 1
+
+   * - Signal
+     - 0 ns
+     - 10 ns
+     - 20 ns
+     - 30 ns
+     - 36 ns
+   * - ``clk``
+     - low
+     -
+     - rises
+     - falls
+     -
+   * - ``adc_clk``, ``spi_sclk``
+     -
+     - rise or fall
+     -
+     -
+     -
+   * - every other input
+     - changes
+     -
+     -
+     -
+     -
+   * - every output
+     -
+     -
+     -
+     -
+     - strobed
+
+Every input change is at least 10 ns from every edge of each clock that
+samples it: ``clk`` for most inputs, ``adc_clk`` for the ADC data,
+``ts_sync`` and ``rst_n`` (through the ADC domain's reset synchronizer),
+and ``spi_sclk`` for ``spi_mosi`` and ``spi_cs_n``. Each synchronizer's
+outcome is then decided by the sequence and not by the part's delays, and a
+simulation with the layout's delays at the slow and the fast corner gives
+the same outputs at every strobe. At 25 MHz with a 12.5 MHz SPI clock the
+dummy octet of an SPI read lasts 16 ``clk`` cycles, so the test reads the
+tables back while the solver is idle (interface document, table access).
+
+The test file is STIL, ``<top>_functional.stil``, with one vector a period
+and the expected outputs at every strobe. They come from a four-state
+simulation of the final netlist with the kit's models, every SRAM model
+holding the memory test's background and every ``A_DOUT`` and read
+register (each wrapper's ``read_data``) the background word at the start,
+and the frames decoded
+from it must equal the reference model's hits for the same samples and
+settings. ``make functional`` writes it from the run description in
+tests/cases/functional, and ``make handoff`` copies it with its checksum
+beside the scan patterns.
+
+The functional test's faults are graded by a sequential fault simulation
+of the final netlist (``make grading``), a program of the project's own.
+Only the faults that the scan patterns leave are graded, and those with no
+effect at the functional mode's constants (``test_mode`` and ``scan_en``
+low, such as a scan enable stuck at 0) are left out and counted as NE. A
+fault counts as detected (DF) only on a definite mismatch at a strobed
+output. One that gives only unknown values against known ones is a possible
+detection (PF) and is not counted, and so is a definite mismatch of a fault
+on the clock network: a register on a stuck or unknown clock holds its
+state in the grading, while the kit's cell models make it unknown when its
+data change, so their simulation cannot confirm such a detection.
+
+Coverage of the production test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Coverage is given for the scan patterns alone and for the production test
+as a whole, the scan patterns followed by the functional test. For the
+whole test a fault is detected if it is DS, DC or DF, and test coverage is
+(DS + DC + DF) / (all - TI - UU - BL' - RE'), where BL' and RE' are the BL
+and RE faults that the functional test does not detect. The goal of at
+least 97% of collapsed stuck-at faults applies to the whole test in each
+product. The memory test is not graded, so the faults on the nets of the
+BIST pins, which it exercises, count as untested here.
+
+.. list-table:: Coverage of the production test (release 5.2, runs/release_5_2.rst)
+   :header-rows: 1
+
+   * - Figure
+     - 32-window chip
+     - Derivative
+   * - scan patterns alone: test, fault coverage
+     - 97.49%, 93.08%
+     - 97.47%, 93.01%
+   * - faults graded by the functional test, NE left out
+     - 1,504, 3,358
+     - 1,491, 3,490
+   * - DF, PF, UF
+     - 227, 508, 769
+     - 231, 506, 754
+   * - whole test: test coverage, collapsed (uncollapsed)
+     - 97.62% (97.66%)
+     - 97.60% (97.66%)
+   * - whole test: fault coverage, collapsed (uncollapsed)
+     - 93.20% (94.27%)
+     - 93.14% (94.30%)
+   * - stuck-at 0 plants on the SRAM enables: from the memory test's end
+       state, from unknown contents
+     - 64 DF, 64 PF
+     - 62 DF, 62 PF
+   * - production test time: scan, memory test, functional test
+     - 81.8 ms + 0.5 ms (0.7 ms at 120 MHz) + 3.4 ms = 85.7 ms (85.8 ms)
+     - 101.7 ms + 1.2 ms + 3.7 ms = 106.7 ms
+
+The goal is met in both products. The plants show why the order matters:
+from unknown SRAM contents a write enable, read enable or macro enable
+stuck inactive gives only unknown values at the pins, and from the memory
+test's end state each gives a wrong word.
 
 What is signed off
 ------------------

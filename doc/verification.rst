@@ -899,6 +899,52 @@ BENCH_FAULT_PATCHES=bank_write_stuck_low``), the ``baseline`` run's memory
 test passed with its expected status, and the run failed only on the frames
 that followed, whose windows were read from the unwritten bank.
 
+Release 5.2
+-----------
+
+Release 5.2 changes no RTL. The memory test's unit bench
+(tests/unit/memory_bist_tb.sv) ends with one more fault-free test, run with
+the chip idle as the production test runs it, and then checks that every
+wrapper's read register holds the background word (even bits 0, odd bits
+1) that the test's last element read and compared there. The functional
+test and its grading start from that state. A patch that makes the port
+clear its read register when idle (tests/faults/read_register_cleared.patch,
+``make bist-fault-read-register-cleared`` and its ``-w64`` twin, part of
+``make unit-tests-bad``) fails the check on every macro in both builds.
+
+The production test's new parts are checked on the final netlists (``make
+checks``, runs/release_5_2.rst):
+
+* the multi-pulse scan patterns by ``check-patterns``: every pattern loaded
+  into the cells with each pulse simulated and the SRAM models starting
+  unknown, the first ones shifted in at the pads, and a monitor of the
+  datasheet's ``A_BIST_EN`` rule on every macro; by
+  ``check-pattern-faults``, whose planted sample now includes faults that
+  only the multi-pulse patterns detect; and by
+  ``check-pattern-redundant-scan-enable``, 20 proofs a product of the
+  scan-enable faults called redundant, with ``scan_en`` free;
+* the functional test by ``check-functional`` (at the pads from the memory
+  test's end state, every strobe), ``check-functional-sdf`` (the same with
+  the layout's delays at the slow and the fast corner),
+  ``check-functional-timing`` (every input change at least 10 ns from every
+  edge of each clock that samples it) and ``check-functional-faults`` (120
+  faults that the grading lists as DF, seed 5201, each planted in the
+  netlist and run to four periods past its listed period);
+* the grading by its unit tests on two small netlists with an SRAM
+  (tests/cases/grading, ``make grading-tests``): a fault seen at the period
+  worked out by hand, the faults behind the functional constants left out,
+  a write enable and a read enable stuck at 0 detected from the background
+  and only possibly detected from an unknown start, a clock pin stuck with
+  a definite mismatch counted as PF, and a functional test whose expected
+  bit is wrong refused.
+
+Each of these fails on its bad input (``make checks-bad``, ``make
+grading-tests-bad``, ``make pattern-tests-bad``): a possible detection
+claimed as detected, a pattern without the ``bist_enable`` constraint, an
+input change 5 ns from an ``adc_clk`` edge, a flipped expected bit of the
+functional test, an NE fault claimed as DF, and a wrong expectation for
+each unit test.
+
 Weaknesses
 ----------
 
@@ -933,14 +979,21 @@ Weaknesses
   ``test_mode``, ``scan_en`` and ``scan_in`` low. They are checked on the
   final netlists instead: the test-mode equivalence and capture checks, the
   scan shift check, and the checks of the pattern set above. Only the chain
-  test and three patterns are applied at the pads and with the layout's
-  delays; the others are loaded into the cells. The SRAMs' outputs are held
-  unknown in every one of these simulations, and the redundancy proofs
-  hold ``scan_en`` low, so they cannot confirm a fault called redundant for
-  the shift path (the generator's rule for a cell whose data and scan data
-  are one net rests on its own structural argument).
-* The scan test's coverage goal of 97% is missed (96.58% in both products,
-  runs/release_5_1.rst).
+  test and the first patterns are applied at the pads and with the layout's
+  delays; the others are loaded into the cells. The SRAMs start unknown in
+  every one of these simulations. The scan-enable faults called redundant
+  because a cell's data and scan data are one net are proved for a sample
+  of 20 a product with ``scan_en`` free, not all of them.
+* The functional test's start state, every SRAM word and read register on
+  the background, rests on the memory test having passed; the memory
+  test's unit bench checks it on the RTL, not on the netlist. The grading
+  runs without delays at the typical library's functions; only the good
+  part is simulated with the layout's delays. The memory test is not
+  graded. A fault on the clock network counts at most as PF, because the
+  kit's models cannot confirm what a register on a stuck or unknown clock
+  holds; some of these would show on a tester.
+* ``busy`` never changes in the functional test, and its table reads run
+  only while the solver is idle (design review row 79).
 * A fault that makes a register load an unchanged value more often only
   costs power, and neither bench sees it, except for the lanes' four
   enables and the SRAM port's ``A_MEN`` and read flag, which the unit tests
@@ -998,6 +1051,17 @@ Weaknesses
 
 What was run
 ------------
+
+Release 5.2's sign-off runs (s52a and s52a-120 on the 32-window chip, s52b
+on the derivative, in the clean clone final52, runs/release_5_2.rst) gave
+the same recorded figures as release 5.1's: design 14 of 14 items, bench 16
+of 16 and 17 of 17 items (45.8 s, 33.7 s and 63.9 s of simulation on a
+machine loaded with other runs; sign-off passes them and notes the two over
+40 s), coverage 99.74% of lines and 99.09% of branches (99.27% in the
+derivative), mutants 29 of 30 and 18 of 20 with the survivors above, and
+gate-level 22 of 22 items (24 of 24 in the derivative). ``make unit-tests``
+passed 20 of 20 runs and ``make unit-tests-bad`` saw every planted fault
+fail, the port that clears its read register included (CI run ci52).
 
 Release 5.1's sign-off runs (s51c and s51c-120 on the 32-window chip,
 s51b on the derivative, runs/release_5_1.rst) gave design 14 of 14 items,

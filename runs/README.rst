@@ -611,6 +611,20 @@ there are only a guide. Cell area is standard cells without pads and macros.
      - 0
      - 670,372 / 691,510
 
+   * - final52
+     - ``make signoff`` from a clean clone of aefdcc3 (release 5.2: the
+       production test's multi-pulse patterns, functional test and
+       grading; no RTL or layout change), its checks again at ba0a8a2, and
+       ``--release`` for each configuration
+     - full sign-off of both products and release; both DEFs release
+       5.1's bit for bit; see runs/release_5_2.rst
+     - 0.189 / 2.272 / 1.039 (func), 3.400 / 2.922 (shift)
+     - 0
+     - 0.063 / 0.108
+     - 0
+     - 0
+     - 670,372 / 691,510
+
 From L1 on the figures are the sign-off command's (worst over both modes
 and all corners); before it they are the flow's at the slow corner. At
 8.333 ns the worst setup slack is the scan shift mode's, which is the same
@@ -659,11 +673,17 @@ Records
   32-window chip at 120 MHz, sign-off, clock tree, layout figures, power
   and the release runs.
 * ``power.rst``: power of releases 1.1, 2.0, 3.0, 3.1 and 3.2 by kind at
-  the sustained and the low-rate workload, and each change tried.
+  the sustained and the low-rate workload, and each change tried; releases
+  4.0 and 5.0; the memory test's power on release 5.1's layouts.
 * ``release_5_1.rst``: release 5.1, the scan test's timing and pattern
   sets: the layouts rebuilt, sign-off by mode and corner, the generator's
   method, coverage and attempts, the checks of the pattern sets and the
   release runs.
+* ``release_5_2.rst``: release 5.2, the SRAMs' functional inputs in the
+  production test: the method and its limits, the multi-pulse patterns,
+  the functional test and its grading, coverage of the scan patterns alone
+  and of the whole test by class, unit, macro and pin, the enable plants
+  from both starts, the checks and the release runs.
 * ``signoff.csv``: the main figures of s51c (``unfolder_chip``, the 160 MHz
   grade, and ``unfolder_chip-120``, the 120 MHz grade) and of s51b
   (``unfolder_chip_w64``, the derivative), written by the sign-off

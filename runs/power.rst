@@ -451,3 +451,50 @@ chip, and 30.32 mW in the derivative. The link's clock and flag fill,
 which run whatever the chip does, take most of it: pads 25.32 mW at
 160 MHz, clock network 7.18, registers 6.66, logic 0.53 and SRAMs 0.43 mW.
 The SRAMs' share rests on their typical Liberty views and is an estimate.
+
+Release 5.2, the memory test on release 5.1's layouts
+-----------------------------------------------------
+
+Release 5.1 rebuilt both layouts and left the memory test's power at
+release 5.0's figures. ``make power-bist`` on release 5.1's layouts, which
+release 5.2 keeps (runs pb52-160, pb52-120 and pb52-w64, the power bench's
+``bist`` run from the rise of ``busy`` to its fall, at the typical corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product and grade
+     - Total
+     - Pads
+     - Clock network
+     - Registers
+     - Logic
+     - SRAMs (estimate)
+     - Release 5.0
+   * - 32-window chip, 160 MHz
+     - 40.099 mW
+     - 25.331
+     - 7.178
+     - 6.656
+     - 0.509
+     - 0.425
+     - 40.11 mW
+   * - 32-window chip, 120 MHz
+     - 30.074 mW
+     - 18.997
+     - 5.383
+     - 4.993
+     - 0.382
+     - 0.319
+     - 30.08 mW
+   * - derivative, 120 MHz
+     - 30.297 mW
+     - 19.002
+     - 5.505
+     - 4.966
+     - 0.397
+     - 0.428
+     - 30.32 mW
+
+The figures are within 0.03 mW of release 5.0's. The SRAMs' share rests on
+their typical Liberty views and is an estimate.

@@ -15,29 +15,26 @@ speed grades from one layout: 120 MHz, the specification's core clock, and
 runs at 120 MHz with the same pins and function. Both test their eight SRAMs
 on request with a March C- memory test (doc/specification.rst).
 
-![final layout of the 32-window chip](runs/layout.png)
+![final layout of the 32-window chip](runs/layout.png) (the derivative's: runs/w64_layout.png)
 
-The derivative's layout is runs/w64_layout.png.
-
-Release 5.1 is the current release: stuck-at scan patterns of both
-products, made by the project's own generator and checked by simulations
-that share nothing with it. `make signoff` from a clean clone builds both
-layouts and ends SIGNOFF PASS for `unfolder_chip` (160 MHz),
-`unfolder_chip-120` and `unfolder_chip_w64`, and every check of the
-project's own passes on each layout (runs/release_5_1.rst).
-`signoff/pending` is empty.
+Release 5.2 is the current release: the SRAMs' functional inputs tested by
+multi-pulse scan patterns and a functional test graded by the project's own
+fault simulation, which bring the production test to 97.62% and 97.60% test
+coverage, on release 5.1's layouts bit for bit. In a clean clone `make
+signoff` rebuilt both layouts and ended SIGNOFF PASS for `unfolder_chip`
+(160 MHz), `unfolder_chip-120` and `unfolder_chip_w64`, and every check of
+the project's own passes on each layout (runs/release_5_2.rst).
 
 ## Targets and results
 
-The specification's targets are the 120 MHz grade's. The 160 MHz grade of
-the 32-window chip meets the same targets at its own clock, with the goals
-that its configuration adds, and the derivative meets them at 120 MHz.
+The specification's targets are the 120 MHz grade's; the 160 MHz grade
+meets them at its own clock with the goals that its configuration adds.
 
-| Target | Specification, 120 MHz | 32-window chip, 120 MHz grade (s51c-120) | 32-window chip, 160 MHz grade: goal, measured (s51c) | Derivative, 120 MHz (s51b) | Source |
+| Target | Specification, 120 MHz | 32-window chip, 120 MHz grade (s52a-120) | 32-window chip, 160 MHz grade: goal, measured (s52a) | Derivative, 120 MHz (s52b) | Source |
 |---|---|---|---|---|---|
 | core clock, slow corner, 5% OCV | 8.333 ns, setup slack >= 0 | +2.272 ns func slow (a lane's multiply); +3.400 ns shift slow (a scan output's 12 ns) | 6.25 ns with setup slack >= 0.100 ns: +0.189 ns func slow (same path); +3.400 ns shift slow | +1.039 ns func slow (a lane's multiply); +2.922 ns shift slow | sign-off slack, goals `period_ns`, `setup_slack_ns` |
 | hold, slow, typical and fast | >= 0 | +0.213, +0.136, +0.063 ns (both modes) | the same paths | +0.292, +0.193, +0.108 ns | sign-off slack |
-| memory test paths | inside the period | release 5.0's figures: sequencer +2.865 ns, collars +3.083, BIST pins +5.652 (not measured again at 120 MHz) | sequencer +0.646 ns (bd51a) | release 5.0's figures: sequencer +1.382 ns, collars +2.265, BIST pins +5.471 | timing breakdown (runs/release_5_1.rst) |
+| memory test paths | inside the period | sequencer +2.729 ns; collars and BIST pins over 1 ns above the worst path, not listed (bd52-120) | sequencer +0.646 ns (bd52-160) | sequencer +1.964 ns, collars +1.919 ns (bd52-w64) | timing breakdown (runs/release_5_2.rst) |
 | ADC data clock | 60 MHz (16.667 ns), data within 1.5 ns of the falling edge | setup margin 6.33 ns, hold 6.79 ns | 80 MHz: setup 4.25 ns, hold 4.71 ns | setup 6.41 ns, hold 6.46 ns | doc/pad_list.rst, doc/pad_list_w64.rst |
 | link, forwarded clock at clk/2 | 60 MHz, board setup and hold 2.0 ns into 10 pF | margins setup 5.56 ns, hold 5.32 ns | 80 MHz: setup 3.47 ns, hold 3.23 ns | setup 5.35 ns, hold 5.63 ns | sign-off port budgets, pad lists |
 | crossings and asynchronous inputs | within one core period | 8.333 ns, worst margin 4.12 ns (`rst_n`) | 6.25 ns, worst margin 2.03 ns | 8.333 ns, worst margin 3.26 ns | sign-off constrained, pad lists |
@@ -46,13 +43,14 @@ that its configuration adds, and the derivative meets them at 120 MHz.
 | memory test time | none | 78,134 cycles, 651.1 us | 78,134 cycles, 488.3 us | 148,534 cycles, 1,237.8 us | sign-off bench, `FIGURE bist_cycles` |
 | power, sustained workload | <= 34.2 mW (release 2.0's 32.54 mW plus 5%) | 32.90 mW | <= 45.6 mW: 43.34 mW | 32.99 mW | sign-off power, goal `power_mw` |
 | power, low-rate workload | <= 31.5 mW (release 2.0's 30.01 mW plus 5%) | 30.64 mW | <= 42.0 mW: 40.86 mW | 30.72 mW | `make check-power-lowrate-120`, `check-power-lowrate` |
-| power during a memory test | none | 30.08 mW (release 5.0's layout, not measured again) | 40.11 mW (release 5.0's layout) | 30.32 mW (release 5.0's layout) | `make power-bist` (runs/power.rst) |
+| power during a memory test | none | 30.07 mW | 40.10 mW | 30.30 mW | `make power-bist` (runs/power.rst) |
 | uncertainty | 250 ps setup, 50 ps hold | as required | as required | as required | sign-off sdc |
 | scan shift | 25 MHz, four chains | 6,145 of 6,145 bits shifted through the four chains, every period a rising then a falling edge; one mode for both grades | the same | 6,307 of 6,307 bits | `make check-scan-shift` |
 | test mode | none | final netlist equal to the synthesized one with `test_mode` high (19,955 compare points); 188,384 of 188,384 captured bits as the synthesized netlist's next state | the same layout | 20,461 compare points; 193,440 of 193,440 bits | `make check-test-mode-equivalence`, `check-test-mode-capture` |
-| scan test coverage (stuck-at) | none; release 5.1's goal: test coverage >= 97% of collapsed faults | 96.58% test coverage, 92.20% fault coverage (180,491 collapsed faults): goal missed | the same pattern set | 96.58% and 92.16% (183,518 faults): goal missed | `make patterns` (runs/release_5_1.rst) |
-| scan patterns | none | 1 chain test, 1,286 captures, 10 reset captures, every expected bit matched in simulation | the same | 1, 1,583 and 9 | `make patterns`, `make check-patterns` |
-| scan test time at 25 MHz | none | 76.5 ms, then the memory test | the same | 96.5 ms | `make patterns` |
+| production test coverage (stuck-at, collapsed) | release 5.2's goal: test coverage >= 97% | scan patterns alone 97.49% (fault coverage 93.08%, 180,491 faults); with the functional test 97.62% (93.20%): goal met | the same test | 97.47% (93.01%, 183,518 faults); 97.60% (93.14%): goal met | `make patterns`, `make grading` |
+| scan patterns | none | 1 chain test, 1,286 captures, 10 reset captures, 90 multi-pulse captures, every expected bit matched in simulation | the same | 1, 1,583, 9 and 87 | `make patterns`, `make check-patterns` |
+| functional test | <= 10 ms a product at 25 MHz | 84,534 periods, 3.381 ms; every strobe matched, also with the layout's delays | the same | 92,822 periods, 3.713 ms | `make functional`, `make check-functional-sdf` |
+| production test time | none | 85.8 ms: scan 81.8 ms at 25 MHz, memory test 0.65 ms, functional test 3.4 ms | 85.7 ms (memory test 0.49 ms) | 106.7 ms: 101.7, 1.24 and 3.71 ms | runs/release_5_2.rst |
 | insertion delay | <= 3.5 ns | 3.02 ns slow (functional), 3.18 ns (scan shift); 1.25 and 1.32 ns fast | the same tree and figures | 3.35 and 3.47 ns slow; 1.34 and 1.40 ns fast | `make check-clock` |
 | skew | <= 0.6 ns | 0.410 ns slow and 0.194 ns fast (functional), 0.573 and 0.267 ns (scan shift); both clock pins of every SRAM 2.61 to 2.87 ns slow | the same | 0.386 and 0.130 ns (functional), 0.508 and 0.187 ns (scan shift) | `make check-clock` |
 | static IR drop | <= 3% per rail | 0.09% (1.09 mV) | 0.12% (1.39 mV) | 0.10% (1.23 mV) | sign-off ir |
@@ -66,11 +64,11 @@ that its configuration adds, and the derivative meets them at 120 MHz.
 | spare cells | about 1% | 39 groups, 7,218 um2 (1.14% of standard-cell area) | the same | 41 groups, 7,588 um2 (1.18%) | specification, Spare cells |
 | clock gating | release 2.0's kept | 463 gates; 5,396 of 5,926 registers (91.1%, spares included) behind a gate | the same | 469 gates; 5,562 of 6,086 registers (91.4%) | power breakdown |
 
-The 32-window chip's figures are those of runs s51c and s51c-120, the
-sign-off of its layout in each grade (runs/signoff.csv), and of `make checks`
-on the same layout; the derivative's are those of s51b and `make VARIANT=w64
-checks`. The port margins are the worst at the slow or fast corner from the
-pad lists. runs/README.rst lists every run that decided something.
+The figures are those of the sign-off runs named in the header, in the
+clean clone of release 5.2 (their recorded figures equal runs/signoff.csv,
+release 5.1's), and of `make checks` on the same layouts; port margins are
+the worst of the slow and fast corners (pad lists). runs/README.rst lists
+every run that decided something.
 
 ## Releases
 
@@ -84,7 +82,8 @@ pad lists. runs/README.rst lists every run that decided something.
 | 3.2 | 221323c (records to b689287) | 3.1's RTL in a new layout with the SRAM read registers at their pins, both grades (runs/release_3_2.rst) | `make signoff` at that commit |
 | 4.0 | f9f10d6 (records to feae5e3) | the 64-window derivative `unfolder_chip_w64` at 120 MHz, and the 32-window chip as in 3.2, from one RTL (runs/release_4_0.rst) | `make signoff` at that commit |
 | 5.0 | c2318af (records to 17c0058) | the memory test in both products, each on a new die at 54% (runs/release_5_0.rst) | `make signoff` |
-| 5.1 | e5bb1bb (records on this branch) | scan test patterns of both products with their coverage, the scan test's periods starting with `clk` low, both layouts rebuilt (runs/release_5_1.rst) | `make signoff`, `make handoff` |
+| 5.1 | e5bb1bb (records to 93b181f) | scan test patterns of both products with their coverage, the scan test's periods starting with `clk` low, both layouts rebuilt (runs/release_5_1.rst) | `make signoff`, `make handoff` |
+| 5.2 | ba0a8a2 (records on this branch) | the SRAMs' functional inputs in the production test: multi-pulse scan patterns, a graded functional test, 97% coverage in both products; 5.1's layouts (runs/release_5_2.rst) | `make signoff`, `make handoff` |
 
 ## Building and testing
 
@@ -94,9 +93,9 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's tests, the sign-off command's lock, design, bench,
 coverage and mutant checks, the unit tests and proofs with their planted
-faults, the pattern generator's and the pattern checks' unit tests, and the
-flow of each product through placement with its equivalence, early
-sign-off and floorplan checks. `build/` should be a link to a folder outside
+faults, the unit tests of the pattern generator, the pattern checks and
+the fault grading, and the flow of each product through placement with
+its equivalence, early sign-off and floorplan checks. `build/` should be a link to a folder outside
 the checkout. `make finish` takes the 32-window chip to its sealed, filled
 GDS, and `make VARIANT=w64 finish` the derivative; every flow, check, power
 and hand-off target takes `VARIANT=w64` in the same way. `make signoff`
@@ -104,9 +103,11 @@ rebuilds both layouts from the sources, runs the sign-off command on the
 three configurations and then the project's own checks on each layout
 (`make checks`), and `make handoff` writes each product's hand-off views
 (GDS, abstract, timing models and parasitics at three corners, netlist,
-constraints of each grade, test pattern files). `make patterns` makes the
-scan pattern set, `make checks-bad` shows every own check fail on its bad
-input, and doc/integration.rst collects what chip integration needs.
+constraints of each grade, scan and functional test files). `make
+patterns` makes the scan pattern set, `make functional` the functional
+test and `make grading` grades it; `make checks-bad` shows every own check
+fail on its bad input, and doc/integration.rst collects what chip
+integration and production test need.
 
 ## Tools
 
@@ -122,32 +123,28 @@ that each runs.
 `signoff/pending` is empty, and no own check fails. What stands, with its
 reason in the document named:
 
-- the scan test's coverage goal of 97% of collapsed stuck-at faults is
-  missed: 96.58% in both products, limited by faults that reach only an
-  SRAM's inputs and by shift-path faults in loops of registers without a
-  reset (runs/release_5_1.rst, Attempts);
-- a stuck-at 0 on a waveform bank's functional write enable passes both the
-  scan test and the memory test (design review row 68);
-- the memory test's idle term for the solver is never alone, and two of the
-  bench's starts are placed by cycle offsets measured on the RTL
+- the production test's coverage rests on simulations without delays,
+  counts the memory test's BIST-pin faults as untested, and leaves the
+  shift-path faults of register loops without a reset unseen; its
+  functional test never toggles `busy` and reads the tables only while the
+  solver is idle, since at its 25 MHz a read beside the solver returned a
+  wrong word (runs/release_5_2.rst; design review row 79);
+- the memory test's idle term for the solver is never alone, and some
+  bench checks and starts rest on cycles measured on the RTL
   (doc/verification.rst, Weaknesses);
-- the 32-window chip's scan shift skew is 0.573 ns of 0.6 ns, and the
+- the 32-window chip's scan shift skew is 0.573 ns of 0.6 ns, the
   derivative's scan shift insertion delay 3.47 ns of 3.5 ns
-  (runs/release_5_1.rst);
-- the derivative's bench runs take 34.5 s of the 40 s that sign-off allows;
+  (runs/release_5_1.rst), and its bench runs take 34.5 s of the 40 s that
+  sign-off allows (more on a loaded machine);
 - three survivors of sign-off's mutant draw: the `veto` synchronizer's and
   the solver control's `shifted` lost resets, and a waveform bank's read
   flag inverted in its port, which the kit's SRAM model hides
   (doc/verification.rst, Mutants);
-- some bench checks rest on cycles measured on the RTL (doc/verification.rst);
-- `ID` reads 0x5A31 in every release of the 32-window chip before 5.0, and
-  a link that never starts sets no `link_paused` (design review rows 26 and
-  31);
-- the FIFO entries' gated clock passes the test-mode clock multiplexer,
-  which synthesis flags as a race in zero-delay simulation (design review
-  row 37);
-- a fault that only makes a register load more often costs power and is
-  seen by no bench outside the lanes, the SRAM ports and the waveform store
+- `ID` reads 0x5A31 before release 5.0, a link that never starts sets no
+  `link_paused`, and the FIFO entries' gated clock passes the test-mode
+  clock multiplexer (design review rows 26, 31 and 37);
+- a fault that only makes a register load more often is seen by no bench
+  outside the lanes, the SRAM ports and the waveform store
   (doc/verification.rst);
 - the kit's recommended rule Pad.fR marks each bond pad's metal exit inside
   the kit's cells, where the check counts nothing (runs/release.rst).
