@@ -616,8 +616,7 @@ works as in operation.
 
 In scan shift the tester holds ``spi_cs_n`` steady, as it holds ``veto``,
 ``ts_sync``, ``link_ready`` and ``rst_n``. In operation the first stage of
-the SPI select synchronizer samples ``spi_cs_n`` asynchronously, and the
-scan shift constraints do not check hold on that path.
+the SPI select synchronizer samples ``spi_cs_n`` asynchronously.
 
 Pads
 ----

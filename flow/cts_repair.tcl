@@ -412,8 +412,7 @@ foreach inst [$block getInsts] {
 # spi_cs_n feeds the SPI shift logic and the select synchronizer on clk. Hold
 # cells for the shift logic in scan shift can land on the pad's shared wire
 # and take the synchronizer's one-period bound in operation, so its first
-# stage takes a buffer of its own on the pad's net. The scan shift constraints
-# drop its hold check, as for the other asynchronous inputs.
+# stage takes a buffer of its own on the pad's net.
 proc driven_from_pad {net} {
   while 1 {
     set driver [$net getFirstOutput]
