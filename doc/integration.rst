@@ -230,7 +230,7 @@ Host software
 After reset the host
 
 #. loads the kernel library and reciprocal table through ``TABLE_ADDRESS``
-   and ``TABLE_DATA``, because their contents are undefined after reset,
+   and ``TABLE_DATA``, because their contents are undefined after power-up,
 #. sets ``CHIP_ADDRESS``, ``THRESHOLD``, ``SATURATION_LEVEL``,
    ``GAIN_RATIO``, ``PRETRIGGER`` and the baseline settings,
 #. waits for ``STATUS.settled`` and sets ``CONTROL.trigger_enable``.
@@ -274,17 +274,15 @@ SPI, then a functional test at the pins. Both products follow the same
 procedure on the same pins, and only the chain lengths, the memory test's
 time and the functional test's frames differ.
 
-The order matters. The memory test's last element reads its background from
-every word through each wrapper's read register, where the test compares
-it, so a part that passes holds that background in every SRAM, and the
-background word in every read register, when the functional test starts.
-The functional test's expected outputs are simulated from that state.
-``rst_n`` may be asserted between the steps, but only while the chip is
-idle, and reset leaves the SRAM contents and the read registers, which have
-no reset, as they are. A fault that stops an SRAM write or read (a write
-enable stuck inactive, for example) then shows as a wrong word at the link
-or at ``spi_miso``, where from unknown contents it could only give an
-unknown one. A read enable stuck inactive leaves the read register on the
+The order matters. A part that passes the memory test holds its background
+in every SRAM word and in every read register when the functional test
+starts, and the functional test's expected outputs are simulated from that
+state. ``rst_n`` may be asserted between the steps, but only while the chip
+is idle with no table access pending, which keeps that state
+(specification, Resets and Memory test). A fault that stops an SRAM write
+or read (a write enable stuck inactive, for example) then shows as a wrong
+word at the link or at ``spi_miso``, where from unknown contents it could
+only give an unknown one. A read enable stuck inactive leaves the read register on the
 background word, which is wrong wherever the test reads another.
 
 Scan test
@@ -644,13 +642,11 @@ over SPI (the specification and the interface document, Memory test):
 #. reload the kernel library and the reciprocal table before the chip is
    used, because the test overwrites every SRAM.
 
-A part that passes ends the test with every word of every SRAM holding the
-second pass's background, even bits 0 and odd bits 1 (0xAAAA in a 16-bit
-word), because the last element of March C- reads that background from
-every word. Each wrapper's read register ends on the background word,
-which the test read and compared last, and keeps it until the next read
-(the memory test's unit bench checks this with the chip idle). The
-functional test starts from these contents.
+A part that passes ends the test with the alternating background in every
+SRAM word (specification, Memory test). Each wrapper's read register ends on
+the background word, which the test read and compared last, and keeps it
+until the next read (the memory test's unit bench checks this with the chip
+idle). The functional test starts from these contents.
 
 .. list-table:: Memory test time
    :header-rows: 1

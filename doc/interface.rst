@@ -42,7 +42,8 @@ Pins
    * - ``ts_sync``
      - in
      - async
-     - a rising edge restarts the timestamp
+     - a rising edge restarts the timestamp; high as the ``adc_clk``
+       domain leaves reset counts as a rising edge
    * - ``veto``
      - in
      - async
@@ -141,6 +142,13 @@ supplies, and every figure in ``clk`` cycles holds in both.
    * - ``rst_n`` low, at least
      - 100 ns (16 ``clk`` and 8 ``adc_clk`` cycles)
      - 134 ns
+   * - ``ts_sync`` high and low, at least
+     - 25 ns (2 ``adc_clk`` cycles each)
+     - 33.3 ns
+   * - ``veto`` high, at least
+     - 25 ns (4 ``clk`` cycles), which block at least one sample; h
+       cycles block at least (h - 2) / 2 samples, rounded down
+     - 33.3 ns
 
 The specification derives these budgets (Clocks and board timing).
 
@@ -148,8 +156,8 @@ Registers
 ---------
 
 Registers are 16 bits wide. Unused bits read as 0 and ignore writes.
-Addresses not listed read as 0 and ignore writes. RW registers return what
-was written.
+Addresses not listed read as 0 and ignore writes. RW registers other than
+``BIST_CONTROL`` return what was written.
 
 .. list-table::
    :header-rows: 1
@@ -256,18 +264,20 @@ was written.
      - ``SOLVED_WINDOWS``
      - R
      - 0
-     - [15:0] windows unfolded, wrapping
+     - [15:0] windows unfolded, wrapping; a window counts as the solver
+       hands its last item to the hit writer
    * - 0x11
      - ``SENT_FRAMES``
      - R
      - 0
-     - [15:0] frames sent, wrapping
+     - [15:0] frames sent, wrapping; a frame counts as its closing flag is
+       sent
    * - 0x12
      - ``UPDATE_CYCLES``
      - R
      - 0
      - [7:0] longest interval between consecutive updates of one sweep,
-       in ``clk`` cycles (below)
+       in ``clk`` cycles, saturating (below)
    * - 0x13
      - ``WINDOW_CYCLES``
      - R
@@ -362,9 +372,12 @@ bit). With ``inject`` set, every compare of macro ``inject_macro`` expects the
 complement of the written data, so a good part shows ``done`` with exactly
 that fail bit set (0x0002 | 1 << (8 + n)).
 
-After a test the contents of all eight SRAMs are undefined: the kernel
-library and reciprocal table must be loaded again before windows are
-enabled. The queue and the output buffer are empty.
+A test that runs to its end leaves the alternating background in every
+word of every SRAM (0xAAAA in a 16-bit word), and one cut short by a reset
+leaves the contents undefined. Either way the kernel library and
+reciprocal table must be loaded again before windows are enabled. The
+queue and the output buffer are empty, and slots, buffer words and N(S) go
+on from where they stood.
 
 Shared resources
 ----------------
@@ -428,13 +441,14 @@ Where two requests meet, the outcome is fixed as follows.
        inside a pause has no effect. Only a clear in a cycle without a
        pause takes the bit to 0. Seen from the pins, the order of the
        write and a pause that starts or ends within the eight ``clk``
-       cycles in which the core takes the SPI command is free.
+       cycles after the 24th rising edge of ``spi_sclk``, in which the
+       core takes the write, is free.
    * - ``STATUS.link_paused``
      - ``STATUS`` read and a pause
      - The bit is taken when the core handles the read, within the eight
-       ``clk`` cycles after the command's last bit, and the order of that
-       and a pause starting in the same window is free. A read never
-       clears the bit.
+       ``clk`` cycles after the last rising edge of the first octet, and
+       the order of that and a pause starting in the same window is free.
+       A read never clears the bit.
    * - ``TABLE_ADDRESS``
      - SPI write of ``TABLE_ADDRESS`` and increment by a ``TABLE_DATA``
        access
@@ -463,5 +477,6 @@ Where two requests meet, the outcome is fixed as follows.
    * - settings
      - SPI write while the core uses the setting
      - The new value is used from the next cycle. ``set_select`` is taken
-       when a window opens, ``CHIP_ADDRESS`` when a frame starts, and the
-       baseline and trigger settings at each sample.
+       when a window opens, ``CHIP_ADDRESS`` as the address octet is
+       formed, just after the opening flag, and the baseline and trigger
+       settings at each sample.

@@ -84,9 +84,10 @@ operation the FIFO holds up to two entries.
 
 ``ts_sync`` passes a two-flop synchronizer on ``adc_clk``. If ``ts_sync`` is
 first seen high at the edge that captures sample n, sample n + 2 carries the
-sync mark. The marked sample has timestamp 0, and the timestamp of each later
-sample is one more, wrapping at 2^32. Before the first mark after reset, the
-first sample after reset has timestamp 0.
+sync mark. ``ts_sync`` high as the ``adc_clk`` domain leaves reset counts as a
+rising edge, so sample 2 carries the mark. The marked sample has timestamp 0,
+and the timestamp of each later sample is one more, wrapping at 2^32. Before
+the first mark after reset, the first sample after reset has timestamp 0.
 
 Baseline
 ~~~~~~~~
@@ -172,10 +173,10 @@ pin takes the queue's state again when the 8 cycles have passed. So it can
 stay high for up to 8 cycles after the queue has stopped being full, or low
 for up to 8 cycles while it is full, the cycle of lag included. For example,
 if the queue is full for one cycle only, ``busy`` is high for 8 cycles and low
-for at least the next 8. The queue fills only when a window opens, and windows
-open at least 128 cycles apart, so no state of the queue is shorter than the
-hold and none is lost. ``busy`` is low while ``rst_n`` is low, which can cut a
-level short, and in scan shift the pin's register is part of a chain.
+for at least the next 8. A shorter state, such as a slot freed just before
+a window opens, is shown for the whole hold, so none is lost. ``busy`` is low
+while ``rst_n`` is low, which can cut a level short, and in scan shift the
+pin's register is part of a chain.
 
 Each stored window gets a 64-bit descriptor in word S + slot of the
 coefficient SRAM, where S is the number of slots, written before the window
@@ -523,22 +524,26 @@ R/W = 1 for a read.
   follows the 16th rising edge.
 
 ``spi_miso`` is low outside the data bits of a read. Clocks past the end of
-a command are ignored until ``spi_cs_n`` rises. A transfer cut short by
-``spi_cs_n`` makes no command.
+a command are ignored until ``spi_cs_n`` rises. A write cut short by
+``spi_cs_n`` makes no command. A read is handed to the core at the end of its
+first octet, so a ``TABLE_DATA`` read cut short after that still steps
+``TABLE_ADDRESS``.
 
 The board keeps ``spi_sclk`` at 20 MHz or less with high and low times of at
 least 20 ns, ``spi_cs_n`` low at least 25 ns before the first rising edge and
 at least 10 ns after the last, and high for at least 100 ns between
 transfers. Each finished command is copied into a holding register in the
 SPI domain and flips a request toggle. The core takes it within eight
-``clk`` cycles. A read fetches its data during the dummy octet, and the
+``clk`` cycles after the last rising edge of the first octet for a read, or
+the 24th for a write. A read fetches its data during the dummy octet, and the
 data is stable well before the first data bit leaves.
 
 A transfer counts only if its falling edge of ``spi_cs_n`` comes after the
-core has left reset and has seen ``spi_cs_n`` high. A transfer that begins
-while ``rst_n`` is low, or is already running when reset ends, is ignored
-whole, so a reset released in mid-transfer cannot turn the rest of it into
-a command.
+core has left reset and has seen ``spi_cs_n`` high. A transfer counts if
+``spi_cs_n`` is high when ``rst_n`` rises and falls at least four ``clk``
+cycles later. A transfer that begins while ``rst_n`` is low, or is already
+running when reset ends, is ignored whole, so a reset released in
+mid-transfer cannot turn the rest of it into a command.
 
 Tables are loaded through ``TABLE_ADDRESS`` and ``TABLE_DATA``. A write of
 ``TABLE_DATA`` stores the word at ``TABLE_ADDRESS`` and increments it; a
@@ -550,12 +555,12 @@ Kernel sets in use
 
 Taps are copied once per window but reciprocals are read at every update,
 so a set must not change while a window that names it is stored or being
-solved. ``STATUS.sets_in_use`` has a bit for every set named by a stored
-window, by the window in the solver, or by ``CONTROL.set_select``. To load
-new tables under traffic, software writes a set whose bit is clear, then
-switches ``CONTROL.set_select`` to it. The chip does not block a write to a
-set in use, and the windows that name it are then unfolded with mixed
-tables.
+solved. ``STATUS.sets_in_use`` has a bit for every set named by a window
+being written or stored, by the window in the solver, or by
+``CONTROL.set_select``. To load new tables under traffic, software writes a
+set whose bit is clear, then switches ``CONTROL.set_select`` to it. The chip
+does not block a write to a set in use, and the windows that name it are
+then unfolded with mixed tables.
 
 Resets
 ------
@@ -577,15 +582,18 @@ SPI request toggles. ``test_mode`` changes only while ``rst_n`` is low.
      - Every register of every domain returns to its reset value: settings
        to their defaults, counters to zero, the window queue, the solver, the
        output buffer and the FIFO empty, N(S) to 0, the baseline reseeds.
-       The contents of all eight SRAMs are undefined afterwards, the kernel
-       library and reciprocal table included, because reset can assert
-       while an access is under way. The host reloads both tables before it
-       sets ``CONTROL.trigger_enable``.
+       The contents of the eight SRAMs and their read registers, which
+       have no reset, are kept when ``rst_n`` falls while the chip is idle
+       with no table access pending, and are undefined otherwise, because
+       reset can then cut an access short. After such a reset the host
+       reloads both tables before it sets ``CONTROL.trigger_enable``.
    * - ``clk`` domain alone
      - cannot be reset without the others: every domain shares ``rst_n``
    * - ``adc_clk`` domain alone
      - the same. If ``adc_clk`` stops, its domain keeps its state, and the
-       core sees no new samples
+       sample captured at the last edge before the stop reaches the core
+       only after the next edge, since the FIFO is written one edge after
+       the capture. Until then the core sees no new samples
    * - ``spi_cs_n`` high (SPI shift logic alone)
      - the bit counter and shift register clear. A command already handed
        to the core stands, and a partial one is discarded. Settings and
@@ -713,6 +721,15 @@ qualified by a synchronized toggle.
    * - ``veto``, ``ts_sync``, ``link_ready``, ``rst_n``
      - asynchronous, synchronized on chip, bounded by one core period of
        the 160 MHz grade (6.25 ns), which covers both grades
+   * - ``ts_sync`` (functional)
+     - high and low for at least 2 ``adc_clk`` cycles each, since a shorter
+       pulse can fall between the synchronizer's edges and leave the
+       timestamp's origin as it was
+   * - ``veto`` (functional)
+     - high for at least 4 ``clk`` cycles. It blocks every sample that the
+       trigger decides from 3 cycles after it rises until 1 cycle after it
+       falls, and the trigger decides a sample every second cycle, so h
+       cycles block at least (h - 2) / 2 samples, rounded down
    * - ``busy`` (functional)
      - asynchronous, synchronized by the board, each level held for at
        least 8 ``clk`` cycles; its pad path is bounded by one core period
@@ -722,8 +739,9 @@ qualified by a synchronized toggle.
    * - ``busy``, ``link_clk``, ``spi_miso`` (scan shift)
      - 2.0 ns against ``clk``, into 10 pF
 
-The budgets are the same in ns for both grades. Crossings between the
-clocks are bounded by 6.25 ns as well.
+The budgets are the same in ns for both grades, except the minimum widths
+of ``ts_sync`` and ``veto``, which are counted in cycles. Crossings between
+the clocks are bounded by 6.25 ns as well.
 
 The board's 10 pF is above every output pad's Liberty capacitance limit
 (2.1 pF at the slow corner), though the pads' delay tables reach 30 pF. The
@@ -796,6 +814,15 @@ grades, so its length in time scales with the period.
      - 8 ``clk``
      - 50 ns
      - 66.7 ns
+   * - first SPI transfer after reset: ``spi_cs_n`` high as ``rst_n``
+       rises, falling at least
+     - 4 ``clk`` later
+     - 25 ns
+     - 33.3 ns
+   * - ``veto`` high, at least
+     - 4 ``clk``
+     - 25 ns
+     - 33.3 ns
    * - ``veto`` in effect, at most
      - 4 ``clk``
      - 25 ns
@@ -1056,12 +1083,14 @@ off:
 * every register can be read, and the settings written, as usual.
 
 A reset (``rst_n``) ends the test at once and returns every register to its
-reset value. After a test, finished or cut short by a reset, the contents of
-every SRAM are undefined. The kernel library and the reciprocal table must
-be loaded again before ``trigger_enable`` is set, and the queue and buffer
-pointers are empty, as they were at the start. The coefficient store holds
-no descriptor of a stored window, and the solver's first sweep reads no
-stored coefficient, so its undefined words do no harm.
+reset value. A test that runs to its end leaves the alternating background
+with the value 0 in every word (0xAAAA in a 16-bit word), and one cut short
+by a reset leaves the contents undefined. Either way the kernel library and
+the reciprocal table must be loaded again before ``trigger_enable`` is set.
+The queue and the output buffer are empty, and slots, buffer words and N(S)
+go on from where they stood. The coefficient store holds no descriptor of a
+stored window, and the solver's first sweep reads no stored coefficient, so
+its contents do no harm.
 
 The test's registers sit behind clock gates that are closed while it is
 idle, and both gates are also open while the core's reset is low. On
