@@ -76,7 +76,7 @@ reason = "SPI holding registers, copied on the synchronized toggle"
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_register_file.reg_read_data*"]
-reason = "read data, fetched during the dummy octet and held for at least eight SPI clocks before the SPI side loads it"
+reason = "read data, in the register at most 41 clk cycles after the last rising edge of the read's first octet, since a table read waits at most 32 cycles behind the solver's kernel copy; the SPI side loads it at the falling edge after the 16th rising edge, at least 48 clk cycles after that edge at the board's clocks (spi_sclk at most 20 MHz, clk at 120 or 160 MHz), and it changes only at the next read. The testbench's table_wait test sweeps a read across the copy"
 
 [[crossing]]
 scheme = "other"
