@@ -878,11 +878,18 @@ SCD share a net as the plan has them.
        the dummy octet is 16 ``clk`` cycles, and a kernel library read taken
        while the solver ran returned a wrong word.
      - low
-     - No change to the design. The interface document gives the condition
-       (at least 48 ``clk`` cycles in the dummy octet at the board's
-       clocks), and the functional test reads the tables while the solver is
-       idle. How long the solver can hold the port was not measured.
-     - the functional test's table reads, every word as written (``make
+     - No change to the design. The solver holds the port for at most 32
+       cycles, its kernel copy, so a read's word is fetched at most 41
+       ``clk`` cycles after the last rising edge of its first octet, and
+       the dummy octet lasts at least 48 ``clk`` cycles at the board's
+       clocks. The interface document and the read-data crossing's reason
+       give that bound. The functional test reads the tables while the
+       solver is idle.
+     - the bench's ``table_wait``, a read swept one ``clk`` cycle at a time
+       across the kernel copy at 120 MHz with 50 ns SPI periods and 20 ns
+       high times, every word checked (``make bench-table-wait``); it fails
+       at 25 MHz with a 12.5 MHz SPI clock (``make bench-table-wait-bad``).
+       The functional test's table reads, every word as written (``make
        functional``), both products
    * - 80
      - The planted check of the grading's detections (120 a product) found

@@ -415,8 +415,10 @@ Where two requests meet, the outcome is fixed as follows.
      - solver read and SPI access in the same cycle
      - The solver wins, and the SPI access waits. At the board's clocks
        (``spi_sclk`` at most 20 MHz, ``clk`` at 120 or 160 MHz) the dummy
-       octet of a read lasts at least 48 ``clk`` cycles, which the wait fits
-       in. At a lower ratio a read can return a wrong word: at 25 MHz with a
+       octet of a read lasts at least 48 ``clk`` cycles. A read waits at
+       most 32 cycles, behind the solver's kernel copy, so its word is
+       fetched at most 41 ``clk`` cycles after the last rising edge of its
+       first octet. At a lower ratio a read can return a wrong word: at 25 MHz with a
        12.5 MHz SPI clock (16 cycles) a read while the solver ran did, so the
        production test reads the tables only while the solver is idle. A
        write to a word that

@@ -147,12 +147,34 @@ Runs
        (below).
      - ``busy`` held at 8 cycles at least once high and once low, drops
        counted and flagged, and at least four rises timed.
+   * - ``table_wait``
+     - With the link held and the queue full, a ``TABLE_DATA`` read of the
+       kernel library at each offset from 2 cycles before the solver's
+       kernel copy to 2 cycles after it, at the run's SPI clock
+       (``+spi_period_ns``, ``+spi_high_ns``), and two more at each offset
+       whose dummy clocks are respaced so that the SPI side loads half a
+       cycle before and half a cycle after the word's load that the
+       arbiter gives.
+     - Every word read at the run's SPI clock. The reads half a cycle
+       early return 0 and those half a cycle late the word, so the wait is
+       32 cycles less the offset inside the copy and none outside it, and
+       the word is loaded at most 41 ``clk`` cycles after the last rising
+       edge of the first octet.
 
-Every run but ``spi`` ends its last case by draining the queue and
-reading ``STORED_WINDOWS`` (0), ``SOLVED_WINDOWS``, ``SENT_FRAMES`` and
-``DROPPED_WINDOWS`` against the frames that arrived, ``STATUS``, the
-counters and ``STATUS`` after a ``CLEAR`` of bit 0, and ``STATUS`` after one
-of bit 1.
+``table_wait`` is not on sign-off's list of runs, whose runs share a
+40 s budget. ``make bench-table-wait`` runs it in the simulator for the
+32-window chip at 120 and 160 MHz and for the derivative at 120 MHz, with
+50 ns SPI periods and 20 ns high times. At 120 MHz the word came at most
+39.94 ``clk`` cycles after the first octet's last rising edge, at least
+87.2 ns before the SPI side loaded it (170.4 ns at 160 MHz), and ``make
+bench-table-wait-bad`` fails as it must at 25 MHz with a 12.5 MHz SPI
+clock, where the dummy octet lasts 16 cycles (run tw54).
+
+Every run but ``spi`` and ``table_wait`` ends its last case by draining
+the queue and reading ``STORED_WINDOWS`` (0), ``SOLVED_WINDOWS``,
+``SENT_FRAMES`` and ``DROPPED_WINDOWS`` against the frames that arrived,
+``STATUS``, the counters and ``STATUS`` after a ``CLEAR`` of bit 0, and
+``STATUS`` after one of bit 1.
 
 Cases of release 3.0
 ~~~~~~~~~~~~~~~~~~~~
@@ -960,6 +982,12 @@ Weaknesses
   macro that held its last output instead could escape March C-. Memory
   faults are planted one at a time, and word coupling is modelled only
   within one bit position.
+* ``table_wait`` times its reads from the falls of ``busy``, which come 63
+  cycles after the first cycle of a kernel copy while the queue is full, a
+  figure measured on the RTL of both products. Its early and late reads
+  run ``spi_sclk`` faster than the board may, which a simulation without
+  delays allows. A simulation never misses the synchronizer's first edge,
+  so the bound's extra cycle for a metastable edge is not exercised.
 * The derivative's bench runs take 34.5 s of the 40 s that sign-off allows
   (s51b; the machine was loaded, and the runs' cycles grew by 1% with the
   new starts of ``baseline``).

@@ -11,10 +11,10 @@ PLACED_DB = $(RESULTS)/3_place.odb
 CI_SIGNOFF = signoff/unfolder_chip$(if $(VARIANT),_$(VARIANT)).toml
 CI_SUFFIX = $(if $(VARIANT),_$(VARIANT))
 
-CI_STEPS = ci-model ci-function ci-function-120 ci-unit ci-patterns place ci-equivalence ci-test-mode ci-early ci-floorplan \
+CI_STEPS = ci-model ci-function ci-function-120 ci-unit ci-table-wait ci-patterns place ci-equivalence ci-test-mode ci-early ci-floorplan \
            ci-function-w64 place-w64 ci-equivalence-w64 ci-test-mode-w64 ci-early-w64 ci-floorplan-w64
 
-.PHONY: ci ci-model ci-function ci-function-120 ci-unit ci-patterns ci-equivalence ci-test-mode ci-early ci-floorplan \
+.PHONY: ci ci-model ci-function ci-function-120 ci-unit ci-table-wait ci-patterns ci-equivalence ci-test-mode ci-early ci-floorplan \
         ci-function-w64 place-w64 ci-equivalence-w64 ci-test-mode-w64 ci-early-w64 ci-floorplan-w64
 
 ci:
@@ -51,6 +51,11 @@ ci-unit:
 	$(MAKE) --no-print-directory unit-tests-bad UNIT_BUILD=$(CI_BUILD)/unit
 	$(MAKE) --no-print-directory formal-tests FORMAL_BUILD=$(CI_BUILD)/formal
 	$(MAKE) --no-print-directory formal-tests-bad FORMAL_BUILD=$(CI_BUILD)/formal
+
+# the bench's TABLE_DATA reads across the solver's kernel copy, and their failure at a slow clk
+ci-table-wait:
+	$(MAKE) --no-print-directory bench-table-wait TABLE_WAIT_BUILD=$(CI_BUILD)/table_wait
+	$(MAKE) --no-print-directory bench-table-wait-bad TABLE_WAIT_BUILD=$(CI_BUILD)/table_wait
 
 # the pattern generator's and the fault grading's unit tests and their bad inputs, and the
 # pattern checks on a small chip
