@@ -988,9 +988,9 @@ Weaknesses
   run ``spi_sclk`` faster than the board may, which a simulation without
   delays allows. A simulation never misses the synchronizer's first edge,
   so the bound's extra cycle for a metastable edge is not exercised.
-* The derivative's bench runs take 34.5 s of the 40 s that sign-off allows
-  (s51b; the machine was loaded, and the runs' cycles grew by 1% with the
-  new starts of ``baseline``).
+* The derivative's bench runs take 36.7 s and 38.3 s of the 40 s that
+  sign-off allows (s54b and final54, each beside other runs on the
+  machine; 34.5 s in s51b).
 
 * In the derivative the ``busy`` sweep is placed by release times measured
   on the 32-window chip, not on the derivative, and ``full_store`` does not

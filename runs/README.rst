@@ -624,6 +624,19 @@ there are only a guide. Cell area is standard cells without pads and macros.
      - 0
      - 0
      - 670,372 / 691,510
+   * - final54, s54a, s54a-120, s54b
+     - ``make signoff`` from a clean clone of 945c572 (the read-data
+       crossing's reason with the table read's bound), then the sign-off
+       command on each configuration in a clean clone of ef4501e (the
+       bench's ``table_wait``); no RTL or layout change
+     - full sign-off of both products; both DEFs release 5.1's bit for
+       bit; see runs/table_read.rst
+     - 0.189 / 2.272 / 1.039 (func), 3.400 / 2.922 (shift)
+     - 0
+     - 0.063 / 0.108
+     - 0
+     - 0
+     - 670,372 / 691,510
 
 From L1 on the figures are the sign-off command's (worst over both modes
 and all corners); before it they are the flow's at the slow corner. At
@@ -684,6 +697,9 @@ Records
   the functional test and its grading, coverage of the scan patterns alone
   and of the whole test by class, unit, macro and pin, the enable plants
   from both starts, the checks and the release runs.
+* ``table_read.rst``: the bound of a table read behind the solver's kernel
+  copy, the bench's ``table_wait`` and its bad input, and the sign-off
+  runs with the crossing's new reason.
 * ``signoff.csv``: the main figures of s51c (``unfolder_chip``, the 160 MHz
   grade, and ``unfolder_chip-120``, the 120 MHz grade) and of s51b
   (``unfolder_chip_w64``, the derivative), written by the sign-off
