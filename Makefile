@@ -14,7 +14,9 @@ include scripts/pattern_checks.mk
 include scripts/functional.mk
 include grading/grading.mk
 include tests/bench_faults.mk
+include tests/bench_run.mk
 include tests/table_wait.mk
+include tests/baseline_stuck.mk
 
 # Whole sign-off of both products: each layout from RTL to a sealed, filled GDS,
 # the 32-window chip's and then the derivative's, the sign-off command on each

@@ -160,6 +160,18 @@ Runs
        32 cycles less the offset inside the copy and none outside it, and
        the word is loaded at most 41 ``clk`` cycles after the last rising
        edge of the first octet.
+   * - ``baseline_stuck``
+     - ``BASELINE_STUCK`` at 65,535, the largest setting, with the trigger
+       off: a pedestal of 1,000 and 500 codes, then a level 2,000 and 1,000
+       codes over it under a threshold of 30 and ``BASELINE_SHIFT`` 2.
+       ``adc_clk`` is stopped after 65,534, 65,535, 65,536 and 65,540
+       samples at the level have reached the core.
+     - ``MEAN_HG`` and ``MEAN_LG`` at each stop against the specification's
+       update rule run on the same samples: held through the 65,534th
+       sample over the threshold and moved by the 65,535th. The values
+       after the 65,536th and the 65,540th need every later sample to
+       update the means, as the ``above`` counter's saturation at 65,535
+       gives.
 
 ``table_wait`` is not on sign-off's list of runs, whose runs share a
 40 s budget. ``make bench-table-wait`` runs it in the simulator for the
@@ -170,8 +182,19 @@ Runs
 bench-table-wait-bad`` fails as it must at 25 MHz with a 12.5 MHz SPI
 clock, where the dummy octet lasts 16 cycles (run tw54).
 
-Every run but ``spi`` and ``table_wait`` ends its last case by draining
-the queue and reading ``STORED_WINDOWS`` (0), ``SOLVED_WINDOWS``,
+``baseline_stuck`` is not on sign-off's list either: with 65,541 samples
+at the level, the run takes 141,386 ``clk`` cycles at 120 MHz and 144,758
+at 160 MHz. ``make bench-baseline-stuck`` runs it in the simulator for the
+32-window chip at 120 and 160 MHz and for the derivative at 120 MHz, 11 s
+to 13 s each.
+``make bench-baseline-stuck-bad`` runs it on two copies of the RTL, each
+with a planted fault (tests/faults): the ``above`` counter saturating at
+65,534 leaves ``MEAN_HG`` at 1,000 after the 65,535th sample, and the
+counter wrapping to 0 after 65,535 leaves it at 1,500 after the 65,536th,
+where the rule gives 1,500 and 1,875. Both fail as they must (run bs55).
+
+Every run but ``spi``, ``table_wait`` and ``baseline_stuck`` ends its last
+case by draining the queue and reading ``STORED_WINDOWS`` (0), ``SOLVED_WINDOWS``,
 ``SENT_FRAMES`` and ``DROPPED_WINDOWS`` against the frames that arrived,
 ``STATUS``, the counters and ``STATUS`` after a ``CLEAR`` of bit 0, and
 ``STATUS`` after one of bit 1.
@@ -988,6 +1011,13 @@ Weaknesses
   run ``spi_sclk`` faster than the board may, which a simulation without
   delays allows. A simulation never misses the synchronizer's first edge,
   so the bound's extra cycle for a metastable edge is not exercised.
+* ``baseline_stuck`` is outside sign-off's list of runs, so sign-off's
+  mutant draw does not run it. It reaches the stuck setting in one stretch
+  at one level, with the high gain under ``SATURATION_LEVEL``, and counts
+  the samples that reach the core by the Resets table's rule for a stopped
+  ``adc_clk``. The ``above`` counter's saturation shows only at this
+  setting, since at any lower one the means follow before the counter
+  reaches 65,535.
 * The derivative's bench runs take 36.7 s and 38.3 s of the 40 s that
   sign-off allows (s54b and final54, each beside other runs on the
   machine; 34.5 s in s51b).

@@ -11,10 +11,10 @@ PLACED_DB = $(RESULTS)/3_place.odb
 CI_SIGNOFF = signoff/unfolder_chip$(if $(VARIANT),_$(VARIANT)).toml
 CI_SUFFIX = $(if $(VARIANT),_$(VARIANT))
 
-CI_STEPS = ci-model ci-function ci-function-120 ci-unit ci-table-wait ci-patterns place ci-equivalence ci-test-mode ci-early ci-floorplan \
+CI_STEPS = ci-model ci-function ci-function-120 ci-unit ci-table-wait ci-baseline-stuck ci-patterns place ci-equivalence ci-test-mode ci-early ci-floorplan \
            ci-function-w64 place-w64 ci-equivalence-w64 ci-test-mode-w64 ci-early-w64 ci-floorplan-w64
 
-.PHONY: ci ci-model ci-function ci-function-120 ci-unit ci-table-wait ci-patterns ci-equivalence ci-test-mode ci-early ci-floorplan \
+.PHONY: ci ci-model ci-function ci-function-120 ci-unit ci-table-wait ci-baseline-stuck ci-patterns ci-equivalence ci-test-mode ci-early ci-floorplan \
         ci-function-w64 place-w64 ci-equivalence-w64 ci-test-mode-w64 ci-early-w64 ci-floorplan-w64
 
 ci:
@@ -56,6 +56,11 @@ ci-unit:
 ci-table-wait:
 	$(MAKE) --no-print-directory bench-table-wait TABLE_WAIT_BUILD=$(CI_BUILD)/table_wait
 	$(MAKE) --no-print-directory bench-table-wait-bad TABLE_WAIT_BUILD=$(CI_BUILD)/table_wait
+
+# the bench's baseline at BASELINE_STUCK 65,535, and its failure on the above counter's planted faults
+ci-baseline-stuck:
+	$(MAKE) --no-print-directory bench-baseline-stuck BASELINE_STUCK_BUILD=$(CI_BUILD)/baseline_stuck
+	$(MAKE) --no-print-directory bench-baseline-stuck-bad BASELINE_STUCK_BUILD=$(CI_BUILD)/baseline_stuck
 
 # the pattern generator's and the fault grading's unit tests and their bad inputs, and the
 # pattern checks on a small chip

@@ -7,9 +7,6 @@ TABLE_WAIT_TIMEOUT ?= 1800
 TABLE_WAIT_THREADS ?= 4
 TABLE_WAIT_CPUS = $(shell python3 -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[:$(TABLE_WAIT_THREADS)])))')
 
-TABLE_WAIT_BENCH = tb/unfolder_tb_pkg.sv tb/spi_master.sv tb/adc_source.sv tb/link_monitor.sv tb/unfolder_tb.sv
-TABLE_WAIT_KIT_MODELS = sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-  sg13g2_io/verilog/sg13g2_io.v sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 TABLE_WAIT_SPI = +spi_period_ns=50 +spi_high_ns=20
 TABLE_WAIT_WRONG = table_wait: wrong word on spi_miso at offset
 
@@ -32,36 +29,8 @@ bench-table-wait-bad: TABLE_WAIT_PLUSARGS = +spi_period_ns=80 +spi_high_ns=40
 bench-table-wait: $(TABLE_WAIT_RUNS)
 	@echo "bench-table-wait: pass"
 
-# The file list holds the design's defines, the kit's models of its macros,
-# the RTL, the bench, and the run's plusargs with the clock's period last.
-# Every file on it must exist, so a run that cannot start fails here.
-define table_wait_simulate
-test -n "$(PDK_ROOT)" || { echo "$@: cannot run: PDK_ROOT is not set: FAIL"; exit 1; }; \
-test -n "$(TABLE_WAIT_CPUS)" || { echo "$@: cannot run: no CPU list: FAIL"; exit 1; }; \
-run=$(TABLE_WAIT_BUILD)/$@; rm -rf $$run; mkdir -p $$run; \
-python3 -c 'import json, sys; \
-  design = json.load(open(sys.argv[1])); kit = sys.argv[2]; \
-  defines = list(dict.fromkeys(design.get("defines", []) + design["bench"].get("defines", []) + ["FUNCTIONAL"])); \
-  period = sys.argv[5] or "%g" % design["clocks"][0]["period_ns"]; \
-  print("\n".join(["-D" + name for name in defines] \
-    + [kit + "/" + model for model in sys.argv[3].split()] \
-    + [kit + "/sg13g2_sram/verilog/" + macro + ".v" for macro in design["macros"]] \
-    + design["files"] + sys.argv[4].split() \
-    + ["+test=table_wait", "+seed=1"] + sys.argv[6].split() + ["+period_ns=" + period]))' \
-  $(TABLE_WAIT_DESIGN) $(PDK_ROOT)/ihp-sg13g2/libs.ref "$(TABLE_WAIT_KIT_MODELS)" "$(TABLE_WAIT_BENCH)" \
-  "$(TABLE_WAIT_PERIOD)" "$(TABLE_WAIT_PLUSARGS)" > $$run/bench.f \
-  || { echo "$@: cannot run: no file list from $(TABLE_WAIT_DESIGN): FAIL"; exit 1; }; \
-for file in $$(grep -v '^[-+]' $$run/bench.f); do \
-  test -f $$file || { echo "$@: cannot run: $$file is missing: FAIL"; exit 1; }; \
-done; \
-start=$$(date +%s); \
-taskset -c $(TABLE_WAIT_CPUS) tools/simulate.sh $$run/bench.f unfolder_tb $$run/bench.log $(TABLE_WAIT_TIMEOUT); \
-status=$$?; \
-seconds=$$(( $$(date +%s) - start ))
-endef
-
 $(TABLE_WAIT_RUNS):
-	@$(table_wait_simulate); \
+	@$(call bench_run_simulate,$(TABLE_WAIT_BUILD),$(TABLE_WAIT_DESIGN),table_wait,$(TABLE_WAIT_PERIOD),$(TABLE_WAIT_PLUSARGS),,$(TABLE_WAIT_CPUS),$(TABLE_WAIT_TIMEOUT)); \
 	if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$run/bench.log && ! grep -q "BENCH FAIL" $$run/bench.log \
 	    && grep -q "^table_wait: [0-9]* reads at offsets " $$run/bench.log; then \
 	  echo "$@: pass in $$seconds s:"; \
@@ -72,7 +41,7 @@ $(TABLE_WAIT_RUNS):
 	fi
 
 bench-table-wait-bad:
-	@$(table_wait_simulate); \
+	@$(call bench_run_simulate,$(TABLE_WAIT_BUILD),$(TABLE_WAIT_DESIGN),table_wait,$(TABLE_WAIT_PERIOD),$(TABLE_WAIT_PLUSARGS),,$(TABLE_WAIT_CPUS),$(TABLE_WAIT_TIMEOUT)); \
 	if [ $$status -eq 1 ] && grep -qF "$(TABLE_WAIT_WRONG)" $$run/bench.log && grep -qx "BENCH FAIL" $$run/bench.log; then \
 	  echo "$@: the 25 MHz run failed as it must, in $$seconds s:"; \
 	  grep -m1 -F "$(TABLE_WAIT_WRONG)" $$run/bench.log; \

@@ -97,7 +97,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs the model's tests, the sign-off command's lock, design, bench,
 coverage and mutant checks, the unit tests and proofs with their planted
 faults, the bench's table reads swept across the solver's kernel copy and
-their failure at a slow clock, the unit tests of the pattern generator, the pattern checks and
+their failure at a slow clock, the bench's baseline at the largest
+`BASELINE_STUCK` and its failure on two planted faults of the counter
+behind it, the unit tests of the pattern generator, the pattern checks and
 the fault grading, and the flow of each product through placement with
 its equivalence, early sign-off and floorplan checks. `build/` should be a link to a folder outside
 the checkout. `make finish` takes the 32-window chip to its sealed, filled
