@@ -182,9 +182,10 @@ Runs
 bench-table-wait-bad`` fails as it must at 25 MHz with a 12.5 MHz SPI
 clock, where the dummy octet lasts 16 cycles (run tw54).
 
-``baseline_stuck`` is not on sign-off's list either: with 65,541 samples
-at the level, the run takes 141,386 ``clk`` cycles at 120 MHz and 144,758
-at 160 MHz. ``make bench-baseline-stuck`` runs it in the simulator for the
+``baseline_stuck`` is not on sign-off's list either, since the
+derivative's list already holds the twelve runs that sign-off takes at
+most, and with 65,541 samples at the level the run takes 141,386 ``clk``
+cycles at 120 MHz and 144,758 at 160 MHz. ``make bench-baseline-stuck`` runs it in the simulator for the
 32-window chip at 120 and 160 MHz and for the derivative at 120 MHz, 11 s
 to 13 s each.
 ``make bench-baseline-stuck-bad`` runs it on two copies of the RTL, each
@@ -785,7 +786,7 @@ words. The model (model/unfolder_model.py) takes ``BIST_CONTROL``,
 ``BIST_STATUS`` and the test time, and 7 new tests in tests/model check it.
 The runs take 25.3 s in all at 6.25 ns, 20.5 s at 8.333 ns and 35.4 s in
 the derivative (``rtl_simulation_s``, on a loaded machine), under the 40 s
-that sign-off allows.
+that sign-off asks for.
 
 Each new check was seen to fail on a copy of the RTL with one planted
 fault, on the 32-window chip at 6.25 ns: a fail flag stuck at 0 (8 runs,
@@ -1018,9 +1019,13 @@ Weaknesses
   ``adc_clk``. The ``above`` counter's saturation shows only at this
   setting, since at any lower one the means follow before the counter
   reaches 65,535.
-* The derivative's bench runs take 36.7 s and 38.3 s of the 40 s that
-  sign-off allows (s54b and final54, each beside other runs on the
-  machine; 34.5 s in s51b).
+* Sign-off asks that the bench's runs take under 40 s together, since its
+  gate-level and mutant checks repeat them, and notes a bench over that
+  while it passes. On the machine of runs s55a, s55a-120 and s55b they
+  took 49.6 s, 43.5 s and 68.1 s, and the derivative's took 72 s at
+  98f074a and 50 s at cd42f94, run alone one after the other (bt55), so
+  the spread is the machine's and not the bench's. Release 5.2's took
+  45.8 s, 33.7 s and 63.9 s, and s54b's 36.7 s.
 
 * In the derivative the ``busy`` sweep is placed by release times measured
   on the 32-window chip, not on the derivative, and ``full_store`` does not

@@ -637,6 +637,18 @@ there are only a guide. Cell area is standard cells without pads and macros.
      - 0
      - 0
      - 670,372 / 691,510
+   * - s55a, s55a-120, s55b
+     - the sign-off command on each configuration at cd42f94 (the bench's
+       ``baseline_stuck``), on both layouts rebuilt from an empty build
+       folder; no RTL or layout change
+     - full sign-off of both products; both DEFs release 5.1's bit for
+       bit; see runs/baseline_stuck.rst
+     - 0.189 / 2.272 / 1.039 (func), 3.400 / 2.922 (shift)
+     - 0
+     - 0.063 / 0.108
+     - 0
+     - 0
+     - 670,372 / 691,510
 
 From L1 on the figures are the sign-off command's (worst over both modes
 and all corners); before it they are the flow's at the slow corner. At
@@ -700,6 +712,9 @@ Records
 * ``table_read.rst``: the bound of a table read behind the solver's kernel
   copy, the bench's ``table_wait`` and its bad input, and the sign-off
   runs with the crossing's new reason.
+* ``baseline_stuck.rst``: the bench's ``baseline_stuck`` at the largest
+  ``BASELINE_STUCK``, its two planted faults, and the sign-off runs and CI
+  at its commit.
 * ``signoff.csv``: the main figures of s51c (``unfolder_chip``, the 160 MHz
   grade, and ``unfolder_chip-120``, the 120 MHz grade) and of s51b
   (``unfolder_chip_w64``, the derivative), written by the sign-off

@@ -21,18 +21,21 @@ Release 5.2 is the current release: the SRAMs' functional inputs tested by
 multi-pulse scan patterns and a functional test graded by the project's own
 fault simulation, which bring the production test to 97.62% and 97.60% test
 coverage, on release 5.1's layouts bit for bit (runs/release_5_2.rst). At
-the current commit, with the read-data crossing's reason stating a table
-read's bound and the bench test that sweeps it, a clean clone rebuilt both
-layouts bit for bit and ended SIGNOFF PASS for `unfolder_chip` (160 MHz),
-`unfolder_chip-120` and `unfolder_chip_w64`, and every check of the
-project's own passes on each layout (runs/table_read.rst).
+the current commit, with the bench test of the baseline at its largest
+`BASELINE_STUCK`, both layouts were rebuilt bit for bit from an empty build
+folder and ended SIGNOFF PASS for `unfolder_chip` (160 MHz),
+`unfolder_chip-120` and `unfolder_chip_w64` (runs/baseline_stuck.rst).
+Every check of the project's own passed on the same layouts at 945c572
+(final54, runs/table_read.rst) and was not run again: since then only the
+chip-level bench, its make targets, CI and the documents have changed,
+and none of these checks simulates that bench.
 
 ## Targets and results
 
 The specification's targets are the 120 MHz grade's; the 160 MHz grade
 meets them at its own clock with the goals that its configuration adds.
 
-| Target | Specification, 120 MHz | 32-window chip, 120 MHz grade (s54a-120) | 32-window chip, 160 MHz grade: goal, measured (s54a) | Derivative, 120 MHz (s54b) | Source |
+| Target | Specification, 120 MHz | 32-window chip, 120 MHz grade (s55a-120) | 32-window chip, 160 MHz grade: goal, measured (s55a) | Derivative, 120 MHz (s55b) | Source |
 |---|---|---|---|---|---|
 | core clock, slow corner, 5% OCV | 8.333 ns, setup slack >= 0 | +2.272 ns func slow (a lane's multiply); +3.400 ns shift slow (a scan output's 12 ns) | 6.25 ns with setup slack >= 0.100 ns: +0.189 ns func slow (same path); +3.400 ns shift slow | +1.039 ns func slow (a lane's multiply); +2.922 ns shift slow | sign-off slack, goals `period_ns`, `setup_slack_ns` |
 | hold, slow, typical and fast | >= 0 | +0.213, +0.136, +0.063 ns (both modes) | the same paths | +0.292, +0.193, +0.108 ns | sign-off slack |
@@ -66,10 +69,10 @@ meets them at its own clock with the goals that its configuration adds.
 | spare cells | about 1% | 39 groups, 7,218 um2 (1.14% of standard-cell area) | the same | 41 groups, 7,588 um2 (1.18%) | specification, Spare cells |
 | clock gating | release 2.0's kept | 463 gates; 5,396 of 5,926 registers (91.1%, spares included) behind a gate | the same | 469 gates; 5,562 of 6,086 registers (91.4%) | power breakdown |
 
-The figures are those of the sign-off runs named in the header, in a clean
-clone of ef4501e (their figures equal runs/signoff.csv, release 5.1's, and
-release 5.2's runs), and of `make checks` on the same layouts (final54,
-runs/table_read.rst); port margins are
+The figures are those of the sign-off runs named in the header, at
+cd42f94 (their figures equal runs/signoff.csv, release 5.1's, and release
+5.2's runs; runs/baseline_stuck.rst), and of `make checks` on the same
+layouts (final54, runs/table_read.rst); port margins are
 the worst of the slow and fast corners (pad lists). runs/README.rst lists
 every run that decided something.
 
@@ -140,9 +143,9 @@ reason in the document named:
   (doc/verification.rst, Weaknesses);
 - the 32-window chip's scan shift skew is 0.573 ns of 0.6 ns, the
   derivative's scan shift insertion delay 3.47 ns of 3.5 ns
-  (runs/release_5_1.rst), and its bench runs take 36.7 s to 38.3 s of the
-  40 s that sign-off allows while other runs share the machine
-  (runs/table_read.rst);
+  (runs/release_5_1.rst); the bench's runs took 49.6 s, 43.5 s and
+  68.1 s in the three sign-off runs, over the 40 s that sign-off asks of
+  them together, which it notes and passes (runs/baseline_stuck.rst);
 - three survivors of sign-off's mutant draw: the `veto` synchronizer's and
   the solver control's `shifted` lost resets, and a waveform bank's read
   flag inverted in its port, which the kit's SRAM model hides
