@@ -157,8 +157,10 @@ sample that opens the window, and each sample keeps the stitched value and
 saturation test of the settings in force when it arrived.
 
 A window is written into the next slot of a circular queue of 32 slots, or
-64 in the derivative. A slot is
-held from the window's first sample until the solver has read it. The slot
+64 in the derivative. Each sample is written when the fifteenth sample after
+it arrives, so a window is stored, and offered to the solver, only after the
+15 samples that follow its last. A slot is held from the window's first
+sample until the solver has read it. The slot
 is checked when the window's first sample is written: if all slots are
 held, the window is dropped (a slot freed in that same cycle comes too
 late), ``DROPPED_WINDOWS`` counts it, and the
@@ -593,7 +595,9 @@ SPI request toggles. ``test_mode`` changes only while ``rst_n`` is low.
      - the same. If ``adc_clk`` stops, its domain keeps its state, and the
        sample captured at the last edge before the stop reaches the core
        only after the next edge, since the FIFO is written one edge after
-       the capture. Until then the core sees no new samples
+       the capture. Until then the core sees no new samples, and a window
+       that ended fewer than 15 samples before the stop is stored only once
+       the clock resumes
    * - ``spi_cs_n`` high (SPI shift logic alone)
      - the bit counter and shift register clear. A command already handed
        to the core stands, and a partial one is discarded. Settings and
