@@ -21,10 +21,11 @@ Release 5.2 is the current release: the SRAMs' functional inputs tested by
 multi-pulse scan patterns and a functional test graded by the project's own
 fault simulation, which bring the production test to 97.62% and 97.60% test
 coverage, on release 5.1's layouts bit for bit (runs/release_5_2.rst). At
-the current commit, with the bench test of the baseline at its largest
+cd42f94, with the bench test of the baseline at its largest
 `BASELINE_STUCK`, both layouts were rebuilt bit for bit from an empty build
 folder and ended SIGNOFF PASS for `unfolder_chip` (160 MHz),
-`unfolder_chip-120` and `unfolder_chip_w64` (runs/baseline_stuck.rst).
+`unfolder_chip-120` and `unfolder_chip_w64` (runs/baseline_stuck.rst); since
+then only the specification's text has changed.
 Every check of the project's own passed on the same layouts at 945c572
 (final54, runs/table_read.rst) and was not run again: since then only the
 chip-level bench, its make targets, CI and the documents have changed,
